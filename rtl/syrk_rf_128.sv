@@ -1,0 +1,89 @@
+// Partial memory wrapper with BIST
+
+module syrk_rf_128 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+
+  input  logic        bist_sel,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_cmp,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic        bist_sel_q;
+  logic        bist_ce_q;
+  logic        bist_we_q;
+  logic [7:0]  bist_addr_q;
+  logic        bist_data_q;
+  logic        bist_cmp_q;
+  logic        bist_expect_q;
+  logic        bist_clear_q;
+  logic        in_range;
+  logic        compare_q;
+  logic        expect_q;
+  logic        macro_read_enable;
+  logic [6:0]  macro_read_address;
+  logic        macro_write_enable;
+  logic [6:0]  macro_write_address;
+  logic [63:0] macro_write_data;
+
+  // Register the BIST bus
+  always_ff @(posedge clk) begin
+    bist_sel_q    <= bist_sel;
+    bist_ce_q     <= bist_ce;
+    bist_we_q     <= bist_we;
+    bist_addr_q   <= bist_addr;
+    bist_data_q   <= bist_data;
+    bist_cmp_q    <= bist_cmp;
+    bist_expect_q <= bist_expect;
+    bist_clear_q  <= bist_clear;
+  end
+
+  // Skip addresses beyond the macro depth
+  assign in_range = (bist_addr_q[7] == 1'b0);
+
+  // Select the macro inputs
+  assign macro_read_enable   = bist_sel_q ? (bist_ce_q & ~bist_we_q & in_range) : read_enable;
+  assign macro_read_address  = bist_sel_q ? bist_addr_q[6:0] : read_address;
+  assign macro_write_enable  = bist_sel_q ? (bist_ce_q & bist_we_q & in_range) : write_enable;
+  assign macro_write_address = bist_sel_q ? bist_addr_q[6:0] : write_address;
+  assign macro_write_data    = bist_sel_q ? {64{bist_data_q}} : write_data;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (macro_read_enable),
+    .raddr_in  (macro_read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (macro_write_enable),
+    .waddr_in  (macro_write_address),
+    .wdata_in  (macro_write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // Delay the compare flag to the read data
+  always_ff @(posedge clk) begin
+    compare_q <= bist_cmp_q & in_range;
+    expect_q  <= bist_expect_q;
+  end
+
+  // Keep a sticky fail flag
+  always_ff @(posedge clk) begin
+    if (bist_clear_q) begin
+      bist_fail <= 1'b0;
+    end else if (compare_q && (read_data != {64{expect_q}})) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule

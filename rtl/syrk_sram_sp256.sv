@@ -1,0 +1,79 @@
+// Single-port bank wrapper with BIST
+
+module syrk_sram_sp256 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+
+  input  logic        bist_sel,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_cmp,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail
+);
+
+  logic        bist_sel_q;
+  logic        bist_ce_q;
+  logic        bist_we_q;
+  logic [7:0]  bist_addr_q;
+  logic        bist_data_q;
+  logic        bist_cmp_q;
+  logic        bist_expect_q;
+  logic        bist_clear_q;
+  logic        compare_q;
+  logic        expect_q;
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_address;
+  logic [63:0] macro_write_data;
+
+  // Register the BIST bus
+  always_ff @(posedge clk) begin
+    bist_sel_q    <= bist_sel;
+    bist_ce_q     <= bist_ce;
+    bist_we_q     <= bist_we;
+    bist_addr_q   <= bist_addr;
+    bist_data_q   <= bist_data;
+    bist_cmp_q    <= bist_cmp;
+    bist_expect_q <= bist_expect;
+    bist_clear_q  <= bist_clear;
+  end
+
+  // Select the macro inputs
+  assign macro_ce         = bist_sel_q ? bist_ce_q : ce;
+  assign macro_we         = bist_sel_q ? bist_we_q : we;
+  assign macro_address    = bist_sel_q ? bist_addr_q : address;
+  assign macro_write_data = bist_sel_q ? {64{bist_data_q}} : write_data;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_address),
+    .wd_in   (macro_write_data),
+    .rd_out  (read_data)
+  );
+
+  // Delay the compare flag to the read data
+  always_ff @(posedge clk) begin
+    compare_q <= bist_cmp_q;
+    expect_q  <= bist_expect_q;
+  end
+
+  // Keep a sticky fail flag
+  always_ff @(posedge clk) begin
+    if (bist_clear_q) begin
+      bist_fail <= 1'b0;
+    end else if (compare_q && (read_data != {64{expect_q}})) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule

@@ -30,17 +30,202 @@ module syrk_tile #(
   output logic [11:0] scan_out
 );
 
-  // hold outputs in flops until the datapath lands
+  // Input stage
+  logic [63:0] row_q;
+  logic        valid_q;
+  logic [2:0]  kbyte_q;
+  logic        half_q;
+  logic        first_q;
+  logic        shift_q;
+  logic        copy_q;
+  logic        row_clock;
+
+  // Operand stage
+  logic [7:0]  row_operand [8];
+  logic [7:0]  column_operand [C];
+  logic [7:0]  lane_byte [C];
+  logic        valid_operand;
+  logic        first_operand;
+  logic        shift_operand;
+  logic        copy_operand;
+  logic        operand_clock;
+
+  // Product and accumulate stages
+  logic        valid_product;
+  logic        first_product;
+  logic        shift_product;
+  logic        copy_product;
+  logic        copy_accumulate;
+  logic [15:0] product [8][C];
+  logic [31:0] accumulator [8][C];
+  logic [8*C-1:0][31:0] drain_values;
+
+  // Capture the row word
+  syrk_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (ctl_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_q <= row_data;
+  end
+
+  // Capture the control word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drn_valid <= 1'b0;
-      drn_data  <= '0;
+      valid_q <= 1'b0;
+      copy_q <= 1'b0;
     end else begin
-      drn_valid <= 1'b0;
-      drn_data  <= '0;
+      valid_q <= ctl_valid;
+      copy_q <= ctl_valid && ctl_copy;
     end
   end
 
+  // Hold selects and flags without reset, since every use is qualified by valid
+  always_ff @(posedge clk) begin
+    kbyte_q <= ctl_kbyte;
+    half_q <= ctl_half;
+    first_q <= ctl_first;
+    shift_q <= ctl_shift;
+  end
+
+  // Capture column words in the lane buffers
+  for (genvar c = 0; c < C; c++) begin : g_lane
+    syrk_lane_buffer u_buffer (
+      .clk         (clk),
+      .test_enable (scan_en),
+      .write       (col_valid && (col_lane == 3'(c))),
+      .write_half  (col_half),
+      .write_data  (col_data),
+      .read_half   (half_q),
+      .read_byte   (kbyte_q),
+      .read_data   (lane_byte[c])
+    );
+  end
+
+  // Load the operand registers
+  syrk_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    for (int r = 0; r < 8; r++) begin
+      row_operand[r] <= row_q[8*r +: 8];
+    end
+    for (int c = 0; c < C; c++) begin
+      column_operand[c] <= lane_byte[c];
+    end
+  end
+
+  // Move control down the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_operand <= 1'b0;
+      copy_operand <= 1'b0;
+      valid_product <= 1'b0;
+      copy_product <= 1'b0;
+      copy_accumulate <= 1'b0;
+    end else begin
+      valid_operand <= valid_q;
+      copy_operand <= copy_q;
+      valid_product <= valid_operand;
+      copy_product <= copy_operand;
+      copy_accumulate <= copy_product;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_operand <= first_q;
+    shift_operand <= shift_q;
+    first_product <= first_operand;
+    shift_product <= shift_operand;
+  end
+
+  // Build the array, one clock gate per row and stage
+  for (genvar r = 0; r < 8; r++) begin : g_row
+    logic product_clock;
+    logic accumulate_clock;
+
+    syrk_clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (valid_operand),
+      .test_enable (scan_en),
+      .gated_clk   (product_clock)
+    );
+
+    syrk_clock_gate u_accumulate_gate (
+      .clk         (clk),
+      .enable      (valid_product),
+      .test_enable (scan_en),
+      .gated_clk   (accumulate_clock)
+    );
+
+    for (genvar c = 0; c < C; c++) begin : g_column
+      syrk_mac u_mac (
+        .product_clock    (product_clock),
+        .accumulate_clock (accumulate_clock),
+        .row_operand      (row_operand[r]),
+        .column_operand   (column_operand[c]),
+        .first            (first_product),
+        .shift            (shift_product),
+        .product          (product[r][c]),
+        .accumulator      (accumulator[r][c])
+      );
+
+      assign drain_values[r*C + c] = accumulator[r][c];
+    end
+  end
+
+  // Drain the accumulators after the segment's last product
+  syrk_tile_drain #(
+    .C (C)
+  ) u_drain (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .copy         (copy_accumulate),
+    .accumulators (drain_values),
+    .drn_valid    (drn_valid),
+    .drn_ready    (drn_ready),
+    .drn_data     (drn_data)
+  );
+
+  // Tie scan outputs until the chains are stitched
   assign scan_out = '0;
+
+  // Check the fixed latencies
+  // A port value sampled at one edge is in the input register (row_q or the
+  // lane buffer) after it and in the product register two edges later, so
+  // the product is seen three samples after the port.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) |-> valid_product == $past(ctl_valid, 3))
+    else $error("product valid does not follow ctl_valid by two edges after the input register");
+
+  for (genvar r = 0; r < 8; r++) begin : g_check_row
+    for (genvar c = 0; c < C; c++) begin : g_check_column
+      // Check the row port against the product register
+      assert property (@(posedge clk) disable iff (!rst_n)
+        valid_product |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 3)) * $signed($past(column_operand[c], 1)))
+        else $error("row %0d lane %0d: product is not the row byte from two edges after the input register", r, c);
+
+      // Check the lane port when a word is used in the cycle it is written
+      assert property (@(posedge clk) disable iff (!rst_n)
+        valid_product && $past(col_valid && col_lane == 3'(c) && col_half == ctl_half, 3)
+        |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 3)) * $signed($past(8'(col_data >> {ctl_kbyte, 3'b000}), 3)))
+        else $error("row %0d lane %0d: product is not the lane word from two edges after the lane buffer", r, c);
+
+      // Check that each valid product is accumulated in one cycle
+      assert property (@(posedge clk) disable iff (!rst_n)
+        valid_product |=> accumulator[r][c] == ($past(first_product) ? 32'($signed($past(product[r][c])))
+                                             : $past(shift_product) ? ($past(accumulator[r][c]) << 8) + 32'($signed($past(product[r][c])))
+                                             : $past(accumulator[r][c]) + 32'($signed($past(product[r][c])))))
+        else $error("row %0d lane %0d: accumulator does not follow the product in one cycle", r, c);
+    end
+  end
 
 endmodule

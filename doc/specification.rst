@@ -1,0 +1,458 @@
+==========================
+Surcova-SYRK Specification
+==========================
+
+Surcova-SYRK computes the symmetric rank-k update C = A·Aᵀ in IEEE binary64 for one panel A of N rows and K columns. N is a multiple of 8 from 8 to 64 and K a multiple of 8 from 8 to 48. The engine is built in ASAP7 and runs at 1.4 GHz. You send the panel row by row on the operand stream, four elements a beat, and you receive all N² results on the result stream in an order fixed by the job table.
+
+Every element is cut into seven signed 8-bit slices under the exponent of its row. Eight tiles of 8 × C int8 multiply-accumulate units form the slice products, and an FP64 unit weights and adds the integer partial sums in a fixed order, so every result is reproducible bit for bit. Each block of C above the diagonal is computed once and sent twice, the second time transposed.
+
+The design has two levels. The tile ``syrk_tile`` is hardened once and placed eight times (``u_tile0`` to ``u_tile7``). The top ``syrk_top`` holds the 29 SRAM macros and all shared logic. C, the number of lanes (columns) in a tile, is a parameter of both levels with the values 3, 4 and 6.
+
+.. note::
+
+   C is set after trial synthesis. This specification uses C = 6, as planned, wherever a figure depends on it. The job tables for C = 3 and C = 4 are generated and checked as well, so the choice changes no rule here.
+
+Floorplan and clocking
+======================
+
+The top is near square, about 340 µm by 350 µm (see `Sizes and margins`_). A spine runs from west to east through the middle. Four tiles are placed north of it and four south, in mirrored pairs of one tile abstract, with channels of at most 12 µm between tiles and between the tiles and the spine. A tile is W wide along the spine and 1.4 W high, and all its ports are on the edge that faces the spine.
+
+From west to east the spine contains:
+
+* the operand interface and slicer, next to the ``op_*`` pins,
+* the two rows of twelve operand banks, A copy on the north side and transposed copy (T copy) on the south side, with a strip of standard cells between them for the crossbar and the bank sequencers,
+* the FP64 lanes with their three partial memories, the mirror writer with its two buffers, and the result interface next to the ``res_*`` pins.
+
+The banks keep the orientation of the kit (R0, or MY for the mirrored one) because all their pins are on one vertical edge. They stand in face-to-face pairs that share a pin channel of about 10 µm, which holds their address, data and output registers and the hold buffers on their inputs. The scheduler, registers, AHB slave, TAP and BIST controller are placed south of the spine centre, and the AHB and test pins on the south edge reach them through the channels between the south tiles.
+
+The tiles route signals on M1 to M6 and bring their supply out on M6. The top routes signals on M1 to M7. M7 carries straps over the whole die, tiles included, and M8 and M9 carry only power. Bumps at a 50 µm pitch, alternating VDD and VSS, cover the die and land on M9.
+
+=======  ======  =========================  ===========================================
+Clock    Port    Period                     Domain
+=======  ======  =========================  ===========================================
+Core     clk     714 ps (1.4 GHz)           everything except the AHB slave and the TAP
+Fabric   hclk    1,428 ps, asynchronous     AHB-Lite slave and its register copies
+Test     tck     20 ns, asynchronous        TAP controller and its data registers
+=======  ======  =========================  ===========================================
+
+Each tile clock is a gated copy of ``clk`` (see `Power`_). Clocks, resets and the crossings between the three domains are specified in `Clocks, resets and modes`_.
+
+Arithmetic
+==========
+
+The arithmetic is bit exact. The reference model (``model/syrk_model.py``) implements every step below, and the RTL must give the same bits.
+
+Slicing
+-------
+
+The row exponent E_i is the largest biased exponent field in row i, where a field of 0 counts as 1. The row flag F_i is set when any element of row i has the exponent field 2047 (infinity or NaN).
+
+Each element is converted to a signed integer. With e = max(field, 1) and the 53-bit significand m (the hidden bit is 0 for a field of 0), the converter computes
+
+    x = sign · RNE(m · 2^(e + 1 − E_i))
+
+that is, a left shift by one bit when e = E_i, otherwise a right shift by E_i − e − 1 bits with round to nearest even on the dropped bits. The result satisfies \|x\| < 2^54, so the largest elements of a row are exact and x = a · 2^(1076 − E_i) up to the rounding. An element with the field 2047 converts to 0.
+
+Balanced digits
+---------------
+
+x is written as seven balanced base-256 digits σ_0 … σ_6 in [−128, 127], σ_0 the most significant. For s = 6 down to 0, σ_s is the low byte of x read as a signed int8, and x is replaced by (x − σ_s) / 256. After seven steps x is 0. The same slices feed both operand sides of the array.
+
+Slice pairs and merged diagonals
+--------------------------------
+
+For a result element C_ij the slice pair (s, t) forms the products σ_s(A_ik) · σ_t(A_jk). The row side uses slice s from the T copy and the column side slice t from the A copy. All pairs on one diagonal d = s + t (0 to 12) carry the same weight, so they share one int32 accumulator. Within a diagonal the pairs run in order of s ascending, from max(0, d − 6) to min(6, d).
+
+Two neighbouring diagonals form one segment. The accumulator takes all products of diagonal d, starting from the first product. At the first product of diagonal d + 1 it computes acc = (acc << 8) + product, and then adds the rest. The segment {12} has one diagonal. A diagonal holds at most 7 pairs and K ≤ 48, so a diagonal sum is below 7 · 48 · 2^14 < 2^22.4 and the shifted sum stays below 2^31. The model asserts that no intermediate value leaves the int32 range.
+
+Segments run in this order:
+
+=====  ========  =====  =======  ===========
+sigma  Segment   Pairs  d_last   Weight w
+=====  ========  =====  =======  ===========
+0      {6, 7}    13     7        2^40
+1      {4, 5}    11     5        2^56
+2      {8, 9}    9      9        2^24
+3      {2, 3}    7      3        2^72
+4      {10, 11}  5      11       2^8
+5      {0, 1}    3      1        2^88
+6      {12}      1      12       2^0
+=====  ========  =====  =======  ===========
+
+The weight is w_sigma = 2^(8 · (12 − d_last)). A job therefore produces seven int32 partials P_0 … P_6 for each element, from 49 pairs in total. The order starts with {6, 7} because that segment is the longest (13 K cycles), which gives the mirror writer time to read out the previous job (see `FP64 unit and mirror`_).
+
+Weights and final scaling
+-------------------------
+
+The FP64 unit accumulates
+
+    S_0 = P_0 · w_0,    S_sigma = RNE(S_(sigma−1) + P_sigma · w_sigma) for sigma = 1 … 6.
+
+Every addend is exact, because P_sigma fits in 32 bits and w_sigma is a power of two. The weights lie between 2^0 and 2^88, so no intermediate sum can overflow. The final result is
+
+    R = scalbn(S_6, E_i + E_j − 2152)
+
+with IEEE round to nearest even. Only a subnormal result rounds, and an overflow gives infinity with the sign of S_6. Applying the row exponents once, at the end, is what keeps a row near the largest exponent from producing NaN out of opposite infinities.
+
+Rounding and special values
+---------------------------
+
+* If F_i or F_j is set, R is the default quiet NaN 0x7FF8000000000000, and the sticky bit STATUS.NAN_SEEN is set.
+* An all-zero row gives +0 results. A partial of 0 converts to +0, and x + (−x) gives +0.
+* A negative result that underflows to zero in the final scaling is −0, as IEEE requires.
+* Input −0 converts to 0, so it behaves as +0.
+
+The model compares its results with exact integer arithmetic. With the default run (``python3 model/syrk_model.py``) the largest error on random panels was 7.3 · 10⁻¹⁷ of K · 2^(E_i+E_j−2046), and a panel of integers was exact.
+
+Job table
+=========
+
+The scheduler works on row groups of eight rows, with n = N/8 groups. Each unordered pair of groups {I, J} is computed once, either as A_I · A_Jᵀ (oriented to I) or as its transpose (oriented to J). Row group I has a column list made of its own 8 columns (8I to 8I + 7), followed by the 8 columns of every group oriented to it, in ascending group order. The list is cut into jobs of C consecutive columns. The last job of a group can have idle lanes, whose valid bit is 0 and whose products are not counted.
+
+A job is one row group, C columns, all 49 slice pairs and K issued cycles for each pair. Eight consecutive jobs in table order form a round, and the last round can be short. Job x belongs to round x div 8.
+
+Each lane c of job x has a read slot slot(x, c) in 0 to 7, distinct within the job. Within one round, two lanes with the same slot and different columns j and j' must have different A-copy row banks, bA(j) ≠ bA(j'). Lanes that read the same column in the same slot share one read.
+
+The generator
+-------------
+
+``model/gen_jobs.py`` writes the table into ``rtl/syrk_jobs_pkg.sv`` and checks it before writing. For every N it works as follows:
+
+#. It lists the number of pairs each group can take (the score sequences of a tournament on n groups) and picks the one with the fewest jobs, then the fewest jobs with idle lanes, then the most even split.
+#. It orients the pairs to match that sequence with an augmenting-path matching.
+#. It builds the column lists and cuts them into jobs.
+#. It colours the lanes of each round with the eight slots by a backtracking search, where lanes of one job and lanes on one bank with different columns must differ.
+#. It checks that every pair is computed exactly once, that the lists start with the own columns, and that no slot has a bank conflict.
+
+The package is plain SystemVerilog. ``job_count(lanes, ng)`` and ``job_entry(lanes, ng, index)`` are case statements, which synthesis turns into a ROM once ``lanes`` is the constant C. Regenerate it whenever the generator changes. A model test fails when the committed package differs from the generator output.
+
+Job counts
+----------
+
+Produced by ``python3 model/gen_jobs.py``. Lane use is the share of lanes that are valid over whole rounds of eight jobs.
+
+===  =================  =================  =================
+N    C = 3              C = 4              C = 6
+     jobs, rounds, use  jobs, rounds, use  jobs, rounds, use
+===  =================  =================  =================
+8    3, 1, 33%          2, 1, 25%          2, 1, 17%
+16   9, 2, 50%          6, 1, 75%          5, 1, 50%
+24   17, 3, 67%         12, 2, 75%         9, 2, 50%
+32   27, 4, 83%         20, 3, 83%         14, 2, 83%
+40   40, 5, 100%        30, 4, 94%         20, 3, 83%
+48   56, 7, 100%        42, 6, 88%         28, 4, 88%
+56   75, 10, 93%        56, 7, 100%        38, 5, 93%
+64   96, 12, 100%       72, 9, 100%        48, 6, 100%
+===  =================  =================  =================
+
+At N = 64 and C = 6 four groups take five other groups and four take two, which gives 48 jobs with no idle lane. C = 5 cannot give whole jobs at N = 64: no split of the 28 pairs makes every column list a multiple of 5. The best C = 5 table has 58 jobs in eight rounds, with 90% of the lanes busy, which keeps throughput below the 85% target. C = 5 is therefore not a permitted value.
+
+Operand stream and loading
+==========================
+
+Beat b of a panel carries A[i][4q' … 4q' + 3] with i = b div (K/4) and q' = b mod (K/4). Element q (0 to 3) is ``op_data[64q+63:64q]``. A panel has N · K/4 beats, and the count from N and K always governs. ``op_last`` must be 1 on exactly the last beat, and a mismatch sets the sticky STATUS.FRAME_ERR. N, K and TILE_EN are captured at the first accepted beat of a panel and travel with it to its ``res_last``.
+
+The slicer registers the inputs at the west edge and holds each row in a 12-beat delay line while it finds E_i and F_i. Four converters then turn four elements a cycle into slices. Eight elements of one row (one k group) complete every second cycle, and the slicer writes their seven slice words into the A copy at once.
+
+When the eight rows of a row group are in the A copy, the transposer reads eight A-copy words (one slice and k group, eight rows) in one cycle, transposes the 8 × 8 bytes and writes eight T-copy words, while the next group loads. The slicer writes at most every second cycle, so the transposer has at least half of the cycles and needs 7 · K/8 of them for a group. Slicer writes and transposer reads never use the A copy in the same cycle.
+
+Bank maps
+=========
+
+Both maps are implemented once in the RTL package ``syrk_pkg`` and once in the model.
+
+A-copy word (i, s, kg) holds σ_s(A[i][8kg + r]) in byte r (bits 8r + 7 to 8r), r = 0 to 7:
+
+    p = 7 · kg + s,   bank = (bA(i) + p) mod 12,   address = 4 · i + (p div 12)
+
+with bA(i) = i mod 12 for i < 60 and bA(60), bA(61), bA(62), bA(63) = 0, 6, 1, 7. The four exceptions keep every bank at 224 words or fewer at N = 64, K = 48. With i mod 12 for every row, four banks would hold 231 words.
+
+T-copy word (I, s, k) holds σ_s(A[8I + r][k]) in byte r:
+
+    q = s · K + k,   bank = (I + q) mod 12,   address = 28 · I + (q div 12)
+
+For every N, K and C, ``python3 model/syrk_model.py`` checks that:
+
+* each map is one-to-one and every bank of each copy holds at most 224 words (a full panel has 2,688 words a copy, exactly 224 a bank),
+* the seven words of one slicer write land in seven different banks,
+* the eight reads and the eight writes of one transposer cycle land in eight different banks,
+* the row reads of all groups at one (s, k) land in different banks,
+* the column reads of every slot of every round and sub-round (8, 2 and 1 enabled tiles) land in different banks.
+
+A bank is therefore never asked for two words in one cycle. An assertion in ``syrk_banks`` checks the same at run time.
+
+Schedule and pipeline
+=====================
+
+Rounds and sub-rounds
+---------------------
+
+A round is run in sub-rounds. Each sub-round takes the next E jobs of the round, where E is the number of enabled tiles, and gives them to the enabled tiles in ascending tile order. With all eight tiles enabled a sub-round is a round. The order of jobs, and so of results, is the table order whatever TILE_EN holds. All active tiles run the same segment order in lockstep, so tiles on one row group share a T-copy read and a stall stops every tile.
+
+A job runs the seven segments in order, and each pair is issued for K cycles, k = 0 to K − 1. A job lasts 49 · K issued cycles.
+
+Issue windows and slots
+-----------------------
+
+Only issued cycles count. A stall issues nothing, and a bubble with valid 0 travels down the pipeline. A window g is eight consecutive issued cycles with k mod 8 = 0 to 7, that is one k group of one pair. g counts on across pairs, jobs and sub-rounds, and the lane-buffer half in use is g mod 2.
+
+In window cycle w of window g, every active lane whose slot is w reads the A-copy word for window g + 1 (its column j, that window's t and kg) into lane-buffer half (g + 1) mod 2. In the last window of a sub-round these reads are made for the lanes of the next sub-round, with their own slots. The first sub-round of a panel has one prologue window of eight issued cycles without products. Every issued cycle reads T-copy word (I, s, k) once for each distinct row group I among the active tiles.
+
+Pipeline
+--------
+
+Counted in ``clk`` edges from the issue cycle:
+
+====  ===================================================================
+Edge  Register
+====  ===================================================================
+1     bank address and control
+2     SRAM access edge
+3     bank output register
+4     crossbar register, which drives the tile ports
+5     tile input register (``row_q``, or the lane buffer on the column port)
+6     operand register
+7     product register
+8     accumulate
+9     drain copy
+====  ===================================================================
+
+A bank read therefore reaches the product register six edges after the SRAM access edge on both ports, without contention. The accumulate stage, an int32 add with the 8-bit shift multiplexer, completes in one cycle.
+
+Stall rule
+----------
+
+A cycle with ``ctl_copy`` = 1 (the last cycle of a segment) is issued only when no earlier segment copy is still waiting to be drained. The scheduler counts copies pushed minus drains completed, as reported by the FP unit.
+
+A panel's compute ends after the last issued cycle of its last sub-round plus the read pipeline. The banks are then free and the next panel may start loading (``op_ready`` goes high). The drains, scaling and output of the last sub-round overlap the next load.
+
+Tile
+====
+
+The tile multiplies the eight rows of one row group by C columns. In each cycle it takes one T-copy word on ``row_data`` (eight rows at one k and one slice), used by every lane, and at most one A-copy word on ``col_data`` with a lane number, which loads half of that lane's 2 × 64-bit buffer. A lane word for window g + 1 is written during window g into the half not in use. ``ctl_*`` and ``row_data`` in one cycle refer to the same k.
+
+Inside the tile the stages are the input register (``row_q`` and ``ctl_q``, with the lane buffer as the column input register), the operand register (a[r] = row byte r, b[c] = byte ``kbyte`` of lane c's half ``half``), the product register (8 × 8 signed radix-4 Booth with compression), the accumulator and the drain copy. The drain copy takes all accumulators one cycle after the last accumulate of a segment, and the array goes on with the next segment while the drain moves out.
+
+The drain has three chains. Chain l holds the values e = l, l + 3, l + 6 and so on, where e = r · C + c, and every accepted beat shifts each chain by one. A drain pass is ceil(8C/3) beats, 16 at C = 6. The tile has one set of drain registers. With one set the tiles wait up to 80 cycles a job at K = 48, for the drain of {0, 1} during the short segment {12}. A second set would remove these 480 stall cycles of a full panel (about 3% of its period) but costs 1,536 flops a tile, a quarter of the tile flops, so it is not built.
+
+Two assertions in the tile RTL check that both ports reach the product register in two edges and that the accumulate completes in one cycle. The tile has 12 scan chains and gates its register banks through ``syrk_clock_gate``. The ports are listed in the Surcova-SYRK Interface, section Tile ports.
+
+FP64 unit and mirror
+====================
+
+At each segment copy the scheduler pushes a descriptor to the FP unit: sigma, the panel id, ng, the active tiles, the job index of each tile and whether this is the last sub-round of the panel. The FP unit drains the active tiles in ascending tile order, ceil(8C/3) beats each. Its three lanes each convert one int32 exactly, weight it by w_sigma, read the stored partial (sigma > 0), add with RNE and write back. At sigma = 6 it also applies the final scaling and the NaN rule, using the row exponent table of the descriptor's panel, and writes the final result back. It reports each finished pass to the scheduler (``seg_drained``).
+
+Value e (0 to 8C − 1) of tile T is kept in partial memory e mod 3 at address 16T + (e div 3). An update of an address never starts before the previous update of that address has been written. The row exponents and flags are kept in two 64-entry tables, one for each panel selected by the panel id bit, so a new panel can load while the last round of the previous one is still being scaled.
+
+After a sigma = 6 pass the FP unit hands the descriptor to the mirror. It does not start the next sigma = 0 pass while the mirror still has final results unread, so a long stall of the result stream stops the tiles and loses nothing. The mirror reads the partial memories three values a cycle through a read port of the FP unit and packs them four a beat. For each active tile, in ascending tile order (which is table order), it sends:
+
+#. the sub-block by rows, r = 0 to 7, valid lanes c ascending, C[8I + r][j_c],
+#. for each valid lane c whose column lies outside group I (j_c div 8 ≠ I), in lane order, the eight values C[j_c][8I + r] for r = 0 to 7, two beats a lane.
+
+The transposed columns pass through the two ``fakeregfile_64x64`` buffers, used alternately by sub-block. ``res_last`` is set on the last beat of the panel. The exact position of every result is given in the Surcova-SYRK Interface, section Result stream order.
+
+Registers
+=========
+
+The AHB-Lite slave on ``hclk`` holds eight 32-bit registers. The full map is in the Surcova-SYRK Interface, section Registers.
+
+======  ===========  ======================================================
+Offset  Name         Use
+======  ===========  ======================================================
+0x00    ID           identifies the engine and gives C
+0x04    SIZE         N and K of the next panel
+0x08    TILE_EN      enabled tiles for the next panel
+0x0C    STATUS       busy, sticky errors, configuration and BIST state
+0x10    IRQ_ENABLE   interrupt enables
+0x14    IRQ_STATUS   interrupt causes, write 1 to clear
+0x18    PANELS       count of panels whose ``res_last`` has been sent
+0x1C    BIST_RESULT  fail bit for each macro
+======  ===========  ======================================================
+
+Clocks, resets and modes
+========================
+
+Resets
+------
+
+Each of the three clocks has its own active-low reset: ``rst_n`` for ``clk``, ``hresetn`` for ``hclk`` and ``trst_n`` for ``tck``. Each is asserted asynchronously into a two-flop reset synchronizer (``syrk_reset_sync``) in its own domain and released synchronously. Every other flop uses the synchronized reset as a synchronous reset, because ASAP7 scan flops have no reset pin. In ``test_mode`` the synchronizers are bypassed and the reset pin drives the synchronized net.
+
+The clock gates of the tiles and register banks are enabled while the core reset is asserted. You must keep all three clocks running during any reset, because a flop behind a stopped or gated clock does not see a synchronous reset.
+
+Crossings
+---------
+
+Configuration crosses from ``hclk`` to ``clk`` as one bundle {NG, KG, TILE_EN} with a toggle handshake, so the core takes either all old or all new values. Status crosses from ``clk`` to ``hclk`` the same way, as events and values. A TAP request to start the BIST crosses from ``tck`` to ``clk`` with a toggle handshake, and BIST done and fail cross back (done synchronized, the fail bits stable while done is set). A core-in-reset flag is synchronized into ``hclk``, and while it is set every AHB access except one to ID is answered with an ERROR response.
+
+A reset of one domain must not clear the live handshake flops of another domain asynchronously, because that could invent or repeat a request. Instead each domain receives the resets of the other domains through its own ``syrk_reset_sync`` (two stages, assertion and release both synchronized) and clears its own end of every handshake synchronously. Toggle synchronizers have four stages. A reset assertion reaches the other domain after at most three of its edges (one edge can be lost to metastability) and clears that end at the fourth, while a toggle changed by the reset needs at least four edges to pass the four stages. The clear therefore always arrives first.
+
+After either ``rst_n`` or ``hresetn`` ends, the AHB side sends all configuration registers to the core again. The core holds ``op_ready`` low for a new panel until it has received them (STATUS.CFG_PENDING reads 1 until then).
+
+Minimum reset length
+--------------------
+
+A reset must stay low long enough for its own domain to clear and for each other domain to see it and clear its end of every handshake before the reset ends. The own domain needs two edges after the asynchronous assertion (the clock gates open, then the flops clear). Each other domain needs four of its edges as derived above. With a margin of two own edges, every reset must be low for at least the longest of the following:
+
+=========  =============  ================  =================  ===================
+Reset      Own clock      Other clocks      Nominal minimum    Shift mode minimum
+=========  =============  ================  =================  ===================
+rst_n      4 clk          4 hclk, 4 tck     80 ns (4 tck)      4 shift clocks
+hresetn    4 hclk         4 clk, 4 tck      80 ns (4 tck)      4 shift clocks
+trst_n     4 tck          4 clk, 4 hclk     80 ns (4 tck)      4 shift clocks
+=========  =============  ================  =================  ===================
+
+With the nominal clocks ``tck`` sets every minimum to 80 ns. The testbench applies each reset at exactly this length.
+
+What each reset does alone
+--------------------------
+
+``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The AHB side keeps its registers, sticky status bits and PANELS, and answers ERROR on every register except ID until the core is out of reset. The TAP keeps its state but clears its end of the BIST handshake, so a BIST start during the core reset is dropped.
+
+``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS, PANELS and ``irq``. The core clears its end of the configuration and status handshakes and drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost.
+
+``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and clears its end of the BIST handshake, and the core clears its own end. A BIST start that has not yet reached the core is lost. A running BIST continues to its end and its result remains readable through STATUS, BIST_RESULT and, after the reset, BIST_STATUS.
+
+What software must do after each reset is given in the Surcova-SYRK Interface, section Resets during a transfer.
+
+Modes
+-----
+
+=======  ====================================  ===========================================
+Mode     Clocks                                Held
+=======  ====================================  ===========================================
+func     clk 714 ps, hclk 1,428 ps, tck 20 ns  test_mode 0, scan_en 0, BIST select 0
+shift    every clock 10 ns                     test_mode 1, scan_en 1
+bist     as func                               BIST select 1, tiles idle
+=======  ====================================  ===========================================
+
+Memory BIST and TAP
+===================
+
+``syrk_mbist`` runs March C− at core speed on all 29 macros in parallel, over 256 addresses: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 2,560 operations, about 1.8 µs. The bus is broadcast to the wrappers (``syrk_sram_sp256``, ``syrk_rf_128``, ``syrk_rf_64``), each of which registers it once, skips addresses beyond the depth of its macro, compares locally and keeps a sticky fail bit. The top may add up to four pipeline stages on the bus, and the controller waits eight cycles at the end before it reports done.
+
+============  ===============================
+Fail bit      Macro
+============  ===============================
+0 to 11       A-copy banks 0 to 11
+12 to 23      T-copy banks 0 to 11
+24 to 26      partial memories, lanes 0 to 2
+27 to 28      mirror buffers 0 and 1
+============  ===============================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and ``tdo`` launched on the falling edge of ``tck``. BIST_START starts the BIST and BIST_STATUS reads its state. A start waits until the engine is idle, and while the BIST runs ``op_ready`` is low. The instructions are listed in the Surcova-SYRK Interface, section TAP.
+
+Power
+=====
+
+Every register bank with an enable is clock gated through ``syrk_clock_gate``, and at least 95% of the flops sit behind a clock gate. ``syrk_clkrst`` gates each tile clock while the tile has no job in the current sub-round and no drain busy, with a margin for the pipeline. With no panel every tile clock is stopped, and with TILE_EN set to two tiles only those two run. A bank chip enable is high only for a write, a BIST access or a read of a word that an active tile uses. SLVT cells are kept to 25% of cells or less.
+
+The targets are: standard-cell idle power at most 15% of full load, and quarter load (two tiles) at most 40% of full load. Both are measured from testbench activity (``+test=idle`` and ``+test=quarter``) on the routed netlist with extracted parasitics.
+
+The IR analysis takes its power from a window of the sustained workload in which every tile computes, with 3.0 mW for each enabled 256 × 64 macro, 2.0 mW for each 1R1W macro and 0.2 mW for each disabled macro.
+
+Test plan
+=========
+
+Scan
+----
+
+Both levels have full scan with chains of at most 600 flops. The tile has 12 chains and the top 20 of its own, and every tile chain has its own top-level ``scan_in`` and ``scan_out`` bit. Lockup latches join the clock domains, clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed in ``test_mode``. A scan shift simulation through every chain and a short four-state simulation, in which no control output is unknown after reset, are run on the netlists.
+
+Simulation
+----------
+
+The reference model and its tests run with ``python3 -m pytest -q model``. ``model/gen_cases.py`` writes the cases in ``tests/cases/`` with expected results from the model, and the self-checking top-level testbench compares every result beat bit for bit. Its runs are:
+
+==================  ==================================================================
+Run                 Purpose
+==================  ==================================================================
++test=workload      two full panels back to back, prints ``FIGURE slice_products_pct``
++test=quarter       one full panel with TILE_EN = 0x03, activity for quarter-load power
++test=idle          no panel, activity for idle power
++test=backpressure  ``res_ready`` held low for thousands of cycles in mid-panel
++test=stalls        random gaps on the operand stream and random ``res_ready``
++test=small         panels at N = 8, 16, 24, 40, 56 and K = 8, 16, 48
++test=special       NaN, infinity, zero and −0 rows, largest and smallest exponents
++test=resets        each reset alone and together, at the minimum length, in mid-traffic,
+                    in every cycle of a crossing, and an access right after each reset
++test=ahb           register access, error responses, W1C and interrupt
++test=bist          March C− on all macros through the TAP and the AHB status
++test=backtoback    four panels of different sizes and row exponents
+==================  ==================================================================
+
+Unit benches check the tile and the crossbar latency and the accumulate assertions.
+
+Sizes and margins
+=================
+
+Figures here are estimates from cell and flop counts, not from synthesis. They set the first floorplan and are replaced by synthesis results.
+
+Flops and cells
+---------------
+
+===============================  ==================  ======
+Tile item at C = 6               Count               Flops
+===============================  ==================  ======
+accumulators                     48 × 32             1,536
+drain registers                  48 × 32             1,536
+product registers                48 × 16             768
+lane buffers                     6 × 2 × 64          768
+operand registers                8 × 8 + 6 × 8       112
+input and control registers      64 + 10             74
+total                                                4,794
+===============================  ==================  ======
+
+The planning figure is 6,000 flops a tile, which leaves room for a carry-save product register and control. One multiply-accumulate unit takes about 560 logic cells (radix-4 Booth with compression, the 32-bit add with its shift multiplexer, and the drain multiplexers) besides its 80 flops. Forty-eight of them with the lane-buffer multiplexers and control give about 36,000 cells a tile. The top holds about 35,000 cells, of which the slicer delay line is 3,072 flops (12 beats of 256 bits) and the transposer 1,024.
+
+Tile outline
+------------
+
+An ASAP7 scan flop (SDFHx1) is 1.35 µm × 0.27 µm, or 0.365 µm². Taking 0.08 µm² as the average of the other cells:
+
+    6,000 × 0.365 + 30,000 × 0.08 = 4,590 µm² of cells
+
+At 68% utilization the tile is 6,750 µm². With a height of 1.4 W this gives W = 69.4 µm and a height of 97.2 µm (360 rows of 0.27 µm).
+
+Die and channels
+----------------
+
+The spine sets the width: about 22 µm for the slicer, 260 µm for six bank pairs (2 × 16.72 µm + 10 µm each) and about 48 µm for the FP lanes, the five 1R1W macros in two columns of 8.36 µm and their pin channel. With 5 µm at each edge the die is about 340 µm wide. The height is 2 × 97.2 µm of tiles, 120 µm of spine (two bank rows of 42 µm and a 36 µm strip), two 12 µm channels and the same 5 µm edges, 348 µm. The die is therefore about 340 µm wide and 350 µm high. The outline is fixed from the first trial synthesis of the tile.
+
+A 12 µm channel holds about 250 routing tracks on each of M4 and M5 at their 48 nm pitch. About 60 AHB and test signals run through one channel between the south tiles, and the roughly 270 signals of a tile cross the spine channel at right angles.
+
+Banks
+-----
+
+A full panel (N = 64, K = 48) needs 64 × 6 × 7 = 2,688 A-copy words and 8 × 48 × 7 = 2,688 T-copy words, which is 224 words in each bank of 256 (87.5%). The partial memories hold 8 tiles × 16 = 128 words each at C = 6, their full depth.
+
+Timing budgets
+--------------
+
+The operand stream takes 65% of the 714 ps period outside the block. Inside there are 35% · 714 = 250 ps less 21 ps of uncertainty, about 230 ps from the pin to the first flop. So the inputs are registered at the west edge and ``op_ready`` comes straight from a flop. The result stream has 55% inside (372 ps after uncertainty), the AHB 60% of 1,428 ps and the TAP inputs 50% of 20 ns. ``tdo`` is launched on the falling edge and has 25% of the period outside, which leaves a quarter period inside.
+
+The SRAM model gives 218 ps from the clock to read data and 50 ps of setup at the typical corner only. With a 10% derate these are 240 ps and 55 ps. The bank output register sits in the pin channel, so the read path has 714 − 21 − 240 = 453 ps for the wire and the flop setup. These figures rest on a typical-only SRAM model and are estimates.
+
+IR drop
+-------
+
+The limit of 3% at 1.25 times peak power is 2.4% at peak, because the static drop scales with current. It is shared as 0.4% inside a tile and 2.0% in the top. At 0.7 V these are 2.8 mV and 14 mV.
+
+Throughput
+----------
+
+Throughput is the number of slice products counted, where both operands are real elements, as a share of 64 · C a cycle, for panels sent back to back and measured from one panel's first operand beat to the next. The target is at least 85% at N = 64, K = 48.
+
+The estimate from ``python3 model/syrk_model.py`` (eight tiles, 4 cycles of FP-unit latency, 3 cycles of read pipeline) is:
+
+===  ===  =======  =====  ====  ======  =====
+N    K    Compute  Stall  Load  Period  Use
+===  ===  =======  =====  ====  ======  =====
+64   48   14,627   504    830   15,457  91.3%
+64   32   10,235   816    556   10,791  87.2%
+64   16   7,683    2,968  282   7,965   59.1%
+64   8    7,463    5,100  145   7,608   30.9%
+56   48   12,159   388    734   12,893  85.1%
+32   48   4,851    136    446   5,297   74.0%
+===  ===  =======  =====  ====  ======  =====
+
+Compute includes the stall. At N = 64, K = 48 it is six rounds of 49 · 48 cycles (14,112), the prologue window and 504 stall cycles (80 a round for the {0, 1} drain and 4 of latency for each pass). The load is 768 beats, 12 for the delay line, 42 for the last transposer group and some pipeline. Smaller K gives a lower figure because the drains and the result output do not shrink with K. At the same size C = 3 gives 96.3% and C = 4 gives 94.5%.

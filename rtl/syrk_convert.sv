@@ -1,0 +1,105 @@
+// FP64 element to int8 slices
+
+module syrk_convert (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_enable,
+  input  logic            valid,
+  input  logic [63:0]     element,
+  input  logic [10:0]     row_exponent,
+  output logic [6:0][7:0] slices
+);
+
+  // Adds 128 to every digit, so the balanced digits become plain bytes with the top bit flipped
+  localparam logic [55:0] DIGIT_OFFSET = 56'h80_8080_8080_8080;
+
+  // Decode stage
+  logic [10:0] field;
+  logic [10:0] exponent;
+  logic [52:0] mantissa;
+  logic [10:0] distance;
+  logic [5:0]  shift;
+
+  // Shift stage
+  logic        valid_decode;
+  logic        sign_decode;
+  logic [52:0] mantissa_decode;
+  logic [5:0]  shift_decode;
+  logic        decode_clock;
+  logic [108:0] shifted;
+  logic [53:0] truncated;
+  logic        guard;
+  logic        sticky;
+
+  // Round stage
+  logic        sign_round;
+  logic [53:0] truncated_round;
+  logic        round_up_round;
+  logic        round_clock;
+  logic [55:0] magnitude;
+  logic [55:0] biased;
+
+  // Decode the element
+  assign field = element[62:52];
+  assign exponent = (field == 11'd0) ? 11'd1 : field;
+
+  // Convert infinity and NaN to zero
+  assign mantissa = (field == 11'h7FF) ? 53'd0 : {field != 11'd0, element[51:0]};
+
+  // Find the right shift of the doubled mantissa
+  // Any distance above 55 leaves nothing at or above the half, so it is clamped there.
+  assign distance = row_exponent - exponent;
+  assign shift = (distance > 11'd55) ? 6'd55 : distance[5:0];
+
+  syrk_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (test_enable),
+    .gated_clk   (decode_clock)
+  );
+
+  always_ff @(posedge decode_clock) begin
+    sign_decode <= element[63];
+    mantissa_decode <= mantissa;
+    shift_decode <= shift;
+  end
+
+  // Shift right, keeping the guard and sticky bits
+  assign shifted = {mantissa_decode, 1'b0, 55'd0} >> shift_decode;
+  assign truncated = shifted[108:55];
+  assign guard = shifted[54];
+  assign sticky = |shifted[53:0];
+
+  syrk_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (valid_decode),
+    .test_enable (test_enable),
+    .gated_clk   (round_clock)
+  );
+
+  always_ff @(posedge round_clock) begin
+    sign_round <= sign_decode;
+    truncated_round <= truncated;
+    round_up_round <= guard && (sticky || truncated[0]);
+  end
+
+  // Round, apply the sign and offset the digits in one add
+  // The carry-in is the round bit, inverted for a negative value to complete the two's complement.
+  assign magnitude = {2'b00, truncated_round} ^ {56{sign_round}};
+  assign biased = DIGIT_OFFSET + magnitude + 56'(sign_round ^ round_up_round);
+
+  // Read the slices, most significant first
+  for (genvar s = 0; s < 7; s++) begin : g_slice
+    assign slices[s] = biased[8*(6-s) +: 8] ^ 8'h80;
+  end
+
+  // Track the decode stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_decode <= 1'b0;
+    end else begin
+      valid_decode <= valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,269 @@
+======================
+Surcova-SYRK Interface
+======================
+
+This document gives what you see at the ports and registers of ``syrk_top`` and ``syrk_tile``, in enough detail to verify the engine from outside. The design itself is described in the Surcova-SYRK Specification. C is the lanes parameter of both levels (3, 4 or 6, planned 6).
+
+Top-level ports
+===============
+
+All inputs are sampled on the rising edge of the clock given, and all outputs come from flops, except ``tdo``, which is launched on the falling edge of ``tck``.
+
+=============  ===  =====  ==========  =======================================================
+Port           Dir  Width  Clock       Description
+=============  ===  =====  ==========  =======================================================
+clk            in   1                  core clock, 714 ps
+rst_n          in   1      async       core reset, active low
+hclk           in   1                  fabric clock, 1,428 ps
+hresetn        in   1      async       fabric reset, active low
+tck            in   1                  test clock, 20 ns
+trst_n         in   1      async       TAP reset, active low
+tms            in   1      tck         TAP mode select
+tdi            in   1      tck         TAP data in
+tdo            out  1      tck (fall)  TAP data out
+op_valid       in   1      clk         operand beat valid
+op_ready       out  1      clk         engine takes a beat
+op_data        in   256    clk         four binary64 elements, element q in bits 64q+63 to 64q
+op_last        in   1      clk         last beat of the panel
+res_valid      out  1      clk         result beat valid
+res_ready      in   1      clk         receiver takes a beat
+res_data       out  256    clk         four binary64 results, element q in bits 64q+63 to 64q
+res_last       out  1      clk         last result beat of the panel
+ahb_hsel       in   1      hclk        AHB-Lite slave select
+ahb_haddr      in   8      hclk        byte address
+ahb_htrans     in   2      hclk        transfer type
+ahb_hwrite     in   1      hclk        write
+ahb_hsize      in   3      hclk        transfer size, only 3'b010 (word) is accepted
+ahb_hwdata     in   32     hclk        write data
+ahb_hready     in   1      hclk        previous transfer complete on the bus
+ahb_hreadyout  out  1      hclk        this slave ready
+ahb_hrdata     out  32     hclk        read data
+ahb_hresp      out  1      hclk        ERROR response when 1
+irq            out  1      hclk        interrupt, active high
+test_mode      in   1      static      test mode (bypasses the reset synchronizers)
+scan_en        in   1      shift       scan shift enable
+scan_in        in   116    shift       scan chain inputs
+scan_out       out  116    shift       scan chain outputs
+=============  ===  =====  ==========  =======================================================
+
+Scan bits 0 to 19 are the top's own chains. Bit 20 + 12T + c is chain c of tile T.
+
+Tile ports
+==========
+
+``syrk_tile`` captures every input directly in a flop and drives every output from a flop. ``rst_n`` is the synchronized core reset, used as a synchronous reset, and ``clk`` is the tile's gated clock.
+
+============  =====  =====  ==================================================================
+Port          Dir    Width  Description
+============  =====  =====  ==================================================================
+clk           in     1      tile clock, gated at the top
+rst_n         in     1      core reset, synchronized at the top, active low
+row_data      in     64     T-copy word, byte r is the slice of row r at this k
+col_valid     in     1      write ``col_data`` into a lane buffer
+col_lane      in     3      lane c
+col_half      in     1      lane buffer half to write
+col_data      in     64     A-copy word, byte r is k offset r
+ctl_valid     in     1      this cycle carries a product (``row_data`` valid)
+ctl_kbyte     in     3      k mod 8, the byte of the lane word to use
+ctl_half      in     1      lane buffer half in use
+ctl_first     in     1      first product of a segment, acc = product
+ctl_shift     in     1      first product of the second diagonal, acc = (acc << 8) + product
+ctl_copy      in     1      last product of a segment, copy the accumulators to the drain
+drn_valid     out    1      drain registers hold values not yet sent
+drn_ready     in     1      FP unit takes a drain beat (transfer = drn_valid and drn_ready)
+drn_data      out    96     three int32, bits 32l+31 to 32l hold value e = 3m + l of beat m
+scan_en       in     1      scan shift enable
+test_mode     in     1      test mode
+scan_in       in     12     scan chain inputs
+scan_out      out    12     scan chain outputs
+============  =====  =====  ==================================================================
+
+A drain pass has ceil(8C/3) beats (m = 0 to ceil(8C/3) − 1), and the values past 8C − 1 in the last beat are 0. Value e is row r = e div C, lane c = e mod C.
+
+Operand stream
+==============
+
+A beat is transferred on a rising edge of ``clk`` where ``op_valid`` and ``op_ready`` are both 1. You need not hold ``op_valid`` until it is taken.
+
+Beat b of a panel carries A[i][4q' … 4q' + 3] with i = b div (K/4) and q' = b mod (K/4), element q (0 to 3) in ``op_data[64q+63:64q]``. A panel has N · K/4 beats, where N and K come from SIZE as the core holds it when the panel's first beat is accepted. Set ``op_last`` on the last beat. If ``op_last`` comes early, comes late or is missing, STATUS.FRAME_ERR is set and the beat count still decides where the panel ends.
+
+``op_ready`` is low:
+
+* while the core is in reset (forced low asynchronously),
+* after either reset until the core has received the configuration (STATUS.CFG_PENDING = 0),
+* while the BIST waits or runs,
+* while the previous panel still computes, until its last issued cycle has left the banks.
+
+The next panel can load while the previous one is still draining and sending results.
+
+Result stream
+=============
+
+A beat is transferred on a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_data`` and ``res_last`` hold. You can hold ``res_ready`` low for any time, and the engine stops without losing results. A panel has N²/4 result beats, and ``res_last`` is 1 on its last beat.
+
+Result stream order
+-------------------
+
+The order depends on N and C only. K and TILE_EN do not change it. Take the job table for N and C, ``job_entry(C, N/8 − 1, x)`` for x = 0 to ``job_count(C, N/8 − 1)`` − 1. For job x with row group I:
+
+* v_x is the number of valid lanes (the valid lanes are lanes 0 to v_x − 1),
+* j_c is the column of lane c,
+* the outside lanes are the valid lanes with j_c div 8 ≠ I, and m numbers them from 0 in lane order,
+* o_x is the number of outside lanes,
+* base_x = 8 · Σ (v_y + o_y) over y < x.
+
+Value index n counts the results of a panel from 0. Then
+
+================================  ===================================
+Result                            Value index n
+================================  ===================================
+C[8I + r][j_c], valid lane c      base_x + v_x · r + c
+C[j_c][8I + r], outside lane m    base_x + 8 · v_x + 8m + r
+================================  ===================================
+
+for r = 0 to 7. The value is in beat n div 4 of the panel, as element n mod 4 (``res_data[64q+63:64q]`` with q = n mod 4). Every element of C appears exactly once. Each job contributes 2 · v_x + 2 · o_x beats, so sub-blocks and transposed columns always start on a beat boundary.
+
+Example at N = 16, K = 8, C = 6
+-------------------------------
+
+The job table for N = 16 and C = 6 has five jobs. Group 0 takes the pair {0, 1}.
+
+===  =====  ============================  =====  =====  =================  ==================
+Job  Group  Lanes (columns)               v_x    o_x    Sub-block beats    Transposed beats
+===  =====  ============================  =====  =====  =================  ==================
+0    0      0, 1, 2, 3, 4, 5              6      0      0 to 11            none
+1    0      6, 7, 8, 9, 10, 11            6      4      12 to 23           24 to 31
+2    0      12, 13, 14, 15, two idle      4      4      32 to 39           40 to 47
+3    1      8, 9, 10, 11, 12, 13          6      0      48 to 59           none
+4    1      14, 15, four idle             2      0      60 to 63           none
+===  =====  ============================  =====  =====  =================  ==================
+
+Some beats in full, element 0 first:
+
+====  ===============================================
+Beat  Elements 0 to 3
+====  ===============================================
+0     C[0][0], C[0][1], C[0][2], C[0][3]
+1     C[0][4], C[0][5], C[1][0], C[1][1]
+12    C[0][6], C[0][7], C[0][8], C[0][9]
+24    C[8][0], C[8][1], C[8][2], C[8][3]
+25    C[8][4], C[8][5], C[8][6], C[8][7]
+31    C[11][4], C[11][5], C[11][6], C[11][7]
+32    C[0][12], C[0][13], C[0][14], C[0][15]
+40    C[12][0], C[12][1], C[12][2], C[12][3]
+60    C[8][14], C[8][15], C[9][14], C[9][15]
+63    C[14][14], C[14][15], C[15][14], C[15][15]
+====  ===============================================
+
+``model/syrk_model.py`` gives the same list (``stream_positions``), and ``model/gen_cases.py`` writes the expected beats in this order.
+
+Registers
+=========
+
+The AHB-Lite slave takes 32-bit word accesses only. A transfer of another size, an address that is not word aligned or an address above 0x1C gets a two-cycle ERROR response. While the core is in reset, every access except one to ID gets ERROR. A write to a read-only register is ignored with an OKAY response.
+
+======  ===========  =======  ===========  ==============================================================
+Offset  Name         Access   Reset        Fields
+======  ===========  =======  ===========  ==============================================================
+0x00    ID           RO       0x5359_01xx  [31:16] 0x5359, [15:8] version 0x01, [7:0] C
+0x04    SIZE         RW       0x0000_0507  [2:0] NG = N/8 − 1, [10:8] KG = K/8 − 1
+0x08    TILE_EN      RW       0x0000_00FF  [7:0] one bit for each tile
+0x0C    STATUS       RO, W1C  0x0000_0000  see below
+0x10    IRQ_ENABLE   RW       0x0000_0000  [0] panel done, [1] NaN seen, [2] error, [3] BIST done
+0x14    IRQ_STATUS   W1C      0x0000_0000  same bits as IRQ_ENABLE
+0x18    PANELS       RO       0x0000_0000  [15:0] panels whose ``res_last`` has been sent, wraps
+0x1C    BIST_RESULT  RO       0x0000_0000  [28:0] fail bit for each macro of the last BIST run
+======  ===========  =======  ===========  ==============================================================
+
+A write to SIZE with KG above 5, or to TILE_EN with 0, is ignored and sets STATUS.CFG_ERR. A write to SIZE or TILE_EN while an earlier configuration transfer is still pending holds ``ahb_hreadyout`` low until that transfer is done.
+
+=====  ============  ======  ==================================================================
+Bit    Name          Access  Meaning
+=====  ============  ======  ==================================================================
+0      BUSY          RO      a panel is between its first accepted beat and its ``res_last``
+1      NAN_SEEN      W1C     a panel had a row with a NaN or an infinity
+2      FRAME_ERR     W1C     ``op_last`` did not match the beat count
+3      CFG_ERR       W1C     a write to SIZE or TILE_EN was ignored
+4      CFG_PENDING   RO      the configuration has not yet reached the core
+8      BIST_DONE     RO      the last BIST run has finished
+9      BIST_FAIL     RO      BIST_DONE and at least one fail bit set
+10     BIST_RUNNING  RO      a BIST run waits for idle or runs
+=====  ============  ======  ==================================================================
+
+``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, from a flop. The IRQ_STATUS error bit is set by FRAME_ERR and by CFG_ERR events.
+
+BIST_RESULT bit 0 to 11 are the A-copy banks, 12 to 23 the T-copy banks, 24 to 26 the partial memories of lanes 0 to 2, and 27 and 28 the mirror buffers. They are cleared when a run starts and are valid while BIST_DONE is 1.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001. IDCODE is selected after reset. Codes not listed select BYPASS.
+
+====  ===========  ===================================================================
+IR    Name         Data register
+====  ===========  ===================================================================
+0001  IDCODE       32 bits, 0x1059_A001
+1000  BIST_START   1 bit, Update-DR with 1 starts March C−
+1001  BIST_STATUS  32 bits captured, [28:0] fail bits (0 unless done), [29] done, [30] running
+1111  BYPASS       1 bit
+====  ===========  ===================================================================
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two words asked of one bank in a cycle
+     - Cannot happen. The bank maps and the job table rule it out, the model checks it for every N, K and C, and ``syrk_banks`` asserts it.
+   * - STATUS or IRQ_STATUS W1C write in the cycle a new event arrives
+     - The event wins and the bit stays 1.
+   * - Read of STATUS, PANELS or BIST_RESULT while the core updates it
+     - The order is free. The read returns the value before or after the update, never a mix within one status transfer.
+   * - SIZE or TILE_EN written during a panel
+     - The panel keeps the N, K and TILE_EN captured at its first accepted beat. The new values take effect at the next panel's first beat.
+   * - Configuration still pending when a panel's first beat is accepted
+     - The order is free. The panel takes either all old or all new values of SIZE and TILE_EN, never a mix. Wait for CFG_PENDING = 0 to be sure.
+   * - Second write to SIZE or TILE_EN before the first has reached the core
+     - The write waits with ``ahb_hreadyout`` low until the first has reached the core.
+   * - BIST start while a panel is in progress
+     - The start waits until the engine is idle (no panel between its first beat and its ``res_last``). ``op_ready`` is low from the start on.
+   * - BIST start and a first operand beat in the same cycle
+     - The beat wins if ``op_ready`` was still 1. The BIST then runs after that panel's ``res_last``.
+   * - BIST start while a BIST waits or runs
+     - Ignored.
+   * - AHB access to a core register while the core is in reset
+     - ERROR response. ID still answers.
+
+Resets during a transfer
+========================
+
+Each reset is described alone. All three clocks must keep running during any reset, and the minimum lengths are given in the Surcova-SYRK Specification, section Minimum reset length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 32 30
+
+   * - Reset
+     - Lost
+     - Seen at the other side
+     - What software must do
+   * - rst_n
+     - The panel in progress and its results not yet sent, a running BIST and its result, BUSY, PANELS and the BIST state.
+     - ``op_ready`` falls at once and ``res_valid`` at the next ``clk`` edge, so a result panel can end without ``res_last``. AHB accesses except ID get ERROR. A BIST start is dropped.
+     - Wait until accesses to STATUS no longer get ERROR and CFG_PENDING is 0. Send the interrupted panel again from its first beat and drop its partial results. Start the BIST again if it was running.
+   * - hresetn
+     - All AHB registers, the sticky bits, IRQ_STATUS and the events raised during the reset.
+     - The core keeps computing and sending the panel in progress. ``op_ready`` stays low for a new panel until the reset values have reached the core.
+     - Write SIZE, TILE_EN and IRQ_ENABLE again. Expect ``op_ready`` only after the core has the configuration (CFG_PENDING = 0).
+   * - trst_n
+     - The TAP state and instruction.
+     - Nothing. A running BIST continues and a start already sent goes ahead.
+     - Select BIST_STATUS again to read the result.
+
+An AHB access in the first ``hclk`` cycle after ``hresetn`` ends is answered normally. A read of SIZE returns its reset value, and a write to SIZE or TILE_EN waits until the resent configuration has reached the core. An operand beat offered in the first ``clk`` cycle after ``rst_n`` ends is not taken, because ``op_ready`` stays low until the configuration arrives.

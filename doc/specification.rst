@@ -284,33 +284,38 @@ Crossings
 
 Configuration crosses from ``hclk`` to ``clk`` as one bundle {NG, KG, TILE_EN} with a toggle handshake, so the core takes either all old or all new values. Status crosses from ``clk`` to ``hclk`` the same way, as events and values. A TAP request to start the BIST crosses from ``tck`` to ``clk`` with a toggle handshake, and BIST done and fail cross back (done synchronized, the fail bits stable while done is set). A core-in-reset flag is synchronized into ``hclk``, and while it is set every AHB access except one to ID is answered with an ERROR response.
 
-A reset of one domain must not clear the live handshake flops of another domain asynchronously, because that could invent or repeat a request. Instead each domain receives the resets of the other domains through its own ``syrk_reset_sync`` (two stages, assertion and release both synchronized) and clears its own end of every handshake synchronously. Toggle synchronizers have four stages. A reset assertion reaches the other domain after at most three of its edges (one edge can be lost to metastability) and clears that end at the fourth, while a toggle changed by the reset needs at least four edges to pass the four stages. The clear therefore always arrives first.
+A reset of one domain must not clear the live handshake flops of another domain asynchronously, because that could invent or repeat a request. Each domain therefore receives the resets of the other domains through its own ``syrk_reset_sync`` (two stages, assertion and release both synchronized) and handles its own end of every handshake synchronously, by two rules:
+
+* The sending end clears its toggle when it sees the receiving domain in reset, and holds the toggle through its own reset.
+* The receiving end follows the synchronized toggle in every cycle, and acts on a change only while neither domain is in reset. A change seen during a reset is absorbed.
+
+Toggle synchronizers have four stages, two more than the reset synchronizers. A receiving end therefore always sees a reset begin, and end, before any toggle change that the reset caused reaches it.
 
 After either ``rst_n`` or ``hresetn`` ends, the AHB side sends all configuration registers to the core again. The core holds ``op_ready`` low for a new panel until it has received them (STATUS.CFG_PENDING reads 1 until then).
 
 Minimum reset length
 --------------------
 
-A reset must stay low long enough for its own domain to clear and for each other domain to see it and clear its end of every handshake before the reset ends. The own domain needs two edges after the asynchronous assertion (the clock gates open, then the flops clear). Each other domain needs four of its edges as derived above. With a margin of two own edges, every reset must be low for at least the longest of the following:
+A reset must stay low until its own domain has cleared and until every toggle cleared because of it has passed the four stages on the receiving side, which is still absorbing. The own domain needs two edges after the asynchronous assertion (the clock gates open, then the flops clear), and four with margin. A sending domain needs up to three of its edges to see the reset (one can be lost to metastability) and one more to clear its toggle. The change then needs up to five edges of the receiving clock to pass the four stages and the follow flop.
 
-=========  =============  ================  =================  ===================
-Reset      Own clock      Other clocks      Nominal minimum    Shift mode minimum
-=========  =============  ================  =================  ===================
-rst_n      4 clk          4 hclk, 4 tck     80 ns (4 tck)      4 shift clocks
-hresetn    4 hclk         4 clk, 4 tck      80 ns (4 tck)      4 shift clocks
-trst_n     4 tck          4 clk, 4 hclk     80 ns (4 tck)      4 shift clocks
-=========  =============  ================  =================  ===================
+=========  ==========================================  =================  ===================
+Reset      Longest requirement                         Nominal minimum    Shift mode minimum
+=========  ==========================================  =================  ===================
+rst_n      4 tck + 5 clk (TAP clears the BIST start)   84 ns              9 shift clocks
+hresetn    4 clk + 5 hclk (core clears the status)     10 ns              9 shift clocks
+trst_n     4 tck (own domain)                          80 ns              4 shift clocks
+=========  ==========================================  =================  ===================
 
-With the nominal clocks ``tck`` sets every minimum to 80 ns. The testbench applies each reset at exactly this length.
+The nominal minimum uses the periods of the func mode, and the shift mode minimum uses the 10 ns shift clock with the synchronizers bypassed. The testbench applies each reset at exactly its minimum length.
 
 What each reset does alone
 --------------------------
 
-``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The AHB side keeps its registers, sticky status bits and PANELS, and answers ERROR on every register except ID until the core is out of reset. The TAP keeps its state but clears its end of the BIST handshake, so a BIST start during the core reset is dropped.
+``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. The TAP keeps its state but clears its BIST start toggle, so a BIST start during the core reset is dropped.
 
-``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS, PANELS and ``irq``. The core clears its end of the configuration and status handshakes and drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost.
+``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS and ``irq``. The status values read 0 until the first status transfer after the reset, a few ``hclk`` cycles after it ends, and then show the core values again (PANELS keeps counting in the core). The core drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost.
 
-``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected and clears its end of the BIST handshake, and the core clears its own end. A BIST start that has not yet reached the core is lost. A running BIST continues to its end and its result remains readable through STATUS, BIST_RESULT and, after the reset, BIST_STATUS.
+``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. The BIST start toggle is held, so the reset cannot start a BIST, and a start that has already been sent goes ahead. A running BIST continues to its end and its result remains readable through STATUS, BIST_RESULT and BIST_STATUS.
 
 What software must do after each reset is given in the Surcova-SYRK Interface, section Resets during a transfer.
 

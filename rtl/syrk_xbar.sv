@@ -1,0 +1,141 @@
+// SYRK operand crossbar
+
+module syrk_xbar
+  import syrk_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  input  logic [7:0]              tile_product,
+  input  logic [2:0]              ctl_kbyte,
+  input  logic                    ctl_half,
+  input  logic                    ctl_first,
+  input  logic                    ctl_shift,
+  input  logic                    ctl_copy,
+  input  logic [7:0][3:0]         row_bank,
+  input  logic [7:0]              lane_read,
+  input  logic [7:0][3:0]         lane_bank,
+  input  logic [7:0][2:0]         lane_index,
+  input  logic                    lane_half,
+
+  input  logic [BANKS-1:0][63:0]  a_data,
+  input  logic [BANKS-1:0][63:0]  t_data,
+
+  output logic [7:0][63:0]        tile_row_data,
+  output logic [7:0]              tile_col_valid,
+  output logic [7:0][2:0]         tile_col_lane,
+  output logic [7:0]              tile_col_half,
+  output logic [7:0][63:0]        tile_col_data,
+  output logic [7:0]              tile_ctl_valid,
+  output logic [7:0][2:0]         tile_ctl_kbyte,
+  output logic [7:0]              tile_ctl_half,
+  output logic [7:0]              tile_ctl_first,
+  output logic [7:0]              tile_ctl_shift,
+  output logic [7:0]              tile_ctl_copy
+);
+
+  // Delay the issue cycle to the bank output registers
+  localparam int DELAY = 3;
+
+  logic [DELAY:1][7:0]      product_pipe;
+  logic [DELAY:1][2:0]      kbyte_pipe;
+  logic [DELAY:1]           half_pipe;
+  logic [DELAY:1]           first_pipe;
+  logic [DELAY:1]           shift_pipe;
+  logic [DELAY:1]           copy_pipe;
+  logic [DELAY:1][7:0][3:0] row_bank_pipe;
+  logic [DELAY:1][7:0]      lane_read_pipe;
+  logic [DELAY:1][7:0][3:0] lane_bank_pipe;
+  logic [DELAY:1][7:0][2:0] lane_index_pipe;
+  logic [DELAY:1]           lane_half_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_pipe <= '0;
+      kbyte_pipe <= '0;
+      half_pipe <= '0;
+      first_pipe <= '0;
+      shift_pipe <= '0;
+      copy_pipe <= '0;
+      row_bank_pipe <= '0;
+      lane_read_pipe <= '0;
+      lane_bank_pipe <= '0;
+      lane_index_pipe <= '0;
+      lane_half_pipe <= '0;
+    end else begin
+      product_pipe <= {product_pipe[DELAY-1:1], tile_product};
+      kbyte_pipe <= {kbyte_pipe[DELAY-1:1], ctl_kbyte};
+      half_pipe <= {half_pipe[DELAY-1:1], ctl_half};
+      first_pipe <= {first_pipe[DELAY-1:1], ctl_first};
+      shift_pipe <= {shift_pipe[DELAY-1:1], ctl_shift};
+      copy_pipe <= {copy_pipe[DELAY-1:1], ctl_copy};
+      row_bank_pipe <= {row_bank_pipe[DELAY-1:1], row_bank};
+      lane_read_pipe <= {lane_read_pipe[DELAY-1:1], lane_read};
+      lane_bank_pipe <= {lane_bank_pipe[DELAY-1:1], lane_bank};
+      lane_index_pipe <= {lane_index_pipe[DELAY-1:1], lane_index};
+      lane_half_pipe <= {lane_half_pipe[DELAY-1:1], lane_half};
+    end
+  end
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    logic        row_clock;
+    logic        col_clock;
+    logic [63:0] row_word;
+    logic [63:0] col_word;
+
+    // Register the control of each tile on its own
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tile_ctl_valid[tile] <= 1'b0;
+        tile_ctl_kbyte[tile] <= 3'd0;
+        tile_ctl_half[tile] <= 1'b0;
+        tile_ctl_first[tile] <= 1'b0;
+        tile_ctl_shift[tile] <= 1'b0;
+        tile_ctl_copy[tile] <= 1'b0;
+        tile_col_valid[tile] <= 1'b0;
+        tile_col_lane[tile] <= 3'd0;
+        tile_col_half[tile] <= 1'b0;
+      end else begin
+        tile_ctl_valid[tile] <= product_pipe[DELAY][tile];
+        tile_ctl_kbyte[tile] <= kbyte_pipe[DELAY];
+        tile_ctl_half[tile] <= half_pipe[DELAY];
+        tile_ctl_first[tile] <= first_pipe[DELAY] && product_pipe[DELAY][tile];
+        tile_ctl_shift[tile] <= shift_pipe[DELAY] && product_pipe[DELAY][tile];
+        tile_ctl_copy[tile] <= copy_pipe[DELAY] && product_pipe[DELAY][tile];
+        tile_col_valid[tile] <= lane_read_pipe[DELAY][tile];
+        tile_col_lane[tile] <= lane_index_pipe[DELAY][tile];
+        tile_col_half[tile] <= lane_half_pipe[DELAY];
+      end
+    end
+
+    // Select the T bank of the tile's row group
+    syrk_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (product_pipe[DELAY][tile]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_word <= t_data[row_bank_pipe[DELAY][tile]];
+    end
+
+    assign tile_row_data[tile] = row_word;
+
+    // Select the A bank of the lane read
+    syrk_clock_gate u_col_gate (
+      .clk         (clk),
+      .enable      (lane_read_pipe[DELAY][tile]),
+      .test_enable (scan_en),
+      .gated_clk   (col_clock)
+    );
+
+    always_ff @(posedge col_clock) begin
+      col_word <= a_data[lane_bank_pipe[DELAY][tile]];
+    end
+
+    assign tile_col_data[tile] = col_word;
+  end
+
+endmodule

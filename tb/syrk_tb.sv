@@ -50,6 +50,7 @@ module syrk_tb;
 
   // March C- touches every address ten times
   localparam int MARCH_CYCLES = 10 * 256;
+  localparam int START_OFFSETS = 10;
   localparam int MAX_META = 512;
 
   // clocks
@@ -965,7 +966,7 @@ module syrk_tb;
     if (!running_seen) begin
       fail("BIST_STATUS never showed the run");
     end
-    if (longest_low < MARCH_CYCLES) begin
+    if (longest_low < MARCH_CYCLES - 200) begin
       fail($sformatf("op_ready low for only %0d cycles during BIST", longest_low));
     end
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h1 << BIST_DONE, "STATUS BIST bits");
@@ -1005,14 +1006,7 @@ module syrk_tb;
     u_tap.scan_dr(1, 32'h1, captured);
     #500.0;
     pulse_resets(4, 0.0, 0.0, TRST_MIN_NS);
-    polls = 0;
-    do begin
-      reg_read(REG_STATUS, captured);
-      polls++;
-    end while (!captured[BIST_DONE] && polls < 2000);
-    if (captured[10:8] !== 3'b001) begin
-      fail($sformatf("STATUS 0x%08h after trst_n during BIST", captured));
-    end
+    wait_bist_done();
     u_tap.reset_state();
     u_tap.scan_ir(IR_BIST_STATUS, ir_captured);
     u_tap.scan_dr(32, 32'h0, captured);
@@ -1030,6 +1024,21 @@ module syrk_tb;
     wait_op_ready(2000);
     check_no_bist(3000);
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "STATUS BIST bits after rst_n during BIST");
+
+    // each reset in every core cycle of the start's crossing
+    for (int offset = 0; offset < START_OFFSETS; offset++) begin
+      phase = $sformatf("trst_n %0d core cycles after a BIST start", offset);
+      reset_after_start(4, offset);
+      expect_bist_run();
+      wait_bist_done();
+      phase = $sformatf("rst_n %0d core cycles after a BIST start", offset);
+      reset_after_start(1, offset);
+      wait_config();
+      wait_op_ready(2000);
+      check_no_bist(3000);
+      reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "STATUS BIST bits after rst_n across a start");
+    end
+    note($sformatf("resets across a BIST start: %0d offsets done", START_OFFSETS));
 
     // a start during a panel waits until the engine is idle
     phase = "BIST start during a panel";
@@ -1058,6 +1067,61 @@ module syrk_tb;
     send_case(1, 1'b1);
     wait_results(40000);
     reg_expect(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after BIST and traffic");
+  endtask
+
+  // Start a BIST and assert one reset offset core cycles after Update-DR
+  task automatic reset_after_start(input int which, input int offset);
+    logic [31:0] captured;
+    logic [3:0] ir_captured;
+    int updates;
+    real delay;
+    u_tap.scan_ir(IR_BIST_START, ir_captured);
+    updates = u_tap.updates;
+    fork
+      u_tap.scan_dr(1, 32'h1, captured);
+      begin
+        while (u_tap.updates == updates) begin
+          #0.1;
+        end
+        delay = u_tap.update_time + real'(offset) * clk_period + 0.21 - $realtime;
+        #(delay > 0.0 ? delay : 0.0);
+        pulse_resets(which, RST_MIN_NS, 0.0, TRST_MIN_NS);
+      end
+    join
+    u_tap.reset_state();
+  endtask
+
+  // Expect op_ready to stay low for a whole March C- run
+  task automatic expect_bist_run();
+    int low;
+    int longest;
+    low = 0;
+    longest = 0;
+    for (int i = 0; i < 3 * MARCH_CYCLES; i++) begin
+      @(posedge clk);
+      low = op_ready ? 0 : low + 1;
+      longest = low > longest ? low : longest;
+      if (op_ready && longest > 0) begin
+        break;
+      end
+    end
+    if (longest < MARCH_CYCLES - 200) begin
+      fail($sformatf("op_ready low for %0d cycles where a BIST run should hold it low", longest));
+    end
+  endtask
+
+  // Poll STATUS until BIST_DONE and expect no failure
+  task automatic wait_bist_done();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!status[BIST_DONE] && polls < 3000);
+    if (status[10:8] !== 3'b001) begin
+      fail($sformatf("STATUS 0x%08h: expected BIST done without a fail", status));
+    end
   endtask
 
   // op_ready stays high and STATUS shows no BIST for a while

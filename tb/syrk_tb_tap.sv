@@ -10,6 +10,8 @@ module syrk_tb_tap (
 );
 
   int errors = 0;
+  int updates = 0;
+  realtime update_time = 0.0;
 
   initial begin
     tms = 1'b1;
@@ -58,6 +60,8 @@ module syrk_tb_tap (
 
     // update and return to idle
     step(1'b1, 1'b0, bit_out);
+    update_time = $realtime;
+    updates++;
     step(1'b0, 1'b0, bit_out);
   endtask
 

@@ -1,6 +1,9 @@
 // FP64 scale-and-accumulate unit
 
-module syrk_fpacc #(
+module syrk_fpacc
+  import syrk_pkg::*;
+  import syrk_jobs_pkg::*;
+#(
   parameter int C = 6
 ) (
   input  logic               clk,
@@ -46,15 +49,323 @@ module syrk_fpacc #(
   output logic [2:0]         bist_fail
 );
 
-  // Tie outputs until the datapath lands
-  assign seg_drained     = 1'b0;
-  assign drn_ready       = '0;
-  assign final_push      = 1'b0;
-  assign final_ng        = '0;
-  assign final_tiles     = '0;
-  assign final_job       = '0;
-  assign final_last      = 1'b0;
-  assign final_read_data = '0;
-  assign bist_fail       = '0;
+  localparam int VALUES = 8 * C;
+  localparam int BEATS = (VALUES + 2) / 3;
+  localparam int BEAT_BITS = 4;
+
+  // Edges after the drain transfer at which a beat reads and writes its partial
+  localparam int READ_EDGE = 1;
+  localparam int WRITE_EDGE = 12;
+  localparam int HISTORY = WRITE_EDGE - READ_EDGE - 1;
+  localparam int STAGES = WRITE_EDGE;
+
+  typedef struct packed {
+    logic [2:0]      sigma;
+    logic            panel;
+    logic [2:0]      ng;
+    logic [7:0]      tiles;
+    logic [7:0][6:0] job;
+    logic            last;
+  } descriptor_t;
+
+  // Queue the segment descriptors
+  descriptor_t queue [2];
+  logic [1:0]  queue_count;
+  logic        queue_pop;
+  descriptor_t head;
+
+  assign head = queue[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(seg_push) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop)
+      queue[0] <= queue[1];
+    if (seg_push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop))
+        queue[0] <= '{seg_sigma, seg_panel, seg_ng, seg_tiles, seg_job, seg_last};
+      else
+        queue[1] <= '{seg_sigma, seg_panel, seg_ng, seg_tiles, seg_job, seg_last};
+    end
+  end
+
+  // Pass state
+  logic            pass_active;
+  descriptor_t     pass;
+  logic [2:0]      tile;
+  logic [BEAT_BITS-1:0] beat;
+  logic [7:0]      remaining;
+  logic            finals_pending;
+  logic            transfer;
+  logic            last_beat;
+  logic            pass_end;
+  logic [2:0]      next_tile;
+  logic [2:0]      head_tile;
+  logic [6:0]      stay_address;
+  logic [6:0]      advance_address;
+  logic [2:0]      advance_tile;
+  logic            stay_hazard;
+  logic            advance_hazard;
+  logic            pass_start;
+
+  // Pick the lowest tile of a set
+  function automatic logic [2:0] lowest(input logic [7:0] tiles);
+    lowest = 3'd0;
+    for (int t = 7; t >= 0; t--) begin
+      if (tiles[t])
+        lowest = 3'(t);
+    end
+  endfunction
+
+  assign transfer = |(drn_ready & drn_valid);
+  assign last_beat = beat == BEAT_BITS'(BEATS - 1);
+  assign pass_end = transfer && last_beat && remaining == 8'd0;
+  assign next_tile = lowest(remaining);
+  assign head_tile = lowest(head.tiles);
+  assign pass_start = !pass_active && queue_count != 2'd0 && (head.sigma != 3'd0 || !finals_pending);
+  assign queue_pop = pass_start;
+
+  assign stay_address = {tile, 4'(beat)};
+  assign advance_tile = last_beat ? next_tile : tile;
+  assign advance_address = last_beat ? {next_tile, 4'd0} : {tile, 4'(beat + 1'b1)};
+
+  // Track the pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      finals_pending <= 1'b0;
+      seg_drained <= 1'b0;
+      drn_ready <= 8'd0;
+    end else begin
+      seg_drained <= pass_end;
+
+      if (pass_start) begin
+        pass_active <= 1'b1;
+        if (head.sigma == 3'd6)
+          finals_pending <= 1'b1;
+      end else if (pass_end) begin
+        pass_active <= 1'b0;
+      end
+
+      if (final_done)
+        finals_pending <= 1'b0;
+
+      if (!pass_active || pass_end)
+        drn_ready <= 8'd0;
+      else if (transfer)
+        drn_ready <= advance_hazard ? 8'd0 : 8'(1) << advance_tile;
+      else
+        drn_ready <= stay_hazard ? 8'd0 : 8'(1) << tile;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      pass <= head;
+      tile <= head_tile;
+      remaining <= head.tiles & ~(8'(1) << head_tile);
+      beat <= '0;
+    end else if (transfer) begin
+      if (last_beat) begin
+        tile <= next_tile;
+        remaining <= remaining & ~(8'(1) << next_tile);
+        beat <= '0;
+      end else begin
+        beat <= beat + 1'b1;
+      end
+    end
+  end
+
+  // Hold the descriptor of the last pass for the mirror
+  always_ff @(posedge clk) begin
+    if (pass_start && head.sigma == 3'd6) begin
+      final_ng <= head.ng;
+      final_tiles <= head.tiles;
+      final_job <= head.job;
+      final_last <= head.last;
+    end
+  end
+
+  // Carry each beat down the pipeline
+  logic [STAGES-1:0]      stage_valid;
+  logic [STAGES-1:0][6:0] stage_address;
+  logic [STAGES-1:0][2:0] stage_sigma;
+  logic [STAGES-1:0]      stage_last;
+  logic [4:0][6:0]        stage_job;
+  logic [4:0][2:0]        stage_ng;
+  logic [6:0]             stage_panel;
+  logic [2:0][31:0]       stage_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], transfer};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_address <= {stage_address[STAGES-2:0], stay_address};
+    stage_sigma <= {stage_sigma[STAGES-2:0], pass.sigma};
+    stage_last <= {stage_last[STAGES-2:0], pass_end};
+    stage_job <= {stage_job[3:0], pass.job[tile]};
+    stage_ng <= {stage_ng[3:0], pass.ng};
+    stage_panel <= {stage_panel[5:0], pass.panel};
+    stage_value <= drn_data[tile];
+  end
+
+  // Check the write-back interlock
+  // A beat reads its partial at READ_EDGE and writes it at WRITE_EDGE, so a
+  // beat to the same address is held back until the earlier write has landed.
+  function automatic logic hazard(input logic [6:0] address);
+    hazard = 1'b0;
+    for (int k = 0; k < HISTORY; k++) begin
+      if (stage_valid[k] && stage_address[k] == address)
+        hazard = 1'b1;
+    end
+  endfunction
+
+  assign stay_hazard = hazard(stay_address);
+  assign advance_hazard = hazard(advance_address);
+
+  // Look up the row and column of each lane's value
+  job_t                  entry;
+  logic [2:0][2:0]       value_row;
+  logic [2:0][2:0]       value_lane;
+  logic [2:0][5:0]       row_index;
+  logic [2:0][5:0]       column_index;
+  logic [5:0]            exp_read_panel;
+  logic [5:0][5:0]       exp_read_row;
+  logic [5:0][10:0]      exp_read_exponent;
+  logic [5:0]            exp_read_flag;
+  logic [2:0]            scale_apply;
+  logic [2:0][12:0]      scale_exponent;
+  logic [2:0]            scale_invalid;
+
+  always_ff @(posedge clk) begin
+    entry <= job_entry(C, stage_ng[4], stage_job[4]);
+    for (int l = 0; l < 3; l++) begin
+      value_row[l] <= 3'((3 * int'(stage_address[4][3:0]) + l) / C);
+      value_lane[l] <= 3'((3 * int'(stage_address[4][3:0]) + l) % C);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      row_index[l] <= {entry.group, value_row[l]};
+      column_index[l] <= entry.column[value_lane[l]];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      exp_read_panel[2*l] = stage_panel[6];
+      exp_read_panel[2*l+1] = stage_panel[6];
+      exp_read_row[2*l] = row_index[l];
+      exp_read_row[2*l+1] = column_index[l];
+    end
+  end
+
+  syrk_exp_table #(
+    .PORTS (6)
+  ) u_exp_table (
+    .clk            (clk),
+    .write_enable   (exp_we),
+    .write_panel    (exp_panel),
+    .write_row      (exp_row),
+    .write_exponent (exp_value),
+    .write_flag     (exp_nan),
+    .read_panel     (exp_read_panel),
+    .read_row       (exp_read_row),
+    .read_exponent  (exp_read_exponent),
+    .read_flag      (exp_read_flag)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      scale_apply[l] <= stage_sigma[7] == 3'd6;
+      scale_exponent[l] <= 13'({2'd0, exp_read_exponent[2*l]} + {2'd0, exp_read_exponent[2*l+1]} - 13'd2152);
+      scale_invalid[l] <= exp_read_flag[2*l] || exp_read_flag[2*l+1];
+    end
+  end
+
+  // Read the partials, shared with the mirror once the finals are complete
+  logic             fp_read_enable;
+  logic [6:0]       read_address;
+  logic [2:0][63:0] read_data;
+
+  assign fp_read_enable = stage_valid[0] && stage_sigma[0] != 3'd0;
+  assign read_address = final_read_enable ? final_read_address : stage_address[0];
+  assign final_read_data = read_data;
+
+  // Accumulate three values a cycle
+  logic [2:0][63:0] lane_result;
+  logic [2:0]       write_enable;
+
+  // Skip the missing values of the last beat
+  always_comb begin
+    for (int l = 0; l < 3; l++)
+      write_enable[l] = stage_valid[STAGES-1] && (3 * int'(stage_address[STAGES-1][3:0]) + l) < VALUES;
+  end
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane
+    syrk_fp_lane u_lane (
+      .clk           (clk),
+      .value         (stage_value[l]),
+      .weight        (segment_weight(stage_sigma[0])),
+      .first         (stage_sigma[0] == 3'd0),
+      .partial       (read_data[l]),
+      .final_apply   (scale_apply[l]),
+      .final_scale   (scale_exponent[l]),
+      .final_invalid (scale_invalid[l]),
+      .result        (lane_result[l])
+    );
+
+    syrk_rf_128 u_partial (
+      .clk           (clk),
+      .read_enable   (fp_read_enable || final_read_enable),
+      .read_address  (read_address),
+      .read_data     (read_data[l]),
+      .write_enable  (write_enable[l]),
+      .write_address (stage_address[STAGES-1]),
+      .write_data    (lane_result[l]),
+      .bist_sel      (bist_sel),
+      .bist_ce       (bist_ce),
+      .bist_we       (bist_we),
+      .bist_addr     (bist_addr),
+      .bist_data     (bist_data),
+      .bist_cmp      (bist_cmp),
+      .bist_expect   (bist_expect),
+      .bist_clear    (bist_clear),
+      .bist_fail     (bist_fail[l])
+    );
+  end
+
+  // Hand the finished sub-round to the mirror after its last write
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      final_push <= 1'b0;
+    else
+      final_push <= stage_valid[STAGES-1] && stage_last[STAGES-1] && stage_sigma[STAGES-1] == 3'd6;
+  end
+
+  // Check the protocol
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(final_read_enable && fp_read_enable))
+    else $error("partial memories read by the mirror and the lanes in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    seg_push |-> queue_count != 2'd2 || queue_pop)
+    else $error("segment descriptor pushed into a full queue");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    seg_push |-> seg_tiles != 8'd0)
+    else $error("segment descriptor without tiles");
 
 endmodule

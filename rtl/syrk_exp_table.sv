@@ -1,0 +1,35 @@
+// Row exponent and flag tables
+
+module syrk_exp_table #(
+  parameter int PORTS = 6
+) (
+  input  logic                   clk,
+
+  input  logic                   write_enable,
+  input  logic                   write_panel,
+  input  logic [5:0]             write_row,
+  input  logic [10:0]            write_exponent,
+  input  logic                   write_flag,
+
+  input  logic [PORTS-1:0]       read_panel,
+  input  logic [PORTS-1:0][5:0]  read_row,
+  output logic [PORTS-1:0][10:0] read_exponent,
+  output logic [PORTS-1:0]       read_flag
+);
+
+  logic [11:0] entry [2][64];
+
+  // Write one row of one panel
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      entry[write_panel][write_row] <= {write_flag, write_exponent};
+  end
+
+  // Read registered
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      {read_flag[p], read_exponent[p]} <= entry[read_panel[p]][read_row[p]];
+    end
+  end
+
+endmodule

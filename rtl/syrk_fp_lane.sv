@@ -1,0 +1,50 @@
+// FP64 accumulate lane
+
+module syrk_fp_lane (
+  input  logic               clk,
+  input  logic [31:0]        value,
+  input  logic [6:0]         weight,
+  input  logic               first,
+  input  logic [63:0]        partial,
+  input  logic               final_apply,
+  input  logic signed [12:0] final_scale,
+  input  logic               final_invalid,
+  output logic [63:0]        result
+);
+
+  logic        first_q;
+  logic [63:0] partial_q;
+  logic [63:0] addend;
+  logic [63:0] total;
+
+  // Convert the partial sum
+  syrk_fp_convert u_convert (
+    .clk    (clk),
+    .value  (value),
+    .weight (weight),
+    .result (addend)
+  );
+
+  // Take the stored partial, or zero on the first segment
+  always_ff @(posedge clk) begin
+    first_q <= first;
+    partial_q <= first_q ? 64'd0 : partial;
+  end
+
+  syrk_fp_add u_add (
+    .clk (clk),
+    .a   (addend),
+    .b   (partial_q),
+    .sum (total)
+  );
+
+  syrk_fp_scale u_scale (
+    .clk     (clk),
+    .apply   (final_apply),
+    .value   (total),
+    .scale   (final_scale),
+    .invalid (final_invalid),
+    .result  (result)
+  );
+
+endmodule

@@ -1,0 +1,73 @@
+# Flow library
+
+set level $::env(LEVEL)
+set build_dir build/$level
+set threads $::env(THREADS)
+
+# Read the technology, cells and macros
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+# Open the database of an earlier stage with its constraints
+proc open_stage {stage} {
+  global build_dir level
+  read_kit
+  foreach view [level_views] {
+    read_liberty $view
+  }
+  read_db $build_dir/$stage.odb
+  read_sdc constraints/$level.func.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Tile views that the top reads
+proc level_views {} {
+  global level
+  if {$level ne "syrk_top"} {
+    return {}
+  }
+  return [list build/syrk_tile/abstract/syrk_tile_slow.lib]
+}
+
+# Save a stage and print its figures
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  puts "stage $stage: [stage_figures]"
+}
+
+# Area, utilization and cell count of the block
+proc stage_figures {} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set cell_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![$master isBlock]} {
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
+  set utilization [expr {$core_area > 0 ? 100.0 * $cell_area / $core_area : 0.0}]
+  return [format "cells %d area_um2 %.1f core_um2 %.1f util_pct %.2f" $cells $cell_area $core_area $utilization]
+}
+
+# Print setup and hold slack in ps
+proc report_slack {stage} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set total [sta::total_negative_slack_cmd max]
+  puts [format "timing %s: wns_ps %.1f tns_ps %.1f hold_ps %.1f" $stage \
+    [expr {min(0.0, $setup) * 1e12}] [expr {$total * 1e12}] [expr {$hold * 1e12}]]
+}

@@ -1,0 +1,32 @@
+# Placement stage
+
+source flow/lib/common.tcl
+source flow/$level/setup.tcl
+open_stage pdn
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+
+# Spread the cells with timing in view
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+# Buffer the ports and repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Repair setup with ideal clocks
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_slack place
+report_checks -path_delay max -group_path_count 10 -format end > $build_dir/place_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build_dir/place_paths.txt
+report_design_area
+
+save_stage place
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v

@@ -1,0 +1,34 @@
+# ASAP7 kit files for the flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Cell libraries by corner, every threshold flavour
+VT_TAGS := L R SL
+lib_files = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call lib_files,SS)
+FAST_LIBS := $(call lib_files,FF)
+
+# SRAM macros, which have one typical view for every corner
+MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Cells kept out of every netlist: the platform's congestion cells, flops
+# without a scan twin, and scan flops, which come in by a later swap.
+# FAx1 is barred because its carry arc put the tile's accumulate path
+# 79 ps over the period, against 40 ps without it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* FAx1_*
+CLOCK_GATE := ICGx2_ASAP7_75t_R

@@ -1,0 +1,1 @@
+# Tile changes after placement

@@ -1,0 +1,23 @@
+# Tile settings
+
+# Floorplan
+set core_utilization 0.68
+set aspect_ratio 1.4
+set core_margin 1.08
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 2
+
+# Routing, with the supply brought out on M6
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M5
+set scan_pin_layer M3
+
+# Placement
+set place_density 0.74
+set cell_padding 0
+set setup_margin 0

@@ -4,7 +4,7 @@ module syrk_mbist (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_from_test_rst_n,
-  input  logic        start_toggle,
+  input  logic        start_request,
   input  logic        engine_idle,
   input  logic [28:0] bist_fail,
 
@@ -47,21 +47,22 @@ module syrk_mbist (
   logic        write_operation;
   logic        last_operation;
 
-  // Receive the start toggle from the TAP
+  // Receive the start request from the TAP
   syrk_sync #(.STAGES(4)) u_start_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .data_in  (start_toggle),
+    .data_in  (start_request),
     .data_out (start_sync)
   );
 
-  // Follow the toggle in every cycle. A change seen during either reset is
-  // absorbed, so a reset never starts a run.
+  // Follow the request in every cycle and start on its rising edge. A level
+  // that is already high during either reset is absorbed, so a reset never
+  // starts a run.
   always_ff @(posedge clk) begin
     start_seen <= start_sync;
   end
 
-  assign start_event = rst_n && core_from_test_rst_n && (start_sync != start_seen);
+  assign start_event = rst_n && core_from_test_rst_n && start_sync && !start_seen;
 
   // Describe the current March operation. Elements 0 and 5 have one
   // operation; 1 to 4 read and then write. Writes take the element parity and

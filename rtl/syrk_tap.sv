@@ -3,12 +3,11 @@
 module syrk_tap (
   input  logic        tck,
   input  logic        test_rst_n,
-  input  logic        test_from_core_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
 
-  output logic        bist_start_toggle,
+  output logic        bist_start_request,
   input  logic        bist_done,
   input  logic        bist_running,
   input  logic [28:0] bist_result
@@ -132,14 +131,14 @@ module syrk_tap (
     end
   end
 
-  // Toggle the BIST start. A test reset leaves the toggle alone, so that it
-  // cannot look like a request to the core. Only a core reset clears it,
-  // while the core side ignores the toggle.
+  // Request a BIST run for one tck period after Update-DR. Only a rising
+  // edge counts on the core side, so a test reset, which can only lower the
+  // request, never starts a run, even when tck stops and resumes later.
   always_ff @(posedge tck) begin
-    if (!test_from_core_rst_n) begin
-      bist_start_toggle <= 1'b0;
-    end else if ((state == UPDATE_DR) && select_start && data_shift[0]) begin
-      bist_start_toggle <= ~bist_start_toggle;
+    if (!test_rst_n) begin
+      bist_start_request <= 1'b0;
+    end else begin
+      bist_start_request <= (state == UPDATE_DR) && select_start && data_shift[0];
     end
   end
 

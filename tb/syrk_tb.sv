@@ -396,21 +396,16 @@ module syrk_tb;
 
   // Assert resets together (bit 0 rst_n, bit 1 hresetn, bit 2 trst_n), each for its own length
   task automatic pulse_resets(input int which, input real core_ns, input real fabric_ns, input real test_ns);
-    real longest;
-    longest = 0.0;
     if (which[0]) begin
       rst_n = 1'b0;
       u_source.abort();
       u_sink.flush(1'b1);
-      longest = core_ns;
     end
     if (which[1]) begin
       hresetn = 1'b0;
-      longest = fabric_ns > longest ? fabric_ns : longest;
     end
     if (which[2]) begin
       trst_n = 1'b0;
-      longest = test_ns > longest ? test_ns : longest;
     end
     fork
       if (which[0]) begin

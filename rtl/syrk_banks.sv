@@ -17,10 +17,11 @@ module syrk_banks
   input  logic                    load_done,
   output logic                    load_complete,
 
-  input  logic [7:0]              read_tiles,
+  input  logic [7:0]              row_tiles,
   input  logic [7:0]              row_read,
   input  logic [7:0][3:0]         row_bank,
   input  logic [7:0][7:0]         row_addr,
+  input  logic [7:0]              lane_tiles,
   input  logic [7:0]              lane_read,
   input  logic [7:0][3:0]         lane_bank,
   input  logic [7:0][7:0]         lane_addr,
@@ -334,7 +335,7 @@ module syrk_banks
 
       legal_next = transpose_hit;
       for (int tile = 0; tile < TILES; tile++) begin
-        if (lane_read[tile] && read_tiles[tile] && lane_bank[tile] == 4'(bank)
+        if (lane_read[tile] && lane_tiles[tile] && lane_bank[tile] == 4'(bank)
             && lane_addr[tile] == lane_address && !write_hit && !transpose_hit) begin
           legal_next = 1'b1;
         end
@@ -438,7 +439,7 @@ module syrk_banks
 
       legal_next = 1'b0;
       for (int tile = 0; tile < TILES; tile++) begin
-        if (row_read[tile] && read_tiles[tile] && row_bank[tile] == 4'(bank)
+        if (row_read[tile] && row_tiles[tile] && row_bank[tile] == 4'(bank)
             && row_addr[tile] == row_address && !write_hit) begin
           legal_next = 1'b1;
         end

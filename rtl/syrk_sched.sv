@@ -28,9 +28,11 @@ module syrk_sched
   output logic            ctl_first,
   output logic            ctl_shift,
   output logic            ctl_copy,
+  output logic [7:0]      row_tiles,
   output logic [7:0]      row_read,
   output logic [7:0][3:0] row_bank,
   output logic [7:0][7:0] row_addr,
+  output logic [7:0]      lane_tiles,
   output logic [7:0]      lane_read,
   output logic [7:0][3:0] lane_bank,
   output logic [7:0][7:0] lane_addr,
@@ -474,9 +476,11 @@ module syrk_sched
       ctl_first <= 1'b0;
       ctl_shift <= 1'b0;
       ctl_copy <= 1'b0;
+      row_tiles <= 8'd0;
       row_read <= 8'd0;
       row_bank <= '0;
       row_addr <= '0;
+      lane_tiles <= 8'd0;
       lane_read <= 8'd0;
       lane_bank <= '0;
       lane_addr <= '0;
@@ -489,9 +493,11 @@ module syrk_sched
       ctl_first <= product && window0_first && (window_cycle == 3'd0);
       ctl_shift <= product && window0_shift && (window_cycle == 3'd0);
       ctl_copy <= product && copy_cycle;
+      row_tiles <= current_active;
       row_read <= product ? current_active : 8'd0;
       row_bank <= row_bank_next;
       row_addr <= row_addr_next;
+      lane_tiles <= read_next ? next_active : current_active;
       lane_read <= lane_read_next;
       lane_bank <= lane_bank_next;
       lane_addr <= lane_addr_next;

@@ -197,6 +197,11 @@ module syrk_fpacc_tb;
     return $realtobits(x);
   endfunction
 
+  // Loop bounds kept as variables, so that the simulator does not unroll the loops
+  int          tile_total;
+  int          value_total;
+  int          row_total;
+
   // Test state
   int          seed = 0;
   int          errors;
@@ -330,7 +335,7 @@ module syrk_fpacc_tb;
 
   // Choose row exponents: mostly normal, some giving subnormal, infinite or NaN results
   task automatic choose_exponents(input int profile);
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < row_total; i++) begin
       int kind;
       kind = (profile == 0) ? 0 : random_below(12);
       row_flag[i] = 1'b0;
@@ -351,7 +356,7 @@ module syrk_fpacc_tb;
   endtask
 
   task automatic write_exponents(input logic panel);
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < row_total; i++) begin
       @(negedge clk);
       exp_we = 1'b1;
       exp_panel = panel;
@@ -364,6 +369,8 @@ module syrk_fpacc_tb;
   endtask
 
   // Choose the partials of one value over the seven segments
+  // Pattern 6 makes the third addition an exact tie: S_1 lies in [2^86, 2^87)
+  // with an even last bit, and P_2 * 2^24 is half a unit or one and a half.
   task automatic choose_partials(output logic [31:0] partial [7]);
     int          kind;
     logic [31:0] small_value;
@@ -390,6 +397,18 @@ module syrk_fpacc_tb;
           partial[s] = 32'(random_below(256)) - 32'd128;
       end
       5: partial[5] = random32();
+      6: begin
+        bits = random32();
+        partial[0] = 32'(random_below(1 << 30));
+        partial[1] = 32'(1 << 30) + 32'(random_below(1 << 29));
+        partial[2] = bits[1] ? 32'd1536 : 32'd512;
+        if (bits[0]) begin
+          partial[0] = 32'(-$signed(partial[0]));
+          partial[1] = 32'(-$signed(partial[1]));
+        end
+        if (bits[2])
+          partial[2] = 32'(-$signed(partial[2]));
+      end
       default: begin
         for (int s = 0; s < 7; s++)
           partial[s] = random32();
@@ -434,11 +453,11 @@ module syrk_fpacc_tb;
     job_t        entry;
     int          beat_count;
 
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < tile_total; t++) begin
       if (!tiles[t])
         continue;
       entry = job_entry(C, 3'(ng), jobs[t]);
-      for (int e = 0; e < VALUES; e++) begin
+      for (int e = 0; e < value_total; e++) begin
         int row;
         int column;
         row = 8 * int'(entry.group) + e / C;
@@ -504,8 +523,8 @@ module syrk_fpacc_tb;
 
     choose_exponents(profile);
     write_exponents(panel);
-    for (int i = 0; i < 64; i++)
-      for (int j = 0; j < 64; j++)
+    for (int i = 0; i < row_total; i++)
+      for (int j = 0; j < row_total; j++)
         seen[i][j] = 0;
 
     for (int round_start = 0; round_start < jobs; round_start += 8) begin
@@ -529,22 +548,22 @@ module syrk_fpacc_tb;
         end
         last = next == jobs;
 
-        for (int t = 0; t < 8; t++)
-          for (int e = 0; e < VALUES; e++)
+        for (int t = 0; t < tile_total; t++)
+          for (int e = 0; e < value_total; e++)
             choose_partials(partials[t][e]);
 
         for (int sigma = 0; sigma < 7; sigma++) begin
           int delay;
           delay = (gap == 0) ? 0 : random_below(gap);
           repeat (delay) @(negedge clk);
-          while (copies != drained) begin
+          while (copies != drained + int'(seg_drained)) begin
             @(negedge clk);
             stall_cycles++;
           end
           if (sigma == 6)
             expect_subround(rows, tiles, job_index, ng, partials, last);
-          for (int t = 0; t < 8; t++)
-            for (int e = 0; e < VALUES; e++)
+          for (int t = 0; t < tile_total; t++)
+            for (int e = 0; e < value_total; e++)
               copy_values[t][e] = partials[t][e][sigma];
           copy_request = tiles;
           copies++;
@@ -590,6 +609,9 @@ module syrk_fpacc_tb;
   end
 
   initial begin
+    tile_total = 8;
+    value_total = VALUES;
+    row_total = 64;
     errors = 0;
     beats_checked = 0;
     panels_sent = 0;
@@ -620,8 +642,8 @@ module syrk_fpacc_tb;
     exp_value = '0;
     exp_nan = 1'b0;
     copy_request = '0;
-    for (int t = 0; t < 8; t++)
-      for (int e = 0; e < VALUES; e++)
+    for (int t = 0; t < tile_total; t++)
+      for (int e = 0; e < value_total; e++)
         copy_values[t][e] = '0;
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ {32'd0, seed};

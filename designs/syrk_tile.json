@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.714, "target_ns": 0.714}
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "syrk_tb",
     "files": [
@@ -25,11 +33,17 @@
       "rtl/syrk_rf_128.sv",
       "rtl/syrk_rf_64.sv",
       "rtl/syrk_convert.sv",
+      "rtl/syrk_exp_table.sv",
       "rtl/syrk_slicer.sv",
       "rtl/syrk_banks.sv",
       "rtl/syrk_xbar.sv",
       "rtl/syrk_sched.sv",
+      "rtl/syrk_fp_convert.sv",
+      "rtl/syrk_fp_scale.sv",
+      "rtl/syrk_fp_add.sv",
+      "rtl/syrk_fp_lane.sv",
       "rtl/syrk_fpacc.sv",
+      "rtl/syrk_result_skid.sv",
       "rtl/syrk_mirror.sv",
       "rtl/syrk_regs.sv",
       "rtl/syrk_ahb.sv",
@@ -46,16 +60,31 @@
       "tb/syrk_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/syrk_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/platform.mk", "sdc": ["constraints/syrk_tile.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/platform.mk",
+    "sdc": [
+      "constraints/syrk_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,41 @@
+# Top port budgets
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+set test [at_mean_arrival tck]
+
+# Operand stream, driven across the cluster with no retiming stage
+set operand_inputs [get_ports {op_valid op_data* op_last}]
+set_input_delay {*}$core -max [expr {0.65 * $core_period}] $operand_inputs
+set_input_delay {*}$core -min 0 $operand_inputs
+set_output_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports op_ready]
+set_output_delay {*}$core -min 0 [get_ports op_ready]
+
+# Result stream
+set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports res_ready]
+set_input_delay {*}$core -min 0 [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data* res_last}]
+set_output_delay {*}$core -max [expr {0.45 * $core_period}] $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+
+# AHB-Lite and its interrupt
+set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fabric -max [expr {0.40 * $fabric_period}] $bus_inputs
+set_input_delay {*}$fabric -min 0 $bus_inputs
+set bus_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp irq}]
+set_output_delay {*}$fabric -max [expr {0.40 * $fabric_period}] $bus_outputs
+set_output_delay {*}$fabric -min 0 $bus_outputs
+
+# TAP, whose tdo launches on the falling edge of tck
+set_input_delay {*}$test -max [expr {0.50 * $test_period}] [get_ports {tms tdi}]
+set_input_delay {*}$test -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$test -max [expr {0.25 * $test_period}] [get_ports tdo]
+set_output_delay {*}$test -min 0 [get_ports tdo]
+
+# Scan ports, held or idle in this mode
+set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

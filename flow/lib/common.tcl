@@ -4,13 +4,13 @@ set level $::env(LEVEL)
 set build_dir build/$level
 set threads $::env(THREADS)
 
-# Read the technology, cells and macros
+# Read the technology, cells, macros and the views of lower levels
 proc read_kit {} {
   read_lef $::env(TECH_LEF)
-  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [level_views lef]] {
     read_lef $lef
   }
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) [level_views slow.lib]] {
     read_liberty $lib
   }
 }
@@ -19,21 +19,21 @@ proc read_kit {} {
 proc open_stage {stage} {
   global build_dir level
   read_kit
-  foreach view [level_views] {
-    read_liberty $view
-  }
   read_db $build_dir/$stage.odb
   read_sdc constraints/$level.func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
 # Tile views that the top reads
-proc level_views {} {
+proc level_views {kind} {
   global level
   if {$level ne "syrk_top"} {
     return {}
   }
-  return [list build/syrk_tile/abstract/syrk_tile_slow.lib]
+  if {$kind eq "lef"} {
+    return [list build/syrk_tile/abstract/syrk_tile.lef]
+  }
+  return [list build/syrk_tile/abstract/syrk_tile_$kind]
 }
 
 # Save a stage and print its figures

@@ -4,9 +4,6 @@ source flow/lib/common.tcl
 source flow/$level/setup.tcl
 
 read_kit
-foreach view [level_views] {
-  read_liberty $view
-}
 read_verilog $build_dir/synth.v
 link_design $level
 

@@ -35,34 +35,16 @@ set drain_pins {}
 foreach port [get_ports {drn_valid drn_ready}] {
   lappend drain_pins [get_name $port]
 }
-set drain_width [llength [get_ports drn_data*]]
-for {set bit 0} {$bit < $drain_width} {incr bit} {
-  lappend drain_pins "drn_data\[$bit\]"
-}
+set drain_pins [concat $drain_pins [bus_bits drn_data]]
 set test_pins {scan_en test_mode}
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   lappend test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
-# Spread a list of pins evenly over a stretch of the south edge
-proc spread_pins {pins layer from to} {
-  set step [expr {($to - $from) / [llength $pins]}]
-  set x [expr {$from + $step / 2}]
-  foreach pin $pins {
-    place_edge_pin $pin $layer $x bottom
-    set x [expr {$x + $step}]
-  }
-}
-
 # Put operands and control under the MAC array, and group the drain at
 # the east end, which faces the FP64 unit at the spine's east end.
 # Scan pins run on M3 across the whole edge, between the others.
-spread_pins $operand_pins $pin_layer 1.0 [expr {0.68 * $die_width}]
-spread_pins $drain_pins $pin_layer [expr {0.72 * $die_width}] [expr {$die_width - 1.0}]
-spread_pins $test_pins $scan_pin_layer 1.0 [expr {$die_width - 1.0}]
-
-set placed [llength [concat $operand_pins $drain_pins $test_pins]]
-set ports [llength [get_ports *]]
-if {$placed != $ports} {
-  error "floorplan: $placed of $ports ports placed"
-}
+spread_pins $operand_pins $pin_layer bottom 1.0 [expr {0.68 * $die_width}]
+spread_pins $drain_pins $pin_layer bottom [expr {0.72 * $die_width}] [expr {$die_width - 1.0}]
+spread_pins $test_pins $scan_pin_layer bottom 1.0 [expr {$die_width - 1.0}]
+check_all_pins_placed [concat $operand_pins $drain_pins $test_pins]

@@ -1,0 +1,1 @@
+# Top changes after placement

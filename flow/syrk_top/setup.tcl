@@ -1,0 +1,34 @@
+# Top settings
+
+# Floorplan
+set tile_channel 10.0
+set edge_margin_x 10.0
+set edge_margin_y 5.0
+set core_margin 1.08
+set bank_pin_channel 10.0
+set bank_pair_gap 2.0
+set strip_height 36.0
+set slicer_width 34.0
+set regfile_pin_channel 8.0
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 2
+
+# Bumps at a 50 um pitch, alternating VDD and VSS
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_strap_gap 2.4
+
+# Routing, with M8 and M9 for power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer M4
+set south_pin_layers {M5 M3}
+
+# Placement
+set place_density 0.55
+set cell_padding 0
+set setup_margin 0

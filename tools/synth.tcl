@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
-foreach lib $::env(SYNTH_MACRO_LIBS) {
+foreach lib [concat $::env(SYNTH_MACRO_LIBS) $::env(SYNTH_BLOCK_LIBS)] {
   read_liberty $lib
 }
 read_lef -tech $::env(TECH_LEF)
@@ -29,9 +29,12 @@ set_design_rules -same_polarity
 # Infer clock gates beside the ones in the RTL
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4
 
-# Read the RTL
+# Read the RTL, with hardened blocks kept as instances of their views
 foreach parameter $::env(SYNTH_PARAMS) {
   read_rtl -parameter $parameter
+}
+foreach block $::env(SYNTH_BLOCKS) {
+  read_rtl -blackbox $block
 }
 read_rtl -top $top -include rtl {*}$::env(SYNTH_FILES)
 

@@ -7,10 +7,11 @@ SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
 
 # Synthesize one level: $(1) top, $(2) output folder, $(3) RTL files,
-# $(4) parameters, $(5) SDC
+# $(4) parameters, $(5) SDC, $(6) hardened blocks, $(7) their slow views
 define synthesize
 	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_FILES='$(3)' SYNTH_PARAMS='$(4)' \
 	SYNTH_SDC='$(5)' SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
+	SYNTH_BLOCKS='$(6)' SYNTH_BLOCK_LIBS='$(7)' \
 	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' \
 	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
 	TECH_LEF='$(TECH_LEF)' THREADS='$(THREADS)' \

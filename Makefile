@@ -19,25 +19,26 @@ FLOW_LIB := flow/lib/common.tcl
 KIT_SETTINGS := --set 'threads=$(THREADS)' --set 'tools=$(TOOL_VERSIONS)' \
                 --set 'libs=$(SLOW_LIBS) $(MACRO_LIBS)' --set 'lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)'
 
-# Stages of one level: $(1) level, $(2) short name
+# Stages of one level: $(1) level, $(2) short name, $(3) target that builds
+# the views of its hardened blocks, $(4) those views, $(5) the blocks
 define level_rules
 $(1)_DIR := build/$(1)
 $(1)_SDC := $$(sort $$(wildcard constraints/$(1).*.sdc) $$(wildcard constraints/syrk_common.*.sdc))
-$(1)_SETUP := flow/$(1)/setup.tcl $(FLOW_LIB) flow/platform.mk
-$(1)_SYNTH_INPUTS = $$(call design_files,$(1)) designs/$(1).json $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/platform.mk
+$(1)_SETUP := flow/$(1)/setup.tcl $(FLOW_LIB) flow/platform.mk $(4)
+$(1)_SYNTH_INPUTS = $$(call design_files,$(1)) designs/$(1).json $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/platform.mk $(4)
 $(1)_SYNTH_SETTINGS = $(KIT_SETTINGS) --set 'C=$(C)' --set 'effort=$(SYNTH_EFFORT)' \
                       --set 'leak=$(SYNTH_LEAK_PRICE)' --set 'dont_use=$(DONT_USE)' --set 'gate=$(CLOCK_GATE)'
 
 .PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2)
 .PHONY: do-synth-$(2) do-scan-$(2) do-floorplan-$(2) do-pdn-$(2) do-place-$(2)
 
-synth-$(2):
+synth-$(2): $(3)
 	@mkdir -p $$($(1)_DIR)
 	@$(STAMP) fresh $$($(1)_DIR)/synth.v $$($(1)_SYNTH_INPUTS) $$($(1)_SYNTH_SETTINGS) || $(MAKE) --no-print-directory do-synth-$(2)
 
 do-synth-$(2):
 	@echo "synthesis: $(1) C=$(C)"
-	$$(call synthesize,$(1),$$($(1)_DIR),$$(call design_files,$(1)),C=$(C),constraints/$(1).func.sdc)
+	$$(call synthesize,$(1),$$($(1)_DIR),$$(call design_files,$(1)),C=$(C),constraints/$(1).func.sdc,$(5),$(filter %.lib,$(4)))
 	@$(STAMP) write $$($(1)_DIR)/synth.v $$($(1)_SYNTH_INPUTS) $$($(1)_SYNTH_SETTINGS)
 
 scan-$(2): synth-$(2)
@@ -48,13 +49,13 @@ do-scan-$(2):
 	$$(call layout,flow/lib/scan.tcl,$$($(1)_DIR)/scan.log)
 	@$(STAMP) write $$($(1)_DIR)/scan.odb $$($(1)_DIR)/synth.v flow/lib/scan.tcl $$($(1)_SETUP) $(KIT_SETTINGS)
 
-floorplan-$(2): scan-$(2) $(3)
-	@$(STAMP) fresh $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/scan.odb flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP) $(4) $(KIT_SETTINGS) || $(MAKE) --no-print-directory do-floorplan-$(2)
+floorplan-$(2): scan-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/scan.odb flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP) $(KIT_SETTINGS) || $(MAKE) --no-print-directory do-floorplan-$(2)
 
 do-floorplan-$(2):
 	@echo "floorplan: $(1)"
 	$$(call layout,flow/lib/floorplan.tcl,$$($(1)_DIR)/floorplan.log)
-	@$(STAMP) write $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/scan.odb flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP) $(4) $(KIT_SETTINGS)
+	@$(STAMP) write $$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/scan.odb flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETUP) $(KIT_SETTINGS)
 
 pdn-$(2): floorplan-$(2)
 	@$(STAMP) fresh $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/floorplan.odb flow/lib/pdn.tcl flow/$(1)/pdn.tcl $$($(1)_SETUP) $(KIT_SETTINGS) || $(MAKE) --no-print-directory do-pdn-$(2)
@@ -81,7 +82,7 @@ endef
 TILE_VIEWS := build/syrk_tile/abstract/syrk_tile.lef build/syrk_tile/abstract/syrk_tile_slow.lib
 
 $(eval $(call level_rules,syrk_tile,tile,,))
-$(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS)))
+$(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS),syrk_tile))
 
 export LEVEL_DIR_syrk_tile = build/syrk_tile
 export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE

@@ -20,7 +20,7 @@ TARGETS = {
         "macros": {},
     },
     "syrk_top": {
-        "utilization": (20.0, 80.0),
+        "utilization": (10.0, 75.0),
         "pin_sides": [
             ("op_*", "W"),
             ("res_*", "E"),
@@ -176,7 +176,7 @@ def main():
     utilization = 100.0 * cell_area / core_area if core_area else 0.0
     low, high = target["utilization"]
     check(low <= utilization <= high,
-          f"utilization {utilization:.1f}% of {core_area:.0f} um2 of rows lies in [{low}, {high}]%")
+          f"standard cells fill {utilization:.1f}% of {core_area:.0f} um2 of rows, within [{low}, {high}]%")
 
     # Keep-outs: no cell on a macro or within its halo
     halo = float(settings.get("macro_row_halo", "0"))
@@ -212,6 +212,16 @@ def main():
                 widest = max(widest, second[2] - (first[2] + sizes["syrk_tile"][0]))
         check(len(tiles) == 8, f"8 tiles placed ({len(tiles)} found)")
         check(widest <= target["channel_um"], f"widest channel between tiles {widest:.2f} um <= {target['channel_um']} um")
+
+        # Channels between each tile row and the nearest bank row
+        banks = [item for item in components if item[1] == "fakeram_256x64"]
+        bank_bottom = min(y for _, _, _, y, _ in banks)
+        bank_top = max(y + sizes["fakeram_256x64"][1] for _, _, _, y, _ in banks)
+        tile_height = sizes["syrk_tile"][1]
+        gaps = []
+        for _, _, _, y, _ in tiles:
+            gaps.append(y - bank_top if y > bank_top else bank_bottom - (y + tile_height))
+        check(max(gaps) <= target["channel_um"], f"widest channel between tiles and banks {max(gaps):.2f} um <= {target['channel_um']} um")
 
     # Pin sides
     misplaced = []

@@ -125,7 +125,9 @@ module syrk_mbist (
           end
         end
 
-        // Wait for the last compares to reach the wrappers and return
+        // Wait for the last compare to land in the wrapper fail flags. Eight
+        // cycles cover four bus stages in the top and the four edges inside
+        // a wrapper, with no cycle to spare.
         BIST_DRAIN: begin
           if (wait_count != DRAIN_CYCLES) begin
             wait_count <= wait_count + 4'd1;

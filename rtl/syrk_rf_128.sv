@@ -31,6 +31,7 @@ module syrk_rf_128 (
   logic        in_range;
   logic        compare_q;
   logic        expect_q;
+  logic [7:0]  byte_mismatch;
   logic        macro_read_enable;
   logic [6:0]  macro_read_address;
   logic        macro_write_enable;
@@ -77,11 +78,19 @@ module syrk_rf_128 (
     expect_q  <= bist_expect_q;
   end
 
+  // Compare each byte first. The macro output arrives late in the cycle, so
+  // the reduction to one fail bit waits for the next edge.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      byte_mismatch[index] <= compare_q && (read_data[8*index +: 8] != {8{expect_q}});
+    end
+  end
+
   // Keep a sticky fail flag
   always_ff @(posedge clk) begin
     if (bist_clear_q) begin
       bist_fail <= 1'b0;
-    end else if (compare_q && (read_data != {64{expect_q}})) begin
+    end else if (|byte_mismatch) begin
       bist_fail <= 1'b1;
     end
   end

@@ -19,9 +19,9 @@ define synthesize
 	@grep -E 'FLOW-040|PROOF-001' $(2)/synth.log || true
 endef
 
-# Run one layout stage script: $(1) script, $(2) log
+# Run one layout stage script: $(1) script, $(2) log, $(3) environment
 define layout
-	@$(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@$(3) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # Settings that every stamp includes

@@ -85,7 +85,7 @@ $(eval $(call level_rules,syrk_tile,tile,,))
 $(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS),syrk_tile))
 
 export LEVEL_DIR_syrk_tile = build/syrk_tile
-export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE
+export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE
 
 # Pass the level to the stage scripts
 do-%-tile: export LEVEL = syrk_tile
@@ -100,7 +100,9 @@ do-abstract-tile: export LEVEL = syrk_tile
 do-abstract-tile:
 	@echo "abstract: syrk_tile"
 	@mkdir -p build/syrk_tile/abstract
-	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract.log)
+	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_slow.log,CORNER=slow)
+	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_typical.log,CORNER=typical)
+	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_fast.log,CORNER=fast)
 	@$(STAMP) write build/syrk_tile/abstract/syrk_tile.lef build/syrk_tile/place.odb flow/lib/abstract.tcl constraints/syrk_tile.clock.sdc constraints/syrk_tile.ports.sdc constraints/syrk_tile.func.sdc $(KIT_SETTINGS)
 
 # Floorplan and scan targets on the placed designs

@@ -19,6 +19,7 @@ lib_files = $(foreach vt,$(VT_TAGS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call lib_files,SS)
+TYPICAL_LIBS := $(call lib_files,TT)
 FAST_LIBS := $(call lib_files,FF)
 
 # SRAM macros, which have one typical view for every corner

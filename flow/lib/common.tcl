@@ -4,13 +4,15 @@ set level $::env(LEVEL)
 set build_dir build/$level
 set threads $::env(THREADS)
 
-# Read the technology, cells, macros and the views of lower levels
-proc read_kit {} {
+# Read the technology, cells, macros and the views of lower levels at one
+# corner (slow, typical or fast)
+proc read_kit {{corner slow}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [level_views lef]] {
     read_lef $lef
   }
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) [level_views slow.lib]] {
+  set cells [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
+  foreach lib [concat $::env($cells) $::env(MACRO_LIBS) [level_views $corner.lib]] {
     read_liberty $lib
   }
 }

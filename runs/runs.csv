@@ -5,3 +5,10 @@ tile_cells_c3,2026-12-22,65e95bc,syrk_tile,synth,13522,2005.1,,-35.6,-1328.7,,,,
 tile_cells_c4,2026-12-22,65e95bc,syrk_tile,synth,17764,2660.9,,-21.9,-538.3,,,,C=4; SLVT 18.6%; ideal clocks
 tile_cells_c6,2026-12-22,65e95bc,syrk_tile,synth,26806,4000.3,,-58.5,-1588.4,,,,C=6; SLVT 23.0%; ideal clocks
 tile_place_1,2026-12-22,65e95bc,syrk_tile,place,29362,4526.0,70.04,-1.3,-3.2,20.7,,,C=6; scan flops; ideal clocks at SS; SLVT 8.1% after repair
+top_units_slicer,2026-12-22,ec66a20+wt,syrk_top,synth,10556,1996.2,,-68.7,,,,,syrk_slicer alone; clocks only; working-tree RTL
+top_units_banks,2026-12-22,ec66a20+wt,syrk_top,synth,25350,20002.3,,-53.7,,,,,syrk_banks alone with its 24 SRAMs; clocks only; working-tree RTL
+top_units_xbar,2026-12-22,ec66a20+wt,syrk_top,synth,8411,1301.7,,141.2,,,,,syrk_xbar alone; clocks only; working-tree RTL
+top_units_sched,2026-12-22,ec66a20+wt,syrk_top,synth,12224,1728.2,,-18.9,,,,,syrk_sched alone; clocks only; working-tree RTL
+top_units_fpacc,2026-12-22,ec66a20+wt,syrk_top,synth,25077,4338.6,,-50.4,,,,,syrk_fpacc alone with its 3 SRAMs; clocks only; working-tree RTL
+top_units_mirror,2026-12-22,ec66a20+wt,syrk_top,synth,8534,1688.2,,-19.9,,,,,syrk_mirror alone with its 2 SRAMs; clocks only; working-tree RTL
+top_units_control,2026-12-22,ec66a20+wt,syrk_top,synth,1477,207.1,,13.6,,,,,syrk_regs syrk_ahb syrk_tap syrk_mbist syrk_clkrst together; clocks only; working-tree RTL

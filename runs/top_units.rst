@@ -1,7 +1,7 @@
 Top units at synthesis
 ======================
 
-The top's RTL does not yet have its syrk_top module, so its units were
+The top's RTL does not yet have its ``syrk_top`` module, so its units were
 synthesized one by one with the flow's libraries, barred cells and register
 policy, at C = 6. Each unit had only its clocks (``clk`` 714 ps, ``hclk``
 1,428 ps, ``tck`` 20 ns) and no port delays, so paths from and to unit

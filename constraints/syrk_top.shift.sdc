@@ -22,7 +22,7 @@ set test [at_mean_arrival tck]
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp irq}]
 set test_inputs [get_ports {tms tdi}]
-set core_inputs [get_ports {op_* res_ready test_mode scan_en scan_in*}]
+set core_inputs [get_ports {op_valid op_data* op_last res_ready test_mode scan_en scan_in*}]
 set core_outputs [get_ports {op_ready res_valid res_data* res_last scan_out*}]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

@@ -127,3 +127,11 @@ lint:
 	$(PYTHON) -m py_compile scripts/*.py
 	$(PYTHON) -c 'import json, glob; [json.load(open(name)) for name in glob.glob("designs/*.json")]'
 	for config in signoff/syrk_tile.toml signoff/syrk_top.toml; do signoff validate $$config || exit 1; done
+
+# Some sign-off checks while working, each level in its own folder
+ONLY ?= timing
+.PHONY: only-tile only-top
+only-tile:
+	signoff run signoff/syrk_tile.toml --only $(ONLY) --out build/signoff/syrk_tile.only
+only-top:
+	signoff run signoff/syrk_top.toml --only $(ONLY) --out build/signoff/syrk_top.only

@@ -51,7 +51,8 @@ TARGETS = {
 }
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_")
-PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
+RESET_FLOP = re.compile(r"^DFFASRHQN")
 TAP = re.compile(r"^TAPCELL_")
 
 
@@ -247,6 +248,11 @@ def main():
     scan_flops = sum(1 for _, master, _, _, _ in components if SCAN_FLOP.match(master))
     plain_flops = [name for name, master, _, _, _ in components if PLAIN_FLOP.match(master)]
     check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain)")
+
+    # The kit has no scan flop with an asynchronous clear, so the reset
+    # synchronizer stages stay plain and are only counted
+    reset_flops = sum(1 for _, master, _, _, _ in components if RESET_FLOP.match(master))
+    print(f"note  {reset_flops} reset synchronizer flops without a scan twin")
     per_chain = -(-scan_flops // target["chains"])
     check(per_chain <= 600, f"{scan_flops} scan flops in {target['chains']} chains, {per_chain} a chain <= 600")
 

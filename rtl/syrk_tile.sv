@@ -52,8 +52,6 @@ module syrk_tile #(
 
   // Product and accumulate stages
   logic        valid_product;
-  logic        first_product;
-  logic        shift_product;
   logic        copy_product;
   logic        copy_accumulate;
   logic [15:0] product [8][C];
@@ -142,8 +140,6 @@ module syrk_tile #(
   always_ff @(posedge clk) begin
     first_operand <= first_q;
     shift_operand <= shift_q;
-    first_product <= first_operand;
-    shift_product <= shift_operand;
   end
 
   // Build the array, one clock gate per row and stage
@@ -171,8 +167,8 @@ module syrk_tile #(
         .accumulate_clock (accumulate_clock),
         .row_operand      (row_operand[r]),
         .column_operand   (column_operand[c]),
-        .first            (first_product),
-        .shift            (shift_product),
+        .first            (first_operand),
+        .shift            (shift_operand),
         .product          (product[r][c]),
         .accumulator      (accumulator[r][c])
       );
@@ -220,9 +216,10 @@ module syrk_tile #(
         else $error("row %0d lane %0d: product is not the lane word from two edges after the lane buffer", r, c);
 
       // Check that each valid product is accumulated in one cycle
+      // The selects are taken from the ports, four samples before the result.
       assert property (@(posedge clk) disable iff (!rst_n)
-        valid_product |=> accumulator[r][c] == ($past(first_product) ? 32'($signed($past(product[r][c])))
-                                             : $past(shift_product) ? ($past(accumulator[r][c]) << 8) + 32'($signed($past(product[r][c])))
+        valid_product |=> accumulator[r][c] == ($past(ctl_first, 4) ? 32'($signed($past(product[r][c])))
+                                             : $past(ctl_shift, 4) ? ($past(accumulator[r][c]) << 8) + 32'($signed($past(product[r][c])))
                                              : $past(accumulator[r][c]) + 32'($signed($past(product[r][c])))))
         else $error("row %0d lane %0d: accumulator does not follow the product in one cycle", r, c);
     end

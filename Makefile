@@ -85,7 +85,7 @@ $(eval $(call level_rules,syrk_tile,tile,,))
 $(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS),syrk_tile))
 
 export LEVEL_DIR_syrk_tile = build/syrk_tile
-export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE
+export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE LAYOUT_DONT_USE
 
 # Pass the level to the stage scripts
 do-%-tile: export LEVEL = syrk_tile

@@ -32,4 +32,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 # FAx1 is barred because its carry arc put the tile's accumulate path
 # 79 ps over the period, against 40 ps without it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* FAx1_*
+
+# Layout may resize the scan flops, which synthesis never sees
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 CLOCK_GATE := ICGx2_ASAP7_75t_R

@@ -5,7 +5,7 @@ source flow/$level/setup.tcl
 open_stage pdn
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $::env(DONT_USE)
+set_dont_use $::env(LAYOUT_DONT_USE)
 
 # Spread the cells with timing in view
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding

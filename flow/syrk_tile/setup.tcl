@@ -20,4 +20,6 @@ set scan_pin_layer M3
 # Placement
 set place_density 0.74
 set cell_padding 0
-set setup_margin 0
+# Repair toward 15 ps of setup slack, because repair with no margin left
+# the accumulate path 8 to 12 ps short at placement
+set setup_margin 15

@@ -31,4 +31,4 @@ set south_pin_layers {M5 M3}
 # Placement
 set place_density 0.55
 set cell_padding 0
-set setup_margin 0
+set setup_margin 15

@@ -13,20 +13,28 @@ module syrk_convert (
   // Adds 128 to every digit, so the balanced digits become plain bytes with the top bit flipped
   localparam logic [55:0] DIGIT_OFFSET = 56'h80_8080_8080_8080;
 
+  // Input stage
+  logic        valid_input;
+  logic [63:0] element_input;
+  logic [10:0] row_exponent_input;
+  logic        input_clock;
+
   // Decode stage
   logic [10:0] field;
   logic [10:0] exponent;
   logic [52:0] mantissa;
   logic [10:0] distance;
   logic [5:0]  shift;
+  logic [5:0]  trailing;
 
   // Shift stage
   logic        valid_decode;
   logic        sign_decode;
   logic [52:0] mantissa_decode;
   logic [5:0]  shift_decode;
+  logic [5:0]  trailing_decode;
   logic        decode_clock;
-  logic [108:0] shifted;
+  logic [54:0] shifted;
   logic [53:0] truncated;
   logic        guard;
   logic        sticky;
@@ -39,36 +47,61 @@ module syrk_convert (
   logic [55:0] magnitude;
   logic [55:0] biased;
 
+  // Register the element and its row exponent
+  syrk_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (test_enable),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    element_input <= element;
+    row_exponent_input <= row_exponent;
+  end
+
   // Decode the element
-  assign field = element[62:52];
+  assign field = element_input[62:52];
   assign exponent = (field == 11'd0) ? 11'd1 : field;
 
   // Convert infinity and NaN to zero
-  assign mantissa = (field == 11'h7FF) ? 53'd0 : {field != 11'd0, element[51:0]};
+  assign mantissa = (field == 11'h7FF) ? 53'd0 : {field != 11'd0, element_input[51:0]};
 
   // Find the right shift of the doubled mantissa
   // Any distance above 55 leaves nothing at or above the half, so it is clamped there.
-  assign distance = row_exponent - exponent;
+  assign distance = row_exponent_input - exponent;
   assign shift = (distance > 11'd55) ? 6'd55 : distance[5:0];
+
+  // Count trailing zeros of the doubled mantissa, 54 when it is zero
+  // The sticky bit then needs only a compare with the shift in the next stage.
+  always_comb begin
+    trailing = 6'd54;
+    for (int b = 52; b >= 0; b--) begin
+      if (mantissa[b]) begin
+        trailing = 6'(b + 1);
+      end
+    end
+  end
 
   syrk_clock_gate u_decode_gate (
     .clk         (clk),
-    .enable      (valid),
+    .enable      (valid_input),
     .test_enable (test_enable),
     .gated_clk   (decode_clock)
   );
 
   always_ff @(posedge decode_clock) begin
-    sign_decode <= element[63];
+    sign_decode <= element_input[63];
     mantissa_decode <= mantissa;
     shift_decode <= shift;
+    trailing_decode <= trailing;
   end
 
   // Shift right, keeping the guard and sticky bits
-  assign shifted = {mantissa_decode, 1'b0, 55'd0} >> shift_decode;
-  assign truncated = shifted[108:55];
-  assign guard = shifted[54];
-  assign sticky = |shifted[53:0];
+  assign shifted = {mantissa_decode, 1'b0, 1'b0} >> shift_decode;
+  assign truncated = shifted[54:1];
+  assign guard = shifted[0];
+  assign sticky = 7'(trailing_decode) + 7'd1 < 7'(shift_decode);
 
   syrk_clock_gate u_round_gate (
     .clk         (clk),
@@ -93,12 +126,14 @@ module syrk_convert (
     assign slices[s] = biased[8*(6-s) +: 8] ^ 8'h80;
   end
 
-  // Track the decode stage
+  // Track the valid stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      valid_input <= 1'b0;
       valid_decode <= 1'b0;
     end else begin
-      valid_decode <= valid;
+      valid_input <= valid;
+      valid_decode <= valid_input;
     end
   end
 

@@ -54,6 +54,8 @@ module syrk_slicer (
   logic         starting;
   logic         final_beat;
   logic [3:0]   beat_index;
+  logic [3:0]   next_beat_index;
+  logic [SLOTS-1:0] slot_select;
   logic [5:0]   row_index;
   logic [3:0]   row_last_beat;
   logic         row_end;
@@ -63,8 +65,9 @@ module syrk_slicer (
   // Row exponent
   logic [10:0]  element_exponent [4];
   logic [3:0]   element_special;
-  logic [10:0]  pair_exponent [2];
-  logic [10:0]  beat_exponent;
+  logic [10:0]  candidate [5];
+  logic [4:0]   candidate_valid;
+  logic [4:0]   winner;
   logic [10:0]  row_exponent;
   logic         row_special;
   logic [10:0]  exponent_q;
@@ -79,6 +82,10 @@ module syrk_slicer (
   logic [5:0]   convert_row;
   logic         convert_last;
   logic [6:0][7:0] slices [4];
+  logic         valid_input;
+  logic [5:0]   row_input;
+  logic [3:0]   beat_input;
+  logic         last_input;
   logic         valid_decode;
   logic [5:0]   row_decode;
   logic [3:0]   beat_decode;
@@ -206,25 +213,44 @@ module syrk_slicer (
   assign row_end = beat_index == row_last_beat;
   assign flush_end = flushing && row_end;
 
+  always_comb begin
+    next_beat_index = beat_index;
+    if (flush_end || (arrived && row_end)) begin
+      next_beat_index = 4'd0;
+    end else if (flushing || arrived) begin
+      next_beat_index = beat_index + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_index <= 4'd0;
       row_index <= 6'd0;
       flushing <= 1'b0;
-    end else if (flush_end) begin
-      beat_index <= 4'd0;
-      row_index <= 6'd0;
-      flushing <= 1'b0;
-    end else if (flushing) begin
-      beat_index <= beat_index + 4'd1;
-    end else if (arrived) begin
-      if (row_end) begin
-        beat_index <= 4'd0;
-        row_index <= row_index + 6'd1;
-      end else begin
-        beat_index <= beat_index + 4'd1;
+    end else begin
+      beat_index <= next_beat_index;
+      if (flush_end) begin
+        row_index <= 6'd0;
+        flushing <= 1'b0;
+      end else if (arrived) begin
+        if (row_end) begin
+          row_index <= row_index + 6'd1;
+        end
+        flushing <= final_beat;
       end
-      flushing <= final_beat;
+    end
+  end
+
+  // Keep a one-hot copy of the slot for the delay line selects
+  // The read multiplexer is 256 bits wide, so decoding the slot ahead of the register keeps
+  // the decode and its buffer tree out of the conversion's first stage.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_select <= SLOTS'(1);
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        slot_select[k] <= next_beat_index == 4'(k);
+      end
     end
   end
 
@@ -237,20 +263,38 @@ module syrk_slicer (
     assign element_special[q] = field == 11'h7FF;
   end
 
-  assign pair_exponent[0] = (element_exponent[0] > element_exponent[1]) ? element_exponent[0] : element_exponent[1];
-  assign pair_exponent[1] = (element_exponent[2] > element_exponent[3]) ? element_exponent[2] : element_exponent[3];
-  assign beat_exponent = (pair_exponent[0] > pair_exponent[1]) ? pair_exponent[0] : pair_exponent[1];
-
   // Merge the beat into its row
+  // Every pair of candidates is compared at once and the winner is picked one-hot. This is
+  // two compare-and-select steps shorter than a tree of maximums. Ties go to the lower index.
+  assign candidate[0] = exponent_q;
+  assign candidate_valid[0] = beat_index != 4'd0;
+
+  for (genvar q = 0; q < 4; q++) begin : g_candidate
+    assign candidate[q + 1] = element_exponent[q];
+    assign candidate_valid[q + 1] = 1'b1;
+  end
+
   always_comb begin
-    if (beat_index == 4'd0) begin
-      row_exponent = beat_exponent;
-      row_special = |element_special;
-    end else begin
-      row_exponent = (exponent_q > beat_exponent) ? exponent_q : beat_exponent;
-      row_special = special_q || (|element_special);
+    for (int j = 0; j < 5; j++) begin
+      winner[j] = candidate_valid[j];
+      for (int k = 0; k < 5; k++) begin
+        if (k < j) begin
+          winner[j] = winner[j] && (!candidate_valid[k] || candidate[j] > candidate[k]);
+        end else if (k > j) begin
+          winner[j] = winner[j] && (!candidate_valid[k] || candidate[j] >= candidate[k]);
+        end
+      end
     end
   end
+
+  always_comb begin
+    row_exponent = 11'd0;
+    for (int j = 0; j < 5; j++) begin
+      row_exponent = row_exponent | (candidate[j] & {11{winner[j]}});
+    end
+  end
+
+  assign row_special = (candidate_valid[0] && special_q) || (|element_special);
 
   always_ff @(posedge clk) begin
     if (arrived) begin
@@ -287,7 +331,7 @@ module syrk_slicer (
 
     syrk_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (arrived && (beat_index == 4'(k))),
+      .enable      (arrived && slot_select[k]),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
@@ -305,7 +349,7 @@ module syrk_slicer (
   always_comb begin
     delayed_beat = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      delayed_beat = delayed_beat | (delay_line[k] & {256{beat_index == 4'(k)}});
+      delayed_beat = delayed_beat | (delay_line[k] & {256{slot_select[k]}});
     end
   end
 
@@ -329,21 +373,27 @@ module syrk_slicer (
   // Follow the conversion with its row and beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      valid_input <= 1'b0;
+      last_input <= 1'b0;
       valid_decode <= 1'b0;
       last_decode <= 1'b0;
       valid_round <= 1'b0;
       last_round <= 1'b0;
     end else begin
-      valid_decode <= convert_valid;
-      last_decode <= convert_valid && convert_last;
+      valid_input <= convert_valid;
+      last_input <= convert_valid && convert_last;
+      valid_decode <= valid_input;
+      last_decode <= last_input;
       valid_round <= valid_decode;
       last_round <= last_decode;
     end
   end
 
   always_ff @(posedge clk) begin
-    row_decode <= convert_row;
-    beat_decode <= beat_index;
+    row_input <= convert_row;
+    beat_input <= beat_index;
+    row_decode <= row_input;
+    beat_decode <= beat_input;
     row_round <= row_decode;
     beat_round <= beat_decode;
   end
@@ -400,6 +450,12 @@ module syrk_slicer (
       end
     end
   end
+
+  // Check that the release of rst_n never reaches op_ready
+  // ready_q is still low in the cycle in which rst_n rises, so the path from rst_n to
+  // op_ready needs no timing at the release.
+  assert property (@(posedge clk) !$past(rst_n) |-> !ready_q)
+    else $error("ready_q high in the cycle after reset");
 
   // Check the configuration range
   assert property (@(posedge clk) disable iff (!rst_n)

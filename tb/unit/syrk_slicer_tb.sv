@@ -336,7 +336,7 @@ module syrk_slicer_tb;
   endfunction
 
   // Turn the matrix into beats and expected writes
-  task automatic prepare_panel(input int rows, input int columns, input int profile_mix, input bit frame_error);
+  task automatic prepare_panel(input int rows, input int columns, input int profile_mix, input int frame_error);
     int exponent;
     bit special;
     int nan_rows;
@@ -401,7 +401,13 @@ module syrk_slicer_tb;
     end
 
     beat_count = beats.size();
-    bad_beat = frame_error ? $urandom_range(beat_count - 1) : -1;
+    // Flip op_last on no beat, the last beat, the first beat or a random beat
+    case (frame_error)
+      1: bad_beat = beat_count - 1;
+      2: bad_beat = 0;
+      3: bad_beat = $urandom_range(beat_count - 1);
+      default: bad_beat = -1;
+    endcase
     for (int b = 0; b < beat_count; b++) begin
       lasts.push_back((b == beat_count - 1) != (b == bad_beat));
     end
@@ -476,11 +482,11 @@ module syrk_slicer_tb;
   endtask
 
   // Run one panel through the slicer
-  task automatic run_panel(input int rows, input int columns, input int profile_mix, input bit frame_error);
+  task automatic run_panel(input int rows, input int columns, input int profile_mix, input int frame_error);
     prepare_panel(rows, columns, profile_mix, frame_error);
     $display("panel %0d: N=%0d K=%0d profile %0d gaps %0d%% allow mode %0d%s%s", panels_done + expected_panels.size() - 1,
              rows, columns, profile_mix, full_rate ? 0 : gap_percent, allow_mode,
-             frame_error ? " op_last error" : "", full_rate ? " full rate" : "");
+             frame_error != 0 ? $sformatf(" op_last error %0d", frame_error) : "", full_rate ? " full rate" : "");
     send_panel();
   endtask
 
@@ -741,13 +747,13 @@ module syrk_slicer_tb;
     // Basic sizes at full rate
     $display("phase: full-rate panels");
     full_rate = 1'b1;
-    run_panel(8, 8, 0, 1'b0);
+    run_panel(8, 8, 0, 0);
     drain();
-    run_panel(64, 48, -1, 1'b0);
+    run_panel(64, 48, -1, 0);
     drain();
-    run_panel(16, 8, 0, 1'b0);
+    run_panel(16, 8, 0, 0);
     drain();
-    run_panel(8, 48, 1, 1'b0);
+    run_panel(8, 48, 1, 0);
     drain();
     full_rate = 1'b0;
 
@@ -755,10 +761,10 @@ module syrk_slicer_tb;
     $display("phase: special values");
     gap_percent = 20;
     for (int profile = 0; profile <= 7; profile++) begin
-      run_panel(profile % 2 == 0 ? 16 : 24, 16, profile, 1'b0);
+      run_panel(profile % 2 == 0 ? 16 : 24, 16, profile, 0);
       drain();
     end
-    run_panel(24, 16, -1, 1'b0);
+    run_panel(24, 16, -1, 0);
     drain();
 
     // Back-to-back panels of different sizes while load_allow stays high
@@ -767,7 +773,7 @@ module syrk_slicer_tb;
     gap_percent = 0;
     sizes = '{'{64, 48}, '{8, 8}, '{16, 48}, '{64, 8}};
     for (int p = 0; p < 4; p++) begin
-      run_panel(sizes[p][0], sizes[p][1], -1, 1'b0);
+      run_panel(sizes[p][0], sizes[p][1], -1, 0);
     end
     drain();
     allow_mode = 0;
@@ -776,7 +782,7 @@ module syrk_slicer_tb;
     $display("phase: op_last errors");
     gap_percent = 30;
     for (int p = 0; p < 4; p++) begin
-      run_panel(8 * $urandom_range(8, 1), 8 * $urandom_range(6, 1), -1, 1'b1);
+      run_panel(8 * $urandom_range(8, 1), 8 * $urandom_range(6, 1), -1, p < 3 ? p + 1 : 3);
       drain();
     end
     if (frame_errors_seen < 4) begin
@@ -790,7 +796,7 @@ module syrk_slicer_tb;
       gap_percent = $urandom_range(60);
       allow_mode = $urandom_range(1);
       first_beat_blip = $urandom_range(3) == 0;
-      run_panel(8 * $urandom_range(8, 1), 8 * $urandom_range(6, 1), -1, $urandom_range(9) == 0);
+      run_panel(8 * $urandom_range(8, 1), 8 * $urandom_range(6, 1), -1, $urandom_range(9) == 0 ? 3 : 0);
       if ($urandom_range(1) == 0) begin
         drain();
       end
@@ -804,7 +810,7 @@ module syrk_slicer_tb;
     // Reset in mid-panel
     $display("phase: reset in mid-panel");
     gap_percent = 0;
-    prepare_panel(32, 24, -1, 1'b0);
+    prepare_panel(32, 24, -1, 0);
     port_panel_beats.push_back(beats.size());
     configuration_ng = 3'd3;
     configuration_kg = 3'd2;
@@ -842,7 +848,7 @@ module syrk_slicer_tb;
     monitor_enable = 1'b1;
 
     // Offer a beat in the first cycle after reset
-    prepare_panel(16, 16, -1, 1'b0);
+    prepare_panel(16, 16, -1, 0);
     send_panel();
     drain();
 

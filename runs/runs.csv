@@ -12,3 +12,6 @@ top_units_sched,2026-12-22,ec66a20+wt,syrk_top,synth,12224,1728.2,,-18.9,,,,,syr
 top_units_fpacc,2026-12-22,ec66a20+wt,syrk_top,synth,25077,4338.6,,-50.4,,,,,syrk_fpacc alone with its 3 SRAMs; clocks only; working-tree RTL
 top_units_mirror,2026-12-22,ec66a20+wt,syrk_top,synth,8534,1688.2,,-19.9,,,,,syrk_mirror alone with its 2 SRAMs; clocks only; working-tree RTL
 top_units_control,2026-12-22,ec66a20+wt,syrk_top,synth,1477,207.1,,13.6,,,,,syrk_regs syrk_ahb syrk_tap syrk_mbist syrk_clkrst together; clocks only; working-tree RTL
+tile_place_2a,2026-12-22,f1d7291,syrk_tile,place,29611,4718.2,69.24,-8.4,-26.9,20.7,,,carry-save product RTL; repair without margin; ideal clocks at SS
+tile_place_2b,2026-12-22,f1d7291,syrk_tile,place,29594,4725.1,69.34,-12.2,-47.2,17.2,,,as tile_place_2a with scan flops free to resize
+tile_place_2,2026-12-22,f44ec24,syrk_tile,place,29571,4715.0,69.19,0.0,0.0,16.8,,,repair toward 15 ps of margin; worst setup +6.1 ps; SLVT 5.2%; ideal clocks at SS

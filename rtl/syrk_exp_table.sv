@@ -3,18 +3,17 @@
 module syrk_exp_table #(
   parameter int PORTS = 6
 ) (
-  input  logic                   clk,
+  input  logic                        clk,
 
-  input  logic                   write_enable,
-  input  logic                   write_panel,
-  input  logic [5:0]             write_row,
-  input  logic [10:0]            write_exponent,
-  input  logic                   write_flag,
+  input  logic                        write_enable,
+  input  logic                        write_panel,
+  input  logic [5:0]                  write_row,
+  input  logic [10:0]                 write_exponent,
+  input  logic                        write_flag,
 
-  input  logic [PORTS-1:0]       read_panel,
-  input  logic [PORTS-1:0][5:0]  read_row,
-  output logic [PORTS-1:0][10:0] read_exponent,
-  output logic [PORTS-1:0]       read_flag
+  input  logic [PORTS-1:0][5:0]       read_row,
+  output logic [1:0][PORTS-1:0][10:0] read_exponent,
+  output logic [1:0][PORTS-1:0]       read_flag
 );
 
   logic [11:0] entry [2][64];
@@ -25,10 +24,11 @@ module syrk_exp_table #(
       entry[write_panel][write_row] <= {write_flag, write_exponent};
   end
 
-  // Read registered
+  // Read both panels, registered
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      {read_flag[p], read_exponent[p]} <= entry[read_panel[p]][read_row[p]];
+    for (int t = 0; t < 2; t++) begin
+      for (int p = 0; p < PORTS; p++)
+        {read_flag[t][p], read_exponent[t][p]} <= entry[t][read_row[p]];
     end
   end
 

@@ -11,16 +11,16 @@ module syrk_fp_add (
   logic        swap;
   logic [63:0] larger;
   logic [63:0] smaller;
-  logic        larger_zero;
-  logic        smaller_zero;
-  logic [10:0] distance;
+  logic [11:0] a_minus_b;
+  logic [11:0] b_minus_a;
+  logic [11:0] distance;
 
   assign swap = b[62:0] > a[62:0];
   assign larger = swap ? b : a;
   assign smaller = swap ? a : b;
-  assign larger_zero = larger[62:52] == 11'd0;
-  assign smaller_zero = smaller[62:52] == 11'd0;
-  assign distance = larger[62:52] - smaller[62:52];
+  assign a_minus_b = {1'b0, a[62:52]} - {1'b0, b[62:52]};
+  assign b_minus_a = {1'b0, b[62:52]} - {1'b0, a[62:52]};
+  assign distance = swap ? b_minus_a : a_minus_b;
 
   logic        order_sign;
   logic [10:0] order_exponent;
@@ -33,35 +33,39 @@ module syrk_fp_add (
   always_ff @(posedge clk) begin
     order_sign <= larger[63];
     order_exponent <= larger[62:52];
-    order_large <= {!larger_zero, larger[51:0]};
-    order_small <= {!smaller_zero, smaller[51:0]};
-    order_shift <= (distance > 11'd63) ? 6'd63 : distance[5:0];
+    order_large <= {larger[62:52] != 11'd0, larger[51:0]};
+    order_small <= {smaller[62:52] != 11'd0, smaller[51:0]};
+    order_shift <= (distance > 12'd63) ? 6'd63 : distance[5:0];
     order_subtract <= larger[63] ^ smaller[63];
-    order_zeros <= larger_zero;
+    order_zeros <= larger[62:52] == 11'd0;
   end
 
   // Align the smaller operand with guard, round and sticky bits
+  // A subtraction takes the inverted operand and a carry in, so that the
+  // next stage is a plain add.
   logic [115:0] shifted;
+  logic [55:0]  aligned;
 
   assign shifted = {order_small, 63'd0} >> order_shift;
+  assign aligned = {shifted[115:61], |shifted[60:0]};
 
   logic        align_sign;
   logic [10:0] align_exponent;
   logic [55:0] align_large;
-  logic [55:0] align_small;
-  logic        align_subtract;
+  logic [56:0] align_small;
+  logic        align_carry;
   logic        align_zeros;
 
   always_ff @(posedge clk) begin
     align_sign <= order_sign;
     align_exponent <= order_exponent;
     align_large <= {order_large, 3'd0};
-    align_small <= {shifted[115:61], |shifted[60:0]};
-    align_subtract <= order_subtract;
+    align_small <= order_subtract ? {1'b1, ~aligned} : {1'b0, aligned};
+    align_carry <= order_subtract;
     align_zeros <= order_zeros;
   end
 
-  // Add or subtract the magnitudes
+  // Add the magnitudes
   logic        add_sign;
   logic [10:0] add_exponent;
   logic [56:0] add_total;
@@ -70,60 +74,88 @@ module syrk_fp_add (
   always_ff @(posedge clk) begin
     add_sign <= align_sign;
     add_exponent <= align_exponent;
-    add_total <= align_subtract ? {1'b0, align_large} - {1'b0, align_small}
-                                : {1'b0, align_large} + {1'b0, align_small};
+    add_total <= {1'b0, align_large} + align_small + 57'(align_carry);
     add_zeros <= align_zeros;
   end
 
-  // Count leading zeros of the total
-  logic [5:0] leading;
+  // Count leading zeros byte by byte, from bit 55 down
+  logic [6:0]      byte_zero;
+  logic [7:0][2:0] byte_leading;
 
   always_comb begin
-    leading = 6'd56;
-    for (int i = 0; i < 56; i++) begin
-      if (add_total[i])
-        leading = 6'(55 - i);
+    byte_leading = '0;
+    for (int k = 0; k < 7; k++) begin
+      byte_zero[k] = add_total[55 - 8*k -: 8] == 8'd0;
+      for (int i = 0; i < 8; i++) begin
+        if (add_total[48 - 8*k + i])
+          byte_leading[k] = 3'(7 - i);
+      end
     end
   end
 
-  logic        count_sign;
-  logic [10:0] count_exponent;
-  logic [56:0] count_total;
-  logic [5:0]  count_leading;
-  logic        count_zero;
+  logic            count_sign;
+  logic [10:0]     count_exponent;
+  logic [56:0]     count_total;
+  logic [6:0]      count_byte_zero;
+  logic [7:0][2:0] count_byte_leading;
+  logic            count_zero;
 
   always_ff @(posedge clk) begin
     count_sign <= add_sign;
     count_exponent <= add_exponent;
     count_total <= add_total;
-    count_leading <= leading;
+    count_byte_zero <= byte_zero;
+    count_byte_leading <= byte_leading;
     count_zero <= add_zeros || add_total == 57'd0;
   end
 
-  // Normalize to a leading one at bit 55
-  logic [55:0] normalized;
-  logic [10:0] normalized_exponent;
+  // Shift by whole bytes, or right by one on a carry out
+  logic [2:0]  lead_byte;
+  logic [2:0]  lead_bits;
+  logic [55:0] coarse;
+  logic [10:0] coarse_exponent;
 
   always_comb begin
+    lead_byte = 3'd7;
+    for (int k = 6; k >= 0; k--) begin
+      if (!count_byte_zero[k])
+        lead_byte = 3'(k);
+    end
+    lead_bits = count_byte_leading[lead_byte];
     if (count_total[56]) begin
-      normalized = {count_total[56:2], count_total[1] | count_total[0]};
-      normalized_exponent = count_exponent + 11'd1;
+      coarse = {count_total[56:2], count_total[1] | count_total[0]};
+      coarse_exponent = count_exponent + 11'd1;
     end else begin
-      normalized = count_total[55:0] << count_leading;
-      normalized_exponent = count_exponent - {5'd0, count_leading};
+      coarse = count_total[55:0] << {lead_byte, 3'd0};
+      coarse_exponent = count_exponent - {5'd0, lead_byte, lead_bits};
     end
   end
 
+  logic        coarse_sign;
+  logic [10:0] coarse_exponent_q;
+  logic [55:0] coarse_mantissa;
+  logic [2:0]  coarse_remaining;
+  logic        coarse_zero;
+
+  always_ff @(posedge clk) begin
+    coarse_sign <= count_sign;
+    coarse_exponent_q <= coarse_exponent;
+    coarse_mantissa <= coarse;
+    coarse_remaining <= count_total[56] ? 3'd0 : lead_bits;
+    coarse_zero <= count_zero;
+  end
+
+  // Finish the shift to a leading one at bit 55
   logic        shift_sign;
   logic [10:0] shift_exponent;
   logic [55:0] shift_mantissa;
   logic        shift_zero;
 
   always_ff @(posedge clk) begin
-    shift_sign <= count_sign;
-    shift_exponent <= normalized_exponent;
-    shift_mantissa <= normalized;
-    shift_zero <= count_zero;
+    shift_sign <= coarse_sign;
+    shift_exponent <= coarse_exponent_q;
+    shift_mantissa <= coarse_mantissa << coarse_remaining;
+    shift_zero <= coarse_zero;
   end
 
   // Round to nearest even

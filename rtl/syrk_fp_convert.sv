@@ -7,14 +7,11 @@ module syrk_fp_convert (
   output logic [63:0] result
 );
 
+  // Take sign and magnitude
   logic        sign_q;
   logic [31:0] magnitude_q;
   logic [6:0]  weight_q;
-  logic [4:0]  zeros;
-  logic [31:0] normalized;
-  logic [10:0] exponent;
 
-  // Take sign and magnitude
   always_ff @(posedge clk) begin
     sign_q <= value[31];
     magnitude_q <= value[31] ? 32'(-value) : value;
@@ -22,6 +19,8 @@ module syrk_fp_convert (
   end
 
   // Count leading zeros
+  logic [4:0] zeros;
+
   always_comb begin
     zeros = 5'd0;
     for (int i = 0; i < 32; i++) begin
@@ -30,15 +29,32 @@ module syrk_fp_convert (
     end
   end
 
-  assign normalized = magnitude_q << zeros;
-  assign exponent = 11'd1054 - {6'd0, zeros} + {4'd0, weight_q};
+  logic        count_sign;
+  logic [31:0] count_magnitude;
+  logic [4:0]  count_zeros;
+  logic [6:0]  count_weight;
+  logic        count_zero;
 
-  // Pack the normalized value
   always_ff @(posedge clk) begin
-    if (magnitude_q == 32'd0)
+    count_sign <= sign_q;
+    count_magnitude <= magnitude_q;
+    count_zeros <= zeros;
+    count_weight <= weight_q;
+    count_zero <= magnitude_q == 32'd0;
+  end
+
+  // Normalize and pack
+  logic [31:0] normalized;
+  logic [10:0] exponent;
+
+  assign normalized = count_magnitude << count_zeros;
+  assign exponent = 11'd1054 - {6'd0, count_zeros} + {4'd0, count_weight};
+
+  always_ff @(posedge clk) begin
+    if (count_zero)
       result <= 64'd0;
     else
-      result <= {sign_q, exponent, normalized[30:0], 21'd0};
+      result <= {count_sign, exponent, normalized[30:0], 21'd0};
   end
 
 endmodule

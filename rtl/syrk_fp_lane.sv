@@ -12,7 +12,7 @@ module syrk_fp_lane (
   output logic [63:0]        result
 );
 
-  logic        first_q;
+  logic [1:0]  first_q;
   logic [63:0] partial_q;
   logic [63:0] addend;
   logic [63:0] total;
@@ -26,9 +26,10 @@ module syrk_fp_lane (
   );
 
   // Take the stored partial, or zero on the first segment
+  // The partial arrives two edges after the value, beside the converted value.
   always_ff @(posedge clk) begin
-    first_q <= first;
-    partial_q <= first_q ? 64'd0 : partial;
+    first_q <= {first_q[0], first};
+    partial_q <= first_q[1] ? 64'd0 : partial;
   end
 
   syrk_fp_add u_add (

@@ -53,11 +53,17 @@ module syrk_fpacc
   localparam int BEATS = (VALUES + 2) / 3;
   localparam int BEAT_BITS = 4;
 
-  // Edges after the drain transfer at which a beat reads and writes its partial
-  localparam int READ_EDGE = 1;
-  localparam int WRITE_EDGE = 12;
+  // Edges after the drain transfer at which a beat reads its partial, has
+  // its sum, and writes the partial back
+  localparam int CONVERT_LATENCY = 3;
+  localparam int ADD_LATENCY = 7;
+  localparam int SCALE_LATENCY = 5;
+  localparam int READ_EDGE = CONVERT_LATENCY - 1;
+  localparam int SUM_EDGE = CONVERT_LATENCY + ADD_LATENCY;
+  localparam int WRITE_EDGE = SUM_EDGE + SCALE_LATENCY + 1;
   localparam int HISTORY = WRITE_EDGE - READ_EDGE - 1;
   localparam int STAGES = WRITE_EDGE;
+  localparam int LOOKUP = SUM_EDGE - 4;
 
   typedef struct packed {
     logic [2:0]      sigma;
@@ -97,6 +103,7 @@ module syrk_fpacc
 
   // Pass state
   logic            pass_active;
+  logic            pass_setup;
   descriptor_t     pass;
   logic [2:0]      tile;
   logic [BEAT_BITS-1:0] beat;
@@ -106,7 +113,7 @@ module syrk_fpacc
   logic            last_beat;
   logic            pass_end;
   logic [2:0]      next_tile;
-  logic [2:0]      head_tile;
+  logic [2:0]      first_tile;
   logic [6:0]      stay_address;
   logic [6:0]      advance_address;
   logic [2:0]      advance_tile;
@@ -127,8 +134,8 @@ module syrk_fpacc
   assign last_beat = beat == BEAT_BITS'(BEATS - 1);
   assign pass_end = transfer && last_beat && remaining == 8'd0;
   assign next_tile = lowest(remaining);
-  assign head_tile = lowest(head.tiles);
-  assign pass_start = !pass_active && queue_count != 2'd0 && (head.sigma != 3'd0 || !finals_pending);
+  assign first_tile = lowest(pass.tiles);
+  assign pass_start = !pass_active && !pass_setup && queue_count != 2'd0 && (head.sigma != 3'd0 || !finals_pending);
   assign queue_pop = pass_start;
 
   assign stay_address = {tile, 4'(beat)};
@@ -139,19 +146,21 @@ module syrk_fpacc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
+      pass_setup <= 1'b0;
       finals_pending <= 1'b0;
       seg_drained <= 1'b0;
       drn_ready <= 8'd0;
     end else begin
       seg_drained <= pass_end;
 
-      if (pass_start) begin
+      pass_setup <= pass_start;
+      if (pass_start && head.sigma == 3'd6)
+        finals_pending <= 1'b1;
+
+      if (pass_setup)
         pass_active <= 1'b1;
-        if (head.sigma == 3'd6)
-          finals_pending <= 1'b1;
-      end else if (pass_end) begin
+      else if (pass_end)
         pass_active <= 1'b0;
-      end
 
       if (final_done)
         finals_pending <= 1'b0;
@@ -166,10 +175,12 @@ module syrk_fpacc
   end
 
   always_ff @(posedge clk) begin
-    if (pass_start) begin
+    if (pass_start)
       pass <= head;
-      tile <= head_tile;
-      remaining <= head.tiles & ~(8'(1) << head_tile);
+
+    if (pass_setup) begin
+      tile <= first_tile;
+      remaining <= pass.tiles & ~(8'(1) << first_tile);
       beat <= '0;
     end else if (transfer) begin
       if (last_beat) begin
@@ -193,14 +204,14 @@ module syrk_fpacc
   end
 
   // Carry each beat down the pipeline
-  logic [STAGES-1:0]      stage_valid;
-  logic [STAGES-1:0][6:0] stage_address;
-  logic [STAGES-1:0][2:0] stage_sigma;
-  logic [STAGES-1:0]      stage_last;
-  logic [4:0][6:0]        stage_job;
-  logic [4:0][2:0]        stage_ng;
-  logic [6:0]             stage_panel;
-  logic [2:0][31:0]       stage_value;
+  logic [STAGES-1:0]        stage_valid;
+  logic [STAGES-1:0][6:0]   stage_address;
+  logic [STAGES-1:0][2:0]   stage_sigma;
+  logic [STAGES-1:0]        stage_last;
+  logic [LOOKUP:0][6:0]     stage_job;
+  logic [LOOKUP:0][2:0]     stage_ng;
+  logic [LOOKUP+3:0]        stage_panel;
+  logic [2:0][31:0]         stage_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,59 +225,68 @@ module syrk_fpacc
     stage_address <= {stage_address[STAGES-2:0], stay_address};
     stage_sigma <= {stage_sigma[STAGES-2:0], pass.sigma};
     stage_last <= {stage_last[STAGES-2:0], pass_end};
-    stage_job <= {stage_job[3:0], pass.job[tile]};
-    stage_ng <= {stage_ng[3:0], pass.ng};
-    stage_panel <= {stage_panel[5:0], pass.panel};
+    stage_job <= {stage_job[LOOKUP-1:0], pass.job[tile]};
+    stage_ng <= {stage_ng[LOOKUP-1:0], pass.ng};
+    stage_panel <= {stage_panel[LOOKUP+2:0], pass.panel};
     stage_value <= drn_data[tile];
   end
 
   // Check the write-back interlock
   // A beat reads its partial at READ_EDGE and writes it at WRITE_EDGE, so a
   // beat to the same address is held back until the earlier write has landed.
-  function automatic logic hazard(input logic [6:0] address);
-    hazard = 1'b0;
+  always_comb begin
+    stay_hazard = 1'b0;
+    advance_hazard = 1'b0;
     for (int k = 0; k < HISTORY; k++) begin
-      if (stage_valid[k] && stage_address[k] == address)
-        hazard = 1'b1;
+      if (stage_valid[k] && stage_address[k] == stay_address)
+        stay_hazard = 1'b1;
+      if (stage_valid[k] && stage_address[k] == advance_address)
+        advance_hazard = 1'b1;
     end
-  endfunction
-
-  assign stay_hazard = hazard(stay_address);
-  assign advance_hazard = hazard(advance_address);
+  end
 
   // Look up the row and column of each lane's value
-  job_t                  entry;
-  logic [2:0][2:0]       value_row;
-  logic [2:0][2:0]       value_lane;
-  logic [2:0][5:0]       row_index;
-  logic [2:0][5:0]       column_index;
-  logic [5:0]            exp_read_panel;
-  logic [5:0][5:0]       exp_read_row;
-  logic [5:0][10:0]      exp_read_exponent;
-  logic [5:0]            exp_read_flag;
-  logic [2:0]            scale_apply;
-  logic [2:0][12:0]      scale_exponent;
-  logic [2:0]            scale_invalid;
+  function automatic logic [5:0] lane_column(input job_t job, input logic [2:0] lane);
+    case (lane)
+      3'd0: lane_column = job.column[0];
+      3'd1: lane_column = job.column[1];
+      3'd2: lane_column = job.column[2];
+      3'd3: lane_column = job.column[3];
+      3'd4: lane_column = job.column[4];
+      3'd5: lane_column = job.column[5];
+      default: lane_column = 6'd0;
+    endcase
+  endfunction
+
+  job_t                    entry;
+  logic [2:0][2:0]         value_row;
+  logic [2:0][2:0]         value_lane;
+  logic [2:0][5:0]         row_index;
+  logic [2:0][5:0]         column_index;
+  logic [5:0][5:0]         exp_read_row;
+  logic [1:0][5:0][10:0]   exp_read_exponent;
+  logic [1:0][5:0]         exp_read_flag;
+  logic [2:0]              scale_apply;
+  logic [2:0][12:0]        scale_exponent;
+  logic [2:0]              scale_invalid;
 
   always_ff @(posedge clk) begin
-    entry <= job_entry(C, stage_ng[4], stage_job[4]);
+    entry <= job_entry(C, stage_ng[LOOKUP], stage_job[LOOKUP]);
     for (int l = 0; l < 3; l++) begin
-      value_row[l] <= 3'((3 * int'(stage_address[4][3:0]) + l) / C);
-      value_lane[l] <= 3'((3 * int'(stage_address[4][3:0]) + l) % C);
+      value_row[l] <= 3'((3 * int'(stage_address[LOOKUP][3:0]) + l) / C);
+      value_lane[l] <= 3'((3 * int'(stage_address[LOOKUP][3:0]) + l) % C);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
       row_index[l] <= {entry.group, value_row[l]};
-      column_index[l] <= entry.column[value_lane[l]];
+      column_index[l] <= lane_column(entry, value_lane[l]);
     end
   end
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      exp_read_panel[2*l] = stage_panel[6];
-      exp_read_panel[2*l+1] = stage_panel[6];
       exp_read_row[2*l] = row_index[l];
       exp_read_row[2*l+1] = column_index[l];
     end
@@ -281,17 +301,22 @@ module syrk_fpacc
     .write_row      (exp_row),
     .write_exponent (exp_value),
     .write_flag     (exp_nan),
-    .read_panel     (exp_read_panel),
     .read_row       (exp_read_row),
     .read_exponent  (exp_read_exponent),
     .read_flag      (exp_read_flag)
   );
 
+  // Pick the beat's panel and form the scale E_i + E_j - 2152
+  logic panel_pick;
+
+  assign panel_pick = stage_panel[LOOKUP+3];
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      scale_apply[l] <= stage_sigma[7] == 3'd6;
-      scale_exponent[l] <= 13'({2'd0, exp_read_exponent[2*l]} + {2'd0, exp_read_exponent[2*l+1]} - 13'd2152);
-      scale_invalid[l] <= exp_read_flag[2*l] || exp_read_flag[2*l+1];
+      scale_apply[l] <= stage_sigma[LOOKUP+3] == 3'd6;
+      scale_exponent[l] <= 13'({2'd0, exp_read_exponent[panel_pick][2*l]}
+                               + {2'd0, exp_read_exponent[panel_pick][2*l+1]} - 13'd2152);
+      scale_invalid[l] <= exp_read_flag[panel_pick][2*l] || exp_read_flag[panel_pick][2*l+1];
     end
   end
 
@@ -300,8 +325,8 @@ module syrk_fpacc
   logic [6:0]       read_address;
   logic [2:0][63:0] read_data;
 
-  assign fp_read_enable = stage_valid[0] && stage_sigma[0] != 3'd0;
-  assign read_address = final_read_enable ? final_read_address : stage_address[0];
+  assign fp_read_enable = stage_valid[READ_EDGE-1] && stage_sigma[READ_EDGE-1] != 3'd0;
+  assign read_address = final_read_enable ? final_read_address : stage_address[READ_EDGE-1];
   assign final_read_data = read_data;
 
   // Accumulate three values a cycle

@@ -82,7 +82,7 @@ module syrk_mirror
   logic [2:0]      tile;
   logic            tile_last;
   job_t            entry;
-  logic [5:0]      lane_valid;
+  logic [7:0]      lane_valid;
   logic [5:0]      lane_outside;
   logic [5:0]      last_value;
   logic [5:0]      fill_lanes;
@@ -130,15 +130,16 @@ module syrk_mirror
   assign issue_columns = columns_pending && columns_credit;
 
   // Mark the valid values of a row beat and the stream's last value
+  logic [5:0] row_value;
+  logic [5:0] row_lane;
+
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      rows_mask[l] = 1'b0;
-      rows_last[l] = 1'b0;
-      if (3 * int'(row_beat) + l < VALUES) begin
-        rows_mask[l] = lane_valid[(3 * int'(row_beat) + l) % C];
-        rows_last[l] = desc_last && tile_last && lane_outside == 6'd0
-                       && 6'(3 * int'(row_beat) + l) == last_value;
-      end
+      row_value = 6'd3 * {2'd0, row_beat} + 6'(l);
+      row_lane = row_value % 6'(C);
+      rows_mask[l] = row_value < 6'(VALUES) && lane_valid[row_lane[2:0]];
+      rows_last[l] = row_value < 6'(VALUES) && desc_last && tile_last && lane_outside == 6'd0
+                     && row_value == last_value;
     end
   end
 
@@ -215,7 +216,7 @@ module syrk_mirror
       entry <= job_entry(C, desc_ng, desc_job[tile]);
 
     if (read_state == READ_PREPARE) begin
-      lane_valid <= entry_valid;
+      lane_valid <= {2'b00, entry_valid};
       lane_outside <= entry_outside;
       fill_lanes <= entry_outside;
       for (int c = 0; c < C; c++) begin
@@ -363,7 +364,7 @@ module syrk_mirror
   end
 
   // Compact the arriving values
-  logic [2:0][64:0] arrive_value;
+  logic [3:0][64:0] arrive_value;
   logic [1:0]       arrive_count;
 
   always_comb begin
@@ -398,12 +399,16 @@ module syrk_mirror
       gear_count <= base_count + 5'(arrive_count);
   end
 
+  logic [CAPACITY-1:0][64:0] gear_kept;
+
+  assign gear_kept = gear_pop ? gear_value >> (4 * 65) : gear_value;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < CAPACITY; i++) begin
       if (5'(i) < base_count)
-        gear_value[i] <= (gear_pop && i + 4 < CAPACITY) ? gear_value[i + 4] : gear_value[i];
+        gear_value[i] <= gear_kept[i];
       else if (5'(i) - base_count < 5'(arrive_count))
-        gear_value[i] <= arrive_value[5'(i) - base_count];
+        gear_value[i] <= arrive_value[2'(5'(i) - base_count)];
     end
   end
 

@@ -264,8 +264,8 @@ module syrk_slicer (
   end
 
   // Merge the beat into its row
-  // Every pair of candidates is compared at once and the winner is picked one-hot. This is
-  // two compare-and-select steps shorter than a tree of maximums. Ties go to the lower index.
+  // Every pair of candidates is compared at once and the winner is picked one-hot, so only
+  // one comparator lies on the path. Ties go to the lower index.
   assign candidate[0] = exponent_q;
   assign candidate_valid[0] = beat_index != 4'd0;
 

@@ -40,12 +40,6 @@ module syrk_banks
   output logic [2*BANKS-1:0]      bist_fail
 );
 
-  function automatic logic [3:0] add_mod12(input logic [3:0] left, input logic [3:0] right);
-    logic [4:0] sum;
-    sum = {1'b0, left} + {1'b0, right};
-    return (sum >= 5'd12) ? 4'(sum - 5'd12) : sum[3:0];
-  endfunction
-
   function automatic logic [3:0] sub_mod12(input logic [3:0] left, input logic [3:0] right);
     return (left >= right) ? left - right : 4'(left + 4'd12 - right);
   endfunction
@@ -67,14 +61,20 @@ module syrk_banks
 
   assign depth = {kg_last + 3'd1, 3'd0};
 
-  // Register the slicer's word event
+  // Register the slicer's word event, then its bank position. The data register
+  // is read in the second stage, which is safe because the slicer leaves at least
+  // one idle cycle between word events.
   logic              load_valid;
   logic [5:0]        load_row;
   logic [2:0]        load_kgroup;
-  logic [3:0]        load_base;
-  logic [5:0]        load_p0;
   logic [6:0][63:0]  load_data;
   logic              load_clock;
+  logic              store_valid;
+  logic [5:0]        store_row;
+  logic [2:0]        store_kgroup;
+  logic [3:0]        load_base;
+  logic [3:0]        load_pmod;
+  logic [1:0]        load_pdiv;
 
   syrk_clock_gate u_load_gate (
     .clk         (clk),
@@ -90,20 +90,25 @@ module syrk_banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
-      load_row <= 6'd0;
-      load_kgroup <= 3'd0;
-      load_base <= 4'd0;
-      load_p0 <= 6'd0;
+      store_valid <= 1'b0;
     end else begin
       load_valid <= word_we;
-      if (word_we) begin
-        load_row <= word_row;
-        load_kgroup <= word_kgroup;
-        load_base <= a_bank(word_row, 3'd0, word_kgroup);
-        load_p0 <= {3'd0, word_kgroup} * 6'd7;
-      end
+      store_valid <= load_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (word_we) begin
+      load_row <= word_row;
+      load_kgroup <= word_kgroup;
+      load_base <= a_bank(word_row, 3'd0, word_kgroup);
+      load_pmod <= 4'(({3'd0, word_kgroup} * 6'd7) % 6'd12);
+      load_pdiv <= 2'(({3'd0, word_kgroup} * 6'd7) / 6'd12);
+    end
+    store_row <= load_row;
+    store_kgroup <= load_kgroup;
+  end
+
 
   // Count complete row groups
   logic [3:0] groups_ready;
@@ -114,7 +119,7 @@ module syrk_banks
       groups_ready <= 4'd0;
       load_done_seen <= 1'b0;
     end else begin
-      if (load_valid && load_row[2:0] == 3'd7 && load_kgroup == kg_last) begin
+      if (store_valid && store_row[2:0] == 3'd7 && store_kgroup == kg_last) begin
         groups_ready <= groups_ready + 4'd1;
       end
       if (load_done) begin
@@ -123,13 +128,17 @@ module syrk_banks
     end
   end
 
-  // Step the transposer through slice and k-group of each complete group
+  // Step the transposer through slice (outer) and k-group (inner) of each complete
+  // group. In this order p = 7*kg + s steps by 7 and q = s*K + 8*kg steps by 8, so
+  // both bank maps follow from counters.
   logic       transpose_all;
   logic [2:0] transpose_group;
   logic [2:0] transpose_slice;
   logic [2:0] transpose_kgroup;
   logic [3:0] transpose_pmod;
   logic [1:0] transpose_pdiv;
+  logic [3:0] transpose_qmod;
+  logic [4:0] transpose_qdiv;
   logic       transpose_issue;
   logic       transpose_last;
 
@@ -144,61 +153,106 @@ module syrk_banks
       transpose_kgroup <= 3'd0;
       transpose_pmod <= 4'd0;
       transpose_pdiv <= 2'd0;
+      transpose_qmod <= 4'd0;
+      transpose_qdiv <= 5'd0;
     end else if (transpose_issue) begin
       if (transpose_last) begin
+        transpose_group <= transpose_group + 3'd1;
+        transpose_all <= (transpose_group == ng);
         transpose_slice <= 3'd0;
         transpose_kgroup <= 3'd0;
         transpose_pmod <= 4'd0;
         transpose_pdiv <= 2'd0;
-        transpose_group <= transpose_group + 3'd1;
-        transpose_all <= (transpose_group == ng);
+        transpose_qmod <= 4'd0;
+        transpose_qdiv <= 5'd0;
       end else begin
-        if (transpose_slice == 3'd6) begin
-          transpose_slice <= 3'd0;
-          transpose_kgroup <= transpose_kgroup + 3'd1;
-        end else begin
+        if (transpose_kgroup == kg_last) begin
+          transpose_kgroup <= 3'd0;
           transpose_slice <= transpose_slice + 3'd1;
-        end
-        if (transpose_pmod == 4'd11) begin
-          transpose_pmod <= 4'd0;
-          transpose_pdiv <= transpose_pdiv + 2'd1;
+          transpose_pmod <= {1'b0, transpose_slice + 3'd1};
+          transpose_pdiv <= 2'd0;
         end else begin
-          transpose_pmod <= transpose_pmod + 4'd1;
+          transpose_kgroup <= transpose_kgroup + 3'd1;
+          transpose_pmod <= add_mod12(transpose_pmod, 4'd7);
+          transpose_pdiv <= transpose_pdiv + {1'b0, transpose_pmod >= 4'd5};
+        end
+        transpose_qmod <= add_mod12(transpose_qmod, 4'd8);
+        transpose_qdiv <= transpose_qdiv + {4'd0, transpose_qmod >= 4'd4};
+      end
+    end
+  end
+
+  // Keep the A bank of each of the group's eight rows in registers, stepped with
+  // the counters, to keep the map arithmetic off the bank address path
+  logic [7:0][3:0] transpose_row_base;
+  logic [7:0][3:0] transpose_row_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || panel_start) begin
+      for (int row = 0; row < 8; row++) begin
+        transpose_row_base[row] <= 4'(row);
+        transpose_row_bank[row] <= 4'(row);
+      end
+    end else if (transpose_issue) begin
+      for (int row = 0; row < 8; row++) begin
+        if (transpose_last) begin
+          transpose_row_base[row] <= a_bank_base({transpose_group + 3'd1, 3'(row)});
+          transpose_row_bank[row] <= a_bank_base({transpose_group + 3'd1, 3'(row)});
+        end else if (transpose_kgroup == kg_last) begin
+          transpose_row_bank[row] <= add_mod12(transpose_row_base[row], {1'b0, transpose_slice + 3'd1});
+        end else begin
+          transpose_row_bank[row] <= add_mod12(transpose_row_bank[row], 4'd7);
         end
       end
     end
   end
 
-  // Find the A bank of each of the group's eight rows
-  logic [7:0][3:0] transpose_row_bank;
+  // Register the transposer's read of each bank
+  logic [BANKS-1:0]      transpose_request;
+  logic [BANKS-1:0][7:0] transpose_request_address;
 
-  always_comb begin
-    for (int row = 0; row < 8; row++) begin
-      transpose_row_bank[row] = add_mod12(a_bank_base({transpose_group, 3'(row)}), transpose_pmod);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transpose_request <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        transpose_request[bank] <= 1'b0;
+        for (int row = 0; row < 8; row++) begin
+          if (transpose_issue && transpose_row_bank[row] == 4'(bank)) begin
+            transpose_request[bank] <= 1'b1;
+          end
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int row = 0; row < 8; row++) begin
+        if (transpose_row_bank[row] == 4'(bank)) begin
+          transpose_request_address[bank] <= {transpose_group, 3'(row), transpose_pdiv};
+        end
+      end
     end
   end
 
   // Follow the transposer reads to the bank output registers
-  logic [3:1]           transpose_valid_pipe;
-  logic [3:1][7:0][3:0] transpose_bank_pipe;
-  logic [3:1][2:0]      transpose_group_pipe;
-  logic [3:1][2:0]      transpose_slice_pipe;
-  logic [3:1][2:0]      transpose_kgroup_pipe;
+  logic [4:1]           transpose_valid_pipe;
+  logic [4:1][7:0][3:0] transpose_bank_pipe;
+  logic [4:1][3:0]      transpose_base_pipe;
+  logic [4:1][7:0]      transpose_address_pipe;
+  logic [4:1][3:0]      transpose_qmod_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transpose_valid_pipe <= '0;
-      transpose_bank_pipe <= '0;
-      transpose_group_pipe <= '0;
-      transpose_slice_pipe <= '0;
-      transpose_kgroup_pipe <= '0;
     end else begin
-      transpose_valid_pipe <= {transpose_valid_pipe[2:1], transpose_issue};
-      transpose_bank_pipe <= {transpose_bank_pipe[2:1], transpose_row_bank};
-      transpose_group_pipe <= {transpose_group_pipe[2:1], transpose_group};
-      transpose_slice_pipe <= {transpose_slice_pipe[2:1], transpose_slice};
-      transpose_kgroup_pipe <= {transpose_kgroup_pipe[2:1], transpose_kgroup};
+      transpose_valid_pipe <= {transpose_valid_pipe[3:1], transpose_issue};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    transpose_bank_pipe <= {transpose_bank_pipe[3:1], transpose_row_bank};
+    transpose_base_pipe <= {transpose_base_pipe[3:1], add_mod12({1'b0, transpose_group}, transpose_qmod)};
+    transpose_address_pipe <= {transpose_address_pipe[3:1], {5'd0, transpose_group} * 8'd28 + {3'd0, transpose_qdiv}};
+    transpose_qmod_pipe <= {transpose_qmod_pipe[3:1], transpose_qmod};
   end
 
   // Gather the eight row words and the T-copy targets
@@ -210,30 +264,30 @@ module syrk_banks
 
   syrk_clock_gate u_gather_gate (
     .clk         (clk),
-    .enable      (transpose_valid_pipe[3]),
+    .enable      (transpose_valid_pipe[4]),
     .test_enable (scan_en),
     .gated_clk   (gather_clock)
   );
 
   always_ff @(posedge gather_clock) begin
     for (int row = 0; row < 8; row++) begin
-      gather_word[row] <= a_data[transpose_bank_pipe[3][row]];
+      gather_word[row] <= a_data[transpose_bank_pipe[4][row]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_valid <= 1'b0;
-      gather_bank <= '0;
-      gather_addr <= '0;
     end else begin
-      gather_valid <= transpose_valid_pipe[3];
-      for (int offset = 0; offset < 8; offset++) begin
-        gather_bank[offset] <= t_bank(transpose_group_pipe[3], transpose_slice_pipe[3],
-                                      {transpose_kgroup_pipe[3], 3'(offset)}, depth);
-        gather_addr[offset] <= t_addr(transpose_group_pipe[3], transpose_slice_pipe[3],
-                                      {transpose_kgroup_pipe[3], 3'(offset)}, depth);
-      end
+      gather_valid <= transpose_valid_pipe[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int offset = 0; offset < 8; offset++) begin
+      gather_bank[offset] <= add_mod12(transpose_base_pipe[4], 4'(offset));
+      gather_addr[offset] <= transpose_address_pipe[4]
+                           + {7'd0, ({1'b0, transpose_qmod_pipe[4]} + 5'(offset)) >= 5'd12};
     end
   end
 
@@ -294,9 +348,12 @@ module syrk_banks
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_a
-    logic [3:0]  write_offset;
+    logic [3:0]  store_offset;
+    logic [1:0]  store_pdiv;
+    logic        store_hit;
+    logic [2:0]  store_slice;
+    logic [7:0]  store_address;
     logic        write_hit;
-    logic [5:0]  write_position;
     logic [7:0]  write_address;
     logic        transpose_hit;
     logic [7:0]  transpose_address;
@@ -308,21 +365,27 @@ module syrk_banks
     logic [63:0] input_word;
     logic [63:0] output_word;
 
+    // Find the slice of the registered word that lands in this bank
+    assign store_offset = sub_mod12(4'(bank), load_base);
+    assign store_pdiv = load_pdiv + {1'b0, ({1'b0, load_pmod} + {1'b0, store_offset}) >= 5'd12};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        store_hit <= 1'b0;
+      end else begin
+        store_hit <= load_valid && (store_offset < 4'd7);
+      end
+      store_slice <= store_offset[2:0];
+      store_address <= {load_row, store_pdiv};
+    end
+
     // Route the slicer word, the transposer read or a lane read to this bank
     always_comb begin
-      write_offset = sub_mod12(4'(bank), load_base);
-      write_hit = load_valid && (write_offset < 4'd7);
-      write_position = load_p0 + {2'd0, write_offset};
-      write_address = {load_row, 2'(write_position / 6'd12)};
+      write_hit = store_hit;
+      write_address = store_address;
 
-      transpose_hit = 1'b0;
-      transpose_address = 8'd0;
-      for (int row = 0; row < 8; row++) begin
-        if (transpose_row_bank[row] == 4'(bank)) begin
-          transpose_hit = transpose_issue;
-          transpose_address = {transpose_group, 3'(row), transpose_pdiv};
-        end
-      end
+      transpose_hit = transpose_request[bank];
+      transpose_address = transpose_request_address[bank];
 
       lane_hit = 1'b0;
       lane_address = 8'd0;
@@ -366,7 +429,7 @@ module syrk_banks
     );
 
     always_ff @(posedge write_clock) begin
-      input_word <= load_data[write_offset[2:0]];
+      input_word <= load_data[store_slice];
     end
 
     assign a_write_data[bank] = input_word;
@@ -534,6 +597,29 @@ module syrk_banks
       end
     end
   end
+
+  // Check the transposer counters against the maps
+  always_ff @(posedge clk) begin
+    if (rst_n && transpose_issue) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        assert (add_mod12(add_mod12({1'b0, transpose_group}, transpose_qmod), 4'(offset))
+                  == t_bank(transpose_group, transpose_slice, {transpose_kgroup, 3'(offset)}, depth)
+                && {5'd0, transpose_group} * 8'd28 + {3'd0, transpose_qdiv}
+                  + {7'd0, ({1'b0, transpose_qmod} + 5'(offset)) >= 5'd12}
+                  == t_addr(transpose_group, transpose_slice, {transpose_kgroup, 3'(offset)}, depth))
+          else $error("banks: transposer T target off the map");
+      end
+      for (int row = 0; row < 8; row++) begin
+        assert (transpose_row_bank[row] == a_bank({transpose_group, 3'(row)}, transpose_slice, transpose_kgroup)
+                && {transpose_group, 3'(row), transpose_pdiv} == a_addr({transpose_group, 3'(row)}, transpose_slice, transpose_kgroup))
+          else $error("banks: transposer A read off the map");
+      end
+    end
+  end
+
+  // Require an idle cycle between word events
+  word_spacing : assert property (@(posedge clk) disable iff (!rst_n) word_we |=> !word_we)
+    else $error("banks: word events in consecutive cycles");
 
   // Keep functional accesses away from the banks while BIST owns them
   no_access_in_bist : assert property (@(posedge clk) disable iff (!rst_n)

@@ -63,22 +63,39 @@ package syrk_pkg;
     slice_high = (diagonal < 4'd6) ? diagonal[2:0] : 3'd6;
   endfunction
 
-  // Map row i to its first A-copy bank bA(i)
+  // Add two bank numbers modulo 12
+  function automatic logic [3:0] add_mod12(input logic [3:0] left, input logic [3:0] right);
+    logic [4:0] sum;
+    sum = {1'b0, left} + {1'b0, right};
+    return (sum >= 5'd12) ? 4'(sum - 5'd12) : sum[3:0];
+  endfunction
+
+  // Map row i to its first A-copy bank bA(i). Since 12 = 4*3, i mod 12 is
+  // {(i div 4) mod 3, i mod 4}, which keeps the logic shallow.
   function automatic logic [3:0] a_bank_base(input logic [5:0] row);
     case (row)
       6'd60: a_bank_base = 4'd0;
       6'd61: a_bank_base = 4'd6;
       6'd62: a_bank_base = 4'd1;
       6'd63: a_bank_base = 4'd7;
-      default: a_bank_base = 4'(row % 12);
+      default: a_bank_base = {2'(row[5:2] % 4'd3), row[1:0]};
     endcase
   endfunction
 
   // Map A-copy word (i, s, kg): p = 7*kg + s
   function automatic logic [3:0] a_bank(input logic [5:0] row, input logic [2:0] slice, input logic [2:0] kgroup);
-    logic [5:0] position;
-    position = {3'd0, kgroup} * 6'd7 + {3'd0, slice};
-    a_bank = 4'(({2'd0, a_bank_base(row)} + position) % 6'd12);
+    logic [3:0] step;
+    case (kgroup)
+      3'd0: step = 4'd0;
+      3'd1: step = 4'd7;
+      3'd2: step = 4'd2;
+      3'd3: step = 4'd9;
+      3'd4: step = 4'd4;
+      3'd5: step = 4'd11;
+      3'd6: step = 4'd6;
+      default: step = 4'd1;
+    endcase
+    a_bank = add_mod12(add_mod12(a_bank_base(row), step), {1'b0, slice});
   endfunction
 
   function automatic logic [7:0] a_addr(input logic [5:0] row, input logic [2:0] slice, input logic [2:0] kgroup);

@@ -102,12 +102,6 @@ module syrk_sched
     return result;
   endfunction
 
-  function automatic logic [3:0] add_mod12(input logic [3:0] left, input logic [3:0] right);
-    logic [4:0] sum;
-    sum = {1'b0, left} + {1'b0, right};
-    return (sum >= 5'd12) ? 4'(sum - 5'd12) : sum[3:0];
-  endfunction
-
   // Panel parameters
   state_t     state;
   logic [2:0] ng;
@@ -117,7 +111,6 @@ module syrk_sched
   logic [6:0] jobs_total;
   logic [5:0] depth;
 
-  assign jobs_total = job_count(C, ng);
   assign depth = {kg_last + 3'd1, 3'd0};
 
   // Job sets for the running and the following sub-round
@@ -125,34 +118,45 @@ module syrk_sched
   logic [7:0][2:0]            current_group;
   logic [7:0][6:0]            current_job;
   logic [7:0][7:0]            current_row_base;
-  logic [7:0][C-1:0][5:0]     current_column;
-  logic [7:0][C-1:0][3:0]     current_bank_base;
   logic [7:0][7:0]            current_slot_valid;
   logic [7:0][7:0][2:0]       current_slot_lane;
+  logic [7:0][7:0][5:0]       current_slot_column;
+  logic [7:0][7:0][3:0]       current_slot_base;
 
   logic [7:0]                 next_active;
   logic [7:0][2:0]            next_group;
   logic [7:0][6:0]            next_job;
   logic [7:0][7:0]            next_row_base;
-  logic [7:0][C-1:0][5:0]     next_column;
-  logic [7:0][C-1:0][3:0]     next_bank_base;
   logic [7:0][7:0]            next_slot_valid;
   logic [7:0][7:0][2:0]       next_slot_lane;
+  logic [7:0][7:0][5:0]       next_slot_column;
+  logic [7:0][7:0][3:0]       next_slot_base;
   logic                       next_valid;
 
   assign next_valid = |next_active;
 
-  // Job loader
+  // Job loader: table address, table read, slot decode, then the write into the next set
   logic       loader_start;
   logic       loader_busy;
   logic [3:0] loader_tile;
   logic [6:0] job_pointer;
   logic [6:0] round_end;
+  logic       loader_assign;
+  logic       address_valid;
+  logic [2:0] address_tile;
+  logic [6:0] address_index;
   logic       rom_valid;
   logic [2:0] rom_tile;
   logic [6:0] rom_index;
   job_t       rom_entry;
-  logic       loader_assign;
+  logic       decode_valid;
+  logic [2:0] decode_tile;
+  logic [6:0] decode_index;
+  logic [2:0] decode_group;
+  logic [7:0] decode_slot_valid;
+  logic [7:0][2:0] decode_slot_lane;
+  logic [7:0][5:0] decode_slot_column;
+  logic [7:0][3:0] decode_slot_base;
 
   assign loader_assign = loader_busy && !loader_tile[3] && tile_en[loader_tile[2:0]] && (job_pointer < round_end);
 
@@ -162,15 +166,13 @@ module syrk_sched
       loader_tile <= 4'd0;
       job_pointer <= 7'd0;
       round_end <= 7'd0;
+      address_valid <= 1'b0;
       rom_valid <= 1'b0;
-      rom_tile <= 3'd0;
-      rom_index <= 7'd0;
-      rom_entry <= '0;
+      decode_valid <= 1'b0;
     end else begin
-      rom_valid <= loader_assign;
-      rom_tile <= loader_tile[2:0];
-      rom_index <= job_pointer;
-      rom_entry <= job_entry(C, ng, job_pointer);
+      address_valid <= loader_assign;
+      rom_valid <= address_valid;
+      decode_valid <= rom_valid;
 
       // Reset the walk at the start of a panel
       if (state == LOAD && load_complete) begin
@@ -178,22 +180,43 @@ module syrk_sched
         round_end <= (jobs_total < 7'd8) ? jobs_total : 7'd8;
       end
 
-      // Walk the tiles in ascending order
+      // Walk the tiles in ascending order, then let the last entry reach the set
       if (loader_start) begin
         loader_busy <= 1'b1;
         loader_tile <= 4'd0;
       end else if (loader_busy) begin
-        if (loader_tile[3]) begin
+        loader_tile <= loader_tile + 4'd1;
+        if (loader_tile == 4'd8 && job_pointer == round_end) begin
+          round_end <= (jobs_total - round_end < 7'd8) ? jobs_total : round_end + 7'd8;
+        end
+        if (loader_tile == 4'd11) begin
           loader_busy <= 1'b0;
-          if (job_pointer == round_end) begin
-            round_end <= (jobs_total - round_end < 7'd8) ? jobs_total : round_end + 7'd8;
-          end
-        end else begin
-          loader_tile <= loader_tile + 4'd1;
         end
         if (loader_assign) begin
           job_pointer <= job_pointer + 7'd1;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_tile <= loader_tile[2:0];
+    address_index <= job_pointer;
+    rom_tile <= address_tile;
+    rom_index <= address_index;
+    rom_entry <= job_entry(C, ng, address_index);
+
+    // Index the lanes by read slot
+    decode_tile <= rom_tile;
+    decode_index <= rom_index;
+    decode_group <= rom_entry.group;
+    decode_slot_valid <= 8'd0;
+    for (int lane = 0; lane < C; lane++) begin
+      if (rom_entry.valid[lane]) begin
+        decode_slot_valid[rom_entry.slot[lane]] <= 1'b1;
+        decode_slot_lane[rom_entry.slot[lane]] <= 3'(lane);
+        decode_slot_column[rom_entry.slot[lane]] <= rom_entry.column[lane];
+        decode_slot_base[rom_entry.slot[lane]] <= a_bank_base(rom_entry.column[lane]);
       end
     end
   end
@@ -219,6 +242,7 @@ module syrk_sched
   logic [3:0] flush_count;
 
   logic       copy_cycle;
+  logic       swap_pending;
   logic       stalled;
   logic       issue;
   logic       product;
@@ -227,7 +251,7 @@ module syrk_sched
 
   assign copy_cycle = window0_copy && !window0_prologue && (window_cycle == 3'd7);
   assign stalled = copy_cycle && (outstanding != 2'd0);
-  assign issue = (state == RUN) && !stalled;
+  assign issue = (state == RUN) && !stalled && !swap_pending;
   assign product = issue && !window0_prologue;
   assign read_next = window0_final && !window0_prologue;
   assign transition = issue && (window_cycle == 3'd7);
@@ -253,6 +277,20 @@ module syrk_sched
   assign window2_p = {3'd0, window2.kgroup} * 6'd7 + {2'd0, window2.diagonal} - {3'd0, window2.slice};
   assign window2_u = {3'd0, window2.slice} * {3'd0, kg_last + 3'd1} + {3'd0, window2.kgroup};
   assign window2_q = {window2_u, 3'd0};
+
+  // Reduce the read positions of window 2 a cycle after it changes. Windows
+  // last at least eight cycles, so they are ready at the next transition.
+  logic [3:0] window2_pmod;
+  logic [1:0] window2_pdiv;
+  logic [3:0] window2_qmod;
+  logic [4:0] window2_qdiv;
+
+  always_ff @(posedge clk) begin
+    window2_pmod <= 4'(window2_p % 6'd12);
+    window2_pdiv <= 2'(window2_p / 6'd12);
+    window2_qmod <= 4'(window2_q % 9'd12);
+    window2_qdiv <= 5'(window2_q / 9'd12);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -299,10 +337,10 @@ module syrk_sched
         window0_copy <= window1_copy;
         window0_final <= window1_final;
         window1 <= window2;
-        window1_pmod <= 4'(window2_p % 6'd12);
-        window1_pdiv <= 2'(window2_p / 6'd12);
-        window1_qmod <= 4'(window2_q % 9'd12);
-        window1_qdiv <= 5'(window2_q / 9'd12);
+        window1_pmod <= window2_pmod;
+        window1_pdiv <= window2_pdiv;
+        window1_qmod <= window2_qmod;
+        window1_qdiv <= window2_qdiv;
         window2 <= window_next(window2, kg_last);
         q_mod <= window1_qmod;
         q_div <= window1_qdiv;
@@ -321,15 +359,19 @@ module syrk_sched
   logic       setup_ready;
   logic       swap;
 
+  // Swap the job sets in a bubble cycle after the sub-round's last issue, so that
+  // the wide enable comes from a flop.
   assign setup_ready = (state == SETUP) && !loader_busy && !loader_start_q;
-  assign swap = setup_ready || (transition && window0_final && next_valid);
+  assign swap = setup_ready || swap_pending;
   assign loader_start = (state == LOAD && load_complete) || swap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loader_start_q <= 1'b0;
+      swap_pending <= 1'b0;
     end else begin
       loader_start_q <= loader_start;
+      swap_pending <= transition && window0_final && next_valid;
     end
   end
 
@@ -340,6 +382,7 @@ module syrk_sched
       kg_last <= 3'd0;
       tile_en <= 8'd0;
       panel <= 1'b0;
+      jobs_total <= 7'd0;
       flush_count <= 4'd0;
     end else begin
       case (state)
@@ -350,6 +393,7 @@ module syrk_sched
             kg_last <= panel_kg;
             tile_en <= panel_tile_en;
             panel <= panel_id;
+            jobs_total <= job_count(C, panel_ng);
           end
         end
         LOAD: begin
@@ -383,56 +427,45 @@ module syrk_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_active <= 8'd0;
-      current_group <= '0;
-      current_job <= '0;
-      current_row_base <= '0;
-      current_column <= '0;
-      current_bank_base <= '0;
-      current_slot_valid <= '0;
-      current_slot_lane <= '0;
     end else if (swap) begin
       current_active <= next_active;
-      current_group <= next_group;
-      current_job <= next_job;
-      current_row_base <= next_row_base;
-      current_column <= next_column;
-      current_bank_base <= next_bank_base;
-      current_slot_valid <= next_slot_valid;
-      current_slot_lane <= next_slot_lane;
     end else if (state == IDLE) begin
       current_active <= 8'd0;
     end
   end
 
-  // Fill the following sub-round from the job table
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      current_group <= next_group;
+      current_job <= next_job;
+      current_row_base <= next_row_base;
+      current_slot_valid <= next_slot_valid;
+      current_slot_lane <= next_slot_lane;
+      current_slot_column <= next_slot_column;
+      current_slot_base <= next_slot_base;
+    end
+  end
+
+  // Fill the following sub-round from the job table, indexed by read slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_active <= 8'd0;
-      next_group <= '0;
-      next_job <= '0;
-      next_row_base <= '0;
-      next_column <= '0;
-      next_bank_base <= '0;
-      next_slot_valid <= '0;
-      next_slot_lane <= '0;
     end else if (loader_start || state == IDLE) begin
       next_active <= 8'd0;
-    end else if (rom_valid) begin
-      next_active[rom_tile] <= 1'b1;
-      next_group[rom_tile] <= rom_entry.group;
-      next_job[rom_tile] <= rom_index;
-      next_row_base[rom_tile] <= {5'd0, rom_entry.group} * 8'd28;
-      next_slot_valid[rom_tile] <= 8'd0;
-      for (int lane = 0; lane < C; lane++) begin
-        next_column[rom_tile][lane] <= rom_entry.column[lane];
-        next_bank_base[rom_tile][lane] <= a_bank_base(rom_entry.column[lane]);
-      end
-      for (int lane = 0; lane < C; lane++) begin
-        if (rom_entry.valid[lane]) begin
-          next_slot_valid[rom_tile][rom_entry.slot[lane]] <= 1'b1;
-          next_slot_lane[rom_tile][rom_entry.slot[lane]] <= 3'(lane);
-        end
-      end
+    end else if (decode_valid) begin
+      next_active[decode_tile] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_valid) begin
+      next_group[decode_tile] <= decode_group;
+      next_job[decode_tile] <= decode_index;
+      next_row_base[decode_tile] <= {5'd0, decode_group} * 8'd28;
+      next_slot_valid[decode_tile] <= decode_slot_valid;
+      next_slot_lane[decode_tile] <= decode_slot_lane;
+      next_slot_column[decode_tile] <= decode_slot_column;
+      next_slot_base[decode_tile] <= decode_slot_base;
     end
   end
 
@@ -455,8 +488,8 @@ module syrk_sched
       set_active = read_next ? next_active[tile] : current_active[tile];
       slot_valid = read_next ? next_slot_valid[tile][window_cycle] : current_slot_valid[tile][window_cycle];
       lane = read_next ? next_slot_lane[tile][window_cycle] : current_slot_lane[tile][window_cycle];
-      column = read_next ? next_column[tile][lane] : current_column[tile][lane];
-      bank_base = read_next ? next_bank_base[tile][lane] : current_bank_base[tile][lane];
+      column = read_next ? next_slot_column[tile][window_cycle] : current_slot_column[tile][window_cycle];
+      bank_base = read_next ? next_slot_base[tile][window_cycle] : current_slot_base[tile][window_cycle];
 
       lane_read_next[tile] = issue && set_active && slot_valid;
       lane_bank_next[tile] = add_mod12(bank_base, window1_pmod);
@@ -471,39 +504,34 @@ module syrk_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_product <= 8'd0;
-      ctl_kbyte <= 3'd0;
-      ctl_half <= 1'b0;
       ctl_first <= 1'b0;
       ctl_shift <= 1'b0;
       ctl_copy <= 1'b0;
       row_tiles <= 8'd0;
       row_read <= 8'd0;
-      row_bank <= '0;
-      row_addr <= '0;
       lane_tiles <= 8'd0;
       lane_read <= 8'd0;
-      lane_bank <= '0;
-      lane_addr <= '0;
-      lane_index <= '0;
-      lane_half <= 1'b0;
     end else begin
       tile_product <= product ? current_active : 8'd0;
-      ctl_kbyte <= window_cycle;
-      ctl_half <= window0_parity;
       ctl_first <= product && window0_first && (window_cycle == 3'd0);
       ctl_shift <= product && window0_shift && (window_cycle == 3'd0);
       ctl_copy <= product && copy_cycle;
       row_tiles <= current_active;
       row_read <= product ? current_active : 8'd0;
-      row_bank <= row_bank_next;
-      row_addr <= row_addr_next;
       lane_tiles <= read_next ? next_active : current_active;
       lane_read <= lane_read_next;
-      lane_bank <= lane_bank_next;
-      lane_addr <= lane_addr_next;
-      lane_index <= lane_index_next;
-      lane_half <= !window0_parity;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ctl_kbyte <= window_cycle;
+    ctl_half <= window0_parity;
+    row_bank <= row_bank_next;
+    row_addr <= row_addr_next;
+    lane_bank <= lane_bank_next;
+    lane_addr <= lane_addr_next;
+    lane_index <= lane_index_next;
+    lane_half <= !window0_parity;
   end
 
   // Hold the segment descriptor until its drain pass is pushed

@@ -128,6 +128,29 @@ module syrk_fpacc_tb;
 
   always #(period_ns / 2.0) clk = !clk;
 
+  // Loop bounds kept as variables, so that the simulator does not unroll the loops
+  int          tile_total;
+  int          value_total;
+  int          row_total;
+
+  // Test state
+  int          seed = 0;
+  int          errors;
+  int          beats_checked;
+  int          panels_sent;
+  int          panels_expected;
+  int          panels_done;
+  int          cycle;
+  int          idle_cycles;
+  int          copies;
+  int          drained;
+  int          stall_cycles;
+  int          nan_results;
+  int          infinite_results;
+  int          subnormal_results;
+  int          zero_results;
+  int          tie_results;
+
   // Random numbers, the same in every simulator
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -196,29 +219,6 @@ module syrk_fpacc_tb;
     end
     return $realtobits(x);
   endfunction
-
-  // Loop bounds kept as variables, so that the simulator does not unroll the loops
-  int          tile_total;
-  int          value_total;
-  int          row_total;
-
-  // Test state
-  int          seed = 0;
-  int          errors;
-  int          beats_checked;
-  int          panels_sent;
-  int          panels_expected;
-  int          panels_done;
-  int          cycle;
-  int          idle_cycles;
-  int          copies;
-  int          drained;
-  int          stall_cycles;
-  int          nan_results;
-  int          infinite_results;
-  int          subnormal_results;
-  int          zero_results;
-  int          tie_results;
 
   logic [255:0] expected_data [$];
   logic         expected_last [$];

@@ -150,6 +150,8 @@ module syrk_fpacc_tb;
   int          subnormal_results;
   int          zero_results;
   int          tie_results;
+  int          final_start;
+  int          final_longest;
 
   // Random numbers, the same in every simulator
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -275,6 +277,10 @@ module syrk_fpacc_tb;
       idle_cycles <= idle_cycles + 1;
     if (panel_done)
       panels_done <= panels_done + 1;
+    if (final_push)
+      final_start <= cycle;
+    if (final_done && panels_sent == 0 && cycle - final_start > final_longest)
+      final_longest <= cycle - final_start;
   end
 
   // Check the result stream
@@ -317,6 +323,7 @@ module syrk_fpacc_tb;
 
   initial begin
     ready_mode = 0;
+    wait (panels_sent >= 1);
     forever begin
       repeat (200 + random_below(3000)) @(negedge clk);
       case (random_below(8))
@@ -628,6 +635,8 @@ module syrk_fpacc_tb;
     subnormal_results = 0;
     zero_results = 0;
     tie_results = 0;
+    final_start = 0;
+    final_longest = 0;
     rst_n = 1'b0;
     seg_push = 1'b0;
     seg_sigma = '0;
@@ -654,6 +663,8 @@ module syrk_fpacc_tb;
     repeat (5) @(negedge clk);
 
     // Full panels, all tiles, plain exponents then mixed ones
+    // The first runs with res_ready high, to measure how long the mirror
+    // takes to read a round's finals.
     run_panel(7, 8'hFF, 0, 40);
     run_panel(7, 8'hFF, 1, 0);
 
@@ -676,6 +687,7 @@ module syrk_fpacc_tb;
 
     $display("[%0d] %0d beats checked, %0d panels sent, %0d panel_done pulses, %0d copies, %0d drains, %0d stall cycles",
              cycle, beats_checked, panels_sent, panels_done, copies, drained, stall_cycles);
+    $display("longest read-out of a round's finals in the first panel: %0d cycles", final_longest);
     $display("results seen: %0d NaN, %0d infinite, %0d zero, %0d subnormal, %0d rounding ties",
              nan_results, infinite_results, zero_results, subnormal_results, tie_results);
     if (panels_sent != panels_expected || panels_done != panels_expected) begin

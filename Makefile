@@ -135,3 +135,8 @@ only-tile:
 	signoff run signoff/syrk_tile.toml --only $(ONLY) --out build/signoff/syrk_tile.only
 only-top:
 	signoff run signoff/syrk_top.toml --only $(ONLY) --out build/signoff/syrk_top.only
+
+# Regression that CI runs: model, unit benches, partial sign-off and the flow
+.PHONY: test
+test:
+	$(PYTHON) scripts/regress.py

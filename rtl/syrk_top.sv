@@ -220,21 +220,21 @@ module syrk_top
   );
 
   syrk_tap u_tap (
-    .tck                (tck),
-    .test_rst_n         (test_rst_n),
-    .tms                (tms),
-    .tdi                (tdi),
-    .tdo                (tdo),
-    .bist_start_request (bist_start_request),
-    .bist_done          (bist_done),
-    .bist_running       (bist_running),
-    .bist_result        (bist_result)
+    .tck                  (tck),
+    .test_rst_n           (test_rst_n),
+    .test_from_core_rst_n (test_from_core_rst_n),
+    .tms                  (tms),
+    .tdi                  (tdi),
+    .tdo                  (tdo),
+    .bist_start_request   (bist_start_request),
+    .bist_done            (bist_done),
+    .bist_running         (bist_running),
+    .bist_result          (bist_result)
   );
 
   syrk_mbist u_mbist (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .core_from_test_rst_n (core_from_test_rst_n),
     .start_request        (bist_start_request),
     .engine_idle          (engine_idle),
     .bist_fail            (bist_fail),
@@ -459,7 +459,9 @@ module syrk_top
   // Tie the top's own chain outputs until the chains are stitched
   assign scan_out[TOP_SCAN-1:0] = '0;
 
-  syrk_tile #(.C(C)) u_tile0 (
+  // Place the hardened tiles without a parameter override. The tile is built
+  // once at its own default C, which must equal the top's C.
+  syrk_tile u_tile0 (
     .clk       (tile_clk[0]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[0]),
@@ -482,7 +484,7 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 0*TILE_SCAN +: TILE_SCAN])
   );
 
-  syrk_tile #(.C(C)) u_tile1 (
+  syrk_tile u_tile1 (
     .clk       (tile_clk[1]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[1]),
@@ -505,7 +507,7 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 1*TILE_SCAN +: TILE_SCAN])
   );
 
-  syrk_tile #(.C(C)) u_tile2 (
+  syrk_tile u_tile2 (
     .clk       (tile_clk[2]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[2]),
@@ -528,7 +530,7 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 2*TILE_SCAN +: TILE_SCAN])
   );
 
-  syrk_tile #(.C(C)) u_tile3 (
+  syrk_tile u_tile3 (
     .clk       (tile_clk[3]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[3]),
@@ -551,7 +553,7 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 3*TILE_SCAN +: TILE_SCAN])
   );
 
-  syrk_tile #(.C(C)) u_tile4 (
+  syrk_tile u_tile4 (
     .clk       (tile_clk[4]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[4]),
@@ -574,7 +576,7 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 4*TILE_SCAN +: TILE_SCAN])
   );
 
-  syrk_tile #(.C(C)) u_tile5 (
+  syrk_tile u_tile5 (
     .clk       (tile_clk[5]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[5]),
@@ -597,7 +599,7 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 5*TILE_SCAN +: TILE_SCAN])
   );
 
-  syrk_tile #(.C(C)) u_tile6 (
+  syrk_tile u_tile6 (
     .clk       (tile_clk[6]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[6]),
@@ -620,7 +622,7 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 6*TILE_SCAN +: TILE_SCAN])
   );
 
-  syrk_tile #(.C(C)) u_tile7 (
+  syrk_tile u_tile7 (
     .clk       (tile_clk[7]),
     .rst_n     (core_rst_n),
     .row_data  (tile_row_data[7]),

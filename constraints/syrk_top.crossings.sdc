@@ -18,8 +18,10 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # Bound the raw resets, which assert asynchronously into the reset
-# synchronizers of all three domains
+# synchronizers of all three domains and on through their clear arcs into
+# op_ready and the synchronous resets. Two core periods delay reset entry by
+# at most two edges, which the minimum reset length covers.
 set reset_ports [get_ports {rst_n hresetn trst_n}]
-set_max_delay -ignore_clock_latency -from $reset_ports $core_period
+set_max_delay -ignore_clock_latency -from $reset_ports [expr {2 * $core_period}]
 # Drop hold on the raw resets, which only clear synchronizer stages
 set_false_path -hold -from $reset_ports

@@ -16,4 +16,4 @@ tile_place_2a,2026-12-22,f1d7291,syrk_tile,place,29611,4718.2,69.24,-8.4,-26.9,2
 tile_place_2b,2026-12-22,f1d7291,syrk_tile,place,29594,4725.1,69.34,-12.2,-47.2,17.2,,,as tile_place_2a with scan flops free to resize
 tile_place_2,2026-12-22,f44ec24,syrk_tile,place,29571,4715.0,69.19,0.0,0.0,16.8,,,repair toward 15 ps of margin; worst setup +6.1 ps; SLVT 5.2%; ideal clocks at SS
 top_place_1a,2026-12-22,8b0b02e,syrk_top,place,150378,95555.5,68.6,-224.8,-14284.6,18.5,,,first top placement; raw resets bounded by one core period; cells include 15420 taps; util is of the rows outside macros
-top_place_1,2026-12-22,6909e8f,syrk_top,place,151066,95595.3,68.6,-170.8,-13580.3,18.2,,,raw resets bounded by two core periods; 23132 scan flops in 20 chains (1157 a chain); ideal clocks at SS
+top_place_1,2026-12-22,8b0b02e,syrk_top,place,151066,95595.3,68.6,-170.8,-13580.3,18.2,,,RTL of 8b0b02e with the reset bound of 6909e8f; raw resets bounded by two core periods; 23132 scan flops in 20 chains (1157 a chain); ideal clocks at SS

@@ -39,20 +39,20 @@ In the first run the raw reset ports were bounded by one core period. Their
 assertion also runs through the clear arcs of the reset synchronizers into
 ``op_ready``, the tiles' ``rst_n`` and the synchronous resets, and those paths
 missed (``op_ready`` -81.2 ps, ``u_mirror.fill_tag[19]`` -52.7 ps,
-``u_tile3/rst_n`` -20.4 ps). The bound is now two core periods, which delays
-reset entry by at most two edges. All three then met, with ``op_ready`` at
-+125.5 ps.
+``u_tile3/rst_n`` -20.4 ps). The bound is now two core periods (commit
+6909e8f), which delays reset entry by at most two edges. All three then met,
+with ``op_ready`` at +125.5 ps. Both runs used the RTL of commit 8b0b02e.
 
 The worst register paths, which the unit owners must shorten:
 
-==========  ================================================  ==========================================================
-Run         Start                                             End
-==========  ================================================  ==========================================================
-1a          \-                                                ``u_fpacc.u_exp_table.read_exponent[97]`` (-224.8 ps)
-1           ``u_slicer.g_convert[0].u_convert.element_input[52]``  ``u_slicer.g_convert[0].u_convert.trailing_decode[0]`` (-170.8 ps)
-1           ``u_xbar.lane_bank_pipe[65]``                     ``u_xbar.g_tile[0].col_word[28]`` (-168.7 ps)
-1           ``u_xbar.row_bank_pipe[67]``                      ``u_xbar.g_tile[0].row_word[55]`` (-161.2 ps)
-==========  ================================================  ==========================================================
+===  =====================================================  ==================================================================
+Run  Start                                                  End
+===  =====================================================  ==================================================================
+1a   (not kept)                                             ``u_fpacc.u_exp_table.read_exponent[97]`` (-224.8 ps)
+1    ``u_slicer.g_convert[0].u_convert.element_input[52]``  ``u_slicer.g_convert[0].u_convert.trailing_decode[0]`` (-170.8 ps)
+1    ``u_xbar.lane_bank_pipe[65]``                          ``u_xbar.g_tile[0].col_word[28]`` (-168.7 ps)
+1    ``u_xbar.row_bank_pipe[67]``                           ``u_xbar.g_tile[0].row_word[55]`` (-161.2 ps)
+===  =====================================================  ==================================================================
 
 The miss is far beyond the placement target of -36 ps, so the top is not
 closed at placement. Hold at FF, the clock tree, routing and the shift and

@@ -3,7 +3,6 @@
 module syrk_mbist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_from_test_rst_n,
   input  logic        start_request,
   input  logic        engine_idle,
   input  logic [28:0] bist_fail,
@@ -55,14 +54,15 @@ module syrk_mbist (
     .data_out (start_sync)
   );
 
-  // Follow the request in every cycle and start on its rising edge. A level
-  // that is already high during either reset is absorbed, so a reset never
-  // starts a run.
+  // Follow the request in every cycle and start on its rising edge. An edge
+  // seen during a core reset is absorbed. A test reset is not checked here:
+  // the TAP holds the request through it, so an edge that arrives then was
+  // sent before trst_n and goes ahead.
   always_ff @(posedge clk) begin
     start_seen <= start_sync;
   end
 
-  assign start_event = rst_n && core_from_test_rst_n && start_sync && !start_seen;
+  assign start_event = rst_n && start_sync && !start_seen;
 
   // Describe the current March operation. Elements 0 and 5 have one
   // operation; 1 to 4 read and then write. Writes take the element parity and

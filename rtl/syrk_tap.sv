@@ -3,6 +3,7 @@
 module syrk_tap (
   input  logic        tck,
   input  logic        test_rst_n,
+  input  logic        test_from_core_rst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -131,14 +132,17 @@ module syrk_tap (
     end
   end
 
-  // Request a BIST run for one tck period after Update-DR. Only a rising
-  // edge counts on the core side, so a test reset, which can only lower the
-  // request, never starts a run, even when tck stops and resumes later.
+  // Raise the BIST start request on the edge that enters Update-DR and keep
+  // it for that state. A test reset holds the request as it is, so trst_n can
+  // neither start a run nor stop one already sent. While the core is in reset
+  // the request is cleared, and the core absorbs both edges. Only a rising
+  // edge starts a run, so tck stopping and resuming around a core reset
+  // cannot start one either.
   always_ff @(posedge tck) begin
-    if (!test_rst_n) begin
+    if (!test_from_core_rst_n) begin
       bist_start_request <= 1'b0;
-    end else begin
-      bist_start_request <= (state == UPDATE_DR) && select_start && data_shift[0];
+    end else if (test_rst_n) begin
+      bist_start_request <= (state_next == UPDATE_DR) && select_start && data_shift[0];
     end
   end
 

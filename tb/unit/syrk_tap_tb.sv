@@ -88,21 +88,21 @@ module syrk_tap_tb;
   );
 
   syrk_tap dut (
-    .tck                (tck),
-    .test_rst_n         (test_rst_n),
-    .tms                (tms),
-    .tdi                (tdi),
-    .tdo                (tdo),
-    .bist_start_request (bist_start_request),
-    .bist_done          (bist_done),
-    .bist_running       (bist_running),
-    .bist_result        (bist_result)
+    .tck                  (tck),
+    .test_rst_n           (test_rst_n),
+    .test_from_core_rst_n (test_from_core_rst_n),
+    .tms                  (tms),
+    .tdi                  (tdi),
+    .tdo                  (tdo),
+    .bist_start_request   (bist_start_request),
+    .bist_done            (bist_done),
+    .bist_running         (bist_running),
+    .bist_result          (bist_result)
   );
 
   syrk_mbist u_mbist (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .core_from_test_rst_n (core_from_test_rst_n),
     .start_request        (bist_start_request),
     .engine_idle          (engine_idle),
     .bist_fail            (bist_fail),
@@ -352,6 +352,18 @@ module syrk_tap_tb;
     scan_data(1, 32'h1, ignored);
   endtask
 
+  // Scan a 1 into BIST_START and stop in Update-DR, where the request rises
+  task automatic start_bist_to_update();
+    logic [3:0] captured;
+    logic       ignored;
+    scan_instruction(INSTRUCTION_BIST_START, captured);
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b1, 1'b1, ignored);
+    tap_step(1'b1, 1'b0, ignored);
+  endtask
+
   task automatic wait_done(input string what);
     logic [31:0] status;
     int          polls = 0;
@@ -466,13 +478,7 @@ module syrk_tap_tb;
 
     $display("core reset during a run with tck stopped on the request");
     runs_before = runs_started;
-    scan_instruction(INSTRUCTION_BIST_START, captured);
-    tap_step(1'b1, 1'b0, captured[0]);
-    tap_step(1'b0, 1'b0, captured[0]);
-    tap_step(1'b0, 1'b0, captured[0]);
-    tap_step(1'b1, 1'b1, captured[0]);
-    tap_step(1'b1, 1'b0, captured[0]);
-    tap_step(1'b0, 1'b0, captured[0]);
+    start_bist_to_update();
     tck_running = 1'b0;
     #500;
     if (!bist_start_request) fail("request low with tck stopped after Update-DR");
@@ -497,6 +503,38 @@ module syrk_tap_tb;
     tap_idle(1);
     scan_data(32, 32'h0, value);
     if (value !== IDCODE_VALUE) fail($sformatf("IDCODE after a stopped-clock test reset %h", value));
+
+    $display("test reset right after the Update-DR of a start");
+    for (int delay = 0; delay < 8; delay++) begin
+      runs_before = runs_started;
+      start_bist_to_update();
+      #(0.5 + 0.9 * delay);
+      trst_n = 1'b0;
+      #40;
+      trst_n = 1'b1;
+
+      // Leave Test-Logic-Reset after the two edges of the reset release
+      tap_idle(3);
+      wait_done($sformatf("start %0.1f ns before a test reset", 0.5 + 0.9 * delay));
+      if (runs_started != runs_before + 1) begin
+        fail($sformatf("%0d runs from a start %0.1f ns before a test reset", runs_started - runs_before,
+                       0.5 + 0.9 * delay));
+      end
+    end
+
+    $display("core reset right after the Update-DR of a start");
+    for (int delay = 0; delay < 8; delay++) begin
+      start_bist_to_update();
+      #(0.5 + 0.9 * delay);
+      rst_n = 1'b0;
+      #(core_reset_ns);
+      rst_n = 1'b1;
+      tap_idle(1);
+      expect_no_run(runs_started, $sformatf("core reset %0.1f ns after a start", 0.5 + 0.9 * delay));
+      if (bist_running || bist_done) begin
+        fail($sformatf("BIST state left by a core reset %0.1f ns after a start", 0.5 + 0.9 * delay));
+      end
+    end
 
     $display("%0d runs started", runs_started);
     if (errors == 0) begin

@@ -46,17 +46,20 @@ module syrk_ahb #(
 
   localparam logic [31:0] ID_VALUE = {16'h5359, 8'h01, 8'(C)};
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     RESPONSE_OKAY,
     RESPONSE_WAIT,
     RESPONSE_ERROR_FIRST,
-    RESPONSE_ERROR_LAST
+    RESPONSE_ERROR_LAST,
+    RESPONSE_HOLD
   } response_t;
 
   response_t   response;
   logic        data_valid;
   logic        data_write;
   logic [2:0]  data_index;
+  logic        data_error;
+  logic [1:0]  hold_edges;
 
   logic        address_phase;
   logic [2:0]  address_index;
@@ -100,12 +103,43 @@ module syrk_ahb #(
   // Step the response state
   always_ff @(posedge hclk) begin
     if (!fabric_rst_n) begin
-      response   <= RESPONSE_OKAY;
       data_valid <= 1'b0;
-      data_write <= 1'b0;
-      data_index <= 3'd0;
+
+      // Hold an address phase taken while the reset synchronizer releases.
+      // The master idles while hresetn is low, so a transfer seen here was
+      // started in the first cycles after hresetn rose. It is answered with
+      // wait states once the slave is out of reset. A hold that outlasts the
+      // release (two edges, three with a metastable first stage) means that
+      // hresetn fell again, and the transfer is dropped.
+      if (address_phase) begin
+        response   <= RESPONSE_HOLD;
+        hold_edges <= 2'd0;
+        data_write <= ahb_hwrite;
+        data_index <= address_index;
+        data_error <= address_error;
+      end else if ((response == RESPONSE_HOLD) && (hold_edges != 2'd2)) begin
+        hold_edges <= hold_edges + 2'd1;
+      end else begin
+        response   <= RESPONSE_OKAY;
+        hold_edges <= 2'd0;
+        data_write <= 1'b0;
+        data_index <= 3'd0;
+        data_error <= 1'b0;
+      end
     end else begin
       case (response)
+        RESPONSE_HOLD: begin
+          if (data_error || (core_in_reset && (data_index != INDEX_ID))) begin
+            response <= RESPONSE_ERROR_FIRST;
+          end else if (data_write && ((data_index == INDEX_SIZE) || (data_index == INDEX_TILE_EN))
+                       && config_busy) begin
+            data_valid <= 1'b1;
+            response   <= RESPONSE_WAIT;
+          end else begin
+            data_valid <= 1'b1;
+            response   <= RESPONSE_OKAY;
+          end
+        end
         RESPONSE_WAIT: begin
           if (core_in_reset) begin
             response   <= RESPONSE_ERROR_FIRST;

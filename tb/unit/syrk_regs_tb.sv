@@ -303,6 +303,44 @@ module syrk_regs_tb;
     hresetn = 1'b1;
   endtask
 
+  // Drive an address phase at once, so that the next rising hclk edge takes it
+  task automatic transfer_now(input logic write, input logic [7:0] address, input logic [31:0] data,
+                              output logic [31:0] read_value, output logic error, output int waits);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'b010;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? data : 32'hDEAD_BEEF;
+    @(negedge hclk);
+    waits = 0;
+    while (!ahb_hreadyout) begin
+      waits++;
+      if (waits > WAIT_LIMIT) begin
+        fail($sformatf("transfer to %h stuck in wait states", address));
+        break;
+      end
+      @(negedge hclk);
+    end
+    error = ahb_hresp;
+    read_value = ahb_hrdata;
+  endtask
+
+  // Release hresetn phase ns after a rising hclk edge
+  task automatic fabric_reset_at(input real phase);
+    hresetn = 1'b0;
+    config_now = DEFAULT_CONFIG;
+    config_before = DEFAULT_CONFIG;
+    #(fabric_reset_ns);
+    @(posedge hclk);
+    #(phase);
+    hresetn = 1'b1;
+  endtask
+
   task automatic clear_interrupts();
     int waits;
     write_okay(ADDRESS_STATUS, 32'h0000_000E, waits);
@@ -457,6 +495,28 @@ module syrk_regs_tb;
     settle();
     read_expect(ADDRESS_PANELS, panels_sent, "PANELS after fabric reset");
     read_expect(ADDRESS_IRQ_STATUS, 32'h0000_0000, "IRQ_STATUS after fabric reset");
+
+    $display("fabric reset: access in the first cycle after hresetn");
+    for (int step = 0; step < 4; step++) begin
+      fabric_reset_at(0.1 + 0.35 * step);
+      transfer_now(1'b0, ADDRESS_SIZE, 32'h0, value, error, waits);
+      if (error || value !== 32'h0000_0507) begin
+        fail($sformatf("SIZE read in the first cycle after hresetn, phase step %0d: error %0b data %h",
+                       step, error, value));
+      end
+      most_waits = waits;
+
+      fabric_reset_at(0.1 + 0.35 * step);
+      transfer_now(1'b1, ADDRESS_SIZE, {21'h0, 3'(step), 5'h0, 3'(step + 1)}, value, error, waits);
+      if (error) begin
+        fail($sformatf("SIZE write in the first cycle after hresetn, phase step %0d: error", step));
+      end
+      config_now = {3'(step + 1), 3'(step), config_now[7:0]};
+      wait_config($sformatf("write in the first cycle after hresetn, phase step %0d", step));
+      read_expect(ADDRESS_SIZE, {21'h0, 3'(step), 5'h0, 3'(step + 1)},
+                  $sformatf("SIZE written in the first cycle after hresetn, phase step %0d", step));
+      $display("  phase step %0d: read waited %0d cycles, write %0d", step, most_waits, waits);
+    end
 
     $display("core reset swept over a configuration transfer");
     most_waits = 0;

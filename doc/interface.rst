@@ -208,6 +208,8 @@ IR    Name         Data register
 1111  BYPASS       1 bit
 ====  ===========  ===================================================================
 
+A BIST start is sent on the rising edge of ``tck`` that enters Update-DR. From that edge on, ``trst_n`` cannot stop it. A start sent while the core is in reset, or in the first two ``tck`` cycles after ``rst_n`` ends, is dropped.
+
 Where requests meet
 ===================
 
@@ -266,4 +268,6 @@ Each reset is described alone. All three clocks must keep running during any res
      - Nothing. A running BIST continues and a start already sent goes ahead.
      - Select BIST_STATUS again to read the result.
 
-An AHB access in the first ``hclk`` cycle after ``hresetn`` ends is answered normally. A read of SIZE returns its reset value, and a write to SIZE or TILE_EN waits until the resent configuration has reached the core. An operand beat offered in the first ``clk`` cycle after ``rst_n`` ends is not taken, because ``op_ready`` stays low until the configuration arrives.
+An AHB access in the first ``hclk`` cycle after ``hresetn`` ends is answered normally, with two wait states (three if the first synchronizer stage goes metastable) while the slave leaves its reset. A read of SIZE returns its reset value, and a write to SIZE or TILE_EN waits longer, until the resent configuration has reached the core. An operand beat offered in the first ``clk`` cycle after ``rst_n`` ends is not taken, because ``op_ready`` stays low until the configuration arrives.
+
+The TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` ends, whatever ``tms`` is, because its reset is released through the synchronizer. Hold ``tms`` at 1 for those edges, or begin a scan from the third edge.

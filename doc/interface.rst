@@ -42,11 +42,11 @@ ahb_hresp      out  1      hclk        ERROR response when 1
 irq            out  1      hclk        interrupt, active high
 test_mode      in   1      static      test mode (bypasses the reset synchronizers)
 scan_en        in   1      shift       scan shift enable
-scan_in        in   116    shift       scan chain inputs
-scan_out       out  116    shift       scan chain outputs
+scan_in        in   140    shift       scan chain inputs
+scan_out       out  140    shift       scan chain outputs
 =============  ===  =====  ==========  =======================================================
 
-Scan bits 0 to 19 are the top's own chains. Bit 20 + 12T + c is chain c of tile T.
+Scan bits 0 to 43 are the top's own chains. Bit 44 + 12T + c is chain c of tile T.
 
 Tile ports
 ==========

@@ -16,7 +16,7 @@ package syrk_pkg;
 
   // Scan chains
   localparam int TILE_CHAINS = 12;
-  localparam int TOP_CHAINS = 20;
+  localparam int TOP_CHAINS = 44;
   localparam int SCAN_CHAINS = TOP_CHAINS + TILES * TILE_CHAINS;
 
   // Memories and BIST fail-bit index

@@ -38,11 +38,11 @@ module syrk_top
 
   input  logic           test_mode,
   input  logic           scan_en,
-  input  logic [115:0]   scan_in,
-  output logic [115:0]   scan_out
+  input  logic [139:0]   scan_in,
+  output logic [139:0]   scan_out
 );
 
-  localparam int TOP_SCAN = 20;
+  localparam int TOP_SCAN = 44;
   localparam int TILE_SCAN = 12;
 
   // Clocks and resets

@@ -39,7 +39,7 @@ TARGETS = {
         "signal_layers": "M2-M7",
         "top_layer": "M7",
         "top_supply_layer": "M9",
-        "chains": 20,
+        "chains": 44,
         "macros": {
             "fakeram_256x64": {"N", "FN"},
             "fakeregfile_128x64": {"N", "FN"},

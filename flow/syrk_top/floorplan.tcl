@@ -132,7 +132,7 @@ set west_scan {}
 set east_scan {}
 for {set bit 0} {$bit < [llength $scan_in_bits]} {incr bit} {
   set pair [list [lindex $scan_in_bits $bit] [lindex $scan_out_bits $bit]]
-  set tile [expr {$bit < 20 ? -1 : ($bit - 20) / 12}]
+  set tile [expr {$bit < 44 ? -1 : ($bit - 44) / 12}]
   if {$tile in {0 1 4 5}} {
     set west_scan [concat $west_scan $pair]
   } else {

@@ -44,7 +44,7 @@ module syrk_top_smoke_tb;
   logic           ahb_hresp;
   logic           irq;
   logic           tdo;
-  logic [115:0]   scan_out;
+  logic [syrk_pkg::SCAN_CHAINS-1:0] scan_out;
 
   syrk_top #(.C(C)) u_top (
     .clk           (clk),

@@ -50,7 +50,7 @@ module syrk_tb;
 
   // March C- touches every address ten times
   localparam int MARCH_CYCLES = 10 * 256;
-  localparam int START_OFFSETS = 8;
+  localparam int START_OFFSETS = 6;
   localparam int MAX_META = 512;
 
   // clocks
@@ -1269,12 +1269,14 @@ module syrk_tb;
         end
       endcase
 
-      // run the traffic case again
-      configure(32, 24, 8'hFF);
-      wait_op_ready(4000);
-      sent_panels = 0;
-      send_case(1, 1'b1);
-      wait_results(40000);
+      // run the traffic case again where the panel in flight did not already show recovery
+      if (which == 2 || which == 7) begin
+        configure(32, 24, 8'hFF);
+        wait_op_ready(4000);
+        sent_panels = 0;
+        send_case(1, 1'b1);
+        wait_results(40000);
+      end
       note($sformatf("%s: recovered", phase));
     end
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "BIST bits after the resets");

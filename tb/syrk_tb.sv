@@ -366,8 +366,10 @@ module syrk_tb;
     logic error;
     int polls;
 
+    // assert every reset before the first clock edge, so that no flop or
+    // assertion in the design sees an edge with its start state
     phase = "power-up reset";
-    #0.5;
+    #0.05;
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;

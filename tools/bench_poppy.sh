@@ -16,6 +16,14 @@ mkdir -p "$BUILD"
 if [ -z "${RTL_FILES:-}" ]; then
   RTL_FILES="$(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg\.sv$') $(ls sim/macros/*.v 2>/dev/null)"
 fi
+# The clock gate instantiates the kit's ICG cell, whose model comes from the platform
+CELLS=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ ! -f "$CELLS" ]; then
+  echo "kit cell models not found at $CELLS (set FLOW_HOME)"
+  exit 1
+fi
+RTL_FILES="$RTL_FILES $CELLS"
+
 BENCH_FILES="tb/syrk_tb_ahb.sv tb/syrk_tb_tap.sv tb/syrk_tb_source.sv tb/syrk_tb_sink.sv tb/syrk_tb.sv"
 
 failed=0

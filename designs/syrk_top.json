@@ -105,7 +105,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "syrk_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -235,7 +235,7 @@ module syrk_banks
 
   // Follow the transposer reads to the bank output registers
   logic [4:1]           transpose_valid_pipe;
-  logic [4:1][7:0][3:0] transpose_bank_pipe;
+  logic [3:1][7:0][3:0] transpose_bank_pipe;
   logic [4:1][3:0]      transpose_base_pipe;
   logic [4:1][7:0]      transpose_address_pipe;
   logic [4:1][3:0]      transpose_qmod_pipe;
@@ -249,18 +249,25 @@ module syrk_banks
   end
 
   always_ff @(posedge clk) begin
-    transpose_bank_pipe <= {transpose_bank_pipe[3:1], transpose_row_bank};
+    transpose_bank_pipe <= {transpose_bank_pipe[2:1], transpose_row_bank};
     transpose_base_pipe <= {transpose_base_pipe[3:1], add_mod12({1'b0, transpose_group}, transpose_qmod)};
     transpose_address_pipe <= {transpose_address_pipe[3:1], {5'd0, transpose_group} * 8'd28 + {3'd0, transpose_qdiv}};
     transpose_qmod_pipe <= {transpose_qmod_pipe[3:1], transpose_qmod};
   end
 
-  // Gather the eight row words and the T-copy targets
-  logic [7:0][63:0] gather_word;
-  logic             gather_valid;
-  logic [7:0][3:0]  gather_bank;
-  logic [7:0][7:0]  gather_addr;
-  logic             gather_clock;
+  // Gather the eight row words, with one-hot selects decoded a stage early
+  logic [7:0][BANKS-1:0] gather_select;
+  logic [7:0][63:0]      gather_word;
+  logic                  gather_valid;
+  logic                  gather_clock;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 8; row++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        gather_select[row][bank] <= (transpose_bank_pipe[3][row] == 4'(bank));
+      end
+    end
+  end
 
   syrk_clock_gate u_gather_gate (
     .clk         (clk),
@@ -271,7 +278,12 @@ module syrk_banks
 
   always_ff @(posedge gather_clock) begin
     for (int row = 0; row < 8; row++) begin
-      gather_word[row] <= a_data[transpose_bank_pipe[4][row]];
+      logic [63:0] word;
+      word = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        word = word | (a_data[bank] & {64{gather_select[row][bank]}});
+      end
+      gather_word[row] <= word;
     end
   end
 
@@ -283,11 +295,19 @@ module syrk_banks
     end
   end
 
+  // Register the T word and address that each T bank takes
+  logic [BANKS-1:0]       gather_hit;
+  logic [BANKS-1:0][7:0]  gather_offset;
+  logic [BANKS-1:0][7:0]  gather_address;
+
   always_ff @(posedge clk) begin
-    for (int offset = 0; offset < 8; offset++) begin
-      gather_bank[offset] <= add_mod12(transpose_base_pipe[4], 4'(offset));
-      gather_addr[offset] <= transpose_address_pipe[4]
-                           + {7'd0, ({1'b0, transpose_qmod_pipe[4]} + 5'(offset)) >= 5'd12};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [3:0] offset;
+      offset = sub_mod12(4'(bank), transpose_base_pipe[4]);
+      gather_hit[bank] <= transpose_valid_pipe[4] && (offset < 4'd8);
+      gather_offset[bank] <= 8'd1 << offset[2:0];
+      gather_address[bank] <= transpose_address_pipe[4]
+                            + {7'd0, ({1'b0, transpose_qmod_pipe[4]} + {1'b0, offset}) >= 5'd12};
     end
   end
 
@@ -480,15 +500,11 @@ module syrk_banks
 
     // Route a transposed word or a row read to this bank
     always_comb begin
-      write_hit = 1'b0;
+      write_hit = gather_hit[bank];
+      write_address = gather_address[bank];
       write_word = 64'd0;
-      write_address = 8'd0;
       for (int offset = 0; offset < 8; offset++) begin
-        if (gather_bank[offset] == 4'(bank)) begin
-          write_hit = gather_valid;
-          write_word = transposed_word[offset];
-          write_address = gather_addr[offset];
-        end
+        write_word = write_word | (transposed_word[offset] & {64{gather_offset[bank][offset]}});
       end
 
       row_hit = 1'b0;

@@ -38,15 +38,26 @@ module syrk_xbar
   // Delay the issue cycle to the bank output registers
   localparam int DELAY = 3;
 
+  function automatic logic [BANKS-1:0] one_hot(input logic [3:0] bank);
+    logic [BANKS-1:0] result;
+    result = '0;
+    for (int index = 0; index < BANKS; index++) begin
+      result[index] = (bank == 4'(index));
+    end
+    return result;
+  endfunction
+
   logic [DELAY:1][7:0]      product_pipe;
   logic [DELAY:1][2:0]      kbyte_pipe;
   logic [DELAY:1]           half_pipe;
   logic [DELAY:1]           first_pipe;
   logic [DELAY:1]           shift_pipe;
   logic [DELAY:1]           copy_pipe;
-  logic [DELAY:1][7:0][3:0] row_bank_pipe;
+  logic [DELAY-1:1][7:0][3:0] row_bank_pipe;
+  logic [7:0][BANKS-1:0]      row_select;
   logic [DELAY:1][7:0]      lane_read_pipe;
-  logic [DELAY:1][7:0][3:0] lane_bank_pipe;
+  logic [DELAY-1:1][7:0][3:0] lane_bank_pipe;
+  logic [7:0][BANKS-1:0]      lane_select;
   logic [DELAY:1][7:0][2:0] lane_index_pipe;
   logic [DELAY:1]           lane_half_pipe;
 
@@ -58,9 +69,7 @@ module syrk_xbar
       first_pipe <= '0;
       shift_pipe <= '0;
       copy_pipe <= '0;
-      row_bank_pipe <= '0;
       lane_read_pipe <= '0;
-      lane_bank_pipe <= '0;
       lane_index_pipe <= '0;
       lane_half_pipe <= '0;
     end else begin
@@ -70,11 +79,20 @@ module syrk_xbar
       first_pipe <= {first_pipe[DELAY-1:1], ctl_first};
       shift_pipe <= {shift_pipe[DELAY-1:1], ctl_shift};
       copy_pipe <= {copy_pipe[DELAY-1:1], ctl_copy};
-      row_bank_pipe <= {row_bank_pipe[DELAY-1:1], row_bank};
       lane_read_pipe <= {lane_read_pipe[DELAY-1:1], lane_read};
-      lane_bank_pipe <= {lane_bank_pipe[DELAY-1:1], lane_bank};
       lane_index_pipe <= {lane_index_pipe[DELAY-1:1], lane_index};
       lane_half_pipe <= {lane_half_pipe[DELAY-1:1], lane_half};
+    end
+  end
+
+  // Carry the bank numbers, decoded one-hot in the last stage so that the
+  // selects of the wide bank multiplexers come straight from flops
+  always_ff @(posedge clk) begin
+    row_bank_pipe <= {row_bank_pipe[DELAY-2:1], row_bank};
+    lane_bank_pipe <= {lane_bank_pipe[DELAY-2:1], lane_bank};
+    for (int tile = 0; tile < TILES; tile++) begin
+      row_select[tile] <= one_hot(row_bank_pipe[DELAY-1][tile]);
+      lane_select[tile] <= one_hot(lane_bank_pipe[DELAY-1][tile]);
     end
   end
 
@@ -118,7 +136,12 @@ module syrk_xbar
     );
 
     always_ff @(posedge row_clock) begin
-      row_word <= t_data[row_bank_pipe[DELAY][tile]];
+      logic [63:0] word;
+      word = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        word = word | (t_data[bank] & {64{row_select[tile][bank]}});
+      end
+      row_word <= word;
     end
 
     assign tile_row_data[tile] = row_word;
@@ -132,7 +155,12 @@ module syrk_xbar
     );
 
     always_ff @(posedge col_clock) begin
-      col_word <= a_data[lane_bank_pipe[DELAY][tile]];
+      logic [63:0] word;
+      word = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        word = word | (a_data[bank] & {64{lane_select[tile][bank]}});
+      end
+      col_word <= word;
     end
 
     assign tile_col_data[tile] = col_word;

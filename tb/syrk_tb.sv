@@ -1327,12 +1327,12 @@ module syrk_tb;
     end
   endtask
 
-  // An IDCODE scan that leaves Test-Logic-Reset on the first tck edge after trst_n ends
+  // An IDCODE scan that starts on the first tck edge after trst_n ends
   task automatic first_access_after_test_reset();
     logic [31:0] captured;
     u_tap.scan_dr_from_reset(32, 32'h0, captured);
     if (captured !== IDCODE) begin
-      fail($sformatf("IDCODE scan from the first cycle after trst_n reads 0x%08h", captured));
+      fail($sformatf("IDCODE scan started in the first cycle after trst_n reads 0x%08h", captured));
     end
   endtask
 

@@ -75,11 +75,14 @@ module syrk_tb_tap (
     shift(1'b0, width, value, captured);
   endtask
 
-  // Leave Test-Logic-Reset on the first rising edge from now, then scan
+  // Drive TMS = 0 from now and scan once the TAP is in Run-Test/Idle. The
+  // TAP's reset is released through two flops, so it follows TMS from the
+  // third rising edge, and TMS = 0 on the first three edges lands in
+  // Run-Test/Idle whether the TAP moves on the first edge or the third.
   task automatic scan_dr_from_reset(input int width, input logic [31:0] value, output logic [31:0] captured);
     tms = 1'b0;
     tdi = 1'b0;
-    @(posedge tck);
+    repeat (3) @(posedge tck);
     shift(1'b0, width, value, captured);
   endtask
 

@@ -13,8 +13,10 @@ STEPS = [
     ("signoff-tile-function", "signoff run signoff/syrk_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function"),
     ("signoff-top-function", "signoff run signoff/syrk_top.toml --only lock,design,bench --out build/signoff/ci-top-function"),
     ("place-tile", "make --no-print-directory place-tile"),
+    ("timing-tile", "python3 scripts/check_timing.py syrk_tile"),
     ("early-tile", "make --no-print-directory early-tile"),
     ("place-top", "make --no-print-directory place-top"),
+    ("timing-top", "python3 scripts/check_timing.py syrk_top"),
     ("early-top", "make --no-print-directory early-top"),
     ("check-floorplan", "make --no-print-directory check-floorplan"),
 ]

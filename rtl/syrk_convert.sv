@@ -25,6 +25,7 @@ module syrk_convert (
   logic [52:0] mantissa;
   logic [10:0] distance;
   logic [5:0]  shift;
+  logic        fraction_zero;
   logic [5:0]  trailing;
 
   // Shift stage
@@ -74,14 +75,25 @@ module syrk_convert (
 
   // Count trailing zeros of the doubled mantissa, 54 when it is zero
   // The sticky bit then needs only a compare with the shift in the next stage.
-  always_comb begin
-    trailing = 6'd54;
-    for (int b = 52; b >= 0; b--) begin
-      if (mantissa[b]) begin
-        trailing = 6'(b + 1);
+  // The count runs as a tree over the fraction alone, with a one standing in
+  // for the hidden bit, so that it does not wait for the exponent decode.
+  function automatic logic [5:0] count_trailing(input logic [63:0] bits);
+    logic [63:0]      zero;
+    logic [63:0][5:0] count;
+    zero = ~bits;
+    count = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int group = 0; group < (32 >> level); group++) begin
+        count[group] = zero[2*group] ? (count[2*group+1] | 6'(1 << level)) : count[2*group];
+        zero[group] = zero[2*group] && zero[2*group+1];
       end
     end
-  end
+    return count[0];
+  endfunction
+
+  assign fraction_zero = element_input[51:0] == 52'd0;
+  assign trailing = (field == 11'h7FF || (field == 11'd0 && fraction_zero)) ? 6'd54
+                  : count_trailing({10'h3FF, 1'b1, element_input[51:0], 1'b0});
 
   syrk_clock_gate u_decode_gate (
     .clk         (clk),

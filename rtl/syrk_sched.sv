@@ -236,6 +236,7 @@ module syrk_sched
   logic [3:0] window1_qmod;
   logic [4:0] window1_qdiv;
   logic [2:0] window_cycle;
+  logic [7:0] window_slot;
   logic [3:0] q_mod;
   logic [4:0] q_div;
   logic [1:0] outstanding;
@@ -253,7 +254,7 @@ module syrk_sched
   assign stalled = copy_cycle && (outstanding != 2'd0);
   assign issue = (state == RUN) && !stalled && !swap_pending;
   assign product = issue && !window0_prologue;
-  assign read_next = window0_final && !window0_prologue;
+  assign read_next = window0_final;
   assign transition = issue && (window_cycle == 3'd7);
 
   // Derive the window flags and read positions
@@ -261,10 +262,6 @@ module syrk_sched
   logic       window1_shift;
   logic       window1_copy;
   logic       window1_final;
-  logic [5:0] window2_p;
-  logic [5:0] window2_u;
-  logic [8:0] window2_q;
-
   assign window1_first = (window1.diagonal == segment_diagonal(window1.sigma))
                       && (window1.slice == slice_low(window1.diagonal)) && (window1.kgroup == 3'd0);
   assign window1_shift = segment_paired(window1.sigma)
@@ -274,16 +271,23 @@ module syrk_sched
                      && (window1.slice == slice_high(window1.diagonal)) && (window1.kgroup == kg_last);
   assign window1_final = (window1.sigma == 3'd6) && (window1.kgroup == kg_last);
 
-  assign window2_p = {3'd0, window2.kgroup} * 6'd7 + {2'd0, window2.diagonal} - {3'd0, window2.slice};
-  assign window2_u = {3'd0, window2.slice} * {3'd0, kg_last + 3'd1} + {3'd0, window2.kgroup};
-  assign window2_q = {window2_u, 3'd0};
-
-  // Reduce the read positions of window 2 a cycle after it changes. Windows
-  // last at least eight cycles, so they are ready at the next transition.
+  // Reduce the read positions of window 2 in two register stages after it
+  // changes. Windows last at least eight cycles, so they are ready at the
+  // next transition.
+  logic [5:0] window2_p;
+  logic [5:0] window2_u;
+  logic [8:0] window2_q;
   logic [3:0] window2_pmod;
   logic [1:0] window2_pdiv;
   logic [3:0] window2_qmod;
   logic [4:0] window2_qdiv;
+
+  always_ff @(posedge clk) begin
+    window2_p <= {3'd0, window2.kgroup} * 6'd7 + {2'd0, window2.diagonal} - {3'd0, window2.slice};
+    window2_u <= {3'd0, window2.slice} * {3'd0, kg_last + 3'd1} + {3'd0, window2.kgroup};
+  end
+
+  assign window2_q = {window2_u, 3'd0};
 
   always_ff @(posedge clk) begin
     window2_pmod <= 4'(window2_p % 6'd12);
@@ -308,6 +312,7 @@ module syrk_sched
       window1_qmod <= 4'd0;
       window1_qdiv <= 5'd0;
       window_cycle <= 3'd0;
+      window_slot <= 8'd1;
       q_mod <= 4'd0;
       q_div <= 5'd0;
     end else if (state == SETUP) begin
@@ -326,8 +331,10 @@ module syrk_sched
       window1_qdiv <= 5'd0;
       window2 <= window_next(window_first(), kg_last);
       window_cycle <= 3'd0;
+      window_slot <= 8'd1;
     end else if (issue) begin
       window_cycle <= window_cycle + 3'd1;
+      window_slot <= {window_slot[6:0], window_slot[7]};
       if (window_cycle == 3'd7) begin
         window0 <= window1;
         window0_prologue <= 1'b0;
@@ -485,11 +492,20 @@ module syrk_sched
       logic [5:0] column;
       logic [3:0] bank_base;
 
+      // Pick the slot of this window cycle with the one-hot slot register
       set_active = read_next ? next_active[tile] : current_active[tile];
-      slot_valid = read_next ? next_slot_valid[tile][window_cycle] : current_slot_valid[tile][window_cycle];
-      lane = read_next ? next_slot_lane[tile][window_cycle] : current_slot_lane[tile][window_cycle];
-      column = read_next ? next_slot_column[tile][window_cycle] : current_slot_column[tile][window_cycle];
-      bank_base = read_next ? next_slot_base[tile][window_cycle] : current_slot_base[tile][window_cycle];
+      slot_valid = 1'b0;
+      lane = 3'd0;
+      column = 6'd0;
+      bank_base = 4'd0;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (window_slot[slot]) begin
+          slot_valid = slot_valid | (read_next ? next_slot_valid[tile][slot] : current_slot_valid[tile][slot]);
+          lane = lane | (read_next ? next_slot_lane[tile][slot] : current_slot_lane[tile][slot]);
+          column = column | (read_next ? next_slot_column[tile][slot] : current_slot_column[tile][slot]);
+          bank_base = bank_base | (read_next ? next_slot_base[tile][slot] : current_slot_base[tile][slot]);
+        end
+      end
 
       lane_read_next[tile] = issue && set_active && slot_valid;
       lane_bank_next[tile] = add_mod12(bank_base, window1_pmod);
@@ -654,6 +670,12 @@ module syrk_sched
         else $error("sched: more than one segment copy waiting to drain");
       assert (!(transition && window1_final && loader_busy))
         else $error("sched: next sub-round not loaded before its lane reads");
+      assert (!transition || (window2_pmod == 4'(a_bank(6'd0, 3'(window2.diagonal - {1'b0, window2.slice}), window2.kgroup))
+                              && window2_qmod == t_bank(3'd0, window2.slice, {window2.kgroup, 3'd0}, depth)
+                              && window2_qdiv == 5'(t_addr(3'd0, window2.slice, {window2.kgroup, 3'd0}, depth))))
+        else $error("sched: window 2 read positions not settled at a transition");
+      assert (window_slot == 8'd1 << window_cycle)
+        else $error("sched: slot register out of step with the window cycle");
       assert (!(seg_drained && outstanding == 2'd0 && !(product && copy_cycle)))
         else $error("sched: drain reported with no copy outstanding");
     end

@@ -210,7 +210,7 @@ module syrk_fpacc
   logic [STAGES-1:0]        stage_last;
   logic [LOOKUP:0][6:0]     stage_job;
   logic [LOOKUP:0][2:0]     stage_ng;
-  logic [LOOKUP+3:0]        stage_panel;
+  logic [LOOKUP+2:0]        stage_panel;
   logic [2:0][31:0]         stage_value;
 
   always_ff @(posedge clk) begin
@@ -227,7 +227,7 @@ module syrk_fpacc
     stage_last <= {stage_last[STAGES-2:0], pass_end};
     stage_job <= {stage_job[LOOKUP-1:0], pass.job[tile]};
     stage_ng <= {stage_ng[LOOKUP-1:0], pass.ng};
-    stage_panel <= {stage_panel[LOOKUP+2:0], pass.panel};
+    stage_panel <= {stage_panel[LOOKUP+1:0], pass.panel};
     stage_value <= drn_data[tile];
   end
 
@@ -307,16 +307,21 @@ module syrk_fpacc
   );
 
   // Pick the beat's panel and form the scale E_i + E_j - 2152
-  logic panel_pick;
+  // The panel bit is registered once for each read port, in step with the
+  // table's read, so that each copy drives twelve multiplexers and no buffer
+  // tree stands in front of the adders.
+  logic [5:0] panel_pick;
 
-  assign panel_pick = stage_panel[LOOKUP+3];
+  always_ff @(posedge clk) begin
+    panel_pick <= {6{stage_panel[LOOKUP+2]}};
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
       scale_apply[l] <= stage_sigma[LOOKUP+3] == 3'd6;
-      scale_exponent[l] <= 13'({2'd0, exp_read_exponent[panel_pick][2*l]}
-                               + {2'd0, exp_read_exponent[panel_pick][2*l+1]} - 13'd2152);
-      scale_invalid[l] <= exp_read_flag[panel_pick][2*l] || exp_read_flag[panel_pick][2*l+1];
+      scale_exponent[l] <= 13'({2'd0, exp_read_exponent[panel_pick[2*l]][2*l]}
+                               + {2'd0, exp_read_exponent[panel_pick[2*l+1]][2*l+1]} - 13'd2152);
+      scale_invalid[l] <= exp_read_flag[panel_pick[2*l]][2*l] || exp_read_flag[panel_pick[2*l+1]][2*l+1];
     end
   end
 

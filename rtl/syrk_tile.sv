@@ -205,8 +205,10 @@ module syrk_tile #(
   for (genvar r = 0; r < 8; r++) begin : g_check_row
     for (genvar c = 0; c < C; c++) begin : g_check_column
       // Check the row port against the product register
+      // Skip lanes whose buffer was never written, which hold unknown
+      // operands in a four-state simulation
       assert property (@(posedge clk) disable iff (!rst_n)
-        valid_product |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 3)) * $signed($past(column_operand[c], 1)))
+        valid_product && !$isunknown($past(column_operand[c], 1)) |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 3)) * $signed($past(column_operand[c], 1)))
         else $error("row %0d lane %0d: product is not the row byte from two edges after the input register", r, c);
 
       // Check the lane port when a word is used in the cycle it is written
@@ -218,7 +220,7 @@ module syrk_tile #(
       // Check that each valid product is accumulated in one cycle
       // The selects are taken from the ports, four samples before the result.
       assert property (@(posedge clk) disable iff (!rst_n)
-        valid_product |=> accumulator[r][c] == ($past(ctl_first, 4) ? 32'($signed($past(product[r][c])))
+        valid_product && !$isunknown({product[r][c], accumulator[r][c]}) |=> accumulator[r][c] == ($past(ctl_first, 4) ? 32'($signed($past(product[r][c])))
                                              : $past(ctl_shift, 4) ? ($past(accumulator[r][c]) << 8) + 32'($signed($past(product[r][c])))
                                              : $past(accumulator[r][c]) + 32'($signed($past(product[r][c])))))
         else $error("row %0d lane %0d: accumulator does not follow the product in one cycle", r, c);

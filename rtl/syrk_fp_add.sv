@@ -110,10 +110,11 @@ module syrk_fp_add (
   end
 
   // Shift by whole bytes, or right by one on a carry out
+  // The exponent is adjusted in the next stage, so that its subtraction does
+  // not follow the leading-zero select in the same cycle.
   logic [2:0]  lead_byte;
   logic [2:0]  lead_bits;
   logic [55:0] coarse;
-  logic [10:0] coarse_exponent;
 
   always_comb begin
     lead_byte = 3'd7;
@@ -124,22 +125,24 @@ module syrk_fp_add (
     lead_bits = count_byte_leading[lead_byte];
     if (count_total[56]) begin
       coarse = {count_total[56:2], count_total[1] | count_total[0]};
-      coarse_exponent = count_exponent + 11'd1;
     end else begin
       coarse = count_total[55:0] << {lead_byte, 3'd0};
-      coarse_exponent = count_exponent - {5'd0, lead_byte, lead_bits};
     end
   end
 
   logic        coarse_sign;
-  logic [10:0] coarse_exponent_q;
+  logic [10:0] coarse_exponent;
+  logic        coarse_carry;
+  logic [5:0]  coarse_lead;
   logic [55:0] coarse_mantissa;
   logic [2:0]  coarse_remaining;
   logic        coarse_zero;
 
   always_ff @(posedge clk) begin
     coarse_sign <= count_sign;
-    coarse_exponent_q <= coarse_exponent;
+    coarse_exponent <= count_exponent;
+    coarse_carry <= count_total[56];
+    coarse_lead <= {lead_byte, lead_bits};
     coarse_mantissa <= coarse;
     coarse_remaining <= count_total[56] ? 3'd0 : lead_bits;
     coarse_zero <= count_zero;
@@ -153,7 +156,7 @@ module syrk_fp_add (
 
   always_ff @(posedge clk) begin
     shift_sign <= coarse_sign;
-    shift_exponent <= coarse_exponent_q;
+    shift_exponent <= coarse_carry ? coarse_exponent + 11'd1 : coarse_exponent - {5'd0, coarse_lead};
     shift_mantissa <= coarse_mantissa << coarse_remaining;
     shift_zero <= coarse_zero;
   end

@@ -6,17 +6,9 @@ import pathlib
 import re
 import sys
 
+from pending import judge, read_pending
+
 SHORT = {"syrk_tile": "tile", "syrk_top": "top"}
-
-
-def read_pending(path):
-    rows = {}
-    if path.exists():
-        for line in path.read_text().splitlines():
-            if line.strip() and not line.startswith("#"):
-                key, _, reason = line.partition(" ")
-                rows[key] = reason.strip()
-    return rows
 
 
 def main():
@@ -43,21 +35,11 @@ def main():
     print(f"{args.level} {args.stage}: WNS {wns} ps, TNS {tns} ps, worst hold {hold} ps")
 
     # Compare each figure with its pending row
-    pending = read_pending(pathlib.Path(args.pending))
+    pending = read_pending(args.pending)
     failures = 0
     for kind, slack in (("setup", wns), ("hold", hold)):
         key = f"{args.stage}_{SHORT[args.level]}_{kind}"
-        missed = slack < 0.0
-        if missed and key in pending:
-            print(f"open  {kind} {slack} ps: {pending[key]}")
-        elif missed:
-            print(f"FAIL  {kind} slack {slack} ps and no pending row {key}")
-            failures += 1
-        elif key in pending:
-            print(f"FAIL  {kind} slack {slack} ps is met but {key} is still pending: remove the row")
-            failures += 1
-        else:
-            print(f"pass  {kind} slack {slack} ps")
+        failures += judge(key, slack >= 0.0, f"{kind} slack {slack} ps", pending)
     return 1 if failures else 0
 
 

@@ -8,15 +8,18 @@ import time
 
 STEPS = [
     ("model", "python3 -m pytest -q model"),
+    ("own-checks", "python3 -m pytest -q scripts"),
     ("unit-benches", "bash scripts/run_unit_benches.sh"),
     ("lint", "make --no-print-directory lint"),
     ("signoff-tile-function", "signoff run signoff/syrk_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function"),
     ("signoff-top-function", "signoff run signoff/syrk_top.toml --only lock,design,bench --out build/signoff/ci-top-function"),
     ("place-tile", "make --no-print-directory place-tile"),
     ("timing-tile", "python3 scripts/check_timing.py syrk_tile"),
+    ("shares-tile", "python3 scripts/cell_shares.py build/syrk_tile/place.v --key tile"),
     ("early-tile", "make --no-print-directory early-tile"),
     ("place-top", "make --no-print-directory place-top"),
     ("timing-top", "python3 scripts/check_timing.py syrk_top"),
+    ("shares-top", "python3 scripts/cell_shares.py build/syrk_top/place.v --key top"),
     ("early-top", "make --no-print-directory early-top"),
     ("check-floorplan", "make --no-print-directory check-floorplan"),
 ]

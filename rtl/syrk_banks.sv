@@ -371,7 +371,7 @@ module syrk_banks
     logic [3:0]  store_offset;
     logic [1:0]  store_pdiv;
     logic        store_hit;
-    logic [2:0]  store_slice;
+    logic [6:0]  store_select;
     logic [7:0]  store_address;
     logic        write_hit;
     logic [7:0]  write_address;
@@ -395,7 +395,7 @@ module syrk_banks
       end else begin
         store_hit <= load_valid && (store_offset < 4'd7);
       end
-      store_slice <= store_offset[2:0];
+      store_select <= 7'd1 << store_offset[2:0];
       store_address <= {load_row, store_pdiv};
     end
 
@@ -449,7 +449,12 @@ module syrk_banks
     );
 
     always_ff @(posedge write_clock) begin
-      input_word <= load_data[store_slice];
+      logic [63:0] word;
+      word = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        word = word | (load_data[slice] & {64{store_select[slice]}});
+      end
+      input_word <= word;
     end
 
     assign a_write_data[bank] = input_word;

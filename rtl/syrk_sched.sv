@@ -486,26 +486,28 @@ module syrk_sched
 
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
+      logic [13:0] current_entry;
+      logic [13:0] next_entry;
       logic       set_active;
       logic       slot_valid;
       logic [2:0] lane;
       logic [5:0] column;
       logic [3:0] bank_base;
 
-      // Pick the slot of this window cycle with the one-hot slot register
-      set_active = read_next ? next_active[tile] : current_active[tile];
-      slot_valid = 1'b0;
-      lane = 3'd0;
-      column = 6'd0;
-      bank_base = 4'd0;
+      // Pick the slot of this window cycle in both sets with the one-hot
+      // slot register, then the set, to keep the set select's fan-out small
+      current_entry = '0;
+      next_entry = '0;
       for (int slot = 0; slot < 8; slot++) begin
         if (window_slot[slot]) begin
-          slot_valid = slot_valid | (read_next ? next_slot_valid[tile][slot] : current_slot_valid[tile][slot]);
-          lane = lane | (read_next ? next_slot_lane[tile][slot] : current_slot_lane[tile][slot]);
-          column = column | (read_next ? next_slot_column[tile][slot] : current_slot_column[tile][slot]);
-          bank_base = bank_base | (read_next ? next_slot_base[tile][slot] : current_slot_base[tile][slot]);
+          current_entry = current_entry | {current_slot_valid[tile][slot], current_slot_lane[tile][slot],
+                                            current_slot_column[tile][slot], current_slot_base[tile][slot]};
+          next_entry = next_entry | {next_slot_valid[tile][slot], next_slot_lane[tile][slot],
+                                     next_slot_column[tile][slot], next_slot_base[tile][slot]};
         end
       end
+      set_active = read_next ? next_active[tile] : current_active[tile];
+      {slot_valid, lane, column, bank_base} = read_next ? next_entry : current_entry;
 
       lane_read_next[tile] = issue && set_active && slot_valid;
       lane_bank_next[tile] = add_mod12(bank_base, window1_pmod);

@@ -3,11 +3,13 @@
 #
 # Usage: scripts/run_spine_bench.sh [PLUSARGS]
 # Examples of plusargs: +seed=3 +ready_pct=25 +long_wait_pct=20 +panel=6 +inject_chip_enable
+# LANES=3 or LANES=4 builds the bench for that C (default 6).
 
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD=${BUILD_DIR:-build/spine/spine_tb}
+LANES=${LANES:-6}
+BUILD=${BUILD_DIR:-build/spine/spine_tb_c$LANES}
 CELLS=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The clock gate instantiates the kit latch cell, so its model is needed
@@ -17,9 +19,9 @@ if [ ! -f "$CELLS" ]; then
 fi
 
 mkdir -p "$BUILD"
-echo "building syrk_spine_tb in $BUILD"
+echo "building syrk_spine_tb for C = $LANES in $BUILD"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module syrk_spine_tb -Mdir "$BUILD" \
+    --top-module syrk_spine_tb -GC="$LANES" -Mdir "$BUILD" \
     rtl/syrk_pkg.sv rtl/syrk_jobs_pkg.sv rtl/syrk_sched.sv rtl/syrk_banks.sv rtl/syrk_xbar.sv \
     rtl/syrk_sram_sp256.sv rtl/syrk_clock_gate.sv sim/macros/fakeram_256x64.v \
     tb/unit/syrk_tile_model.sv tb/unit/syrk_spine_tb.sv "$CELLS" >"$BUILD/build.log" 2>&1; then

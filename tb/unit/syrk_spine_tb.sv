@@ -2,11 +2,12 @@
 
 `timescale 1ps/1ps
 
-module syrk_spine_tb;
+module syrk_spine_tb
   import syrk_pkg::*;
   import syrk_jobs_pkg::*;
-
-  localparam int C = 6;
+#(
+  parameter int C = 6
+);
   localparam int HALF_PERIOD = 357;
   localparam int WATCHDOG_CYCLES = 3000000;
   localparam int BEATS = (8 * C + 2) / 3;

@@ -11,7 +11,7 @@ module syrk_exp_table #(
   input  logic [10:0]                 write_exponent,
   input  logic                        write_flag,
 
-  input  logic [PORTS-1:0][5:0]       read_row,
+  input  logic [PORTS-1:0][63:0]      read_select,
   output logic [1:0][PORTS-1:0][10:0] read_exponent,
   output logic [1:0][PORTS-1:0]       read_flag
 );
@@ -25,10 +25,24 @@ module syrk_exp_table #(
   end
 
   // Read both panels, registered
+  // Each port's row arrives as a registered one-hot select, so the read is an
+  // AND-OR tree with no decoder or address buffers in front of it.
+  logic [1:0][PORTS-1:0][11:0] selected;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        selected[t][p] = '0;
+        for (int r = 0; r < 64; r++)
+          selected[t][p] = selected[t][p] | (entry[t][r] & {12{read_select[p][r]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 2; t++) begin
       for (int p = 0; p < PORTS; p++)
-        {read_flag[t][p], read_exponent[t][p]} <= entry[t][read_row[p]];
+        {read_flag[t][p], read_exponent[t][p]} <= selected[t][p];
     end
   end
 

@@ -261,9 +261,9 @@ module syrk_fpacc
   job_t                    entry;
   logic [2:0][2:0]         value_row;
   logic [2:0][2:0]         value_lane;
-  logic [2:0][5:0]         row_index;
-  logic [2:0][5:0]         column_index;
-  logic [5:0][5:0]         exp_read_row;
+  logic [2:0][63:0]        row_select;
+  logic [2:0][63:0]        column_select;
+  logic [5:0][63:0]        exp_read_select;
   logic [1:0][5:0][10:0]   exp_read_exponent;
   logic [1:0][5:0]         exp_read_flag;
   logic [2:0]              scale_apply;
@@ -278,17 +278,18 @@ module syrk_fpacc
     end
   end
 
+  // Decode each lane's row and column to a one-hot table select
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      row_index[l] <= {entry.group, value_row[l]};
-      column_index[l] <= lane_column(entry, value_lane[l]);
+      row_select[l] <= 64'(1) << {entry.group, value_row[l]};
+      column_select[l] <= 64'(1) << lane_column(entry, value_lane[l]);
     end
   end
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      exp_read_row[2*l] = row_index[l];
-      exp_read_row[2*l+1] = column_index[l];
+      exp_read_select[2*l] = row_select[l];
+      exp_read_select[2*l+1] = column_select[l];
     end
   end
 
@@ -301,7 +302,7 @@ module syrk_fpacc
     .write_row      (exp_row),
     .write_exponent (exp_value),
     .write_flag     (exp_nan),
-    .read_row       (exp_read_row),
+    .read_select    (exp_read_select),
     .read_exponent  (exp_read_exponent),
     .read_flag      (exp_read_flag)
   );

@@ -282,12 +282,12 @@ The clock gates of the tiles and register banks are enabled while the core reset
 Crossings
 ---------
 
-Configuration crosses from ``hclk`` to ``clk`` as one bundle {NG, KG, TILE_EN} with a toggle handshake, so the core takes either all old or all new values. Status crosses from ``clk`` to ``hclk`` the same way, as events and values. A TAP request to start the BIST crosses from ``tck`` to ``clk`` with a toggle handshake, and BIST done and fail cross back (done synchronized, the fail bits stable while done is set). A core-in-reset flag is synchronized into ``hclk``, and while it is set every AHB access except one to ID is answered with an ERROR response.
+Configuration crosses from ``hclk`` to ``clk`` as one bundle {NG, KG, TILE_EN} with a toggle handshake, so the core takes either all old or all new values. Status crosses from ``clk`` to ``hclk`` the same way, as events and values. A TAP request to start the BIST crosses from ``tck`` to ``clk`` as a request level that rises on the ``tck`` edge entering Update-DR and is synchronized into ``clk``, where the BIST engine starts on its rising edge. BIST done and fail cross back (done synchronized, the fail bits stable while done is set). A core-in-reset flag is synchronized into ``hclk``, and while it is set every AHB access except one to ID is answered with an ERROR response.
 
 A reset of one domain must not clear the live handshake flops of another domain asynchronously, because that could invent or repeat a request. Each domain therefore receives the resets of the other domains through its own ``syrk_reset_sync`` (two stages, assertion and release both synchronized) and handles its own end of every handshake synchronously, by two rules:
 
 * The sending end clears its toggle when it sees the receiving domain in reset, and holds the toggle through its own reset.
-* The receiving end follows the synchronized toggle in every cycle, and acts on a change only while neither domain is in reset. A change seen during a reset is absorbed.
+* The receiving end follows the synchronized toggle in every cycle, and acts on a change only while neither domain is in reset. A change seen during a reset is absorbed. The BIST start is the one exception: it is a request level, not a toggle, and a rising request seen during ``trst_n`` still starts the run, because it was sent before the test reset.
 
 Toggle synchronizers have four stages, two more than the reset synchronizers. A receiving end therefore always sees a reset begin, and end, before any toggle change that the reset caused reaches it.
 
@@ -311,11 +311,11 @@ The nominal minimum uses the periods of the func mode, and the shift mode minimu
 What each reset does alone
 --------------------------
 
-``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. The TAP keeps its state but clears its BIST start toggle, so a BIST start during the core reset is dropped.
+``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. The TAP keeps its state but clears its BIST start request, and the BIST engine absorbs a rising request during the core reset, so a BIST start during the core reset is dropped.
 
 ``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS and ``irq``. The status values read 0 until the first status transfer after the reset, a few ``hclk`` cycles after it ends, and then show the core values again (PANELS keeps counting in the core). The core drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost.
 
-``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. The BIST start toggle is held, so the reset cannot start a BIST, and a start that has already been sent goes ahead. A running BIST continues to its end and its result remains readable through STATUS, BIST_RESULT and BIST_STATUS.
+``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. The BIST start request is held, so the reset cannot start a BIST, and a start that has already been sent goes ahead. A running BIST continues to its end and its result remains readable through STATUS, BIST_RESULT and BIST_STATUS.
 
 What software must do after each reset is given in the Surcova-SYRK Interface, section Resets during a transfer.
 

@@ -105,8 +105,10 @@ module syrk_banks
       load_pmod <= 4'(({3'd0, word_kgroup} * 6'd7) % 6'd12);
       load_pdiv <= 2'(({3'd0, word_kgroup} * 6'd7) / 6'd12);
     end
-    store_row <= load_row;
-    store_kgroup <= load_kgroup;
+    if (load_valid) begin
+      store_row <= load_row;
+      store_kgroup <= load_kgroup;
+    end
   end
 
 
@@ -214,7 +216,7 @@ module syrk_banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transpose_request <= '0;
-    end else begin
+    end else if (transpose_issue || transpose_request != '0) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         transpose_request[bank] <= 1'b0;
         for (int row = 0; row < 8; row++) begin
@@ -224,10 +226,12 @@ module syrk_banks
         end
       end
     end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int row = 0; row < 8; row++) begin
-        if (transpose_row_bank[row] == 4'(bank)) begin
-          transpose_request_address[bank] <= {transpose_group, 3'(row), transpose_pdiv};
+    if (transpose_issue) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int row = 0; row < 8; row++) begin
+          if (transpose_row_bank[row] == 4'(bank)) begin
+            transpose_request_address[bank] <= {transpose_group, 3'(row), transpose_pdiv};
+          end
         end
       end
     end
@@ -243,16 +247,29 @@ module syrk_banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transpose_valid_pipe <= '0;
-    end else begin
+    end else if (transpose_issue || transpose_valid_pipe != '0) begin
       transpose_valid_pipe <= {transpose_valid_pipe[3:1], transpose_issue};
     end
   end
 
+  // Load each stage only behind a transposer read, so that synthesis can gate it
   always_ff @(posedge clk) begin
-    transpose_bank_pipe <= {transpose_bank_pipe[2:1], transpose_row_bank};
-    transpose_base_pipe <= {transpose_base_pipe[3:1], add_mod12({1'b0, transpose_group}, transpose_qmod)};
-    transpose_address_pipe <= {transpose_address_pipe[3:1], {5'd0, transpose_group} * 8'd28 + {3'd0, transpose_qdiv}};
-    transpose_qmod_pipe <= {transpose_qmod_pipe[3:1], transpose_qmod};
+    if (transpose_issue) begin
+      transpose_bank_pipe[1] <= transpose_row_bank;
+      transpose_base_pipe[1] <= add_mod12({1'b0, transpose_group}, transpose_qmod);
+      transpose_address_pipe[1] <= {5'd0, transpose_group} * 8'd28 + {3'd0, transpose_qdiv};
+      transpose_qmod_pipe[1] <= transpose_qmod;
+    end
+    for (int stage = 2; stage <= 4; stage++) begin
+      if (transpose_valid_pipe[stage - 1]) begin
+        if (stage <= 3) begin
+          transpose_bank_pipe[stage] <= transpose_bank_pipe[stage - 1];
+        end
+        transpose_base_pipe[stage] <= transpose_base_pipe[stage - 1];
+        transpose_address_pipe[stage] <= transpose_address_pipe[stage - 1];
+        transpose_qmod_pipe[stage] <= transpose_qmod_pipe[stage - 1];
+      end
+    end
   end
 
   // Gather the eight row words, with one-hot selects decoded a stage early
@@ -262,9 +279,11 @@ module syrk_banks
   logic                  gather_clock;
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 8; row++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        gather_select[row][bank] <= (transpose_bank_pipe[3][row] == 4'(bank));
+    if (transpose_valid_pipe[3]) begin
+      for (int row = 0; row < 8; row++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          gather_select[row][bank] <= (transpose_bank_pipe[3][row] == 4'(bank));
+        end
       end
     end
   end
@@ -301,13 +320,24 @@ module syrk_banks
   logic [BANKS-1:0][7:0]  gather_address;
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [3:0] offset;
-      offset = sub_mod12(4'(bank), transpose_base_pipe[4]);
-      gather_hit[bank] <= transpose_valid_pipe[4] && (offset < 4'd8);
-      gather_offset[bank] <= 8'd1 << offset[2:0];
-      gather_address[bank] <= transpose_address_pipe[4]
-                            + {7'd0, ({1'b0, transpose_qmod_pipe[4]} + {1'b0, offset}) >= 5'd12};
+    if (!rst_n) begin
+      gather_hit <= '0;
+    end else if (transpose_valid_pipe[4] || gather_hit != '0) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        gather_hit[bank] <= transpose_valid_pipe[4] && (sub_mod12(4'(bank), transpose_base_pipe[4]) < 4'd8);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transpose_valid_pipe[4]) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [3:0] offset;
+        offset = sub_mod12(4'(bank), transpose_base_pipe[4]);
+        gather_offset[bank] <= 8'd1 << offset[2:0];
+        gather_address[bank] <= transpose_address_pipe[4]
+                              + {7'd0, ({1'b0, transpose_qmod_pipe[4]} + {1'b0, offset}) >= 5'd12};
+      end
     end
   end
 
@@ -359,6 +389,14 @@ module syrk_banks
   logic [BANKS-1:0][63:0] t_read_data;
   logic [BANKS-1:0]       t_legal;
 
+  // Clock the bank control flops only around accesses, so that synthesis can gate them
+  logic a_active;
+  logic t_active;
+
+  assign a_active = store_valid || (transpose_request != '0) || (lane_read != 8'd0)
+                 || (a_ce != '0) || (a_read_done != '0);
+  assign t_active = (gather_hit != '0) || (row_read != 8'd0) || (t_ce != '0) || (t_read_done != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_write_pending <= 1'b0;
@@ -392,11 +430,13 @@ module syrk_banks
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         store_hit <= 1'b0;
-      end else begin
+      end else if (load_valid || store_valid) begin
         store_hit <= load_valid && (store_offset < 4'd7);
       end
-      store_select <= 7'd1 << store_offset[2:0];
-      store_address <= {load_row, store_pdiv};
+      if (load_valid) begin
+        store_select <= 7'd1 << store_offset[2:0];
+        store_address <= {load_row, store_pdiv};
+      end
     end
 
     // Route the slicer word, the transposer read or a lane read to this bank
@@ -429,15 +469,19 @@ module syrk_banks
       if (!rst_n) begin
         a_ce[bank] <= 1'b0;
         a_we[bank] <= 1'b0;
-        a_address[bank] <= 8'd0;
         a_read_done[bank] <= 1'b0;
         a_legal[bank] <= 1'b0;
-      end else begin
+      end else if (a_active) begin
         a_ce[bank] <= write_hit || transpose_hit || lane_hit;
         a_we[bank] <= write_hit;
-        a_address[bank] <= write_hit ? write_address : (transpose_hit ? transpose_address : lane_address);
         a_read_done[bank] <= a_ce[bank] && !a_we[bank];
         a_legal[bank] <= legal_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_hit || transpose_hit || lane_hit) begin
+        a_address[bank] <= write_hit ? write_address : (transpose_hit ? transpose_address : lane_address);
       end
     end
 
@@ -534,15 +578,19 @@ module syrk_banks
       if (!rst_n) begin
         t_ce[bank] <= 1'b0;
         t_we[bank] <= 1'b0;
-        t_address[bank] <= 8'd0;
         t_read_done[bank] <= 1'b0;
         t_legal[bank] <= 1'b0;
-      end else begin
+      end else if (t_active) begin
         t_ce[bank] <= write_hit || row_hit;
         t_we[bank] <= write_hit;
-        t_address[bank] <= write_hit ? write_address : row_address;
         t_read_done[bank] <= t_ce[bank] && !t_we[bank];
         t_legal[bank] <= legal_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_hit || row_hit) begin
+        t_address[bank] <= write_hit ? write_address : row_address;
       end
     end
 

@@ -200,23 +200,29 @@ module syrk_sched
   end
 
   always_ff @(posedge clk) begin
-    address_tile <= loader_tile[2:0];
-    address_index <= job_pointer;
-    rom_tile <= address_tile;
-    rom_index <= address_index;
-    rom_entry <= job_entry(C, ng, address_index);
+    if (loader_assign) begin
+      address_tile <= loader_tile[2:0];
+      address_index <= job_pointer;
+    end
+    if (address_valid) begin
+      rom_tile <= address_tile;
+      rom_index <= address_index;
+      rom_entry <= job_entry(C, ng, address_index);
+    end
 
     // Index the lanes by read slot
-    decode_tile <= rom_tile;
-    decode_index <= rom_index;
-    decode_group <= rom_entry.group;
-    decode_slot_valid <= 8'd0;
-    for (int lane = 0; lane < C; lane++) begin
-      if (rom_entry.valid[lane]) begin
-        decode_slot_valid[rom_entry.slot[lane]] <= 1'b1;
-        decode_slot_lane[rom_entry.slot[lane]] <= 3'(lane);
-        decode_slot_column[rom_entry.slot[lane]] <= rom_entry.column[lane];
-        decode_slot_base[rom_entry.slot[lane]] <= a_bank_base(rom_entry.column[lane]);
+    if (rom_valid) begin
+      decode_tile <= rom_tile;
+      decode_index <= rom_index;
+      decode_group <= rom_entry.group;
+      decode_slot_valid <= 8'd0;
+      for (int lane = 0; lane < C; lane++) begin
+        if (rom_entry.valid[lane]) begin
+          decode_slot_valid[rom_entry.slot[lane]] <= 1'b1;
+          decode_slot_lane[rom_entry.slot[lane]] <= 3'(lane);
+          decode_slot_column[rom_entry.slot[lane]] <= rom_entry.column[lane];
+          decode_slot_base[rom_entry.slot[lane]] <= a_bank_base(rom_entry.column[lane]);
+        end
       end
     end
   end
@@ -282,18 +288,32 @@ module syrk_sched
   logic [3:0] window2_qmod;
   logic [4:0] window2_qdiv;
 
+  logic [2:1] window2_fresh;
+
   always_ff @(posedge clk) begin
-    window2_p <= {3'd0, window2.kgroup} * 6'd7 + {2'd0, window2.diagonal} - {3'd0, window2.slice};
-    window2_u <= {3'd0, window2.slice} * {3'd0, kg_last + 3'd1} + {3'd0, window2.kgroup};
+    if (!rst_n) begin
+      window2_fresh <= 2'd0;
+    end else begin
+      window2_fresh <= {window2_fresh[1], (state == SETUP) || transition};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window2_fresh[1]) begin
+      window2_p <= {3'd0, window2.kgroup} * 6'd7 + {2'd0, window2.diagonal} - {3'd0, window2.slice};
+      window2_u <= {3'd0, window2.slice} * {3'd0, kg_last + 3'd1} + {3'd0, window2.kgroup};
+    end
   end
 
   assign window2_q = {window2_u, 3'd0};
 
   always_ff @(posedge clk) begin
-    window2_pmod <= 4'(window2_p % 6'd12);
-    window2_pdiv <= 2'(window2_p / 6'd12);
-    window2_qmod <= 4'(window2_q % 9'd12);
-    window2_qdiv <= 5'(window2_q / 9'd12);
+    if (window2_fresh[2]) begin
+      window2_pmod <= 4'(window2_p % 6'd12);
+      window2_pdiv <= 2'(window2_p / 6'd12);
+      window2_qmod <= 4'(window2_q % 9'd12);
+      window2_qdiv <= 5'(window2_q / 9'd12);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -529,7 +549,7 @@ module syrk_sched
       row_read <= 8'd0;
       lane_tiles <= 8'd0;
       lane_read <= 8'd0;
-    end else begin
+    end else if (issue || tile_product != 8'd0 || lane_read != 8'd0 || ctl_copy) begin
       tile_product <= product ? current_active : 8'd0;
       ctl_first <= product && window0_first && (window_cycle == 3'd0);
       ctl_shift <= product && window0_shift && (window_cycle == 3'd0);
@@ -541,15 +561,24 @@ module syrk_sched
     end
   end
 
+  // Load the request fields only when they are used, so that synthesis can gate them
   always_ff @(posedge clk) begin
-    ctl_kbyte <= window_cycle;
-    ctl_half <= window0_parity;
-    row_bank <= row_bank_next;
-    row_addr <= row_addr_next;
-    lane_bank <= lane_bank_next;
-    lane_addr <= lane_addr_next;
-    lane_index <= lane_index_next;
-    lane_half <= !window0_parity;
+    if (issue) begin
+      ctl_kbyte <= window_cycle;
+      ctl_half <= window0_parity;
+      lane_half <= !window0_parity;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (product && current_active[tile]) begin
+        row_bank[tile] <= row_bank_next[tile];
+        row_addr[tile] <= row_addr_next[tile];
+      end
+      if (lane_read_next[tile]) begin
+        lane_bank[tile] <= lane_bank_next[tile];
+        lane_addr[tile] <= lane_addr_next[tile];
+        lane_index[tile] <= lane_index_next[tile];
+      end
+    end
   end
 
   // Hold the segment descriptor until its drain pass is pushed
@@ -566,7 +595,9 @@ module syrk_sched
       seg_job <= '0;
       seg_last <= 1'b0;
     end else begin
-      copy_pipe <= {copy_pipe[COPY_DELAY-2:0], ctl_copy};
+      if (ctl_copy || copy_pipe != '0) begin
+        copy_pipe <= {copy_pipe[COPY_DELAY-2:0], ctl_copy};
+      end
       outstanding <= outstanding + {1'b0, product && copy_cycle} - {1'b0, seg_drained};
       if (product && copy_cycle) begin
         seg_sigma <= window0.sigma;
@@ -626,7 +657,7 @@ module syrk_sched
     if (!rst_n) begin
       clock_hold <= {TILES{4'(CLOCK_HOLD)}};
       tile_clk_en <= 8'hFF;
-    end else begin
+    end else if (clock_want != 8'd0 || clock_hold != '0 || tile_clk_en != 8'd0) begin
       for (int tile = 0; tile < TILES; tile++) begin
         if (clock_want[tile]) begin
           clock_hold[tile] <= 4'(CLOCK_HOLD);

@@ -47,52 +47,92 @@ module syrk_xbar
     return result;
   endfunction
 
-  logic [DELAY:1][7:0]      product_pipe;
-  logic [DELAY:1][2:0]      kbyte_pipe;
-  logic [DELAY:1]           half_pipe;
-  logic [DELAY:1]           first_pipe;
-  logic [DELAY:1]           shift_pipe;
-  logic [DELAY:1]           copy_pipe;
+  logic [DELAY:1][7:0]        product_pipe;
+  logic [DELAY:1]             first_pipe;
+  logic [DELAY:1]             shift_pipe;
+  logic [DELAY:1]             copy_pipe;
+  logic [DELAY:1][7:0]        lane_read_pipe;
+  logic [DELAY:1][2:0]        kbyte_pipe;
+  logic [DELAY:1]             half_pipe;
+  logic [DELAY:1][7:0][2:0]   lane_index_pipe;
+  logic [DELAY:1]             lane_half_pipe;
   logic [DELAY-1:1][7:0][3:0] row_bank_pipe;
-  logic [7:0][BANKS-1:0]      row_select;
-  logic [DELAY:1][7:0]      lane_read_pipe;
   logic [DELAY-1:1][7:0][3:0] lane_bank_pipe;
+  logic [7:0][BANKS-1:0]      row_select;
   logic [7:0][BANKS-1:0]      lane_select;
-  logic [DELAY:1][7:0][2:0] lane_index_pipe;
-  logic [DELAY:1]           lane_half_pipe;
+
+  // Load a stage only when a read or product enters it, and clear its flags
+  // only while it holds one, so that synthesis can gate the pipeline clocks
+  logic [DELAY:1] stage_load;
+  logic [DELAY:1] stage_busy;
+
+  always_comb begin
+    for (int stage = 1; stage <= DELAY; stage++) begin
+      stage_busy[stage] = (product_pipe[stage] != 8'd0) || (lane_read_pipe[stage] != 8'd0);
+    end
+    stage_load[1] = (tile_product != 8'd0) || (lane_read != 8'd0);
+    for (int stage = 2; stage <= DELAY; stage++) begin
+      stage_load[stage] = stage_busy[stage - 1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_pipe <= '0;
-      kbyte_pipe <= '0;
-      half_pipe <= '0;
       first_pipe <= '0;
       shift_pipe <= '0;
       copy_pipe <= '0;
       lane_read_pipe <= '0;
-      lane_index_pipe <= '0;
-      lane_half_pipe <= '0;
     end else begin
-      product_pipe <= {product_pipe[DELAY-1:1], tile_product};
-      kbyte_pipe <= {kbyte_pipe[DELAY-1:1], ctl_kbyte};
-      half_pipe <= {half_pipe[DELAY-1:1], ctl_half};
-      first_pipe <= {first_pipe[DELAY-1:1], ctl_first};
-      shift_pipe <= {shift_pipe[DELAY-1:1], ctl_shift};
-      copy_pipe <= {copy_pipe[DELAY-1:1], ctl_copy};
-      lane_read_pipe <= {lane_read_pipe[DELAY-1:1], lane_read};
-      lane_index_pipe <= {lane_index_pipe[DELAY-1:1], lane_index};
-      lane_half_pipe <= {lane_half_pipe[DELAY-1:1], lane_half};
+      if (stage_load[1] || stage_busy[1]) begin
+        product_pipe[1] <= tile_product;
+        first_pipe[1] <= ctl_first;
+        shift_pipe[1] <= ctl_shift;
+        copy_pipe[1] <= ctl_copy;
+        lane_read_pipe[1] <= lane_read;
+      end
+      for (int stage = 2; stage <= DELAY; stage++) begin
+        if (stage_load[stage] || stage_busy[stage]) begin
+          product_pipe[stage] <= product_pipe[stage - 1];
+          first_pipe[stage] <= first_pipe[stage - 1];
+          shift_pipe[stage] <= shift_pipe[stage - 1];
+          copy_pipe[stage] <= copy_pipe[stage - 1];
+          lane_read_pipe[stage] <= lane_read_pipe[stage - 1];
+        end
+      end
     end
   end
 
   // Carry the bank numbers, decoded one-hot in the last stage so that the
   // selects of the wide bank multiplexers come straight from flops
   always_ff @(posedge clk) begin
-    row_bank_pipe <= {row_bank_pipe[DELAY-2:1], row_bank};
-    lane_bank_pipe <= {lane_bank_pipe[DELAY-2:1], lane_bank};
-    for (int tile = 0; tile < TILES; tile++) begin
-      row_select[tile] <= one_hot(row_bank_pipe[DELAY-1][tile]);
-      lane_select[tile] <= one_hot(lane_bank_pipe[DELAY-1][tile]);
+    if (stage_load[1]) begin
+      kbyte_pipe[1] <= ctl_kbyte;
+      half_pipe[1] <= ctl_half;
+      lane_index_pipe[1] <= lane_index;
+      lane_half_pipe[1] <= lane_half;
+      row_bank_pipe[1] <= row_bank;
+      lane_bank_pipe[1] <= lane_bank;
+    end
+    for (int stage = 2; stage <= DELAY; stage++) begin
+      if (stage_load[stage]) begin
+        kbyte_pipe[stage] <= kbyte_pipe[stage - 1];
+        half_pipe[stage] <= half_pipe[stage - 1];
+        lane_index_pipe[stage] <= lane_index_pipe[stage - 1];
+        lane_half_pipe[stage] <= lane_half_pipe[stage - 1];
+      end
+    end
+    for (int stage = 2; stage < DELAY; stage++) begin
+      if (stage_load[stage]) begin
+        row_bank_pipe[stage] <= row_bank_pipe[stage - 1];
+        lane_bank_pipe[stage] <= lane_bank_pipe[stage - 1];
+      end
+    end
+    if (stage_load[DELAY]) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        row_select[tile] <= one_hot(row_bank_pipe[DELAY-1][tile]);
+        lane_select[tile] <= one_hot(lane_bank_pipe[DELAY-1][tile]);
+      end
     end
   end
 
@@ -106,22 +146,25 @@ module syrk_xbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tile_ctl_valid[tile] <= 1'b0;
-        tile_ctl_kbyte[tile] <= 3'd0;
-        tile_ctl_half[tile] <= 1'b0;
         tile_ctl_first[tile] <= 1'b0;
         tile_ctl_shift[tile] <= 1'b0;
         tile_ctl_copy[tile] <= 1'b0;
         tile_col_valid[tile] <= 1'b0;
-        tile_col_lane[tile] <= 3'd0;
-        tile_col_half[tile] <= 1'b0;
-      end else begin
+      end else if (stage_busy[DELAY] || tile_ctl_valid[tile] || tile_col_valid[tile]) begin
         tile_ctl_valid[tile] <= product_pipe[DELAY][tile];
-        tile_ctl_kbyte[tile] <= kbyte_pipe[DELAY];
-        tile_ctl_half[tile] <= half_pipe[DELAY];
         tile_ctl_first[tile] <= first_pipe[DELAY] && product_pipe[DELAY][tile];
         tile_ctl_shift[tile] <= shift_pipe[DELAY] && product_pipe[DELAY][tile];
         tile_ctl_copy[tile] <= copy_pipe[DELAY] && product_pipe[DELAY][tile];
         tile_col_valid[tile] <= lane_read_pipe[DELAY][tile];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (product_pipe[DELAY][tile]) begin
+        tile_ctl_kbyte[tile] <= kbyte_pipe[DELAY];
+        tile_ctl_half[tile] <= half_pipe[DELAY];
+      end
+      if (lane_read_pipe[DELAY][tile]) begin
         tile_col_lane[tile] <= lane_index_pipe[DELAY][tile];
         tile_col_half[tile] <= lane_half_pipe[DELAY];
       end

@@ -66,6 +66,27 @@ module syrk_fp_add (
   end
 
   // Add the magnitudes
+  // The carries are written out as a Sklansky prefix tree. Synthesis built
+  // the plain add as a near-ripple chain, which missed the period at placement.
+  function automatic logic [56:0] prefix_add(input logic [56:0] a, input logic [56:0] b, input logic carry);
+    logic [56:0] generate_bits;
+    logic [56:0] propagate_bits;
+    logic [56:0] sum;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry);
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 57; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[((i >> level) << level) - 1]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[((i >> level) << level) - 1];
+        end
+      end
+    end
+    sum = (a ^ b) ^ {generate_bits[55:0], carry};
+    return sum;
+  endfunction
+
   logic        add_sign;
   logic [10:0] add_exponent;
   logic [56:0] add_total;
@@ -74,7 +95,7 @@ module syrk_fp_add (
   always_ff @(posedge clk) begin
     add_sign <= align_sign;
     add_exponent <= align_exponent;
-    add_total <= {1'b0, align_large} + align_small + 57'(align_carry);
+    add_total <= prefix_add({1'b0, align_large}, align_small, align_carry);
     add_zeros <= align_zeros;
   end
 

@@ -22,6 +22,7 @@ STEPS = [
     ("shares-top", "python3 scripts/cell_shares.py build/syrk_top/place.v --key top"),
     ("early-top", "make --no-print-directory early-top"),
     ("check-floorplan", "make --no-print-directory check-floorplan"),
+    ("mutants-tile", "signoff run signoff/syrk_tile.toml --only mutants -j 6 --out build/signoff/ci-tile-mutants"),
     ("mutants-top", "signoff run signoff/syrk_top.toml --only mutants -j 6 --out build/signoff/ci-top-mutants"),
 ]
 

@@ -106,6 +106,7 @@ module syrk_fpacc
   logic            pass_setup;
   descriptor_t     pass;
   logic [2:0]      tile;
+  logic [7:0]      tile_select;
   logic [BEAT_BITS-1:0] beat;
   logic [7:0]      remaining;
   logic            finals_pending;
@@ -180,11 +181,13 @@ module syrk_fpacc
 
     if (pass_setup) begin
       tile <= first_tile;
+      tile_select <= 8'(1) << first_tile;
       remaining <= pass.tiles & ~(8'(1) << first_tile);
       beat <= '0;
     end else if (transfer) begin
       if (last_beat) begin
         tile <= next_tile;
+        tile_select <= 8'(1) << next_tile;
         remaining <= remaining & ~(8'(1) << next_tile);
         beat <= '0;
       end else begin
@@ -212,6 +215,16 @@ module syrk_fpacc
   logic [LOOKUP:0][2:0]     stage_ng;
   logic [LOOKUP+2:0]        stage_panel;
   logic [2:0][31:0]         stage_value;
+  logic [95:0]              drain_value;
+
+  // Pick the drained tile's values with the one-hot copy of the tile number
+  // The select runs out to the drain ports of all eight tiles, so it leaves
+  // the register already decoded.
+  always_comb begin
+    drain_value = '0;
+    for (int t = 0; t < 8; t++)
+      drain_value = drain_value | (drn_data[t] & {96{tile_select[t]}});
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +241,7 @@ module syrk_fpacc
     stage_job <= {stage_job[LOOKUP-1:0], pass.job[tile]};
     stage_ng <= {stage_ng[LOOKUP-1:0], pass.ng};
     stage_panel <= {stage_panel[LOOKUP+1:0], pass.panel};
-    stage_value <= drn_data[tile];
+    stage_value <= drain_value;
   end
 
   // Check the write-back interlock

@@ -10,7 +10,7 @@ include tools/tools.mk
 STAMP := $(PYTHON) scripts/stamp.py
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
-.PHONY: all lint place-tile place-top early-tile early-top check-floorplan cells-tile
+.PHONY: all lint place-tile place-top route-tile route-top gds-tile gds-top early-tile early-top check-floorplan cells-tile
 
 all: place-tile
 
@@ -18,9 +18,11 @@ all: place-tile
 FLOW_LIB := flow/lib/common.tcl
 KIT_SETTINGS := --set 'threads=$(THREADS)' --set 'tools=$(TOOL_VERSIONS)' \
                 --set 'libs=$(SLOW_LIBS) $(MACRO_LIBS)' --set 'lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)'
+CORNER_SETTINGS := $(KIT_SETTINGS) --set 'fast=$(FAST_LIBS)' --set 'dont_use=$(LAYOUT_DONT_USE)'
 
 # Stages of one level: $(1) level, $(2) short name, $(3) target that builds
-# the views of its hardened blocks, $(4) those views, $(5) the blocks
+# the views of its hardened blocks, $(4) those views, $(5) the blocks,
+# $(6) their layouts
 define level_rules
 $(1)_DIR := build/$(1)
 $(1)_SDC := $$(sort $$(wildcard constraints/$(1).*.sdc) $$(wildcard constraints/syrk_common.*.sdc))
@@ -29,8 +31,8 @@ $(1)_SYNTH_INPUTS = $$(call design_files,$(1)) designs/$(1).json $$($(1)_SDC) to
 $(1)_SYNTH_SETTINGS = $(KIT_SETTINGS) --set 'C=$(C)' --set 'effort=$(SYNTH_EFFORT)' \
                       --set 'leak=$(SYNTH_LEAK_PRICE)' --set 'dont_use=$(DONT_USE)' --set 'gate=$(CLOCK_GATE)'
 
-.PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2)
-.PHONY: do-synth-$(2) do-scan-$(2) do-floorplan-$(2) do-pdn-$(2) do-place-$(2)
+.PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) gds-$(2)
+.PHONY: do-synth-$(2) do-scan-$(2) do-floorplan-$(2) do-pdn-$(2) do-place-$(2) do-cts-$(2) do-grt-$(2) do-route-$(2) do-gds-$(2)
 
 synth-$(2): $(3)
 	@mkdir -p $$($(1)_DIR)
@@ -38,7 +40,7 @@ synth-$(2): $(3)
 
 do-synth-$(2):
 	@echo "synthesis: $(1) C=$(C)"
-	$$(call synthesize,$(1),$$($(1)_DIR),$$(call design_files,$(1)),C=$(C),constraints/$(1).func.sdc,$(5),$(filter %.lib,$(4)))
+	$$(call synthesize,$(1),$$($(1)_DIR),$$(call design_files,$(1)),C=$(C),constraints/$(1).func.sdc,$(5),$(filter %_slow.lib,$(4)))
 	@$(STAMP) write $$($(1)_DIR)/synth.v $$($(1)_SYNTH_INPUTS) $$($(1)_SYNTH_SETTINGS)
 
 scan-$(2): synth-$(2)
@@ -74,27 +76,78 @@ do-place-$(2):
 	@$(STAMP) write $$($(1)_DIR)/place.odb $$($(1)_DIR)/pdn.odb flow/lib/place.tcl $$($(1)_SDC) $$($(1)_SETUP) $(KIT_SETTINGS)
 	@grep -E '^(stage|timing|area)' $$($(1)_DIR)/place.log || true
 
+cts-$(2): place-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/cts.odb $$($(1)_DIR)/place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-cts-$(2)
+
+do-cts-$(2):
+	@echo "clock tree: $(1)"
+	$$(call layout,flow/lib/cts.tcl,$$($(1)_DIR)/cts.log)
+	@$(STAMP) write $$($(1)_DIR)/cts.odb $$($(1)_DIR)/place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
+	@grep -E '^(stage|timing|area|clock)' $$($(1)_DIR)/cts.log || true
+
+grt-$(2): cts-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/grt.odb $$($(1)_DIR)/cts.odb flow/lib/grt.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-grt-$(2)
+
+do-grt-$(2):
+	@echo "global route: $(1)"
+	$$(call layout,flow/lib/grt.tcl,$$($(1)_DIR)/grt.log)
+	@$(STAMP) write $$($(1)_DIR)/grt.odb $$($(1)_DIR)/cts.odb flow/lib/grt.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
+	@grep -E '^(stage|timing|area|overflow)' $$($(1)_DIR)/grt.log || true
+
+route-$(2): grt-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/final.odb $$($(1)_DIR)/grt.odb flow/lib/route.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-route-$(2)
+
+do-route-$(2):
+	@echo "detailed route: $(1)"
+	$$(call layout,flow/lib/route.tcl,$$($(1)_DIR)/route.log)
+	@$(STAMP) write $$($(1)_DIR)/final.odb $$($(1)_DIR)/grt.odb flow/lib/route.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
+	@grep -E '^(stage|timing|area|drc|antenna)' $$($(1)_DIR)/route.log || true
+
+# The GDS merge of the stock flow, with a technology file whose LEF paths
+# count from the DEF's folder, because KLayout drops the vias otherwise.
+# The SRAMs have no layout.
+$(1)_GDS_INPUTS = $$($(1)_DIR)/final.def $(CELL_GDS) $(6) $(FLOW_HOME)/util/def2stream.py $(KLAYOUT_TECH)
+
+gds-$(2): route-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/final.gds $$($(1)_GDS_INPUTS) || $(MAKE) --no-print-directory do-gds-$(2)
+
+do-gds-$(2):
+	@echo "gds merge: $(1)"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $$($(1)_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(4)) --reference-dir $$($(1)_DIR) > $$($(1)_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) -rd in_def=$$($(1)_DIR)/final.def \
+	  -rd in_files='$(CELL_GDS) $(6)' -rd seal_file= -rd out_file=$$($(1)_DIR)/final.gds \
+	  -rd tech_file=$$($(1)_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $$($(1)_DIR)/gds.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $$($(1)_DIR)/gds.log || true
+	@$(STAMP) write $$($(1)_DIR)/final.gds $$($(1)_GDS_INPUTS)
+
 early-$(2): place-$(2)
 	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place.def --out build/signoff/$(1).early
 endef
 
-# The top places the tile's abstract
-TILE_VIEWS := build/syrk_tile/abstract/syrk_tile.lef build/syrk_tile/abstract/syrk_tile_slow.lib
+# The top places the routed tile's abstract and merges its layout
+TILE_VIEWS := build/syrk_tile/abstract/syrk_tile.lef build/syrk_tile/abstract/syrk_tile_slow.lib \
+              build/syrk_tile/abstract/syrk_tile_fast.lib
 
-$(eval $(call level_rules,syrk_tile,tile,,))
-$(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS),syrk_tile))
+$(eval $(call level_rules,syrk_tile,tile,,,,))
+$(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS),syrk_tile,build/syrk_tile/final.gds))
+gds-top: gds-tile
 
 export LEVEL_DIR_syrk_tile = build/syrk_tile
-export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE LAYOUT_DONT_USE
+export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE LAYOUT_DONT_USE FILL_CELLS
 
 # Pass the level to the stage scripts
 do-%-tile: export LEVEL = syrk_tile
 do-%-top: export LEVEL = syrk_top
 
-# Tile abstract for the top
+# Tile abstract for the top, from the routed tile
+TILE_ABSTRACT_INPUTS := build/syrk_tile/final.odb flow/lib/abstract.tcl constraints/syrk_tile.clock.sdc \
+                        constraints/syrk_tile.ports.sdc constraints/syrk_tile.func.sdc
+
 .PHONY: abstract-tile do-abstract-tile
-abstract-tile: place-tile
-	@$(STAMP) fresh build/syrk_tile/abstract/syrk_tile.lef build/syrk_tile/place.odb flow/lib/abstract.tcl constraints/syrk_tile.clock.sdc constraints/syrk_tile.ports.sdc constraints/syrk_tile.func.sdc $(KIT_SETTINGS) || $(MAKE) --no-print-directory do-abstract-tile
+abstract-tile: route-tile
+	@$(STAMP) fresh build/syrk_tile/abstract/syrk_tile.lef $(TILE_ABSTRACT_INPUTS) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-abstract-tile
 
 do-abstract-tile: export LEVEL = syrk_tile
 do-abstract-tile:
@@ -103,7 +156,7 @@ do-abstract-tile:
 	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_slow.log,CORNER=slow)
 	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_typical.log,CORNER=typical)
 	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_fast.log,CORNER=fast)
-	@$(STAMP) write build/syrk_tile/abstract/syrk_tile.lef build/syrk_tile/place.odb flow/lib/abstract.tcl constraints/syrk_tile.clock.sdc constraints/syrk_tile.ports.sdc constraints/syrk_tile.func.sdc $(KIT_SETTINGS)
+	@$(STAMP) write build/syrk_tile/abstract/syrk_tile.lef $(TILE_ABSTRACT_INPUTS) $(CORNER_SETTINGS)
 
 # Floorplan and scan targets on the placed designs
 check-floorplan:
@@ -150,4 +203,15 @@ pictures:
 	  LEVEL=$$level PICTURE_DEF=build/$$level/place.def PICTURE_PNG=build/pictures/$$level.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_TOOL) -no_splash -exit flow/lib/picture.tcl > build/pictures/$$level.log 2>&1 || exit 1; \
 	  convert build/pictures/$$level.png -resize 480x480 doc/images/$$level.png || exit 1; \
+	done
+
+# Layout pictures of the routed levels
+ROUTED_PICTURES ?= syrk_tile syrk_top
+.PHONY: routed-pictures
+routed-pictures:
+	@mkdir -p build/pictures
+	for level in $(ROUTED_PICTURES); do \
+	  LEVEL=$$level PICTURE_DEF=build/$$level/final.def PICTURE_PNG=build/pictures/$${level}_routed.png QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) -no_splash -exit flow/lib/picture.tcl > build/pictures/$${level}_routed.log 2>&1 || exit 1; \
+	  convert build/pictures/$${level}_routed.png -resize 480x480 -colors 64 PNG8:doc/images/$${level}_routed.png || exit 1; \
 	done

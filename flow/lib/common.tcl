@@ -4,16 +4,37 @@ set level $::env(LEVEL)
 set build_dir build/$level
 set threads $::env(THREADS)
 
-# Read the technology, cells, macros and the views of lower levels at one
-# corner (slow, typical or fast)
-proc read_kit {{corner slow}} {
+# Read the technology, cell and macro LEFs and the views of lower levels
+proc read_views {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [level_views lef]] {
     read_lef $lef
   }
+}
+
+# List the Liberty files of one corner (slow, typical or fast)
+proc corner_libraries {corner} {
   set cells [dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $corner]
-  foreach lib [concat $::env($cells) $::env(MACRO_LIBS) [level_views $corner.lib]] {
+  return [concat $::env($cells) $::env(MACRO_LIBS) [level_views $corner.lib]]
+}
+
+# Read the kit at one corner
+proc read_kit {{corner slow}} {
+  read_views
+  foreach lib [corner_libraries $corner] {
     read_liberty $lib
+  }
+}
+
+# Read the slow corner for setup and the fast corner for hold in one session.
+# The SRAMs have one typical view, which serves both.
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_views
+  foreach corner {slow fast} {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -24,6 +45,27 @@ proc open_stage {stage} {
   read_db $build_dir/$stage.odb
   read_sdc constraints/$level.func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Set the wire values, with clock wires priced as M5, which the tree is
+# routed on, rather than at the platform's 51 ohm/um
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Open a stage behind the clock tree at both corners. The parasitics are
+# estimated before the SDC is read, because the port budgets count from the
+# mean arrival of the tree that the SDC measures.
+proc open_tree_stage {stage parasitics} {
+  global build_dir level
+  read_kit_corners
+  read_db $build_dir/$stage.odb
+  set_wire_values
+  estimate_parasitics -$parasitics
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Tile views that the top reads
@@ -45,7 +87,7 @@ proc save_stage {stage} {
   puts "stage $stage: [stage_figures]"
 }
 
-# Area, utilization and cell count of the block
+# Area, utilization and cell count of the block, without fillers
 proc stage_figures {} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -53,6 +95,9 @@ proc stage_figures {} {
   set cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
     set cell_area [expr {$cell_area + $area}]
     if {![$master isBlock]} {

@@ -23,3 +23,10 @@ set cell_padding 0
 # Repair toward 15 ps of setup slack, because repair with no margin left
 # the accumulate path 8 to 12 ps short at placement
 set setup_margin 15
+
+# Clock tree and hold. Hold repair keeps 5 ps in hand, because hold inside a
+# block reads 4 to 6 ps worse in flat timing than alone.
+set hold_margin 5
+
+# Global route: M2 and M3 lose the tracks that pins and rails take
+set route_adjustments {M2 0.5 M3 0.35 M4-M6 0.15}

@@ -32,3 +32,9 @@ set south_pin_layers {M5 M3}
 set place_density 0.55
 set cell_padding 0
 set setup_margin 15
+
+# Clock tree and hold
+set hold_margin 5
+
+# Global route: M2 and M3 lose the tracks that pins and rails take
+set route_adjustments {M2 0.5 M3 0.35 M4-M7 0.15}

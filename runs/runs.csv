@@ -17,3 +17,16 @@ tile_place_2b,2026-12-22,f1d7291,syrk_tile,place,29594,4725.1,69.34,-12.2,-47.2,
 tile_place_2,2026-12-22,f44ec24,syrk_tile,place,29571,4715.0,69.19,0.0,0.0,16.8,,,repair toward 15 ps of margin; worst setup +6.1 ps; SLVT 5.2%; ideal clocks at SS
 top_place_1a,2026-12-22,8b0b02e,syrk_top,place,150378,95555.5,68.6,-224.8,-14284.6,18.5,,,first top placement; raw resets bounded by one core period; cells include 15420 taps; util is of the rows outside macros
 top_place_1,2026-12-22,8b0b02e,syrk_top,place,151066,95595.3,68.6,-170.8,-13580.3,18.2,,,RTL of 8b0b02e with the reset bound of 6909e8f; raw resets bounded by two core periods; 23132 scan flops in 20 chains (1157 a chain); ideal clocks at SS
+top_place_2a,2026-12-22,cf7c7cd,syrk_top,place,149400,95786.0,69.4,0.0,0.0,17.8,,,RTL of 2069f74 (spine of 873530e; 44 top chains); worst setup +9.9 ps at u_fpacc order_large; util is of the rows outside macros; ideal clocks at SS
+top_place_2b,2026-12-22,cf7c7cd+wt,syrk_top,place,149576,95858.2,69.6,0.0,0.0,18.5,,,as 2a with the converter's tree count and a per-panel scale sum (sum not kept); worst +7.4 ps at u_fpacc scale_exponent
+top_place_2c,2026-12-22,e7677ed,syrk_top,place,148327,95828.6,69.5,-31.8,-92.2,18.4,,,spine one-hot selects; worst op_ready from the core reset synchronizer
+top_place_2d,2026-12-22,e7677ed+wt,syrk_top,place,151796,96194.1,70.8,-565.4,-1056.9,17.7,,,as 2c with the converter tree and the panel-pick copies; worst u_banks load_data to g_a[2] input_word
+top_place_2e,2026-12-22,aeeeb41+wt,syrk_top,place,148259,95810.5,69.5,0.0,0.0,15.6,,,converter tree; panel-pick copies; adder exponent moved to the shift stage; worst +1.6 ps at op_ready
+top_place_2f,2026-12-22,4225643,syrk_top,place,153582,96292.8,71.1,-51.5,-154.3,15.8,,,clean export; worst u_fpacc exponent-table read; crossbar row_word -44.8
+top_place_2g,2026-12-22,e22f060,syrk_top,place,149424,95888.3,69.7,-51.9,-3859.1,15.6,,,baseline for 2h; exponent-table read -51.9; op_ready -51.8
+top_place_2h,2026-12-22,e22f060+wt,syrk_top,place,149934,96069.4,70.3,-89.2,-169.0,17.1,,,one-hot exponent-table read (+75.2 ps); worst crossbar row_word
+top_place_2i,2026-12-22,4bc6f47,syrk_top,place,149934,96069.4,70.3,-89.2,-169.0,17.1,,,clean export of the RTL of 2h; same figures
+top_place_2j,2026-12-22,5da6185+wt,syrk_top,place,148871,96044.7,70.3,-33.8,-165.3,18.4,,,adder split into a carry select (not kept); worst its own upper half
+top_place_2k,2026-12-22,5da6185+wt,syrk_top,place,148809,95970.3,70.0,-123.9,-472.3,18.4,,,Sklansky adder (+70.8 ps); worst u_banks input_word; u_fpacc stage_value -29.4
+top_place_2l,2026-12-22,4e7a15a+wt,syrk_top,place,150820,96124.2,70.5,-97.0,-1531.2,18.4,,,spine load enables (4e7a15a); Sklansky adder; one-hot drain select (stage_value +45.7 ps); worst crossbar row_word; exponent-table read -82.4
+top_place_2m,2026-12-22,52757ab,syrk_top,place,150820,96124.2,70.5,-97.0,-1531.2,18.4,,,clean export of the RTL of 2l; same figures; 39 failing ends: 23 crossbar row_word; 8 exponent-table reads; u_fpacc stage_last from u_tile0 drn_valid -73.5

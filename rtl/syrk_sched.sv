@@ -66,8 +66,9 @@ module syrk_sched
     logic [2:0] kgroup;
   } window_t;
 
-  // Edges from the issue register to the tile's drain copy
-  localparam int COPY_DELAY = 9;
+  // Edges from the issue register to the tile's drain copy: bank address,
+  // access, bank output, two crossbar stages, then five in the tile
+  localparam int COPY_DELAY = 10;
   localparam int FLUSH_CYCLES = 8;
   localparam int CLOCK_HOLD = 15;
 

@@ -35,8 +35,11 @@ module syrk_xbar
   output logic [7:0]              tile_ctl_copy
 );
 
-  // Delay the issue cycle to the bank output registers
-  localparam int DELAY = 3;
+  // Select a bank word in the stage that sees the bank output registers, then
+  // register it again at the tile edge. One stage cannot cover the distance
+  // from the far banks to the far tiles in one core cycle.
+  localparam int SELECT = 3;
+  localparam int DELAY = SELECT + 1;
 
   function automatic logic [BANKS-1:0] one_hot(input logic [3:0] bank);
     logic [BANKS-1:0] result;
@@ -56,8 +59,8 @@ module syrk_xbar
   logic [DELAY:1]             half_pipe;
   logic [DELAY:1][7:0][2:0]   lane_index_pipe;
   logic [DELAY:1]             lane_half_pipe;
-  logic [DELAY-1:1][7:0][3:0] row_bank_pipe;
-  logic [DELAY-1:1][7:0][3:0] lane_bank_pipe;
+  logic [SELECT-1:1][7:0][3:0] row_bank_pipe;
+  logic [SELECT-1:1][7:0][3:0] lane_bank_pipe;
   logic [7:0][BANKS-1:0]      row_select;
   logic [7:0][BANKS-1:0]      lane_select;
 
@@ -122,23 +125,27 @@ module syrk_xbar
         lane_half_pipe[stage] <= lane_half_pipe[stage - 1];
       end
     end
-    for (int stage = 2; stage < DELAY; stage++) begin
+    for (int stage = 2; stage < SELECT; stage++) begin
       if (stage_load[stage]) begin
         row_bank_pipe[stage] <= row_bank_pipe[stage - 1];
         lane_bank_pipe[stage] <= lane_bank_pipe[stage - 1];
       end
     end
-    if (stage_load[DELAY]) begin
+    if (stage_load[SELECT]) begin
       for (int tile = 0; tile < TILES; tile++) begin
-        row_select[tile] <= one_hot(row_bank_pipe[DELAY-1][tile]);
-        lane_select[tile] <= one_hot(lane_bank_pipe[DELAY-1][tile]);
+        row_select[tile] <= one_hot(row_bank_pipe[SELECT-1][tile]);
+        lane_select[tile] <= one_hot(lane_bank_pipe[SELECT-1][tile]);
       end
     end
   end
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    logic        row_pick_clock;
+    logic        col_pick_clock;
     logic        row_clock;
     logic        col_clock;
+    logic [63:0] row_pick;
+    logic [63:0] col_pick;
     logic [63:0] row_word;
     logic [63:0] col_word;
 
@@ -171,6 +178,22 @@ module syrk_xbar
     end
 
     // Select the T bank of the tile's row group
+    syrk_clock_gate u_row_pick_gate (
+      .clk         (clk),
+      .enable      (product_pipe[SELECT][tile]),
+      .test_enable (scan_en),
+      .gated_clk   (row_pick_clock)
+    );
+
+    always_ff @(posedge row_pick_clock) begin
+      logic [63:0] word;
+      word = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        word = word | (t_data[bank] & {64{row_select[tile][bank]}});
+      end
+      row_pick <= word;
+    end
+
     syrk_clock_gate u_row_gate (
       .clk         (clk),
       .enable      (product_pipe[DELAY][tile]),
@@ -179,17 +202,28 @@ module syrk_xbar
     );
 
     always_ff @(posedge row_clock) begin
-      logic [63:0] word;
-      word = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        word = word | (t_data[bank] & {64{row_select[tile][bank]}});
-      end
-      row_word <= word;
+      row_word <= row_pick;
     end
 
     assign tile_row_data[tile] = row_word;
 
     // Select the A bank of the lane read
+    syrk_clock_gate u_col_pick_gate (
+      .clk         (clk),
+      .enable      (lane_read_pipe[SELECT][tile]),
+      .test_enable (scan_en),
+      .gated_clk   (col_pick_clock)
+    );
+
+    always_ff @(posedge col_pick_clock) begin
+      logic [63:0] word;
+      word = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        word = word | (a_data[bank] & {64{lane_select[tile][bank]}});
+      end
+      col_pick <= word;
+    end
+
     syrk_clock_gate u_col_gate (
       .clk         (clk),
       .enable      (lane_read_pipe[DELAY][tile]),
@@ -198,12 +232,7 @@ module syrk_xbar
     );
 
     always_ff @(posedge col_clock) begin
-      logic [63:0] word;
-      word = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        word = word | (a_data[bank] & {64{lane_select[tile][bank]}});
-      end
-      col_word <= word;
+      col_word <= col_pick;
     end
 
     assign tile_col_data[tile] = col_word;

@@ -391,6 +391,12 @@ module syrk_spine_tb
       void'(expected.pop_front());
     end
 
+    // Expect every drain to hold its values in the cycle of the push
+    if ((drn_valid & seg_tiles) != seg_tiles) begin
+      $display("spine: ERROR segment pushed with drains %02h not yet valid for tiles %02h", drn_valid, seg_tiles);
+      errors++;
+    end
+
     // Wait a random time, sometimes long, before the pass starts
     if (($urandom % 100) < long_wait_percent) begin
       repeat (200 + $urandom % 400) @(negedge clk);

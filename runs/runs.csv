@@ -30,3 +30,8 @@ top_place_2j,2026-12-22,5da6185+wt,syrk_top,place,148871,96044.7,70.3,-33.8,-165
 top_place_2k,2026-12-22,5da6185+wt,syrk_top,place,148809,95970.3,70.0,-123.9,-472.3,18.4,,,Sklansky adder (+70.8 ps); worst u_banks input_word; u_fpacc stage_value -29.4
 top_place_2l,2026-12-22,4e7a15a+wt,syrk_top,place,150820,96124.2,70.5,-97.0,-1531.2,18.4,,,spine load enables (4e7a15a); Sklansky adder; one-hot drain select (stage_value +45.7 ps); worst crossbar row_word; exponent-table read -82.4
 top_place_2m,2026-12-22,52757ab,syrk_top,place,150820,96124.2,70.5,-97.0,-1531.2,18.4,,,clean export of the RTL of 2l; same figures; 39 failing ends: 23 crossbar row_word; 8 exponent-table reads; u_fpacc stage_last from u_tile0 drn_valid -73.5
+tile_route_1_cts,2026-12-22,d181da1,syrk_tile,cts,30174,4808.5,70.56,-57.6,-927.6,4.8,,,flow of 67cac32; clean export; setup at SS and hold at FF; DC clock gates barred
+tile_route_1_grt,2026-12-22,d181da1,syrk_tile,grt,30447,4830.9,70.89,-54.1,-996.1,1.0,0,,as tile_route_1_cts; adjustments M2 0.5 M3 0.35 M4-M6 0.15
+tile_route_1,2026-12-22,d181da1,syrk_tile,route,30447,4830.9,70.89,-52.2,-897.3,2.7,0,0,extracted; worst lane clock-gate enable; sign-off slack -49.2 ps (42 ends) and hold +2.0 ps; routing and clocks pass
+top_route_1_cts,2026-12-22,d181da1,syrk_top,cts,156340,96718.5,83.09,-31.2,-6410.1,-9.7,,,abstract of tile_route_1; SRAM clock pins hung on register leaves; util includes macros
+top_route_1_grt,2026-12-22,d181da1,syrk_top,grt,,,,,,,103030,,global route failed (GRT-0116); too few tracks across the A-copy bank column

@@ -35,3 +35,4 @@ tile_route_1_grt,2026-12-22,d181da1,syrk_tile,grt,30447,4830.9,70.89,-54.1,-996.
 tile_route_1,2026-12-22,d181da1,syrk_tile,route,30447,4830.9,70.89,-52.2,-897.3,2.7,0,0,extracted; worst lane clock-gate enable; sign-off slack -49.2 ps (42 ends) and hold +2.0 ps; routing and clocks pass
 top_route_1_cts,2026-12-22,d181da1,syrk_top,cts,156340,96718.5,83.09,-31.2,-6410.1,-9.7,,,abstract of tile_route_1; SRAM clock pins hung on register leaves; util includes macros
 top_route_1_grt,2026-12-22,d181da1,syrk_top,grt,,,,,,,103030,,global route failed (GRT-0116); too few tracks across the A-copy bank column
+top_place_2n,2026-12-22,0c0a870+wt,syrk_top,place,149074,95881.0,69.7,-140.0,-2358.5,19.0,,,row reads through one shared row-group select (not kept); table -101.6 (column reads); entries still spread; crossbar row_word worst

@@ -95,7 +95,11 @@ the tile pins through four to eight buffers (290 to 420 ps).
 The exponent table misses whenever its 1,536 entry flops are spread into the
 channels between the north tiles. In 2l they cover 186 um by 157 um, and
 the read path is almost all wire buffers. The one-hot selects removed the
-decoder, but not this spread.
+decoder, but not this spread. A try that read the rows through one row-group
+select shared by the three lanes (2n, on 0c0a870) cut the row side's AND-OR
+terms by two thirds, but the entries stayed spread (164 um by 173 um) and the
+column reads missed by 101.6 ps, so it was dropped. The table needs either a
+placement region beside the FP64 lanes or fewer entries read per cycle.
 
 ``op_ready`` (-31.8 ps in 2c, -51.8 ps in 2g) runs from the core reset
 synchronizer near the control pins at the south middle across to the west

@@ -692,6 +692,17 @@ module syrk_sched
                   && lane_addr_next[tile] == a_addr(lane_addr_next[tile][7:2],
                                                     3'(window1.diagonal - {1'b0, window1.slice}), window1.kgroup))
             else $error("sched: lane read of tile %0d off the map", tile);
+
+          // Compare the lane, slot and column with the job table itself
+          begin
+            job_t entry;
+            logic [2:0] lane;
+            entry = job_entry(C, ng, read_next ? next_job[tile] : current_job[tile]);
+            lane = lane_index_next[tile];
+            assert (int'(lane) < C && entry.valid[lane] && entry.slot[lane] == window_cycle
+                    && entry.column[lane] == lane_addr_next[tile][7:2])
+              else $error("sched: lane read of tile %0d disagrees with the job table", tile);
+          end
         end
       end
     end

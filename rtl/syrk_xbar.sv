@@ -238,4 +238,29 @@ module syrk_xbar
     assign tile_col_data[tile] = col_word;
   end
 
+`ifndef SYNTHESIS
+  // Count each tile's products and lane reads in flight, so that no control
+  // reaches a tile that the scheduler did not issue
+  int products_in_flight [TILES];
+  int reads_in_flight [TILES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        products_in_flight[tile] <= 0;
+        reads_in_flight[tile] <= 0;
+      end
+    end else begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        products_in_flight[tile] <= products_in_flight[tile] + int'(tile_product[tile]) - int'(tile_ctl_valid[tile]);
+        reads_in_flight[tile] <= reads_in_flight[tile] + int'(lane_read[tile]) - int'(tile_col_valid[tile]);
+        assert (products_in_flight[tile] >= int'(tile_ctl_valid[tile]) && products_in_flight[tile] <= DELAY + 1)
+          else $error("xbar: tile %0d control without an issued product", tile);
+        assert (reads_in_flight[tile] >= int'(tile_col_valid[tile]) && reads_in_flight[tile] <= DELAY + 1)
+          else $error("xbar: tile %0d lane write without an issued read", tile);
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -645,4 +645,35 @@ module syrk_top
     .scan_out  (scan_out[TOP_SCAN + 7*TILE_SCAN +: TILE_SCAN])
   );
 
+`ifndef SYNTHESIS
+  // Check each tile clock against the tile's work: running while control,
+  // lane data or a drain beat is at the tile and for the five edges to its
+  // drain copy, and stopped once the engine has been idle for 20 cycles
+  int tile_work_left [8];
+  int idle_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      idle_cycles <= 0;
+      for (int tile = 0; tile < 8; tile++) begin
+        tile_work_left[tile] <= 0;
+      end
+    end else begin
+      idle_cycles <= busy ? 0 : idle_cycles + 1;
+      for (int tile = 0; tile < 8; tile++) begin
+        if (tile_ctl_valid[tile] || tile_col_valid[tile] || drn_valid[tile]) begin
+          tile_work_left[tile] <= 6;
+        end else if (tile_work_left[tile] > 0) begin
+          tile_work_left[tile] <= tile_work_left[tile] - 1;
+        end
+        assert (tile_clk_run[tile] || (tile_work_left[tile] == 0 && !tile_ctl_valid[tile]
+                                       && !tile_col_valid[tile] && !drn_valid[tile]))
+          else $error("top: tile %0d clock stopped with work at the tile", tile);
+        assert (idle_cycles < 20 || !tile_clk_run[tile])
+          else $error("top: tile %0d clock running with the engine idle", tile);
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -37,7 +37,7 @@ The last column says whether the covering test or run exists and what it gave in
    * - R4
      - The column word passes the tile input register and then the lane buffer, so the column port takes seven cycles to the product register instead of six.
      - minor
-     - The lane buffer is the column input register, so both ports take six edges from the SRAM access to the product register.
+     - The lane buffer is the column input register, so both ports take the same number of edges from the SRAM access to the product register (seven, with the two crossbar stages).
      - Tile assertion of two edges from each port to the product register, crossbar and bank latency check
      - Exists and passes: the tile assertions run in every bench run. No check measures the bank and crossbar part of the latency on its own.
    * - R5

@@ -209,20 +209,21 @@ Edge  Register
 1     bank address and control
 2     SRAM access edge
 3     bank output register
-4     crossbar register, which drives the tile ports
-5     tile input register (``row_q``, or the lane buffer on the column port)
-6     operand register
-7     product register
-8     accumulate
-9     drain copy
+4     crossbar select register, in the strip between the bank rows
+5     crossbar register, which drives the tile ports
+6     tile input register (``row_q``, or the lane buffer on the column port)
+7     operand register
+8     product register
+9     accumulate
+10    drain copy
 ====  ===================================================================
 
-A bank read therefore reaches the product register six edges after the SRAM access edge on both ports, without contention. The accumulate stage, an int32 add with the 8-bit shift multiplexer, completes in one cycle.
+A bank read therefore reaches the product register seven edges after the SRAM access edge on both ports, without contention. The crossbar takes two edges because one core cycle does not cover the wire from the farthest bank to the farthest tile. The accumulate stage, an int32 add with the 8-bit shift multiplexer, completes in one cycle.
 
 Stall rule
 ----------
 
-A cycle with ``ctl_copy`` = 1 (the last cycle of a segment) is issued only when no earlier segment copy is still waiting to be drained. The scheduler counts copies pushed minus drains completed, as reported by the FP unit.
+A cycle with ``ctl_copy`` = 1 (the last cycle of a segment) is issued only when no earlier segment copy is still waiting to be drained. The scheduler counts copies pushed minus drains completed, as reported by the FP unit. The scheduler also issues nothing in the cycle after the last issued cycle of a sub-round, in which it moves to the next sub-round's jobs.
 
 A panel's compute ends after the last issued cycle of its last sub-round plus the read pipeline. The banks are then free and the next panel may start loading (``op_ready`` goes high). The drains, scaling and output of the last sub-round overlap the next load.
 

@@ -69,6 +69,66 @@ def special_twenty_four(generator):
     return panel
 
 
+def from_word(word):
+    return float(syrk_model.from_bits(np.array([word], dtype=np.uint64))[0])
+
+
+def count_blocks():
+    # List the blocks of the converter's trailing-zero tree whose zero flag
+    # a later level reads, as (first bit, last bit) of the doubled mantissa
+    blocks = []
+    for level in range(5):
+        width = 2 << level
+        groups = 1 if level == 4 else 64 // width
+        for group in range(groups):
+            first = group * width
+            if first <= 52:
+                blocks.append((first, first + width - 1))
+    return blocks
+
+
+def above_half_element(first, last):
+    # Build an element just above a rounding tie whose only set bit below the
+    # guard lies in the given block, and return (field, fraction, shift)
+    lowest = max(first, 1)
+    if last <= 50:
+        guard = last + 1
+        return 1023 - (guard + 1), (1 << (lowest - 1)) | (1 << (guard - 1)), guard + 1
+    if last == 51:
+        # Only a subnormal has an even bit above a guard at bit 52
+        return 0, (1 << (lowest - 1)) | (1 << 51), 53
+    return 1023 - 54, 1 << (lowest - 1), 54
+
+
+def rounding_ties(generator):
+    panel = np.zeros((64, 8))
+
+    # Make rows 0 to 6 unit probes of columns 1 to 7, so that each probe's
+    # result with a test row shows that row's converted element exactly
+    for probe in range(7):
+        panel[probe, probe + 1] = 1.0
+
+    # Give each test row its maximum at column 0 and one test element for
+    # each converter, in columns 1 to 7 by element position
+    normal_rows = []
+    subnormal_rows = []
+    for first, last in count_blocks():
+        field, fraction, shift = above_half_element(first, last)
+        (subnormal_rows if field == 0 else normal_rows).append((field, fraction))
+    row = 7
+    for tests, row_field in ((normal_rows, 1023), (subnormal_rows, 54)):
+        for field, fraction in tests:
+            panel[row, 0] = from_word(row_field << 52)
+            for k in range(1, 8):
+                sign = int(generator.integers(0, 2)) << 63
+                panel[row, k] = from_word(sign | (field << 52) | fraction)
+            row += 1
+
+    # Fill the rows left over with random values
+    panel[row:, :] = random_panel(generator, 64 - row, 8)
+    return panel
+
+
 def panels_for(case, generator):
     if case == "workload":
         return [random_panel(generator, 64, 48) for _ in range(2)]
@@ -78,7 +138,7 @@ def panels_for(case, generator):
         sizes = ((8, 8), (16, 8), (24, 8), (56, 8), (8, 48), (40, 16))
         return [random_panel(generator, rows, columns) for rows, columns in sizes]
     if case == "special":
-        return [special_sixteen(generator), special_twenty_four(generator)]
+        return [special_sixteen(generator), special_twenty_four(generator), rounding_ties(generator)]
     if case == "backtoback":
         shapes = ((64, 48, 400), (8, 8, -450), (16, 48, 0), (64, 8, -200))
         return [random_panel(generator, rows, columns, offset) for rows, columns, offset in shapes]

@@ -129,6 +129,16 @@ def rounding_ties(generator):
     return panel
 
 
+def unit_rows(generator):
+    # Give every row one element, in column i mod 8, so that every result
+    # whose rows differ in that column is exactly zero
+    panel = np.zeros((64, 8))
+    for i in range(64):
+        panel[i, i % 8] = np.ldexp(generator.uniform(1.0, 2.0), int(generator.integers(-20, 21)))
+        panel[i, i % 8] *= generator.choice([-1.0, 1.0])
+    return panel
+
+
 def panels_for(case, generator):
     if case == "workload":
         return [random_panel(generator, 64, 48) for _ in range(2)]
@@ -138,7 +148,8 @@ def panels_for(case, generator):
         sizes = ((8, 8), (16, 8), (24, 8), (56, 8), (8, 48), (40, 16))
         return [random_panel(generator, rows, columns) for rows, columns in sizes]
     if case == "special":
-        return [special_sixteen(generator), special_twenty_four(generator), rounding_ties(generator)]
+        return [special_sixteen(generator), special_twenty_four(generator), rounding_ties(generator),
+                unit_rows(generator)]
     if case == "backtoback":
         shapes = ((64, 48, 400), (8, 8, -450), (16, 48, 0), (64, 8, -200))
         return [random_panel(generator, rows, columns, offset) for rows, columns, offset in shapes]

@@ -1281,6 +1281,22 @@ module syrk_tb;
       end
       note($sformatf("%s: recovered", phase));
     end
+
+    // Expect op_ready to fall while hresetn alone is low
+    phase = "op_ready across hresetn";
+    wait_op_ready(4000);
+    fork
+      pulse_resets(2, 0.0, RESET_LONG_NS, 0.0);
+      begin
+        #(RESET_LONG_NS / 2.0);
+        if (op_ready !== 1'b0) begin
+          fail("op_ready high while hresetn is low");
+        end
+      end
+    join
+    wait_op_ready(4000);
+    note("op_ready fell during hresetn and returned after it");
+
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "BIST bits after the resets");
   endtask
 

@@ -1297,6 +1297,45 @@ module syrk_tb;
     wait_op_ready(4000);
     note("op_ready fell during hresetn and returned after it");
 
+    // Assert rst_n while the slave holds a STATUS read taken in the first
+    // cycle after hresetn, and expect ERROR once the slave leaves its reset
+    phase = "rst_n during a held transfer";
+    hresetn = 1'b0;
+    #(HRESET_MIN_NS);
+    hresetn = 1'b1;
+    fork
+      u_ahb.transfer(1'b0, 1'b1, HTRANS_NONSEQ, 1'b0, REG_STATUS, HSIZE_WORD, 32'h0, data, error);
+      begin
+        @(posedge hclk);
+        #0.2;
+        pulse_resets(1, RST_MIN_NS, 0.0, 0.0);
+      end
+    join
+    if (error !== 1'b1) begin
+      fail($sformatf("STATUS read held across the start of rst_n: error %b data 0x%08h", error, data));
+    end
+    wait_config();
+
+    // Read ID in the first cycle after hresetn while rst_n is low. Keep the
+    // edge of rst_n off the clock edge, where the monitor would see it first.
+    phase = "hresetn inside rst_n";
+    #(0.17 * clk_period);
+    fork
+      pulse_resets(1, RESET_LONG_NS, 0.0, 0.0);
+      begin
+        #20.0;
+        hresetn = 1'b0;
+        #(HRESET_MIN_NS);
+        hresetn = 1'b1;
+        u_ahb.transfer(1'b0, 1'b1, HTRANS_NONSEQ, 1'b0, REG_ID, HSIZE_WORD, 32'h0, data, error);
+        if (error || data[31:8] !== 24'h5359_01) begin
+          fail($sformatf("ID read in the first cycle after hresetn, inside rst_n: error %b data 0x%08h", error,
+                         data));
+        end
+      end
+    join
+    wait_config();
+    note("held and first accesses around hresetn answered");
     reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "BIST bits after the resets");
   endtask
 

@@ -155,10 +155,12 @@ def panels_for(case, generator):
         return [random_panel(generator, rows, columns, offset) for rows, columns, offset in shapes]
     if case == "traffic":
         return [random_panel(generator, 32, 24)]
+    if case == "tiles":
+        return [random_panel(generator, 64, 8)]
     raise ValueError(case)
 
 
-CASES = ("workload", "quarter", "small", "special", "backtoback", "traffic")
+CASES = ("workload", "quarter", "small", "special", "backtoback", "traffic", "tiles")
 
 
 def beat_hex(values):

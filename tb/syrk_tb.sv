@@ -674,9 +674,18 @@ module syrk_tb;
   endtask
 
   task automatic test_small();
+    int small_panels;
     run_case("small", 1, 1'b0, 100000);
-    expect_panels(panel_count);
+    small_panels = panel_count;
+    expect_panels(small_panels);
     expect_clean_status("STATUS after the small panels");
+
+    // Run a panel on five tiles, so that the seventh job of a round, which
+    // reads in slot 6, goes to tile 4
+    configure(64, 8, 8'hF8);
+    run_case("tiles", 1, 1'b0, 40000);
+    expect_panels(small_panels + panel_count);
+    expect_clean_status("STATUS after the five-tile panel");
   endtask
 
   task automatic test_backtoback();

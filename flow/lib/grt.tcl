@@ -16,9 +16,10 @@ global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack routed
 
-# Repair on the routes, then route the changed nets again
+# Repair on the routes, then route the changed nets again. Design repair
+# is left to the earlier stages, because on the routes it also buffers long
+# wires, which took 103,882 buffers at the top.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

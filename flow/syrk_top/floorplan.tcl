@@ -105,6 +105,18 @@ for {set pair 0} {$pair < 5} {incr pair} {
   }
 }
 
+# Keep logic out of the channels between the tiles, so that the routes
+# through each channel stay with the pins there. Buffers and repair may
+# still go in, because the blockages are soft.
+foreach tile_row_y [list $south_tiles_y $north_tiles_y] {
+  for {set gap 0} {$gap < 3} {incr gap} {
+    set left [expr {$edge_margin_x + ($gap + 1) * $tile_width + $gap * $tile_channel}]
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $tile_row_y] \
+      [ord::microns_to_dbu [expr {$left + $tile_channel}]] [ord::microns_to_dbu [expr {$tile_row_y + $tile_height}]]]
+    $blockage setSoft
+  }
+}
+
 # Put the operand stream on the west edge and the result stream on the east
 # edge, both at the height of the spine
 set operand_pins [concat [get_name [get_ports op_valid]] [get_name [get_ports op_ready]] [get_name [get_ports op_last]] [bus_bits op_data]]

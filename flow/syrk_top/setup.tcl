@@ -36,5 +36,8 @@ set setup_margin 15
 # Clock tree and hold
 set hold_margin 5
 
-# Global route: M2 and M3 lose the tracks that pins and rails take
-set route_adjustments {M2 0.5 M3 0.35 M4-M7 0.15}
+# Global route: a quarter off M2 and M3 for pins and rails, and little
+# above, because the nets that cross the spine have only M6 over the banks.
+# With 0.5 on M2 and 0.15 above, 103,030 tracks overflowed.
+set route_adjustments {M2 0.25 M3 0.25 M4-M7 0.05}
+

@@ -218,7 +218,7 @@ Edge  Register
 10    drain copy
 ====  ===================================================================
 
-A bank read therefore reaches the product register seven edges after the SRAM access edge on both ports, without contention. The crossbar takes two edges because one core cycle does not cover the wire from the farthest bank to the farthest tile. The accumulate stage, an int32 add with the 8-bit shift multiplexer, completes in one cycle.
+A bank read therefore reaches the product register seven edges after the SRAM access edge on both ports, without contention. The requirements fix this latency at six edges. The crossbar takes two edges because one core cycle did not cover the select and the wire from the farthest bank to the farthest tile, so the design misses the requirement by one edge, and the miss is listed as open. The accumulate stage, an int32 add with the 8-bit shift multiplexer, completes in one cycle.
 
 Stall rule
 ----------

@@ -36,3 +36,8 @@ tile_route_1,2026-12-22,d181da1,syrk_tile,route,30447,4830.9,70.89,-52.2,-897.3,
 top_route_1_cts,2026-12-22,d181da1,syrk_top,cts,156340,96718.5,83.09,-31.2,-6410.1,-9.7,,,abstract of tile_route_1; SRAM clock pins hung on register leaves; util includes macros
 top_route_1_grt,2026-12-22,d181da1,syrk_top,grt,,,,,,,103030,,global route failed (GRT-0116); too few tracks across the A-copy bank column
 top_place_2n,2026-12-22,0c0a870+wt,syrk_top,place,149074,95881.0,69.7,-140.0,-2358.5,19.0,,,row reads through one shared row-group select (not kept); table -101.6 (column reads); entries still spread; crossbar row_word worst
+tile_route_2_cts,2026-12-22,d181da1,syrk_tile,cts,29962,4772.0,70.03,-29.3,-279.2,5.8,,,flow of c6f300c; SLVT clock tree at 60 ps slew; latency 169-191 ps at SS
+tile_route_2_grt,2026-12-22,d181da1,syrk_tile,grt,30044,4780.5,70.15,-27.8,-249.8,9.6,0,,as tile_route_2_cts
+tile_route_2,2026-12-22,d181da1,syrk_tile,route,30044,4780.5,70.15,-21.9,-192.0,9.7,0,0,extracted; sign-off slack -20.2 ps (13 ends) and hold +9.2 ps; routing and clocks pass
+top_route_2_cts,2026-12-22,d181da1,syrk_top,cts,151690,96346.9,82.77,-34.5,-4172.6,0.3,,,flow of 0f33a7e; abstract of tile_route_2; soft blockages in the tile channels; util includes macros
+top_route_2_grt,2026-12-22,d181da1,syrk_top,grt,153245,97140.1,83.45,-193.9,-11512.4,-91.4,0,,global route completes; 18% of the die above 100%; -324.3 ps before repair; not detail routed

@@ -56,9 +56,10 @@ the incremental route left setup at -193.9 ps and hold at -91.4 ps.
 Run times
 ---------
 
-On 8 threads of a shared machine, synthesis through placement took about
-1 min, the clock tree 2 min and global route 2 min 58 s, of which repair took
-3 min 14 s of the whole 6 min run.
+On 8 threads of a shared machine the run from synthesis to the saved global
+route took 6 min 0 s. Of this, the global routes took 15 s, and setup and
+hold repair on them 3 min 14 s. The clock tree stage took about 2 min, as in
+top_route_1.
 
 Open
 ----

@@ -7,6 +7,19 @@ module syrk_fp_add (
   output logic [63:0] sum
 );
 
+  // Register the operands with their magnitude order
+  // The compare and the 64-bit swap it selects took one stage together and
+  // missed setup by 60 ps at placement, so the compare gets a stage of its own.
+  logic [63:0] input_a;
+  logic [63:0] input_b;
+  logic        input_swap;
+
+  always_ff @(posedge clk) begin
+    input_a <= a;
+    input_b <= b;
+    input_swap <= b[62:0] > a[62:0];
+  end
+
   // Order the operands by magnitude
   logic        swap;
   logic [63:0] larger;
@@ -15,11 +28,11 @@ module syrk_fp_add (
   logic [11:0] b_minus_a;
   logic [11:0] distance;
 
-  assign swap = b[62:0] > a[62:0];
-  assign larger = swap ? b : a;
-  assign smaller = swap ? a : b;
-  assign a_minus_b = {1'b0, a[62:52]} - {1'b0, b[62:52]};
-  assign b_minus_a = {1'b0, b[62:52]} - {1'b0, a[62:52]};
+  assign swap = input_swap;
+  assign larger = swap ? input_b : input_a;
+  assign smaller = swap ? input_a : input_b;
+  assign a_minus_b = {1'b0, input_a[62:52]} - {1'b0, input_b[62:52]};
+  assign b_minus_a = {1'b0, input_b[62:52]} - {1'b0, input_a[62:52]};
   assign distance = swap ? b_minus_a : a_minus_b;
 
   logic        order_sign;

@@ -56,7 +56,7 @@ module syrk_fpacc
   // Edges after the drain transfer at which a beat reads its partial, has
   // its sum, and writes the partial back
   localparam int CONVERT_LATENCY = 3;
-  localparam int ADD_LATENCY = 7;
+  localparam int ADD_LATENCY = 8;
   localparam int SCALE_LATENCY = 5;
   localparam int READ_EDGE = CONVERT_LATENCY - 1;
   localparam int SUM_EDGE = CONVERT_LATENCY + ADD_LATENCY;

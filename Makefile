@@ -202,7 +202,7 @@ pictures:
 	for level in syrk_tile syrk_top; do \
 	  LEVEL=$$level PICTURE_DEF=build/$$level/place.def PICTURE_PNG=build/pictures/$$level.png QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_TOOL) -no_splash -exit flow/lib/picture.tcl > build/pictures/$$level.log 2>&1 || exit 1; \
-	  convert build/pictures/$$level.png -resize 480x480 doc/images/$$level.png || exit 1; \
+	  convert build/pictures/$$level.png -resize 480x480 -colors 64 PNG8:doc/images/$$level.png || exit 1; \
 	done
 
 # Layout pictures of the routed levels

@@ -41,3 +41,5 @@ tile_route_2_grt,2026-12-22,d181da1,syrk_tile,grt,30044,4780.5,70.15,-27.8,-249.
 tile_route_2,2026-12-22,d181da1,syrk_tile,route,30044,4780.5,70.15,-21.9,-192.0,9.7,0,0,extracted; sign-off slack -20.2 ps (13 ends) and hold +9.2 ps; routing and clocks pass
 top_route_2_cts,2026-12-22,d181da1,syrk_top,cts,151690,96346.9,82.77,-34.5,-4172.6,0.3,,,flow of 0f33a7e; abstract of tile_route_2; soft blockages in the tile channels; util includes macros
 top_route_2_grt,2026-12-22,d181da1,syrk_top,grt,153245,97140.1,83.45,-193.9,-11512.4,-91.4,0,,global route completes; 18% of the die above 100%; -324.3 ps before repair; not detail routed
+top_place_3a,2026-12-22,12b90c4,syrk_top,place,149342,96455.6,82.87,-59.6,-792.6,18.4,,,clean make test run; FP64 adder compare and swap in one stage; util includes macros
+top_place_3b,2026-12-22,b3ad1a0,syrk_top,place,150323,96540.9,82.94,-11.9,-17.8,19.0,,,clean export; adder compare in a stage of its own; util includes macros

@@ -68,12 +68,12 @@ do-pdn-$(2):
 	@$(STAMP) write $$($(1)_DIR)/pdn.odb $$($(1)_DIR)/floorplan.odb flow/lib/pdn.tcl flow/$(1)/pdn.tcl $$($(1)_SETUP) $(KIT_SETTINGS)
 
 place-$(2): pdn-$(2)
-	@$(STAMP) fresh $$($(1)_DIR)/place.odb $$($(1)_DIR)/pdn.odb flow/lib/place.tcl $$($(1)_SDC) $$($(1)_SETUP) $(KIT_SETTINGS) || $(MAKE) --no-print-directory do-place-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/place.odb $$($(1)_DIR)/pdn.odb flow/lib/place.tcl flow/lib/stitch.tcl $$($(1)_SDC) $$($(1)_SETUP) $(KIT_SETTINGS) || $(MAKE) --no-print-directory do-place-$(2)
 
 do-place-$(2):
 	@echo "placement: $(1)"
 	$$(call layout,flow/lib/place.tcl,$$($(1)_DIR)/place.log)
-	@$(STAMP) write $$($(1)_DIR)/place.odb $$($(1)_DIR)/pdn.odb flow/lib/place.tcl $$($(1)_SDC) $$($(1)_SETUP) $(KIT_SETTINGS)
+	@$(STAMP) write $$($(1)_DIR)/place.odb $$($(1)_DIR)/pdn.odb flow/lib/place.tcl flow/lib/stitch.tcl $$($(1)_SDC) $$($(1)_SETUP) $(KIT_SETTINGS)
 	@grep -E '^(stage|timing|area)' $$($(1)_DIR)/place.log || true
 
 cts-$(2): place-$(2)
@@ -163,6 +163,14 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py syrk_tile
 	@if [ -f build/syrk_top/place.def ]; then $(PYTHON) scripts/check_floorplan.py syrk_top; \
 	 else echo "check-floorplan: syrk_top is not placed yet"; exit 1; fi
+
+# Scan shift simulation of the placed levels. The top takes the tiles as
+# scan pass-throughs, because each tile chain is checked in the tile.
+.PHONY: scan-check-tile scan-check-top
+scan-check-tile:
+	$(PYTHON) scripts/scan_shift.py syrk_tile --simulator '$(SCAN_SIMULATOR)'
+scan-check-top:
+	$(PYTHON) scripts/scan_shift.py syrk_top --block syrk_tile=build/syrk_tile/place.v --simulator '$(SCAN_SIMULATOR)'
 
 # Cell counts of the first tile synthesis for each lane count
 cells-tile:

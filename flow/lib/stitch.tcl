@@ -1,0 +1,258 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+# Find the clock port and edge behind a clock pin, through buffers,
+# inverters and clock gates
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list none $inverted]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [list none $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input CLK
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set input A
+    } elseif {[string match INV* $master]} {
+      set input A
+      set inverted [expr {!$inverted}]
+    } else {
+      return [list [$inst getName] $inverted]
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [list none $inverted]
+}
+
+# Give an output pin a net of its own if it has none
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Move a pin to another net
+proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Sort the chain ports. A scan_in bit that feeds a hardened block carries
+# that block's own chain and stays as the RTL wired it.
+set chain_bits {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set feeds_block 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isBlock]} {
+        set feeds_block 1
+      }
+    }
+  }
+  if {!$feeds_block} {
+    set box [$bterm getBBox]
+    lappend chain_bits [list $bit [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set chain_bits [lsort -integer -index 1 $chain_bits]
+set chains [llength $chain_bits]
+if {$chains == 0} {
+  error "stitch: no scan_in port is free for a chain of this level"
+}
+
+# Collect the scan flops with their clock domain and place
+set flops {}
+set domains {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])x} $master -> polarity]} {
+    continue
+  }
+  lassign [clock_source [$inst findITerm CLK]] source inverted
+  set falling [expr {($polarity eq "L") != $inverted}]
+  set domain "$source/[expr {$falling ? {fall} : {rise}}]"
+  if {[dict exists $domains $domain]} {
+    dict incr domains $domain
+  } else {
+    dict set domains $domain 1
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y $domain]
+}
+set flop_count [llength $flops]
+set per_chain [expr {($flop_count + $chains - 1) / $chains}]
+puts "stitch: $flop_count scan flops, $chains chains, at most $per_chain a chain"
+dict for {domain count} $domains {
+  puts "stitch: domain $domain has $count flops"
+}
+if {$per_chain > 600} {
+  error "stitch: $per_chain flops a chain is over the limit of 600"
+}
+
+# Rank the domains: falling edges first, because a lockup latch that is
+# open while its clock is low can follow a falling-edge flop but not
+# precede one. Larger domains come first within each edge.
+set ranked {}
+dict for {domain count} $domains {
+  lappend ranked [list $domain [string match */rise $domain] [expr {-$count}]]
+}
+set ranked [lsort -integer -index 2 $ranked]
+set ranked [lsort -integer -index 1 $ranked]
+set domain_rank {}
+set rank 0
+foreach item $ranked {
+  dict set domain_rank [lindex $item 0] $rank
+  incr rank
+}
+
+# Cut the die into vertical slabs of equal flop count, one a chain, with
+# the slabs matched to the chain pins from west to east
+set flops [lsort -integer -index 1 $flops]
+set slabs {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set size [expr {$flop_count / $chains + ($chain < $flop_count % $chains ? 1 : 0)}]
+  lappend slabs [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+}
+
+# Order each slab domain by domain, up its west half and down its east
+# half, so that the chain begins and ends at the south edge near its pins
+set lockups 0
+set longest 0
+set shortest $flop_count
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set slab [lindex $slabs $chain]
+  set bit [lindex [lindex $chain_bits $chain] 0]
+  set middle [lindex [lindex $slab [expr {[llength $slab] / 2}]] 1]
+  set keyed {}
+  foreach flop $slab {
+    lassign $flop inst x y domain
+    set leg [expr {$x >= $middle}]
+    set height [expr {$leg ? -$y : $y}]
+    lappend keyed [list [dict get $domain_rank $domain] $leg $height $flop]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set order {}
+  foreach item $keyed {
+    lappend order [lindex $item 3]
+  }
+
+  # End each domain group on a flop that is no synchronizer stage, because
+  # that flop drives the scan output or a lockup latch in every mode
+  set groups {}
+  foreach flop $order {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set order {}
+  dict for {domain group} $groups {
+    set last [expr {[llength $group] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![string match *_sync* [[lindex [lindex $group $index] 0] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "stitch: chain $bit has only synchronizer flops in domain $domain"
+    }
+    set tail [lindex $group $index]
+    set group [concat [lreplace $group $index $index] [list $tail]]
+    set order [concat $order $group]
+  }
+
+  # Connect the chain from scan_in to scan_out
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$bit"]
+    $scan_in connect $net
+  }
+  set previous_domain ""
+  set previous_inst ""
+  foreach flop $order {
+    lassign $flop inst x y domain
+
+    # Hold the data a half cycle across a change of domain
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      set name "scan_lockup_${bit}_$lockups"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setPlacementStatus PLACED
+      puts "stitch: chain $bit lockup $name from $previous_domain to $domain"
+      incr lockups
+    }
+
+    reconnect [$inst findITerm SI] $net
+    set net [output_net $block $inst QN]
+    set previous_domain $domain
+    set previous_inst $inst
+  }
+
+  # Drop the tie that held scan_out low in the RTL
+  set tie_net [$scan_out getNet]
+  if {$tie_net ne "NULL"} {
+    $scan_out disconnect
+    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  $scan_out connect $net
+
+  set length [llength $order]
+  set longest [expr {max($longest, $length)}]
+  set shortest [expr {min($shortest, $length)}]
+  puts "stitch: chain $bit has $length flops from [[lindex [lindex $order 0] 0] getName] to [[lindex [lindex $order end] 0] getName]"
+}
+
+# Remove nets that only held the scan inputs in a loop
+set empty {}
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend empty $net
+  }
+}
+foreach net $empty {
+  odb::dbNet_destroy $net
+}
+
+puts "stitch: $chains chains of $shortest to $longest flops, $lockups lockup latches"

@@ -24,5 +24,8 @@ define layout
 	@$(3) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# Netlist simulator of the scan shift check
+SCAN_SIMULATOR := tools/scan_sim.sh
+
 # Settings that every stamp includes
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)|$(shell $(PNR_TOOL) -version 2>/dev/null | head -1)

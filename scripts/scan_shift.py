@@ -325,6 +325,29 @@ class Design:
                     pending.append((self.net(pins["Y"][0]), 1 - inverted))
         return found
 
+    def enable_tree(self, port):
+        # Collect the SE pins that a port reaches through buffers and
+        # inverter pairs, with the port's own polarity
+        reached = set()
+        buffers = 0
+        fanout = 0
+        depth = 0
+        level = [(self.net(port), 0)]
+        while level:
+            following = []
+            for net, inverted in level:
+                loads = self.loads.get(net, [])
+                fanout = max(fanout, len(loads))
+                for (cell, name, pins), pin, _ in loads:
+                    if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+                        buffers += 1
+                        following.append((self.net(pins["Y"][0]), inverted ^ bool(INVERTER.match(cell))))
+                    elif pin == "SE" and not inverted:
+                        reached.add((name, pin))
+            level = following
+            depth += 1
+        return reached, buffers, fanout, depth
+
     def clock_edge(self, instance):
         # Find whether a flop takes the rising edge of the tester clock
         cell, name, pins = instance
@@ -634,6 +657,16 @@ def main():
             if reached != [f"scan_out[{chain['bit']}]"]:
                 problems.append(f"chain {chain['bit']}: {instance_name} scan_out[{position}] reaches "
                                 f"{', '.join(reached) or 'no port'}, not scan_out[{chain['bit']}]")
+
+        # Check that scan_en reaches every scan flop and clock gate
+        enables = [(instance, "SE") for instance in module["instances"]
+                   if SCAN_FLOP.match(instance[0]) or CLOCK_GATE.match(instance[0])]
+        reached, buffers, fanout, depth = design.enable_tree("scan_en")
+        missed = [instance[1] for instance, pin in enables if (instance[1], pin) not in reached]
+        print(f"scan_en: {len(reached)} enable pins through {buffers} buffers and inverters, "
+              f"fanout at most {fanout}, {depth} levels")
+        if missed:
+            problems.append(f"scan_en misses the SE pin of {len(missed)} cells, such as {', '.join(missed[:3])}")
 
         # Check lengths against the limit and the flop count
         scan_flops = sum(1 for cell, _, _ in module["instances"] if SCAN_FLOP.match(cell))

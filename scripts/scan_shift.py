@@ -552,7 +552,7 @@ def compare(chains, streams, response, scan_width):
         if found:
             hint = f"it follows scan_in[{bit}] after {found[0]} cycles{' inverted' if found[1] else ''}"
         else:
-            hint = "it follows scan_in at no delay"
+            hint = f"no delay of scan_in[{bit}] matches it"
         failures.append(f"chain {bit}: scan_out[{bit}] wrong in {len(wrong)} of {len(seen) - delay} cycles "
                         f"from cycle {wrong[0]}, expected a delay of {delay}; {hint}")
     return failures

@@ -75,8 +75,15 @@ def test_flops_swapped_between_chains_are_named(tmp_path):
     assert "FAIL chain 0: ends on scan_out[1], not scan_out[0]" in result.stdout
 
 
-def test_closed_clock_gate_fails_the_shift(tmp_path):
+def test_clock_gate_off_scan_en_is_named(tmp_path):
     netlist = NETLIST.replace(".SE(scan_en), .GCLK(gated)", ".SE(1'b0), .GCLK(gated)")
+    result = run_check(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "FAIL scan_en misses the SE pin of 1 cells, such as u_gate" in result.stdout
+
+
+def test_stopped_clock_fails_the_shift(tmp_path):
+    netlist = NETLIST.replace("(.CLK(clk), .ENA(1'b0)", "(.CLK(d), .ENA(1'b0)")
     result = run_check(tmp_path, netlist)
     assert result.returncode == 1
     assert "FAIL chain 0: scan_out[0] wrong" in result.stdout

@@ -1,9 +1,11 @@
 # Top clock tree
 
-set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# Build the tree of SLVT buffers at a slew of 60 ps, as in the tile. With
+# RVT buffers at 80 ps the tree's latency was 449-638 ps at SS.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 20
-set clock_max_slew 80
+set clock_max_slew 60
 set clock_cluster_size 64
 
 # Take the SRAMs' clock pins off their nets before the tree, because the tree

@@ -1,13 +1,13 @@
 # Top settings
 
 # Floorplan
-set tile_channel 10.0
+set tile_channel 12.0
 set edge_margin_x 10.0
 set edge_margin_y 5.0
 set core_margin 1.08
 set bank_pin_channel 10.0
 set bank_pair_gap 2.0
-set strip_height 36.0
+set strip_height 76.0
 set slicer_width 34.0
 set regfile_pin_channel 8.0
 set site asap7sc7p5t

@@ -7,7 +7,7 @@ import sys
 
 from pending import judge, read_pending
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 FLOP = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_\w+$")
@@ -26,7 +26,7 @@ def read_netlist(text):
     return cells
 
 
-def shares(cells):
+def gated_flops(cells):
     # Map each net to the cell output that drives it
     drivers = {}
     for master, name, pins in cells:
@@ -48,16 +48,35 @@ def shares(cells):
             net = pins.get("A", "")
         return False
 
+    return [(name, gated(pins.get("CLK", ""))) for master, name, pins in cells if FLOP.match(master)]
+
+
+def shares(cells):
     standard = [master for master, _, _ in cells if STANDARD_CELL.search(master) and not PHYSICAL.match(master)]
     slvt = [master for master in standard if master.endswith("_SL")]
-    flops = [pins for master, _, pins in cells if FLOP.match(master)]
-    behind_gate = [pins for pins in flops if gated(pins.get("CLK", ""))]
+    flops = gated_flops(cells)
     return {
         "cells": len(standard),
         "slvt": len(slvt),
         "flops": len(flops),
-        "gated": len(behind_gate),
+        "gated": sum(1 for _, behind_gate in flops if behind_gate),
     }
+
+
+def register_path(name):
+    # Split a flat flop name into its instances and the register's own name
+    parts = name.lstrip("\\").split(".")
+    register = re.split(r"[\[$]", parts[-1])[0]
+    return parts[:-1] + [register]
+
+
+def ungated_by_prefix(cells, depth):
+    counts = {}
+    for name, behind_gate in gated_flops(cells):
+        prefix = ".".join(register_path(name)[:depth])
+        total, free = counts.get(prefix, (0, 0))
+        counts[prefix] = (total + 1, free + (0 if behind_gate else 1))
+    return counts
 
 
 def main():
@@ -67,11 +86,22 @@ def main():
     parser.add_argument("--min-gated-pct", type=float, default=95.0)
     parser.add_argument("--key", help="name of the level in pending keys, e.g. top")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--list", type=int, metavar="DEPTH",
+                        help="also list the flops outside a clock gate by the first DEPTH names of their path")
     args = parser.parse_args()
 
     print(f"reading {args.netlist}")
     with open(args.netlist) as handle:
-        figures = shares(read_netlist(handle.read()))
+        cells = read_netlist(handle.read())
+    figures = shares(cells)
+
+    # List the free flops by prefix, most first
+    if args.list:
+        counts = ungated_by_prefix(cells, args.list)
+        print(f"{'ungated':>8} {'flops':>8}  prefix")
+        for prefix, (total, free) in sorted(counts.items(), key=lambda item: (-item[1][1], item[0])):
+            if free:
+                print(f"{free:8d} {total:8d}  {prefix}")
     if figures["cells"] == 0 or figures["flops"] == 0:
         print(f"FAIL  no standard cells or no flops found in {args.netlist}")
         return 1

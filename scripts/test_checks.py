@@ -52,6 +52,25 @@ def test_cell_shares_takes_a_pending_row_and_refuses_a_stale_one(tmp_path):
     assert result.returncode == 1
 
 
+INFERRED = """
+module block (clk, d, q);
+ ICGx2_ASAP7_75t_R clockgate$_7 (.ENA(enable), .GCLK(gated), .SE(scan), .CLK(clk));
+ DFFHQNx1_ASAP7_75t_R \\u_unit.data[0]$_DFFE_PP_  (.CLK(gated), .D(d), .QN(q0));
+ DFFHQNx1_ASAP7_75t_R \\u_unit.data[1]$_DFFE_PP_  (.CLK(gated), .D(d), .QN(q1));
+ DFFHQNx1_ASAP7_75t_R \\u_unit.count[0]$_DFF_P_  (.CLK(clk), .D(d), .QN(q2));
+endmodule
+"""
+
+
+def test_cell_shares_follows_an_inferred_gate_and_lists_free_flops(tmp_path):
+    (tmp_path / "block.v").write_text(INFERRED)
+    result = run(tmp_path, str(SCRIPTS / "cell_shares.py"), "block.v", "--min-gated-pct", "60", "--list", "2")
+    assert "2 of 3 flops behind a clock gate" in result.stdout
+    assert "       1        1  u_unit.count" in result.stdout
+    assert "u_unit.data" not in result.stdout
+    assert result.returncode == 0
+
+
 def test_check_timing_fails_on_a_missed_setup(tmp_path):
     (tmp_path / "build" / "syrk_tile").mkdir(parents=True)
     (tmp_path / "build" / "syrk_tile" / "place.log").write_text("timing place: wns_ps -3.5 tns_ps -9.0 hold_ps 12.0\n")

@@ -11,6 +11,7 @@ module syrk_exp_table #(
   input  logic [10:0]                 write_exponent,
   input  logic                        write_flag,
 
+  input  logic                        read_enable,
   input  logic [PORTS-1:0][63:0]      read_select,
   output logic [1:0][PORTS-1:0][10:0] read_exponent,
   output logic [1:0][PORTS-1:0]       read_flag
@@ -40,9 +41,11 @@ module syrk_exp_table #(
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
-      for (int p = 0; p < PORTS; p++)
-        {read_flag[t][p], read_exponent[t][p]} <= selected[t][p];
+    if (read_enable) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int p = 0; p < PORTS; p++)
+          {read_flag[t][p], read_exponent[t][p]} <= selected[t][p];
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module syrk_fp_add (
   input  logic        clk,
   input  logic [63:0] a,
   input  logic [63:0] b,
+  input  logic [7:0]  load,
   output logic [63:0] sum
 );
 
@@ -15,9 +16,11 @@ module syrk_fp_add (
   logic        input_swap;
 
   always_ff @(posedge clk) begin
-    input_a <= a;
-    input_b <= b;
-    input_swap <= b[62:0] > a[62:0];
+    if (load[0]) begin
+      input_a <= a;
+      input_b <= b;
+      input_swap <= b[62:0] > a[62:0];
+    end
   end
 
   // Order the operands by magnitude
@@ -44,13 +47,15 @@ module syrk_fp_add (
   logic        order_zeros;
 
   always_ff @(posedge clk) begin
-    order_sign <= larger[63];
-    order_exponent <= larger[62:52];
-    order_large <= {larger[62:52] != 11'd0, larger[51:0]};
-    order_small <= {smaller[62:52] != 11'd0, smaller[51:0]};
-    order_shift <= (distance > 12'd63) ? 6'd63 : distance[5:0];
-    order_subtract <= larger[63] ^ smaller[63];
-    order_zeros <= larger[62:52] == 11'd0;
+    if (load[1]) begin
+      order_sign <= larger[63];
+      order_exponent <= larger[62:52];
+      order_large <= {larger[62:52] != 11'd0, larger[51:0]};
+      order_small <= {smaller[62:52] != 11'd0, smaller[51:0]};
+      order_shift <= (distance > 12'd63) ? 6'd63 : distance[5:0];
+      order_subtract <= larger[63] ^ smaller[63];
+      order_zeros <= larger[62:52] == 11'd0;
+    end
   end
 
   // Align the smaller operand with guard, round and sticky bits
@@ -70,12 +75,14 @@ module syrk_fp_add (
   logic        align_zeros;
 
   always_ff @(posedge clk) begin
-    align_sign <= order_sign;
-    align_exponent <= order_exponent;
-    align_large <= {order_large, 3'd0};
-    align_small <= order_subtract ? {1'b1, ~aligned} : {1'b0, aligned};
-    align_carry <= order_subtract;
-    align_zeros <= order_zeros;
+    if (load[2]) begin
+      align_sign <= order_sign;
+      align_exponent <= order_exponent;
+      align_large <= {order_large, 3'd0};
+      align_small <= order_subtract ? {1'b1, ~aligned} : {1'b0, aligned};
+      align_carry <= order_subtract;
+      align_zeros <= order_zeros;
+    end
   end
 
   // Add the magnitudes
@@ -106,10 +113,12 @@ module syrk_fp_add (
   logic        add_zeros;
 
   always_ff @(posedge clk) begin
-    add_sign <= align_sign;
-    add_exponent <= align_exponent;
-    add_total <= prefix_add({1'b0, align_large}, align_small, align_carry);
-    add_zeros <= align_zeros;
+    if (load[3]) begin
+      add_sign <= align_sign;
+      add_exponent <= align_exponent;
+      add_total <= prefix_add({1'b0, align_large}, align_small, align_carry);
+      add_zeros <= align_zeros;
+    end
   end
 
   // Count leading zeros byte by byte, from bit 55 down
@@ -135,12 +144,14 @@ module syrk_fp_add (
   logic            count_zero;
 
   always_ff @(posedge clk) begin
-    count_sign <= add_sign;
-    count_exponent <= add_exponent;
-    count_total <= add_total;
-    count_byte_zero <= byte_zero;
-    count_byte_leading <= byte_leading;
-    count_zero <= add_zeros || add_total == 57'd0;
+    if (load[4]) begin
+      count_sign <= add_sign;
+      count_exponent <= add_exponent;
+      count_total <= add_total;
+      count_byte_zero <= byte_zero;
+      count_byte_leading <= byte_leading;
+      count_zero <= add_zeros || add_total == 57'd0;
+    end
   end
 
   // Shift by whole bytes, or right by one on a carry out
@@ -173,13 +184,15 @@ module syrk_fp_add (
   logic        coarse_zero;
 
   always_ff @(posedge clk) begin
-    coarse_sign <= count_sign;
-    coarse_exponent <= count_exponent;
-    coarse_carry <= count_total[56];
-    coarse_lead <= {lead_byte, lead_bits};
-    coarse_mantissa <= coarse;
-    coarse_remaining <= count_total[56] ? 3'd0 : lead_bits;
-    coarse_zero <= count_zero;
+    if (load[5]) begin
+      coarse_sign <= count_sign;
+      coarse_exponent <= count_exponent;
+      coarse_carry <= count_total[56];
+      coarse_lead <= {lead_byte, lead_bits};
+      coarse_mantissa <= coarse;
+      coarse_remaining <= count_total[56] ? 3'd0 : lead_bits;
+      coarse_zero <= count_zero;
+    end
   end
 
   // Finish the shift to a leading one at bit 55
@@ -189,10 +202,12 @@ module syrk_fp_add (
   logic        shift_zero;
 
   always_ff @(posedge clk) begin
-    shift_sign <= coarse_sign;
-    shift_exponent <= coarse_carry ? coarse_exponent + 11'd1 : coarse_exponent - {5'd0, coarse_lead};
-    shift_mantissa <= coarse_mantissa << coarse_remaining;
-    shift_zero <= coarse_zero;
+    if (load[6]) begin
+      shift_sign <= coarse_sign;
+      shift_exponent <= coarse_carry ? coarse_exponent + 11'd1 : coarse_exponent - {5'd0, coarse_lead};
+      shift_mantissa <= coarse_mantissa << coarse_remaining;
+      shift_zero <= coarse_zero;
+    end
   end
 
   // Round to nearest even
@@ -203,10 +218,12 @@ module syrk_fp_add (
   assign round_up = shift_mantissa[2] && (shift_mantissa[1] || shift_mantissa[0] || shift_mantissa[3]);
 
   always_ff @(posedge clk) begin
-    if (shift_zero)
-      sum <= 64'd0;
-    else
-      sum <= {shift_sign, {shift_exponent, shift_mantissa[54:3]} + 63'(round_up)};
+    if (load[7]) begin
+      if (shift_zero)
+        sum <= 64'd0;
+      else
+        sum <= {shift_sign, {shift_exponent, shift_mantissa[54:3]} + 63'(round_up)};
+    end
   end
 
 endmodule

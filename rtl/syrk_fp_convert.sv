@@ -4,6 +4,7 @@ module syrk_fp_convert (
   input  logic        clk,
   input  logic [31:0] value,
   input  logic [6:0]  weight,
+  input  logic [2:0]  load,
   output logic [63:0] result
 );
 
@@ -13,9 +14,11 @@ module syrk_fp_convert (
   logic [6:0]  weight_q;
 
   always_ff @(posedge clk) begin
-    sign_q <= value[31];
-    magnitude_q <= value[31] ? 32'(-value) : value;
-    weight_q <= weight;
+    if (load[0]) begin
+      sign_q <= value[31];
+      magnitude_q <= value[31] ? 32'(-value) : value;
+      weight_q <= weight;
+    end
   end
 
   // Count leading zeros
@@ -36,11 +39,13 @@ module syrk_fp_convert (
   logic        count_zero;
 
   always_ff @(posedge clk) begin
-    count_sign <= sign_q;
-    count_magnitude <= magnitude_q;
-    count_zeros <= zeros;
-    count_weight <= weight_q;
-    count_zero <= magnitude_q == 32'd0;
+    if (load[1]) begin
+      count_sign <= sign_q;
+      count_magnitude <= magnitude_q;
+      count_zeros <= zeros;
+      count_weight <= weight_q;
+      count_zero <= magnitude_q == 32'd0;
+    end
   end
 
   // Normalize and pack
@@ -51,10 +56,12 @@ module syrk_fp_convert (
   assign exponent = 11'd1054 - {6'd0, count_zeros} + {4'd0, count_weight};
 
   always_ff @(posedge clk) begin
-    if (count_zero)
-      result <= 64'd0;
-    else
-      result <= {count_sign, exponent, normalized[30:0], 21'd0};
+    if (load[2]) begin
+      if (count_zero)
+        result <= 64'd0;
+      else
+        result <= {count_sign, exponent, normalized[30:0], 21'd0};
+    end
   end
 
 endmodule

@@ -9,6 +9,7 @@ module syrk_fp_lane (
   input  logic               final_apply,
   input  logic signed [12:0] final_scale,
   input  logic               final_invalid,
+  input  logic [15:0]        load,
   output logic [63:0]        result
 );
 
@@ -18,10 +19,13 @@ module syrk_fp_lane (
   logic [63:0] total;
 
   // Convert the partial sum
+  // Bit k of load marks a valid beat k + 1 edges after its drain transfer and
+  // enables the stage register that the beat enters next.
   syrk_fp_convert u_convert (
     .clk    (clk),
     .value  (value),
     .weight (weight),
+    .load   (load[2:0]),
     .result (addend)
   );
 
@@ -29,14 +33,16 @@ module syrk_fp_lane (
   // The partial arrives two edges after the value, beside the converted value.
   always_ff @(posedge clk) begin
     first_q <= {first_q[0], first};
-    partial_q <= first_q[1] ? 64'd0 : partial;
+    if (load[2])
+      partial_q <= first_q[1] ? 64'd0 : partial;
   end
 
   syrk_fp_add u_add (
-    .clk (clk),
-    .a   (addend),
-    .b   (partial_q),
-    .sum (total)
+    .clk  (clk),
+    .a    (addend),
+    .b    (partial_q),
+    .load (load[10:3]),
+    .sum  (total)
   );
 
   syrk_fp_scale u_scale (
@@ -45,6 +51,7 @@ module syrk_fp_lane (
     .value   (total),
     .scale   (final_scale),
     .invalid (final_invalid),
+    .load    (load[15:11]),
     .result  (result)
   );
 

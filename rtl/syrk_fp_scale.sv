@@ -6,6 +6,7 @@ module syrk_fp_scale (
   input  logic [63:0]        value,
   input  logic signed [12:0] scale,
   input  logic               invalid,
+  input  logic [4:0]         load,
   output logic [63:0]        result
 );
 
@@ -32,19 +33,21 @@ module syrk_fp_scale (
   logic [5:0]  exponent_shift;
 
   always_ff @(posedge clk) begin
-    exponent_value <= value;
-    exponent_field <= target[10:0];
-    exponent_shift <= (distance > 14'sd63) ? 6'd63 : distance[5:0];
-    if (!apply || (!invalid && value[62:52] == 11'd0))
-      exponent_outcome <= KEEP;
-    else if (invalid)
-      exponent_outcome <= NAN;
-    else if (target > 14'sd2046)
-      exponent_outcome <= INFINITE;
-    else if (target < 14'sd1)
-      exponent_outcome <= SUBNORMAL;
-    else
-      exponent_outcome <= NORMAL;
+    if (load[0]) begin
+      exponent_value <= value;
+      exponent_field <= target[10:0];
+      exponent_shift <= (distance > 14'sd63) ? 6'd63 : distance[5:0];
+      if (!apply || (!invalid && value[62:52] == 11'd0))
+        exponent_outcome <= KEEP;
+      else if (invalid)
+        exponent_outcome <= NAN;
+      else if (target > 14'sd2046)
+        exponent_outcome <= INFINITE;
+      else if (target < 14'sd1)
+        exponent_outcome <= SUBNORMAL;
+      else
+        exponent_outcome <= NORMAL;
+    end
   end
 
   // Shift a subnormal result by whole bytes, keeping the dropped bits as sticky
@@ -59,11 +62,13 @@ module syrk_fp_scale (
   logic [115:0] coarse_mantissa;
 
   always_ff @(posedge clk) begin
-    coarse_value <= exponent_value;
-    coarse_outcome <= exponent_outcome;
-    coarse_field <= exponent_field;
-    coarse_remaining <= exponent_shift[2:0];
-    coarse_mantissa <= coarse;
+    if (load[1]) begin
+      coarse_value <= exponent_value;
+      coarse_outcome <= exponent_outcome;
+      coarse_field <= exponent_field;
+      coarse_remaining <= exponent_shift[2:0];
+      coarse_mantissa <= coarse;
+    end
   end
 
   // Finish the shift
@@ -79,12 +84,14 @@ module syrk_fp_scale (
   logic        shift_sticky;
 
   always_ff @(posedge clk) begin
-    shift_value <= coarse_value;
-    shift_outcome <= coarse_outcome;
-    shift_field <= coarse_field;
-    shift_fraction <= fine[114:63];
-    shift_guard <= fine[62];
-    shift_sticky <= |fine[61:0];
+    if (load[2]) begin
+      shift_value <= coarse_value;
+      shift_outcome <= coarse_outcome;
+      shift_field <= coarse_field;
+      shift_fraction <= fine[114:63];
+      shift_guard <= fine[62];
+      shift_sticky <= |fine[61:0];
+    end
   end
 
   // Round a subnormal result to nearest even
@@ -99,21 +106,25 @@ module syrk_fp_scale (
   assign round_up = shift_guard && (shift_sticky || shift_fraction[0]);
 
   always_ff @(posedge clk) begin
-    round_value <= shift_value;
-    round_outcome <= shift_outcome;
-    round_field <= shift_field;
-    rounded <= {11'd0, shift_fraction} + 63'(round_up);
+    if (load[3]) begin
+      round_value <= shift_value;
+      round_outcome <= shift_outcome;
+      round_field <= shift_field;
+      rounded <= {11'd0, shift_fraction} + 63'(round_up);
+    end
   end
 
   // Select the result
   always_ff @(posedge clk) begin
-    case (round_outcome)
-      NAN:       result <= DEFAULT_NAN;
-      INFINITE:  result <= {round_value[63], 11'h7FF, 52'd0};
-      SUBNORMAL: result <= {round_value[63], rounded};
-      NORMAL:    result <= {round_value[63], round_field, round_value[51:0]};
-      default:   result <= round_value;
-    endcase
+    if (load[4]) begin
+      case (round_outcome)
+        NAN:       result <= DEFAULT_NAN;
+        INFINITE:  result <= {round_value[63], 11'h7FF, 52'd0};
+        SUBNORMAL: result <= {round_value[63], rounded};
+        NORMAL:    result <= {round_value[63], round_field, round_value[51:0]};
+        default:   result <= round_value;
+      endcase
+    end
   end
 
 endmodule

@@ -234,14 +234,42 @@ module syrk_fpacc
     end
   end
 
+  // Load each position only when a beat enters it. Position 0 loads on any
+  // ready bit, which covers every transfer and keeps the tiles' drain valid
+  // away from the gate enable; a beat that did not come leaves position 0
+  // unread because its valid bit stays low.
+  logic [STAGES-1:0]      stage_load;
+  logic [STAGES-1:0][6:0] address_next;
+  logic [STAGES-1:0][2:0] sigma_next;
+  logic [STAGES-1:0]      last_next;
+  logic [LOOKUP:0][6:0]   job_next;
+  logic [LOOKUP:0][2:0]   ng_next;
+  logic [LOOKUP+2:0]      panel_next;
+
+  assign stage_load = {stage_valid[STAGES-2:0], |drn_ready};
+  assign address_next = {stage_address[STAGES-2:0], stay_address};
+  assign sigma_next = {stage_sigma[STAGES-2:0], pass.sigma};
+  assign last_next = {stage_last[STAGES-2:0], pass_end};
+  assign job_next = {stage_job[LOOKUP-1:0], pass.job[tile]};
+  assign ng_next = {stage_ng[LOOKUP-1:0], pass.ng};
+  assign panel_next = {stage_panel[LOOKUP+1:0], pass.panel};
+
   always_ff @(posedge clk) begin
-    stage_address <= {stage_address[STAGES-2:0], stay_address};
-    stage_sigma <= {stage_sigma[STAGES-2:0], pass.sigma};
-    stage_last <= {stage_last[STAGES-2:0], pass_end};
-    stage_job <= {stage_job[LOOKUP-1:0], pass.job[tile]};
-    stage_ng <= {stage_ng[LOOKUP-1:0], pass.ng};
-    stage_panel <= {stage_panel[LOOKUP+1:0], pass.panel};
-    stage_value <= drain_value;
+    for (int k = 0; k < STAGES; k++) begin
+      if (stage_load[k]) begin
+        stage_address[k] <= address_next[k];
+        stage_sigma[k] <= sigma_next[k];
+        stage_last[k] <= last_next[k];
+        if (k <= LOOKUP) begin
+          stage_job[k] <= job_next[k];
+          stage_ng[k] <= ng_next[k];
+        end
+        if (k <= LOOKUP + 2)
+          stage_panel[k] <= panel_next[k];
+      end
+    end
+    if (stage_load[0])
+      stage_value <= drain_value;
   end
 
   // Check the write-back interlock
@@ -284,18 +312,22 @@ module syrk_fpacc
   logic [2:0]              scale_invalid;
 
   always_ff @(posedge clk) begin
-    entry <= job_entry(C, stage_ng[LOOKUP], stage_job[LOOKUP]);
-    for (int l = 0; l < 3; l++) begin
-      value_row[l] <= 3'((3 * int'(stage_address[LOOKUP][3:0]) + l) / C);
-      value_lane[l] <= 3'((3 * int'(stage_address[LOOKUP][3:0]) + l) % C);
+    if (stage_valid[LOOKUP]) begin
+      entry <= job_entry(C, stage_ng[LOOKUP], stage_job[LOOKUP]);
+      for (int l = 0; l < 3; l++) begin
+        value_row[l] <= 3'((3 * int'(stage_address[LOOKUP][3:0]) + l) / C);
+        value_lane[l] <= 3'((3 * int'(stage_address[LOOKUP][3:0]) + l) % C);
+      end
     end
   end
 
   // Decode each lane's row and column to a one-hot table select
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 3; l++) begin
-      row_select[l] <= 64'(1) << {entry.group, value_row[l]};
-      column_select[l] <= 64'(1) << lane_column(entry, value_lane[l]);
+    if (stage_valid[LOOKUP+1]) begin
+      for (int l = 0; l < 3; l++) begin
+        row_select[l] <= 64'(1) << {entry.group, value_row[l]};
+        column_select[l] <= 64'(1) << lane_column(entry, value_lane[l]);
+      end
     end
   end
 
@@ -315,6 +347,7 @@ module syrk_fpacc
     .write_row      (exp_row),
     .write_exponent (exp_value),
     .write_flag     (exp_nan),
+    .read_enable    (stage_valid[LOOKUP+2]),
     .read_select    (exp_read_select),
     .read_exponent  (exp_read_exponent),
     .read_flag      (exp_read_flag)
@@ -327,15 +360,18 @@ module syrk_fpacc
   logic [5:0] panel_pick;
 
   always_ff @(posedge clk) begin
-    panel_pick <= {6{stage_panel[LOOKUP+2]}};
+    if (stage_valid[LOOKUP+2])
+      panel_pick <= {6{stage_panel[LOOKUP+2]}};
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 3; l++) begin
-      scale_apply[l] <= stage_sigma[LOOKUP+3] == 3'd6;
-      scale_exponent[l] <= 13'({2'd0, exp_read_exponent[panel_pick[2*l]][2*l]}
-                               + {2'd0, exp_read_exponent[panel_pick[2*l+1]][2*l+1]} - 13'd2152);
-      scale_invalid[l] <= exp_read_flag[panel_pick[2*l]][2*l] || exp_read_flag[panel_pick[2*l+1]][2*l+1];
+    if (stage_valid[LOOKUP+3]) begin
+      for (int l = 0; l < 3; l++) begin
+        scale_apply[l] <= stage_sigma[LOOKUP+3] == 3'd6;
+        scale_exponent[l] <= 13'({2'd0, exp_read_exponent[panel_pick[2*l]][2*l]}
+                                 + {2'd0, exp_read_exponent[panel_pick[2*l+1]][2*l+1]} - 13'd2152);
+        scale_invalid[l] <= exp_read_flag[panel_pick[2*l]][2*l] || exp_read_flag[panel_pick[2*l+1]][2*l+1];
+      end
     end
   end
 
@@ -368,6 +404,7 @@ module syrk_fpacc
       .final_apply   (scale_apply[l]),
       .final_scale   (scale_exponent[l]),
       .final_invalid (scale_invalid[l]),
+      .load          (stage_valid[STAGES-2:0]),
       .result        (lane_result[l])
     );
 

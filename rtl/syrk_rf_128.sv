@@ -38,16 +38,26 @@ module syrk_rf_128 (
   logic [6:0]  macro_write_address;
   logic [63:0] macro_write_data;
 
-  // Register the BIST bus
+  // Register the BIST bus while a test or a clear is under way
+  // The controller drives access, write and compare only together with the
+  // select, and holds clear through a core reset. Outside these windows the
+  // address, data and expect copies are never read, and loading also on the
+  // cycle after select or clear falls returns every flag to zero.
+  logic bus_load;
+
+  assign bus_load = bist_sel || bist_sel_q || bist_clear || bist_clear_q;
+
   always_ff @(posedge clk) begin
-    bist_sel_q    <= bist_sel;
-    bist_ce_q     <= bist_ce;
-    bist_we_q     <= bist_we;
-    bist_addr_q   <= bist_addr;
-    bist_data_q   <= bist_data;
-    bist_cmp_q    <= bist_cmp;
-    bist_expect_q <= bist_expect;
-    bist_clear_q  <= bist_clear;
+    if (bus_load) begin
+      bist_sel_q    <= bist_sel;
+      bist_ce_q     <= bist_ce;
+      bist_we_q     <= bist_we;
+      bist_addr_q   <= bist_addr;
+      bist_data_q   <= bist_data;
+      bist_cmp_q    <= bist_cmp;
+      bist_expect_q <= bist_expect;
+      bist_clear_q  <= bist_clear;
+    end
   end
 
   // Skip addresses beyond the macro depth
@@ -72,26 +82,33 @@ module syrk_rf_128 (
     .wmask_in  ({64{1'b1}})
   );
 
+  // Clock the compare stages only while a compare or a clear moves through them
+  logic check_load;
+
+  assign check_load = bist_cmp_q || compare_q || (|byte_mismatch) || bist_clear_q;
+
   // Delay the compare flag to the read data
   always_ff @(posedge clk) begin
-    compare_q <= bist_cmp_q & in_range;
-    expect_q  <= bist_expect_q;
+    if (check_load) begin
+      compare_q <= bist_cmp_q & in_range;
+      expect_q  <= bist_expect_q;
+    end
   end
 
   // Compare each byte first. The macro output arrives late in the cycle, so
   // the reduction to one fail bit waits for the next edge.
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 8; index++) begin
-      byte_mismatch[index] <= compare_q && (read_data[8*index +: 8] != {8{expect_q}});
+    if (check_load) begin
+      for (int index = 0; index < 8; index++) begin
+        byte_mismatch[index] <= compare_q && (read_data[8*index +: 8] != {8{expect_q}});
+      end
     end
   end
 
   // Keep a sticky fail flag
   always_ff @(posedge clk) begin
-    if (bist_clear_q) begin
-      bist_fail <= 1'b0;
-    end else if (|byte_mismatch) begin
-      bist_fail <= 1'b1;
+    if (check_load) begin
+      bist_fail <= !bist_clear_q && (bist_fail || (|byte_mismatch));
     end
   end
 

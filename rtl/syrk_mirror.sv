@@ -297,9 +297,12 @@ module syrk_mirror
     end
   end
 
+  // Load the read addresses only with their read enables
   always_ff @(posedge clk) begin
-    final_read_address <= issue_rows ? {tile, row_beat} : {tile, 4'(int'(fill_value) / 3)};
-    buffer_read_address <= {columns_lane, columns_row};
+    if (issue_rows || issue_fill)
+      final_read_address <= issue_rows ? {tile, row_beat} : {tile, 4'(int'(fill_value) / 3)};
+    if (issue_columns)
+      buffer_read_address <= {columns_lane, columns_row};
   end
 
   // Count the values still on their way to the gearbox
@@ -314,9 +317,13 @@ module syrk_mirror
   logic [1:0][63:0] buffer_data;
   logic [63:0]      columns_data;
 
+  // Capture only the reads issued two cycles before, which tags and fill
+  // tags mark. Every reader of these registers checks the same tags.
   always_ff @(posedge clk) begin
-    rows_data <= final_read_data;
-    columns_data <= buffer_data[tag[1].buffer];
+    if (tag[1].source == SOURCE_ROWS || fill_tag[1].valid)
+      rows_data <= final_read_data;
+    if (tag[1].source == SOURCE_COLUMNS)
+      columns_data <= buffer_data[tag[1].buffer];
   end
 
   // Fill the column buffers
@@ -333,9 +340,11 @@ module syrk_mirror
   end
 
   always_ff @(posedge clk) begin
-    fill_write_buffer <= fill_tag[2].buffer;
-    fill_write_address <= fill_tag[2].address;
-    fill_write_data <= final_read_data_select(rows_data, fill_tag[2].select);
+    if (fill_tag[2].valid) begin
+      fill_write_buffer <= fill_tag[2].buffer;
+      fill_write_address <= fill_tag[2].address;
+      fill_write_data <= final_read_data_select(rows_data, fill_tag[2].select);
+    end
   end
 
   function automatic logic [63:0] final_read_data_select(input logic [2:0][63:0] data, input logic [1:0] select);

@@ -589,25 +589,25 @@ module syrk_sched
     if (!rst_n) begin
       copy_pipe <= '0;
       outstanding <= 2'd0;
-      seg_sigma <= 3'd0;
-      seg_panel <= 1'b0;
-      seg_ng <= 3'd0;
-      seg_tiles <= 8'd0;
-      seg_job <= '0;
-      seg_last <= 1'b0;
     end else begin
       if (ctl_copy || copy_pipe != '0) begin
         copy_pipe <= {copy_pipe[COPY_DELAY-2:0], ctl_copy};
       end
       outstanding <= outstanding + {1'b0, product && copy_cycle} - {1'b0, seg_drained};
-      if (product && copy_cycle) begin
-        seg_sigma <= window0.sigma;
-        seg_panel <= panel;
-        seg_ng <= ng;
-        seg_tiles <= current_active;
-        seg_job <= current_job;
-        seg_last <= !next_valid;
-      end
+    end
+  end
+
+  // Keep the descriptor out of reset so that synthesis can gate it. It is
+  // read only on seg_push, and its tiles only while a copy is outstanding or
+  // in the copy pipe, both of which the reset clears.
+  always_ff @(posedge clk) begin
+    if (product && copy_cycle) begin
+      seg_sigma <= window0.sigma;
+      seg_panel <= panel;
+      seg_ng <= ng;
+      seg_tiles <= current_active;
+      seg_job <= current_job;
+      seg_last <= !next_valid;
     end
   end
 

@@ -64,23 +64,37 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
+# Tell whether a net reaches a hardened block through buffers
+proc feeds_block {net} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        return 1
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [$master getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Sort the chain ports. A scan_in bit that feeds a hardened block carries
-# that block's own chain and stays as the RTL wired it.
+# that block's own chain and stays as the RTL wired it. Timing-driven
+# placement may already have buffered it.
 set chain_bits {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
     continue
   }
-  set net [$bterm getNet]
-  set feeds_block 0
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] isBlock]} {
-        set feeds_block 1
-      }
-    }
-  }
-  if {!$feeds_block} {
+  if {![feeds_block [$bterm getNet]]} {
     set box [$bterm getBBox]
     lappend chain_bits [list $bit [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
@@ -136,14 +150,52 @@ foreach item $ranked {
   incr rank
 }
 
-# Cut the die into vertical slabs of equal flop count, one a chain, with
-# the slabs matched to the chain pins from west to east
-set flops [lsort -integer -index 1 $flops]
+# Cut the die into vertical slabs, one a chain, matched to the chain pins
+# from west to east. The largest domain is spread over the slabs, and every
+# other domain goes whole into the slab around its mean x, so that a chain
+# changes domain at most once for each such domain. Every chain holds the
+# same number of flops to within one.
+set main_domain [lindex [lindex [lsort -integer -index 2 $ranked] 0] 0]
+set main_flops {}
+set homes {}
+foreach flop [lsort -integer -index 1 $flops] {
+  set domain [lindex $flop 3]
+  if {$domain eq $main_domain} {
+    lappend main_flops $flop
+  } else {
+    dict lappend homes $domain $flop
+  }
+}
+set sizes {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend sizes [expr {$flop_count / $chains + ($chain < $flop_count % $chains ? 1 : 0)}]
+}
+set main_sizes $sizes
+set guests [lrepeat $chains {}]
+dict for {domain group} $homes {
+  set total 0
+  foreach flop $group {
+    incr total [lindex $flop 1]
+  }
+  set mean [expr {$total / [llength $group]}]
+  set below 0
+  foreach flop $main_flops {
+    if {[lindex $flop 1] < $mean} {
+      incr below
+    }
+  }
+  set home [expr {min($chains - 1, $below * $chains / max(1, [llength $main_flops]))}]
+  lset guests $home [concat [lindex $guests $home] $group]
+  lset main_sizes $home [expr {[lindex $main_sizes $home] - [llength $group]}]
+  if {[lindex $main_sizes $home] < 0} {
+    error "stitch: domain $domain does not fit in one chain"
+  }
+}
 set slabs {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set size [expr {$flop_count / $chains + ($chain < $flop_count % $chains ? 1 : 0)}]
-  lappend slabs [lrange $flops $start [expr {$start + $size - 1}]]
+  set size [lindex $main_sizes $chain]
+  lappend slabs [concat [lrange $main_flops $start [expr {$start + $size - 1}]] [lindex $guests $chain]]
   incr start $size
 }
 
@@ -155,7 +207,7 @@ set shortest $flop_count
 for {set chain 0} {$chain < $chains} {incr chain} {
   set slab [lindex $slabs $chain]
   set bit [lindex [lindex $chain_bits $chain] 0]
-  set middle [lindex [lindex $slab [expr {[llength $slab] / 2}]] 1]
+  set middle [lindex [lindex [lsort -integer -index 1 $slab] [expr {[llength $slab] / 2}]] 1]
   set keyed {}
   foreach flop $slab {
     lassign $flop inst x y domain
@@ -226,15 +278,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_inst $inst
   }
 
-  # Drop the tie that held scan_out low in the RTL
+  # Drop the tie that held scan_out low in the RTL, with any buffers
   set tie_net [$scan_out getNet]
   if {$tie_net ne "NULL"} {
     $scan_out disconnect
-    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-      set tie [[lindex [$tie_net getITerms] 0] getInst]
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tie_net
-    }
+  }
+  while {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set driver [[lindex [$tie_net getITerms] 0] getInst]
+    set input [$driver findITerm A]
+    set next_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie_net
+    set tie_net $next_net
   }
   $scan_out connect $net
 

@@ -654,6 +654,13 @@ def main():
                         chain["inversions"] ^= flipped
             position = width - 1 - index
             print(f"chain {chain['bit']}: passes through {instance_name} {pin}[{position}] to {', '.join(reached) or 'nothing'}")
+
+            # Bit own + width * T + c is chain c of block instance T
+            number = re.search(r"(\d+)$", instance_name)
+            expected = len(own) + width * int(number.group(1)) + position if number else chain["bit"]
+            if expected != chain["bit"]:
+                problems.append(f"chain {chain['bit']}: reaches {instance_name} {pin}[{position}], "
+                                f"which belongs to scan_in[{expected}]")
             if reached != [f"scan_out[{chain['bit']}]"]:
                 problems.append(f"chain {chain['bit']}: {instance_name} scan_out[{position}] reaches "
                                 f"{', '.join(reached) or 'no port'}, not scan_out[{chain['bit']}]")

@@ -103,6 +103,6 @@ reason = "levels from the BIST controller into the TAP clock"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-# Written by scripts/bump_sources.py from a die of 329.184 x 345.600 um
-sources.VDD = [["M9", 23.0, 19.0], ["M9", 23.0, 22.0], ["M9", 23.0, 25.0], ["M9", 23.0, 28.0], ["M9", 23.0, 31.0], ["M9", 23.0, 119.0], ["M9", 23.0, 122.0], ["M9", 23.0, 125.0], ["M9", 23.0, 128.0], ["M9", 23.0, 131.0], ["M9", 23.0, 219.0], ["M9", 23.0, 222.0], ["M9", 23.0, 225.0], ["M9", 23.0, 228.0], ["M9", 23.0, 231.0], ["M9", 23.0, 319.0], ["M9", 23.0, 322.0], ["M9", 23.0, 325.0], ["M9", 23.0, 328.0], ["M9", 23.0, 331.0], ["M9", 73.0, 69.0], ["M9", 73.0, 72.0], ["M9", 73.0, 75.0], ["M9", 73.0, 78.0], ["M9", 73.0, 81.0], ["M9", 73.0, 169.0], ["M9", 73.0, 172.0], ["M9", 73.0, 175.0], ["M9", 73.0, 178.0], ["M9", 73.0, 181.0], ["M9", 73.0, 269.0], ["M9", 73.0, 272.0], ["M9", 73.0, 275.0], ["M9", 73.0, 278.0], ["M9", 73.0, 281.0], ["M9", 123.0, 19.0], ["M9", 123.0, 22.0], ["M9", 123.0, 25.0], ["M9", 123.0, 28.0], ["M9", 123.0, 31.0], ["M9", 123.0, 119.0], ["M9", 123.0, 122.0], ["M9", 123.0, 125.0], ["M9", 123.0, 128.0], ["M9", 123.0, 131.0], ["M9", 123.0, 219.0], ["M9", 123.0, 222.0], ["M9", 123.0, 225.0], ["M9", 123.0, 228.0], ["M9", 123.0, 231.0], ["M9", 123.0, 319.0], ["M9", 123.0, 322.0], ["M9", 123.0, 325.0], ["M9", 123.0, 328.0], ["M9", 123.0, 331.0], ["M9", 173.0, 69.0], ["M9", 173.0, 72.0], ["M9", 173.0, 75.0], ["M9", 173.0, 78.0], ["M9", 173.0, 81.0], ["M9", 173.0, 169.0], ["M9", 173.0, 172.0], ["M9", 173.0, 175.0], ["M9", 173.0, 178.0], ["M9", 173.0, 181.0], ["M9", 173.0, 269.0], ["M9", 173.0, 272.0], ["M9", 173.0, 275.0], ["M9", 173.0, 278.0], ["M9", 173.0, 281.0], ["M9", 223.0, 19.0], ["M9", 223.0, 22.0], ["M9", 223.0, 25.0], ["M9", 223.0, 28.0], ["M9", 223.0, 31.0], ["M9", 223.0, 119.0], ["M9", 223.0, 122.0], ["M9", 223.0, 125.0], ["M9", 223.0, 128.0], ["M9", 223.0, 131.0], ["M9", 223.0, 219.0], ["M9", 223.0, 222.0], ["M9", 223.0, 225.0], ["M9", 223.0, 228.0], ["M9", 223.0, 231.0], ["M9", 223.0, 319.0], ["M9", 223.0, 322.0], ["M9", 223.0, 325.0], ["M9", 223.0, 328.0], ["M9", 223.0, 331.0], ["M9", 273.0, 69.0], ["M9", 273.0, 72.0], ["M9", 273.0, 75.0], ["M9", 273.0, 78.0], ["M9", 273.0, 81.0], ["M9", 273.0, 169.0], ["M9", 273.0, 172.0], ["M9", 273.0, 175.0], ["M9", 273.0, 178.0], ["M9", 273.0, 181.0], ["M9", 273.0, 269.0], ["M9", 273.0, 272.0], ["M9", 273.0, 275.0], ["M9", 273.0, 278.0], ["M9", 273.0, 281.0], ["M9", 323.0, 19.0], ["M9", 323.0, 22.0], ["M9", 323.0, 25.0], ["M9", 323.0, 28.0], ["M9", 323.0, 31.0], ["M9", 323.0, 119.0], ["M9", 323.0, 122.0], ["M9", 323.0, 125.0], ["M9", 323.0, 128.0], ["M9", 323.0, 131.0], ["M9", 323.0, 219.0], ["M9", 323.0, 222.0], ["M9", 323.0, 225.0], ["M9", 323.0, 228.0], ["M9", 323.0, 231.0], ["M9", 323.0, 319.0], ["M9", 323.0, 322.0], ["M9", 323.0, 325.0], ["M9", 323.0, 328.0], ["M9", 323.0, 331.0]]
-sources.VSS = [["M9", 27.0, 69.0], ["M9", 27.0, 72.0], ["M9", 27.0, 75.0], ["M9", 27.0, 78.0], ["M9", 27.0, 81.0], ["M9", 27.0, 169.0], ["M9", 27.0, 172.0], ["M9", 27.0, 175.0], ["M9", 27.0, 178.0], ["M9", 27.0, 181.0], ["M9", 27.0, 269.0], ["M9", 27.0, 272.0], ["M9", 27.0, 275.0], ["M9", 27.0, 278.0], ["M9", 27.0, 281.0], ["M9", 77.0, 19.0], ["M9", 77.0, 22.0], ["M9", 77.0, 25.0], ["M9", 77.0, 28.0], ["M9", 77.0, 31.0], ["M9", 77.0, 119.0], ["M9", 77.0, 122.0], ["M9", 77.0, 125.0], ["M9", 77.0, 128.0], ["M9", 77.0, 131.0], ["M9", 77.0, 219.0], ["M9", 77.0, 222.0], ["M9", 77.0, 225.0], ["M9", 77.0, 228.0], ["M9", 77.0, 231.0], ["M9", 77.0, 319.0], ["M9", 77.0, 322.0], ["M9", 77.0, 325.0], ["M9", 77.0, 328.0], ["M9", 77.0, 331.0], ["M9", 127.0, 69.0], ["M9", 127.0, 72.0], ["M9", 127.0, 75.0], ["M9", 127.0, 78.0], ["M9", 127.0, 81.0], ["M9", 127.0, 169.0], ["M9", 127.0, 172.0], ["M9", 127.0, 175.0], ["M9", 127.0, 178.0], ["M9", 127.0, 181.0], ["M9", 127.0, 269.0], ["M9", 127.0, 272.0], ["M9", 127.0, 275.0], ["M9", 127.0, 278.0], ["M9", 127.0, 281.0], ["M9", 177.0, 19.0], ["M9", 177.0, 22.0], ["M9", 177.0, 25.0], ["M9", 177.0, 28.0], ["M9", 177.0, 31.0], ["M9", 177.0, 119.0], ["M9", 177.0, 122.0], ["M9", 177.0, 125.0], ["M9", 177.0, 128.0], ["M9", 177.0, 131.0], ["M9", 177.0, 219.0], ["M9", 177.0, 222.0], ["M9", 177.0, 225.0], ["M9", 177.0, 228.0], ["M9", 177.0, 231.0], ["M9", 177.0, 319.0], ["M9", 177.0, 322.0], ["M9", 177.0, 325.0], ["M9", 177.0, 328.0], ["M9", 177.0, 331.0], ["M9", 227.0, 69.0], ["M9", 227.0, 72.0], ["M9", 227.0, 75.0], ["M9", 227.0, 78.0], ["M9", 227.0, 81.0], ["M9", 227.0, 169.0], ["M9", 227.0, 172.0], ["M9", 227.0, 175.0], ["M9", 227.0, 178.0], ["M9", 227.0, 181.0], ["M9", 227.0, 269.0], ["M9", 227.0, 272.0], ["M9", 227.0, 275.0], ["M9", 227.0, 278.0], ["M9", 227.0, 281.0], ["M9", 277.0, 19.0], ["M9", 277.0, 22.0], ["M9", 277.0, 25.0], ["M9", 277.0, 28.0], ["M9", 277.0, 31.0], ["M9", 277.0, 119.0], ["M9", 277.0, 122.0], ["M9", 277.0, 125.0], ["M9", 277.0, 128.0], ["M9", 277.0, 131.0], ["M9", 277.0, 219.0], ["M9", 277.0, 222.0], ["M9", 277.0, 225.0], ["M9", 277.0, 228.0], ["M9", 277.0, 231.0], ["M9", 277.0, 319.0], ["M9", 277.0, 322.0], ["M9", 277.0, 325.0], ["M9", 277.0, 328.0], ["M9", 277.0, 331.0], ["M9", 327.0, 69.0], ["M9", 327.0, 72.0], ["M9", 327.0, 75.0], ["M9", 327.0, 78.0], ["M9", 327.0, 81.0], ["M9", 327.0, 169.0], ["M9", 327.0, 172.0], ["M9", 327.0, 175.0], ["M9", 327.0, 178.0], ["M9", 327.0, 181.0], ["M9", 327.0, 269.0], ["M9", 327.0, 272.0], ["M9", 327.0, 275.0], ["M9", 327.0, 278.0], ["M9", 327.0, 281.0]]
+# Written by scripts/bump_sources.py from a die of 342.144 x 395.280 um
+sources.VDD = [["M9", 23.0, 19.0], ["M9", 23.0, 22.0], ["M9", 23.0, 25.0], ["M9", 23.0, 28.0], ["M9", 23.0, 31.0], ["M9", 23.0, 119.0], ["M9", 23.0, 122.0], ["M9", 23.0, 125.0], ["M9", 23.0, 128.0], ["M9", 23.0, 131.0], ["M9", 23.0, 219.0], ["M9", 23.0, 222.0], ["M9", 23.0, 225.0], ["M9", 23.0, 228.0], ["M9", 23.0, 231.0], ["M9", 23.0, 319.0], ["M9", 23.0, 322.0], ["M9", 23.0, 325.0], ["M9", 23.0, 328.0], ["M9", 23.0, 331.0], ["M9", 73.0, 69.0], ["M9", 73.0, 72.0], ["M9", 73.0, 75.0], ["M9", 73.0, 78.0], ["M9", 73.0, 81.0], ["M9", 73.0, 169.0], ["M9", 73.0, 172.0], ["M9", 73.0, 175.0], ["M9", 73.0, 178.0], ["M9", 73.0, 181.0], ["M9", 73.0, 269.0], ["M9", 73.0, 272.0], ["M9", 73.0, 275.0], ["M9", 73.0, 278.0], ["M9", 73.0, 281.0], ["M9", 73.0, 369.0], ["M9", 73.0, 372.0], ["M9", 73.0, 375.0], ["M9", 73.0, 378.0], ["M9", 73.0, 381.0], ["M9", 123.0, 19.0], ["M9", 123.0, 22.0], ["M9", 123.0, 25.0], ["M9", 123.0, 28.0], ["M9", 123.0, 31.0], ["M9", 123.0, 119.0], ["M9", 123.0, 122.0], ["M9", 123.0, 125.0], ["M9", 123.0, 128.0], ["M9", 123.0, 131.0], ["M9", 123.0, 219.0], ["M9", 123.0, 222.0], ["M9", 123.0, 225.0], ["M9", 123.0, 228.0], ["M9", 123.0, 231.0], ["M9", 123.0, 319.0], ["M9", 123.0, 322.0], ["M9", 123.0, 325.0], ["M9", 123.0, 328.0], ["M9", 123.0, 331.0], ["M9", 173.0, 69.0], ["M9", 173.0, 72.0], ["M9", 173.0, 75.0], ["M9", 173.0, 78.0], ["M9", 173.0, 81.0], ["M9", 173.0, 169.0], ["M9", 173.0, 172.0], ["M9", 173.0, 175.0], ["M9", 173.0, 178.0], ["M9", 173.0, 181.0], ["M9", 173.0, 269.0], ["M9", 173.0, 272.0], ["M9", 173.0, 275.0], ["M9", 173.0, 278.0], ["M9", 173.0, 281.0], ["M9", 173.0, 369.0], ["M9", 173.0, 372.0], ["M9", 173.0, 375.0], ["M9", 173.0, 378.0], ["M9", 173.0, 381.0], ["M9", 223.0, 19.0], ["M9", 223.0, 22.0], ["M9", 223.0, 25.0], ["M9", 223.0, 28.0], ["M9", 223.0, 31.0], ["M9", 223.0, 119.0], ["M9", 223.0, 122.0], ["M9", 223.0, 125.0], ["M9", 223.0, 128.0], ["M9", 223.0, 131.0], ["M9", 223.0, 219.0], ["M9", 223.0, 222.0], ["M9", 223.0, 225.0], ["M9", 223.0, 228.0], ["M9", 223.0, 231.0], ["M9", 223.0, 319.0], ["M9", 223.0, 322.0], ["M9", 223.0, 325.0], ["M9", 223.0, 328.0], ["M9", 223.0, 331.0], ["M9", 273.0, 69.0], ["M9", 273.0, 72.0], ["M9", 273.0, 75.0], ["M9", 273.0, 78.0], ["M9", 273.0, 81.0], ["M9", 273.0, 169.0], ["M9", 273.0, 172.0], ["M9", 273.0, 175.0], ["M9", 273.0, 178.0], ["M9", 273.0, 181.0], ["M9", 273.0, 269.0], ["M9", 273.0, 272.0], ["M9", 273.0, 275.0], ["M9", 273.0, 278.0], ["M9", 273.0, 281.0], ["M9", 273.0, 369.0], ["M9", 273.0, 372.0], ["M9", 273.0, 375.0], ["M9", 273.0, 378.0], ["M9", 273.0, 381.0], ["M9", 323.0, 19.0], ["M9", 323.0, 22.0], ["M9", 323.0, 25.0], ["M9", 323.0, 28.0], ["M9", 323.0, 31.0], ["M9", 323.0, 119.0], ["M9", 323.0, 122.0], ["M9", 323.0, 125.0], ["M9", 323.0, 128.0], ["M9", 323.0, 131.0], ["M9", 323.0, 219.0], ["M9", 323.0, 222.0], ["M9", 323.0, 225.0], ["M9", 323.0, 228.0], ["M9", 323.0, 231.0], ["M9", 323.0, 319.0], ["M9", 323.0, 322.0], ["M9", 323.0, 325.0], ["M9", 323.0, 328.0], ["M9", 323.0, 331.0]]
+sources.VSS = [["M9", 27.0, 69.0], ["M9", 27.0, 72.0], ["M9", 27.0, 75.0], ["M9", 27.0, 78.0], ["M9", 27.0, 81.0], ["M9", 27.0, 169.0], ["M9", 27.0, 172.0], ["M9", 27.0, 175.0], ["M9", 27.0, 178.0], ["M9", 27.0, 181.0], ["M9", 27.0, 269.0], ["M9", 27.0, 272.0], ["M9", 27.0, 275.0], ["M9", 27.0, 278.0], ["M9", 27.0, 281.0], ["M9", 27.0, 369.0], ["M9", 27.0, 372.0], ["M9", 27.0, 375.0], ["M9", 27.0, 378.0], ["M9", 27.0, 381.0], ["M9", 77.0, 19.0], ["M9", 77.0, 22.0], ["M9", 77.0, 25.0], ["M9", 77.0, 28.0], ["M9", 77.0, 31.0], ["M9", 77.0, 119.0], ["M9", 77.0, 122.0], ["M9", 77.0, 125.0], ["M9", 77.0, 128.0], ["M9", 77.0, 131.0], ["M9", 77.0, 219.0], ["M9", 77.0, 222.0], ["M9", 77.0, 225.0], ["M9", 77.0, 228.0], ["M9", 77.0, 231.0], ["M9", 77.0, 319.0], ["M9", 77.0, 322.0], ["M9", 77.0, 325.0], ["M9", 77.0, 328.0], ["M9", 77.0, 331.0], ["M9", 127.0, 69.0], ["M9", 127.0, 72.0], ["M9", 127.0, 75.0], ["M9", 127.0, 78.0], ["M9", 127.0, 81.0], ["M9", 127.0, 169.0], ["M9", 127.0, 172.0], ["M9", 127.0, 175.0], ["M9", 127.0, 178.0], ["M9", 127.0, 181.0], ["M9", 127.0, 269.0], ["M9", 127.0, 272.0], ["M9", 127.0, 275.0], ["M9", 127.0, 278.0], ["M9", 127.0, 281.0], ["M9", 127.0, 369.0], ["M9", 127.0, 372.0], ["M9", 127.0, 375.0], ["M9", 127.0, 378.0], ["M9", 127.0, 381.0], ["M9", 177.0, 19.0], ["M9", 177.0, 22.0], ["M9", 177.0, 25.0], ["M9", 177.0, 28.0], ["M9", 177.0, 31.0], ["M9", 177.0, 119.0], ["M9", 177.0, 122.0], ["M9", 177.0, 125.0], ["M9", 177.0, 128.0], ["M9", 177.0, 131.0], ["M9", 177.0, 219.0], ["M9", 177.0, 222.0], ["M9", 177.0, 225.0], ["M9", 177.0, 228.0], ["M9", 177.0, 231.0], ["M9", 177.0, 319.0], ["M9", 177.0, 322.0], ["M9", 177.0, 325.0], ["M9", 177.0, 328.0], ["M9", 177.0, 331.0], ["M9", 227.0, 69.0], ["M9", 227.0, 72.0], ["M9", 227.0, 75.0], ["M9", 227.0, 78.0], ["M9", 227.0, 81.0], ["M9", 227.0, 169.0], ["M9", 227.0, 172.0], ["M9", 227.0, 175.0], ["M9", 227.0, 178.0], ["M9", 227.0, 181.0], ["M9", 227.0, 269.0], ["M9", 227.0, 272.0], ["M9", 227.0, 275.0], ["M9", 227.0, 278.0], ["M9", 227.0, 281.0], ["M9", 227.0, 369.0], ["M9", 227.0, 372.0], ["M9", 227.0, 375.0], ["M9", 227.0, 378.0], ["M9", 227.0, 381.0], ["M9", 277.0, 19.0], ["M9", 277.0, 22.0], ["M9", 277.0, 25.0], ["M9", 277.0, 28.0], ["M9", 277.0, 31.0], ["M9", 277.0, 119.0], ["M9", 277.0, 122.0], ["M9", 277.0, 125.0], ["M9", 277.0, 128.0], ["M9", 277.0, 131.0], ["M9", 277.0, 219.0], ["M9", 277.0, 222.0], ["M9", 277.0, 225.0], ["M9", 277.0, 228.0], ["M9", 277.0, 231.0], ["M9", 277.0, 319.0], ["M9", 277.0, 322.0], ["M9", 277.0, 325.0], ["M9", 277.0, 328.0], ["M9", 277.0, 331.0], ["M9", 327.0, 69.0], ["M9", 327.0, 72.0], ["M9", 327.0, 75.0], ["M9", 327.0, 78.0], ["M9", 327.0, 81.0], ["M9", 327.0, 169.0], ["M9", 327.0, 172.0], ["M9", 327.0, 175.0], ["M9", 327.0, 178.0], ["M9", 327.0, 181.0], ["M9", 327.0, 269.0], ["M9", 327.0, 272.0], ["M9", 327.0, 275.0], ["M9", 327.0, 278.0], ["M9", 327.0, 281.0], ["M9", 327.0, 369.0], ["M9", 327.0, 372.0], ["M9", 327.0, 375.0], ["M9", 327.0, 378.0], ["M9", 327.0, 381.0]]

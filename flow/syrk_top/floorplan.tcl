@@ -65,7 +65,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Place the FP64 partial memories and the mirror buffers in the strip at the
-# east end, the mirror pair next to the res_* pins
+# east end, the mirror pair next to the res_* pins. Their M4 pins stand
+# 0.144 um apart, so each pin edge sits midway between two M5 straps: with a
+# strap 0.9 um from the edge, the via stacks of the straps left no room to
+# reach the pins, and detailed routing ended with 700 violations there.
+# The pins of an unmirrored memory are also kept half a track off the M5
+# tracks. With a track over their centres, the router stacked the pins' V5
+# cuts in one column, which left 780 cut and spacing violations.
 set regfiles {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -76,6 +82,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set mirror [lsort -index 1 [lsearch -all -inline -index 0 $regfiles fakeregfile_64x64]]
 set partials [lsort -index 1 [lsearch -all -inline -index 0 $regfiles fakeregfile_128x64]]
 set regfile_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
+set strap_origin [expr {$core_margin + $strap_offset}]
 set x [expr {$die_width - $edge_margin_x}]
 set order [concat [lreverse $mirror] [lreverse $partials]]
 set index 0
@@ -84,9 +91,10 @@ foreach item $order {
   set height [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight]]
   set y [expr {$strip_y + ($strip_height - $height) / 2}]
   if {$index % 2 == 0} {
-    set x [expr {$x - $regfile_width}]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0
-    set x [expr {$x - $regfile_pin_channel}]
+    set pin_edge [expr {$strap_origin + $strap_pitch / 2 + $strap_pitch * floor(($x - $regfile_width - $strap_origin - $strap_pitch / 2) / $strap_pitch)}]
+    set pin_edge [expr {$pin_edge + $m5_pitch / 2}]
+    place_macro -macro_name $name -location [list $pin_edge $y] -orientation R0
+    set x [expr {$pin_edge - $regfile_pin_channel}]
   } else {
     set x [expr {$x - $regfile_width}]
     place_macro -macro_name $name -location [list $x $y] -orientation MY

@@ -9,13 +9,18 @@ set bank_pin_channel 10.0
 set bank_pair_gap 2.0
 set strip_height 76.0
 set slicer_width 34.0
-set regfile_pin_channel 8.0
+set regfile_pin_channel 8.664
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_row_halo 2
+
+# Standard-cell straps on M5 and M6
+set strap_pitch 4.32
+set strap_offset 1.08
+set m5_pitch 0.048
 
 # Bumps at a 50 um pitch, alternating VDD and VSS
 set bump_pitch 50.0

@@ -3,8 +3,7 @@
 module syrk_lane_buffer (
   input  logic        clk,
   input  logic        test_enable,
-  input  logic        write,
-  input  logic        write_half,
+  input  logic [1:0]  write,
   input  logic [63:0] write_data,
   input  logic        read_half,
   input  logic [2:0]  read_byte,
@@ -17,17 +16,17 @@ module syrk_lane_buffer (
   logic        clock_1;
   logic [63:0] selected;
 
-  // Gate each half on its own write
+  // Gate each half on its own registered write
   syrk_clock_gate u_gate_0 (
     .clk         (clk),
-    .enable      (write && !write_half),
+    .enable      (write[0]),
     .test_enable (test_enable),
     .gated_clk   (clock_0)
   );
 
   syrk_clock_gate u_gate_1 (
     .clk         (clk),
-    .enable      (write && write_half),
+    .enable      (write[1]),
     .test_enable (test_enable),
     .gated_clk   (clock_1)
   );

@@ -30,15 +30,14 @@ module syrk_tile #(
   output logic [11:0] scan_out
 );
 
-  // Input stage
-  logic [63:0] row_q;
+  // Control stage
   logic        valid_q;
   logic [2:0]  kbyte_q;
   logic        half_q;
   logic        first_q;
   logic        shift_q;
   logic        copy_q;
-  logic        row_clock;
+  logic [C-1:0][1:0] lane_write;
 
   // Operand stage
   logic [7:0]  row_operand [8];
@@ -57,18 +56,6 @@ module syrk_tile #(
   logic [15:0] product [8][C];
   logic [31:0] accumulator [8][C];
   logic [8*C-1:0][31:0] drain_values;
-
-  // Capture the row word
-  syrk_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (ctl_valid),
-    .test_enable (scan_en),
-    .gated_clk   (row_clock)
-  );
-
-  always_ff @(posedge row_clock) begin
-    row_q <= row_data;
-  end
 
   // Capture the control word
   always_ff @(posedge clk) begin
@@ -89,13 +76,25 @@ module syrk_tile #(
     shift_q <= ctl_shift;
   end
 
+  // Decode the lane write one edge ahead of its word
+  // Every lane and half gate then takes its enable straight from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_write <= '0;
+    end else begin
+      for (int c = 0; c < C; c++) begin
+        lane_write[c][0] <= col_valid && (col_lane == 3'(c)) && !col_half;
+        lane_write[c][1] <= col_valid && (col_lane == 3'(c)) && col_half;
+      end
+    end
+  end
+
   // Capture column words in the lane buffers
   for (genvar c = 0; c < C; c++) begin : g_lane
     syrk_lane_buffer u_buffer (
       .clk         (clk),
       .test_enable (scan_en),
-      .write       (col_valid && (col_lane == 3'(c))),
-      .write_half  (col_half),
+      .write       (lane_write[c]),
       .write_data  (col_data),
       .read_half   (half_q),
       .read_byte   (kbyte_q),
@@ -104,6 +103,7 @@ module syrk_tile #(
   end
 
   // Load the operand registers
+  // The row operand register is the input register of the row port.
   syrk_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (valid_q),
@@ -113,7 +113,7 @@ module syrk_tile #(
 
   always_ff @(posedge operand_clock) begin
     for (int r = 0; r < 8; r++) begin
-      row_operand[r] <= row_q[8*r +: 8];
+      row_operand[r] <= row_data[8*r +: 8];
     end
     for (int c = 0; c < C; c++) begin
       column_operand[c] <= lane_byte[c];
@@ -195,12 +195,11 @@ module syrk_tile #(
   assign scan_out = '0;
 
   // Check the fixed latencies
-  // A port value sampled at one edge is in the input register (row_q or the
-  // lane buffer) after it and in the product register two edges later, so
-  // the product is seen three samples after the port.
+  // Control sampled at a port edge is in the control register after it, so a
+  // product is seen three samples after its control and two after its row word.
   assert property (@(posedge clk) disable iff (!rst_n)
     $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) |-> valid_product == $past(ctl_valid, 3))
-    else $error("product valid does not follow ctl_valid by two edges after the input register");
+    else $error("product valid does not follow ctl_valid by three edges");
 
   for (genvar r = 0; r < 8; r++) begin : g_check_row
     for (genvar c = 0; c < C; c++) begin : g_check_column
@@ -208,14 +207,15 @@ module syrk_tile #(
       // Skip lanes whose buffer was never written, which hold unknown
       // operands in a four-state simulation
       assert property (@(posedge clk) disable iff (!rst_n)
-        valid_product && !$isunknown($past(column_operand[c], 1)) |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 3)) * $signed($past(column_operand[c], 1)))
-        else $error("row %0d lane %0d: product is not the row byte from two edges after the input register", r, c);
+        valid_product && !$isunknown($past(column_operand[c], 1)) |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 2)) * $signed($past(column_operand[c], 1)))
+        else $error("row %0d lane %0d: product is not the row word two edges after the port", r, c);
 
-      // Check the lane port when a word is used in the cycle it is written
+      // Check the lane port for a word written one issue cycle before its use
+      // Its write control is at the port one edge ahead of the product's.
       assert property (@(posedge clk) disable iff (!rst_n)
-        valid_product && $past(col_valid && col_lane == 3'(c) && col_half == ctl_half, 3)
-        |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 3)) * $signed($past(8'(col_data >> {ctl_kbyte, 3'b000}), 3)))
-        else $error("row %0d lane %0d: product is not the lane word from two edges after the lane buffer", r, c);
+        valid_product && $past(col_valid && col_lane == 3'(c), 4) && $past(col_half, 4) == $past(ctl_half, 3)
+        |-> $signed(product[r][c]) == $signed($past(row_data[8*r +: 8], 2)) * $signed($past(8'(col_data >> {ctl_kbyte, 3'b000}), 3)))
+        else $error("row %0d lane %0d: product is not the lane word written in the previous cycle", r, c);
 
       // Check that each valid product is accumulated in one cycle
       // The selects are taken from the ports, four samples before the result.

@@ -38,8 +38,12 @@ module syrk_xbar
   // Select a bank word in the stage that sees the bank output registers, then
   // register it again at the tile edge. One stage cannot cover the distance
   // from the far banks to the far tiles in one core cycle.
+  // The tile control leaves one stage ahead of the words, because the tile
+  // registers its control and captures the words straight into its operand
+  // register and lane buffers.
   localparam int SELECT = 3;
   localparam int DELAY = SELECT + 1;
+  localparam int CONTROL = DELAY - 1;
 
   function automatic logic [BANKS-1:0] one_hot(input logic [3:0] bank);
     logic [BANKS-1:0] result;
@@ -51,14 +55,14 @@ module syrk_xbar
   endfunction
 
   logic [DELAY:1][7:0]        product_pipe;
-  logic [DELAY:1]             first_pipe;
-  logic [DELAY:1]             shift_pipe;
-  logic [DELAY:1]             copy_pipe;
+  logic [CONTROL:1]           first_pipe;
+  logic [CONTROL:1]           shift_pipe;
+  logic [CONTROL:1]           copy_pipe;
   logic [DELAY:1][7:0]        lane_read_pipe;
-  logic [DELAY:1][2:0]        kbyte_pipe;
-  logic [DELAY:1]             half_pipe;
-  logic [DELAY:1][7:0][2:0]   lane_index_pipe;
-  logic [DELAY:1]             lane_half_pipe;
+  logic [CONTROL:1][2:0]      kbyte_pipe;
+  logic [CONTROL:1]           half_pipe;
+  logic [CONTROL:1][7:0][2:0] lane_index_pipe;
+  logic [CONTROL:1]           lane_half_pipe;
   logic [SELECT-1:1][7:0][3:0] row_bank_pipe;
   logic [SELECT-1:1][7:0][3:0] lane_bank_pipe;
   logic [7:0][BANKS-1:0]      row_select;
@@ -97,10 +101,14 @@ module syrk_xbar
       for (int stage = 2; stage <= DELAY; stage++) begin
         if (stage_load[stage] || stage_busy[stage]) begin
           product_pipe[stage] <= product_pipe[stage - 1];
+          lane_read_pipe[stage] <= lane_read_pipe[stage - 1];
+        end
+      end
+      for (int stage = 2; stage <= CONTROL; stage++) begin
+        if (stage_load[stage] || stage_busy[stage]) begin
           first_pipe[stage] <= first_pipe[stage - 1];
           shift_pipe[stage] <= shift_pipe[stage - 1];
           copy_pipe[stage] <= copy_pipe[stage - 1];
-          lane_read_pipe[stage] <= lane_read_pipe[stage - 1];
         end
       end
     end
@@ -117,7 +125,7 @@ module syrk_xbar
       row_bank_pipe[1] <= row_bank;
       lane_bank_pipe[1] <= lane_bank;
     end
-    for (int stage = 2; stage <= DELAY; stage++) begin
+    for (int stage = 2; stage <= CONTROL; stage++) begin
       if (stage_load[stage]) begin
         kbyte_pipe[stage] <= kbyte_pipe[stage - 1];
         half_pipe[stage] <= half_pipe[stage - 1];
@@ -149,7 +157,7 @@ module syrk_xbar
     logic [63:0] row_word;
     logic [63:0] col_word;
 
-    // Register the control of each tile on its own
+    // Register the control of each tile on its own, one stage ahead of the words
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tile_ctl_valid[tile] <= 1'b0;
@@ -157,23 +165,23 @@ module syrk_xbar
         tile_ctl_shift[tile] <= 1'b0;
         tile_ctl_copy[tile] <= 1'b0;
         tile_col_valid[tile] <= 1'b0;
-      end else if (stage_busy[DELAY] || tile_ctl_valid[tile] || tile_col_valid[tile]) begin
-        tile_ctl_valid[tile] <= product_pipe[DELAY][tile];
-        tile_ctl_first[tile] <= first_pipe[DELAY] && product_pipe[DELAY][tile];
-        tile_ctl_shift[tile] <= shift_pipe[DELAY] && product_pipe[DELAY][tile];
-        tile_ctl_copy[tile] <= copy_pipe[DELAY] && product_pipe[DELAY][tile];
-        tile_col_valid[tile] <= lane_read_pipe[DELAY][tile];
+      end else if (stage_busy[CONTROL] || tile_ctl_valid[tile] || tile_col_valid[tile]) begin
+        tile_ctl_valid[tile] <= product_pipe[CONTROL][tile];
+        tile_ctl_first[tile] <= first_pipe[CONTROL] && product_pipe[CONTROL][tile];
+        tile_ctl_shift[tile] <= shift_pipe[CONTROL] && product_pipe[CONTROL][tile];
+        tile_ctl_copy[tile] <= copy_pipe[CONTROL] && product_pipe[CONTROL][tile];
+        tile_col_valid[tile] <= lane_read_pipe[CONTROL][tile];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (product_pipe[DELAY][tile]) begin
-        tile_ctl_kbyte[tile] <= kbyte_pipe[DELAY];
-        tile_ctl_half[tile] <= half_pipe[DELAY];
+      if (product_pipe[CONTROL][tile]) begin
+        tile_ctl_kbyte[tile] <= kbyte_pipe[CONTROL];
+        tile_ctl_half[tile] <= half_pipe[CONTROL];
       end
-      if (lane_read_pipe[DELAY][tile]) begin
-        tile_col_lane[tile] <= lane_index_pipe[DELAY][tile];
-        tile_col_half[tile] <= lane_half_pipe[DELAY];
+      if (lane_read_pipe[CONTROL][tile]) begin
+        tile_col_lane[tile] <= lane_index_pipe[CONTROL][tile];
+        tile_col_half[tile] <= lane_half_pipe[CONTROL];
       end
     end
 
@@ -239,6 +247,13 @@ module syrk_xbar
   end
 
 `ifndef SYNTHESIS
+  // Edges from the issue register, written out rather than taken from the
+  // pipeline above so that a change there shows. The bank output registers
+  // hold the words of edge 3 (address at edge 1, SRAM access at edge 2).
+  localparam int BANK_EDGE = 3;
+  localparam int CONTROL_EDGE = 4;
+  localparam int WORD_EDGE = 5;
+
   // Count each tile's products and lane reads in flight, so that no control
   // reaches a tile that the scheduler did not issue
   int products_in_flight [TILES];
@@ -254,10 +269,83 @@ module syrk_xbar
       for (int tile = 0; tile < TILES; tile++) begin
         products_in_flight[tile] <= products_in_flight[tile] + int'(tile_product[tile]) - int'(tile_ctl_valid[tile]);
         reads_in_flight[tile] <= reads_in_flight[tile] + int'(lane_read[tile]) - int'(tile_col_valid[tile]);
-        assert (products_in_flight[tile] >= int'(tile_ctl_valid[tile]) && products_in_flight[tile] <= DELAY + 1)
+        assert (products_in_flight[tile] >= int'(tile_ctl_valid[tile]) && products_in_flight[tile] <= CONTROL_EDGE)
           else $error("xbar: tile %0d control without an issued product", tile);
-        assert (reads_in_flight[tile] >= int'(tile_col_valid[tile]) && reads_in_flight[tile] <= DELAY + 1)
+        assert (reads_in_flight[tile] >= int'(tile_col_valid[tile]) && reads_in_flight[tile] <= CONTROL_EDGE)
           else $error("xbar: tile %0d lane write without an issued read", tile);
+      end
+    end
+  end
+
+  // Follow every issue cycle to the tile edge in plain shift registers
+  // Stage s holds what the issue register held s edges earlier.
+  localparam int TRACE = WORD_EDGE;
+
+  logic [TRACE:1][7:0]      trace_product;
+  logic [TRACE:1][7:0]      trace_read;
+  logic [TRACE:1][7:0][3:0] trace_row_bank;
+  logic [TRACE:1][7:0][3:0] trace_lane_bank;
+  logic [TRACE:1][7:0][2:0] trace_lane_index;
+  logic [TRACE:1]           trace_lane_half;
+  logic [TRACE:1][2:0]      trace_kbyte;
+  logic [TRACE:1]           trace_half;
+  logic [TRACE:1]           trace_first;
+  logic [TRACE:1]           trace_shift;
+  logic [TRACE:1]           trace_copy;
+  logic [7:0][63:0]         trace_row_word [BANK_EDGE+1:TRACE];
+  logic [7:0][63:0]         trace_col_word [BANK_EDGE+1:TRACE];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trace_product <= '0;
+      trace_read <= '0;
+    end else begin
+      trace_product <= {trace_product[TRACE-1:1], tile_product};
+      trace_read <= {trace_read[TRACE-1:1], lane_read};
+    end
+    trace_row_bank <= {trace_row_bank[TRACE-1:1], row_bank};
+    trace_lane_bank <= {trace_lane_bank[TRACE-1:1], lane_bank};
+    trace_lane_index <= {trace_lane_index[TRACE-1:1], lane_index};
+    trace_lane_half <= {trace_lane_half[TRACE-1:1], lane_half};
+    trace_kbyte <= {trace_kbyte[TRACE-1:1], ctl_kbyte};
+    trace_half <= {trace_half[TRACE-1:1], ctl_half};
+    trace_first <= {trace_first[TRACE-1:1], ctl_first};
+    trace_shift <= {trace_shift[TRACE-1:1], ctl_shift};
+    trace_copy <= {trace_copy[TRACE-1:1], ctl_copy};
+    for (int tile = 0; tile < TILES; tile++) begin
+      trace_row_word[BANK_EDGE+1][tile] <= t_data[trace_row_bank[BANK_EDGE][tile]];
+      trace_col_word[BANK_EDGE+1][tile] <= a_data[trace_lane_bank[BANK_EDGE][tile]];
+    end
+    for (int stage = BANK_EDGE + 2; stage <= TRACE; stage++) begin
+      trace_row_word[stage] <= trace_row_word[stage - 1];
+      trace_col_word[stage] <= trace_col_word[stage - 1];
+    end
+  end
+
+  // Check the tile ports against the trace
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        assert (tile_ctl_valid[tile] == trace_product[CONTROL_EDGE][tile] && tile_col_valid[tile] == trace_read[CONTROL_EDGE][tile])
+          else $error("xbar: tile %0d control not at the port %0d edges after issue", tile, CONTROL_EDGE);
+        if (tile_ctl_valid[tile]) begin
+          assert (tile_ctl_kbyte[tile] == trace_kbyte[CONTROL_EDGE] && tile_ctl_half[tile] == trace_half[CONTROL_EDGE]
+                  && tile_ctl_first[tile] == trace_first[CONTROL_EDGE] && tile_ctl_shift[tile] == trace_shift[CONTROL_EDGE]
+                  && tile_ctl_copy[tile] == trace_copy[CONTROL_EDGE])
+            else $error("xbar: tile %0d control fields differ from the issue cycle", tile);
+        end
+        if (tile_col_valid[tile]) begin
+          assert (tile_col_lane[tile] == trace_lane_index[CONTROL_EDGE][tile] && tile_col_half[tile] == trace_lane_half[CONTROL_EDGE])
+            else $error("xbar: tile %0d lane write fields differ from the issue cycle", tile);
+        end
+        if (trace_product[TRACE][tile]) begin
+          assert (tile_row_data[tile] == trace_row_word[TRACE][tile])
+            else $error("xbar: tile %0d row word is not the T bank word of the output register two edges earlier", tile);
+        end
+        if (trace_read[TRACE][tile]) begin
+          assert (tile_col_data[tile] == trace_col_word[TRACE][tile])
+            else $error("xbar: tile %0d lane word is not the A bank word of the output register two edges earlier", tile);
+        end
       end
     end
   end

@@ -33,8 +33,10 @@ module syrk_tile_model #(
     logic       copy;
   } control_t;
 
-  logic [63:0]             row_q;
   control_t                input_control;
+  logic                    lane_write;
+  logic [2:0]              lane_write_index;
+  logic                    lane_write_half;
   logic [C-1:0][1:0][63:0] lane_buffer;
   logic [7:0][7:0]         operand_row;
   logic [C-1:0][7:0]       operand_column;
@@ -46,27 +48,36 @@ module syrk_tile_model #(
   int                      drain [3*BEATS];
   int                      beat;
 
-  // Input register and lane buffer
+  // Control register, one edge ahead of the words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_control <= '0;
+      lane_write <= 1'b0;
     end else begin
-      row_q <= row_data;
       input_control <= '{ctl_valid, ctl_kbyte, ctl_half, ctl_first, ctl_shift, ctl_copy};
+      lane_write <= col_valid;
+      lane_write_index <= col_lane;
+      lane_write_half <= col_half;
       if (col_valid) begin
         assert (int'(col_lane) < C) else $error("tile model: lane %0d out of range", col_lane);
-        lane_buffer[col_lane][col_half] <= col_data;
       end
     end
   end
 
-  // Operand register
+  // Lane buffer
+  always_ff @(posedge clk) begin
+    if (lane_write) begin
+      lane_buffer[lane_write_index][lane_write_half] <= col_data;
+    end
+  end
+
+  // Operand register, which reads the lane buffer before this edge's write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_control <= '0;
     end else begin
       operand_control <= input_control;
-      operand_row <= row_q;
+      operand_row <= row_data;
       for (int lane = 0; lane < C; lane++) begin
         operand_column[lane] <= lane_buffer[lane][input_control.half][8*input_control.kbyte +: 8];
       end

@@ -69,6 +69,10 @@ module syrk_tile_tb;
   logic                     drained_once;
 
   // Stimulus state
+  // Control leads its words by one edge, so each cycle's words wait here
+  // until the next cycle.
+  logic [63:0] row_next;
+  logic [63:0] col_next;
   int   edge_count;
   int   issued;
   int   slot [C];
@@ -82,7 +86,7 @@ module syrk_tile_tb;
   int tight_copies;
   int meeting_copies;
   int beats;
-  int same_cycle_writes;
+  int in_use_writes;
   int resets;
 
   // Generate the clock
@@ -142,6 +146,12 @@ module syrk_tile_tb;
 
     @(negedge clk);
     edge_count++;
+
+    // Drive the words of the control that the passed edge sampled
+    row_data = row_next;
+    col_data = col_next;
+    row_next = random_word();
+    col_next = random_word();
 
     if (!rst_n) begin
       drain_valid = 1'b0;
@@ -203,7 +213,6 @@ module syrk_tile_tb;
   // Drive a cycle without a product
   task automatic bubble(logic column_garbage);
     next_cycle();
-    row_data = random_word();
     ctl_valid = 1'b0;
     ctl_kbyte = 3'($urandom);
     ctl_half = 1'($urandom);
@@ -213,7 +222,6 @@ module syrk_tile_tb;
     col_valid = 1'b0;
     col_lane = 3'($urandom);
     col_half = 1'($urandom);
-    col_data = random_word();
 
     // Write lanes that the tile does not have, which must change nothing
     if (column_garbage && C < 8 && $urandom_range(0, 3) == 0) begin
@@ -223,12 +231,12 @@ module syrk_tile_tb;
   endtask
 
   // Write a lane word and keep the model in step
+  // The word goes out in the next cycle and is first used by the next product.
   task automatic write_lane(int lane, logic half);
     col_valid = 1'b1;
     col_lane = 3'(lane);
     col_half = half;
-    col_data = random_word();
-    lane_word[lane][half] = col_data;
+    lane_word[lane][half] = col_next;
     lane_known[lane][half] = 1'b1;
   endtask
 
@@ -267,7 +275,6 @@ module syrk_tile_tb;
       end
     end
 
-    row_data = random_word();
     ctl_valid = 1'b1;
     ctl_kbyte = 3'(window_cycle);
     ctl_half = half;
@@ -277,28 +284,14 @@ module syrk_tile_tb;
     col_valid = 1'b0;
     col_lane = 3'($urandom);
     col_half = 1'($urandom);
-    col_data = random_word();
 
-    // Load the next window's words into the idle half
-    writer = -1;
-    for (int c = 0; c < C; c++) begin
-      if (slot[c] == window_cycle) writer = c;
-    end
-    if (writer >= 0) begin
-      write_lane(writer, !half);
-    end else if ($urandom_range(0, 19) == 0) begin
-      // Overwrite the half in use, so the word must reach the product at once
-      write_lane($urandom_range(0, C - 1), half);
-      same_cycle_writes++;
-    end
-
-    // Accumulate in the model
+    // Accumulate in the model before this cycle's lane write
     for (int c = 0; c < C; c++) begin
       if (!lane_known[c][half]) report($sformatf("bench reads lane %0d half %0d before writing it", c, half));
     end
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < C; c++) begin
-        row_byte = row_data[8*r +: 8];
+        row_byte = row_next[8*r +: 8];
         column_byte = lane_word[c][half][8*window_cycle +: 8];
         product = 32'($signed(row_byte) * $signed(column_byte));
         if (first)
@@ -308,6 +301,19 @@ module syrk_tile_tb;
         else
           accumulator[r*C + c] = accumulator[r*C + c] + product;
       end
+    end
+
+    // Load the next window's words into the idle half
+    writer = -1;
+    for (int c = 0; c < C; c++) begin
+      if (slot[c] == window_cycle) writer = c;
+    end
+    if (writer >= 0) begin
+      write_lane(writer, !half);
+    end else if ($urandom_range(0, 19) == 0) begin
+      // Overwrite the half in use, so the word must reach the next product
+      write_lane($urandom_range(0, C - 1), half);
+      in_use_writes++;
     end
 
     if (copy) begin
@@ -378,10 +384,12 @@ module syrk_tile_tb;
     drained_once = 1'b0;
     drain_beat = 0;
     row_data = '0;
+    row_next = '0;
     col_valid = 1'b0;
     col_lane = '0;
     col_half = 1'b0;
     col_data = '0;
+    col_next = '0;
     ctl_valid = 1'b0;
     ctl_kbyte = '0;
     ctl_half = 1'b0;
@@ -469,8 +477,8 @@ module syrk_tile_tb;
     end
     repeat (4) bubble(1'b1);
 
-    $display("%0d products, %0d copies, %0d beats, %0d same-cycle lane writes, %0d resets",
-             products, copies, beats, same_cycle_writes, resets);
+    $display("%0d products, %0d copies, %0d beats, %0d lane writes into the half in use, %0d resets",
+             products, copies, beats, in_use_writes, resets);
     $display("%0d copies issued with beats left, %0d landing on the edge of the last beat",
              tight_copies, meeting_copies);
     if (errors == 0 && copies > 0) begin

@@ -59,11 +59,11 @@ Port          Dir    Width  Description
 clk           in     1      tile clock, gated at the top
 rst_n         in     1      core reset, synchronized at the top, active low
 row_data      in     64     T-copy word, byte r is the slice of row r at this k
-col_valid     in     1      write ``col_data`` into a lane buffer
+col_valid     in     1      write the next cycle's ``col_data`` into a lane buffer
 col_lane      in     3      lane c
 col_half      in     1      lane buffer half to write
 col_data      in     64     A-copy word, byte r is k offset r
-ctl_valid     in     1      this cycle carries a product (``row_data`` valid)
+ctl_valid     in     1      the next cycle's ``row_data`` carries a product
 ctl_kbyte     in     3      k mod 8, the byte of the lane word to use
 ctl_half      in     1      lane buffer half in use
 ctl_first     in     1      first product of a segment, acc = product
@@ -77,6 +77,16 @@ test_mode     in     1      test mode
 scan_in       in     12     scan chain inputs
 scan_out      out    12     scan chain outputs
 ============  =====  =====  ==================================================================
+
+Every control port leads its data by one edge. ``ctl_valid``, ``ctl_kbyte``, ``ctl_half``, ``ctl_first``, ``ctl_shift`` and ``ctl_copy`` sampled on one edge belong to the ``row_data`` sampled on the next edge. ``col_valid``, ``col_lane`` and ``col_half`` sampled on one edge write the ``col_data`` sampled on the next edge. A lane word can be used by a product whose control is at the port one cycle after the word's write control, or later, but not by one whose control is at the port in the same cycle.
+
+==========================================  ============================
+From the port                               To the product register
+==========================================  ============================
+``ctl_*``                                   3 edges
+``row_data``                                2 edges
+``col_valid``, ``col_lane``, ``col_half``   4 edges, at the earliest
+==========================================  ============================
 
 A drain pass has ceil(8C/3) beats (m = 0 to ceil(8C/3) − 1), and the values past 8C − 1 in the last beat are 0. Value e is row r = e div C, lane c = e mod C.
 

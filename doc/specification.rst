@@ -203,22 +203,33 @@ Pipeline
 
 Counted in ``clk`` edges from the issue cycle:
 
-====  ===================================================================
-Edge  Register
-====  ===================================================================
+====  ====================================================================  ====================================
+Edge  Data                                                                  Tile control
+====  ====================================================================  ====================================
 1     bank address and control
 2     SRAM access edge
 3     bank output register
-4     crossbar select register, in the strip between the bank rows
-5     crossbar register, which drives the tile ports
-6     tile input register (``row_q``, or the lane buffer on the column port)
-7     operand register
-8     product register
-9     accumulate
-10    drain copy
-====  ===================================================================
+4     crossbar select register, in the strip between the bank rows          crossbar control register
+5     crossbar register, which drives ``row_data`` and ``col_data``         tile control register
+6     operand register (row port), lane buffer (column port)
+7     product register
+8     accumulate
+9     drain copy
+====  ====================================================================  ====================================
 
-A bank read therefore reaches the product register seven edges after the SRAM access edge on both ports, without contention. The requirements fix this latency at six edges. The crossbar takes two edges because one core cycle did not cover the select and the wire from the farthest bank to the farthest tile, so the design misses the requirement by one edge, and the miss is listed as open. The accumulate stage, an int32 add with the 8-bit shift multiplexer, completes in one cycle.
+A bank read reaches the product register on the sixth edge counted from the SRAM access edge (edges 2 to 7), on both ports and without contention, as the requirements fix. The crossbar takes two edges for the words, because one core cycle does not cover the select and the wire from the farthest bank to the farthest tile. The tile control leaves the crossbar one edge ahead of the words, so the tile can register its control and still capture the words straight into its operand register and lane buffers. Every clock-gate enable in the tile then comes from a flop. The accumulate stage, an int32 add with the 8-bit shift multiplexer, completes in one cycle.
+
+No single assertion spans the six edges. They are checked in two parts that meet at the tile ports:
+
+* In ``syrk_xbar``, a trace of every issue cycle checks that the tile control is at the ports after edge 4 with the fields of its issue cycle, and that the words at the ports after edge 5 are those that the bank output registers of the issued banks held after edge 3.
+* In ``syrk_tile``, assertions check that the product register holds the product of a row word two edges after that word was at ``row_data``, and of a lane word written one issue cycle before its use.
+
+The bank output register is loaded on the edge after the SRAM access, so edge 3 in the first check is the SRAM access plus one, and edge 7 in the second is edge 5 plus two.
+
+Lane-buffer timing
+------------------
+
+A lane word whose write was issued in one cycle is first used by a product issued in a later cycle. The word reaches its buffer half on edge 6 of its own issue cycle, and a product reads the lane buffer when its operand register is loaded on edge 6 of its issue cycle, which is the value before that edge. Because the scheduler makes every read for window g + 1 in an issued cycle of window g, each word is in place before the first product of window g + 1, even when its slot is the last cycle of window g. A half is written in window g only after its last use in window g − 1 was issued. This holds in the prologue window, where the reads for window 0 are made without products, and at a sub-round change, where the last window of a sub-round reads for the next sub-round and the bubble cycle of the change issues nothing.
 
 Stall rule
 ----------
@@ -230,13 +241,13 @@ A panel's compute ends after the last issued cycle of its last sub-round plus th
 Tile
 ====
 
-The tile multiplies the eight rows of one row group by C columns. In each cycle it takes one T-copy word on ``row_data`` (eight rows at one k and one slice), used by every lane, and at most one A-copy word on ``col_data`` with a lane number, which loads half of that lane's 2 × 64-bit buffer. A lane word for window g + 1 is written during window g into the half not in use. ``ctl_*`` and ``row_data`` in one cycle refer to the same k.
+The tile multiplies the eight rows of one row group by C columns. In each cycle it takes one T-copy word on ``row_data`` (eight rows at one k and one slice), used by every lane, and at most one A-copy word on ``col_data`` with a lane number, which loads half of that lane's 2 × 64-bit buffer. A lane word for window g + 1 is written during window g into the half not in use. Every control port leads its data by one edge: ``ctl_*`` describe the ``row_data`` of the next cycle, and ``col_valid``, ``col_lane`` and ``col_half`` describe the ``col_data`` of the next cycle.
 
-Inside the tile the stages are the input register (``row_q`` and ``ctl_q``, with the lane buffer as the column input register), the operand register (a[r] = row byte r, b[c] = byte ``kbyte`` of lane c's half ``half``), the product register (8 × 8 signed radix-4 Booth with compression), the accumulator and the drain copy. The drain copy takes all accumulators one cycle after the last accumulate of a segment, and the array goes on with the next segment while the drain moves out.
+Inside the tile the control is registered first (``valid_q``, ``kbyte_q``, ``half_q``, ``first_q``, ``shift_q``, ``copy_q``, and a one-hot write enable for each lane and half). The operand register is the input register of the row port and takes a[r] = row byte r from ``row_data``, clock-gated by ``valid_q``. The lane buffer is the input register of the column port and takes ``col_data`` behind a gate whose enable is the registered one-hot. The operand register takes b[c] = byte ``kbyte_q`` of half ``half_q`` of lane c. Then follow the product register (8 × 8 signed radix-4 Booth with compression), the accumulator and the drain copy. From a product's control at the port, the stages are the control register, the operand register and the product register. The drain copy takes all accumulators one cycle after the last accumulate of a segment, and the array goes on with the next segment while the drain moves out.
 
 The drain has three chains. Chain l holds the values e = l, l + 3, l + 6 and so on, where e = r · C + c, and every accepted beat shifts each chain by one. A drain pass is ceil(8C/3) beats, 16 at C = 6. The tile has one set of drain registers. With one set the tiles wait up to 80 cycles a job at K = 48, for the drain of {0, 1} during the short segment {12}. A second set would remove these 480 stall cycles of a full panel (about 3% of its period) but costs 1,536 flops a tile, a quarter of the tile flops, so it is not built.
 
-Two assertions in the tile RTL check that both ports reach the product register in two edges and that the accumulate completes in one cycle. The tile has 12 scan chains and gates its register banks through ``syrk_clock_gate``. The ports are listed in the Surcova-SYRK Interface, section Tile ports.
+Assertions in the tile RTL check that the product register follows its control at the port by three edges and its row word by two, that a lane word written one issue cycle before its use reaches the product, and that the accumulate completes in one cycle. The tile has 12 scan chains and gates its register banks through ``syrk_clock_gate``. The ports are listed in the Surcova-SYRK Interface, section Tile ports.
 
 FP64 unit and mirror
 ====================

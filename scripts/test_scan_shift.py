@@ -108,3 +108,51 @@ def test_chain_over_the_limit_fails(tmp_path):
     result = run_check(tmp_path, netlist)
     assert result.returncode == 1
     assert "FAIL chain 0: 601 flops, over the limit of 600" in result.stdout
+
+
+LEAF = """
+module scan_leaf (clk, scan_en, scan_in, scan_out);
+ input clk;
+ input scan_en;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+endmodule
+"""
+
+PARENT = """
+module scan_parent (clk, scan_en, scan_in, scan_out);
+ input clk;
+ input scan_en;
+ input [2:0] scan_in;
+ output [2:0] scan_out;
+
+ SDFHx1_ASAP7_75t_R u_flop (.CLK(clk), .D(1'b0), .QN(scan_out[0]), .SE(scan_en), .SI(scan_in[0]));
+ scan_leaf u_leaf0 (.clk(clk), .scan_en(scan_en), .scan_in({scan_in[2], scan_in[1]}), .scan_out({scan_out[2], scan_out[1]}));
+endmodule
+"""
+
+
+def run_parent(tmp_path, netlist):
+    (tmp_path / "scan_leaf.v").write_text(LEAF)
+    (tmp_path / "scan_parent.v").write_text(netlist)
+    (tmp_path / "scan_parent.json").write_text(json.dumps({"clocks": [{"port": "clk"}]}))
+    command = [sys.executable, str(SCRIPTS / "scan_shift.py"), "scan_parent", "--netlist", "scan_parent.v",
+               "--block", "scan_leaf=scan_leaf.v", "--design", "scan_parent.json", "--work", "work",
+               "--libs", " ".join(map(str, LIBRARIES))]
+    result = subprocess.run(command, cwd=tmp_path, capture_output=True, text=True, timeout=600)
+    print(result.stdout)
+    return result
+
+
+def test_block_chains_pass_through(tmp_path):
+    result = run_parent(tmp_path, PARENT)
+    assert result.returncode == 0
+    assert "chain 2: passes through u_leaf0 scan_in[1] to scan_out[2]" in result.stdout
+    assert "scan shift: all 3 chains passed" in result.stdout
+
+
+def test_block_chain_on_the_wrong_pin_is_named(tmp_path):
+    netlist = PARENT.replace(".scan_in({scan_in[2], scan_in[1]})", ".scan_in({scan_in[1], scan_in[2]})")
+    result = run_parent(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "FAIL chain 2: reaches u_leaf0 scan_in[0], which belongs to scan_in[1]" in result.stdout

@@ -10,8 +10,8 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 # Spread the cells with timing in view
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
-# Stitch the scan chains in placement order. Detailed placement legalizes
-# the lockup latches, which start on their launching flops.
+# Stitch the scan chains in placement order and buffer scan_en. Detailed
+# placement legalizes the new latches and buffers.
 source flow/lib/stitch.tcl
 
 # Buffer the ports and repair slew, load and fanout

@@ -299,6 +299,119 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "stitch: chain $bit has $length flops from [[lindex [lindex $order 0] 0] getName] to [[lindex [lindex $order end] 0] getName]"
 }
 
+# Split scan_en loads by place into a number of groups of equal size,
+# cutting across x and y in turn
+proc enable_groups {loads count {axis 1}} {
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index $axis $loads]
+  set left [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $left / $count}]
+  set other [expr {3 - $axis}]
+  return [concat [enable_groups [lrange $sorted 0 [expr {$cut - 1}]] $left $other] \
+    [enable_groups [lrange $sorted $cut end] [expr {$count - $left}] $other]]
+}
+
+# Drive a group of loads from a new buffer at their centre, and return the
+# buffer's input as a load of the level above
+proc enable_buffer {block master loads} {
+  global enable_buffers
+  set name "scan_enable_tree_$enable_buffers"
+  incr enable_buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm x y
+    reconnect $iterm $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Build the scan_en tree: every load of the port, the scan flops' and
+# clock gates' SE among them, behind buffers of at most 16 loads, six to a
+# buffer above them, and a line of repeaters from the pin to the root.
+# Repair leaves the net alone because the functional mode holds it constant,
+# and at the top the repaired net reached 1.2 ns of slew.
+set enable_buffers 0
+set enable_port [$block findBTerm scan_en]
+set enable_net [$enable_port getNet]
+set loads {}
+set pending [list $enable_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    lappend loads [list $iterm [expr {$x + $width / 2}] $y]
+  }
+}
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set level_loads {}
+foreach group [enable_groups $loads [expr {([llength $loads] + 15) / 16}]] {
+  lappend level_loads [enable_buffer $block $leaf_master $group]
+}
+set levels 1
+while {[llength $level_loads] > 1} {
+  set next {}
+  foreach group [enable_groups $level_loads [expr {([llength $level_loads] + 5) / 6}]] {
+    lappend next [enable_buffer $block $branch_master $group]
+  }
+  set level_loads $next
+  incr levels
+}
+
+# Repeat the root's input every 40 um back to the pin
+set box [$enable_port getBBox]
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+lassign [lindex $level_loads 0] root_input root_x root_y
+set span [ord::microns_to_dbu 40.0]
+set repeaters [expr {int(hypot($root_x - $pin_x, $root_y - $pin_y) / $span)}]
+set load [lindex $level_loads 0]
+for {set step $repeaters} {$step >= 1} {incr step -1} {
+  set x [expr {int($pin_x + ($root_x - $pin_x) * $step / ($repeaters + 1.0))}]
+  set y [expr {int($pin_y + ($root_y - $pin_y) * $step / ($repeaters + 1.0))}]
+  set load [enable_buffer $block $branch_master [list [list [lindex $load 0] $x $y]]]
+}
+reconnect [lindex $load 0] $enable_net
+
+# Remove buffers left without loads on the old scan_en net
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "stitch: scan_en drives [llength $loads] pins through $enable_buffers buffers, $levels levels and $repeaters repeaters"
+
 # Remove nets that only held the scan inputs in a loop
 set empty {}
 foreach net [$block getNets] {

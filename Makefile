@@ -223,3 +223,8 @@ routed-pictures:
 	    $(PICTURE_TOOL) -no_splash -exit flow/lib/picture.tcl > build/pictures/$${level}_routed.log 2>&1 || exit 1; \
 	  convert build/pictures/$${level}_routed.png -resize 480x480 -colors 64 PNG8:doc/images/$${level}_routed.png || exit 1; \
 	done
+
+# Line and branch coverage of the RTL from the top bench and the unit benches
+.PHONY: coverage
+coverage:
+	$(PYTHON) scripts/coverage.py --threads $(THREADS)

@@ -10,6 +10,7 @@ STEPS = [
     ("model", "python3 -m pytest -q model"),
     ("own-checks", "python3 -m pytest -q scripts"),
     ("unit-benches", "bash scripts/run_unit_benches.sh"),
+    ("coverage", "python3 scripts/coverage.py"),
     ("lint", "make --no-print-directory lint"),
     ("signoff-tile-function", "signoff run signoff/syrk_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function"),
     ("signoff-top-function", "signoff run signoff/syrk_top.toml --only lock,design,bench --out build/signoff/ci-top-function"),

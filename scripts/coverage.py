@@ -18,16 +18,19 @@ TOP_RUNS = ["workload", "quarter", "idle", "backpressure", "stalls", "small",
 TOP_BENCH = ["tb/syrk_tb_ahb.sv", "tb/syrk_tb_tap.sv", "tb/syrk_tb_source.sv",
              "tb/syrk_tb_sink.sv", "tb/syrk_tb.sv"]
 
-# The peripheral benches bring their own macro models, so they take a short file list
-PERIPH_FILES = {
+# Benches on a few units take a short file list. The TAP bench brings its own
+# macro models, which would clash with sim/macros.
+SHORT_FILES = {
     "regs": ["rtl/syrk_sync.sv", "rtl/syrk_reset_sync.sv", "rtl/syrk_clock_gate.sv", "rtl/syrk_clkrst.sv",
              "rtl/syrk_ahb.sv", "rtl/syrk_regs.sv"],
     "tap": ["rtl/syrk_sync.sv", "rtl/syrk_reset_sync.sv", "rtl/syrk_clock_gate.sv", "rtl/syrk_clkrst.sv",
             "rtl/syrk_tap.sv", "rtl/syrk_mbist.sv", "rtl/syrk_sram_sp256.sv", "rtl/syrk_rf_128.sv",
             "rtl/syrk_rf_64.sv", "sim/macros/fakeregfile_128x64.v"],
+    "tap_pause": ["rtl/syrk_sync.sv", "rtl/syrk_tap.sv"],
+    "reset_sync": ["rtl/syrk_reset_sync.sv"],
 }
 UNIT_EXTRA = {"spine": ["tb/unit/syrk_tile_model.sv"]}
-UNIT_BENCHES = ["tile", "slicer", "fpacc", "spine", "regs", "tap", "top_smoke"]
+UNIT_BENCHES = ["tile", "slicer", "fpacc", "spine", "regs", "tap", "tap_pause", "reset_sync", "top_smoke"]
 
 
 def log(message):
@@ -54,8 +57,8 @@ def bench_sources(bench):
         return rtl_files() + TOP_BENCH
     if bench == "top_smoke":
         return rtl_files() + ["tb/syrk_tb_ahb.sv", "tb/unit/syrk_top_smoke_tb.sv"]
-    if bench in PERIPH_FILES:
-        return PERIPH_FILES[bench] + [f"tb/unit/syrk_{bench}_tb.sv"]
+    if bench in SHORT_FILES:
+        return SHORT_FILES[bench] + [f"tb/unit/syrk_{bench}_tb.sv"]
     return rtl_files() + UNIT_EXTRA.get(bench, []) + [f"tb/unit/syrk_{bench}_tb.sv"]
 
 

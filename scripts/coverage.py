@@ -180,37 +180,51 @@ def is_branch(point):
 
 
 def read_exclusions(path):
-    """Return a list of (file, first, last, reason); raise on a malformed line."""
+    """Return a list of (file, first, last, anchor, reason, line number); raise on a malformed line."""
     entries = []
-    pattern = re.compile(r"^(\S+):(\d+)(?:-(\d+))?\s+(\S.*)$")
+    pattern = re.compile(r'^(\S+):(\d+)(?:-(\d+))?\s+(?:"([^"]+)"\s+)?(\S.*)$')
     for number, text in enumerate(path.read_text().splitlines(), 1):
         text = text.strip()
         if not text or text.startswith("#"):
             continue
         match = pattern.match(text)
         if not match:
-            raise ValueError(f"{path}:{number}: expected 'FILE:LINE[-LINE] reason', got {text!r}")
+            raise ValueError(f"{path}:{number}: expected 'FILE:LINE[-LINE] [\"text\"] reason', got {text!r}")
         first = int(match.group(2))
         last = int(match.group(3) or first)
-        entries.append((match.group(1), first, last, match.group(4), number))
+        entries.append((match.group(1), first, last, match.group(4), match.group(5), number))
     return entries
 
 
 def check_exclusions(entries, points, root, path):
-    """Return the problems with the exclusions: each must name real lines that hold a point."""
+    """Return the entries, moved to their anchor text, and the problems found."""
+    checked = []
     problems = []
-    for name, first, last, reason, number in entries:
+    for name, first, last, anchor, reason, number in entries:
         source = root / name
         if not source.is_file():
             problems.append(f"{path}:{number}: {name} does not exist")
             continue
-        length = len(source.read_text(errors="replace").splitlines())
-        if first < 1 or last < first or last > length:
-            problems.append(f"{path}:{number}: lines {first}-{last} are outside {name} ({length} lines)")
+        lines = source.read_text(errors="replace").splitlines()
+        if first < 1 or last < first or last > len(lines):
+            problems.append(f"{path}:{number}: lines {first}-{last} are outside {name} ({len(lines)} lines)")
             continue
+
+        # Follow the anchor text when edits above have moved the lines
+        if anchor and anchor not in lines[first - 1]:
+            found = [index + 1 for index, text in enumerate(lines) if anchor in text]
+            if len(found) != 1:
+                problems.append(f"{path}:{number}: {name} has {len(found)} lines with {anchor!r}, expected one")
+                continue
+            print(f"coverage: exclusion {path.name}:{number} follows {anchor!r} from line {first} to {found[0]}")
+            last += found[0] - first
+            first = found[0]
+
         if not any(p.file == name and touches(p, first, last) for p in points):
             problems.append(f"{path}:{number}: {name}:{first}-{last} holds no coverage point")
-    return problems
+            continue
+        checked.append((name, first, last, reason))
+    return checked, problems
 
 
 def touches(point, first, last):
@@ -219,7 +233,7 @@ def touches(point, first, last):
 
 def excluded_lines(entries):
     lines = set()
-    for name, first, last, _, _ in entries:
+    for name, first, last, _ in entries:
         lines.update((name, line) for line in range(first, last + 1))
     return lines
 
@@ -270,7 +284,7 @@ def report(merged, exclusions, out, root=ROOT, threshold=THRESHOLD):
     except ValueError as error:
         print(f"coverage: {error}")
         return 1
-    problems = check_exclusions(entries, points, root, exclusions)
+    entries, problems = check_exclusions(entries, points, root, exclusions)
 
     modules, missed = tally(points, entries)
     rows = ["%-22s %7s %7s %7s %7s %7s %7s" % ("module", "lines", "hit", "line%", "arms", "hit", "arm%")]

@@ -83,7 +83,21 @@ def test_exclusion_without_reason_fails(tmp_path):
     merged, listed = make_inputs(tmp_path, 3, "rtl/small.sv:6\n")
     result = report(tmp_path, merged, listed)
     assert result.returncode == 1
-    assert "expected 'FILE:LINE[-LINE] reason'" in result.stdout
+    assert "expected 'FILE:LINE[-LINE]" in result.stdout
+
+
+def test_exclusion_follows_its_text(tmp_path):
+    merged, listed = make_inputs(tmp_path, 0, 'rtl/small.sv:4-5 "else" the else arm, listed one line early\n')
+    result = report(tmp_path, merged, listed)
+    assert result.returncode == 0, result.stdout
+    assert "from line 4 to 5" in result.stdout
+
+
+def test_exclusion_with_lost_text_fails(tmp_path):
+    merged, listed = make_inputs(tmp_path, 0, 'rtl/small.sv:5-6 "default:" text that the file lacks\n')
+    result = report(tmp_path, merged, listed)
+    assert result.returncode == 1
+    assert "0 lines with 'default:'" in result.stdout
 
 
 def test_unparsed_line_fails(tmp_path):

@@ -1,14 +1,14 @@
 Coverage 1
 ==========
 
-This run measured line and branch coverage of the RTL at commit 42db8fc with
+This run measured line and branch coverage of the RTL at commit 9af5671 with
 ``make coverage THREADS=4``. The script builds the top bench and the nine unit
 benches (tile, slicer, FP64 unit, spine, registers, TAP, TAP pause states,
 reset synchronizer and top smoke) in Verilator with ``--coverage-line``, runs
 the top bench's eleven runs and each unit bench once with ``+seed=1``, merges
 the 20 data files and annotates them into ``build/coverage/annotated``. Every
-run passed. Lines reached 99.7% and branches 99.0%, against 90% for each. The
-first full run, with every bench built from scratch, took about 6.5 minutes,
+run passed. Lines reached 99.7% and branches 99.3%, against 90% for each. The
+first full run, with every bench built from scratch, took about 7 minutes,
 and a run with current builds takes about a minute.
 
 How the figures are counted
@@ -37,39 +37,40 @@ Module             Lines  Line %  Arms  Arm %
 syrk_ahb           60     95.0    32    100.0
 syrk_banks         134    100.0   84    100.0
 syrk_convert       23     100.0   12    100.0
-syrk_exp_table     11     100.0   2     100.0
-syrk_fp_add        65     100.0   24    100.0
-syrk_fp_convert    14     100.0   6     100.0
-syrk_fp_lane       3      100.0   2     100.0
-syrk_fp_scale      38     100.0   7     100.0
-syrk_fpacc         70     100.0   50    90.0
+syrk_exp_table     11     100.0   4     100.0
+syrk_fp_add        28     100.0   40    100.0
+syrk_fp_convert    6      100.0   12    100.0
+syrk_fp_lane       2      100.0   4     100.0
+syrk_fp_scale      19     100.0   17    100.0
+syrk_fpacc         62     100.0   66    92.4
 syrk_lane_buffer   4      100.0   2     100.0
 syrk_mac           14     100.0   0     none
 syrk_mbist         18     100.0   21    100.0
-syrk_mirror        72     100.0   75    100.0
+syrk_mirror        65     100.0   85    100.0
 syrk_regs          28     100.0   20    100.0
 syrk_reset_sync    1      100.0   4     100.0
 syrk_result_skid   11     100.0   8     100.0
-syrk_rf_128        18     100.0   12    91.7
-syrk_rf_64         18     100.0   12    100.0
-syrk_sched         160    100.0   103   100.0
+syrk_rf_128        6      100.0   18    100.0
+syrk_rf_64         6      100.0   18    100.0
+syrk_sched         161    100.0   103   100.0
 syrk_slicer        72     100.0   38    100.0
-syrk_sram_sp256    18     100.0   10    100.0
+syrk_sram_sp256    6      100.0   16    100.0
 syrk_sync          5      100.0   2     100.0
 syrk_tap           43     100.0   65    100.0
 syrk_tile          17     100.0   4     100.0
 syrk_tile_drain    15     100.0   4     100.0
 syrk_top           5      100.0   6     100.0
 syrk_xbar          49     100.0   22    100.0
-total              986    99.7    627   99.0
+total              871    99.7    707   99.3
 =================  =====  ======  ====  =====
 
-Before the two new unit benches, at commit 918f2e3, the TAP stood at 86.2% of
-its arms and the reset synchronizer at 75.0%, and the totals were 99.5% and
-97.4%. The TAP pause bench walks Pause-DR, Exit2-DR, Pause-IR and Exit2-IR,
-and the reset synchronizer bench releases and asserts the reset in test mode.
-Each was seen to fail on an edited copy of its unit (Pause-DR leaving to
-Update-DR, and the bypass multiplexer removed).
+The two new unit benches raise the TAP and the reset synchronizer to full
+branch coverage. Without them, on the RTL of commit aa25c28, the TAP reached
+86.2% of its arms and the reset synchronizer 75.0%. The TAP pause bench walks
+Pause-DR, Exit2-DR, Pause-IR and Exit2-IR, and the reset synchronizer bench
+releases and asserts the reset in test mode. Each was seen to fail on an
+edited copy of its unit (Pause-DR leaving to Update-DR, and the bypass
+multiplexer removed).
 
 Exclusions
 ----------
@@ -80,26 +81,28 @@ all eight values of its 3-bit index, the BIST and mirror state cases, whose
 enumerated state registers never leave their codes, and ``lane_column`` in
 the FP64 unit, whose lane argument is below C.
 
-An exclusion must name an existing file, lines inside it and at least one
-coverage point. The report fails otherwise, and also when either figure is
-under 90%. This was seen once on the merged data of this run, with an extra
-exclusion of line 900 of ``rtl/syrk_ahb.sv`` (exit 1, "lines 900-900 are
-outside rtl/syrk_ahb.sv"). ``scripts/test_coverage.py`` keeps these cases as
-tests on a small hand-written data file.
+An exclusion gives its lines and the text of its first line. When an edit
+above moves that text, the exclusion follows it and the report says so. The
+report fails when an exclusion names a missing file, lines outside the file,
+text that is not found exactly once or lines without a coverage point, and
+when either figure is under 90%. This was seen on the merged data of this
+run, with an extra exclusion of line 900 of ``rtl/syrk_ahb.sv`` (exit 1,
+"lines 900-900 are outside rtl/syrk_ahb.sv"), and in an earlier run on newer
+RTL, where an exclusion given by line number alone no longer held a point.
+``scripts/test_coverage.py`` keeps these cases as tests on a small
+hand-written data file.
 
 What stays uncovered
 --------------------
 
-Nine items in ``build/coverage/uncovered.txt`` were not reached and are not
+Eight items in ``build/coverage/uncovered.txt`` were not reached and are not
 excluded, because each can happen in the design:
 
 * ``syrk_ahb`` lines 144 to 146, a SIZE or TILE_EN write that waits with
   ``ahb_hreadyout`` low while the core enters reset. No bench asserts
   ``rst_n`` during such a wait.
-* ``syrk_fpacc`` lines 172, 174, 254 and 256, the hold of a drain beat whose
+* ``syrk_fpacc`` lines 172, 174, 282 and 284, the hold of a drain beat whose
   partial-memory address is still being written. No bench drains one address
   twice within the read-to-write distance.
 * ``syrk_fpacc`` line 97, the second slot of the descriptor queue, which the
   scheduler's stall rule keeps empty in the benches run here.
-* ``syrk_rf_128`` line 93, the sticky BIST fail flag of a partial memory. No
-  bench injects a fault into a 128-word register file model.

@@ -189,8 +189,11 @@ module syrk_banks
   logic [7:0][3:0] transpose_row_base;
   logic [7:0][3:0] transpose_row_bank;
 
+  // Set them at panel_start alone, without the core reset, so that synthesis
+  // can gate them. The transposer reads them only on an issue, and no issue
+  // comes before a panel starts because groups_ready is cleared by the reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || panel_start) begin
+    if (panel_start) begin
       for (int row = 0; row < 8; row++) begin
         transpose_row_base[row] <= 4'(row);
         transpose_row_bank[row] <= 4'(row);
@@ -213,10 +216,22 @@ module syrk_banks
   logic [BANKS-1:0]      transpose_request;
   logic [BANKS-1:0][7:0] transpose_request_address;
 
-  always_ff @(posedge clk) begin
+  // Gate the request flags here, because their enable includes the core
+  // reset. Synthesis gates no enable that takes the reset, whose scan bypass
+  // reaches it from a port in test mode.
+  logic request_clock;
+
+  syrk_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!rst_n || transpose_issue || transpose_request != '0),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     if (!rst_n) begin
       transpose_request <= '0;
-    end else if (transpose_issue || transpose_request != '0) begin
+    end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         transpose_request[bank] <= 1'b0;
         for (int row = 0; row < 8; row++) begin
@@ -226,6 +241,9 @@ module syrk_banks
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (transpose_issue) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int row = 0; row < 8; row++) begin
@@ -319,10 +337,19 @@ module syrk_banks
   logic [BANKS-1:0][7:0]  gather_offset;
   logic [BANKS-1:0][7:0]  gather_address;
 
-  always_ff @(posedge clk) begin
+  logic hit_clock;
+
+  syrk_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (!rst_n || transpose_valid_pipe[4] || gather_hit != '0),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clock)
+  );
+
+  always_ff @(posedge hit_clock) begin
     if (!rst_n) begin
       gather_hit <= '0;
-    end else if (transpose_valid_pipe[4] || gather_hit != '0) begin
+    end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         gather_hit[bank] <= transpose_valid_pipe[4] && (sub_mod12(4'(bank), transpose_base_pipe[4]) < 4'd8);
       end
@@ -389,13 +416,29 @@ module syrk_banks
   logic [BANKS-1:0][63:0] t_read_data;
   logic [BANKS-1:0]       t_legal;
 
-  // Clock the bank control flops only around accesses, so that synthesis can gate them
+  // Clock the bank control flops only around accesses and in reset
   logic a_active;
   logic t_active;
+  logic a_control_clock;
+  logic t_control_clock;
 
   assign a_active = store_valid || (transpose_request != '0) || (lane_read != 8'd0)
                  || (a_ce != '0) || (a_read_done != '0);
   assign t_active = (gather_hit != '0) || (row_read != 8'd0) || (t_ce != '0) || (t_read_done != '0);
+
+  syrk_clock_gate u_a_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || a_active),
+    .test_enable (scan_en),
+    .gated_clk   (a_control_clock)
+  );
+
+  syrk_clock_gate u_t_control_gate (
+    .clk         (clk),
+    .enable      (!rst_n || t_active),
+    .test_enable (scan_en),
+    .gated_clk   (t_control_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,13 +508,13 @@ module syrk_banks
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge a_control_clock) begin
       if (!rst_n) begin
         a_ce[bank] <= 1'b0;
         a_we[bank] <= 1'b0;
         a_read_done[bank] <= 1'b0;
         a_legal[bank] <= 1'b0;
-      end else if (a_active) begin
+      end else begin
         a_ce[bank] <= write_hit || transpose_hit || lane_hit;
         a_we[bank] <= write_hit;
         a_read_done[bank] <= a_ce[bank] && !a_we[bank];
@@ -574,13 +617,13 @@ module syrk_banks
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge t_control_clock) begin
       if (!rst_n) begin
         t_ce[bank] <= 1'b0;
         t_we[bank] <= 1'b0;
         t_read_done[bank] <= 1'b0;
         t_legal[bank] <= 1'b0;
-      end else if (t_active) begin
+      end else begin
         t_ce[bank] <= write_hit || row_hit;
         t_we[bank] <= write_hit;
         t_read_done[bank] <= t_ce[bank] && !t_we[bank];

@@ -34,6 +34,7 @@ puts "stage final: [stage_figures]"
 
 # Time the extracted layout at both corners
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/final.spef
 report_slack final
 report_checks -path_delay max -group_path_count 10 -format end > $build_dir/final_ends.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $build_dir/final_ends.txt

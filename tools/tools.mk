@@ -2,6 +2,10 @@
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
+SIM_TOOL := poppy
+
+# Build a model from Verilator's options and a C++ harness
+SIM_BUILD := $(SIM_TOOL) verilate
 
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04

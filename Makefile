@@ -228,3 +228,44 @@ routed-pictures:
 .PHONY: coverage
 coverage:
 	$(PYTHON) scripts/coverage.py --threads $(THREADS)
+
+# Flat timing of the top with the tile's routed netlist in every copy, one
+# session for each view, mode and corner. The tile alone has no BIST mode.
+FLAT_MODES ?= func shift bist
+FLAT_CORNERS ?= slow typical fast
+FLAT_DIR ?= build/flat_timing
+FLAT_TOP_NETLIST ?= build/syrk_top/final.v
+FLAT_TOP_SPEF ?= build/syrk_top/final.spef
+FLAT_TILE_NETLIST ?= build/syrk_tile/final.v
+FLAT_TILE_SPEF ?= build/syrk_tile/final.spef
+FLAT_TILE_VIEWS ?= build/syrk_tile/abstract
+FLAT_RECORD ?= runs/flat_timing.rst
+FLAT_LABEL ?= routed top
+export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_TILE_VIEWS
+
+define flat_session
+.PHONY: flat-$(1)-$(2)-$(3)
+flat-$(1)-$(2)-$(3):
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing: $(1) $(2) $(3)"
+	@rm -f $(FLAT_DIR)/$(1)_$(2)_$(3).rpt
+	$$(call layout,flow/lib/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2)_$(3).log,FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2)_$(3).rpt)
+endef
+
+FLAT_SESSIONS :=
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(foreach view,flat abstract,\
+  $(eval $(call flat_session,$(view),$(mode),$(corner)))$(eval FLAT_SESSIONS += flat-$(view)-$(mode)-$(corner)))))
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(filter func shift,$(FLAT_MODES)),\
+  $(eval $(call flat_session,tile,$(mode),$(corner)))$(eval FLAT_SESSIONS += flat-tile-$(mode)-$(corner))))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_SESSIONS)
+	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' \
+	  --label '$(FLAT_LABEL)' --record $(FLAT_RECORD)
+
+# Netlist and estimated SPEF of an unrouted top stage, for flat timing and
+# power before the top is routed
+ESTIMATE_STAGE ?= grt
+.PHONY: estimate-top
+estimate-top:
+	$(call layout,flow/lib/estimate_spef.tcl,build/syrk_top/estimate_$(ESTIMATE_STAGE).log,LEVEL=syrk_top ESTIMATE_STAGE=$(ESTIMATE_STAGE))

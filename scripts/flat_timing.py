@@ -7,12 +7,12 @@ import subprocess
 import sys
 
 VIEWS = ("flat", "abstract", "tile")
-FIGURES = [(side, part) for side in ("setup", "hold") for part in ("all", "into", "out")]
+FIGURES = [(side, part) for side in ("setup", "hold") for part in ("all", "into", "out", "within")]
 BEGIN = ".. begin: written by scripts/flat_timing.py"
 END = ".. end: written by scripts/flat_timing.py"
 
 HEADER = re.compile(r"^view (\w+) mode (\w+) corner (\w+) parasitic_drivers_missing (\d+) unloaded_inputs (\d+)$")
-FIGURE = re.compile(r"^figure (setup|hold) (all|into|out) (-?\d+\.\d|none)$")
+FIGURE = re.compile(r"^figure (setup|hold) (all|into|out|within) (-?\d+\.\d|none)$")
 PATH = re.compile(r"^path (setup|hold) (-?\d+\.\d) (\S+) (\S+)$")
 
 
@@ -120,6 +120,19 @@ def render(reports, modes, corners, label, command):
         lines += table(["Mode", "Corner", "Into flat", "Into abstract", "Into tile",
                         "Out flat", "Out abstract", "Out tile"], rows)
         lines.append("")
+
+    rows = []
+    for mode in modes:
+        for corner in corners:
+            row = [mode, corner]
+            for side in ("setup", "hold"):
+                row += [cell(reports[(view, mode, corner)]["figures"][(side, "within")]) for view in ("flat", "tile")]
+            rows.append(row)
+    lines += ["Within the tiles", "----------------", ""]
+    lines.append("Paths from a tile register to a register of the same tile, which the abstract does not show.")
+    lines.append("")
+    lines += table(["Mode", "Corner", "Setup flat", "Setup tile", "Hold flat", "Hold tile"], rows)
+    lines.append("")
 
     lines += ["Worst boundary paths", "--------------------", ""]
     lines.append("The ten worst paths into or out of a tile copy at each corner, in the flat view of the first mode.")

@@ -13,6 +13,8 @@ figure setup out 12.6
 figure hold all 24.6
 figure hold into 24.6
 figure hold out 66.6
+figure setup within 40.2
+figure hold within 10.5
 path setup -22.1 u_tile0/col_lane[1] u_tile0/g_lane[0].u_buffer.u_gate_0.u_icg/ENA
 path hold 24.6 u_tile3/col_data[55] u_tile3/g_lane[4].u_buffer.word_0[55]$_DFF_P_/D
 """

@@ -157,6 +157,19 @@ if {![llength $into] || ![llength $out]} {
   fail "no boundary pins found"
 }
 
+# Register pins inside the tile copies, for paths that stay within a tile
+set inner_clocks {}
+set inner_data {}
+if {$view ne "abstract"} {
+  foreach {kind list} {-clock_pins inner_clocks -data_pins inner_data} {
+    foreach pin [all_registers $kind] {
+      if {$view eq "tile" || [string match u_tile* [get_full_name $pin]]} {
+        lappend $list $pin
+      }
+    }
+  }
+}
+
 set report [open $report_file w]
 puts $report "view $view mode $mode corner $corner parasitic_drivers_missing $missing unloaded_inputs $unloaded"
 
@@ -172,6 +185,12 @@ foreach {side delay} {setup max hold min} {
   puts $report "figure $side all [format %.1f [expr {[sta::worst_slack_cmd $delay] * 1e12}]]"
   puts $report "figure $side into [slack_ps [find_timing_paths -path_delay $delay -through $into -sort_by_slack]]"
   puts $report "figure $side out [slack_ps [find_timing_paths -path_delay $delay -through $out -sort_by_slack]]"
+  if {[llength $inner_clocks]} {
+    set inner [find_timing_paths -path_delay $delay -from $inner_clocks -to $inner_data -sort_by_slack]
+  } else {
+    set inner {}
+  }
+  puts $report "figure $side within [slack_ps $inner]"
 }
 
 # List the worst paths across the boundary

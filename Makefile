@@ -269,3 +269,13 @@ ESTIMATE_STAGE ?= grt
 .PHONY: estimate-top
 estimate-top:
 	$(call layout,flow/lib/estimate_spef.tcl,build/syrk_top/estimate_$(ESTIMATE_STAGE).log,LEVEL=syrk_top ESTIMATE_STAGE=$(ESTIMATE_STAGE))
+
+# Idle and quarter-load power against full load, standard cells only, from
+# the testbench's windows on the routed netlists
+POWER_TOP_STAGE ?= final
+POWER_DIR ?= build/power
+.PHONY: power-ratio
+power-ratio:
+	$(PYTHON) scripts/power_ratio.py --tool '$(PNR_TOOL) -threads $(THREADS) -no_splash -exit' --simulator '$(SIM_BUILD)' \
+	  --top-netlist build/syrk_top/$(POWER_TOP_STAGE).v --top-spef build/syrk_top/$(POWER_TOP_STAGE).spef \
+	  --out $(POWER_DIR) --jobs $(THREADS) $(POWER_ARGS)

@@ -1,0 +1,117 @@
+# Standard-cell power of one test window
+
+proc fail {message} {
+  puts "power: $message"
+  exit 1
+}
+
+set top_netlist $::env(POWER_TOP_NETLIST)
+set top_spef $::env(POWER_TOP_SPEF)
+set tile_netlist $::env(POWER_TILE_NETLIST)
+set tile_spef $::env(POWER_TILE_SPEF)
+set saif $::env(POWER_SAIF)
+set scope $::env(POWER_SCOPE)
+set activity_file $::env(POWER_ACTIVITY)
+set report_file $::env(POWER_REPORT)
+set libraries [concat $::env(TYPICAL_LIBS) $::env(MACRO_LIBS)]
+foreach path [concat $libraries [list $top_netlist $top_spef $tile_netlist $tile_spef $saif $activity_file]] {
+  if {![file readable $path]} {
+    fail "missing file $path"
+  }
+}
+
+# Read the typical corner and link the tile netlist into every copy
+foreach library $libraries {
+  read_liberty $library
+}
+read_verilog $top_netlist
+read_verilog $tile_netlist
+link_design -hier syrk_top
+set tile_instances [lsort [lmap cell [get_cells u_tile*] {get_full_name $cell}]]
+if {[llength $tile_instances] != 8} {
+  fail "expected 8 tile instances, found [llength $tile_instances]"
+}
+
+# Read the parasitics of the top and of each tile copy
+if {[catch {
+  read_spef $top_spef
+  foreach instance $tile_instances {
+    read_spef -path $instance $tile_spef
+  }
+} message]} {
+  fail "a SPEF was not read: $message"
+}
+
+# Time the functional mode behind the built trees
+set ::clock_tree_built 1
+read_sdc constraints/syrk_top.func.sdc
+set_propagated_clock [all_clocks]
+read_spef $top_spef
+
+# Annotate ports and the nets that kept their RTL names
+puts "power: reading $saif under $scope"
+read_saif -scope $scope $saif
+
+# Annotate register outputs and the RTL clock gates, then push each gate's
+# output activity down its clock tree, because the timer gives every clock
+# pin the full clock rate however the tree is gated
+set handle [open $activity_file]
+set user 0
+set levels {}
+set trees {}
+while {[gets $handle line] >= 0} {
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    reg -
+    gate {
+      lassign $fields kind pin density duty
+      set_power_activity -pins [get_pins $pin] -density $density -duty $duty
+      incr user
+    }
+    tree {
+      lassign $fields kind level gate pin
+      if {![dict exists $trees $gate]} {
+        dict lappend levels $level $gate
+      }
+      dict lappend trees $gate $pin
+    }
+    default {
+      fail "unparsed activity line: $line"
+    }
+  }
+}
+close $handle
+puts "power: $user register and gate outputs set from the RTL"
+
+# Read every gate output of one nesting level before setting any tree,
+# because each setting makes the timer propagate activities again
+set gated 0
+set tree_pins 0
+foreach level [lsort -integer [dict keys $levels]] {
+  set gates [dict get $levels $level]
+  set found {}
+  foreach gate $gates {
+    dict set found $gate [get_property [get_pins $gate/GCLK] activity]
+  }
+  foreach gate $gates {
+    lassign [dict get $found $gate] per_second duty
+    set pins [dict get $trees $gate]
+    set_power_activity -pins [get_pins $pins] -density [expr {$per_second * 1e-12}] -duty $duty
+    incr gated
+    incr tree_pins [llength $pins]
+  }
+}
+puts "power: $gated gated trees, $tree_pins clock pins set from their gates"
+
+# Report the groups; standard-cell power is the total less the SRAM macros
+with_output_to_variable annotation {report_activity_annotation}
+puts $annotation
+report_power -digits 4
+with_output_to_variable groups {report_power -digits 6 -format json}
+set report [open $report_file w]
+puts $report $groups
+close $report
+set report [open [file rootname $report_file].annotation.txt w]
+puts $report $annotation
+close $report
+puts "power: wrote $report_file"

@@ -31,8 +31,8 @@ $(1)_SYNTH_INPUTS = $$(call design_files,$(1)) designs/$(1).json $$($(1)_SDC) to
 $(1)_SYNTH_SETTINGS = $(KIT_SETTINGS) --set 'C=$(C)' --set 'effort=$(SYNTH_EFFORT)' \
                       --set 'leak=$(SYNTH_LEAK_PRICE)' --set 'dont_use=$(DONT_USE)' --set 'gate=$(CLOCK_GATE)'
 
-.PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) gds-$(2)
-.PHONY: do-synth-$(2) do-scan-$(2) do-floorplan-$(2) do-pdn-$(2) do-place-$(2) do-cts-$(2) do-grt-$(2) do-route-$(2) do-gds-$(2)
+.PHONY: synth-$(2) scan-$(2) floorplan-$(2) pdn-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) eco-$(2) gds-$(2)
+.PHONY: do-synth-$(2) do-scan-$(2) do-floorplan-$(2) do-pdn-$(2) do-place-$(2) do-cts-$(2) do-grt-$(2) do-route-$(2) do-eco-$(2) do-gds-$(2)
 
 synth-$(2): $(3)
 	@mkdir -p $$($(1)_DIR)
@@ -95,20 +95,29 @@ do-grt-$(2):
 	@grep -E '^(stage|timing|area|overflow)' $$($(1)_DIR)/grt.log || true
 
 route-$(2): grt-$(2)
-	@$(STAMP) fresh $$($(1)_DIR)/final.odb $$($(1)_DIR)/grt.odb flow/lib/route.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-route-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/route.odb $$($(1)_DIR)/grt.odb flow/lib/route.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-route-$(2)
 
 do-route-$(2):
 	@echo "detailed route: $(1)"
 	$$(call layout,flow/lib/route.tcl,$$($(1)_DIR)/route.log)
-	@$(STAMP) write $$($(1)_DIR)/final.odb $$($(1)_DIR)/grt.odb flow/lib/route.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
+	@$(STAMP) write $$($(1)_DIR)/route.odb $$($(1)_DIR)/grt.odb flow/lib/route.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
 	@grep -E '^(stage|timing|area|drc|antenna)' $$($(1)_DIR)/route.log || true
+
+eco-$(2): route-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/final.odb $$($(1)_DIR)/route.odb flow/lib/eco.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-eco-$(2)
+
+do-eco-$(2):
+	@echo "eco: $(1)"
+	$$(call layout,flow/lib/eco.tcl,$$($(1)_DIR)/eco.log)
+	@$(STAMP) write $$($(1)_DIR)/final.odb $$($(1)_DIR)/route.odb flow/lib/eco.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
+	@grep -E '^(stage|timing|area|drc)' $$($(1)_DIR)/eco.log || true
 
 # The GDS merge of the stock flow, with a technology file whose LEF paths
 # count from the DEF's folder, because KLayout drops the vias otherwise.
 # The SRAMs have no layout.
 $(1)_GDS_INPUTS = $$($(1)_DIR)/final.def $(CELL_GDS) $(6) $(FLOW_HOME)/util/def2stream.py $(KLAYOUT_TECH)
 
-gds-$(2): route-$(2)
+gds-$(2): eco-$(2)
 	@$(STAMP) fresh $$($(1)_DIR)/final.gds $$($(1)_GDS_INPUTS) || $(MAKE) --no-print-directory do-gds-$(2)
 
 do-gds-$(2):
@@ -146,7 +155,7 @@ TILE_ABSTRACT_INPUTS := build/syrk_tile/final.odb flow/lib/abstract.tcl constrai
                         constraints/syrk_tile.ports.sdc constraints/syrk_tile.func.sdc
 
 .PHONY: abstract-tile do-abstract-tile
-abstract-tile: route-tile
+abstract-tile: eco-tile
 	@$(STAMP) fresh build/syrk_tile/abstract/syrk_tile.lef $(TILE_ABSTRACT_INPUTS) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-abstract-tile
 
 do-abstract-tile: export LEVEL = syrk_tile

@@ -1,1 +1,1 @@
-# Tile changes after placement
+# Tile changes on the routed layout

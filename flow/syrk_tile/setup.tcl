@@ -28,5 +28,10 @@ set setup_margin 15
 # block reads 4 to 6 ps worse in flat timing than alone.
 set hold_margin 5
 
+# ECO on the routed layout, with room for the flat timing of the top, where
+# hold inside a block reads 4 to 6 ps worse than alone
+set eco_setup_margin 5
+set eco_hold_margin 8
+
 # Global route: M2 and M3 lose the tracks that pins and rails take
 set route_adjustments {M2 0.5 M3 0.35 M4-M6 0.15}

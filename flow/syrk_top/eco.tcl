@@ -1,1 +1,1 @@
-# Top changes after placement
+# Top changes on the routed layout

@@ -41,6 +41,11 @@ set setup_margin 15
 # Clock tree and hold
 set hold_margin 5
 
+# ECO on the routed layout, with room for the flat timing of the top, where
+# hold inside a block reads 4 to 6 ps worse than alone
+set eco_setup_margin 5
+set eco_hold_margin 8
+
 # Global route: a quarter off M2 and M3 for pins and rails, and little
 # above, because the nets that cross the spine have only M6 over the banks.
 # With 0.5 on M2 and 0.15 above, 103,030 tracks overflowed.

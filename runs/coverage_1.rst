@@ -1,7 +1,7 @@
 Coverage 1
 ==========
 
-This run measured line and branch coverage of the RTL at commit 9af5671 with
+This run measured line and branch coverage of the RTL at commit dfeace3 with
 ``make coverage THREADS=4``. The script builds the top bench and the nine unit
 benches (tile, slicer, FP64 unit, spine, registers, TAP, TAP pause states,
 reset synchronizer and top smoke) in Verilator with ``--coverage-line``, runs
@@ -57,11 +57,11 @@ syrk_slicer        72     100.0   38    100.0
 syrk_sram_sp256    6      100.0   16    100.0
 syrk_sync          5      100.0   2     100.0
 syrk_tap           43     100.0   65    100.0
-syrk_tile          17     100.0   4     100.0
+syrk_tile          19     100.0   6     100.0
 syrk_tile_drain    15     100.0   4     100.0
 syrk_top           5      100.0   6     100.0
-syrk_xbar          49     100.0   22    100.0
-total              871    99.7    707   99.3
+syrk_xbar          67     100.0   28    100.0
+total              891    99.7    715   99.3
 =================  =====  ======  ====  =====
 
 The two new unit benches raise the TAP and the reset synchronizer to full

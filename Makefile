@@ -288,3 +288,8 @@ power-ratio:
 	$(PYTHON) scripts/power_ratio.py --tool '$(PNR_TOOL) -threads $(THREADS) -no_splash -exit' --simulator '$(SIM_BUILD)' \
 	  --top-netlist build/syrk_top/$(POWER_TOP_STAGE).v --top-spef build/syrk_top/$(POWER_TOP_STAGE).spef \
 	  --out $(POWER_DIR) --jobs $(THREADS) $(POWER_ARGS)
+
+# Four-state check of the top's control outputs after each reset
+.PHONY: xcheck
+xcheck:
+	bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; $(PYTHON) scripts/check_xcheck.py

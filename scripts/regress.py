@@ -11,6 +11,7 @@ STEPS = [
     ("own-checks", "python3 -m pytest -q scripts"),
     ("unit-benches", "bash scripts/run_unit_benches.sh"),
     ("coverage", "python3 scripts/coverage.py"),
+    ("xcheck", "make --no-print-directory xcheck"),
     ("lint", "make --no-print-directory lint"),
     ("signoff-tile-function", "signoff run signoff/syrk_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function"),
     ("signoff-top-function", "signoff run signoff/syrk_top.toml --only lock,design,bench --out build/signoff/ci-top-function"),

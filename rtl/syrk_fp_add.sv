@@ -8,6 +8,23 @@ module syrk_fp_add (
   output logic [63:0] sum
 );
 
+  // Compare two magnitudes in a tree of six levels
+  // Synthesis built the plain compare as a chain of about 28 cells, which
+  // missed setup at placement by up to 70 ps.
+  function automatic logic greater(input logic [62:0] left, input logic [62:0] right);
+    logic [63:0] greater_bits;
+    logic [63:0] equal_bits;
+    greater_bits = {1'b0, left & ~right};
+    equal_bits = {1'b1, ~(left ^ right)};
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        greater_bits[i] = greater_bits[2*i+1] | (equal_bits[2*i+1] & greater_bits[2*i]);
+        equal_bits[i] = equal_bits[2*i+1] & equal_bits[2*i];
+      end
+    end
+    return greater_bits[0];
+  endfunction
+
   // Register the operands with their magnitude order
   // The compare and the 64-bit swap it selects took one stage together and
   // missed setup by 60 ps at placement, so the compare gets a stage of its own.
@@ -19,7 +36,7 @@ module syrk_fp_add (
     if (load[0]) begin
       input_a <= a;
       input_b <= b;
-      input_swap <= b[62:0] > a[62:0];
+      input_swap <= greater(b[62:0], a[62:0]);
     end
   end
 

@@ -27,9 +27,11 @@ module syrk_result_skid (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
+      res_last <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_free) begin
       res_valid <= skid_valid || in_valid;
+      res_last <= skid_valid ? skid_last : in_valid && in_last;
       skid_valid <= 1'b0;
     end else if (in_valid && in_ready) begin
       skid_valid <= 1'b1;
@@ -39,7 +41,6 @@ module syrk_result_skid (
   always_ff @(posedge clk) begin
     if (output_free) begin
       res_data <= skid_valid ? skid_data : in_data;
-      res_last <= skid_valid ? skid_last : in_last;
     end else if (in_valid && in_ready) begin
       skid_data <= in_data;
       skid_last <= in_last;

@@ -317,10 +317,9 @@ proc enable_groups {loads count {axis 1}} {
 # buffer's input as a load of the level above
 proc enable_buffer {block master loads} {
   global enable_buffers
-  set name "scan_enable_tree_$enable_buffers"
+  set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$enable_buffers"]
+  set net [odb::dbNet_create $block "scan_enable_$enable_buffers"]
   incr enable_buffers
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
   [$buffer findITerm Y] connect $net
   set sum_x 0
   set sum_y 0
@@ -346,6 +345,7 @@ set enable_buffers 0
 set enable_port [$block findBTerm scan_en]
 set enable_net [$enable_port getNet]
 set loads {}
+set block_loads {}
 set pending [list $enable_net]
 while {[llength $pending] > 0} {
   set pending [lassign $pending net]
@@ -360,7 +360,12 @@ while {[llength $pending] > 0} {
     }
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
-    lappend loads [list $iterm [expr {$x + $width / 2}] $y]
+    if {[[$inst getMaster] isBlock]} {
+      set pin_box [$iterm getBBox]
+      lappend block_loads [list $iterm [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMin]]
+    } else {
+      lappend loads [list $iterm [expr {$x + $width / 2}] $y]
+    }
   }
 }
 set leaf_master [$db findMaster BUFx6f_ASAP7_75t_R]
@@ -368,6 +373,12 @@ set branch_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set level_loads {}
 foreach group [enable_groups $loads [expr {([llength $loads] + 15) / 16}]] {
   lappend level_loads [enable_buffer $block $leaf_master $group]
+}
+
+# Give each hardened block's pin a buffer of its own at the pin, because a
+# tile pin shared with flops in the channel missed its slew limit
+foreach load $block_loads {
+  lappend level_loads [enable_buffer $block $leaf_master [list $load]]
 }
 set levels 1
 while {[llength $level_loads] > 1} {
@@ -410,7 +421,7 @@ while {$removed} {
     }
   }
 }
-puts "stitch: scan_en drives [llength $loads] pins through $enable_buffers buffers, $levels levels and $repeaters repeaters"
+puts "stitch: scan_en drives [expr {[llength $loads] + [llength $block_loads]}] pins through $enable_buffers buffers, $levels levels and $repeaters repeaters"
 
 # Remove nets that only held the scan inputs in a loop
 set empty {}

@@ -43,3 +43,9 @@ top_route_2_cts,2026-12-22,d181da1,syrk_top,cts,151690,96346.9,82.77,-34.5,-4172
 top_route_2_grt,2026-12-22,d181da1,syrk_top,grt,153245,97140.1,83.45,-193.9,-11512.4,-91.4,0,,global route completes; 18% of the die above 100%; -324.3 ps before repair; not detail routed
 top_place_3a,2026-12-22,12b90c4,syrk_top,place,149342,96455.6,82.87,-59.6,-792.6,18.4,,,clean make test run; FP64 adder compare and swap in one stage; util includes macros
 top_place_3b,2026-12-22,b3ad1a0,syrk_top,place,150323,96540.9,82.94,-11.9,-17.8,19.0,,,clean export; adder compare in a stage of its own; util includes macros
+scan_1_tile_a,2026-12-23,aa25c28,syrk_tile,place,29584,4716.7,69.22,-14.4,-49.3,14.4,,,first stitch: 12 chains of 452-453; no chains at this commit placed at -11.9 ps
+scan_1_top_a,2026-12-23,aa25c28,syrk_top,place,149268,96444.3,82.86,-164.2,-8521.0,18.3,,,first stitch: 44 chains of 596-597; scan paths still in functional setup; util includes macros
+scan_1_top_b,2026-12-23,aa25c28,syrk_top,place,149540,96593.2,82.98,-4.1,-6.6,16.0,,,scan paths out of functional setup; scan_en still buffered by repair (1164 ps slew); util includes macros
+scan_1_tile,2026-12-23,6737e31,syrk_tile,place,30503,4760.7,69.65,0.0,0.0,17.6,,,with the scan commits of scan_1: 12 chains of 448 and the scan_en tree; shift check passes
+scan_1_top_nochains,2026-12-23,6737e31,syrk_top,place,152639,96998.1,72.40,-42.8,-73.5,18.3,,,stitch step left out for comparison; worst at op_ready from rst_n; util includes macros
+scan_1_top,2026-12-23,6737e31,syrk_top,place,154602,97321.5,72.64,-48.7,-96.5,18.0,,,with the scan commits of scan_1: 44 chains of 595-596 and 3 lockups; worst at op_ready from rst_n; util includes macros

@@ -14,6 +14,7 @@ END = ".. end: written by scripts/flat_timing.py"
 HEADER = re.compile(r"^view (\w+) mode (\w+) corner (\w+) parasitic_drivers_missing (\d+) unloaded_inputs (\d+)$")
 FIGURE = re.compile(r"^figure (setup|hold) (all|into|out|within) (-?\d+\.\d|none)$")
 PATH = re.compile(r"^path (setup|hold) (-?\d+\.\d) (\S+) (\S+)$")
+WORST = re.compile(r"^worst (setup|hold) (-?\d+\.\d) (\S+) (\S+)$")
 
 
 class ReportError(Exception):
@@ -31,11 +32,14 @@ def read_report(path):
     if not header:
         raise ReportError(f"{path}:1: unparsed header: {lines[0]}")
     report = {"view": header[1], "mode": header[2], "corner": header[3],
-              "missing": int(header[4]), "unloaded": int(header[5]), "figures": {}, "paths": []}
+              "missing": int(header[4]), "unloaded": int(header[5]), "figures": {}, "paths": [], "worst": {}}
     for number, line in enumerate(lines[1:], start=2):
         figure = FIGURE.match(line)
         path_line = PATH.match(line)
-        if figure:
+        worst = WORST.match(line)
+        if worst:
+            report["worst"][worst[1]] = (float(worst[2]), worst[3], worst[4])
+        elif figure:
             value = None if figure[3] == "none" else float(figure[3])
             report["figures"][(figure[1], figure[2])] = value
         elif path_line:
@@ -132,6 +136,16 @@ def render(reports, modes, corners, label, command):
     lines.append("Paths from a tile register to a register of the same tile, which the abstract does not show.")
     lines.append("")
     lines += table(["Mode", "Corner", "Setup flat", "Setup tile", "Hold flat", "Hold tile"], rows)
+    lines.append("")
+
+    lines += ["Worst paths of the flat view", "----------------------------", "", "::", ""]
+    for mode in modes:
+        for corner in corners:
+            for side in ("setup", "hold"):
+                found = reports[("flat", mode, corner)]["worst"].get(side)
+                if found:
+                    slack, start, end = found
+                    lines.append(f"   {mode:5} {corner:7} {side:5} {slack:8.1f}  {start} -> {end}")
     lines.append("")
 
     lines += ["Worst boundary paths", "--------------------", ""]

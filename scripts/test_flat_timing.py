@@ -8,6 +8,7 @@ SCRIPTS = pathlib.Path(__file__).resolve().parent
 
 REPORT = """view {view} mode {mode} corner {corner} parasitic_drivers_missing 0 unloaded_inputs 66
 figure setup all -22.1
+worst setup -22.1 u_tile0/col_lane[1] u_tile0/g_lane[0].u_buffer.u_gate_0.u_icg/ENA
 figure setup into -22.1
 figure setup out 12.6
 figure hold all 24.6
@@ -44,6 +45,7 @@ def test_table_of_complete_reports(tmp_path):
     assert "Notes above." in text and "Notes below." in text and "stale figures" not in text
     assert "func   slow    -22.1" in text
     assert "setup    -22.1  u_tile0/col_lane[1] -> u_tile0/g_lane[0].u_buffer.u_gate_0.u_icg/ENA" in text
+    assert "func  slow    setup    -22.1  u_tile0/col_lane[1]" in text
 
 
 def test_missing_report_fails(tmp_path):

@@ -183,6 +183,12 @@ proc slack_ps {paths} {
 
 foreach {side delay} {setup max hold min} {
   puts $report "figure $side all [format %.1f [expr {[sta::worst_slack_cmd $delay] * 1e12}]]"
+  set worst [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $worst]} {
+    set path [lindex $worst 0]
+    puts $report [format "worst %s %.1f %s %s" $side [expr {[$path slack] * 1e12}] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
   puts $report "figure $side into [slack_ps [find_timing_paths -path_delay $delay -through $into -sort_by_slack]]"
   puts $report "figure $side out [slack_ps [find_timing_paths -path_delay $delay -through $out -sort_by_slack]]"
   if {[llength $inner_clocks]} {

@@ -52,9 +52,10 @@ read_spef $top_spef
 puts "power: reading $saif under $scope"
 read_saif -scope $scope $saif
 
-# Annotate register outputs and the RTL clock gates, then push each gate's
-# output activity down its clock tree, because the timer gives every clock
-# pin the full clock rate however the tree is gated
+# Annotate register outputs and the RTL clock gates, then set each gated
+# clock tree from its gate's output. The timer used here carries a gate's
+# activity down its tree by itself, but a timer that gives every clock pin
+# the full clock rate would not, so the trees are set here as well.
 set handle [open $activity_file]
 set user 0
 set levels {}

@@ -28,7 +28,7 @@ STEPS = [
     ("check-floorplan", "make --no-print-directory check-floorplan"),
     ("mutants-tile", "signoff run signoff/syrk_tile.toml --only mutants -j 6 --out build/signoff/ci-tile-mutants"),
     ("mutants-top", "signoff run signoff/syrk_top.toml --only mutants -j 6 --out build/signoff/ci-top-mutants"),
-    ("power-ratio", "make --no-print-directory grt-top estimate-top power-ratio POWER_TOP_STAGE=grt"),
+    ("power-ratio", "make --no-print-directory route-top power-ratio"),
 ]
 
 

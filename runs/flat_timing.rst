@@ -20,7 +20,7 @@ reports -36.6 ps of setup and -1.4 ps of hold. The figures then came from:
 
 .. begin: written by scripts/flat_timing.py
 
-Figures from ``make flat-timing`` at commit 779487b, on the routed top of commit 0753f8d (294 router violations left) with the routed tile of the same make route-top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
+Figures from ``make flat-timing`` at commit 4d246cb, on the routed top of commit 0753f8d (294 router violations left) with the routed tile of the same make route-top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
 
 Worst slack
 -----------

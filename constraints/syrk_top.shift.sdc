@@ -13,6 +13,13 @@ set_case_analysis 1 [get_ports test_mode]
 # while the chains shift
 set_case_analysis 1 [get_ports {rst_n hresetn trst_n}]
 
+# Drop hold into the data inputs of the scan flops. While the chains shift,
+# scan_en selects SI on every scan flop, so no D input is captured, and the
+# timer cannot see that through the flop's own mux. Without this, the
+# functional crossings from hclk into clk missed hold by up to 286 ps.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]

@@ -48,6 +48,29 @@ read_sdc constraints/syrk_top.func.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_spef
 
+# Refuse drivers without parasitics, except input ports that drive nothing
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no counts"
+}
+set listed 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  incr listed
+  set port [get_ports -quiet $name]
+  if {![llength $port] || [get_property $port direction] ne "input"
+      || [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
+    fail "no parasitics for $name"
+  }
+}
+if {$listed != $unannotated + $partial} {
+  fail "listed $listed drivers against $unannotated unannotated and $partial partial"
+}
+
 # Annotate ports and the nets that kept their RTL names
 puts "power: reading $saif under $scope"
 read_saif -scope $scope $saif

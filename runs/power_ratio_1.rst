@@ -101,6 +101,19 @@ it failed as it must:
 
 The same case stands in ``scripts/test_power_ratio.py`` with canned powers.
 
+A later commit added a check that every driver has parasitics, with only
+input ports that drive nothing excused, as in flat timing. The same build
+then gave the same figures, and the tile's SPEF given as the top's failed
+at once:
+
+::
+
+   make power-ratio THREADS=4 POWER_DIR=build/power_bad3 \
+     POWER_ARGS="--top-spef build/syrk_tile/final.spef --activity ..."
+
+   power: no parasitics for ahb_haddr[0]
+   power ratio: workload: power session failed, see build/power_bad3/workload.session.log
+
 An earlier run of the same script on the top's global route (netlist and
 parasitics estimated by ``make estimate-top``) with the RTL of aa25c28 read
 6.3% idle and 31.1% quarter load. The RTL has gated more flops since.

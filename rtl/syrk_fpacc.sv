@@ -236,8 +236,8 @@ module syrk_fpacc
 
   // Load each position only when a beat enters it. Position 0 loads on any
   // ready bit, which covers every transfer and keeps the tiles' drain valid
-  // away from the gate enable; a beat that did not come leaves position 0
-  // unread because its valid bit stays low.
+  // away from the gate enable. When no beat came, position 0 is not read,
+  // because its valid bit stays low.
   logic [STAGES-1:0]      stage_load;
   logic [STAGES-1:0][6:0] address_next;
   logic [STAGES-1:0][2:0] sigma_next;

@@ -361,7 +361,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and ``tdo`` launch
 Power
 =====
 
-Every register bank with an enable is clock gated through ``syrk_clock_gate``, and at least 95% of the flops sit behind a clock gate. ``syrk_clkrst`` gates each tile clock while the tile has no job in the current sub-round and no drain busy, with a margin for the pipeline. With no panel every tile clock is stopped, and with TILE_EN set to two tiles only those two run. A bank chip enable is high only for a write, a BIST access or a read of a word that an active tile uses. SLVT cells are kept to 25% of cells or less.
+Every register bank with an enable is clock gated through ``syrk_clock_gate``, and at least 95% of the flops sit behind a clock gate. A pipeline data register is loaded only when a valid item enters its stage, and its stale value must not be read in other cycles. A register with a synchronous reset and an enable is gated, where it is gated at all, by an instantiated gate that the reset also opens. ``syrk_clkrst`` gates each tile clock while the tile has no job in the current sub-round and no drain busy, with a margin for the pipeline. With no panel every tile clock is stopped, and with TILE_EN set to two tiles only those two run. A bank chip enable is high only for a write, a BIST access or a read of a word that an active tile uses. SLVT cells are kept to 25% of cells or less.
 
 The targets are: standard-cell idle power at most 15% of full load, and quarter load (two tiles) at most 40% of full load. Both are measured from testbench activity (``+test=idle`` and ``+test=quarter``) on the routed netlist with extracted parasitics.
 

@@ -41,9 +41,10 @@ read_rtl -top $top -include rtl {*}$::env(SYNTH_FILES)
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build and write
-synthesize -effort $::env(SYNTH_EFFORT)
+# Build and write, with the inner stages and hints that guide equivalence
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/synth.v
+write_hints $out/hints
 
 # Report size, mix and timing
 report_results

@@ -293,3 +293,12 @@ power-ratio:
 .PHONY: xcheck
 xcheck:
 	bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; $(PYTHON) scripts/check_xcheck.py
+
+# Equivalence of the last netlist of each level with its RTL
+EQUIV_NETLIST_TILE ?= build/syrk_tile/final.v
+EQUIV_NETLIST_TOP ?= build/syrk_top/place.v
+.PHONY: equiv-tile equiv-top
+equiv-tile: eco-tile
+	bash tools/equiv.sh syrk_tile $(EQUIV_NETLIST_TILE)
+equiv-top: place-top
+	bash tools/equiv.sh syrk_top $(EQUIV_NETLIST_TOP)

@@ -52,3 +52,4 @@ scan_1_top,2026-12-23,6737e31,syrk_top,place,154602,97321.5,72.64,-48.7,-96.5,18
 flat_timing_1,2026-12-23,0753f8d,syrk_top,route,186878,99921.0,74.58,-40.6,,-1.4,,294,flat with the routed tile in each copy (make flat-timing at 4d246cb); func SS; boundary -4.1 in and -10.8 out; abstract within 1.2 ps; shift -1211.6 setup and -186.9 hold at SS
 power_ratio_1,2026-12-23,0753f8d,syrk_top,route,186878,99921.0,74.58,,,,,294,standard cells at TT; full 412.340 mW; quarter 119.085 mW (28.9%); idle 12.011 mW (2.9%); SRAMs left out (about 132 mW)
 top_gating,2026-12-23,d136a48,syrk_top,place,151805,97233.2,72.58,-13.8,-13.8,17.1,,,96.4% of flops behind a clock gate (25294 of 26236); reference without gating 150066 cells and +23.2 ps worst end; THREADS=4; ideal clocks; util as the place log reports
+top_gating_final,2026-12-23,24a65e3,syrk_top,place,151021,97062.0,72.45,0.0,0.0,16.5,,,96.4% of flops behind a clock gate (25293 of 26236); worst end +27.0 ps; THREADS=4; ideal clocks; util as the place log reports

@@ -108,6 +108,12 @@ with 138.1 ps of slack. The miss comes from where placement put the bank's
 word select, and it lies within the flow's aim of -36 ps, which the pending
 row ``place_top_setup`` covers.
 
+After the work landed, a placement of commit 24a65e3 with the same command,
+which also carries later changes to the scan stitch, met setup with its
+worst end at +27.0 ps, worst hold 16.5 ps and 151,021 cells. It has 25,293
+of 26,236 flops behind a clock gate (96.4%). The -13.8 ps end above did not
+recur there.
+
 What limits the rest
 --------------------
 

@@ -152,8 +152,9 @@ used a local change to the stitch that was not committed, and their figures
 appear only in the compare paragraph above. The final runs used the stitch
 of main unchanged.
 
-The clock tree, routing, equivalence, gate-level simulation and power were
-not run on the gated top.
+This work ran no clock tree, routing, gate-level simulation or power on the
+gated top. The equivalence run of record equiv_1 proved the placed top of
+commit c0ffcbf, which contains this work, equal to its RTL.
 
 Commands
 --------

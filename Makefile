@@ -181,6 +181,15 @@ scan-check-tile:
 scan-check-top:
 	$(PYTHON) scripts/scan_shift.py syrk_top --block syrk_tile=build/syrk_tile/place.v --simulator '$(SCAN_SIMULATOR)'
 
+# Raw resets of the top, with test_mode and scan_en held as in the
+# functional and BIST modes. They may reach only the clears of the reset
+# synchronizers.
+RESET_NETLIST ?= build/syrk_top/final.v
+.PHONY: check-reset-paths
+check-reset-paths:
+	$(PYTHON) scripts/reset_paths.py $(RESET_NETLIST) --libs '$(SLOW_LIBS)' \
+	  --reset rst_n --reset hresetn --reset trst_n --hold test_mode=0 --hold scan_en=0
+
 # Cell counts of the first tile synthesis for each lane count
 cells-tile:
 	for lanes in 3 4 6; do \

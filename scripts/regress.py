@@ -24,6 +24,7 @@ STEPS = [
     ("timing-top", "python3 scripts/check_timing.py syrk_top"),
     ("shares-top", "python3 scripts/cell_shares.py build/syrk_top/place.v --key top"),
     ("scan-top", "make --no-print-directory scan-check-top"),
+    ("reset-paths-top", "make --no-print-directory check-reset-paths RESET_NETLIST=build/syrk_top/place.v"),
     ("early-top", "make --no-print-directory early-top"),
     ("check-floorplan", "make --no-print-directory check-floorplan"),
     ("equiv-tile", "make --no-print-directory equiv-tile"),

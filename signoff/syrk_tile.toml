@@ -23,6 +23,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement; the RTL ties scan_out low"
 
+# The tile has no reset synchronizer or other test-mode logic. Its rst_n
+# comes synchronized from the top, which bypasses it in test mode, and its
+# clock gates take scan_en as their test enable.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a port of the tile, as the interface lists it, and nothing inside reads it: rst_n arrives already synchronized or bypassed by the top, and every clock gate takes scan_en as its test enable"
+
 # Power over the workload's window in which every tile computes
 [power]
 workload = "test=workload"

@@ -53,6 +53,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, open while the launching clock is low, so that the next domain captures the shifted bit one half cycle later; the chains are stitched after global placement"
 
+# AHB bits that no register has
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "bits 31 and 29 read 0 from every register: ID holds 0x5359 in [31:16], whose bits 31 and 29 are 0, and BIST_RESULT ([28:0]) and PANELS ([15:0]) are narrower"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and the slave answers SEQ as NONSEQ because every register is a single word"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+         "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+         "ahb_hwdata[31]"]
+reason = "no writable or write-one-to-clear field lies above bit 10: SIZE takes [2:0] and [10:8], TILE_EN [7:0], STATUS [3:1], IRQ_ENABLE and IRQ_STATUS [3:0]"
+
 # Scan and test ports in the functional and BIST modes, where case analysis
 # holds them
 [[timing.port]]
@@ -62,19 +82,50 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 # Each raw reset asserts asynchronously into the two-flop reset
-# synchronizers of all three domains
+# synchronizers of all three domains. BIST holds test_mode at 0 like the
+# functional mode, so its synchronizers are the same, but it gets an entry of
+# its own.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn", "trst_n"]
-modes = ["func", "bist"]
+to = ["u_clkrst.*"]
+modes = ["func"]
 reason = "asynchronous assertion, release through syrk_reset_sync in each domain"
 
-# In test mode the synchronizers are bypassed, so scan drives the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn", "trst_n"]
+to = ["u_clkrst.*"]
+modes = ["bist"]
+reason = "asynchronous assertion, release through syrk_reset_sync in each domain; test_mode is held at 0, so no synchronizer is bypassed"
+
+# Synthesis builds the test-mode bypass of u_clkrst.u_core_reset as an
+# OA222 with the consensus term (!rst_n | stage[1]), which carries rst_n to
+# every flop on the core reset. The term is redundant, and with test_mode at
+# 0 the core reset equals stage[1]. The reset check of the netlist proves it.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn", "trst_n"]
-modes = ["shift"]
-reason = "test_mode routes each raw reset around its synchronizer so that the tester controls it; the tester holds the resets released while shifting"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the OA222 of the core reset's test-mode mux computes (!tm | !rst_n)(tm | s1)(!rst_n | s1); the third term is the consensus of the first two, so with test_mode held at 0 the output is stage[1] alone and rst_n reaches the core flops only through the synchronizer (make check-reset-paths)"
+
+# Scan data in the functional and BIST modes. scan_en is held at 0, so every
+# scan flop in the tiles loads D and no chain input is captured. A chain
+# that ends in the fabric or TAP domain drives its scan_out from that flop,
+# and the tester samples scan_out only while shifting.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan_in reaches the tiles' scan flops only through SI, which scan_en = 0 deselects"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.u_ahb.irq", "u_tap.instruction_shift[0]"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "the last flop of the fabric chain (irq) and of the TAP chain (instruction_shift[0]) drive their scan_out, which is read only in shift mode"
 
 # Configuration (fabric to core) and status (core to fabric) toggles, and
 # their acknowledges, each through four stages
@@ -84,18 +135,46 @@ from = ["*config_request", "*config_acknowledge", "*status_request", "*status_ac
 stages = 4
 reason = "toggle handshakes of the configuration and status bundles between hclk and clk"
 
+# The bundles that the toggles carry. The fabric side changes SIZE and
+# TILE_EN only while no transfer is pending (a write waits with
+# ahb_hreadyout low) or in a fabric reset, which the core side absorbs, and
+# the core side loads them on config_arrived, which follows from
+# u_config_request_sync. The core takes a status snapshot only
+# when the last one has been acknowledged, and the fabric side loads it on
+# status_arrived, which follows from u_status_request_sync.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.size_ng", "u_regs.u_ahb.size_kg", "u_regs.u_ahb.tile_enable"]
+to = ["u_regs.cfg_ng", "u_regs.cfg_kg", "u_regs.cfg_tile_en"]
+reason = "configuration bundle held while config_request and its acknowledge differ, loaded on config_arrived from the four-stage request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_snapshot"]
+to = ["u_regs.status_copy"]
+reason = "status snapshot held while status_request and its acknowledge differ, loaded on status_arrived from the four-stage request synchronizer"
+
 # BIST start from the TAP, and done and running back to it
 [[crossing]]
 scheme = "synchroniser"
 from = ["*start_request"]
 stages = 4
-reason = "toggle from the TAP's BIST_START update into the core clock"
+reason = "request level from the TAP, raised on the edge into Update-DR of BIST_START; the controller starts on its synchronized rising edge"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*bist_running", "*bist_done"]
 stages = 2
 reason = "levels from the BIST controller into the TAP clock"
+
+# The TAP reads the fail bits only while its synchronized copy of bist_done
+# is 1. The controller writes them on the edge that raises done, and clears
+# them only with done, at a new start or a core reset.
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_result"]
+to = ["u_tap.data_shift"]
+reason = "fail bits are stable while bist_done is 1; Capture-DR of BIST_STATUS selects them only while bist_done_sync (u_tap.u_bist_sync) is 1, and 0 otherwise"
 
 # Power over the workload's window in which every tile computes, fed at the
 # bumps on M9

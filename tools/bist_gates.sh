@@ -25,18 +25,7 @@ fi
 # gates use, from their Liberty, with the sequential models of sim/scan. The
 # kit's own models race without their delays.
 cells=$models/cells.v
-python3 - "$netlist" "$cells" $SLOW_LIBS <<'EOF_MODELS' || exit 1
-import re
-import sys
-sys.path.insert(0, "scripts")
-import scan_shift
-
-netlist, output, libs = sys.argv[1], sys.argv[2], sys.argv[3:]
-used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(netlist).read(), re.M))
-used.add("ICGx1_ASAP7_75t_R")
-scan_shift.write_cell_models(scan_shift.liberty_cells(libs), used, output)
-print(f"bist_gates: {len(used)} cell models in {output}")
-EOF_MODELS
+python3 scripts/gate_models.py "$netlist" "$cells" $SLOW_LIBS --also ICGx1_ASAP7_75t_R || exit 1
 
 # The tile runs as its RTL and the SRAMs as their models, from MACRO_DIR if set
 tile=$(python3 -c "import json; print(' '.join(json.load(open('designs/syrk_tile.json'))['files']))")

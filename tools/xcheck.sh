@@ -16,10 +16,26 @@ if [ ! -f "$CELLS" ]; then
   exit 1
 fi
 FILES="$(ls "$RTL"/*_pkg.sv) $(ls "$RTL"/*.sv | grep -v '_pkg\.sv$') $(ls sim/macros/*.v) $CELLS"
+source="$RTL"
+options=""
 
-echo "xcheck: syrk_top from $RTL, seed $SEED, log $BUILD/xcheck.log"
+# With XCHECK_NETLIST take the top's netlist, the tiles as RTL and cell
+# models written from Liberty
+if [ -n "${XCHECK_NETLIST:-}" ]; then
+  if [ ! -f "$XCHECK_NETLIST" ] || [ -z "${SLOW_LIBS:-}" ]; then
+    echo "xcheck: $XCHECK_NETLIST is missing or SLOW_LIBS is not set (run through make)"
+    exit 2
+  fi
+  python3 scripts/gate_models.py "$XCHECK_NETLIST" "$BUILD/cells.v" $SLOW_LIBS --also ICGx1_ASAP7_75t_R || exit 2
+  tile=$(python3 -c "import json; print(' '.join(json.load(open('designs/syrk_tile.json'))['files']))")
+  FILES="$XCHECK_NETLIST $tile $(ls sim/macros/*.v) sim/scan/scan_cells.v $BUILD/cells.v"
+  source="$XCHECK_NETLIST"
+  options="-nospecify"
+fi
+
+echo "xcheck: syrk_top from $source, seed $SEED, log $BUILD/xcheck.log"
 start=$(date +%s)
-timeout 1200 poppy sim --top syrk_xcheck_tb --threads 4 --seed "$SEED" $FILES tb/unit/syrk_xcheck_tb.sv \
+timeout 1200 poppy sim --top syrk_xcheck_tb --threads 4 --seed "$SEED" $options $FILES tb/unit/syrk_xcheck_tb.sv \
   "+seed=$SEED" >"$BUILD/xcheck.log" 2>&1
 status=$?
 echo "xcheck: simulator exit $status after $(( $(date +%s) - start )) s"

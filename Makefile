@@ -311,3 +311,13 @@ equiv-tile: eco-tile
 	bash tools/equiv.sh syrk_tile $(EQUIV_NETLIST_TILE)
 equiv-top: place-top
 	bash tools/equiv.sh syrk_top $(EQUIV_NETLIST_TOP)
+
+# The top bench's BIST run and the four-state check on the top's netlist,
+# with the tiles as RTL
+GATES_NETLIST ?= build/syrk_top/place.v
+.PHONY: bist-gates xcheck-gates
+bist-gates: place-top
+	bash tools/bist_gates.sh $(GATES_NETLIST) bist
+xcheck-gates: place-top
+	XCHECK_NETLIST=$(GATES_NETLIST) XCHECK_DIR=build/xcheck_gates bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; \
+	  $(PYTHON) scripts/check_xcheck.py build/xcheck_gates/xcheck.log --key xcheck_gates

@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the four-state reset check's log, output by output.")
     parser.add_argument("log", nargs="?", default="build/xcheck/xcheck.log")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key", default="xcheck", help="start of the pending keys")
     args = parser.parse_args()
 
     log = pathlib.Path(args.log)
@@ -46,10 +47,10 @@ def main():
     for name in OUTPUTS:
         edges, first = counts[name]
         what = f"{name} unknown at {edges} edges" + (f", first at {first:.3f} ns" if edges else "")
-        failures += judge(f"xcheck_{name}", edges == 0, what, pending)
-    failures += judge("xcheck_panels", panels.group(1) == "0", f"{panels.group(1)} panels did not complete", pending)
+        failures += judge(f"{args.key}_{name}", edges == 0, what, pending)
+    failures += judge(f"{args.key}_panels", panels.group(1) == "0", f"{panels.group(1)} panels did not complete", pending)
     assertions = re.findall(r"^ERROR: (rtl/\S+)", text, re.M)
-    failures += judge("xcheck_assertions", not assertions,
+    failures += judge(f"{args.key}_assertions", not assertions,
                       f"{len(assertions)} assertion failures in the RTL" + (f", first {assertions[0]}" if assertions else ""),
                       pending)
     print(f"four-state check: {failures} failures")

@@ -29,6 +29,8 @@ STEPS = [
     ("check-floorplan", "make --no-print-directory check-floorplan"),
     ("equiv-tile", "make --no-print-directory equiv-tile"),
     ("equiv-top", "make --no-print-directory equiv-top"),
+    ("xcheck-gates", "make --no-print-directory xcheck-gates"),
+    ("bist-gates", "make --no-print-directory bist-gates"),
     ("mutants-tile", "signoff run signoff/syrk_tile.toml --only mutants -j 6 --out build/signoff/ci-tile-mutants"),
     ("mutants-top", "signoff run signoff/syrk_top.toml --only mutants -j 6 --out build/signoff/ci-top-mutants"),
     ("power-ratio", "make --no-print-directory route-top power-ratio"),

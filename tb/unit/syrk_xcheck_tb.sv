@@ -274,7 +274,27 @@ module syrk_xcheck_tb;
   endtask
 
   int seed = 1;
-  int failures;
+
+  // Print the count of each output and the verdict
+  task automatic report_and_finish();
+    int failures;
+    $display("checked %0d clk edges, %0d result beats, %0d panels complete", checked_edges, results_seen,
+             lasts_seen);
+    failures = panels_missed;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      $display("XCHECK output %s unknown_edges %0d first_ns %0.3f", OUTPUT_NAMES[index], unknown_edges[index],
+               first_unknown[index]);
+      if (unknown_edges[index] > 0)
+        failures++;
+    end
+    $display("XCHECK panels_missed %0d", panels_missed);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -337,31 +357,15 @@ module syrk_xcheck_tb;
     #(TRST_MIN_NS) trst_n = 1'b1;
     tap_idle();
     wait_cycles(CHECK_CYCLES);
-
-    $display("checked %0d clk edges, %0d result beats, %0d panels complete", checked_edges, results_seen,
-             lasts_seen);
-    failures = panels_missed;
-    for (int index = 0; index < OUTPUTS; index++) begin
-      $display("XCHECK output %s unknown_edges %0d first_ns %0.3f", OUTPUT_NAMES[index], unknown_edges[index],
-               first_unknown[index]);
-      if (unknown_edges[index] > 0)
-        failures++;
-    end
-    $display("XCHECK panels_missed %0d", panels_missed);
-    if (failures == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    report_and_finish();
   end
 
-  // Watchdog
+  // Watchdog, which counts the panel in progress as missed
   initial begin
     #100000.0;
-    $display("ERROR %0.3f ns: watchdog", $realtime);
-    $display("BENCH FAIL");
-    $finish;
+    $display("ERROR %0.3f ns: watchdog in phase %s", $realtime, phase);
+    panels_missed++;
+    report_and_finish();
   end
 
 endmodule

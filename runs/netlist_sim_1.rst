@@ -3,7 +3,7 @@ Netlist simulation 1
 
 The memory BIST passed on the top's placed netlist, and the four-state reset
 check failed there. Both runs used ``build/syrk_top/place.v`` (151,021 cells)
-at commit 7d49e26. The BIST run simulated the top bench's ``+test=bist``
+at commit 4131bf8. The BIST run simulated the top bench's ``+test=bist``
 with ``make bist-gates THREADS=4``. The tiles ran as their
 RTL, the 29 SRAMs as the models in ``sim/macros``, and the cells as
 functional models written from the slow Liberty, with the sequential models

@@ -63,15 +63,20 @@ Output              First unknown   Cause
 ==================  ==============  ==========================================
 ``ahb_hreadyout``   85.355 ns       AHB response register, as above
 ``ahb_hresp``       85.355 ns       AHB response register, as above
-``irq``             85.355 ns       not traced
-``op_ready``        102.572 ns      not traced, no configuration is written
+``irq``             85.355 ns       not traced, see below
+``op_ready``        102.572 ns      no configuration is written, see below
 ``scan_out``        84.722 ns       chain ends are data registers without reset
 ==================  ==============  ==========================================
 
 ``res_valid``, ``res_last`` and ``tdo`` stayed known at every edge. The
 panel after power-up never started, because the AHB slave answered no
-transfer, and the bench's watchdog ended the run at 100 µs. Only the AHB
-response register was traced to its source. ``irq`` and ``op_ready`` may
-follow from it, but this was not shown. In func mode each ``scan_out`` bit
+transfer, and the bench's watchdog ended the run at 100 µs.
+
+A probe run then set ``response`` and ``hold_edges`` to 0 at 40 ns, during
+the resets, and ran the same check. ``op_ready``, ``ahb_hreadyout``,
+``ahb_hresp`` and all three panels were then known and complete, so they
+follow from the AHB response register. ``irq`` stayed unknown for 799
+``hclk`` edges, until the first panel-done event reached the fabric side at
+about 1.2 µs, and was not traced further. In func mode each ``scan_out`` bit
 is the last flop of its chain, which holds data and has no reset, so it
 stays unknown until data reaches it.

@@ -19,6 +19,12 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Repair test_mode too, which the functional constraints hold constant and
+# so keep from design repair. Unbuffered, it reached the tiles at 2.2 ns.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

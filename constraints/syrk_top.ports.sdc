@@ -12,6 +12,14 @@ set_input_delay {*}$core -min 0 $operand_inputs
 set_output_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports op_ready]
 set_output_delay {*}$core -min 0 [get_ports op_ready]
 
+# Leave the core reset's release out of setup to op_ready. The last stage
+# of the core reset synchronizer only rises on a clock edge, since it falls
+# by its clear, and ready_q is still low in the cycle after the release (the
+# slicer's assertion checks this in every bench run), so the release never
+# reaches op_ready. The raw reset's clear arc stays bounded by the crossings.
+set core_reset_release [get_cells {u_clkrst.u_core_reset.stage\[1\]*}]
+set_false_path -setup -from $core_reset_release -to [get_ports op_ready]
+
 # Result stream
 set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]

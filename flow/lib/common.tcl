@@ -80,6 +80,20 @@ proc level_views {kind} {
   return [list build/syrk_tile/abstract/syrk_tile_$kind]
 }
 
+# Keep the synchronizer flops from repair, or release them. Repair cloned
+# the reset synchronizers' stages, so that a first stage no longer fed one
+# flop alone. The flops are released before the clock tree and the saves,
+# because the tree builder reconnects their clock pins.
+proc hold_synchronizers {hold} {
+  set flops [get_cells -quiet -hierarchical {*_sync.stage* *_reset.stage*}]
+  if {$hold} {
+    set_dont_touch $flops
+    puts "synchronizers: [llength $flops] flops kept from repair"
+  } else {
+    unset_dont_touch $flops
+  }
+}
+
 # Save a stage and print its figures
 proc save_stage {stage} {
   global build_dir

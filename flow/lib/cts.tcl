@@ -35,9 +35,11 @@ report_slack tree
 report_clock_skew > $build_dir/cts_skew.txt
 
 # Repair setup, then hold, which the fast corner sets
+hold_synchronizers 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+hold_synchronizers 0
 detailed_placement
 check_placement
 

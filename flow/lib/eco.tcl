@@ -19,8 +19,10 @@ report_slack route
 # change are routed again, on their own guides.
 remove_fillers
 global_route -start_incremental
+hold_synchronizers 1
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+hold_synchronizers 0
 source flow/$level/eco.tcl
 detailed_placement
 check_placement

@@ -20,8 +20,10 @@ report_slack routed
 # is left to the earlier stages, because on the routes it also buffers long
 # wires, which took 103,882 buffers at the top.
 global_route -start_incremental
+hold_synchronizers 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+hold_synchronizers 0
 detailed_placement
 check_placement
 global_route -end_incremental

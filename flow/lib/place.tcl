@@ -16,6 +16,7 @@ source flow/lib/stitch.tcl
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
+hold_synchronizers 1
 buffer_ports -inputs -outputs
 repair_design
 
@@ -27,6 +28,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin
+hold_synchronizers 0
 detailed_placement
 optimize_mirroring
 check_placement

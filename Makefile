@@ -176,10 +176,12 @@ check-floorplan:
 # Scan shift simulation of the placed levels. The top takes the tiles as
 # scan pass-throughs, because each tile chain is checked in the tile.
 .PHONY: scan-check-tile scan-check-top
+SCAN_STAGE ?= final
 scan-check-tile:
-	$(PYTHON) scripts/scan_shift.py syrk_tile --simulator '$(SCAN_SIMULATOR)'
+	$(PYTHON) scripts/scan_shift.py syrk_tile --netlist build/syrk_tile/$(SCAN_STAGE).v --simulator '$(SCAN_SIMULATOR)'
 scan-check-top:
-	$(PYTHON) scripts/scan_shift.py syrk_top --block syrk_tile=build/syrk_tile/place.v --simulator '$(SCAN_SIMULATOR)'
+	$(PYTHON) scripts/scan_shift.py syrk_top --netlist build/syrk_top/$(SCAN_STAGE).v \
+	  --block syrk_tile=build/syrk_tile/$(SCAN_STAGE).v --simulator '$(SCAN_SIMULATOR)'
 
 # Raw resets of the top, with test_mode and scan_en held as in the
 # functional and BIST modes. They may reach only the clears of the reset
@@ -305,19 +307,19 @@ xcheck:
 
 # Equivalence of the last netlist of each level with its RTL
 EQUIV_NETLIST_TILE ?= build/syrk_tile/final.v
-EQUIV_NETLIST_TOP ?= build/syrk_top/place.v
+EQUIV_NETLIST_TOP ?= build/syrk_top/final.v
 .PHONY: equiv-tile equiv-top
 equiv-tile: eco-tile
 	bash tools/equiv.sh syrk_tile $(EQUIV_NETLIST_TILE)
-equiv-top: place-top
+equiv-top: eco-top
 	bash tools/equiv.sh syrk_top $(EQUIV_NETLIST_TOP)
 
 # The top bench's BIST run and the four-state check on the top's netlist,
 # with the tiles as RTL
-GATES_NETLIST ?= build/syrk_top/place.v
+GATES_NETLIST ?= build/syrk_top/final.v
 .PHONY: bist-gates xcheck-gates
-bist-gates: place-top
+bist-gates: eco-top
 	bash tools/bist_gates.sh $(GATES_NETLIST) bist
-xcheck-gates: place-top
+xcheck-gates: eco-top
 	XCHECK_NETLIST=$(GATES_NETLIST) XCHECK_DIR=build/xcheck_gates bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; \
 	  $(PYTHON) scripts/check_xcheck.py build/xcheck_gates/xcheck.log --key xcheck_gates

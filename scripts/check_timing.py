@@ -16,10 +16,11 @@ def main():
     parser.add_argument("level", choices=sorted(SHORT))
     parser.add_argument("--stage", default="place")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--log", type=pathlib.Path, help="log that prints the stage's timing line (default: build/LEVEL/STAGE.log)")
     args = parser.parse_args()
 
     # Read the figures the stage printed
-    log = pathlib.Path("build") / args.level / f"{args.stage}.log"
+    log = args.log or pathlib.Path("build") / args.level / f"{args.stage}.log"
     if not log.exists():
         print(f"FAIL  {log} is missing")
         return 1

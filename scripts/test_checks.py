@@ -85,3 +85,13 @@ def test_check_timing_fails_without_figures(tmp_path):
     result = run(tmp_path, str(SCRIPTS / "check_timing.py"), "syrk_tile")
     assert result.returncode == 1
     assert "no 'timing place:' line" in result.stdout
+
+
+def test_check_timing_reads_the_final_stage_from_the_eco_log(tmp_path):
+    (tmp_path / "build" / "syrk_top").mkdir(parents=True)
+    (tmp_path / "build" / "syrk_top" / "eco.log").write_text(
+        "timing route: wns_ps 0.0 tns_ps 0.0 hold_ps 1.0\ntiming final: wns_ps 0.0 tns_ps 0.0 hold_ps -2.5\n")
+    result = run(tmp_path, str(SCRIPTS / "check_timing.py"), "syrk_top", "--stage", "final",
+                 "--log", "build/syrk_top/eco.log", "--pending", "none")
+    assert result.returncode == 1
+    assert "FAIL  hold slack -2.5 ps" in result.stdout

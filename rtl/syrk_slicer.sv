@@ -453,9 +453,20 @@ module syrk_slicer (
 
   // Check that the release of rst_n never reaches op_ready
   // ready_q is still low in the cycle in which rst_n rises, so the path from rst_n to
-  // op_ready needs no timing at the release.
-  assert property (@(posedge clk) !$past(rst_n) |-> !ready_q)
+  // op_ready needs no timing at the release. The check waits for two edges in reset,
+  // because a simulation from a random start has ready_q high before reset acts.
+`ifndef SYNTHESIS
+  int reset_edges = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges < 2) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  assert property (@(posedge clk) reset_edges == 2 && !$past(rst_n) |-> !ready_q)
     else $error("ready_q high in the cycle after reset");
+`endif
 
   // Check the configuration range
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -2,6 +2,10 @@
 include = "signoff/syrk_top.limits.toml"
 design = "designs/syrk_top.json"
 
+# The top holds about 190,000 cells of its own and eight tile copies, so
+# every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/syrk_top/synth.v"
 def = "build/syrk_top/final.def"

@@ -437,7 +437,7 @@ def chain_stream(bit, length, cycles):
 
 # Testbench
 
-def testbench(top, module, scan_width, cycles, clocks, held_high, held_low):
+def testbench(top, module, scan_width, cycles, clocks, held_high):
     lines = ["// Written by scripts/scan_shift.py\n", "`timescale 1ns/1ps\n\n", "module scan_tb;\n"]
     lines.append(f"  reg [{scan_width - 1}:0] stimulus [0:{cycles - 1}];\n")
     lines.append("  reg clock;\n")
@@ -448,10 +448,10 @@ def testbench(top, module, scan_width, cycles, clocks, held_high, held_low):
         bus = f"[{high}:{low}] " if width != (0, 0) else ""
         if port == "scan_in":
             lines.append(f"  reg {bus}scan_in;\n")
-            connections.append(f".scan_in(scan_in)")
+            connections.append(".scan_in(scan_in)")
         elif port == "scan_out":
             lines.append(f"  wire {bus}scan_out;\n")
-            connections.append(f".scan_out(scan_out)")
+            connections.append(".scan_out(scan_out)")
         elif direction == "input" and port in clocks:
             connections.append(f".{port}(clock)")
         elif direction == "input":
@@ -466,7 +466,7 @@ def testbench(top, module, scan_width, cycles, clocks, held_high, held_low):
     lines.append('    $readmemb("stimulus.txt", stimulus);\n')
     lines.append('    file = $fopen("response.txt", "w");\n')
     lines.append("    clock = 1'b1;\n")
-    lines.append("    scan_in = '0;\n")
+    lines.append("    scan_in = 0;\n")
     lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin\n")
     lines.append(f"      #{SETTLE_NS} scan_in = stimulus[cycle];\n")
     lines.append(f"      #{FALL_NS - SETTLE_NS} clock = 1'b0;\n")
@@ -636,8 +636,12 @@ def main():
                 chain["delay"] = shift_delay(chain["edges"])
             chains.append(chain)
 
-        # Check where the block chains come out
+        # Check where the block chains come out. The blocks' chains take the
+        # scan bits after the level's own.
         own = [chain for chain in chains if "block" not in chain]
+        block_bits = sum(len(instance[2].get("scan_in", [])) for instance in module["instances"]
+                         if instance[0] in block_modules)
+        own_bits = scan_width - block_bits
         for chain in chains:
             if "block" not in chain:
                 continue
@@ -646,7 +650,7 @@ def main():
             width = len(instance[2]["scan_out"])
             out_bit = instance[2]["scan_out"][index]
             outputs = design.outputs.get(design.net(out_bit), [])
-            reached = [port for port in outputs]
+            reached = list(outputs)
             if not reached:
                 for kind, item, flipped in design.scan_loads(design.net(out_bit)):
                     if kind == "port":
@@ -657,7 +661,7 @@ def main():
 
             # Bit own + width * T + c is chain c of block instance T
             number = re.search(r"(\d+)$", instance_name)
-            expected = len(own) + width * int(number.group(1)) + position if number else chain["bit"]
+            expected = own_bits + width * int(number.group(1)) + position if number else chain["bit"]
             if expected != chain["bit"]:
                 problems.append(f"chain {chain['bit']}: reaches {instance_name} {pin}[{position}], "
                                 f"which belongs to scan_in[{expected}]")
@@ -720,7 +724,7 @@ def main():
         clocks = [clock["port"] for clock in design_json.get("clocks", [])]
         resets = [item["port"] for item in [design_json.get("reset", {})] + design_json.get("more_resets", []) if item]
         held_high = set(resets) | {"test_mode", "scan_en"}
-        (work / "scan_tb.v").write_text(testbench(args.level, module, scan_width, cycles, clocks, held_high, set()))
+        (work / "scan_tb.v").write_text(testbench(args.level, module, scan_width, cycles, clocks, held_high))
         top_files = [SCAN_MODELS, work / "cells.v", stubs] + macro_files + [netlist_path, work / "scan_tb.v"]
         response_path = work / "response.txt"
         if response_path.exists():

@@ -48,10 +48,10 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Leave the scan shift paths out of setup, because scan_en is held at 0 here
-# and drives every scan flop's SE without inversion (the scan shift check
-# proves the tree), so SI is never selected. Hold stays checked, because
-# shift runs on the same clock trees.
+# Leave the scan ports out of setup, because scan_en is held at 0 here and
+# the RTL's tile chains run straight across the die between these ports and
+# the tiles. Hold stays checked, because shift runs on the same clock trees.
+# The paths into SI pins stay timed, so that the lockup latches stay within
+# the crossings' bounds.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
-set_false_path -setup -to [get_pins -hierarchical */SI]

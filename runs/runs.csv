@@ -54,3 +54,4 @@ power_ratio_1,2026-12-23,0753f8d,syrk_top,route,186878,99921.0,74.58,,,,,294,sta
 top_gating,2026-12-23,d136a48,syrk_top,place,151805,97233.2,72.58,-13.8,-13.8,17.1,,,96.4% of flops behind a clock gate (25294 of 26236); reference without gating 150066 cells and +23.2 ps worst end; THREADS=4; ideal clocks; util as the place log reports
 top_gating_final,2026-12-23,24a65e3,syrk_top,place,151021,97062.0,72.45,0.0,0.0,16.5,,,96.4% of flops behind a clock gate (25293 of 26236); worst end +27.0 ps; THREADS=4; ideal clocks; util as the place log reports
 logic_1,2026-12-23,f85e3a0,syrk_top,final,172788,98877.8,73.80,-34.1,-405.4,1.8,,0,structure and crossings pass at both levels; THREADS=4; after the ECO stage
+scan_1_top_si,2026-12-23,f85e3a0,syrk_top,place,150763,97060.5,72.45,0.0,0.0,18.3,,,SI paths timed again in the functional mode; scan_in out of setup only to clk; 44 chains and 3 lockups; early sign-off passes; util includes macros

@@ -109,21 +109,27 @@ Stitching made the top's placed setup fail by 164.2 ps, on paths from
 to the ports, and into SI pins. The RTL had left these ports unconnected or
 tied, and the SDFH Liberty arcs at SI are not conditioned on SE, so case
 analysis of ``scan_en`` does not remove them. The top's port constraints now
-take these paths out of setup in the functional and BIST modes. Hold stays
-checked, because shift runs on the same clock trees.
+take the paths from and to the scan ports out of setup in the functional and
+BIST modes. Hold stays checked, because shift runs on the same clock trees.
+A first version also took the paths into SI pins out of setup. The sign-off
+early check of the top failed it, because that false path overrode the
+crossing bounds at the three lockup latches and needed a proof as a false
+path inside one clock, so it was dropped again. The input false path now
+ends at ``clk``, because the chain that starts on ``tdo``'s flop is a
+crossing from the port into ``tck``, which the check also failed.
 
 Repair had buffered ``scan_en`` into a chain of 37 levels at the top. With
 the net toggling at the shift SDC, 522 SE pins were over the 320 ps slew
 limit, the worst at 1,164 ps. The tree built by the stitch step has no slew,
 load or fanout violation at either level.
 
-======================  ===========  ===========  ===========
-Top at placement (SS)   No chains    Stitched     Setup fix
-======================  ===========  ===========  ===========
+======================  ===========  ===========  =================
+Top at placement (SS)   No chains    Stitched     Scan out of setup
+======================  ===========  ===========  =================
 Worst setup             -11.9 ps     -164.2 ps    -4.1 ps
 Total negative          -17.8 ps     -8,521 ps    -6.6 ps
 Worst hold              19.0 ps      18.3 ps      16.0 ps
-======================  ===========  ===========  ===========
+======================  ===========  ===========  =================
 
 The first column is the clean placement of commit b3ad1a0 (Top placement
 3), and the other two are runs on the same sources with the chains and
@@ -131,8 +137,9 @@ without the ``scan_en`` tree. The tile placed at -11.9 ps without chains and
 at -14.4 ps with them, on its accumulate paths, which do not touch the
 chains.
 
-The final runs are on later sources, with the ``scan_en`` tree. For the top,
-the same sources were also placed with the stitch step left out:
+The next runs are on later sources (commit 6737e31), with the ``scan_en``
+tree and the SI paths still out of setup. For the top, the same sources were
+also placed with the stitch step left out:
 
 ======================  ===========  ===========
 Top at placement (SS)   No chains    Chains
@@ -145,17 +152,25 @@ Worst hold              18.3 ps      18.0 ps
 
 Both miss at ``op_ready``, on a path from ``rst_n`` that the chains do not
 touch. The tile places at 0.0 ps
-(hold 17.6 ps) with its chains. Without the stitch step repair put 2,858
+(hold 17.6 ps) with its chains, and the flow's own timing of its routed
+layout reads 0.0 ps of setup and 5.3 ps of hold in the functional mode,
+which times the SI paths for hold. Without the stitch step repair put 2,858
 buffers and inverters on ``scan_en`` at the top, in 27 levels with a fanout
 of up to 29. The stitched top has 2,116 there, in 16 levels with a fanout of
 up to 16, so the 1,963 cells that it gains come from repair elsewhere. The
 worst SE slew is 225 ps at the top and 292 ps at the tile.
 
+On commit f85e3a0, with these constraints, the stitched top places at
+0.0 ps of setup (the worst endpoint has 29.0 ps) and 18.3 ps of hold, and
+the tile at 0.0 ps and 17.6 ps. The sign-off early check (placement,
+constrained, exceptions, sdc) passes at both levels.
+
 Not checked
 -----------
 
 * Shift-mode timing at 10 ns was not run through sign-off, nor was any
-  other sign-off check on the stitched levels. The router's timer read
+  sign-off check beyond the early one, so the lockup latches' entry under
+  ``[[allow]]`` is not yet confirmed by the structure check. The router's timer read
   -148 ps of hold in shift mode at the clock tree stage of the first
   stitched tile, with 12 SI pins below zero, but it leaves flops behind a
   clock gate with SE held at 1 unclocked, so that figure is not trusted. Hold repair does see the SI paths now, in the

@@ -77,7 +77,9 @@ the four-state simulator of ``tools/``. The same testbench in Verilator
 (``SCAN_SIMULATOR=`` on make's command line) passed at both levels, in 40 s
 at the tile and 125 s at the top, most of it the build. At the top it had
 first stopped, because the ``scan_en`` buffers and their nets had the same
-names, which Verilog does not allow. They are now named apart.
+names, which Verilog does not allow. They are now named apart. The
+regression runs the check on the final netlists. The routed tile of commit
+f85e3a0 also passes it (12 chains, 6 s), and the routed top was not run.
 
 The check was run once on bad copies of earlier placed netlists (the first
 stitched tile, with 5,428 scan flops, and the top with the setup fix):

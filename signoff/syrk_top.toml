@@ -126,10 +126,10 @@ reason = "scan_in reaches the tiles' scan flops only through SI, which scan_en =
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_ahb.irq", "u_tap.instruction_shift[0]"]
+from = ["u_regs.*", "u_tap.*"]
 to = ["scan_out"]
 modes = ["func", "bist"]
-reason = "the last flop of the fabric chain (irq) and of the TAP chain (instruction_shift[0]) drive their scan_out, which is read only in shift mode"
+reason = "the chain that holds the fabric domain ends on an hclk flop (u_regs.u_ahb.irq in the stitched top of f85e3a0) and the one that holds the TAP on a tck flop (u_tap.instruction_shift[0]); each drives its scan_out, which is read only in shift mode"
 
 # Configuration (fabric to core) and status (core to fabric) toggles, and
 # their acknowledges, each through four stages

@@ -112,6 +112,9 @@ The comment in ``constraints/syrk_top.crossings.sdc`` still calls the BIST
 start a toggle, where it is now a request level. It was left, because any
 change to that file makes synthesis rerun at both levels.
 
-Main has since changed a comment in ``rtl/syrk_fpacc.sv``, the synthesis
-script and the shift-mode SDC. The checks were not rerun on a layout of
-those commits.
+The checks were run again on a layout of commit 6d99567, which takes in a
+comment change in ``rtl/syrk_fpacc.sv``, the synthesis script and the
+shift-mode SDC of main. Every stage gave the same figures, and both checks
+passed at both levels. For that run the ``scan_out`` entry names the fabric
+and TAP blocks (``u_regs.*``, ``u_tap.*``) in place of the two end flops, so
+that it still matches when the stitch ends those chains on other flops.

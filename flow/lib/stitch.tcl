@@ -134,9 +134,9 @@ if {$per_chain > 600} {
   error "stitch: $per_chain flops a chain is over the limit of 600"
 }
 
-# Rank the domains: falling edges first, because a lockup latch that is
-# open while its clock is low can follow a falling-edge flop but not
-# precede one. Larger domains come first within each edge.
+# Rank the domains, falling edges first and larger domains first within
+# each edge. The falling-edge flops move into the middle of their chain
+# later.
 set ranked {}
 dict for {domain count} $domains {
   lappend ranked [list $domain [string match */rise $domain] [expr {-$count}]]
@@ -245,6 +245,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat $order $group]
   }
 
+  # Move the falling-edge flops into the middle of the chain. The tester
+  # drives scan_in and strobes scan_out half a period from the rising edge,
+  # which leaves a falling-edge flop at either end no time: tdo first in its
+  # chain missed shift setup by 0.92 ns. The rising flop ahead of them is no
+  # synchronizer stage.
+  set falling {}
+  set rising {}
+  foreach flop $order {
+    if {[string match */fall [lindex $flop 3]]} {
+      lappend falling $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  if {[llength $falling] && [llength $rising]} {
+    set split [expr {[llength $rising] / 2}]
+    while {$split > 1 && [string match *_sync* [[lindex [lindex $rising [expr {$split - 1}]] 0] getName]]} {
+      incr split -1
+    }
+    set order [concat [lrange $rising 0 [expr {$split - 1}]] $falling [lrange $rising $split end]]
+  }
+
   # Connect the chain from scan_in to scan_out
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set scan_out [$block findBTerm "scan_out\[$bit\]"]
@@ -258,8 +280,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop $order {
     lassign $flop inst x y domain
 
-    # Hold the data a half cycle across a change of domain
-    if {$previous_domain ne "" && $domain ne $previous_domain} {
+    # Hold the data a half cycle across a change between rising-edge
+    # domains. A change to or from a falling edge already has half a cycle.
+    if {$previous_domain ne "" && $domain ne $previous_domain
+        && [string match */rise $domain] && [string match */rise $previous_domain]} {
       set name "scan_lockup_${bit}_$lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
       [$latch findITerm D] connect $net

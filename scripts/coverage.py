@@ -26,11 +26,13 @@ SHORT_FILES = {
     "tap": ["rtl/syrk_sync.sv", "rtl/syrk_reset_sync.sv", "rtl/syrk_clock_gate.sv", "rtl/syrk_clkrst.sv",
             "rtl/syrk_tap.sv", "rtl/syrk_mbist.sv", "rtl/syrk_sram_sp256.sv", "rtl/syrk_rf_128.sv",
             "rtl/syrk_rf_64.sv", "sim/macros/fakeregfile_128x64.v"],
+    "regs_wait": ["rtl/syrk_sync.sv", "rtl/syrk_reset_sync.sv", "rtl/syrk_clock_gate.sv", "rtl/syrk_clkrst.sv",
+                  "rtl/syrk_ahb.sv", "rtl/syrk_regs.sv"],
     "tap_pause": ["rtl/syrk_sync.sv", "rtl/syrk_tap.sv"],
     "reset_sync": ["rtl/syrk_reset_sync.sv"],
 }
 UNIT_EXTRA = {"spine": ["tb/unit/syrk_tile_model.sv"]}
-UNIT_BENCHES = ["tile", "slicer", "fpacc", "spine", "regs", "tap", "tap_pause", "reset_sync", "top_smoke"]
+UNIT_BENCHES = ["tile", "slicer", "fpacc", "spine", "regs", "regs_wait", "tap", "tap_pause", "reset_sync", "top_smoke"]
 
 
 def log(message):

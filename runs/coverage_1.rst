@@ -1,15 +1,15 @@
 Coverage 1
 ==========
 
-This run measured line and branch coverage of the RTL at commit dfeace3 with
-``make coverage THREADS=4``. The script builds the top bench and the nine unit
-benches (tile, slicer, FP64 unit, spine, registers, TAP, TAP pause states,
-reset synchronizer and top smoke) in Verilator with ``--coverage-line``, runs
-the top bench's eleven runs and each unit bench once with ``+seed=1``, merges
-the 20 data files and annotates them into ``build/coverage/annotated``. Every
-run passed. Lines reached 99.7% and branches 99.3%, against 90% for each. The
-first full run, with every bench built from scratch, took about 7 minutes,
-and a run with current builds takes about a minute.
+This run measured line and branch coverage of the RTL at commit 2f6d2ee with
+``make coverage THREADS=4``. The script builds the top bench and the ten unit
+benches (tile, slicer, FP64 unit, spine, registers, registers with a waiting
+write, TAP, TAP pause states, reset synchronizer and top smoke) in Verilator
+with ``--coverage-line``, runs the top bench's eleven runs and each unit
+bench once with ``+seed=1``, merges the 21 data files and annotates them into
+``build/coverage/annotated``. Every run passed. Lines reached 100.0% and
+branches 99.3%, against 90% for each. A run that builds every bench from
+scratch takes about 6 minutes, and a run with current builds about a minute.
 
 How the figures are counted
 ---------------------------
@@ -34,11 +34,11 @@ Results
 =================  =====  ======  ====  =====
 Module             Lines  Line %  Arms  Arm %
 =================  =====  ======  ====  =====
-syrk_ahb           60     95.0    32    100.0
-syrk_banks         134    100.0   84    100.0
+syrk_ahb           60     100.0   32    100.0
+syrk_banks         121    100.0   84    100.0
 syrk_convert       23     100.0   12    100.0
 syrk_exp_table     11     100.0   4     100.0
-syrk_fp_add        28     100.0   40    100.0
+syrk_fp_add        38     100.0   40    100.0
 syrk_fp_convert    6      100.0   12    100.0
 syrk_fp_lane       2      100.0   4     100.0
 syrk_fp_scale      19     100.0   17    100.0
@@ -49,11 +49,11 @@ syrk_mbist         18     100.0   21    100.0
 syrk_mirror        65     100.0   85    100.0
 syrk_regs          28     100.0   20    100.0
 syrk_reset_sync    1      100.0   4     100.0
-syrk_result_skid   11     100.0   8     100.0
+syrk_result_skid   12     100.0   8     100.0
 syrk_rf_128        6      100.0   18    100.0
 syrk_rf_64         6      100.0   18    100.0
 syrk_sched         161    100.0   103   100.0
-syrk_slicer        72     100.0   38    100.0
+syrk_slicer        74     100.0   40    100.0
 syrk_sram_sp256    6      100.0   16    100.0
 syrk_sync          5      100.0   2     100.0
 syrk_tap           43     100.0   65    100.0
@@ -61,16 +61,19 @@ syrk_tile          19     100.0   6     100.0
 syrk_tile_drain    15     100.0   4     100.0
 syrk_top           5      100.0   6     100.0
 syrk_xbar          67     100.0   28    100.0
-total              891    99.7    715   99.3
+total              891    100.0   717   99.3
 =================  =====  ======  ====  =====
 
-The two new unit benches raise the TAP and the reset synchronizer to full
-branch coverage. Without them, on the RTL of commit aa25c28, the TAP reached
-86.2% of its arms and the reset synchronizer 75.0%. The TAP pause bench walks
-Pause-DR, Exit2-DR, Pause-IR and Exit2-IR, and the reset synchronizer bench
-releases and asserts the reset in test mode. Each was seen to fail on an
-edited copy of its unit (Pause-DR leaving to Update-DR, and the bypass
-multiplexer removed).
+Three unit benches were added for coverage. Without the TAP pause and
+reset synchronizer benches, on the RTL of commit aa25c28, the TAP reached
+86.2% of its arms and the reset synchronizer 75.0%. The TAP pause bench
+walks Pause-DR, Exit2-DR, Pause-IR and Exit2-IR, and the reset synchronizer
+bench releases and asserts the reset in test mode. The registers bench with
+a waiting write asserts ``rst_n`` while a second SIZE write waits on the
+first and expects the two-cycle ERROR response, which took ``syrk_ahb`` from
+95.0% to 100% of its lines. Each was seen to fail on an edited copy of its
+unit (Pause-DR leaving to Update-DR, the bypass multiplexer removed, and the
+AHB slave's wait state without its core-reset arm).
 
 Exclusions
 ----------
@@ -95,12 +98,9 @@ hand-written data file.
 What stays uncovered
 --------------------
 
-Eight items in ``build/coverage/uncovered.txt`` were not reached and are not
-excluded, because each can happen in the design:
+Five branch arms in ``build/coverage/uncovered.txt`` were not reached and
+are not excluded, because each can happen in the design:
 
-* ``syrk_ahb`` lines 144 to 146, a SIZE or TILE_EN write that waits with
-  ``ahb_hreadyout`` low while the core enters reset. No bench asserts
-  ``rst_n`` during such a wait.
 * ``syrk_fpacc`` lines 172, 174, 282 and 284, the hold of a drain beat whose
   partial-memory address is still being written. No bench drains one address
   twice within the read-to-write distance.

@@ -1,7 +1,7 @@
 Coverage 1
 ==========
 
-This run measured line and branch coverage of the RTL at commit 2f6d2ee with
+This run measured line and branch coverage of the RTL at commit 32b9648 with
 ``make coverage THREADS=4``. The script builds the top bench and the ten unit
 benches (tile, slicer, FP64 unit, spine, registers, registers with a waiting
 write, TAP, TAP pause states, reset synchronizer and top smoke) in Verilator

@@ -71,3 +71,12 @@ top, 5 s wall budget          no answer, the budget ran out         fails (5 s)
 Only exit 0 of the checker passes. A run that ends without an answer, runs
 out of its wall budget (1,800 s unless ``EQUIV_WALL_S`` says otherwise) or
 crashes fails the target.
+
+Routed top
+----------
+
+The regression now routes the top, and ``equiv-top`` takes
+``build/syrk_top/final.v``. At commit a1167a4 ``make equiv-tile`` and
+``make equiv-top`` passed again, the routed top (174,568 cells, with 826,556
+fill, tap and decap cells left out) in 26 s. The failing inputs above were
+not repeated on the routed top.

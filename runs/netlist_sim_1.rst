@@ -80,3 +80,13 @@ follow from the AHB response register. ``irq`` stayed unknown for 799
 about 1.2 µs, and was not traced further. In func mode each ``scan_out`` bit
 is the last flop of its chain, which holds data and has no reset, so it
 stays unknown until data reaches it.
+
+Routed top
+----------
+
+At commit a1167a4 both targets take the routed top
+(``build/syrk_top/final.v``, 174,568 cells). ``make bist-gates`` passed in
+38 s with the same BIST_STATUS 0x20000000 and no mismatch, and
+``make xcheck-gates`` gave the same unknown outputs at the same times as on
+the placed top, all listed as pending. The failing SRAM models and the
+probe run were not repeated on the routed top.

@@ -15,7 +15,7 @@ The design has two levels. The tile ``syrk_tile`` is hardened once and placed ei
 Floorplan and clocking
 ======================
 
-The top is near square, about 340 µm by 350 µm (see `Sizes and margins`_). A spine runs from west to east through the middle. Four tiles are placed north of it and four south, in mirrored pairs of one tile abstract, with channels of at most 12 µm between tiles and between the tiles and the spine. A tile is W wide along the spine and 1.4 W high, and all its ports are on the edge that faces the spine.
+The top is about 343 µm wide and 395 µm high (see `Sizes and margins`_). A spine runs from west to east through the middle. Four tiles are placed north of it and four south, in mirrored pairs of one tile abstract, with channels of at most 12 µm between tiles and between the tiles and the spine. A tile is W wide along the spine and 1.4 W high, and all its ports are on the edge that faces the spine.
 
 From west to east the spine contains:
 
@@ -433,7 +433,9 @@ At 68% utilization the tile is 6,750 µm². With a height of 1.4 W this gives W 
 Die and channels
 ----------------
 
-The spine sets the width: about 22 µm for the slicer, 260 µm for six bank pairs (2 × 16.72 µm + 10 µm each) and about 48 µm for the FP lanes, the five 1R1W macros in two columns of 8.36 µm and their pin channel. With 5 µm at each edge the die is about 340 µm wide. The height is 2 × 97.2 µm of tiles, 120 µm of spine (two bank rows of 42 µm and a 36 µm strip), two 12 µm channels and the same 5 µm edges, 348 µm. The die is therefore about 340 µm wide and 350 µm high. The outline is fixed from the first trial synthesis of the tile.
+The tiles set the width: four tiles of 71.71 µm, three 12 µm channels and 10 µm at each edge give 343.01 µm. The bank rows fit inside it, with 34 µm for the slicer at the west end and six bank pairs of 43.44 µm (2 × 16.72 µm + 10 µm) 2 µm apart, which end 305 µm from the west edge. The five 1R1W macros and the FP lanes sit in the strip at the east end.
+
+The height is 2 × 100.44 µm of tiles, 160 µm of spine (two bank rows of 42 µm and a 76 µm cell strip), two 12 µm channels and 5 µm edges, 395.28 µm. The strip was first planned at 36 µm, which gives a die about 350 µm high. That strip left 21% of the die above the routing capacity at global route (run record top_route_3), because the banks block M1 to M4 over most of the spine while the slicer's write data, the bank outputs into the crossbar and the drain buses all run west to east through it. The top is therefore 1.16 times as high as it is wide.
 
 A 12 µm channel holds about 250 routing tracks on each of M4 and M5 at their 48 nm pitch. About 60 AHB and test signals run through one channel between the south tiles, and the roughly 270 signals of a tile cross the spine channel at right angles.
 

@@ -55,3 +55,10 @@ top_gating,2026-12-23,d136a48,syrk_top,place,151805,97233.2,72.58,-13.8,-13.8,17
 top_gating_final,2026-12-23,24a65e3,syrk_top,place,151021,97062.0,72.45,0.0,0.0,16.5,,,96.4% of flops behind a clock gate (25293 of 26236); worst end +27.0 ps; THREADS=4; ideal clocks; util as the place log reports
 logic_1,2026-12-23,f85e3a0,syrk_top,final,172788,98877.8,73.80,-34.1,-405.4,1.8,,0,structure and crossings pass at both levels; THREADS=4; after the ECO stage
 scan_1_top_si,2026-12-23,f85e3a0,syrk_top,place,150763,97060.5,72.45,0.0,0.0,18.3,,,SI paths timed again in the functional mode; scan_in out of setup only to clk; 44 chains and 3 lockups; early sign-off passes; util includes macros
+top_route_3a,2026-12-23,aa25c28,syrk_top,grt,155595,97157.7,83.47,-458.4,-377080.0,-242.1,,,36 um strip; RVT clock tree at 80 ps; 20.6% of the die above capacity; THREADS=8
+top_route_3b,2026-12-23,e0f6d7b,syrk_top,final,159217,97553.4,72.99,0.0,0.0,-3.8,,701,76 um strip; 12 um channels; SLVT tree at 60 ps; violations at the FP64 memories' pins
+top_route_3c,2026-12-23,e0f6d7b+wt,syrk_top,final,160130,97764.3,73.15,-114.6,-8541.4,-3.4,,781,memory pin edges midway between M5 straps; violations at the unmirrored memories
+top_route_3d,2026-12-23,4f7442b,syrk_top,final,160998,97538.6,72.98,-134.3,-9984.0,-7.9,,0,unmirrored memory pins half a track off M5; RTL of 8f20b28
+top_route_3e,2026-12-23,6737e31,syrk_top,final,177872,99331.0,74.14,-3.1,-7.4,-5.1,,0,six-edge crossbar; clock gating; stitched scan; no ECO stage
+top_route_3f,2026-12-23,01eca17,syrk_top,final,190116,100115.4,74.73,0.0,0.0,10.2,,0,ECO stage; test_mode repaired; synchronizers kept from repair
+top_route_3g,2026-12-23,2b88d10,syrk_top,final,174568,99246.6,74.08,0.0,0.0,8.1,,0,falling-edge scan flops in mid-chain; the build that sign-off judged

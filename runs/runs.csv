@@ -62,3 +62,5 @@ top_route_3d,2026-12-23,4f7442b,syrk_top,final,160998,97538.6,72.98,-134.3,-9984
 top_route_3e,2026-12-23,6737e31,syrk_top,final,177872,99331.0,74.14,-3.1,-7.4,-5.1,,0,six-edge crossbar; clock gating; stitched scan; no ECO stage
 top_route_3f,2026-12-23,01eca17,syrk_top,final,190116,100115.4,74.73,0.0,0.0,10.2,,0,ECO stage; test_mode repaired; synchronizers kept from repair
 top_route_3g,2026-12-23,2b88d10,syrk_top,final,174568,99246.6,74.08,0.0,0.0,8.1,,0,falling-edge scan flops in mid-chain; the build that sign-off judged
+tile_route_3_grt,2026-12-23,01eca17,syrk_tile,grt,31406,4827.8,70.63,0.0,0.0,7.1,48,,worst setup +15.2 ps; RTL with the tile control one edge ahead of the words (e0302fd)
+tile_route_3,2026-12-23,01eca17,syrk_tile,route,31703,4850.1,70.95,0.0,0.0,9.7,,0,after the ECO stage (297 hold buffers); worst setup +18.2 ps; sign-off setup +19.5 ps and hold +9.3 ps; 25 sign-off checks pass and gatesim fails

@@ -17,8 +17,15 @@ set_output_delay {*}$core -min 0 [get_ports op_ready]
 # by its clear, and ready_q is still low in the cycle after the release (the
 # slicer's assertion checks this in every bench run), so the release never
 # reaches op_ready. The raw reset's clear arc stays bounded by the crossings.
-set core_reset_release [get_cells {u_clkrst.u_core_reset.stage\[1\]*}]
-set_false_path -setup -from $core_reset_release -to [get_ports op_ready]
+set core_reset_release {}
+foreach cell [get_cells u_clkrst.u_core_reset.stage*] {
+  if {[string match {*stage\[1\]*} [get_full_name $cell]]} {
+    lappend core_reset_release $cell
+  }
+}
+if {[llength $core_reset_release]} {
+  set_false_path -setup -from $core_reset_release -to [get_ports op_ready]
+}
 
 # Result stream
 set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports res_ready]

@@ -26,6 +26,25 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
+# Keep the test_mode tree, because timing repair drops buffers on nets that
+# case analysis holds constant
+set test_mode_nets {}
+set queue [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend test_mode_nets [$net getName]
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
+      set_dont_touch [get_cells [[$term getInst] getName]]
+      lappend queue [[[$term getInst] findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [get_nets $test_mode_nets]
+puts "place: [llength $test_mode_nets] test_mode nets kept"
+
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin
 hold_synchronizers 0

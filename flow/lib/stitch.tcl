@@ -267,6 +267,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat [lrange $rising 0 [expr {$split - 1}]] $falling [lrange $rising $split end]]
   }
 
+  # End every chain in the main domain, whose tree the scan outputs are
+  # timed against. The fabric chain ended on an hclk flop, which reaches
+  # scan_out 55 ps ahead of the core clock's mean arrival and missed shift
+  # hold. The last few main-domain flops move behind the other domains, cut
+  # where neither end is a synchronizer stage.
+  set main_positions [lsearch -all -index 3 $order $main_domain]
+  if {[lindex [lindex $order end] 3] ne $main_domain && [llength $main_positions] > 8} {
+    set cut [lindex $main_positions end-3]
+    while {$cut > 1 && ([string match *_sync* [[lindex [lindex $order [expr {$cut - 1}]] 0] getName]]
+                        || [lindex [lindex $order [expr {$cut - 1}]] 3] ne $main_domain)} {
+      incr cut -1
+    }
+    set tail [lsearch -all -inline -index 3 [lrange $order $cut end] $main_domain]
+    set rest [concat [lrange $order 0 [expr {$cut - 1}]] [lsearch -all -inline -not -index 3 [lrange $order $cut end] $main_domain]]
+    set order [concat $rest $tail]
+    if {[string match *_sync* [[lindex [lindex $order end] 0] getName]]} {
+      error "stitch: chain $bit would end on a synchronizer stage"
+    }
+  }
+
   # Connect the chain from scan_in to scan_out
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set scan_out [$block findBTerm "scan_out\[$bit\]"]

@@ -6,7 +6,6 @@ import pathlib
 import re
 import sys
 
-STRAP_WIDTH = 1.6
 PAD_POINTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
 
 
@@ -28,6 +27,7 @@ def main():
     pitch = setting(setup, "bump_pitch")
     offset = setting(setup, "bump_offset")
     gap = setting(setup, "bump_strap_gap")
+    width = setting(setup, "bump_strap_width")
 
     # Put five points on the M9 strap of the bump's own net, under its pad
     sources = {"VDD": [], "VSS": []}
@@ -39,7 +39,7 @@ def main():
         while y < die[3]:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             side = -1 if net == "VDD" else 1
-            strap_x = x + side * (gap + STRAP_WIDTH) / 2
+            strap_x = x + side * (gap + width) / 2
             for step in PAD_POINTS:
                 sources[net].append((round(strap_x, 3), round(y + step, 3)))
             y += pitch

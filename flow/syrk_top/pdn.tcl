@@ -8,16 +8,19 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitc
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 8.64 -offset 2.16
 
-# Lay one VDD and one VSS strap on M9 under every column of bumps, so each
-# bump lands on a strap of its own net, and tie them together on M8
+# Lay VDD and VSS straps in pairs on M9, four pairs to a column of bumps,
+# one of them under the bumps, so each bump lands on a strap of its own net.
+# Tie them together on M8 in pairs at the same pitch. With one pair of
+# 1.6 um straps a column on M9 and two on M8, the drop at the workload's
+# power was 8.5%, most of it along the thin M9 straps, and a strap may be
+# at most 2 um wide.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-set strap_width 1.6
-set strap_offset [expr {$bump_offset - ($bump_strap_gap + $strap_width) / 2 - $core_x}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $bump_strap_gap -pitch [expr {$bump_pitch / 2}] \
-  -offset [expr {$bump_offset - ($bump_strap_gap + $strap_width) / 2 - $core_y}]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $bump_strap_gap -pitch $bump_pitch -offset $strap_offset
+set strap_offset [expr {$bump_offset - ($bump_strap_gap + $bump_strap_width) / 2 - $core_x}]
+add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -spacing $bump_strap_gap -pitch [expr {$bump_pitch / 4}] \
+  -offset [expr {$bump_offset - ($bump_strap_gap + $bump_strap_width) / 2 - $core_y}]
+add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -spacing $bump_strap_gap -pitch [expr {$bump_pitch / 4}] -offset $strap_offset
 
 # Join the layers. The M6-M7 and M8-M9 cuts are spread out, because the
 # default via arrays break the deck's via spacing.

@@ -26,6 +26,7 @@ set m5_pitch 0.048
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_strap_gap 2.4
+set bump_strap_width 1.8
 
 # Routing, with M8 and M9 for power only
 set signal_layers M2-M7

@@ -13,12 +13,14 @@ set_case_analysis 1 [get_ports test_mode]
 # while the chains shift
 set_case_analysis 1 [get_ports {rst_n hresetn trst_n}]
 
-# Drop hold into the data inputs of the scan flops. While the chains shift,
-# scan_en selects SI on every scan flop, so no D input is captured, and the
-# timer cannot see that through the flop's own mux. Without this, the
-# functional crossings from hclk into clk missed hold by up to 286 ps.
+# Drop hold from the registers into the data inputs of the scan flops.
+# While the chains shift, scan_en selects SI on every scan flop (the scan
+# shift check traces scan_en to every SE pin), so no D input is captured,
+# and the timer cannot see that through the flop's own mux. Without this,
+# the functional crossings from hclk into clk missed hold by up to 286 ps.
+# Paths from the ports keep their hold checks.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

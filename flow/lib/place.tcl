@@ -20,9 +20,11 @@ hold_synchronizers 1
 buffer_ports -inputs -outputs
 repair_design
 
-# Repair test_mode too, which the functional constraints hold constant and
-# so keep from design repair. Unbuffered, it reached the tiles at 2.2 ns.
+# Buffer and repair test_mode too, which the functional constraints hold
+# constant, so that port buffering and design repair leave it out.
+# Unbuffered, it reached the tiles with 2.0 ns of slew.
 unset_case_analysis [get_ports test_mode]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net test_mode -buffer_name test_mode_input -net_name test_mode_input
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 

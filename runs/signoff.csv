@@ -3,15 +3,15 @@ syrk_tile,bench_cycles,15562
 syrk_tile,bench_slice_products_pct,90.68
 syrk_tile,bench_window_end_ns,20943.8
 syrk_tile,bench_window_start_ns,12867.9
-syrk_tile,cell_area_um2,4818.17
+syrk_tile,cell_area_um2,4810.93
 syrk_tile,core_area_um2,6835.57
 syrk_tile,die_area_um2,7202.75
 syrk_tile,excepted_endpoints,0
 syrk_tile,exceptions,5
-syrk_tile,hold_slack_ns,0.009309
+syrk_tile,hold_slack_ns,0.008524
 syrk_tile,period_ns,0.714
-syrk_tile,power_mw,19.9511
-syrk_tile,setup_slack_ns,0.019474
+syrk_tile,power_mw,19.9725
+syrk_tile,setup_slack_ns,0.016729
 syrk_tile,synth_cells,28122
 syrk_tile,timed_endpoints,21788
-syrk_tile,wire_length_um,114636
+syrk_tile,wire_length_um,114482

@@ -1,7 +1,9 @@
 # Top settings
 
 # Floorplan
-set tile_channel 12.0
+# Channels stay under the specification's 12 um after the tiles and rows
+# snap to the grid, which took 12.0 um to 12.10 um
+set tile_channel 11.8
 set edge_margin_x 10.0
 set edge_margin_y 5.0
 set core_margin 1.08

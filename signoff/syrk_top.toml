@@ -186,6 +186,6 @@ reason = "fail bits are stable while bist_done is 1; Capture-DR of BIST_STATUS s
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-# Written by scripts/bump_sources.py from a die of 343.008 x 395.280 um
+# Written by scripts/bump_sources.py from a die of 342.360 x 394.740 um
 sources.VDD = [["M9", 22.9, 19.0], ["M9", 22.9, 22.0], ["M9", 22.9, 25.0], ["M9", 22.9, 28.0], ["M9", 22.9, 31.0], ["M9", 22.9, 119.0], ["M9", 22.9, 122.0], ["M9", 22.9, 125.0], ["M9", 22.9, 128.0], ["M9", 22.9, 131.0], ["M9", 22.9, 219.0], ["M9", 22.9, 222.0], ["M9", 22.9, 225.0], ["M9", 22.9, 228.0], ["M9", 22.9, 231.0], ["M9", 22.9, 319.0], ["M9", 22.9, 322.0], ["M9", 22.9, 325.0], ["M9", 22.9, 328.0], ["M9", 22.9, 331.0], ["M9", 72.9, 69.0], ["M9", 72.9, 72.0], ["M9", 72.9, 75.0], ["M9", 72.9, 78.0], ["M9", 72.9, 81.0], ["M9", 72.9, 169.0], ["M9", 72.9, 172.0], ["M9", 72.9, 175.0], ["M9", 72.9, 178.0], ["M9", 72.9, 181.0], ["M9", 72.9, 269.0], ["M9", 72.9, 272.0], ["M9", 72.9, 275.0], ["M9", 72.9, 278.0], ["M9", 72.9, 281.0], ["M9", 72.9, 369.0], ["M9", 72.9, 372.0], ["M9", 72.9, 375.0], ["M9", 72.9, 378.0], ["M9", 72.9, 381.0], ["M9", 122.9, 19.0], ["M9", 122.9, 22.0], ["M9", 122.9, 25.0], ["M9", 122.9, 28.0], ["M9", 122.9, 31.0], ["M9", 122.9, 119.0], ["M9", 122.9, 122.0], ["M9", 122.9, 125.0], ["M9", 122.9, 128.0], ["M9", 122.9, 131.0], ["M9", 122.9, 219.0], ["M9", 122.9, 222.0], ["M9", 122.9, 225.0], ["M9", 122.9, 228.0], ["M9", 122.9, 231.0], ["M9", 122.9, 319.0], ["M9", 122.9, 322.0], ["M9", 122.9, 325.0], ["M9", 122.9, 328.0], ["M9", 122.9, 331.0], ["M9", 172.9, 69.0], ["M9", 172.9, 72.0], ["M9", 172.9, 75.0], ["M9", 172.9, 78.0], ["M9", 172.9, 81.0], ["M9", 172.9, 169.0], ["M9", 172.9, 172.0], ["M9", 172.9, 175.0], ["M9", 172.9, 178.0], ["M9", 172.9, 181.0], ["M9", 172.9, 269.0], ["M9", 172.9, 272.0], ["M9", 172.9, 275.0], ["M9", 172.9, 278.0], ["M9", 172.9, 281.0], ["M9", 172.9, 369.0], ["M9", 172.9, 372.0], ["M9", 172.9, 375.0], ["M9", 172.9, 378.0], ["M9", 172.9, 381.0], ["M9", 222.9, 19.0], ["M9", 222.9, 22.0], ["M9", 222.9, 25.0], ["M9", 222.9, 28.0], ["M9", 222.9, 31.0], ["M9", 222.9, 119.0], ["M9", 222.9, 122.0], ["M9", 222.9, 125.0], ["M9", 222.9, 128.0], ["M9", 222.9, 131.0], ["M9", 222.9, 219.0], ["M9", 222.9, 222.0], ["M9", 222.9, 225.0], ["M9", 222.9, 228.0], ["M9", 222.9, 231.0], ["M9", 222.9, 319.0], ["M9", 222.9, 322.0], ["M9", 222.9, 325.0], ["M9", 222.9, 328.0], ["M9", 222.9, 331.0], ["M9", 272.9, 69.0], ["M9", 272.9, 72.0], ["M9", 272.9, 75.0], ["M9", 272.9, 78.0], ["M9", 272.9, 81.0], ["M9", 272.9, 169.0], ["M9", 272.9, 172.0], ["M9", 272.9, 175.0], ["M9", 272.9, 178.0], ["M9", 272.9, 181.0], ["M9", 272.9, 269.0], ["M9", 272.9, 272.0], ["M9", 272.9, 275.0], ["M9", 272.9, 278.0], ["M9", 272.9, 281.0], ["M9", 272.9, 369.0], ["M9", 272.9, 372.0], ["M9", 272.9, 375.0], ["M9", 272.9, 378.0], ["M9", 272.9, 381.0], ["M9", 322.9, 19.0], ["M9", 322.9, 22.0], ["M9", 322.9, 25.0], ["M9", 322.9, 28.0], ["M9", 322.9, 31.0], ["M9", 322.9, 119.0], ["M9", 322.9, 122.0], ["M9", 322.9, 125.0], ["M9", 322.9, 128.0], ["M9", 322.9, 131.0], ["M9", 322.9, 219.0], ["M9", 322.9, 222.0], ["M9", 322.9, 225.0], ["M9", 322.9, 228.0], ["M9", 322.9, 231.0], ["M9", 322.9, 319.0], ["M9", 322.9, 322.0], ["M9", 322.9, 325.0], ["M9", 322.9, 328.0], ["M9", 322.9, 331.0]]
 sources.VSS = [["M9", 27.1, 69.0], ["M9", 27.1, 72.0], ["M9", 27.1, 75.0], ["M9", 27.1, 78.0], ["M9", 27.1, 81.0], ["M9", 27.1, 169.0], ["M9", 27.1, 172.0], ["M9", 27.1, 175.0], ["M9", 27.1, 178.0], ["M9", 27.1, 181.0], ["M9", 27.1, 269.0], ["M9", 27.1, 272.0], ["M9", 27.1, 275.0], ["M9", 27.1, 278.0], ["M9", 27.1, 281.0], ["M9", 27.1, 369.0], ["M9", 27.1, 372.0], ["M9", 27.1, 375.0], ["M9", 27.1, 378.0], ["M9", 27.1, 381.0], ["M9", 77.1, 19.0], ["M9", 77.1, 22.0], ["M9", 77.1, 25.0], ["M9", 77.1, 28.0], ["M9", 77.1, 31.0], ["M9", 77.1, 119.0], ["M9", 77.1, 122.0], ["M9", 77.1, 125.0], ["M9", 77.1, 128.0], ["M9", 77.1, 131.0], ["M9", 77.1, 219.0], ["M9", 77.1, 222.0], ["M9", 77.1, 225.0], ["M9", 77.1, 228.0], ["M9", 77.1, 231.0], ["M9", 77.1, 319.0], ["M9", 77.1, 322.0], ["M9", 77.1, 325.0], ["M9", 77.1, 328.0], ["M9", 77.1, 331.0], ["M9", 127.1, 69.0], ["M9", 127.1, 72.0], ["M9", 127.1, 75.0], ["M9", 127.1, 78.0], ["M9", 127.1, 81.0], ["M9", 127.1, 169.0], ["M9", 127.1, 172.0], ["M9", 127.1, 175.0], ["M9", 127.1, 178.0], ["M9", 127.1, 181.0], ["M9", 127.1, 269.0], ["M9", 127.1, 272.0], ["M9", 127.1, 275.0], ["M9", 127.1, 278.0], ["M9", 127.1, 281.0], ["M9", 127.1, 369.0], ["M9", 127.1, 372.0], ["M9", 127.1, 375.0], ["M9", 127.1, 378.0], ["M9", 127.1, 381.0], ["M9", 177.1, 19.0], ["M9", 177.1, 22.0], ["M9", 177.1, 25.0], ["M9", 177.1, 28.0], ["M9", 177.1, 31.0], ["M9", 177.1, 119.0], ["M9", 177.1, 122.0], ["M9", 177.1, 125.0], ["M9", 177.1, 128.0], ["M9", 177.1, 131.0], ["M9", 177.1, 219.0], ["M9", 177.1, 222.0], ["M9", 177.1, 225.0], ["M9", 177.1, 228.0], ["M9", 177.1, 231.0], ["M9", 177.1, 319.0], ["M9", 177.1, 322.0], ["M9", 177.1, 325.0], ["M9", 177.1, 328.0], ["M9", 177.1, 331.0], ["M9", 227.1, 69.0], ["M9", 227.1, 72.0], ["M9", 227.1, 75.0], ["M9", 227.1, 78.0], ["M9", 227.1, 81.0], ["M9", 227.1, 169.0], ["M9", 227.1, 172.0], ["M9", 227.1, 175.0], ["M9", 227.1, 178.0], ["M9", 227.1, 181.0], ["M9", 227.1, 269.0], ["M9", 227.1, 272.0], ["M9", 227.1, 275.0], ["M9", 227.1, 278.0], ["M9", 227.1, 281.0], ["M9", 227.1, 369.0], ["M9", 227.1, 372.0], ["M9", 227.1, 375.0], ["M9", 227.1, 378.0], ["M9", 227.1, 381.0], ["M9", 277.1, 19.0], ["M9", 277.1, 22.0], ["M9", 277.1, 25.0], ["M9", 277.1, 28.0], ["M9", 277.1, 31.0], ["M9", 277.1, 119.0], ["M9", 277.1, 122.0], ["M9", 277.1, 125.0], ["M9", 277.1, 128.0], ["M9", 277.1, 131.0], ["M9", 277.1, 219.0], ["M9", 277.1, 222.0], ["M9", 277.1, 225.0], ["M9", 277.1, 228.0], ["M9", 277.1, 231.0], ["M9", 277.1, 319.0], ["M9", 277.1, 322.0], ["M9", 277.1, 325.0], ["M9", 277.1, 328.0], ["M9", 277.1, 331.0], ["M9", 327.1, 69.0], ["M9", 327.1, 72.0], ["M9", 327.1, 75.0], ["M9", 327.1, 78.0], ["M9", 327.1, 81.0], ["M9", 327.1, 169.0], ["M9", 327.1, 172.0], ["M9", 327.1, 175.0], ["M9", 327.1, 178.0], ["M9", 327.1, 181.0], ["M9", 327.1, 269.0], ["M9", 327.1, 272.0], ["M9", 327.1, 275.0], ["M9", 327.1, 278.0], ["M9", 327.1, 281.0], ["M9", 327.1, 369.0], ["M9", 327.1, 372.0], ["M9", 327.1, 375.0], ["M9", 327.1, 378.0], ["M9", 327.1, 381.0]]

@@ -114,22 +114,14 @@ modes = ["func", "bist"]
 reason = "the OA222 of the core reset's test-mode mux computes (!tm | !rst_n)(tm | s1)(!rst_n | s1); the third term is the consensus of the first two, so with test_mode held at 0 the output is stage[1] alone and rst_n reaches the core flops only through the synchronizer (make check-reset-paths)"
 
 # Scan data in the functional and BIST modes. scan_en is held at 0, so every
-# scan flop in the tiles loads D and no chain input is captured. A chain
-# that ends in the fabric or TAP domain drives its scan_out from that flop,
-# and the tester samples scan_out only while shifting.
+# scan flop in the tiles loads D and no chain input is captured. Every chain
+# ends on a core flop, so no scan_out leaves another domain.
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
 to = ["u_tile*.scan_in"]
 modes = ["func", "bist"]
 reason = "scan_in reaches the tiles' scan flops only through SI, which scan_en = 0 deselects"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*", "u_tap.*"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "the chain that holds the fabric domain ends on an hclk flop (u_regs.u_ahb.irq in the stitched top of f85e3a0) and the one that holds the TAP on a tck flop (u_tap.instruction_shift[0]); each drives its scan_out, which is read only in shift mode"
 
 # Configuration (fabric to core) and status (core to fabric) toggles, and
 # their acknowledges, each through four stages

@@ -64,3 +64,5 @@ top_route_3f,2026-12-23,01eca17,syrk_top,final,190116,100115.4,74.73,0.0,0.0,10.
 top_route_3g,2026-12-23,2b88d10,syrk_top,final,174568,99246.6,74.08,0.0,0.0,8.1,,0,falling-edge scan flops in mid-chain; the build that sign-off judged
 tile_route_3_grt,2026-12-23,01eca17,syrk_tile,grt,31406,4827.8,70.63,0.0,0.0,7.1,48,,worst setup +15.2 ps; RTL with the tile control one edge ahead of the words (e0302fd)
 tile_route_3,2026-12-23,01eca17,syrk_tile,route,31703,4850.1,70.95,0.0,0.0,9.7,,0,after the ECO stage (297 hold buffers); worst setup +18.2 ps; sign-off setup +19.5 ps and hold +9.3 ps; 25 sign-off checks pass and gatesim fails
+top_route_3h,2026-12-23,9188e6e,syrk_top,final,172337,99119.6,73.98,0.0,0.0,9.0,,0,test_mode buffered; chains end on core flops; four M8 and M9 strap pairs a bump column; the build of the whole sign-off run
+top_route_3i,2026-12-23,a17aeaf,syrk_top,final,169096,98843.7,74.06,0.0,0.0,8.9,,0,11.8 um channels; die 342.36 x 394.74 um

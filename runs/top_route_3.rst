@@ -79,6 +79,8 @@ Run         Commit       Stage     Cells       Util %       Setup ps     Hold ps
 3e          6737e31      final     177,872     74.14        -3.1         -5.1      0
 3f          01eca17      final     190,116     74.73        0.0          +10.2     0
 3g          2b88d10      final     174,568     74.08        0.0          +8.1      0
+3h          9188e6e      final     172,337     73.98        0.0          +9.0      0
+3i          a17aeaf      final     169,096     74.06        0.0          +8.9      0
 ==========  ===========  ========  ==========  ===========  ===========  ========  =====
 
 Setup is at SS and hold at FF on the flow's own extraction. Utilization
@@ -95,7 +97,14 @@ The clock tree of 3g has a latency of 247 to 436 ps at SS, a skew of
 detailed routing closed with no violation. The ECO stage added 5,609 cells,
 mostly hold buffers at the 8 ps margin.
 
-The sign-off run of 3g is in the record ``top_signoff``.
+Sign-off of 3g found four more misses (record ``top_signoff``): 2.0 ns of
+slew on test_mode at the tiles, a shift hold miss at the fabric chain's
+scan_out, no cell for the op_ready false path, and a static drop of 8.5%.
+3h buffers test_mode from an input buffer and keeps its tree from repair,
+ends every chain on a core flop, finds the reset stage by name in Tcl, and
+lays the M8 and M9 straps in four pairs to a bump column. 3i narrows the
+channels from 12.0 um to 11.8 um, because the tiles' snap to the grid had
+made them 12.10 um wide. The whole sign-off run is of 3h.
 
 Run times
 ---------

@@ -48,7 +48,8 @@ read_sdc constraints/syrk_top.func.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_spef
 
-# Refuse drivers without parasitics, except input ports that drive nothing
+# Refuse drivers without parasitics, except input ports and cell outputs
+# that drive nothing
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -62,8 +63,19 @@ foreach line [split $annotation "\n"] {
   }
   incr listed
   set port [get_ports -quiet $name]
-  if {![llength $port] || [get_property $port direction] ne "input"
-      || [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
+  if {[llength $port]} {
+    if {[get_property $port direction] ne "input"
+        || [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
+      fail "no parasitics for $name"
+    }
+    continue
+  }
+
+  # Excuse a cell output that drives nothing, whose net no SPEF holds
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
+  if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] != 1
+      || [llength [get_ports -quiet -of_objects $net]]} {
     fail "no parasitics for $name"
   }
 }

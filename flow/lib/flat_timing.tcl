@@ -102,8 +102,9 @@ if {[catch {read_spef [expr {$view eq "tile" ? $tile_spef : $top_spef}]} message
   fail "the SPEF was not read again: $message"
 }
 
-# Refuse a design whose drivers lack parasitics. Input ports that drive
-# nothing (spare bus bits, unused scan inputs) have no net in any SPEF.
+# Refuse a design whose drivers lack parasitics. Input ports and cell
+# outputs that drive nothing (spare bus bits, unused scan inputs, the
+# tile's test_mode buffer) have no net in any SPEF.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -117,8 +118,13 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set port [get_ports -quiet $name]
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
   if {[llength $port] && [get_property $port direction] eq "input"
       && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
+    incr unloaded
+  } elseif {![llength $port] && [llength $net] && [llength [get_pins -quiet -of_objects $net]] == 1
+            && ![llength [get_ports -quiet -of_objects $net]]} {
     incr unloaded
   } else {
     puts "flat timing: no parasitics for $name"

@@ -20,7 +20,7 @@ The figures then came from the regression's step:
 
 .. begin: written by scripts/flat_timing.py
 
-Figures from ``make flat-timing`` at commit 4db6cb6 with uncommitted edits, on the routed top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
+Figures from ``make flat-timing`` at commit f40d1b2, on the routed top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
 
 Worst slack
 -----------

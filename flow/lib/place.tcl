@@ -47,6 +47,33 @@ while {[llength $queue]} {
 set_dont_touch [get_nets $test_mode_nets]
 puts "place: [llength $test_mode_nets] test_mode nets kept"
 
+# Buffer the inputs that port buffering passed over. A reset whose loads
+# are only synchronizer flops, which repair may not touch, kept its raw
+# port net (trst_n at the top).
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [[ord::get_db_block] getBTerms] {
+  set name [$port getName]
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || $name in $clock_ports || $name eq "scan_en"} {
+    continue
+  }
+  set unbuffered 0
+  foreach term [[$port getNet] getITerms] {
+    if {![regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -buffer_name ${name}_input -net_name ${name}_input
+    set_dont_touch [get_cells ${name}_input*]
+    puts "place: $name buffered at its port"
+  }
+}
+
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin
 hold_synchronizers 0

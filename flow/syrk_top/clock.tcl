@@ -85,4 +85,50 @@ proc after_clock_tree {} {
     $term connect $best
   }
   puts "clock sram: [llength $sram_clock_pins] SRAM clock pins hung on register leaves"
+  rehome_scan_enable_loads
+}
+
+# Move each scan_en load that lies far from its leaf buffer to the nearest
+# leaf buffer. The tree builder moves clock gates to their registers, and
+# took one tile's gate 234 um from the buffer that placement gave it, which
+# then reached its SE pin with 0.58 ns of slew.
+proc rehome_scan_enable_loads {} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu 30.0]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx6f_ASAP7_75t_R"} {
+      lappend leaves [list [[$inst findITerm Y] getNet] {*}[$inst getLocation]]
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] || [string match scan_enable_buffer_* [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$best_distance <= $limit} {
+        continue
+      }
+      set best $net
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $term disconnect
+        $term connect $best
+        incr moved
+      }
+    }
+  }
+  puts "clock scan_en: $moved loads moved to a nearer leaf buffer"
 }

@@ -185,6 +185,35 @@ dict for {domain group} $homes {
     }
   }
   set home [expr {min($chains - 1, $below * $chains / max(1, [llength $main_flops]))}]
+
+  # Keep the domains of each other clock in chains of their own, the
+  # nearest free one. Two such clocks in one chain meet with no bound
+  # between them: the fabric and test clocks shared a chain at the top, and
+  # the hclk lockup to the TAP's first flop failed setup by 192 ps at a
+  # period of 1.8 us.
+  set source [string range $domain 0 [string last / $domain]]
+  set free -1
+  for {set step 0} {$free < 0 && $step < $chains} {incr step} {
+    foreach candidate [list [expr {$home - $step}] [expr {$home + $step}]] {
+      if {$free >= 0 || $candidate < 0 || $candidate >= $chains} {
+        continue
+      }
+      set shared 0
+      foreach guest [lindex $guests $candidate] {
+        set other [lindex $guest 3]
+        if {[string range $other 0 [string last / $other]] ne $source} {
+          set shared 1
+        }
+      }
+      if {!$shared} {
+        set free $candidate
+      }
+    }
+  }
+  if {$free < 0} {
+    error "stitch: no chain is free for domain $domain"
+  }
+  set home $free
   lset guests $home [concat [lindex $guests $home] $group]
   lset main_sizes $home [expr {[lindex $main_sizes $home] - [llength $group]}]
   if {[lindex $main_sizes $home] < 0} {

@@ -6,8 +6,6 @@ import pathlib
 import re
 import sys
 
-PAD_POINTS = (-6.0, -3.0, 0.0, 3.0, 6.0)
-
 
 def setting(text, name):
     return float(re.search(rf"^set {name} (\S+)", text, re.M).group(1))
@@ -26,11 +24,19 @@ def main():
     setup = pathlib.Path("flow/syrk_top/setup.tcl").read_text()
     pitch = setting(setup, "bump_pitch")
     offset = setting(setup, "bump_offset")
-    gap = setting(setup, "bump_strap_gap")
-    width = setting(setup, "bump_strap_width")
+    reach = setting(setup, "bump_reach")
+    finger_width = setting(setup, "finger_width")
+    finger_pitch = setting(setup, "finger_pitch")
+    plate_gap = setting(setup, "plate_gap")
+    plate_edge = setting(setup, "plate_edge")
 
-    # Put five points on the M9 strap of the bump's own net, under its pad
+    # Put points 3 um apart on each M9 finger of the bump's plate that lies
+    # under the bump, as the plates of the power grid stage are laid out
+    fingers = int((pitch - plate_gap - finger_width) / finger_pitch) + 1
+    first = -(fingers - 1) * finger_pitch / 2
+    steps = int(reach / 3.0)
     sources = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
     column = 0
     x = die[0] + offset
     while x < die[2]:
@@ -38,10 +44,15 @@ def main():
         y = die[1] + offset
         while y < die[3]:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            side = -1 if net == "VDD" else 1
-            strap_x = x + side * (gap + width) / 2
-            for step in PAD_POINTS:
-                sources[net].append((round(strap_x, 3), round(y + step, 3)))
+            bumps[net] += 1
+            for finger in range(fingers):
+                center = x + first + finger * finger_pitch
+                left = center - finger_width / 2
+                right = center + finger_width / 2
+                if abs(center - x) > reach or left < die[0] + plate_edge or right > die[2] - plate_edge:
+                    continue
+                for step in range(-steps, steps + 1):
+                    sources[net].append((round(center, 3), round(y + 3.0 * step, 3)))
             y += pitch
             row += 1
         x += pitch
@@ -51,8 +62,8 @@ def main():
     for net, points in sources.items():
         items = ", ".join(f'["M9", {x}, {y}]' for x, y in points)
         print(f"sources.{net} = [{items}]")
-    print(f"bump_sources: {len(sources['VDD']) // len(PAD_POINTS)} VDD and "
-          f"{len(sources['VSS']) // len(PAD_POINTS)} VSS bumps", file=sys.stderr)
+    print(f"bump_sources: {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
+          f"{len(sources['VDD'])} and {len(sources['VSS'])} points", file=sys.stderr)
     return 0
 
 

@@ -172,12 +172,12 @@ from = ["u_mbist.bist_result"]
 to = ["u_tap.data_shift"]
 reason = "fail bits are stable while bist_done is 1; Capture-DR of BIST_STATUS selects them only while bist_done_sync (u_tap.u_bist_sync) is 1, and 0 otherwise"
 
-# Power over the workload's window in which every tile computes, fed at the
-# bumps on M9
+# Power over the workload's window in which every tile computes, fed where
+# the bumps land on the M9 fingers of their plates
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # Written by scripts/bump_sources.py from a die of 342.360 x 394.740 um
-sources.VDD = [["M9", 22.9, 19.0], ["M9", 22.9, 22.0], ["M9", 22.9, 25.0], ["M9", 22.9, 28.0], ["M9", 22.9, 31.0], ["M9", 22.9, 119.0], ["M9", 22.9, 122.0], ["M9", 22.9, 125.0], ["M9", 22.9, 128.0], ["M9", 22.9, 131.0], ["M9", 22.9, 219.0], ["M9", 22.9, 222.0], ["M9", 22.9, 225.0], ["M9", 22.9, 228.0], ["M9", 22.9, 231.0], ["M9", 22.9, 319.0], ["M9", 22.9, 322.0], ["M9", 22.9, 325.0], ["M9", 22.9, 328.0], ["M9", 22.9, 331.0], ["M9", 72.9, 69.0], ["M9", 72.9, 72.0], ["M9", 72.9, 75.0], ["M9", 72.9, 78.0], ["M9", 72.9, 81.0], ["M9", 72.9, 169.0], ["M9", 72.9, 172.0], ["M9", 72.9, 175.0], ["M9", 72.9, 178.0], ["M9", 72.9, 181.0], ["M9", 72.9, 269.0], ["M9", 72.9, 272.0], ["M9", 72.9, 275.0], ["M9", 72.9, 278.0], ["M9", 72.9, 281.0], ["M9", 72.9, 369.0], ["M9", 72.9, 372.0], ["M9", 72.9, 375.0], ["M9", 72.9, 378.0], ["M9", 72.9, 381.0], ["M9", 122.9, 19.0], ["M9", 122.9, 22.0], ["M9", 122.9, 25.0], ["M9", 122.9, 28.0], ["M9", 122.9, 31.0], ["M9", 122.9, 119.0], ["M9", 122.9, 122.0], ["M9", 122.9, 125.0], ["M9", 122.9, 128.0], ["M9", 122.9, 131.0], ["M9", 122.9, 219.0], ["M9", 122.9, 222.0], ["M9", 122.9, 225.0], ["M9", 122.9, 228.0], ["M9", 122.9, 231.0], ["M9", 122.9, 319.0], ["M9", 122.9, 322.0], ["M9", 122.9, 325.0], ["M9", 122.9, 328.0], ["M9", 122.9, 331.0], ["M9", 172.9, 69.0], ["M9", 172.9, 72.0], ["M9", 172.9, 75.0], ["M9", 172.9, 78.0], ["M9", 172.9, 81.0], ["M9", 172.9, 169.0], ["M9", 172.9, 172.0], ["M9", 172.9, 175.0], ["M9", 172.9, 178.0], ["M9", 172.9, 181.0], ["M9", 172.9, 269.0], ["M9", 172.9, 272.0], ["M9", 172.9, 275.0], ["M9", 172.9, 278.0], ["M9", 172.9, 281.0], ["M9", 172.9, 369.0], ["M9", 172.9, 372.0], ["M9", 172.9, 375.0], ["M9", 172.9, 378.0], ["M9", 172.9, 381.0], ["M9", 222.9, 19.0], ["M9", 222.9, 22.0], ["M9", 222.9, 25.0], ["M9", 222.9, 28.0], ["M9", 222.9, 31.0], ["M9", 222.9, 119.0], ["M9", 222.9, 122.0], ["M9", 222.9, 125.0], ["M9", 222.9, 128.0], ["M9", 222.9, 131.0], ["M9", 222.9, 219.0], ["M9", 222.9, 222.0], ["M9", 222.9, 225.0], ["M9", 222.9, 228.0], ["M9", 222.9, 231.0], ["M9", 222.9, 319.0], ["M9", 222.9, 322.0], ["M9", 222.9, 325.0], ["M9", 222.9, 328.0], ["M9", 222.9, 331.0], ["M9", 272.9, 69.0], ["M9", 272.9, 72.0], ["M9", 272.9, 75.0], ["M9", 272.9, 78.0], ["M9", 272.9, 81.0], ["M9", 272.9, 169.0], ["M9", 272.9, 172.0], ["M9", 272.9, 175.0], ["M9", 272.9, 178.0], ["M9", 272.9, 181.0], ["M9", 272.9, 269.0], ["M9", 272.9, 272.0], ["M9", 272.9, 275.0], ["M9", 272.9, 278.0], ["M9", 272.9, 281.0], ["M9", 272.9, 369.0], ["M9", 272.9, 372.0], ["M9", 272.9, 375.0], ["M9", 272.9, 378.0], ["M9", 272.9, 381.0], ["M9", 322.9, 19.0], ["M9", 322.9, 22.0], ["M9", 322.9, 25.0], ["M9", 322.9, 28.0], ["M9", 322.9, 31.0], ["M9", 322.9, 119.0], ["M9", 322.9, 122.0], ["M9", 322.9, 125.0], ["M9", 322.9, 128.0], ["M9", 322.9, 131.0], ["M9", 322.9, 219.0], ["M9", 322.9, 222.0], ["M9", 322.9, 225.0], ["M9", 322.9, 228.0], ["M9", 322.9, 231.0], ["M9", 322.9, 319.0], ["M9", 322.9, 322.0], ["M9", 322.9, 325.0], ["M9", 322.9, 328.0], ["M9", 322.9, 331.0]]
-sources.VSS = [["M9", 27.1, 69.0], ["M9", 27.1, 72.0], ["M9", 27.1, 75.0], ["M9", 27.1, 78.0], ["M9", 27.1, 81.0], ["M9", 27.1, 169.0], ["M9", 27.1, 172.0], ["M9", 27.1, 175.0], ["M9", 27.1, 178.0], ["M9", 27.1, 181.0], ["M9", 27.1, 269.0], ["M9", 27.1, 272.0], ["M9", 27.1, 275.0], ["M9", 27.1, 278.0], ["M9", 27.1, 281.0], ["M9", 27.1, 369.0], ["M9", 27.1, 372.0], ["M9", 27.1, 375.0], ["M9", 27.1, 378.0], ["M9", 27.1, 381.0], ["M9", 77.1, 19.0], ["M9", 77.1, 22.0], ["M9", 77.1, 25.0], ["M9", 77.1, 28.0], ["M9", 77.1, 31.0], ["M9", 77.1, 119.0], ["M9", 77.1, 122.0], ["M9", 77.1, 125.0], ["M9", 77.1, 128.0], ["M9", 77.1, 131.0], ["M9", 77.1, 219.0], ["M9", 77.1, 222.0], ["M9", 77.1, 225.0], ["M9", 77.1, 228.0], ["M9", 77.1, 231.0], ["M9", 77.1, 319.0], ["M9", 77.1, 322.0], ["M9", 77.1, 325.0], ["M9", 77.1, 328.0], ["M9", 77.1, 331.0], ["M9", 127.1, 69.0], ["M9", 127.1, 72.0], ["M9", 127.1, 75.0], ["M9", 127.1, 78.0], ["M9", 127.1, 81.0], ["M9", 127.1, 169.0], ["M9", 127.1, 172.0], ["M9", 127.1, 175.0], ["M9", 127.1, 178.0], ["M9", 127.1, 181.0], ["M9", 127.1, 269.0], ["M9", 127.1, 272.0], ["M9", 127.1, 275.0], ["M9", 127.1, 278.0], ["M9", 127.1, 281.0], ["M9", 127.1, 369.0], ["M9", 127.1, 372.0], ["M9", 127.1, 375.0], ["M9", 127.1, 378.0], ["M9", 127.1, 381.0], ["M9", 177.1, 19.0], ["M9", 177.1, 22.0], ["M9", 177.1, 25.0], ["M9", 177.1, 28.0], ["M9", 177.1, 31.0], ["M9", 177.1, 119.0], ["M9", 177.1, 122.0], ["M9", 177.1, 125.0], ["M9", 177.1, 128.0], ["M9", 177.1, 131.0], ["M9", 177.1, 219.0], ["M9", 177.1, 222.0], ["M9", 177.1, 225.0], ["M9", 177.1, 228.0], ["M9", 177.1, 231.0], ["M9", 177.1, 319.0], ["M9", 177.1, 322.0], ["M9", 177.1, 325.0], ["M9", 177.1, 328.0], ["M9", 177.1, 331.0], ["M9", 227.1, 69.0], ["M9", 227.1, 72.0], ["M9", 227.1, 75.0], ["M9", 227.1, 78.0], ["M9", 227.1, 81.0], ["M9", 227.1, 169.0], ["M9", 227.1, 172.0], ["M9", 227.1, 175.0], ["M9", 227.1, 178.0], ["M9", 227.1, 181.0], ["M9", 227.1, 269.0], ["M9", 227.1, 272.0], ["M9", 227.1, 275.0], ["M9", 227.1, 278.0], ["M9", 227.1, 281.0], ["M9", 227.1, 369.0], ["M9", 227.1, 372.0], ["M9", 227.1, 375.0], ["M9", 227.1, 378.0], ["M9", 227.1, 381.0], ["M9", 277.1, 19.0], ["M9", 277.1, 22.0], ["M9", 277.1, 25.0], ["M9", 277.1, 28.0], ["M9", 277.1, 31.0], ["M9", 277.1, 119.0], ["M9", 277.1, 122.0], ["M9", 277.1, 125.0], ["M9", 277.1, 128.0], ["M9", 277.1, 131.0], ["M9", 277.1, 219.0], ["M9", 277.1, 222.0], ["M9", 277.1, 225.0], ["M9", 277.1, 228.0], ["M9", 277.1, 231.0], ["M9", 277.1, 319.0], ["M9", 277.1, 322.0], ["M9", 277.1, 325.0], ["M9", 277.1, 328.0], ["M9", 277.1, 331.0], ["M9", 327.1, 69.0], ["M9", 327.1, 72.0], ["M9", 327.1, 75.0], ["M9", 327.1, 78.0], ["M9", 327.1, 81.0], ["M9", 327.1, 169.0], ["M9", 327.1, 172.0], ["M9", 327.1, 175.0], ["M9", 327.1, 178.0], ["M9", 327.1, 181.0], ["M9", 327.1, 269.0], ["M9", 327.1, 272.0], ["M9", 327.1, 275.0], ["M9", 327.1, 278.0], ["M9", 327.1, 281.0], ["M9", 327.1, 369.0], ["M9", 327.1, 372.0], ["M9", 327.1, 375.0], ["M9", 327.1, 378.0], ["M9", 327.1, 381.0]]
+sources.VDD = [["M9", 19.4, 19.0], ["M9", 19.4, 22.0], ["M9", 19.4, 25.0], ["M9", 19.4, 28.0], ["M9", 19.4, 31.0], ["M9", 22.2, 19.0], ["M9", 22.2, 22.0], ["M9", 22.2, 25.0], ["M9", 22.2, 28.0], ["M9", 22.2, 31.0], ["M9", 25.0, 19.0], ["M9", 25.0, 22.0], ["M9", 25.0, 25.0], ["M9", 25.0, 28.0], ["M9", 25.0, 31.0], ["M9", 27.8, 19.0], ["M9", 27.8, 22.0], ["M9", 27.8, 25.0], ["M9", 27.8, 28.0], ["M9", 27.8, 31.0], ["M9", 30.6, 19.0], ["M9", 30.6, 22.0], ["M9", 30.6, 25.0], ["M9", 30.6, 28.0], ["M9", 30.6, 31.0], ["M9", 19.4, 119.0], ["M9", 19.4, 122.0], ["M9", 19.4, 125.0], ["M9", 19.4, 128.0], ["M9", 19.4, 131.0], ["M9", 22.2, 119.0], ["M9", 22.2, 122.0], ["M9", 22.2, 125.0], ["M9", 22.2, 128.0], ["M9", 22.2, 131.0], ["M9", 25.0, 119.0], ["M9", 25.0, 122.0], ["M9", 25.0, 125.0], ["M9", 25.0, 128.0], ["M9", 25.0, 131.0], ["M9", 27.8, 119.0], ["M9", 27.8, 122.0], ["M9", 27.8, 125.0], ["M9", 27.8, 128.0], ["M9", 27.8, 131.0], ["M9", 30.6, 119.0], ["M9", 30.6, 122.0], ["M9", 30.6, 125.0], ["M9", 30.6, 128.0], ["M9", 30.6, 131.0], ["M9", 19.4, 219.0], ["M9", 19.4, 222.0], ["M9", 19.4, 225.0], ["M9", 19.4, 228.0], ["M9", 19.4, 231.0], ["M9", 22.2, 219.0], ["M9", 22.2, 222.0], ["M9", 22.2, 225.0], ["M9", 22.2, 228.0], ["M9", 22.2, 231.0], ["M9", 25.0, 219.0], ["M9", 25.0, 222.0], ["M9", 25.0, 225.0], ["M9", 25.0, 228.0], ["M9", 25.0, 231.0], ["M9", 27.8, 219.0], ["M9", 27.8, 222.0], ["M9", 27.8, 225.0], ["M9", 27.8, 228.0], ["M9", 27.8, 231.0], ["M9", 30.6, 219.0], ["M9", 30.6, 222.0], ["M9", 30.6, 225.0], ["M9", 30.6, 228.0], ["M9", 30.6, 231.0], ["M9", 19.4, 319.0], ["M9", 19.4, 322.0], ["M9", 19.4, 325.0], ["M9", 19.4, 328.0], ["M9", 19.4, 331.0], ["M9", 22.2, 319.0], ["M9", 22.2, 322.0], ["M9", 22.2, 325.0], ["M9", 22.2, 328.0], ["M9", 22.2, 331.0], ["M9", 25.0, 319.0], ["M9", 25.0, 322.0], ["M9", 25.0, 325.0], ["M9", 25.0, 328.0], ["M9", 25.0, 331.0], ["M9", 27.8, 319.0], ["M9", 27.8, 322.0], ["M9", 27.8, 325.0], ["M9", 27.8, 328.0], ["M9", 27.8, 331.0], ["M9", 30.6, 319.0], ["M9", 30.6, 322.0], ["M9", 30.6, 325.0], ["M9", 30.6, 328.0], ["M9", 30.6, 331.0], ["M9", 69.4, 69.0], ["M9", 69.4, 72.0], ["M9", 69.4, 75.0], ["M9", 69.4, 78.0], ["M9", 69.4, 81.0], ["M9", 72.2, 69.0], ["M9", 72.2, 72.0], ["M9", 72.2, 75.0], ["M9", 72.2, 78.0], ["M9", 72.2, 81.0], ["M9", 75.0, 69.0], ["M9", 75.0, 72.0], ["M9", 75.0, 75.0], ["M9", 75.0, 78.0], ["M9", 75.0, 81.0], ["M9", 77.8, 69.0], ["M9", 77.8, 72.0], ["M9", 77.8, 75.0], ["M9", 77.8, 78.0], ["M9", 77.8, 81.0], ["M9", 80.6, 69.0], ["M9", 80.6, 72.0], ["M9", 80.6, 75.0], ["M9", 80.6, 78.0], ["M9", 80.6, 81.0], ["M9", 69.4, 169.0], ["M9", 69.4, 172.0], ["M9", 69.4, 175.0], ["M9", 69.4, 178.0], ["M9", 69.4, 181.0], ["M9", 72.2, 169.0], ["M9", 72.2, 172.0], ["M9", 72.2, 175.0], ["M9", 72.2, 178.0], ["M9", 72.2, 181.0], ["M9", 75.0, 169.0], ["M9", 75.0, 172.0], ["M9", 75.0, 175.0], ["M9", 75.0, 178.0], ["M9", 75.0, 181.0], ["M9", 77.8, 169.0], ["M9", 77.8, 172.0], ["M9", 77.8, 175.0], ["M9", 77.8, 178.0], ["M9", 77.8, 181.0], ["M9", 80.6, 169.0], ["M9", 80.6, 172.0], ["M9", 80.6, 175.0], ["M9", 80.6, 178.0], ["M9", 80.6, 181.0], ["M9", 69.4, 269.0], ["M9", 69.4, 272.0], ["M9", 69.4, 275.0], ["M9", 69.4, 278.0], ["M9", 69.4, 281.0], ["M9", 72.2, 269.0], ["M9", 72.2, 272.0], ["M9", 72.2, 275.0], ["M9", 72.2, 278.0], ["M9", 72.2, 281.0], ["M9", 75.0, 269.0], ["M9", 75.0, 272.0], ["M9", 75.0, 275.0], ["M9", 75.0, 278.0], ["M9", 75.0, 281.0], ["M9", 77.8, 269.0], ["M9", 77.8, 272.0], ["M9", 77.8, 275.0], ["M9", 77.8, 278.0], ["M9", 77.8, 281.0], ["M9", 80.6, 269.0], ["M9", 80.6, 272.0], ["M9", 80.6, 275.0], ["M9", 80.6, 278.0], ["M9", 80.6, 281.0], ["M9", 69.4, 369.0], ["M9", 69.4, 372.0], ["M9", 69.4, 375.0], ["M9", 69.4, 378.0], ["M9", 69.4, 381.0], ["M9", 72.2, 369.0], ["M9", 72.2, 372.0], ["M9", 72.2, 375.0], ["M9", 72.2, 378.0], ["M9", 72.2, 381.0], ["M9", 75.0, 369.0], ["M9", 75.0, 372.0], ["M9", 75.0, 375.0], ["M9", 75.0, 378.0], ["M9", 75.0, 381.0], ["M9", 77.8, 369.0], ["M9", 77.8, 372.0], ["M9", 77.8, 375.0], ["M9", 77.8, 378.0], ["M9", 77.8, 381.0], ["M9", 80.6, 369.0], ["M9", 80.6, 372.0], ["M9", 80.6, 375.0], ["M9", 80.6, 378.0], ["M9", 80.6, 381.0], ["M9", 119.4, 19.0], ["M9", 119.4, 22.0], ["M9", 119.4, 25.0], ["M9", 119.4, 28.0], ["M9", 119.4, 31.0], ["M9", 122.2, 19.0], ["M9", 122.2, 22.0], ["M9", 122.2, 25.0], ["M9", 122.2, 28.0], ["M9", 122.2, 31.0], ["M9", 125.0, 19.0], ["M9", 125.0, 22.0], ["M9", 125.0, 25.0], ["M9", 125.0, 28.0], ["M9", 125.0, 31.0], ["M9", 127.8, 19.0], ["M9", 127.8, 22.0], ["M9", 127.8, 25.0], ["M9", 127.8, 28.0], ["M9", 127.8, 31.0], ["M9", 130.6, 19.0], ["M9", 130.6, 22.0], ["M9", 130.6, 25.0], ["M9", 130.6, 28.0], ["M9", 130.6, 31.0], ["M9", 119.4, 119.0], ["M9", 119.4, 122.0], ["M9", 119.4, 125.0], ["M9", 119.4, 128.0], ["M9", 119.4, 131.0], ["M9", 122.2, 119.0], ["M9", 122.2, 122.0], ["M9", 122.2, 125.0], ["M9", 122.2, 128.0], ["M9", 122.2, 131.0], ["M9", 125.0, 119.0], ["M9", 125.0, 122.0], ["M9", 125.0, 125.0], ["M9", 125.0, 128.0], ["M9", 125.0, 131.0], ["M9", 127.8, 119.0], ["M9", 127.8, 122.0], ["M9", 127.8, 125.0], ["M9", 127.8, 128.0], ["M9", 127.8, 131.0], ["M9", 130.6, 119.0], ["M9", 130.6, 122.0], ["M9", 130.6, 125.0], ["M9", 130.6, 128.0], ["M9", 130.6, 131.0], ["M9", 119.4, 219.0], ["M9", 119.4, 222.0], ["M9", 119.4, 225.0], ["M9", 119.4, 228.0], ["M9", 119.4, 231.0], ["M9", 122.2, 219.0], ["M9", 122.2, 222.0], ["M9", 122.2, 225.0], ["M9", 122.2, 228.0], ["M9", 122.2, 231.0], ["M9", 125.0, 219.0], ["M9", 125.0, 222.0], ["M9", 125.0, 225.0], ["M9", 125.0, 228.0], ["M9", 125.0, 231.0], ["M9", 127.8, 219.0], ["M9", 127.8, 222.0], ["M9", 127.8, 225.0], ["M9", 127.8, 228.0], ["M9", 127.8, 231.0], ["M9", 130.6, 219.0], ["M9", 130.6, 222.0], ["M9", 130.6, 225.0], ["M9", 130.6, 228.0], ["M9", 130.6, 231.0], ["M9", 119.4, 319.0], ["M9", 119.4, 322.0], ["M9", 119.4, 325.0], ["M9", 119.4, 328.0], ["M9", 119.4, 331.0], ["M9", 122.2, 319.0], ["M9", 122.2, 322.0], ["M9", 122.2, 325.0], ["M9", 122.2, 328.0], ["M9", 122.2, 331.0], ["M9", 125.0, 319.0], ["M9", 125.0, 322.0], ["M9", 125.0, 325.0], ["M9", 125.0, 328.0], ["M9", 125.0, 331.0], ["M9", 127.8, 319.0], ["M9", 127.8, 322.0], ["M9", 127.8, 325.0], ["M9", 127.8, 328.0], ["M9", 127.8, 331.0], ["M9", 130.6, 319.0], ["M9", 130.6, 322.0], ["M9", 130.6, 325.0], ["M9", 130.6, 328.0], ["M9", 130.6, 331.0], ["M9", 169.4, 69.0], ["M9", 169.4, 72.0], ["M9", 169.4, 75.0], ["M9", 169.4, 78.0], ["M9", 169.4, 81.0], ["M9", 172.2, 69.0], ["M9", 172.2, 72.0], ["M9", 172.2, 75.0], ["M9", 172.2, 78.0], ["M9", 172.2, 81.0], ["M9", 175.0, 69.0], ["M9", 175.0, 72.0], ["M9", 175.0, 75.0], ["M9", 175.0, 78.0], ["M9", 175.0, 81.0], ["M9", 177.8, 69.0], ["M9", 177.8, 72.0], ["M9", 177.8, 75.0], ["M9", 177.8, 78.0], ["M9", 177.8, 81.0], ["M9", 180.6, 69.0], ["M9", 180.6, 72.0], ["M9", 180.6, 75.0], ["M9", 180.6, 78.0], ["M9", 180.6, 81.0], ["M9", 169.4, 169.0], ["M9", 169.4, 172.0], ["M9", 169.4, 175.0], ["M9", 169.4, 178.0], ["M9", 169.4, 181.0], ["M9", 172.2, 169.0], ["M9", 172.2, 172.0], ["M9", 172.2, 175.0], ["M9", 172.2, 178.0], ["M9", 172.2, 181.0], ["M9", 175.0, 169.0], ["M9", 175.0, 172.0], ["M9", 175.0, 175.0], ["M9", 175.0, 178.0], ["M9", 175.0, 181.0], ["M9", 177.8, 169.0], ["M9", 177.8, 172.0], ["M9", 177.8, 175.0], ["M9", 177.8, 178.0], ["M9", 177.8, 181.0], ["M9", 180.6, 169.0], ["M9", 180.6, 172.0], ["M9", 180.6, 175.0], ["M9", 180.6, 178.0], ["M9", 180.6, 181.0], ["M9", 169.4, 269.0], ["M9", 169.4, 272.0], ["M9", 169.4, 275.0], ["M9", 169.4, 278.0], ["M9", 169.4, 281.0], ["M9", 172.2, 269.0], ["M9", 172.2, 272.0], ["M9", 172.2, 275.0], ["M9", 172.2, 278.0], ["M9", 172.2, 281.0], ["M9", 175.0, 269.0], ["M9", 175.0, 272.0], ["M9", 175.0, 275.0], ["M9", 175.0, 278.0], ["M9", 175.0, 281.0], ["M9", 177.8, 269.0], ["M9", 177.8, 272.0], ["M9", 177.8, 275.0], ["M9", 177.8, 278.0], ["M9", 177.8, 281.0], ["M9", 180.6, 269.0], ["M9", 180.6, 272.0], ["M9", 180.6, 275.0], ["M9", 180.6, 278.0], ["M9", 180.6, 281.0], ["M9", 169.4, 369.0], ["M9", 169.4, 372.0], ["M9", 169.4, 375.0], ["M9", 169.4, 378.0], ["M9", 169.4, 381.0], ["M9", 172.2, 369.0], ["M9", 172.2, 372.0], ["M9", 172.2, 375.0], ["M9", 172.2, 378.0], ["M9", 172.2, 381.0], ["M9", 175.0, 369.0], ["M9", 175.0, 372.0], ["M9", 175.0, 375.0], ["M9", 175.0, 378.0], ["M9", 175.0, 381.0], ["M9", 177.8, 369.0], ["M9", 177.8, 372.0], ["M9", 177.8, 375.0], ["M9", 177.8, 378.0], ["M9", 177.8, 381.0], ["M9", 180.6, 369.0], ["M9", 180.6, 372.0], ["M9", 180.6, 375.0], ["M9", 180.6, 378.0], ["M9", 180.6, 381.0], ["M9", 219.4, 19.0], ["M9", 219.4, 22.0], ["M9", 219.4, 25.0], ["M9", 219.4, 28.0], ["M9", 219.4, 31.0], ["M9", 222.2, 19.0], ["M9", 222.2, 22.0], ["M9", 222.2, 25.0], ["M9", 222.2, 28.0], ["M9", 222.2, 31.0], ["M9", 225.0, 19.0], ["M9", 225.0, 22.0], ["M9", 225.0, 25.0], ["M9", 225.0, 28.0], ["M9", 225.0, 31.0], ["M9", 227.8, 19.0], ["M9", 227.8, 22.0], ["M9", 227.8, 25.0], ["M9", 227.8, 28.0], ["M9", 227.8, 31.0], ["M9", 230.6, 19.0], ["M9", 230.6, 22.0], ["M9", 230.6, 25.0], ["M9", 230.6, 28.0], ["M9", 230.6, 31.0], ["M9", 219.4, 119.0], ["M9", 219.4, 122.0], ["M9", 219.4, 125.0], ["M9", 219.4, 128.0], ["M9", 219.4, 131.0], ["M9", 222.2, 119.0], ["M9", 222.2, 122.0], ["M9", 222.2, 125.0], ["M9", 222.2, 128.0], ["M9", 222.2, 131.0], ["M9", 225.0, 119.0], ["M9", 225.0, 122.0], ["M9", 225.0, 125.0], ["M9", 225.0, 128.0], ["M9", 225.0, 131.0], ["M9", 227.8, 119.0], ["M9", 227.8, 122.0], ["M9", 227.8, 125.0], ["M9", 227.8, 128.0], ["M9", 227.8, 131.0], ["M9", 230.6, 119.0], ["M9", 230.6, 122.0], ["M9", 230.6, 125.0], ["M9", 230.6, 128.0], ["M9", 230.6, 131.0], ["M9", 219.4, 219.0], ["M9", 219.4, 222.0], ["M9", 219.4, 225.0], ["M9", 219.4, 228.0], ["M9", 219.4, 231.0], ["M9", 222.2, 219.0], ["M9", 222.2, 222.0], ["M9", 222.2, 225.0], ["M9", 222.2, 228.0], ["M9", 222.2, 231.0], ["M9", 225.0, 219.0], ["M9", 225.0, 222.0], ["M9", 225.0, 225.0], ["M9", 225.0, 228.0], ["M9", 225.0, 231.0], ["M9", 227.8, 219.0], ["M9", 227.8, 222.0], ["M9", 227.8, 225.0], ["M9", 227.8, 228.0], ["M9", 227.8, 231.0], ["M9", 230.6, 219.0], ["M9", 230.6, 222.0], ["M9", 230.6, 225.0], ["M9", 230.6, 228.0], ["M9", 230.6, 231.0], ["M9", 219.4, 319.0], ["M9", 219.4, 322.0], ["M9", 219.4, 325.0], ["M9", 219.4, 328.0], ["M9", 219.4, 331.0], ["M9", 222.2, 319.0], ["M9", 222.2, 322.0], ["M9", 222.2, 325.0], ["M9", 222.2, 328.0], ["M9", 222.2, 331.0], ["M9", 225.0, 319.0], ["M9", 225.0, 322.0], ["M9", 225.0, 325.0], ["M9", 225.0, 328.0], ["M9", 225.0, 331.0], ["M9", 227.8, 319.0], ["M9", 227.8, 322.0], ["M9", 227.8, 325.0], ["M9", 227.8, 328.0], ["M9", 227.8, 331.0], ["M9", 230.6, 319.0], ["M9", 230.6, 322.0], ["M9", 230.6, 325.0], ["M9", 230.6, 328.0], ["M9", 230.6, 331.0], ["M9", 269.4, 69.0], ["M9", 269.4, 72.0], ["M9", 269.4, 75.0], ["M9", 269.4, 78.0], ["M9", 269.4, 81.0], ["M9", 272.2, 69.0], ["M9", 272.2, 72.0], ["M9", 272.2, 75.0], ["M9", 272.2, 78.0], ["M9", 272.2, 81.0], ["M9", 275.0, 69.0], ["M9", 275.0, 72.0], ["M9", 275.0, 75.0], ["M9", 275.0, 78.0], ["M9", 275.0, 81.0], ["M9", 277.8, 69.0], ["M9", 277.8, 72.0], ["M9", 277.8, 75.0], ["M9", 277.8, 78.0], ["M9", 277.8, 81.0], ["M9", 280.6, 69.0], ["M9", 280.6, 72.0], ["M9", 280.6, 75.0], ["M9", 280.6, 78.0], ["M9", 280.6, 81.0], ["M9", 269.4, 169.0], ["M9", 269.4, 172.0], ["M9", 269.4, 175.0], ["M9", 269.4, 178.0], ["M9", 269.4, 181.0], ["M9", 272.2, 169.0], ["M9", 272.2, 172.0], ["M9", 272.2, 175.0], ["M9", 272.2, 178.0], ["M9", 272.2, 181.0], ["M9", 275.0, 169.0], ["M9", 275.0, 172.0], ["M9", 275.0, 175.0], ["M9", 275.0, 178.0], ["M9", 275.0, 181.0], ["M9", 277.8, 169.0], ["M9", 277.8, 172.0], ["M9", 277.8, 175.0], ["M9", 277.8, 178.0], ["M9", 277.8, 181.0], ["M9", 280.6, 169.0], ["M9", 280.6, 172.0], ["M9", 280.6, 175.0], ["M9", 280.6, 178.0], ["M9", 280.6, 181.0], ["M9", 269.4, 269.0], ["M9", 269.4, 272.0], ["M9", 269.4, 275.0], ["M9", 269.4, 278.0], ["M9", 269.4, 281.0], ["M9", 272.2, 269.0], ["M9", 272.2, 272.0], ["M9", 272.2, 275.0], ["M9", 272.2, 278.0], ["M9", 272.2, 281.0], ["M9", 275.0, 269.0], ["M9", 275.0, 272.0], ["M9", 275.0, 275.0], ["M9", 275.0, 278.0], ["M9", 275.0, 281.0], ["M9", 277.8, 269.0], ["M9", 277.8, 272.0], ["M9", 277.8, 275.0], ["M9", 277.8, 278.0], ["M9", 277.8, 281.0], ["M9", 280.6, 269.0], ["M9", 280.6, 272.0], ["M9", 280.6, 275.0], ["M9", 280.6, 278.0], ["M9", 280.6, 281.0], ["M9", 269.4, 369.0], ["M9", 269.4, 372.0], ["M9", 269.4, 375.0], ["M9", 269.4, 378.0], ["M9", 269.4, 381.0], ["M9", 272.2, 369.0], ["M9", 272.2, 372.0], ["M9", 272.2, 375.0], ["M9", 272.2, 378.0], ["M9", 272.2, 381.0], ["M9", 275.0, 369.0], ["M9", 275.0, 372.0], ["M9", 275.0, 375.0], ["M9", 275.0, 378.0], ["M9", 275.0, 381.0], ["M9", 277.8, 369.0], ["M9", 277.8, 372.0], ["M9", 277.8, 375.0], ["M9", 277.8, 378.0], ["M9", 277.8, 381.0], ["M9", 280.6, 369.0], ["M9", 280.6, 372.0], ["M9", 280.6, 375.0], ["M9", 280.6, 378.0], ["M9", 280.6, 381.0], ["M9", 319.4, 19.0], ["M9", 319.4, 22.0], ["M9", 319.4, 25.0], ["M9", 319.4, 28.0], ["M9", 319.4, 31.0], ["M9", 322.2, 19.0], ["M9", 322.2, 22.0], ["M9", 322.2, 25.0], ["M9", 322.2, 28.0], ["M9", 322.2, 31.0], ["M9", 325.0, 19.0], ["M9", 325.0, 22.0], ["M9", 325.0, 25.0], ["M9", 325.0, 28.0], ["M9", 325.0, 31.0], ["M9", 327.8, 19.0], ["M9", 327.8, 22.0], ["M9", 327.8, 25.0], ["M9", 327.8, 28.0], ["M9", 327.8, 31.0], ["M9", 330.6, 19.0], ["M9", 330.6, 22.0], ["M9", 330.6, 25.0], ["M9", 330.6, 28.0], ["M9", 330.6, 31.0], ["M9", 319.4, 119.0], ["M9", 319.4, 122.0], ["M9", 319.4, 125.0], ["M9", 319.4, 128.0], ["M9", 319.4, 131.0], ["M9", 322.2, 119.0], ["M9", 322.2, 122.0], ["M9", 322.2, 125.0], ["M9", 322.2, 128.0], ["M9", 322.2, 131.0], ["M9", 325.0, 119.0], ["M9", 325.0, 122.0], ["M9", 325.0, 125.0], ["M9", 325.0, 128.0], ["M9", 325.0, 131.0], ["M9", 327.8, 119.0], ["M9", 327.8, 122.0], ["M9", 327.8, 125.0], ["M9", 327.8, 128.0], ["M9", 327.8, 131.0], ["M9", 330.6, 119.0], ["M9", 330.6, 122.0], ["M9", 330.6, 125.0], ["M9", 330.6, 128.0], ["M9", 330.6, 131.0], ["M9", 319.4, 219.0], ["M9", 319.4, 222.0], ["M9", 319.4, 225.0], ["M9", 319.4, 228.0], ["M9", 319.4, 231.0], ["M9", 322.2, 219.0], ["M9", 322.2, 222.0], ["M9", 322.2, 225.0], ["M9", 322.2, 228.0], ["M9", 322.2, 231.0], ["M9", 325.0, 219.0], ["M9", 325.0, 222.0], ["M9", 325.0, 225.0], ["M9", 325.0, 228.0], ["M9", 325.0, 231.0], ["M9", 327.8, 219.0], ["M9", 327.8, 222.0], ["M9", 327.8, 225.0], ["M9", 327.8, 228.0], ["M9", 327.8, 231.0], ["M9", 330.6, 219.0], ["M9", 330.6, 222.0], ["M9", 330.6, 225.0], ["M9", 330.6, 228.0], ["M9", 330.6, 231.0], ["M9", 319.4, 319.0], ["M9", 319.4, 322.0], ["M9", 319.4, 325.0], ["M9", 319.4, 328.0], ["M9", 319.4, 331.0], ["M9", 322.2, 319.0], ["M9", 322.2, 322.0], ["M9", 322.2, 325.0], ["M9", 322.2, 328.0], ["M9", 322.2, 331.0], ["M9", 325.0, 319.0], ["M9", 325.0, 322.0], ["M9", 325.0, 325.0], ["M9", 325.0, 328.0], ["M9", 325.0, 331.0], ["M9", 327.8, 319.0], ["M9", 327.8, 322.0], ["M9", 327.8, 325.0], ["M9", 327.8, 328.0], ["M9", 327.8, 331.0], ["M9", 330.6, 319.0], ["M9", 330.6, 322.0], ["M9", 330.6, 325.0], ["M9", 330.6, 328.0], ["M9", 330.6, 331.0]]
+sources.VSS = [["M9", 19.4, 69.0], ["M9", 19.4, 72.0], ["M9", 19.4, 75.0], ["M9", 19.4, 78.0], ["M9", 19.4, 81.0], ["M9", 22.2, 69.0], ["M9", 22.2, 72.0], ["M9", 22.2, 75.0], ["M9", 22.2, 78.0], ["M9", 22.2, 81.0], ["M9", 25.0, 69.0], ["M9", 25.0, 72.0], ["M9", 25.0, 75.0], ["M9", 25.0, 78.0], ["M9", 25.0, 81.0], ["M9", 27.8, 69.0], ["M9", 27.8, 72.0], ["M9", 27.8, 75.0], ["M9", 27.8, 78.0], ["M9", 27.8, 81.0], ["M9", 30.6, 69.0], ["M9", 30.6, 72.0], ["M9", 30.6, 75.0], ["M9", 30.6, 78.0], ["M9", 30.6, 81.0], ["M9", 19.4, 169.0], ["M9", 19.4, 172.0], ["M9", 19.4, 175.0], ["M9", 19.4, 178.0], ["M9", 19.4, 181.0], ["M9", 22.2, 169.0], ["M9", 22.2, 172.0], ["M9", 22.2, 175.0], ["M9", 22.2, 178.0], ["M9", 22.2, 181.0], ["M9", 25.0, 169.0], ["M9", 25.0, 172.0], ["M9", 25.0, 175.0], ["M9", 25.0, 178.0], ["M9", 25.0, 181.0], ["M9", 27.8, 169.0], ["M9", 27.8, 172.0], ["M9", 27.8, 175.0], ["M9", 27.8, 178.0], ["M9", 27.8, 181.0], ["M9", 30.6, 169.0], ["M9", 30.6, 172.0], ["M9", 30.6, 175.0], ["M9", 30.6, 178.0], ["M9", 30.6, 181.0], ["M9", 19.4, 269.0], ["M9", 19.4, 272.0], ["M9", 19.4, 275.0], ["M9", 19.4, 278.0], ["M9", 19.4, 281.0], ["M9", 22.2, 269.0], ["M9", 22.2, 272.0], ["M9", 22.2, 275.0], ["M9", 22.2, 278.0], ["M9", 22.2, 281.0], ["M9", 25.0, 269.0], ["M9", 25.0, 272.0], ["M9", 25.0, 275.0], ["M9", 25.0, 278.0], ["M9", 25.0, 281.0], ["M9", 27.8, 269.0], ["M9", 27.8, 272.0], ["M9", 27.8, 275.0], ["M9", 27.8, 278.0], ["M9", 27.8, 281.0], ["M9", 30.6, 269.0], ["M9", 30.6, 272.0], ["M9", 30.6, 275.0], ["M9", 30.6, 278.0], ["M9", 30.6, 281.0], ["M9", 19.4, 369.0], ["M9", 19.4, 372.0], ["M9", 19.4, 375.0], ["M9", 19.4, 378.0], ["M9", 19.4, 381.0], ["M9", 22.2, 369.0], ["M9", 22.2, 372.0], ["M9", 22.2, 375.0], ["M9", 22.2, 378.0], ["M9", 22.2, 381.0], ["M9", 25.0, 369.0], ["M9", 25.0, 372.0], ["M9", 25.0, 375.0], ["M9", 25.0, 378.0], ["M9", 25.0, 381.0], ["M9", 27.8, 369.0], ["M9", 27.8, 372.0], ["M9", 27.8, 375.0], ["M9", 27.8, 378.0], ["M9", 27.8, 381.0], ["M9", 30.6, 369.0], ["M9", 30.6, 372.0], ["M9", 30.6, 375.0], ["M9", 30.6, 378.0], ["M9", 30.6, 381.0], ["M9", 69.4, 19.0], ["M9", 69.4, 22.0], ["M9", 69.4, 25.0], ["M9", 69.4, 28.0], ["M9", 69.4, 31.0], ["M9", 72.2, 19.0], ["M9", 72.2, 22.0], ["M9", 72.2, 25.0], ["M9", 72.2, 28.0], ["M9", 72.2, 31.0], ["M9", 75.0, 19.0], ["M9", 75.0, 22.0], ["M9", 75.0, 25.0], ["M9", 75.0, 28.0], ["M9", 75.0, 31.0], ["M9", 77.8, 19.0], ["M9", 77.8, 22.0], ["M9", 77.8, 25.0], ["M9", 77.8, 28.0], ["M9", 77.8, 31.0], ["M9", 80.6, 19.0], ["M9", 80.6, 22.0], ["M9", 80.6, 25.0], ["M9", 80.6, 28.0], ["M9", 80.6, 31.0], ["M9", 69.4, 119.0], ["M9", 69.4, 122.0], ["M9", 69.4, 125.0], ["M9", 69.4, 128.0], ["M9", 69.4, 131.0], ["M9", 72.2, 119.0], ["M9", 72.2, 122.0], ["M9", 72.2, 125.0], ["M9", 72.2, 128.0], ["M9", 72.2, 131.0], ["M9", 75.0, 119.0], ["M9", 75.0, 122.0], ["M9", 75.0, 125.0], ["M9", 75.0, 128.0], ["M9", 75.0, 131.0], ["M9", 77.8, 119.0], ["M9", 77.8, 122.0], ["M9", 77.8, 125.0], ["M9", 77.8, 128.0], ["M9", 77.8, 131.0], ["M9", 80.6, 119.0], ["M9", 80.6, 122.0], ["M9", 80.6, 125.0], ["M9", 80.6, 128.0], ["M9", 80.6, 131.0], ["M9", 69.4, 219.0], ["M9", 69.4, 222.0], ["M9", 69.4, 225.0], ["M9", 69.4, 228.0], ["M9", 69.4, 231.0], ["M9", 72.2, 219.0], ["M9", 72.2, 222.0], ["M9", 72.2, 225.0], ["M9", 72.2, 228.0], ["M9", 72.2, 231.0], ["M9", 75.0, 219.0], ["M9", 75.0, 222.0], ["M9", 75.0, 225.0], ["M9", 75.0, 228.0], ["M9", 75.0, 231.0], ["M9", 77.8, 219.0], ["M9", 77.8, 222.0], ["M9", 77.8, 225.0], ["M9", 77.8, 228.0], ["M9", 77.8, 231.0], ["M9", 80.6, 219.0], ["M9", 80.6, 222.0], ["M9", 80.6, 225.0], ["M9", 80.6, 228.0], ["M9", 80.6, 231.0], ["M9", 69.4, 319.0], ["M9", 69.4, 322.0], ["M9", 69.4, 325.0], ["M9", 69.4, 328.0], ["M9", 69.4, 331.0], ["M9", 72.2, 319.0], ["M9", 72.2, 322.0], ["M9", 72.2, 325.0], ["M9", 72.2, 328.0], ["M9", 72.2, 331.0], ["M9", 75.0, 319.0], ["M9", 75.0, 322.0], ["M9", 75.0, 325.0], ["M9", 75.0, 328.0], ["M9", 75.0, 331.0], ["M9", 77.8, 319.0], ["M9", 77.8, 322.0], ["M9", 77.8, 325.0], ["M9", 77.8, 328.0], ["M9", 77.8, 331.0], ["M9", 80.6, 319.0], ["M9", 80.6, 322.0], ["M9", 80.6, 325.0], ["M9", 80.6, 328.0], ["M9", 80.6, 331.0], ["M9", 119.4, 69.0], ["M9", 119.4, 72.0], ["M9", 119.4, 75.0], ["M9", 119.4, 78.0], ["M9", 119.4, 81.0], ["M9", 122.2, 69.0], ["M9", 122.2, 72.0], ["M9", 122.2, 75.0], ["M9", 122.2, 78.0], ["M9", 122.2, 81.0], ["M9", 125.0, 69.0], ["M9", 125.0, 72.0], ["M9", 125.0, 75.0], ["M9", 125.0, 78.0], ["M9", 125.0, 81.0], ["M9", 127.8, 69.0], ["M9", 127.8, 72.0], ["M9", 127.8, 75.0], ["M9", 127.8, 78.0], ["M9", 127.8, 81.0], ["M9", 130.6, 69.0], ["M9", 130.6, 72.0], ["M9", 130.6, 75.0], ["M9", 130.6, 78.0], ["M9", 130.6, 81.0], ["M9", 119.4, 169.0], ["M9", 119.4, 172.0], ["M9", 119.4, 175.0], ["M9", 119.4, 178.0], ["M9", 119.4, 181.0], ["M9", 122.2, 169.0], ["M9", 122.2, 172.0], ["M9", 122.2, 175.0], ["M9", 122.2, 178.0], ["M9", 122.2, 181.0], ["M9", 125.0, 169.0], ["M9", 125.0, 172.0], ["M9", 125.0, 175.0], ["M9", 125.0, 178.0], ["M9", 125.0, 181.0], ["M9", 127.8, 169.0], ["M9", 127.8, 172.0], ["M9", 127.8, 175.0], ["M9", 127.8, 178.0], ["M9", 127.8, 181.0], ["M9", 130.6, 169.0], ["M9", 130.6, 172.0], ["M9", 130.6, 175.0], ["M9", 130.6, 178.0], ["M9", 130.6, 181.0], ["M9", 119.4, 269.0], ["M9", 119.4, 272.0], ["M9", 119.4, 275.0], ["M9", 119.4, 278.0], ["M9", 119.4, 281.0], ["M9", 122.2, 269.0], ["M9", 122.2, 272.0], ["M9", 122.2, 275.0], ["M9", 122.2, 278.0], ["M9", 122.2, 281.0], ["M9", 125.0, 269.0], ["M9", 125.0, 272.0], ["M9", 125.0, 275.0], ["M9", 125.0, 278.0], ["M9", 125.0, 281.0], ["M9", 127.8, 269.0], ["M9", 127.8, 272.0], ["M9", 127.8, 275.0], ["M9", 127.8, 278.0], ["M9", 127.8, 281.0], ["M9", 130.6, 269.0], ["M9", 130.6, 272.0], ["M9", 130.6, 275.0], ["M9", 130.6, 278.0], ["M9", 130.6, 281.0], ["M9", 119.4, 369.0], ["M9", 119.4, 372.0], ["M9", 119.4, 375.0], ["M9", 119.4, 378.0], ["M9", 119.4, 381.0], ["M9", 122.2, 369.0], ["M9", 122.2, 372.0], ["M9", 122.2, 375.0], ["M9", 122.2, 378.0], ["M9", 122.2, 381.0], ["M9", 125.0, 369.0], ["M9", 125.0, 372.0], ["M9", 125.0, 375.0], ["M9", 125.0, 378.0], ["M9", 125.0, 381.0], ["M9", 127.8, 369.0], ["M9", 127.8, 372.0], ["M9", 127.8, 375.0], ["M9", 127.8, 378.0], ["M9", 127.8, 381.0], ["M9", 130.6, 369.0], ["M9", 130.6, 372.0], ["M9", 130.6, 375.0], ["M9", 130.6, 378.0], ["M9", 130.6, 381.0], ["M9", 169.4, 19.0], ["M9", 169.4, 22.0], ["M9", 169.4, 25.0], ["M9", 169.4, 28.0], ["M9", 169.4, 31.0], ["M9", 172.2, 19.0], ["M9", 172.2, 22.0], ["M9", 172.2, 25.0], ["M9", 172.2, 28.0], ["M9", 172.2, 31.0], ["M9", 175.0, 19.0], ["M9", 175.0, 22.0], ["M9", 175.0, 25.0], ["M9", 175.0, 28.0], ["M9", 175.0, 31.0], ["M9", 177.8, 19.0], ["M9", 177.8, 22.0], ["M9", 177.8, 25.0], ["M9", 177.8, 28.0], ["M9", 177.8, 31.0], ["M9", 180.6, 19.0], ["M9", 180.6, 22.0], ["M9", 180.6, 25.0], ["M9", 180.6, 28.0], ["M9", 180.6, 31.0], ["M9", 169.4, 119.0], ["M9", 169.4, 122.0], ["M9", 169.4, 125.0], ["M9", 169.4, 128.0], ["M9", 169.4, 131.0], ["M9", 172.2, 119.0], ["M9", 172.2, 122.0], ["M9", 172.2, 125.0], ["M9", 172.2, 128.0], ["M9", 172.2, 131.0], ["M9", 175.0, 119.0], ["M9", 175.0, 122.0], ["M9", 175.0, 125.0], ["M9", 175.0, 128.0], ["M9", 175.0, 131.0], ["M9", 177.8, 119.0], ["M9", 177.8, 122.0], ["M9", 177.8, 125.0], ["M9", 177.8, 128.0], ["M9", 177.8, 131.0], ["M9", 180.6, 119.0], ["M9", 180.6, 122.0], ["M9", 180.6, 125.0], ["M9", 180.6, 128.0], ["M9", 180.6, 131.0], ["M9", 169.4, 219.0], ["M9", 169.4, 222.0], ["M9", 169.4, 225.0], ["M9", 169.4, 228.0], ["M9", 169.4, 231.0], ["M9", 172.2, 219.0], ["M9", 172.2, 222.0], ["M9", 172.2, 225.0], ["M9", 172.2, 228.0], ["M9", 172.2, 231.0], ["M9", 175.0, 219.0], ["M9", 175.0, 222.0], ["M9", 175.0, 225.0], ["M9", 175.0, 228.0], ["M9", 175.0, 231.0], ["M9", 177.8, 219.0], ["M9", 177.8, 222.0], ["M9", 177.8, 225.0], ["M9", 177.8, 228.0], ["M9", 177.8, 231.0], ["M9", 180.6, 219.0], ["M9", 180.6, 222.0], ["M9", 180.6, 225.0], ["M9", 180.6, 228.0], ["M9", 180.6, 231.0], ["M9", 169.4, 319.0], ["M9", 169.4, 322.0], ["M9", 169.4, 325.0], ["M9", 169.4, 328.0], ["M9", 169.4, 331.0], ["M9", 172.2, 319.0], ["M9", 172.2, 322.0], ["M9", 172.2, 325.0], ["M9", 172.2, 328.0], ["M9", 172.2, 331.0], ["M9", 175.0, 319.0], ["M9", 175.0, 322.0], ["M9", 175.0, 325.0], ["M9", 175.0, 328.0], ["M9", 175.0, 331.0], ["M9", 177.8, 319.0], ["M9", 177.8, 322.0], ["M9", 177.8, 325.0], ["M9", 177.8, 328.0], ["M9", 177.8, 331.0], ["M9", 180.6, 319.0], ["M9", 180.6, 322.0], ["M9", 180.6, 325.0], ["M9", 180.6, 328.0], ["M9", 180.6, 331.0], ["M9", 219.4, 69.0], ["M9", 219.4, 72.0], ["M9", 219.4, 75.0], ["M9", 219.4, 78.0], ["M9", 219.4, 81.0], ["M9", 222.2, 69.0], ["M9", 222.2, 72.0], ["M9", 222.2, 75.0], ["M9", 222.2, 78.0], ["M9", 222.2, 81.0], ["M9", 225.0, 69.0], ["M9", 225.0, 72.0], ["M9", 225.0, 75.0], ["M9", 225.0, 78.0], ["M9", 225.0, 81.0], ["M9", 227.8, 69.0], ["M9", 227.8, 72.0], ["M9", 227.8, 75.0], ["M9", 227.8, 78.0], ["M9", 227.8, 81.0], ["M9", 230.6, 69.0], ["M9", 230.6, 72.0], ["M9", 230.6, 75.0], ["M9", 230.6, 78.0], ["M9", 230.6, 81.0], ["M9", 219.4, 169.0], ["M9", 219.4, 172.0], ["M9", 219.4, 175.0], ["M9", 219.4, 178.0], ["M9", 219.4, 181.0], ["M9", 222.2, 169.0], ["M9", 222.2, 172.0], ["M9", 222.2, 175.0], ["M9", 222.2, 178.0], ["M9", 222.2, 181.0], ["M9", 225.0, 169.0], ["M9", 225.0, 172.0], ["M9", 225.0, 175.0], ["M9", 225.0, 178.0], ["M9", 225.0, 181.0], ["M9", 227.8, 169.0], ["M9", 227.8, 172.0], ["M9", 227.8, 175.0], ["M9", 227.8, 178.0], ["M9", 227.8, 181.0], ["M9", 230.6, 169.0], ["M9", 230.6, 172.0], ["M9", 230.6, 175.0], ["M9", 230.6, 178.0], ["M9", 230.6, 181.0], ["M9", 219.4, 269.0], ["M9", 219.4, 272.0], ["M9", 219.4, 275.0], ["M9", 219.4, 278.0], ["M9", 219.4, 281.0], ["M9", 222.2, 269.0], ["M9", 222.2, 272.0], ["M9", 222.2, 275.0], ["M9", 222.2, 278.0], ["M9", 222.2, 281.0], ["M9", 225.0, 269.0], ["M9", 225.0, 272.0], ["M9", 225.0, 275.0], ["M9", 225.0, 278.0], ["M9", 225.0, 281.0], ["M9", 227.8, 269.0], ["M9", 227.8, 272.0], ["M9", 227.8, 275.0], ["M9", 227.8, 278.0], ["M9", 227.8, 281.0], ["M9", 230.6, 269.0], ["M9", 230.6, 272.0], ["M9", 230.6, 275.0], ["M9", 230.6, 278.0], ["M9", 230.6, 281.0], ["M9", 219.4, 369.0], ["M9", 219.4, 372.0], ["M9", 219.4, 375.0], ["M9", 219.4, 378.0], ["M9", 219.4, 381.0], ["M9", 222.2, 369.0], ["M9", 222.2, 372.0], ["M9", 222.2, 375.0], ["M9", 222.2, 378.0], ["M9", 222.2, 381.0], ["M9", 225.0, 369.0], ["M9", 225.0, 372.0], ["M9", 225.0, 375.0], ["M9", 225.0, 378.0], ["M9", 225.0, 381.0], ["M9", 227.8, 369.0], ["M9", 227.8, 372.0], ["M9", 227.8, 375.0], ["M9", 227.8, 378.0], ["M9", 227.8, 381.0], ["M9", 230.6, 369.0], ["M9", 230.6, 372.0], ["M9", 230.6, 375.0], ["M9", 230.6, 378.0], ["M9", 230.6, 381.0], ["M9", 269.4, 19.0], ["M9", 269.4, 22.0], ["M9", 269.4, 25.0], ["M9", 269.4, 28.0], ["M9", 269.4, 31.0], ["M9", 272.2, 19.0], ["M9", 272.2, 22.0], ["M9", 272.2, 25.0], ["M9", 272.2, 28.0], ["M9", 272.2, 31.0], ["M9", 275.0, 19.0], ["M9", 275.0, 22.0], ["M9", 275.0, 25.0], ["M9", 275.0, 28.0], ["M9", 275.0, 31.0], ["M9", 277.8, 19.0], ["M9", 277.8, 22.0], ["M9", 277.8, 25.0], ["M9", 277.8, 28.0], ["M9", 277.8, 31.0], ["M9", 280.6, 19.0], ["M9", 280.6, 22.0], ["M9", 280.6, 25.0], ["M9", 280.6, 28.0], ["M9", 280.6, 31.0], ["M9", 269.4, 119.0], ["M9", 269.4, 122.0], ["M9", 269.4, 125.0], ["M9", 269.4, 128.0], ["M9", 269.4, 131.0], ["M9", 272.2, 119.0], ["M9", 272.2, 122.0], ["M9", 272.2, 125.0], ["M9", 272.2, 128.0], ["M9", 272.2, 131.0], ["M9", 275.0, 119.0], ["M9", 275.0, 122.0], ["M9", 275.0, 125.0], ["M9", 275.0, 128.0], ["M9", 275.0, 131.0], ["M9", 277.8, 119.0], ["M9", 277.8, 122.0], ["M9", 277.8, 125.0], ["M9", 277.8, 128.0], ["M9", 277.8, 131.0], ["M9", 280.6, 119.0], ["M9", 280.6, 122.0], ["M9", 280.6, 125.0], ["M9", 280.6, 128.0], ["M9", 280.6, 131.0], ["M9", 269.4, 219.0], ["M9", 269.4, 222.0], ["M9", 269.4, 225.0], ["M9", 269.4, 228.0], ["M9", 269.4, 231.0], ["M9", 272.2, 219.0], ["M9", 272.2, 222.0], ["M9", 272.2, 225.0], ["M9", 272.2, 228.0], ["M9", 272.2, 231.0], ["M9", 275.0, 219.0], ["M9", 275.0, 222.0], ["M9", 275.0, 225.0], ["M9", 275.0, 228.0], ["M9", 275.0, 231.0], ["M9", 277.8, 219.0], ["M9", 277.8, 222.0], ["M9", 277.8, 225.0], ["M9", 277.8, 228.0], ["M9", 277.8, 231.0], ["M9", 280.6, 219.0], ["M9", 280.6, 222.0], ["M9", 280.6, 225.0], ["M9", 280.6, 228.0], ["M9", 280.6, 231.0], ["M9", 269.4, 319.0], ["M9", 269.4, 322.0], ["M9", 269.4, 325.0], ["M9", 269.4, 328.0], ["M9", 269.4, 331.0], ["M9", 272.2, 319.0], ["M9", 272.2, 322.0], ["M9", 272.2, 325.0], ["M9", 272.2, 328.0], ["M9", 272.2, 331.0], ["M9", 275.0, 319.0], ["M9", 275.0, 322.0], ["M9", 275.0, 325.0], ["M9", 275.0, 328.0], ["M9", 275.0, 331.0], ["M9", 277.8, 319.0], ["M9", 277.8, 322.0], ["M9", 277.8, 325.0], ["M9", 277.8, 328.0], ["M9", 277.8, 331.0], ["M9", 280.6, 319.0], ["M9", 280.6, 322.0], ["M9", 280.6, 325.0], ["M9", 280.6, 328.0], ["M9", 280.6, 331.0], ["M9", 319.4, 69.0], ["M9", 319.4, 72.0], ["M9", 319.4, 75.0], ["M9", 319.4, 78.0], ["M9", 319.4, 81.0], ["M9", 322.2, 69.0], ["M9", 322.2, 72.0], ["M9", 322.2, 75.0], ["M9", 322.2, 78.0], ["M9", 322.2, 81.0], ["M9", 325.0, 69.0], ["M9", 325.0, 72.0], ["M9", 325.0, 75.0], ["M9", 325.0, 78.0], ["M9", 325.0, 81.0], ["M9", 327.8, 69.0], ["M9", 327.8, 72.0], ["M9", 327.8, 75.0], ["M9", 327.8, 78.0], ["M9", 327.8, 81.0], ["M9", 330.6, 69.0], ["M9", 330.6, 72.0], ["M9", 330.6, 75.0], ["M9", 330.6, 78.0], ["M9", 330.6, 81.0], ["M9", 319.4, 169.0], ["M9", 319.4, 172.0], ["M9", 319.4, 175.0], ["M9", 319.4, 178.0], ["M9", 319.4, 181.0], ["M9", 322.2, 169.0], ["M9", 322.2, 172.0], ["M9", 322.2, 175.0], ["M9", 322.2, 178.0], ["M9", 322.2, 181.0], ["M9", 325.0, 169.0], ["M9", 325.0, 172.0], ["M9", 325.0, 175.0], ["M9", 325.0, 178.0], ["M9", 325.0, 181.0], ["M9", 327.8, 169.0], ["M9", 327.8, 172.0], ["M9", 327.8, 175.0], ["M9", 327.8, 178.0], ["M9", 327.8, 181.0], ["M9", 330.6, 169.0], ["M9", 330.6, 172.0], ["M9", 330.6, 175.0], ["M9", 330.6, 178.0], ["M9", 330.6, 181.0], ["M9", 319.4, 269.0], ["M9", 319.4, 272.0], ["M9", 319.4, 275.0], ["M9", 319.4, 278.0], ["M9", 319.4, 281.0], ["M9", 322.2, 269.0], ["M9", 322.2, 272.0], ["M9", 322.2, 275.0], ["M9", 322.2, 278.0], ["M9", 322.2, 281.0], ["M9", 325.0, 269.0], ["M9", 325.0, 272.0], ["M9", 325.0, 275.0], ["M9", 325.0, 278.0], ["M9", 325.0, 281.0], ["M9", 327.8, 269.0], ["M9", 327.8, 272.0], ["M9", 327.8, 275.0], ["M9", 327.8, 278.0], ["M9", 327.8, 281.0], ["M9", 330.6, 269.0], ["M9", 330.6, 272.0], ["M9", 330.6, 275.0], ["M9", 330.6, 278.0], ["M9", 330.6, 281.0], ["M9", 319.4, 369.0], ["M9", 319.4, 372.0], ["M9", 319.4, 375.0], ["M9", 319.4, 378.0], ["M9", 319.4, 381.0], ["M9", 322.2, 369.0], ["M9", 322.2, 372.0], ["M9", 322.2, 375.0], ["M9", 322.2, 378.0], ["M9", 322.2, 381.0], ["M9", 325.0, 369.0], ["M9", 325.0, 372.0], ["M9", 325.0, 375.0], ["M9", 325.0, 378.0], ["M9", 325.0, 381.0], ["M9", 327.8, 369.0], ["M9", 327.8, 372.0], ["M9", 327.8, 375.0], ["M9", 327.8, 378.0], ["M9", 327.8, 381.0], ["M9", 330.6, 369.0], ["M9", 330.6, 372.0], ["M9", 330.6, 375.0], ["M9", 330.6, 378.0], ["M9", 330.6, 381.0]]

@@ -12,6 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source flow/$level/pdn.tcl
 pdngen
+if {[info procs after_power_grid] ne ""} {
+  after_power_grid
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

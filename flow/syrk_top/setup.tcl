@@ -24,11 +24,17 @@ set strap_pitch 4.32
 set strap_offset 1.08
 set m5_pitch 0.048
 
-# Bumps at a 50 um pitch, alternating VDD and VSS
+# Bumps at a 50 um pitch, alternating VDD and VSS, each on a plate of
+# M9 fingers. A bump lands on the fingers within 6 um of its centre.
 set bump_pitch 50.0
 set bump_offset 25.0
-set bump_strap_gap 2.4
-set bump_strap_width 1.8
+set bump_reach 6.0
+set finger_width 1.8
+set finger_pitch 2.8
+set plate_gap 2.0
+set plate_edge 6.0
+set m8_strap_width 1.8
+set m8_strap_pitch 6.25
 
 # Routing, with M8 and M9 for power only
 set signal_layers M2-M7

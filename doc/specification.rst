@@ -456,6 +456,26 @@ IR drop
 
 The limit of 3% at 1.25 times peak power is 2.4% at peak, because the static drop scales with current. It is shared as 0.4% inside a tile and 2.0% in the top. At 0.7 V these are 2.8 mV and 14 mV.
 
+Sign-off adds the SRAM powers of the IR analysis to each macro's own Liberty power. At the workload's activity that is 3.9 mW for a 256 × 64 and 7.7 mW for a register file, so the analysis counts them at 6.9 mW and 9.7 mW, and the 29 macros at 215 mW of the 432 mW. The top's own cells draw 57 mW and the eight tiles 160 mW.
+
+Power grid
+----------
+
+The bumps sit at a 50 µm pitch, VDD and VSS alternating along both rows and columns, so each net has one bump for every 5,000 µm² and each bump carries about 22 mA. M9 is limited to 2 µm of width and has the same sheet resistance as M7, so a bump cannot land on one strap without a large drop along it. Each bump instead sits at the centre of a plate of its own net, a 48 µm square of seventeen upright M9 fingers, 1.8 µm wide at a 2.8 µm pitch. Plates are 2 µm apart along a column and 3.4 µm across. A bump lands on the five fingers within 6 µm of its centre, which are the top's supply pins.
+
+=====  ========================================  =========================================
+Layer  Top grid                                  Purpose
+=====  ========================================  =========================================
+M9     bump plates                               the bumps' landing and first spreading
+M8     1.8 µm pairs at 6.25 µm, eight a bump     joins the plates of each net across the die
+M7     0.544 µm pairs at 4.32 µm                 joins M8 to M6 and to the tiles' M6 pins
+M6     0.288 µm pairs at 4.32 µm                 cell area and register files
+M5     0.12 µm pairs at 4.32 µm                  cell area and SRAM M4 pins
+M1-M2  rails on every row                        cells
+=====  ========================================  =========================================
+
+Each register file is only 8.36 µm wide and draws about 10 mW in the analysis, which reports its worst point at the macro's centre. The five register files therefore get M5 and M6 straps of their own at 1.08 µm over their outline, kept 1 µm from the pin edge. M7 takes a quarter of its tracks for the grid, because signals use 14% of the layer at global route.
+
 Throughput
 ----------
 

@@ -14,6 +14,7 @@ def setting(text, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="a DEF of the top from the floorplan on")
+    parser.add_argument("--vsrc", metavar="NET", help="write one net's points as x, y, size and volts for scripts/ir_trial.tcl")
     arguments = parser.parse_args()
 
     # Read the die and the bump settings of the flow
@@ -57,6 +58,12 @@ def main():
             row += 1
         x += pitch
         column += 1
+
+    if arguments.vsrc:
+        volts = 0.7 if arguments.vsrc == "VDD" else 0.0
+        for x, y in sources[arguments.vsrc]:
+            print(f"{x},{y},{finger_width},{volts}")
+        return 0
 
     print(f"# Written by scripts/bump_sources.py from a die of {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
     for net, points in sources.items():

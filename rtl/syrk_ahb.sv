@@ -59,7 +59,7 @@ module syrk_ahb #(
   logic        data_write;
   logic [2:0]  data_index;
   logic        data_error;
-  logic [1:0]  hold_edges;
+  logic [1:0]  hold_history;
 
   logic        address_phase;
   logic [2:0]  address_index;
@@ -110,23 +110,24 @@ module syrk_ahb #(
       // started in the first cycles after hresetn rose. It is answered with
       // wait states once the slave is out of reset. A hold that outlasts the
       // release (two edges, three with a metastable first stage) means that
-      // hresetn fell again, and the transfer is dropped.
+      // hresetn fell again, and the transfer is dropped. The hold is timed
+      // by a history of the last two address phases, not by a count, so
+      // that the reset sets the register from any start value, unknown
+      // included, within three edges.
+      hold_history <= {hold_history[0], address_phase};
       if (address_phase) begin
         response   <= RESPONSE_HOLD;
-        hold_edges <= 2'd0;
         data_write <= ahb_hwrite;
         data_index <= address_index;
         data_error <= address_error;
-      end else if ((response == RESPONSE_HOLD) && (hold_edges != 2'd2)) begin
-        hold_edges <= hold_edges + 2'd1;
-      end else begin
+      end else if (hold_history == 2'b00) begin
         response   <= RESPONSE_OKAY;
-        hold_edges <= 2'd0;
         data_write <= 1'b0;
         data_index <= 3'd0;
         data_error <= 1'b0;
       end
     end else begin
+      hold_history <= 2'b00;
       case (response)
         RESPONSE_HOLD: begin
           if (data_error || (core_in_reset && (data_index != INDEX_ID))) begin

@@ -8,7 +8,8 @@
 # top, the instance powers and the layer resistances. IR_SOURCES lists the
 # feed points as x, y, size and volts. With IR_GRID set, the grid is ripped
 # up and built again by flow/syrk_top/pdn.tcl, so that a changed grid can be
-# judged on a routed top.
+# judged on a routed top. IR_FREE_LAYERS lists layers and cuts to take
+# without resistance.
 
 namespace eval ::so {}
 read_db $::env(IR_RUN)/layout/final.odb
@@ -38,7 +39,13 @@ if {[info exists ::env(IR_GRID)]} {
   after_power_grid
 }
 
-# Set resistances, supplies and powers
+# Set resistances, supplies and powers. IR_FREE_LAYERS names layers whose
+# resistance is set to almost zero, to find where the drop lies.
+if {[info exists ::env(IR_FREE_LAYERS)]} {
+  foreach layer $::env(IR_FREE_LAYERS) {
+    dict set ::so::ohms $layer 0.0001
+  }
+}
 dict for {layer ohms} $::so::ohms {
   [$tech findLayer $layer] setResistance $ohms
 }

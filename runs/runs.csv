@@ -66,3 +66,8 @@ tile_route_3_grt,2026-12-23,01eca17,syrk_tile,grt,31406,4827.8,70.63,0.0,0.0,7.1
 tile_route_3,2026-12-23,01eca17,syrk_tile,route,31703,4850.1,70.95,0.0,0.0,9.7,,0,after the ECO stage (297 hold buffers); worst setup +18.2 ps; sign-off setup +19.5 ps and hold +9.3 ps; 25 sign-off checks pass and gatesim fails
 top_route_3h,2026-12-23,9188e6e,syrk_top,final,172337,99119.6,73.98,0.0,0.0,9.0,,0,test_mode buffered; chains end on core flops; four M8 and M9 strap pairs a bump column; the build of the whole sign-off run
 top_route_3i,2026-12-23,a17aeaf,syrk_top,final,169096,98843.7,74.06,0.0,0.0,8.9,,0,11.8 um channels; die 342.36 x 394.74 um
+top_route_4a,2026-12-23,4bbf5b4+wt,syrk_top,final,175538,98994.5,74.17,-232.4,-232.8,9.1,,0,M9 bump plates and the denser M7 grid; an hclk lockup latch fed the TAP's first flop and failed setup at a 1.8 us common period; stopped before sign-off
+top_route_4b_grt,2026-12-23,4e99b3e,syrk_top,grt,167989,98701.6,73.95,-59.8,-802.8,3.5,32,,scan domains of each clock in chains of their own; 5.0% of the die above 100% at global route
+top_route_4b,2026-12-23,4e99b3e,syrk_top,final,172243,99042.3,74.21,0.0,0.0,8.8,,0,after the ECO stage; its sign-off run was stopped for the build of 2ecb9da
+top_route_4c_grt,2026-12-23,2ecb9da,syrk_top,grt,172119,98798.4,74.03,-64.1,-3435.6,0.8,11,,AHB reset hold by address-phase history; 5.6% of the die above 100% at global route
+top_route_4c,2026-12-23,2ecb9da,syrk_top,final,176448,99133.4,74.28,0.0,0.0,5.5,,0,after the ECO stage; the build of the whole sign-off run

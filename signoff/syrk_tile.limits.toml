@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at the specification's 68% utilization, 71.712 x 100.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 7203

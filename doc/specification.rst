@@ -15,15 +15,26 @@ The design has two levels. The tile ``syrk_tile`` is hardened once and placed ei
 Floorplan and clocking
 ======================
 
-The top is about 343 µm wide and 395 µm high (see `Sizes and margins`_). A spine runs from west to east through the middle. Four tiles are placed north of it and four south, in mirrored pairs of one tile abstract, with channels of at most 12 µm between tiles and between the tiles and the spine. A tile is W wide along the spine and 1.4 W high, and all its ports are on the edge that faces the spine.
+The top is a near-square die of about 384 µm on each side (see `Sizes and margins`_), so its longer side is at most 1.05 times its shorter. A spine runs from west to east through the middle. Four tiles are placed north of it and four south, in mirrored pairs of one tile abstract, with channels of at most 12 µm between tiles and between the tiles and the spine. A tile is W wide along the spine and 1.4 W high, and all its ports are on the edge that faces the spine.
 
-From west to east the spine contains:
+The tile rows span 322 µm, and the spine's height is set by the west-east buses that it carries, so the die reaches a square only by being wider than the tile rows. The spine therefore runs past the tile rows at both ends, and each end holds the logic of the stream on its edge. From west to east the spine contains:
 
-* the operand interface and slicer, next to the ``op_*`` pins,
-* the two rows of twelve operand banks, A copy on the north side and transposed copy (T copy) on the south side, with a strip of standard cells between them for the crossbar and the bank sequencers,
-* the FP64 lanes with their three partial memories, the mirror writer with its two buffers, and the result interface next to the ``res_*`` pins.
+* the west end, 20 µm wide: the operand input registers next to the ``op_*`` pins and the slicer with its delay line,
+* the two rows of twelve operand banks, A copy on the north side and transposed copy (T copy) on the south side, starting at the west edge of the tile rows, with a strip of standard cells between them for the crossbar, the bank sequencers, the scheduler and repair,
+* the east end, 42 µm wide together with the 52 µm of spine east of the last bank pair: the FP64 lanes with their three partial memories, the mirror writer with its two buffers and the result registers next to the ``res_*`` pins.
 
-The banks keep the orientation of the kit (R0, or MY for the mirrored one) because all their pins are on one vertical edge. They stand in face-to-face pairs that share a pin channel of about 10 µm, which holds their address, data and output registers and the hold buffers on their inputs. The scheduler, registers, AHB slave, TAP and BIST controller are placed south of the spine centre, and the AHB and test pins on the south edge reach them through the channels between the south tiles.
+The banks keep the orientation of the kit (R0, or MY for the mirrored one) because all their pins are on one vertical edge. They stand in face-to-face pairs that share a pin channel of about 10 µm, which holds their address, data and output registers and the hold buffers on their inputs. The five register files stand in face-to-face pairs too, stacked north to south at the centre of the east end with 4 µm between rows. The scheduler, registers, AHB slave, TAP and BIST controller are placed south of the spine centre, and the AHB and test pins on the south edge reach them through the middle channel between the south tiles.
+
+=====  ========================================================  =====
+Edge   Pins                                                      Count
+=====  ========================================================  =====
+West   ``op_valid``, ``op_ready``, ``op_last``, ``op_data``        259
+East   ``res_valid``, ``res_ready``, ``res_last``, ``res_data``    259
+South  clocks, resets, AHB, TAP, ``test_mode``, ``scan_en``        94
+South  ``scan_in``, ``scan_out``                                   280
+=====  ========================================================  =====
+
+The operand and result pins are spread on M4 over the spine's height. The 94 control pins alternate between M5 and M3 in the 11.8 µm middle channel between the south tiles. The scan pins of tiles 0, 1, 4 and 5 are placed in the west end and the channel between tiles 4 and 5, and those of the other tiles and of the top's own chains in the channel between tiles 6 and 7 and in the east end.
 
 The tiles route signals on M1 to M6 and bring their supply out on M6. The top routes signals on M1 to M7. M7 carries straps over the whole die, tiles included, and M8 and M9 carry only power. Bumps at a 50 µm pitch, alternating VDD and VSS, cover the die and land on M9.
 
@@ -433,9 +444,9 @@ At 68% utilization the tile is 6,750 µm². With a height of 1.4 W this gives W 
 Die and channels
 ----------------
 
-The tiles set the width: four tiles of 71.71 µm, three 12 µm channels and 10 µm at each edge give 343.01 µm. The bank rows fit inside it, with 34 µm for the slicer at the west end and six bank pairs of 43.44 µm (2 × 16.72 µm + 10 µm) 2 µm apart, which end 305 µm from the west edge. The five 1R1W macros and the FP lanes sit in the strip at the east end.
+The tiles set the width of the tile rows: four tiles of 71.712 µm and three 11.8 µm channels give 322.25 µm. The west end adds 20 µm and the east end 42 µm, and the die width of 384.26 µm is this sum rounded up to four sites. The bank rows start 2 µm east of the tile rows' west edge, six bank pairs of 43.44 µm (2 × 16.72 µm + 10 µm) 2 µm apart, and end 272.6 µm further east, which leaves 51.6 µm of spine east of them before the east end.
 
-The height is 2 × 100.44 µm of tiles, 160 µm of spine (two bank rows of 42 µm and a 76 µm cell strip), two 12 µm channels and 5 µm edges, 395.28 µm. The strip was first planned at 36 µm, which gives a die about 350 µm high. That strip left 21% of the die above the routing capacity at global route (run record top_route_3), because the banks block M1 to M4 over most of the spine while the slicer's write data, the bank outputs into the crossbar and the drain buses all run west to east through it. The top is therefore 1.16 times as high as it is wide.
+The height is 2 × 100.44 µm of tiles, 150 µm of spine (two bank rows of 42 µm and a 66 µm cell strip), two 11.8 µm channels and 5 µm edges, 384.48 µm, or 712 double rows. The die is 384.26 × 384.48 µm, 147,742 µm² and 1.001 : 1. The strip was 36 µm in the first plan, which left 21% of the die above the routing capacity at global route, because the banks block M1 to M4 over most of the spine while the slicer's write data, the bank outputs into the crossbar and the drain buses all run west to east through it. A strip of 76 µm routed (run record top_route_3) while it also held the FP64 lanes and the five register files over its east 77 µm. With those at the east end the strip keeps the crossbar, the bank sequencers, the scheduler and repair, about three quarters of its former cells, and 66 µm is the first height to try. Global route decides it, and the die-area goal of 150,000 µm² allows the strip to grow to about 71 µm at this width.
 
 A 12 µm channel holds about 250 routing tracks on each of M4 and M5 at their 48 nm pitch. About 60 AHB and test signals run through one channel between the south tiles, and the roughly 270 signals of a tile cross the spine channel at right angles.
 

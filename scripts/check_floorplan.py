@@ -18,6 +18,7 @@ TARGETS = {
         "top_supply_layer": "M6",
         "chains": 12,
         "macros": {},
+        "height_to_width": (1.38, 1.42),
     },
     "syrk_top": {
         "utilization": (10.0, 75.0),
@@ -47,6 +48,7 @@ TARGETS = {
             "syrk_tile": {"N", "FS"},
         },
         "channel_um": 12.0,
+        "near_square": 1.05,
     },
 }
 
@@ -161,6 +163,18 @@ def main():
     sizes = read_sizes(lefs)
     die, rows, components, pins, special_layers = read_def(def_path)
     settings = read_setup(level)
+
+    # Outline: the tile 1.4 high to 1 wide, the top near square
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    if "height_to_width" in target:
+        low, high = target["height_to_width"]
+        ratio = die_height / die_width
+        check(low <= ratio <= high, f"die {die_width:.3f} x {die_height:.3f} um is {ratio:.3f} high to 1 wide, within [{low}, {high}]")
+    if "near_square" in target:
+        ratio = max(die_width, die_height) / min(die_width, die_height)
+        check(ratio <= target["near_square"],
+              f"die {die_width:.3f} x {die_height:.3f} um has sides {ratio:.3f} : 1, at most {target['near_square']} : 1")
 
     # Every instance placed, with a known size
     unplaced = [name for name, _, x, _, _ in components if x is None]

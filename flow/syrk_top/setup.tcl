@@ -4,14 +4,16 @@
 # Channels stay under the specification's 12 um after the tiles and rows
 # snap to the grid, which took 12.0 um to 12.10 um
 set tile_channel 11.8
-set edge_margin_x 10.0
+set west_end 20.0
+set east_end 42.0
 set edge_margin_y 5.0
 set core_margin 1.08
 set bank_pin_channel 10.0
 set bank_pair_gap 2.0
-set strip_height 76.0
-set slicer_width 34.0
+set strip_height 66.0
+set banks_offset 2.0
 set regfile_pin_channel 8.664
+set regfile_row_gap 4.0
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270

@@ -472,7 +472,7 @@ Sign-off adds the SRAM powers of the IR analysis to each macro's own Liberty pow
 Power grid
 ----------
 
-The bumps sit at a 50 µm pitch, VDD and VSS alternating along both rows and columns, so each net has one bump for every 5,000 µm² and each bump carries about 22 mA. M9 is limited to 2 µm of width and has the same sheet resistance as M7, so a bump cannot land on one strap without a large drop along it. Each bump instead sits at the centre of a plate of its own net, a 48 µm square of seventeen upright M9 fingers, 1.8 µm wide at a 2.8 µm pitch. Plates are 2 µm apart along a column and 3.4 µm across. A bump lands on the five fingers within 6 µm of its centre, which are the top's supply pins.
+The bumps sit at a 50 µm pitch, VDD and VSS alternating along both rows and columns, so each net has one bump for every 5,000 µm² and each bump carries about 22 mA. M9 is limited to 2 µm of width and has the same sheet resistance as M7, so a bump cannot land on one strap without a large drop along it. Each bump instead sits at the centre of a plate of its own net, a 48 µm square of seventeen upright M9 fingers, 1.8 µm wide at a 2.8 µm pitch. Plates are 2 µm apart along a column and 3.4 µm across. A bump lands on the five fingers within 6 µm of its centre, which are the top's supply pins. The bump grid starts 25 µm from the south-west corner, so the 384 µm die holds eight columns and eight rows of bumps, 64 in all, and the east and north rows stand 9.3 µm and 9.5 µm inside the die edge. Fingers closer than 6 µm to the east or west edge are left out, because the M8 straps end at the last M7 strap of their net. The M5 and M6 straps start 2.16 µm from the die edge (1.08 µm of core margin and 1.08 µm of offset) at a 4.32 µm pitch.
 
 =====  ========================================  =========================================
 Layer  Top grid                                  Purpose

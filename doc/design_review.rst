@@ -2,7 +2,7 @@
 Surcova-SYRK Design Review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it. Findings R1 to R10 come from the first review and S1 to S3 from a second review of the clocking and configuration rules. Every fix is part of the Surcova-SYRK Specification.
+The plan was reviewed before design work by working concrete cases through it. Findings R1 to R10 come from the first review and S1 to S3 from a second review of the clocking and configuration rules. F1 to F9 come from a review of the near-square floorplan before its first layout, worked from the requirements and the specification's floorplan, sizes and power grid sections alone. Every fix is part of the Surcova-SYRK Specification.
 
 The last column says whether the covering test or run exists and what it gave in the regression (``make test``) at the commit named in the README. The model tests run with ``python3 -m pytest -q model``.
 
@@ -94,3 +94,57 @@ The last column says whether the covering test or run exists and what it gave in
      - After either reset ends the AHB side resends every configuration register, and ``op_ready`` stays low for a new panel until the core has them.
      - ``+test=resets`` (an operand beat and an AHB access in the first cycle after each reset)
      - Exists and passes: ``+test=resets`` and the register unit bench (an access in the first cycle after each reset, configuration resent).
+   * - F1
+     - Strip height. At 66 µm the strip has 1,375 M4 and about 800 free M6 tracks west to east, against 1,583 and 1,188 at the 76 µm that routed, and the section gives no count of the west-east buses that would justify the lower height.
+     - serious
+     - The height is decided at global route, as the section says, and the area goal bounds it at about 71 µm at this width. The 66 µm strip was routed globally before any later stage.
+     - Global route of the near-square top (``runs/top_floorplan_1.rst``)
+     - Global route left 5 gcell edges over their adjusted capacity, all with free tracks, and 3.9% of the die above what detailed routing can fill (worst 120%), as the 76 µm strip did. Detailed routing ended with no violations.
+   * - F2
+     - Bump grid. With the first bump 25 µm from the south-west corner, the east column stands 9.3 µm inside the die, its eight plates lose 7 of 17 fingers to the 6 µm edge rule, and their bumps land on 4 fingers instead of 5. The south-west corner is 79 µm from the nearest VDD bump.
+     - moderate
+     - The bump grid is centred on the die (17.13 µm and 17.24 µm margins), so every plate keeps at least 12 fingers and all 5 landing fingers. The IR sources are written from the same rule.
+     - ``scripts/bump_sources.py`` and the power grid stage, static IR drop in sign-off
+     - The grid and the sources follow the rule. The drop is measured in the top's sign-off run (README).
+   * - F3
+     - Operand input budget. 0.35 · 714 ps − 21 ps leaves 229 ps inside, but flop setup and any lead of the west-end register clock over the mean clock arrival, which the port budgets count from, also come out of it. ``op_ready`` needs the opposite skew. No minimum input delay is stated, so hold at FF cannot be checked from the section.
+     - serious
+     - The clock plan gives the operand input registers and the ``op_ready`` register a stated latency window around the mean arrival (see the clock tree section), and the minimum input delay is the one in the top's port constraints.
+     - Sign-off slack and clocks checks of the top (port paths in func, shift and bist at SS and FF)
+     - Measured in the top's sign-off run (README).
+   * - F4
+     - Control pins. The section said about 60 signals pass the middle channel between the south tiles, but all 94 clock, reset, AHB and test pins do. That channel also lines up with the pin channel of bank pair 3 in the T-copy row.
+     - minor
+     - The count is corrected to 94. The signals cross the bank row on M5 and above, where the banks leave the layers free.
+     - ``make check-floorplan`` (pin sides), detailed routing
+     - ``check-floorplan`` passes on the placed top, and detailed routing ended with no violations.
+   * - F5
+     - Scan pins. "In the west end" and "in the east end" read as the west and east edges, which would break the rule that test pins are on the south edge.
+     - minor
+     - The section now says that every scan pin is on the south edge, below the ends and in the south channels.
+     - ``make check-floorplan`` (``scan_*`` on S)
+     - Passes on the placed top.
+   * - F6
+     - East end. The bank rows end at 292.64 µm, so 49.6 µm of spine lies east of them, not 51.6 µm or 52 µm. The stacked register files block M1 to M4 over 103 µm of the spine's 150 µm height, between the drain and the ``res_*`` pins.
+     - minor
+     - The figures are corrected. The result data runs around the stack and over it on M5 to M7.
+     - Detailed routing and sign-off timing of the result outputs
+     - Detailed routing ended with no violations. Output timing is measured in the top's sign-off run (README).
+   * - F7
+     - Strap pitches. The 4.32 µm M5 to M7 pitch is 67.5 tracks of M6 and M7, the 6.25 µm M8 pitch is 78.1 tracks, and the register files' 1.08 µm straps are off the M5 and M6 tracks, so every other strap sits half a track off.
+     - minor
+     - Kept. The straps are special wires, which the router avoids, and the grid passed DRC and routing in the sign-off run of the previous floorplan with the same pitches.
+     - Sign-off DRC and routing checks
+     - Passed on the build of 2ecb9da. Measured again in the top's sign-off run (README).
+   * - F8
+     - Power grid text. The plate is 46.6 × 48 µm, not a 48 µm square, and the kit's technology LEF gives the 2 µm width limit to M8, not M9. The per-bump current is about 19 mA at peak at 0.7 V, and the 29 macros count 214 mW.
+     - minor
+     - The figures are corrected. The M9 fingers stay at 1.8 µm, because the kit's DRC deck limits M9 to 2 µm as well (rule M9.W.5), though its LEF does not.
+     - Sign-off DRC
+     - Passed on the build of 2ecb9da.
+   * - F9
+     - Bank-to-tile latency. The farthest bank pin channel is about 300 µm west and 87 µm south of the east tiles' port edge, and the section places no pipeline stage for it.
+     - minor
+     - The crossbar has two register stages between the bank output register and the tile (see R4), and the second sits in the strip beside each tile.
+     - Sign-off setup at SS, crossbar and tile latency assertions
+     - Measured in the top's sign-off run (README).

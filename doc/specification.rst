@@ -21,7 +21,7 @@ The tile rows span 322 µm, and the spine's height is set by the west-east buses
 
 * the west end, 20 µm wide: the operand input registers next to the ``op_*`` pins and the slicer with its delay line,
 * the two rows of twelve operand banks, A copy on the north side and transposed copy (T copy) on the south side, starting at the west edge of the tile rows, with a strip of standard cells between them for the crossbar, the bank sequencers, the scheduler and repair,
-* the east end, 42 µm wide together with the 52 µm of spine east of the last bank pair: the FP64 lanes with their three partial memories, the mirror writer with its two buffers and the result registers next to the ``res_*`` pins.
+* the east end, 42 µm wide, together with the 49.6 µm of spine east of the last bank pair: the FP64 lanes with their three partial memories, the mirror writer with its two buffers and the result registers next to the ``res_*`` pins.
 
 The banks keep the orientation of the kit (R0, or MY for the mirrored one) because all their pins are on one vertical edge. They stand in face-to-face pairs that share a pin channel of about 10 µm, which holds their address, data and output registers and the hold buffers on their inputs. The five register files stand in face-to-face pairs too, stacked north to south at the centre of the east end with 4 µm between rows. The scheduler, registers, AHB slave, TAP and BIST controller are placed south of the spine centre, and the AHB and test pins on the south edge reach them through the middle channel between the south tiles.
 
@@ -34,7 +34,7 @@ South  clocks, resets, AHB, TAP, ``test_mode``, ``scan_en``        94
 South  ``scan_in``, ``scan_out``                                   280
 =====  ========================================================  =====
 
-The operand and result pins are spread on M4 over the spine's height. The 94 control pins alternate between M5 and M3 in the 11.8 µm middle channel between the south tiles. The scan pins of tiles 0, 1, 4 and 5 are placed in the west end and the channel between tiles 4 and 5, and those of the other tiles and of the top's own chains in the channel between tiles 6 and 7 and in the east end.
+The operand and result pins are spread on M4 over the spine's height. The 94 control pins alternate between M5 and M3 in the 11.8 µm middle channel between the south tiles. All scan pins are on the south edge. Those of tiles 0, 1, 4 and 5 are placed below the west end and in the channel between tiles 4 and 5, and those of the other tiles and of the top's own chains in the channel between tiles 6 and 7 and below the east end.
 
 The tiles route signals on M1 to M6 and bring their supply out on M6. The top routes signals on M1 to M7. M7 carries straps over the whole die, tiles included, and M8 and M9 carry only power. Bumps at a 50 µm pitch, alternating VDD and VSS, cover the die and land on M9.
 
@@ -444,11 +444,11 @@ At 68% utilization the tile is 6,750 µm². With a height of 1.4 W this gives W 
 Die and channels
 ----------------
 
-The tiles set the width of the tile rows: four tiles of 71.712 µm and three 11.8 µm channels give 322.25 µm. The west end adds 20 µm and the east end 42 µm, and the die width of 384.26 µm is this sum rounded up to four sites. The bank rows start 2 µm east of the tile rows' west edge, six bank pairs of 43.44 µm (2 × 16.72 µm + 10 µm) 2 µm apart, and end 272.6 µm further east, which leaves 51.6 µm of spine east of them before the east end.
+The tiles set the width of the tile rows: four tiles of 71.712 µm and three 11.8 µm channels give 322.25 µm. The west end adds 20 µm and the east end 42 µm, and the die width of 384.26 µm is this sum rounded up to four sites. The bank rows start 2 µm east of the tile rows' west edge, six bank pairs of 43.44 µm (2 × 16.72 µm + 10 µm) 2 µm apart, and end at 292.64 µm, which leaves 49.6 µm of spine east of them before the east end.
 
 The height is 2 × 100.44 µm of tiles, 150 µm of spine (two bank rows of 42 µm and a 66 µm cell strip), two 11.8 µm channels and 5 µm edges, 384.48 µm, or 712 double rows. The die is 384.26 × 384.48 µm, 147,742 µm² and 1.001 : 1. The strip was 36 µm in the first plan, which left 21% of the die above the routing capacity at global route, because the banks block M1 to M4 over most of the spine while the slicer's write data, the bank outputs into the crossbar and the drain buses all run west to east through it. A strip of 76 µm routed (run record top_route_3) while it also held the FP64 lanes and the five register files over its east 77 µm. With those at the east end the strip keeps the crossbar, the bank sequencers, the scheduler and repair, about three quarters of its former cells, and 66 µm is the first height to try. Global route decides it, and the die-area goal of 150,000 µm² allows the strip to grow to about 71 µm at this width.
 
-A 12 µm channel holds about 250 routing tracks on each of M4 and M5 at their 48 nm pitch. About 60 AHB and test signals run through one channel between the south tiles, and the roughly 270 signals of a tile cross the spine channel at right angles.
+A 12 µm channel holds about 250 routing tracks on each of M4 and M5 at their 48 nm pitch. The 94 clock, reset, AHB and test signals run through the middle channel between the south tiles, and the roughly 270 signals of a tile cross the spine channel at right angles.
 
 Banks
 -----
@@ -467,12 +467,12 @@ IR drop
 
 The limit of 3% at 1.25 times peak power is 2.4% at peak, because the static drop scales with current. It is shared as 0.4% inside a tile and 2.0% in the top. At 0.7 V these are 2.8 mV and 14 mV.
 
-Sign-off adds the SRAM powers of the IR analysis to each macro's own Liberty power. At the workload's activity that is 3.9 mW for a 256 × 64 and 7.7 mW for a register file, so the analysis counts them at 6.9 mW and 9.7 mW, and the 29 macros at 215 mW of the 432 mW. The top's own cells draw 57 mW and the eight tiles 160 mW.
+Sign-off adds the SRAM powers of the IR analysis to each macro's own Liberty power. At the workload's activity that is 3.9 mW for a 256 × 64 and 7.7 mW for a register file, so the analysis counts them at 6.9 mW and 9.7 mW, and the 29 macros at 214 mW of the 432 mW. The top's own cells draw 57 mW and the eight tiles 160 mW.
 
 Power grid
 ----------
 
-The bumps sit at a 50 µm pitch, VDD and VSS alternating along both rows and columns, so each net has one bump for every 5,000 µm² and each bump carries about 22 mA. M9 is limited to 2 µm of width and has the same sheet resistance as M7, so a bump cannot land on one strap without a large drop along it. Each bump instead sits at the centre of a plate of its own net, a 48 µm square of seventeen upright M9 fingers, 1.8 µm wide at a 2.8 µm pitch. Plates are 2 µm apart along a column and 3.4 µm across. A bump lands on the five fingers within 6 µm of its centre, which are the top's supply pins. The bump grid starts 25 µm from the south-west corner, so the 384 µm die holds eight columns and eight rows of bumps, 64 in all, and the east and north rows stand 9.3 µm and 9.5 µm inside the die edge. Fingers closer than 6 µm to the east or west edge are left out, because the M8 straps end at the last M7 strap of their net. The M5 and M6 straps start 2.16 µm from the die edge (1.08 µm of core margin and 1.08 µm of offset) at a 4.32 µm pitch.
+The bumps sit at a 50 µm pitch, VDD and VSS alternating along both rows and columns, so each net has one bump for every 5,000 µm² and each bump carries about 19 mA at peak. M9 has the same sheet resistance as M7, and the kit's DRC deck limits it to 2 µm of width (rule M9.W.5), so a bump cannot land on one strap without a large drop along it. Each bump instead sits at the centre of a plate of its own net, 46.6 × 48 µm, made of seventeen upright M9 fingers, 1.8 µm wide at a 2.8 µm pitch. Plates are 2 µm apart along a column and 3.4 µm across. A bump lands on the five fingers within 6 µm of its centre, which are the top's supply pins. The bump grid is centred on the die: the 384 µm die holds eight columns and eight rows of bumps, 64 in all, and the outer columns and rows stand 17.13 µm and 17.24 µm inside the die edge. Every edge plate then keeps its five landing fingers. Fingers closer than 6 µm to the east or west edge are left out, because the M8 straps end at the last M7 strap of their net. The M5 and M6 straps start 2.16 µm from the die edge (1.08 µm of core margin and 1.08 µm of offset) at a 4.32 µm pitch.
 
 =====  ========================================  =========================================
 Layer  Top grid                                  Purpose

@@ -24,7 +24,6 @@ def main():
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     setup = pathlib.Path("flow/syrk_top/setup.tcl").read_text()
     pitch = setting(setup, "bump_pitch")
-    offset = setting(setup, "bump_offset")
     reach = setting(setup, "bump_reach")
     finger_width = setting(setup, "finger_width")
     finger_pitch = setting(setup, "finger_pitch")
@@ -38,12 +37,14 @@ def main():
     steps = int(reach / 3.0)
     sources = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
+    columns = round((die[2] - die[0]) / pitch)
+    rows = round((die[3] - die[1]) / pitch)
     column = 0
-    x = die[0] + offset
-    while x < die[2]:
+    x = die[0] + (die[2] - die[0] - (columns - 1) * pitch) / 2
+    while column < columns:
         row = 0
-        y = die[1] + offset
-        while y < die[3]:
+        y = die[1] + (die[3] - die[1] - (rows - 1) * pitch) / 2
+        while row < rows:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             bumps[net] += 1
             for finger in range(fingers):

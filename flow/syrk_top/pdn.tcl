@@ -47,7 +47,7 @@ add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 # half of it lay along the M9 straps, which a strap's 2 um width limit keeps
 # narrow.
 proc after_power_grid {} {
-  global bump_pitch bump_offset bump_reach finger_width finger_pitch plate_gap plate_edge
+  global bump_pitch bump_reach finger_width finger_pitch plate_gap plate_edge
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set m9 [$tech findLayer M9]
@@ -69,11 +69,18 @@ proc after_power_grid {} {
     }
     set pin($name) [odb::dbBPin_create $port]
   }
+
+  # Centre the bump grid on the die, so that the edge plates lose the same
+  # number of fingers on both sides
+  set columns [expr {round($die_x / $bump_pitch)}]
+  set rows [expr {round($die_y / $bump_pitch)}]
+  set offset_x [expr {($die_x - ($columns - 1) * $bump_pitch) / 2}]
+  set offset_y [expr {($die_y - ($rows - 1) * $bump_pitch) / 2}]
   set plates 0
   set column 0
-  for {set x $bump_offset} {$x < $die_x} {set x [expr {$x + $bump_pitch}]} {
+  for {set x $offset_x} {$column < $columns} {set x [expr {$x + $bump_pitch}]} {
     set row 0
-    for {set y $bump_offset} {$y < $die_y} {set y [expr {$y + $bump_pitch}]} {
+    for {set y $offset_y} {$row < $rows} {set y [expr {$y + $bump_pitch}]} {
       set name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
       set bottom [expr {max($margin, $y - $bump_pitch / 2 + $margin)}]
       set top [expr {min($die_y - $margin, $y + $bump_pitch / 2 - $margin)}]

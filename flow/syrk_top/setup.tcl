@@ -29,7 +29,6 @@ set m5_pitch 0.048
 # Bumps at a 50 um pitch, alternating VDD and VSS, each on a plate of
 # M9 fingers. A bump lands on the fingers within 6 um of its centre.
 set bump_pitch 50.0
-set bump_offset 25.0
 set bump_reach 6.0
 set finger_width 1.8
 set finger_pitch 2.8

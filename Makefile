@@ -233,7 +233,8 @@ pictures:
 	  convert build/pictures/$$level.png -resize 480x480 -colors 64 PNG8:doc/images/$$level.png || exit 1; \
 	done
 
-# Layout pictures of the routed levels
+# Layout pictures of the routed levels, the top's also without the power
+# layers above M7, so that its tiles, banks and strip can be seen
 ROUTED_PICTURES ?= syrk_tile syrk_top
 .PHONY: routed-pictures
 routed-pictures:
@@ -243,6 +244,11 @@ routed-pictures:
 	    $(PICTURE_TOOL) -no_splash -exit flow/lib/picture.tcl > build/pictures/$${level}_routed.log 2>&1 || exit 1; \
 	  convert build/pictures/$${level}_routed.png -resize 480x480 -colors 64 PNG8:doc/images/$${level}_routed.png || exit 1; \
 	done
+	if echo '$(ROUTED_PICTURES)' | grep -qw syrk_top; then \
+	  LEVEL=syrk_top PICTURE_DEF=build/syrk_top/final.def PICTURE_PNG=build/pictures/syrk_top_routed_signals.png PICTURE_HIDE='M8 V8 M9' \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/lib/picture.tcl > build/pictures/syrk_top_routed_signals.log 2>&1 || exit 1; \
+	  convert build/pictures/syrk_top_routed_signals.png -resize 480x480 -colors 64 PNG8:doc/images/syrk_top_routed_signals.png || exit 1; \
+	fi
 
 # Line and branch coverage of the RTL from the top bench and the unit benches
 .PHONY: coverage

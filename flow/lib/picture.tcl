@@ -15,4 +15,12 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width_um [expr {[$die dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width_um / 1500.0}] $::env(PICTURE_PNG)
+# Hide the layers named in PICTURE_HIDE, such as the power layers that
+# cover the whole top
+set options {}
+if {[info exists ::env(PICTURE_HIDE)]} {
+  foreach layer $::env(PICTURE_HIDE) {
+    lappend options -display_option [list "Layers/$layer" false]
+  }
+}
+save_image -resolution [expr {$width_um / 1500.0}] {*}$options $::env(PICTURE_PNG)

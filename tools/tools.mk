@@ -31,5 +31,8 @@ endef
 # Netlist simulator of the scan shift check
 SCAN_SIMULATOR := tools/scan_sim.sh
 
+# Simulator of the BIST fault runs, on the RTL or a netlist
+BIST_FAULT_SIMULATOR := bash tools/bist_faults.sh
+
 # Settings that every stamp includes
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)|$(shell $(PNR_TOOL) -version 2>/dev/null | head -1)

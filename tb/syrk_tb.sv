@@ -1074,6 +1074,51 @@ module syrk_tb;
     reg_expect(REG_STATUS, 32'h0000_000F, 32'h0, "STATUS after BIST and traffic");
   endtask
 
+  // March C- on macro models that may hold a fault. +bist_expect gives the
+  // fail bits that the run must report through the TAP and the AHB side.
+  task automatic test_bist_fault();
+    logic [28:0] expected;
+    logic [31:0] captured;
+    logic [31:0] result;
+    logic [3:0] ir_captured;
+    int polls;
+
+    if (!$value$plusargs("bist_expect=%h", expected)) begin
+      expected = '0;
+    end
+    note($sformatf("expecting fail bits 0x%08h", {3'b0, expected}));
+
+    // start through the TAP and poll BIST_STATUS
+    phase = "BIST run with faults";
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_BIST);
+    u_tap.reset_state();
+    u_tap.scan_ir(IR_BIST_START, ir_captured);
+    u_tap.scan_dr(1, 32'h1, captured);
+    u_tap.scan_ir(IR_BIST_STATUS, ir_captured);
+    polls = 0;
+    do begin
+      u_tap.scan_dr(32, 32'h0, captured);
+      polls++;
+    end while (captured[29] !== 1'b1 && polls < 50);
+    note($sformatf("BIST_STATUS 0x%08h after %0d polls", captured, polls));
+    if (captured[31:29] !== 3'b001 || captured[28:0] !== expected) begin
+      fail($sformatf("BIST_STATUS reads 0x%08h: expected done with fail bits 0x%08h", captured, {3'b0, expected}));
+    end
+
+    // read the same result on the AHB side
+    wait_op_ready(MARCH_CYCLES);
+    reg_read(REG_BIST_RESULT, result);
+    note($sformatf("BIST_RESULT 0x%08h", result));
+    if (result !== {3'b0, expected}) begin
+      fail($sformatf("BIST_RESULT reads 0x%08h, expected 0x%08h", result, {3'b0, expected}));
+    end
+    reg_expect(REG_STATUS, 32'h0000_0700, {21'b0, 1'b0, expected != '0, 1'b1, 8'b0}, "STATUS BIST bits");
+    reg_expect(REG_IRQ_STATUS, 32'hF, 32'h1 << IRQ_BIST, "IRQ_STATUS BIST bit");
+    if (irq !== 1'b1) begin
+      fail("irq low after BIST done with its interrupt enabled");
+    end
+  endtask
+
   // Start a BIST and assert one reset offset core cycles after Update-DR
   task automatic reset_after_start(input int which, input int offset);
     logic [31:0] captured;
@@ -1441,6 +1486,7 @@ module syrk_tb;
       "resets": watchdog_cycles = 600000;
       "ahb": watchdog_cycles = 100000;
       "bist": watchdog_cycles = 100000;
+      "bist_fault": watchdog_cycles = 20000;
       default: watchdog_cycles = 1000;
     endcase
     $display("test %s, clk period %0.3f ns, seed %0d, cases from %s", test_name, clk_period, seed, cases_dir);
@@ -1458,6 +1504,7 @@ module syrk_tb;
       "resets": test_resets();
       "ahb": test_ahb();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       default: fail({"unknown test ", test_name});
     endcase
     finish();

@@ -323,3 +323,14 @@ bist-gates: eco-top
 xcheck-gates: eco-top
 	XCHECK_NETLIST=$(GATES_NETLIST) XCHECK_DIR=build/xcheck_gates bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; \
 	  $(PYTHON) scripts/check_xcheck.py build/xcheck_gates/xcheck.log --key xcheck_gates
+
+# March C- with one SRAM model fault a run, on the RTL and on the top's
+# netlist. The netlist target judges the netlist as it is and builds nothing.
+BIST_FAULT_JOBS ?= 4
+.PHONY: bist-faults bist-faults-gates
+bist-faults:
+	BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
+	  --work build/bist_faults/rtl
+bist-faults-gates:
+	BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
+	  --netlist $(GATES_NETLIST) --work build/bist_faults/gates

@@ -12,6 +12,7 @@ STEPS = [
     ("unit-benches", "bash scripts/run_unit_benches.sh"),
     ("coverage", "python3 scripts/coverage.py"),
     ("xcheck", "make --no-print-directory xcheck"),
+    ("bist-faults", "make --no-print-directory bist-faults"),
     ("lint", "make --no-print-directory lint"),
     ("signoff-tile-function", "signoff run signoff/syrk_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function"),
     ("signoff-top-function", "signoff run signoff/syrk_top.toml --only lock,design,bench --out build/signoff/ci-top-function"),

@@ -326,11 +326,13 @@ xcheck-gates: eco-top
 
 # March C- with one SRAM model fault a run, on the RTL and on the top's
 # netlist. The netlist target judges the netlist as it is and builds nothing.
+# BIST_FAULT_ARGS passes more options, such as --only or --wrong.
 BIST_FAULT_JOBS ?= 4
+BIST_FAULT_ARGS ?=
 .PHONY: bist-faults bist-faults-gates
 bist-faults:
 	BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
-	  --work build/bist_faults/rtl
+	  --work build/bist_faults/rtl $(BIST_FAULT_ARGS)
 bist-faults-gates:
 	BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
-	  --netlist $(GATES_NETLIST) --work build/bist_faults/gates
+	  --netlist $(GATES_NETLIST) --work build/bist_faults/gates $(BIST_FAULT_ARGS)

@@ -204,6 +204,8 @@ Bit    Name          Access  Meaning
 
 BIST_RESULT bit 0 to 11 are the A-copy banks, 12 to 23 the T-copy banks, 24 to 26 the partial memories of lanes 0 to 2, and 27 and 28 the mirror buffers. They are cleared when a run starts and are valid while BIST_DONE is 1.
 
+A macro that fails any compare of the run sets its own bit, and the bits of the other macros stay 0. The bits name the macro, not the failing address or data bit. BIST_STATUS on the TAP gives the same bits. The faults that March C− finds, and those it cannot, are listed in the Surcova-SYRK Specification, section Faults the BIST finds.
+
 TAP
 ===
 

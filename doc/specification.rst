@@ -358,6 +358,31 @@ Fail bit      Macro
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and ``tdo`` launched on the falling edge of ``tck``. BIST_START starts the BIST and BIST_STATUS reads its state. A start waits until the engine is idle, and while the BIST runs ``op_ready`` is low. The instructions are listed in the Surcova-SYRK Interface, section TAP.
 
+Faults the BIST finds
+---------------------
+
+Every BIST write gives all 64 bits of a word the same value, and each wrapper compares the whole word that it reads back. A macro that fails any compare sets its own fail bit, and no other. The result therefore names the macro, and neither the address nor the bit.
+
+================================  ==============================================================  ==================
+Fault                             Model                                                           Found
+================================  ==============================================================  ==================
+Stuck-at                          one cell always reads 0, or always 1                            yes
+Coupling between words            a write that takes a cell from 0 to 1 forces a cell of          yes
+                                  another word to 0 or to 1
+Address decoder                   an address reaches the word of another address, so that one     yes
+                                  word is never reached and another is reached twice
+Coupling inside a word            as above, with both cells in one word and the forced value       no
+                                  equal to the value written
+================================  ==============================================================  ==================
+
+The last row is a limit of the algorithm with solid data, not of the implementation. The aggressor and the victim in one word always receive the same value in the same write, so a fault that forces the victim to that value never shows. The same holds for a falling aggressor that forces 0, and for a state coupling fault in which the victim follows its aggressor. A fault inside one word that forces the opposite value is found.
+
+These are not tested either:
+
+* the write mask of ``fakeregfile_128x64`` and ``fakeregfile_64x64``, which is all ones in every BIST write,
+* data retention, because March C− has no pause,
+* a read that changes the cell but returns the correct value, because March C− never reads a cell twice in a row.
+
 Power
 =====
 
@@ -398,6 +423,30 @@ Run                 Purpose
 ==================  ==================================================================
 
 Unit benches check the tile and the crossbar latency and the accumulate assertions.
+
+Memory faults
+-------------
+
+The SRAM models in ``sim/macros`` can hold one fault, set by plusargs, so the RTL is never changed for these runs. ``+test=bist_fault`` runs March C− once through the TAP and checks that BIST_STATUS, BIST_RESULT and STATUS show exactly the fail bits given by ``+bist_expect``.
+
+==============================  ======================================================================
+Plusarg                         Meaning
+==============================  ======================================================================
++sram_fault=PATH                the instance that holds the fault, by the end of its path
+                                (``u_fpacc.g_lane[1].u_partial.u_macro``)
++sram_fault_kind=KIND           ``stuck``, ``coupling`` or ``address``
++sram_fault_word=N              the faulty word, the victim word, or the address that decodes wrongly
++sram_fault_bit=N               the stuck or victim bit
++sram_fault_value=V             the stuck or forced value
++sram_fault_aggressor=N         the aggressor word of a coupling fault
++sram_fault_aggressor_bit=N     the aggressor bit, whose rise from 0 to 1 forces the victim
++sram_fault_alias=N             the word that the faulty address reaches instead of its own
++bist_expect=HEX                the fail bits that the run must report
+==============================  ======================================================================
+
+An address fault acts on both ports of a register file, as one decoder would. Each model prints a line when it arms its fault and a line each time the fault acts, so a run can show that the fault was reached.
+
+``make bist-faults`` runs twelve cases on the RTL: one without a fault, each fault class in each of the three macro types, and two coupling faults inside one word. Of these two, the one that forces the written value must pass and the one that forces the opposite value must fail. ``make bist-faults-gates`` runs the same cases on the routed top (``build/syrk_top/final.v`` unless ``GATES_NETLIST`` names another netlist). A case fails if the simulation does not finish, if the fault is not armed in exactly the named instance or never acts, or if the TAP or the AHB side reports other fail bits than expected.
 
 Sizes and margins
 =================

@@ -23,33 +23,33 @@ class Step:
 
 
 # A step starts once every step in its after list has passed. Its cores are
-# the cores it keeps busy on average, from its CPU time in the last
-# regression, and its seconds are its time there when run alone; both only
-# steer the schedule. Steps whose writes share a folder never run together.
-# Every make call keeps the Makefile's THREADS, because the flow's stamps
-# hold it and another count would rebuild the layout.
+# the cores that it keeps busy on average (CPU time over its time alone), and
+# its seconds are its time alone; both only steer the schedule. Steps whose
+# writes share a folder never run together. Every make call keeps the
+# Makefile's THREADS, because the flow's stamps hold it and another count
+# would rebuild the layout.
 STEPS = [
     Step("model", "python3 -m pytest -q model", seconds=2),
-    Step("own-checks", "python3 -m pytest -q scripts", seconds=21),
-    Step("unit-benches", "bash scripts/run_unit_benches.sh", cores=2, seconds=95,
+    Step("own-checks", "python3 -m pytest -q scripts", cores=2, seconds=21),
+    Step("unit-benches", "bash scripts/run_unit_benches.sh", cores=4, seconds=95,
          writes=("build/unit", "build/periph")),
-    Step("coverage", "python3 scripts/coverage.py", cores=2, seconds=369, writes=("build/coverage",)),
-    Step("xcheck", "make --no-print-directory xcheck", cores=2, seconds=1, writes=("build/xcheck",)),
+    Step("coverage", "python3 scripts/coverage.py", cores=3, seconds=369, writes=("build/coverage",)),
+    Step("xcheck", "make --no-print-directory xcheck", seconds=1, writes=("build/xcheck",)),
     Step("lint", "make --no-print-directory lint", seconds=1),
     Step("signoff-tile-function",
          "signoff run signoff/syrk_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function",
-         cores=2, memory_gb=4, seconds=51, writes=("build/signoff/ci-tile-function",)),
+         cores=3, memory_gb=3, seconds=51, writes=("build/signoff/ci-tile-function",)),
     Step("signoff-top-function",
          "signoff run signoff/syrk_top.toml --only lock,design,bench --out build/signoff/ci-top-function",
-         cores=2, memory_gb=4, seconds=51, writes=("build/signoff/ci-top-function",)),
+         cores=3, memory_gb=3, seconds=51, writes=("build/signoff/ci-top-function",)),
     Step("mutants-tile", "signoff run signoff/syrk_tile.toml --only mutants -j 6 --out build/signoff/ci-tile-mutants",
-         cores=5, memory_gb=6, seconds=95, writes=("build/signoff/ci-tile-mutants",)),
+         cores=4, memory_gb=3, seconds=95, writes=("build/signoff/ci-tile-mutants",)),
     Step("mutants-top", "signoff run signoff/syrk_top.toml --only mutants -j 6 --out build/signoff/ci-top-mutants",
-         cores=5, memory_gb=10, seconds=698, writes=("build/signoff/ci-top-mutants",)),
+         cores=5, memory_gb=12, seconds=698, writes=("build/signoff/ci-top-mutants",)),
 
     # Tile layout and its checks
     Step("route-tile", "make --no-print-directory gds-tile abstract-tile",
-         cores=3, memory_gb=4, seconds=46, writes=("build/syrk_tile",)),
+         cores=3, memory_gb=2, seconds=46, writes=("build/syrk_tile",)),
     Step("timing-tile", "python3 scripts/check_timing.py syrk_tile --stage final --log build/syrk_tile/eco.log",
          after=("route-tile",), seconds=1),
     Step("shares-tile", "python3 scripts/cell_shares.py build/syrk_tile/final.v --key tile",
@@ -57,17 +57,17 @@ STEPS = [
     Step("scan-tile", "make --no-print-directory scan-check-tile",
          after=("route-tile",), cores=2, seconds=6, writes=("build/scan/syrk_tile",)),
     Step("equiv-tile", "make --no-print-directory equiv-tile",
-         after=("route-tile",), cores=4, memory_gb=4, seconds=8, writes=("build/equiv/syrk_tile",)),
+         after=("route-tile",), cores=3, seconds=8, writes=("build/equiv/syrk_tile",)),
     Step("early-tile", "make --no-print-directory early-tile",
-         after=("route-tile",), cores=2, memory_gb=4, seconds=40, writes=("build/signoff/syrk_tile.early",)),
+         after=("route-tile",), cores=4, memory_gb=4, seconds=40, writes=("build/signoff/syrk_tile.early",)),
 
     # Top layout, placed first so that the checks of the placement start early
     Step("place-top", "make --no-print-directory place-top",
-         after=("route-tile",), cores=3, memory_gb=4, seconds=95, writes=("build/syrk_top",)),
+         after=("route-tile",), cores=2, memory_gb=5, seconds=95, writes=("build/syrk_top",)),
     Step("route-top", "make --no-print-directory gds-top",
-         after=("place-top",), cores=4, memory_gb=6, seconds=127, writes=("build/syrk_top",)),
+         after=("place-top",), cores=4, memory_gb=5, seconds=127, writes=("build/syrk_top",)),
     Step("early-top", "make --no-print-directory early-top",
-         after=("place-top",), cores=2, memory_gb=8, seconds=393, writes=("build/signoff/syrk_top.early",)),
+         after=("place-top",), cores=6, memory_gb=14, seconds=393, writes=("build/signoff/syrk_top.early",)),
     Step("check-floorplan", "make --no-print-directory check-floorplan", after=("place-top",), seconds=2),
 
     # Checks of the routed top
@@ -76,19 +76,19 @@ STEPS = [
     Step("shares-top", "python3 scripts/cell_shares.py build/syrk_top/final.v --key top",
          after=("route-top",), seconds=4),
     Step("scan-top", "make --no-print-directory scan-check-top",
-         after=("route-top",), cores=2, memory_gb=4, seconds=24, writes=("build/scan/syrk_top",)),
+         after=("route-top",), cores=2, seconds=24, writes=("build/scan/syrk_top",)),
     Step("reset-paths-top", "make --no-print-directory check-reset-paths RESET_NETLIST=build/syrk_top/final.v",
          after=("route-top",), seconds=15),
     Step("equiv-top", "make --no-print-directory equiv-top",
-         after=("route-top",), cores=4, memory_gb=6, seconds=34, writes=("build/equiv/syrk_top",)),
+         after=("route-top",), cores=3, memory_gb=5, seconds=34, writes=("build/equiv/syrk_top",)),
     Step("xcheck-gates", "make --no-print-directory xcheck-gates",
-         after=("route-top",), cores=2, memory_gb=4, seconds=13, writes=("build/xcheck_gates",)),
+         after=("route-top",), cores=4, memory_gb=3, seconds=13, writes=("build/xcheck_gates",)),
     Step("bist-gates", "make --no-print-directory bist-gates",
-         after=("route-top",), cores=2, memory_gb=4, seconds=42, writes=("build/bist_gates",)),
+         after=("route-top",), cores=3, memory_gb=5, seconds=42, writes=("build/bist_gates",)),
     Step("power-ratio", "make --no-print-directory power-ratio",
-         after=("route-top",), cores=3, memory_gb=8, seconds=230, writes=("build/power",)),
+         after=("route-top",), cores=2, memory_gb=4, seconds=230, writes=("build/power",)),
     Step("flat-timing", "make --no-print-directory flat-timing FLAT_RECORD=build/flat_timing/record.rst",
-         after=("route-top",), cores=2, memory_gb=8, seconds=101, writes=("build/flat_timing",)),
+         after=("route-top",), cores=5, memory_gb=4, seconds=101, writes=("build/flat_timing",)),
 ]
 
 LOGS = pathlib.Path("build/regress")
@@ -329,7 +329,10 @@ def main():
                     waiting.remove(step)
                     dropped.add(step.name)
 
-            # Start every step whose prerequisites passed and that fits
+            # Start steps, longest chain first, while the cores in use are
+            # fewer than the pinned ones. A wide step may overshoot for a
+            # while, which costs less than leaving cores idle, and the pinning
+            # still holds the run to its cores.
             for step in list(waiting):
                 if any(other in names and (other not in finished or finished[other].status != 0)
                        for other in step.after):
@@ -339,7 +342,7 @@ def main():
                 used_cores = sum(run.step.cores for run in running.values())
                 used_memory = sum(run.step.memory_gb for run in running.values())
                 free = available_gb()
-                fits = (used_cores + step.cores <= budget and used_memory + step.memory_gb <= args.memory_gb
+                fits = (used_cores < budget and used_memory + step.memory_gb <= args.memory_gb
                         and (free is None or free >= step.memory_gb))
                 if running and not fits:
                     continue

@@ -277,6 +277,7 @@ def main():
     running = {}
     finished = {}
     dropped = set()
+    held = set()
     stopping = False
     began = time.time()
     last_report = began
@@ -345,6 +346,10 @@ def main():
                 fits = (used_cores < budget and used_memory + step.memory_gb <= args.memory_gb
                         and (free is None or free >= step.memory_gb))
                 if running and not fits:
+                    if used_cores < budget and free is not None and free < step.memory_gb and step.name not in held:
+                        held.add(step.name)
+                        print(f"[{stamp()}] holding {step.name}: {free:.1f} GB available, "
+                              f"{step.memory_gb:.0f} GB needed", flush=True)
                     continue
                 waiting.remove(step)
                 print(f"[{stamp()}] start {step.name} ({step.cores} cores): {step.command}", flush=True)

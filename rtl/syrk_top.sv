@@ -456,8 +456,14 @@ module syrk_top
     .bist_fail          (bist_fail[28:27])
   );
 
-  // Tie the top's own chain outputs until the chains are stitched
+  // Gate every scan output with test_mode, so that it reads 0 outside
+  // shift. The last flop of a chain has no reset and left scan_out unknown
+  // in the four-state check of the routed top. The top's own outputs stay
+  // tied here, and the stitch inserts their gates beside the ports.
+  logic [8*TILE_SCAN-1:0] tile_scan_out;
+
   assign scan_out[TOP_SCAN-1:0] = '0;
+  assign scan_out[TOP_SCAN +: 8*TILE_SCAN] = tile_scan_out & {8*TILE_SCAN{test_mode}};
 
   // Place the hardened tiles without a parameter override. The tile is built
   // once at its own default C, which must equal the top's C.
@@ -481,7 +487,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 0*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 0*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[0*TILE_SCAN +: TILE_SCAN])
   );
 
   syrk_tile u_tile1 (
@@ -504,7 +510,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 1*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 1*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[1*TILE_SCAN +: TILE_SCAN])
   );
 
   syrk_tile u_tile2 (
@@ -527,7 +533,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 2*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 2*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[2*TILE_SCAN +: TILE_SCAN])
   );
 
   syrk_tile u_tile3 (
@@ -550,7 +556,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 3*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 3*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[3*TILE_SCAN +: TILE_SCAN])
   );
 
   syrk_tile u_tile4 (
@@ -573,7 +579,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 4*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 4*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[4*TILE_SCAN +: TILE_SCAN])
   );
 
   syrk_tile u_tile5 (
@@ -596,7 +602,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 5*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 5*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[5*TILE_SCAN +: TILE_SCAN])
   );
 
   syrk_tile u_tile6 (
@@ -619,7 +625,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 6*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 6*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[6*TILE_SCAN +: TILE_SCAN])
   );
 
   syrk_tile u_tile7 (
@@ -642,7 +648,7 @@ module syrk_top
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in[TOP_SCAN + 7*TILE_SCAN +: TILE_SCAN]),
-    .scan_out  (scan_out[TOP_SCAN + 7*TILE_SCAN +: TILE_SCAN])
+    .scan_out  (tile_scan_out[7*TILE_SCAN +: TILE_SCAN])
   );
 
 `ifndef SYNTHESIS

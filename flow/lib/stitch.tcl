@@ -228,6 +228,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr start $size
 }
 
+# Find the scan output gate of the level and the test_mode net that opens it
+set gate_master NULL
+if {[info exists scan_out_gate]} {
+  set gate_master [$db findMaster $scan_out_gate]
+  set test_mode_net [[$block findBTerm test_mode] getNet]
+  if {$gate_master eq "NULL" || $test_mode_net eq "NULL"} {
+    error "stitch: no cell $scan_out_gate or no test_mode net to gate the scan outputs"
+  }
+}
+
 # Order each slab domain by domain, up its west half and down its east
 # half, so that the chain begins and ends at the south edge near its pins
 set lockups 0
@@ -363,6 +373,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $tie_net
     set tie_net $next_net
+  }
+
+  # Gate the chain's tail with test_mode before its port, so that scan_out
+  # reads 0 outside shift. The tail flop has no reset and left the port
+  # unknown in the functional mode.
+  if {$gate_master ne "NULL"} {
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$bit"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode_net
+    set net [odb::dbNet_create $block "scan_out_gate_${bit}_y"]
+    [$gate findITerm Y] connect $net
+    $gate setLocation {*}[[lindex [lindex $order end] 0] getLocation]
+    $gate setPlacementStatus PLACED
   }
   $scan_out connect $net
 

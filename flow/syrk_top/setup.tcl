@@ -47,6 +47,11 @@ set place_density 0.55
 set cell_padding 0
 set setup_margin 15
 
+# Gate the scan outputs of the top's own chains with test_mode at the
+# stitch, as the RTL gates the tile chains. The tile leaves its own outputs
+# ungated, because they reach only the top.
+set scan_out_gate AND2x2_ASAP7_75t_R
+
 # Clock tree and hold
 set hold_margin 5
 

@@ -263,10 +263,11 @@ def write_cell_models(cells, used, path):
 # Chain tracing
 
 class Design:
-    def __init__(self, netlist, top, directions, blocks):
+    def __init__(self, netlist, top, directions, blocks, functions=None):
         self.module = netlist.modules[top]
         self.directions = directions
         self.blocks = blocks
+        self.functions = functions or {}
         self.alias = {}
         for target, source in self.module["assigns"]:
             for left, right in zip(target, source):
@@ -287,6 +288,77 @@ class Design:
             if direction == "output":
                 for bit in port_bits(port, width):
                     self.outputs.setdefault(self.net(bit), []).append(bit)
+        self.held = self.test_mode_levels()
+
+    def test_mode_levels(self):
+        # Find the level of every net that test_mode drives through buffers
+        # and inverters while it is held at 1 in shift
+        if "test_mode" not in self.module["ports"]:
+            return {}
+        levels = {}
+        pending = [(self.net("test_mode"), 1)]
+        while pending:
+            net, level = pending.pop()
+            if net in levels:
+                continue
+            levels[net] = level
+            for (cell, _, pins), pin, _ in self.loads.get(net, []):
+                if BUFFER.match(cell) and pin == "A":
+                    pending.append((self.net(pins["Y"][0]), level))
+                elif INVERTER.match(cell) and pin == "A":
+                    pending.append((self.net(pins["Y"][0]), 1 - level))
+        return levels
+
+    def reaches_scan_port(self, net):
+        # Tell whether a net drives a scan output through buffers and inverters
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if any(port.startswith("scan_out[") for port in self.outputs.get(current, [])):
+                return True
+            for (cell, _, pins), pin, _ in self.loads.get(current, []):
+                if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+                    pending.append(self.net(pins["Y"][0]))
+        return False
+
+    def output_gate(self, cell, pins, data_pin):
+        # Pass scan data through a gate before a scan output whose other
+        # inputs test_mode holds. Return the output net and whether the gate
+        # inverts, or None where the gate does not pass the data pin.
+        outputs = [pin for pin in pins if self.is_output(cell, pin)]
+        if len(outputs) != 1 or outputs[0] not in self.functions.get(cell, {}):
+            return None
+        levels = {}
+        for pin, bits in pins.items():
+            if pin in outputs or pin == data_pin:
+                continue
+            net = self.net(bits[0])
+            if net in self.held:
+                levels[pin] = self.held[net]
+            elif net in ("1'b0", "1'b1"):
+                levels[pin] = int(net[-1])
+            else:
+                return None
+        function = verilog_function(self.functions[cell][outputs[0]])
+        if set(re.findall(r"[A-Za-z_]\w*", function)) - set(levels) - {data_pin}:
+            return None
+        results = []
+        for data in (0, 1):
+            values = dict(levels, **{data_pin: data})
+            try:
+                results.append(eval(function, {"__builtins__": {}}, values) & 1)
+            except SyntaxError as error:
+                raise CheckError(f"cannot read the function of {cell} ({error})")
+        if results[0] == results[1]:
+            return None
+        output_net = self.net(pins[outputs[0]][0])
+        if not self.reaches_scan_port(output_net):
+            return None
+        return output_net, results[0]
 
     def net(self, bit):
         seen = 0
@@ -323,6 +395,10 @@ class Design:
                     pending.append((self.net(pins["Y"][0]), inverted))
                 elif INVERTER.match(cell) and pin == "A":
                     pending.append((self.net(pins["Y"][0]), 1 - inverted))
+                elif not self.is_output(cell, pin) and cell not in self.blocks:
+                    gate = self.output_gate(cell, pins, pin)
+                    if gate:
+                        pending.append((gate[0], inverted ^ gate[1]))
         return found
 
     def enable_tree(self, port):
@@ -610,7 +686,9 @@ def main():
         directions = {name: {pin: direction for pin, direction, _ in pins} for name, pins in cells.items()}
         directions.update(blocks)
 
-        design = Design(netlist, args.level, directions, set(blocks))
+        functions = {name: {pin: function for pin, direction, function in pins if direction == "output" and function}
+                     for name, pins in cells.items()}
+        design = Design(netlist, args.level, directions, set(blocks), functions)
         scan_width = len(port_bits("scan_in", module["ports"]["scan_in"][1]))
         if len(port_bits("scan_out", module["ports"]["scan_out"][1])) != scan_width:
             raise CheckError("scan_in and scan_out differ in width")

@@ -97,6 +97,44 @@ def test_unchained_flop_fails_the_count(tmp_path):
     assert "FAIL chains hold 6 flops, but the netlist has 7 scan flops" in result.stdout
 
 
+# Chain 1 ends on a gate that test_mode opens, as at the top's scan outputs
+GATED = NETLIST.replace(".QN(scan_out[1])", ".QN(q5)").replace(
+    "endmodule",
+    " BUFx2_ASAP7_75t_R u_mode_buffer (.A(test_mode), .Y(mode));\n"
+    " AND2x2_ASAP7_75t_R scan_out_gate_1 (.A(q5), .B(mode), .Y(gated_1));\n"
+    " BUFx2_ASAP7_75t_R u_out_buffer (.A(gated_1), .Y(scan_out[1]));\nendmodule")
+
+
+def test_chain_through_output_gate_shifts(tmp_path):
+    result = run_check(tmp_path, GATED)
+    assert result.returncode == 0
+    assert "chain 1: 3 flops, 1 lockup latches, 1 on the falling edge, keeps polarity, delay 2 cycles" in result.stdout
+    assert "scan shift: all 2 chains passed" in result.stdout
+
+
+def test_inverting_output_gate_shifts(tmp_path):
+    netlist = GATED.replace("AND2x2_ASAP7_75t_R scan_out_gate_1", "NAND2xp5_ASAP7_75t_R scan_out_gate_1")
+    result = run_check(tmp_path, netlist)
+    assert result.returncode == 0
+    assert "chain 1: 3 flops, 1 lockup latches, 1 on the falling edge, inverts, delay 2 cycles" in result.stdout
+    assert "scan shift: all 2 chains passed" in result.stdout
+
+
+def test_output_gate_on_another_signal_breaks_the_chain(tmp_path):
+    netlist = GATED.replace(".B(mode)", ".B(d)")
+    result = run_check(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "FAIL chain 1: broken after u_flop_5" in result.stdout
+
+
+def test_output_gate_held_closed_fails_the_shift(tmp_path):
+    netlist = GATED.replace("(.A(test_mode), .Y(mode))", "(.A(scan_en), .Y(mode))").replace(
+        "BUFx2_ASAP7_75t_R u_mode_buffer", "INVx1_ASAP7_75t_R u_mode_buffer")
+    result = run_check(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "FAIL chain 1: broken after u_flop_5" in result.stdout
+
+
 def test_chain_over_the_limit_fails(tmp_path):
     flops = []
     for index in range(601):
@@ -146,6 +184,17 @@ def run_parent(tmp_path, netlist):
 
 def test_block_chains_pass_through(tmp_path):
     result = run_parent(tmp_path, PARENT)
+    assert result.returncode == 0
+    assert "chain 2: passes through u_leaf0 scan_in[1] to scan_out[2]" in result.stdout
+    assert "scan shift: all 3 chains passed" in result.stdout
+
+
+def test_block_chain_through_output_gate_passes(tmp_path):
+    netlist = PARENT.replace("(clk, scan_en, scan_in, scan_out);", "(clk, test_mode, scan_en, scan_in, scan_out);")
+    netlist = netlist.replace(" input scan_en;", " input test_mode;\n input scan_en;")
+    netlist = netlist.replace("scan_out({scan_out[2], scan_out[1]})", "scan_out({leaf_out_1, scan_out[1]})")
+    netlist = netlist.replace("endmodule", " AND2x2_ASAP7_75t_R u_gate (.A(leaf_out_1), .B(test_mode), .Y(scan_out[2]));\nendmodule")
+    result = run_parent(tmp_path, netlist)
     assert result.returncode == 0
     assert "chain 2: passes through u_leaf0 scan_in[1] to scan_out[2]" in result.stdout
     assert "scan shift: all 3 chains passed" in result.stdout

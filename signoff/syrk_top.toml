@@ -49,7 +49,7 @@ lib = { slow = "build/syrk_tile/abstract/syrk_tile_slow.lib", typical = "build/s
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement; the RTL ties the scan outputs of the top's own chains low"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement; the RTL ties the scan outputs of the top's own chains low, and the stitch drives each through an AND2 with test_mode, which gives the same 0 while test_mode is held at 0"
 
 # Lockup latches where a scan chain changes clock domain or edge
 [[allow]]

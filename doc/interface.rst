@@ -7,7 +7,7 @@ This document gives what you see at the ports and registers of ``syrk_top`` and 
 Top-level ports
 ===============
 
-All inputs are sampled on the rising edge of the clock given, and all outputs come from flops, except ``tdo``, which is launched on the falling edge of ``tck``.
+All inputs are sampled on the rising edge of the clock given, and all outputs come from flops, except ``tdo``, which is launched on the falling edge of ``tck``, and ``scan_out``, which passes through a gate that ``test_mode`` opens.
 
 =============  ===  =====  ==========  =======================================================
 Port           Dir  Width  Clock       Description
@@ -43,10 +43,10 @@ irq            out  1      hclk        interrupt, active high
 test_mode      in   1      static      test mode (bypasses the reset synchronizers)
 scan_en        in   1      shift       scan shift enable
 scan_in        in   140    shift       scan chain inputs
-scan_out       out  140    shift       scan chain outputs
+scan_out       out  140    shift       scan chain outputs, 0 while ``test_mode`` is low
 =============  ===  =====  ==========  =======================================================
 
-Scan bits 0 to 43 are the top's own chains. Bit 44 + 12T + c is chain c of tile T.
+Scan bits 0 to 43 are the top's own chains. Bit 44 + 12T + c is chain c of tile T. Each ``scan_out`` bit is the AND of its chain's last flop and ``test_mode``, so it reads 0 in the func and bist modes and follows the chain in shift. The tile's own ``scan_out`` has no such gate.
 
 Tile ports
 ==========

@@ -74,6 +74,28 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Buffer the scan outputs that port buffering passed over. The functional
+# constraints hold test_mode at 0, which closes the gates before them, and
+# timing repair drops buffers on such constant nets.
+foreach port [[ord::get_db_block] getBTerms] {
+  set name [$port getName]
+  if {![regexp {^scan_out\[(\d+)\]$} $name -> bit]} {
+    continue
+  }
+  set net [$port getNet]
+  set buffered 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name scan_out_${bit}_buffer -net_name scan_out_${bit}_buffer
+    set_dont_touch [get_cells scan_out_${bit}_buffer*]
+    puts "place: $name buffered at its port"
+  }
+}
+
 # Repair setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin
 hold_synchronizers 0

@@ -167,6 +167,15 @@ do-abstract-tile:
 	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_fast.log,CORNER=fast)
 	@$(STAMP) write build/syrk_tile/abstract/syrk_tile.lef $(TILE_ABSTRACT_INPUTS) $(CORNER_SETTINGS)
 
+# Clock latency and slew of the top by sink group, one corner a session
+.PHONY: clock-report-top
+CLOCK_STAGE ?= final
+clock-report-top:
+	$(call layout,flow/lib/clock_report.tcl,build/syrk_top/clock_$(CLOCK_STAGE)_slow.log,LEVEL=syrk_top CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=slow)
+	$(call layout,flow/lib/clock_report.tcl,build/syrk_top/clock_$(CLOCK_STAGE)_typical.log,LEVEL=syrk_top CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=typical)
+	$(call layout,flow/lib/clock_report.tcl,build/syrk_top/clock_$(CLOCK_STAGE)_fast.log,LEVEL=syrk_top CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=fast)
+	@grep -h '^clock' build/syrk_top/clock_$(CLOCK_STAGE)_slow.log build/syrk_top/clock_$(CLOCK_STAGE)_typical.log build/syrk_top/clock_$(CLOCK_STAGE)_fast.log
+
 # Floorplan and scan targets on the placed designs
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py syrk_tile

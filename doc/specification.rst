@@ -342,6 +342,53 @@ shift    every clock 10 ns                     test_mode 1, scan_en 1
 bist     as func                               BIST select 1, tiles idle
 =======  ====================================  ===========================================
 
+Clock tree
+==========
+
+The tree of ``clk`` at the top drives four kinds of sinks: about 26,000 registers, 1,428 clock gates, the 34 clock pins of the SRAM macros (one on each of the 24 banks, and a read and a write clock on each of the five register files) and the clock ports of the eight tiles. All of them are on the net when the tree is built, so the tree builder places every leaf buffer and balances every sink. Each SRAM clock pin gets a leaf buffer of its own, placed within a few microns of the pin. ``hclk`` and ``tck`` have small trees of their own.
+
+Latency plan
+------------
+
+Every end point of ``clk`` is clocked at the same latency L: the top's registers, the registers behind clock gates, the SRAMs and the registers inside the tiles. A tile register is reached through the tile's own tree, whose delay the tile's timing views give as a clock tree path. The tile's clock port must therefore be reached earlier than the top's registers by that delay:
+
+=======  =====================================
+Corner   Tile insertion delay at 40 ps of slew
+=======  =====================================
+SS       145 to 163 ps
+TT       113 to 128 ps
+FF       95 to 108 ps
+=======  =====================================
+
+A clock gate is reached earlier than its registers by the gate and the levels of buffers below it, so the gates spread over about 200 ps at SS by design. Tile ports and clock gates are not end points, and their latency is not counted as skew.
+
+The SRAMs are clocked with their registers and not ahead of them. Their read path then has the 453 ps of `Timing budgets`_, and the write side, whose setup into the macro is the tighter of the two at SS, loses nothing. The 50 ps of hold that the macros need at their inputs is met by hold buffers in the pin channel.
+
+Skew target
+-----------
+
+The tree builder is given a skew limit of 20 ps and holds back about 50 ps for legalizing and routing. The end points of ``clk`` must therefore lie within 70 ps of each other at SS, tile registers included by their views. The clock slew must stay under 50 ps at TT at every sink, which leaves 10 ps to the limit of 60 ps, and under 60 ps at SS. The leaves aim at 50 ps at SS, and wires between tree cells are kept under 70 µm.
+
+The routed top (run record top_clock_1, flow extraction, one corner a session) meets this plan:
+
+=================  =================  =================  ============
+Group              Latency at SS      Latency at FF      Slew at TT
+=================  =================  =================  ============
+registers          483 to 507 ps      306 to 325 ps      31 ps
+gated registers    475 to 535 ps      298 to 345 ps      42 ps
+SRAM clock pins    483 to 517 ps      314 to 333 ps      26 ps
+tile ports         325 to 340 ps      205 to 218 ps      30 ps
+tile registers     470 to 503 ps      300 to 326 ps
+clock gates        279 to 484 ps      181 to 315 ps      49 ps
+=================  =================  =================  ============
+
+The tile registers' row adds the views' insertion delay to the port latency. The end points span 65 ps at SS and 47 ps at FF. An earlier tree, with the SRAM clock pins hung on register leaves after it was built, spanned 247 to 436 ps in the tree builder's report. That range counted the clock gates and tile ports, which are early on purpose, and its end points spanned 115 ps at SS.
+
+Scan enable
+-----------
+
+``scan_en`` reaches every SE pin through a buffer tree of its own, which is built after the clock tree on the final places of the registers and gates. Its leaves drive at most 16 pins within 25 µm, and each tile pin has a leaf of its own. The slew at every SE pin must stay under 0.25 ns at SS, against the Liberty limit of 0.32 ns.
+
 Memory BIST and TAP
 ===================
 

@@ -382,7 +382,7 @@ tile registers     470 to 503 ps      300 to 326 ps
 clock gates        279 to 484 ps      181 to 315 ps      49 ps
 =================  =================  =================  ============
 
-The tile registers' row adds the views' insertion delay to the port latency. The end points span 65 ps at SS and 47 ps at FF. An earlier tree, with the SRAM clock pins hung on register leaves after it was built, spanned 247 to 436 ps in the tree builder's report. That range counted the clock gates and tile ports, which are early on purpose, and its end points spanned 115 ps at SS.
+The tile registers' row adds the views' insertion delay to the port latency. The end points span 65 ps at SS and 47 ps at FF. An earlier tree, with the SRAM clock pins hung on register leaves after it was built, spanned 247 to 436 ps in the tree builder's report (run record top_route_3). That range counted the clock gates and tile ports, which are early on purpose. On the build of 2ecb9da, whose tree was built the same way, the end points spanned 115 ps at SS (459 to 574 ps).
 
 Scan enable
 -----------

@@ -104,12 +104,12 @@ do-route-$(2):
 	@grep -E '^(stage|timing|area|drc|antenna)' $$($(1)_DIR)/route.log || true
 
 eco-$(2): route-$(2)
-	@$(STAMP) fresh $$($(1)_DIR)/final.odb $$($(1)_DIR)/route.odb flow/lib/eco.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-eco-$(2)
+	@$(STAMP) fresh $$($(1)_DIR)/final.odb $$($(1)_DIR)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-eco-$(2)
 
 do-eco-$(2):
 	@echo "eco: $(1)"
 	$$(call layout,flow/lib/eco.tcl,$$($(1)_DIR)/eco.log)
-	@$(STAMP) write $$($(1)_DIR)/final.odb $$($(1)_DIR)/route.odb flow/lib/eco.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
+	@$(STAMP) write $$($(1)_DIR)/final.odb $$($(1)_DIR)/route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl $$($(1)_SDC) $$($(1)_SETUP) $(CORNER_SETTINGS)
 	@grep -E '^(stage|timing|area|drc)' $$($(1)_DIR)/eco.log || true
 
 # The GDS merge of the stock flow, with a technology file whose LEF paths
@@ -282,6 +282,19 @@ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(filter func shift,$(FLAT_MODES
 flat-timing: $(FLAT_SESSIONS)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' \
 	  --label '$(FLAT_LABEL)' --record $(FLAT_RECORD)
+
+# Port path slacks of the top as the ECO stage times them, against the
+# sign-off run's own slacks at SS and FF
+PORT_DIR ?= build/ports
+PORT_LIST ?= op_data[222] op_data[20] op_data[0] op_data[137] op_data[150] op_valid op_last res_ready \
+             op_ready res_valid res_data[0] ahb_hrdata[9]
+PORT_SIGNOFF ?= build/signoff/syrk_top
+.PHONY: ports-top
+ports-top:
+	@mkdir -p $(PORT_DIR)
+	$(call layout,flow/lib/port_timing.tcl,$(PORT_DIR)/flow.log,LEVEL=syrk_top PORT_VIEW=flow PORT_HOOKS=1 PORT_DB=build/syrk_top/final.odb PORT_REPORT_DIR=$(PORT_DIR)/flow PORT_LIST='$(PORT_LIST)')
+	$(PYTHON) scripts/port_table.py --signoff-slow $(PORT_SIGNOFF)/timing/func/SS/sta.tsv \
+	  --signoff-fast $(PORT_SIGNOFF)/timing/func/FF/sta.tsv --view flow $(PORT_DIR)/flow/ports.txt $(PORT_LIST)
 
 # Netlist and estimated SPEF of an unrouted top stage, for flat timing and
 # power before the top is routed

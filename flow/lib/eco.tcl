@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/$level/setup.tcl
+source flow/$level/eco.tcl
 read_kit_corners
 read_db $build_dir/route.odb
 set_wire_values
@@ -9,9 +10,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 # Time the routed wires at both corners
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info procs read_parasitics] ne ""} {
+  read_parasitics $build_dir/route
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+if {[info procs read_constraints] ne ""} {
+  read_constraints
+} else {
+  read_sdc constraints/$level.func.sdc
+}
 set_propagated_clock [all_clocks]
 report_slack route
 
@@ -23,7 +32,6 @@ hold_synchronizers 1
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 hold_synchronizers 0
-source flow/$level/eco.tcl
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -48,8 +56,12 @@ write_verilog $build_dir/final.v
 puts "stage final: [stage_figures]"
 
 # Time the extracted layout at both corners
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/final.spef
+if {[info procs read_parasitics] ne ""} {
+  read_parasitics $build_dir/final
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+}
 report_slack final
 report_checks -path_delay max -group_path_count 10 -format end > $build_dir/final_ends.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $build_dir/final_ends.txt

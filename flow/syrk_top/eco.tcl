@@ -1,1 +1,195 @@
-# Top changes on the routed layout
+# Top changes for the ECO stage
+
+# Time the layout on the extraction that sign-off runs, from a DEF in a
+# session of its own, because the router's own extraction read the clock
+# tree 6 ps early on average and 12 ps early at the slicer's input registers
+proc read_parasitics {stem} {
+  global threads
+  write_def $stem.timing.def
+  exec env EXTRACT_DEF=$stem.timing.def EXTRACT_SPEF=$stem.spef \
+    openroad -threads $threads -no_splash -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+  file delete $stem.timing.def
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stem.spef
+  }
+}
+
+# Read the mode with port budgets that count from the register that
+# sign-off picks in a session of one corner, rather than from one register
+# picked for both corners at once
+proc read_constraints {} {
+  global level
+  port_budgets::read_sdc_by_corner constraints/$level.func.sdc
+}
+
+namespace eval port_budgets {
+  variable slow slow
+  variable fast fast
+  variable picks
+
+  # Latency of one register's active edge at one corner, midway between
+  # early and late, and the early and late arrivals of an upright rise
+  proc edge_times {clock pin scene edge waveform} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+    set low {}
+    set high {}
+    set upright {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> name mark r_early r_late f_early f_late]
+          || $name ne $clock} {
+        continue
+      }
+      set offset [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]
+      set early [expr {$edge eq "rise" ? $r_early : $f_early}]
+      set late [expr {$edge eq "rise" ? $r_late : $f_late}]
+      if {$early eq "---" || $late eq "---"} {
+        continue
+      }
+      lappend low [expr {$early - $offset}]
+      lappend high [expr {$late - $offset}]
+      if {$edge eq "rise" && $mark eq "^"} {
+        set upright [list [expr {$early - $offset}] [expr {$late - $offset}]]
+      }
+    }
+    if {![llength $low]} {
+      return {}
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0}]
+    return [list $middle {*}$upright]
+  }
+
+  # Registers of a clock with their active edge, without the SRAMs, tiles
+  # and clock gates, which are no sinks of the tree
+  proc sinks {clock} {
+    set found {}
+    foreach {edge option} {rise -rise_clock fall -fall_clock} {
+      foreach pin [all_registers $option $clock -clock_pins] {
+        set cell [$pin instance]
+        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+        if {[get_property $cell is_macro] || ($master ne "NULL" && [$master isBlock])} {
+          continue
+        }
+        set gate 0
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+          if {[sta::is_clock $out]} {
+            set gate 1
+          }
+        }
+        if {!$gate} {
+          lappend found $pin $edge
+        }
+      }
+    }
+    return $found
+  }
+
+  # For each corner, the rising-edge register nearest the mean arrival of
+  # all active edges, with its early and late arrivals in ps
+  proc pick {clock} {
+    variable slow
+    variable fast
+    set clock_object [get_clocks $clock]
+    set waveform [lmap time [$clock_object waveform] {sta::time_sta_ui $time}]
+    set registers [sinks $clock]
+    set result {}
+    foreach scene [list $slow $fast] {
+      set sum 0.0
+      set count 0
+      set candidates {}
+      foreach {pin edge} $registers {
+        set times [edge_times $clock $pin $scene $edge $waveform]
+        if {![llength $times]} {
+          continue
+        }
+        lassign $times middle early late
+        set sum [expr {$sum + $middle}]
+        incr count
+        if {$edge eq "rise" && $early ne ""} {
+          lappend candidates [list [expr {($early + $late) / 2.0}] [get_full_name $pin] $early $late]
+        }
+      }
+      if {!$count || ![llength $candidates]} {
+        error "port budgets: clock $clock reaches no register at $scene"
+      }
+      set mean [expr {$sum / $count}]
+      set ranked [lmap candidate $candidates {
+        list [expr {abs([lindex $candidate 0] - $mean)}] {*}[lrange $candidate 1 end]
+      }]
+      lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name early late
+      dict set result $scene [dict create mean $mean pin $name early $early late $late]
+      puts [format "port budgets: %s at %s counts from %s (mean %.3f ps, %d registers, %.3f ps off)" \
+        $clock $scene $name $mean $count $gap]
+    }
+    return $result
+  }
+
+  # Early and late arrivals of a rising clock edge at a register, in ps
+  proc arrival {clock name scene} {
+    set waveform [lmap time [[get_clocks $clock] waveform] {sta::time_sta_ui $time}]
+    lassign [edge_times $clock [get_pins $name] $scene rise $waveform] middle early late
+    return [list $early $late]
+  }
+
+  # Rewrite a port delay that names a reference pin. Setup counts from the
+  # slow corner's register. Hold at the fast corner must count from the fast
+  # corner's register, which OpenSTA can't give a port beside the slow one,
+  # so the hold value moves by the difference of their arrivals there.
+  proc rewrite {command arguments} {
+    variable slow
+    variable fast
+    variable picks
+    set at [lsearch -exact $arguments -reference_pin]
+    if {$at < 0} {
+      return [list $arguments]
+    }
+    set clock [get_full_name [get_clocks [lindex $arguments [lsearch -exact $arguments -clock]+1]]]
+    if {![info exists picks($clock)]} {
+      set picks($clock) [pick $clock]
+    }
+    set slow_pin [dict get $picks($clock) $slow pin]
+    set fast_pin [dict get $picks($clock) $fast pin]
+    lassign [arrival $clock $slow_pin $fast] slow_early slow_late
+    set fast_early [dict get $picks($clock) $fast early]
+    set fast_late [dict get $picks($clock) $fast late]
+    set arguments [lreplace $arguments $at+1 $at+1 [get_pins $slow_pin]]
+
+    # Split a delay for both sides, so that hold can take its own value
+    set minimum [expr {"-min" in $arguments}]
+    set maximum [expr {"-max" in $arguments}]
+    if {!$minimum && !$maximum} {
+      return [concat [rewrite $command [linsert $arguments 0 -max]] [rewrite $command [linsert $arguments 0 -min]]]
+    }
+    if {$maximum} {
+      return [list $arguments]
+    }
+    if {$command eq "set_input_delay"} {
+      set shift [expr {$fast_early - $slow_early}]
+    } else {
+      set shift [expr {$slow_late - $fast_late}]
+    }
+    set delay_at [expr {[llength $arguments] - 2}]
+    set delay [lindex $arguments $delay_at]
+    return [list [lreplace $arguments $delay_at $delay_at [expr {$delay + $shift}]]]
+  }
+
+  # Read an SDC with the port delays rewritten
+  proc read_sdc_by_corner {file} {
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command ::port_budgets::original_$command
+      proc ::$command {args} [format {
+        foreach arguments [::port_budgets::rewrite %1$s $args] {
+          ::port_budgets::original_%1$s {*}$arguments
+        }
+      } $command]
+    }
+    set ::clock_tree_built 1
+    set failed [catch {read_sdc $file} message options]
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command {}
+      rename ::port_budgets::original_$command ::$command
+    }
+    if {$failed} {
+      return -options $options $message
+    }
+  }
+}

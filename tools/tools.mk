@@ -33,3 +33,6 @@ SCAN_SIMULATOR := tools/scan_sim.sh
 
 # Settings that every stamp includes
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)|$(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
+
+# Top bench on the routed netlists with an activity dump, for power
+GATE_SIMULATOR := tools/power_sim.sh

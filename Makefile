@@ -300,6 +300,20 @@ power-ratio:
 	  --top-netlist build/syrk_top/$(POWER_TOP_STAGE).v --top-spef build/syrk_top/$(POWER_TOP_STAGE).spef \
 	  --out $(POWER_DIR) --jobs $(THREADS) $(POWER_ARGS)
 
+# Idle and quarter-load power from a simulation of the routed netlists over
+# the bench's windows, with the SRAMs counted by their chip enables
+POWER_GATES_DIR ?= build/power_gates
+POWER_TOP_NETLIST ?= build/syrk_top/final.v
+POWER_TOP_SPEF ?= build/syrk_top/final.spef
+POWER_TILE_NETLIST ?= build/syrk_tile/final.v
+POWER_TILE_SPEF ?= build/syrk_tile/final.spef
+.PHONY: power-gates
+power-gates:
+	$(PYTHON) scripts/power_gates.py --simulator '$(GATE_SIMULATOR)' --tool '$(PNR_TOOL) -threads 1 -no_splash -exit' \
+	  --libs '$(TYPICAL_LIBS)' --top-netlist $(POWER_TOP_NETLIST) --top-spef $(POWER_TOP_SPEF) \
+	  --tile-netlist $(POWER_TILE_NETLIST) --tile-spef $(POWER_TILE_SPEF) \
+	  --out $(POWER_GATES_DIR) --threads $(THREADS) $(POWER_GATES_ARGS)
+
 # Four-state check of the top's control outputs after each reset
 .PHONY: xcheck
 xcheck:

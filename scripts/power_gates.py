@@ -1,0 +1,390 @@
+#!/usr/bin/env python3
+# Idle and quarter-load power from netlist activity
+import argparse
+import concurrent.futures
+import json
+import os
+import pathlib
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import saif_window  # noqa: E402
+import scan_shift  # noqa: E402
+from pending import judge, read_pending  # noqa: E402
+
+TESTS = ("workload", "quarter", "idle")
+ACTIVE_TILES = {"workload": tuple(range(8)), "quarter": (0, 1), "idle": ()}
+TILES = 8
+LIMITS = {"idle": 0.15, "quarter": 0.40}
+PENDING_KEYS = {"idle": "power_gates_idle_ratio", "quarter": "power_gates_quarter_ratio",
+                "enables": "power_gates_quarter_enables"}
+SRAM_ON_MW = {"fakeram_256x64": 3.0, "fakeregfile_128x64": 2.0, "fakeregfile_64x64": 2.0}
+SRAM_OFF_MW = 0.2
+SRAM_COUNT = {"fakeram_256x64": 24, "fakeregfile_128x64": 3, "fakeregfile_64x64": 2}
+SCOPE = "syrk_tb/dut"
+RANDOM_START = "syrk_top syrk_tile"
+BENCH = ["tb/syrk_tb_ahb.sv", "tb/syrk_tb_tap.sv", "tb/syrk_tb_source.sv", "tb/syrk_tb_sink.sv", "tb/syrk_tb.sv",
+         "tb/syrk_tb_enables.sv"]
+PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$")
+ENABLE = re.compile(r"^ENABLE (\w+) syrk_tb\.dut\.(\S+)\.u_enable_count high (\d+) unknown (\d+) cycles (\d+)$")
+FIGURE = re.compile(r"^FIGURE (window_start_ns|window_end_ns) (\S+)$")
+REQUEST = re.compile(r"^u_sched\.(lane_read|row_read)\[(\d)\]\$\w+$")
+
+
+class PowerError(Exception):
+    pass
+
+
+def say(message):
+    print(f"[{time.strftime('%H:%M:%S')}] {message}", flush=True)
+
+
+# Inputs
+
+def strip_physical(source, target):
+    """Copy a netlist without its fill, tap and decap cells, which have no pins."""
+    dropped = 0
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            if PHYSICAL.match(line):
+                dropped += 1
+            else:
+                out.write(line)
+    return dropped
+
+
+def prepare(args, out):
+    top = out / "syrk_top.v"
+    tile = out / "syrk_tile.v"
+    for source, target in ((args.top_netlist, top), (args.tile_netlist, tile)):
+        dropped = strip_physical(source, target)
+        say(f"copied {source} without {dropped} physical cells")
+
+    # Write cell models from Liberty with the sequential models of sim/scan
+    used = set()
+    for path in (top, tile):
+        used.update(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", path.read_text(), re.M))
+    cells = out / "cells.v"
+    try:
+        scan_shift.write_cell_models(scan_shift.liberty_cells(args.libs.split()), used, cells)
+    except scan_shift.CheckError as error:
+        raise PowerError(f"cell models: {error}")
+    say(f"wrote {len(used)} cell models to {cells}")
+
+    macros = sorted(str(path) for path in pathlib.Path("sim/macros").glob("*.v"))
+    gates = out / "gates.f"
+    gates.write_text("\n".join([str(top), str(tile)] + macros + ["sim/scan/scan_cells.v", str(cells)] + BENCH) + "\n")
+
+    packages = sorted(str(path) for path in pathlib.Path("rtl").glob("*_pkg.sv"))
+    sources = sorted(str(path) for path in pathlib.Path("rtl").glob("*.sv") if not path.name.endswith("_pkg.sv"))
+    kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    if not kit.exists():
+        raise PowerError(f"kit cell models not found at {kit}")
+    rtl = out / "rtl.f"
+    rtl.write_text("\n".join(packages + sources + macros + [str(kit)] + BENCH) + "\n")
+    return rtl, gates
+
+
+# Simulation
+
+def simulate(args, files, log, saif=None, from_ps=None, plusargs=(), random_start=False, threads=1):
+    environment = dict(os.environ, SIM_THREADS=str(threads), SIM_SEED="1", SIM_TIMEOUT=str(args.sim_timeout))
+    if random_start:
+        environment["SIM_RANDOM_START"] = RANDOM_START
+    else:
+        environment.pop("SIM_RANDOM_START", None)
+    command = shlex.split(args.simulator) + [str(log), str(files), str(saif) if saif else "-",
+                                             str(from_ps) if from_ps is not None else "-"] + list(plusargs)
+    start = time.time()
+    result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode, time.time() - start, result.stdout
+
+
+def bench_result(log, status):
+    """Window and chip enable counts of a finished bench run that passed; anything else is an error."""
+    if not log.exists():
+        raise PowerError(f"no log {log}")
+    text = log.read_text(errors="replace")
+    lines = [line for line in text.splitlines() if line.strip()]
+    verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
+    if status != 0 or verdicts != ["BENCH PASS"] or any(line.startswith("ERROR") for line in lines):
+        raise PowerError(f"bench run failed (exit {status}), see {log}")
+    window = {}
+    enables = {}
+    for line in lines:
+        figure = FIGURE.match(line)
+        if figure:
+            window[figure[1]] = float(figure[2])
+        enable = ENABLE.match(line)
+        if enable:
+            enables[enable[2]] = {"kind": enable[1], "high": int(enable[3]), "unknown": int(enable[4]),
+                                  "cycles": int(enable[5])}
+    if set(window) != {"window_start_ns", "window_end_ns"}:
+        raise PowerError(f"no power window in {log}")
+    return (window["window_start_ns"], window["window_end_ns"]), enables
+
+
+def run_all(jobs, workers):
+    """Run (name, function) pairs on a pool and return their results, failing on the first error."""
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = {pool.submit(function): name for name, function in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            results[futures[future]] = future.result()
+    return results
+
+
+def rtl_windows(args, rtl, out):
+    """Windows and enable counts of the RTL, which the netlist runs must repeat."""
+    def job(test):
+        def run():
+            log = out / f"rtl_{test}.log"
+            status, seconds, _ = simulate(args, rtl, log, plusargs=[f"+test={test}", "+period_ns=0.714"])
+            window, _ = bench_result(log, status)
+            say(f"{test}: RTL window {window[0]:.1f} to {window[1]:.1f} ns ({seconds:.0f} s)")
+            return window
+        return run
+    return run_all([(test, job(test)) for test in TESTS], min(len(TESTS), args.threads))
+
+
+def gate_runs(args, gates, out, windows):
+    """Two netlist runs a test, dumping from the window start and from its end, to the end of the bench."""
+    jobs = []
+    for test in TESTS:
+        start, end = windows[test]
+        for edge, at_ns in (("start", start), ("end", end)):
+            def run(test=test, edge=edge, at_ns=at_ns, start=start, end=end):
+                log = out / f"{test}_{edge}.log"
+                saif = out / f"{test}_{edge}.saif"
+                plusargs = [f"+test={test}", "+period_ns=0.714", f"+enable_start_ns={start}", f"+enable_end_ns={end}"]
+                say(f"{test}: netlist run dumping from the window {edge} ({at_ns:.1f} ns)")
+                status, seconds, _ = simulate(args, gates, log, saif, round(at_ns * 1000), plusargs, True)
+                window, enables = bench_result(log, status)
+                if window != (start, end):
+                    raise PowerError(f"{test}: the netlist printed the window {window}, the RTL {(start, end)}")
+                if not saif.exists():
+                    raise PowerError(f"{test}: no activity dump {saif}")
+                say(f"{test}: netlist run from the window {edge} passed in {seconds:.0f} s")
+                return {"saif": saif, "enables": enables, "seconds": seconds}
+            jobs.append((f"{test}_{edge}", run))
+    return run_all(jobs, args.threads)
+
+
+# Activity checks
+
+def enable_table(test, early, late):
+    if early != late:
+        raise PowerError(f"{test}: the two netlist runs counted different chip enables")
+    counts = {kind: 0 for kind in SRAM_COUNT}
+    for name, row in early.items():
+        counts[row["kind"]] += 1
+        if row["unknown"]:
+            raise PowerError(f"{test}: {name} has an unknown chip enable in {row['unknown']} cycles")
+        if row["cycles"] == 0:
+            raise PowerError(f"{test}: {name} saw no clock edge in the window")
+    if counts != SRAM_COUNT:
+        raise PowerError(f"{test}: chip enables counted for {counts}, expected {SRAM_COUNT}")
+    return early
+
+
+def sram_power_mw(enables):
+    total = 0.0
+    for row in enables.values():
+        share = row["high"] / row["cycles"]
+        total += SRAM_ON_MW[row["kind"]] * share + SRAM_OFF_MW * (1.0 - share)
+    return total
+
+
+def tile_activity(nets, test):
+    """Clock toggles of every tile copy, and the scheduler's read requests of each tile, in the window."""
+    clocks = {}
+    requests = {}
+    for (scope, name), fields in nets.items():
+        parts = scope.split("/")
+        if len(parts) == 3 and parts[2].startswith("u_tile") and name == "clk":
+            clocks[int(parts[2][6:])] = fields.get("TC", 0)
+        if len(parts) == 3 and name in ("Q", "QN"):
+            request = REQUEST.match(parts[2])
+            if request:
+                high = fields["T1"] if name == "Q" else fields["T0"]
+                key = (request[1], int(request[2]))
+                requests[key] = requests.get(key, 0) + high + fields.get("TX", 0) + fields.get("TC", 0)
+    if sorted(clocks) != list(range(TILES)):
+        raise PowerError(f"{test}: clock ports of tiles {sorted(clocks)} found in the window activity")
+    expected = {(kind, tile) for kind in ("lane_read", "row_read") for tile in range(TILES)}
+    if set(requests) != expected:
+        raise PowerError(f"{test}: found {len(requests)} of the scheduler's {len(expected)} read request flops")
+    return clocks, requests
+
+
+def quarter_enables(enables, clocks, requests, pending):
+    """Count the banks raised in the quarter window and hold the inactive tiles to no request and no clock."""
+    raised = sorted(name for name, row in enables.items() if row["high"])
+    banks = [name for name in raised if enables[name]["kind"] == "fakeram_256x64"]
+    inactive = [tile for tile in range(TILES) if tile not in ACTIVE_TILES["quarter"]]
+    requesting = sorted({tile for (kind, tile), count in requests.items() if tile in inactive and count})
+    clocked = sorted(tile for tile in inactive if clocks[tile])
+    ok = not requesting and not clocked
+    what = (f"quarter enables: {len(banks)} of 24 banks and {len(raised) - len(banks)} of 5 register files raised, "
+            f"read requests from inactive tiles {requesting or 'none'}, inactive tiles clocked {clocked or 'none'}")
+    return len(banks), judge(PENDING_KEYS["enables"], ok, what, pending)
+
+
+# Power
+
+def standard_cell_power(report_text):
+    try:
+        groups = json.loads(report_text)
+        total = float(groups["Total"]["total"])
+        macro = float(groups["Macro"]["total"])
+    except (ValueError, KeyError, TypeError) as error:
+        raise PowerError(f"unparsed power report: {error}")
+    return total - macro, groups
+
+
+def annotation_counts(text):
+    counts = {}
+    for line in text.splitlines():
+        found = re.match(r"^(\w+)\s+(\d+)$", line.strip())
+        if found:
+            counts[found[1]] = int(found[2])
+        elif line.strip() and not line.startswith("Annotated "):
+            raise PowerError(f"unparsed annotation line: {line}")
+    if "unannotated" not in counts:
+        raise PowerError("the annotation report has no unannotated count")
+    return counts
+
+
+def power_session(args, test, saif, out):
+    report = out / f"{test}.power.json"
+    report.unlink(missing_ok=True)
+    environment = dict(os.environ, POWER_TOP_NETLIST=str(args.top_netlist), POWER_TOP_SPEF=str(args.top_spef),
+                       POWER_TILE_NETLIST=str(args.tile_netlist), POWER_TILE_SPEF=str(args.tile_spef),
+                       POWER_SAIF=str(saif), POWER_SCOPE=SCOPE, POWER_REPORT=str(report))
+    log = out / f"{test}.session.log"
+    say(f"{test}: power session, log {log}")
+    with open(log, "w") as handle:
+        result = subprocess.run(shlex.split(args.tool) + ["scripts/power_gates.tcl"], env=environment,
+                                stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode or not report.exists():
+        raise PowerError(f"{test}: power session failed, see {log}")
+    watts, groups = standard_cell_power(report.read_text())
+    counts = annotation_counts(report.with_name(f"{test}.power.annotation.txt").read_text())
+    if counts["unannotated"] > args.max_unannotated:
+        raise PowerError(f"{test}: {counts['unannotated']} pins without activity from the dump")
+    say(f"{test}: standard cells {watts * 1e3:.3f} mW, {counts.get('saif', 0)} pins from the dump")
+    return watts, groups, counts
+
+
+def evaluate(cells_mw, sram_mw, pending):
+    """Judge idle/full on standard cells and quarter/full on the whole power; return ratios and failures."""
+    if cells_mw["workload"] <= 0:
+        raise PowerError("full-load standard-cell power is not positive")
+    whole = {test: cells_mw[test] + sram_mw[test] for test in TESTS}
+    ratios = {
+        "idle": cells_mw["idle"] / cells_mw["workload"],
+        "quarter": whole["quarter"] / whole["workload"],
+        "quarter_cells": cells_mw["quarter"] / cells_mw["workload"],
+        "idle_whole": whole["idle"] / whole["workload"],
+    }
+    failed = judge(PENDING_KEYS["idle"], ratios["idle"] <= LIMITS["idle"],
+                   f"idle/full standard cells {100 * ratios['idle']:.1f}% against at most 15%", pending)
+    failed += judge(PENDING_KEYS["quarter"], ratios["quarter"] <= LIMITS["quarter"],
+                    f"quarter/full whole power {100 * ratios['quarter']:.1f}% against at most 40% "
+                    f"(standard cells alone {100 * ratios['quarter_cells']:.1f}%)", pending)
+    return ratios, failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle and quarter-load power against full load from netlist simulation.")
+    parser.add_argument("--simulator", required=True, help="command that runs the bench with an activity dump")
+    parser.add_argument("--tool", required=True, help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--libs", required=True, help="Liberty files of the cell models")
+    parser.add_argument("--top-netlist", type=pathlib.Path, default=pathlib.Path("build/syrk_top/final.v"))
+    parser.add_argument("--top-spef", type=pathlib.Path, default=pathlib.Path("build/syrk_top/final.spef"))
+    parser.add_argument("--tile-netlist", type=pathlib.Path, default=pathlib.Path("build/syrk_tile/final.v"))
+    parser.add_argument("--tile-spef", type=pathlib.Path, default=pathlib.Path("build/syrk_tile/final.spef"))
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/power_gates"))
+    parser.add_argument("--threads", type=int, default=4, help="simulations and sessions that run at once")
+    parser.add_argument("--sim-timeout", type=int, default=3000, help="seconds a simulation may take")
+    parser.add_argument("--max-unannotated", type=int, default=0, help="pins left without activity from the dump")
+    parser.add_argument("--keep-dumps", action="store_true", help="keep the dumps of the two runs of each test")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    started = time.time()
+    for path in (args.top_netlist, args.top_spef, args.tile_netlist, args.tile_spef):
+        if not path.exists():
+            print(f"power gates: missing {path}")
+            return 1
+    args.out.mkdir(parents=True, exist_ok=True)
+    pending = read_pending(args.pending)
+
+    try:
+        rtl, gates = prepare(args, args.out)
+        windows = rtl_windows(args, rtl, args.out)
+        runs = gate_runs(args, gates, args.out, windows)
+
+        # Take each window's activity as the difference of its two dumps
+        enables = {}
+        tiles = {}
+        dumps = {}
+        for test in TESTS:
+            start, end = windows[test]
+            early = runs[f"{test}_start"]
+            late = runs[f"{test}_end"]
+            enables[test] = enable_table(test, early["enables"], late["enables"])
+            dumps[test] = args.out / f"{test}.saif"
+            stats = saif_window.subtract(early["saif"], late["saif"], dumps[test], (end - start) * 1000.0)
+            say(f"{test}: window dump {dumps[test]}, {stats['nets']} nets, {stats['toggles']} toggles")
+            _, nets = saif_window.read_saif(dumps[test])
+            unknown = sum(1 for fields in nets.values() if fields.get("TX", 0))
+            tiles[test] = tile_activity(nets, test) + (unknown,)
+            if not args.keep_dumps:
+                early["saif"].unlink()
+                late["saif"].unlink()
+
+        sessions = run_all([(test, lambda test=test: power_session(args, test, dumps[test], args.out)) for test in TESTS],
+                           min(len(TESTS), args.threads))
+    except (PowerError, saif_window.SaifError, OSError) as error:
+        print(f"power gates: {error}")
+        return 1
+
+    cells_mw = {test: sessions[test][0] * 1e3 for test in TESTS}
+    sram_mw = {test: sram_power_mw(enables[test]) for test in TESTS}
+    print()
+    print(f"{'test':9} {'window ns':>22} {'cells mW':>10} {'SRAMs mW':>9} {'whole mW':>9} {'banks on':>9} {'X nets':>7}")
+    for test in TESTS:
+        start, end = windows[test]
+        banks = sum(1 for row in enables[test].values() if row["kind"] == "fakeram_256x64" and row["high"])
+        print(f"{test:9} {start:10.1f} to {end:8.1f} {cells_mw[test]:10.3f} {sram_mw[test]:9.3f} "
+              f"{cells_mw[test] + sram_mw[test]:9.3f} {banks:9d} {tiles[test][2]:7d}")
+    try:
+        ratios, failed = evaluate(cells_mw, sram_mw, pending)
+    except PowerError as error:
+        print(f"power gates: {error}")
+        return 1
+    clocks, requests, _ = tiles["quarter"]
+    banks, enable_failed = quarter_enables(enables["quarter"], clocks, requests, pending)
+    failed += enable_failed
+
+    summary = {"ratios": ratios, "windows": windows, "cells_mw": cells_mw, "sram_mw": sram_mw,
+               "enables": enables, "tile_clock_toggles": {test: tiles[test][0] for test in TESTS},
+               "unknown_nets": {test: tiles[test][2] for test in TESTS},
+               "groups": {test: sessions[test][1] for test in TESTS},
+               "annotation": {test: sessions[test][2] for test in TESTS},
+               "simulation_seconds": {name: run["seconds"] for name, run in runs.items()},
+               "top_netlist": str(args.top_netlist), "top_spef": str(args.top_spef),
+               "tile_netlist": str(args.tile_netlist), "tile_spef": str(args.tile_spef),
+               "seconds": time.time() - started}
+    (args.out / "power_gates.json").write_text(json.dumps(summary, indent=2) + "\n")
+    print(f"power gates: {3 - failed} passed, {failed} failed in {time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -307,12 +307,14 @@ POWER_TOP_NETLIST ?= build/syrk_top/final.v
 POWER_TOP_SPEF ?= build/syrk_top/final.spef
 POWER_TILE_NETLIST ?= build/syrk_tile/final.v
 POWER_TILE_SPEF ?= build/syrk_tile/final.spef
+# A netlist run takes about one core and up to 5 GB, and the sessions one more core
+POWER_GATES_JOBS ?= 3
 .PHONY: power-gates
 power-gates:
 	$(PYTHON) scripts/power_gates.py --simulator '$(GATE_SIMULATOR)' --tool '$(PNR_TOOL) -threads 1 -no_splash -exit' \
 	  --libs '$(TYPICAL_LIBS)' --top-netlist $(POWER_TOP_NETLIST) --top-spef $(POWER_TOP_SPEF) \
 	  --tile-netlist $(POWER_TILE_NETLIST) --tile-spef $(POWER_TILE_SPEF) \
-	  --out $(POWER_GATES_DIR) --threads $(THREADS) $(POWER_GATES_ARGS)
+	  --out $(POWER_GATES_DIR) --jobs $(POWER_GATES_JOBS) $(POWER_GATES_ARGS)
 
 # Four-state check of the top's control outputs after each reset
 .PHONY: xcheck

@@ -7,6 +7,7 @@ import os
 import pathlib
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -33,6 +34,9 @@ PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s
 ENABLE = re.compile(r"^ENABLE (\w+) syrk_tb\.dut\.(\S+)\.u_enable_count high (\d+) unknown (\d+) cycles (\d+)$")
 FIGURE = re.compile(r"^FIGURE (window_start_ns|window_end_ns) (\S+)$")
 REQUEST = re.compile(r"^u_sched\.(lane_read|row_read)\[(\d)\]\$\w+$")
+
+
+RUNNING = set()
 
 
 class PowerError(Exception):
@@ -100,8 +104,21 @@ def simulate(args, files, log, saif=None, from_ps=None, plusargs=(), random_star
     command = shlex.split(args.simulator) + [str(log), str(files), str(saif) if saif else "-",
                                              str(from_ps) if from_ps is not None else "-"] + list(plusargs)
     start = time.time()
-    result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    return result.returncode, time.time() - start, result.stdout
+    process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
+    RUNNING.add(process)
+    output, _ = process.communicate()
+    RUNNING.discard(process)
+    return process.returncode, time.time() - start, output
+
+
+def stop_running():
+    """End the simulations still running after another one failed, with the groups they started."""
+    for process in list(RUNNING):
+        try:
+            os.killpg(process.pid, signal.SIGTERM)
+        except ProcessLookupError:
+            pass
 
 
 def bench_result(log, status):
@@ -133,8 +150,13 @@ def run_all(jobs, workers):
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         futures = {pool.submit(function): name for name, function in jobs}
-        for future in concurrent.futures.as_completed(futures):
-            results[futures[future]] = future.result()
+        try:
+            for future in concurrent.futures.as_completed(futures):
+                results[futures[future]] = future.result()
+        except Exception:
+            stop_running()
+            pool.shutdown(wait=True, cancel_futures=True)
+            raise
     return results
 
 
@@ -148,30 +170,79 @@ def rtl_windows(args, rtl, out):
             say(f"{test}: RTL window {window[0]:.1f} to {window[1]:.1f} ns ({seconds:.0f} s)")
             return window
         return run
-    return run_all([(test, job(test)) for test in TESTS], min(len(TESTS), args.threads))
+    return run_all([(test, job(test)) for test in TESTS], args.jobs)
 
 
-def gate_runs(args, gates, out, windows):
-    """Two netlist runs a test, dumping from the window start and from its end, to the end of the bench."""
-    jobs = []
-    for test in TESTS:
-        start, end = windows[test]
-        for edge, at_ns in (("start", start), ("end", end)):
-            def run(test=test, edge=edge, at_ns=at_ns, start=start, end=end):
-                log = out / f"{test}_{edge}.log"
-                saif = out / f"{test}_{edge}.saif"
-                plusargs = [f"+test={test}", "+period_ns=0.714", f"+enable_start_ns={start}", f"+enable_end_ns={end}"]
-                say(f"{test}: netlist run dumping from the window {edge} ({at_ns:.1f} ns)")
-                status, seconds, _ = simulate(args, gates, log, saif, round(at_ns * 1000), plusargs, True)
-                window, enables = bench_result(log, status)
-                if window != (start, end):
-                    raise PowerError(f"{test}: the netlist printed the window {window}, the RTL {(start, end)}")
-                if not saif.exists():
-                    raise PowerError(f"{test}: no activity dump {saif}")
-                say(f"{test}: netlist run from the window {edge} passed in {seconds:.0f} s")
-                return {"saif": saif, "enables": enables, "seconds": seconds}
-            jobs.append((f"{test}_{edge}", run))
-    return run_all(jobs, args.threads)
+def gate_run(args, gates, out, test, edge, window):
+    """One netlist run that dumps from the window start or end to the end of the bench."""
+    start, end = window
+    at_ns = start if edge == "start" else end
+    log = out / f"{test}_{edge}.log"
+    saif = out / f"{test}_{edge}.saif"
+    plusargs = [f"+test={test}", "+period_ns=0.714", f"+enable_start_ns={start}", f"+enable_end_ns={end}"]
+    say(f"{test}: netlist run dumping from the window {edge} ({at_ns:.1f} ns)")
+    status, seconds, _ = simulate(args, gates, log, saif, round(at_ns * 1000), plusargs, args.random_start)
+    printed, enables = bench_result(log, status)
+    if printed != window:
+        raise PowerError(f"{test}: the netlist printed the window {printed}, the RTL {window}")
+    if not saif.exists():
+        raise PowerError(f"{test}: no activity dump {saif}")
+    say(f"{test}: netlist run from the window {edge} passed in {seconds:.0f} s")
+    return {"saif": saif, "enables": enables, "seconds": seconds}
+
+
+def window_power(args, test, window, early, late):
+    """Activity of one window as the difference of its two dumps, its checks and its power session."""
+    start, end = window
+    enables = enable_table(test, early["enables"], late["enables"])
+    dump = args.out / f"{test}.saif"
+    stats = saif_window.subtract(early["saif"], late["saif"], dump, (end - start) * 1000.0)
+    say(f"{test}: window dump {dump}, {stats['nets']} nets, {stats['toggles']} toggles")
+    _, nets = saif_window.read_saif(dump)
+    unknown = sum(1 for fields in nets.values() if fields.get("TX", 0))
+    clocks, requests = tile_activity(nets, test)
+    del nets
+    if not args.keep_dumps:
+        early["saif"].unlink()
+        late["saif"].unlink()
+    watts, groups, counts = power_session(args, test, dump, args.out)
+    return {"enables": enables, "clocks": clocks, "requests": requests, "unknown": unknown,
+            "watts": watts, "groups": groups, "annotation": counts}
+
+
+def measure(args, gates, windows):
+    """Run the six netlist simulations, longest first, and each window's power as soon as its pair is done."""
+    order = [(test, edge) for test in ("quarter", "workload", "idle") for edge in ("start", "end")]
+    runs = {}
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as simulations, \
+            concurrent.futures.ThreadPoolExecutor(max_workers=1) as sessions:
+        futures = {simulations.submit(gate_run, args, gates, args.out, test, edge, windows[test]): (test, edge)
+                   for test, edge in order}
+        try:
+            waiting = set(futures)
+            while waiting:
+                done, waiting = concurrent.futures.wait(waiting, return_when=concurrent.futures.FIRST_COMPLETED)
+                for future in done:
+                    test, edge = futures[future]
+                    result = future.result()
+                    if edge == "power":
+                        continue
+                    runs[(test, edge)] = result
+                    if (test, "start") in runs and (test, "end") in runs:
+                        later = sessions.submit(window_power, args, test, windows[test],
+                                                runs[(test, "start")], runs[(test, "end")])
+                        futures[later] = (test, "power")
+                        waiting.add(later)
+                        if test in results:
+                            raise PowerError(f"{test}: measured twice")
+                        results[test] = later
+        except Exception:
+            stop_running()
+            simulations.shutdown(wait=True, cancel_futures=True)
+            sessions.shutdown(wait=True, cancel_futures=True)
+            raise
+    return {test: future.result() for test, future in results.items()}, runs
 
 
 # Activity checks
@@ -309,9 +380,11 @@ def main():
     parser.add_argument("--tile-netlist", type=pathlib.Path, default=pathlib.Path("build/syrk_tile/final.v"))
     parser.add_argument("--tile-spef", type=pathlib.Path, default=pathlib.Path("build/syrk_tile/final.spef"))
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/power_gates"))
-    parser.add_argument("--threads", type=int, default=4, help="simulations and sessions that run at once")
+    parser.add_argument("--jobs", type=int, default=3, help="netlist simulations that run at once")
     parser.add_argument("--sim-timeout", type=int, default=3000, help="seconds a simulation may take")
     parser.add_argument("--max-unannotated", type=int, default=0, help="pins left without activity from the dump")
+    parser.add_argument("--random-start", action="store_true",
+                        help="start the netlist's flops from seeded random values instead of unknown")
     parser.add_argument("--keep-dumps", action="store_true", help="keep the dumps of the two runs of each test")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
@@ -327,57 +400,37 @@ def main():
     try:
         rtl, gates = prepare(args, args.out)
         windows = rtl_windows(args, rtl, args.out)
-        runs = gate_runs(args, gates, args.out, windows)
-
-        # Take each window's activity as the difference of its two dumps
-        enables = {}
-        tiles = {}
-        dumps = {}
-        for test in TESTS:
-            start, end = windows[test]
-            early = runs[f"{test}_start"]
-            late = runs[f"{test}_end"]
-            enables[test] = enable_table(test, early["enables"], late["enables"])
-            dumps[test] = args.out / f"{test}.saif"
-            stats = saif_window.subtract(early["saif"], late["saif"], dumps[test], (end - start) * 1000.0)
-            say(f"{test}: window dump {dumps[test]}, {stats['nets']} nets, {stats['toggles']} toggles")
-            _, nets = saif_window.read_saif(dumps[test])
-            unknown = sum(1 for fields in nets.values() if fields.get("TX", 0))
-            tiles[test] = tile_activity(nets, test) + (unknown,)
-            if not args.keep_dumps:
-                early["saif"].unlink()
-                late["saif"].unlink()
-
-        sessions = run_all([(test, lambda test=test: power_session(args, test, dumps[test], args.out)) for test in TESTS],
-                           min(len(TESTS), args.threads))
+        measured, runs = measure(args, gates, windows)
     except (PowerError, saif_window.SaifError, OSError) as error:
         print(f"power gates: {error}")
         return 1
 
-    cells_mw = {test: sessions[test][0] * 1e3 for test in TESTS}
-    sram_mw = {test: sram_power_mw(enables[test]) for test in TESTS}
+    cells_mw = {test: measured[test]["watts"] * 1e3 for test in TESTS}
+    sram_mw = {test: sram_power_mw(measured[test]["enables"]) for test in TESTS}
     print()
-    print(f"{'test':9} {'window ns':>22} {'cells mW':>10} {'SRAMs mW':>9} {'whole mW':>9} {'banks on':>9} {'X nets':>7}")
+    print(f"{'test':9} {'window ns':>22} {'cells mW':>10} {'SRAMs mW':>9} {'whole mW':>9} {'banks on':>9} {'X nets':>8}")
     for test in TESTS:
         start, end = windows[test]
-        banks = sum(1 for row in enables[test].values() if row["kind"] == "fakeram_256x64" and row["high"])
+        enables = measured[test]["enables"]
+        banks = sum(1 for row in enables.values() if row["kind"] == "fakeram_256x64" and row["high"])
         print(f"{test:9} {start:10.1f} to {end:8.1f} {cells_mw[test]:10.3f} {sram_mw[test]:9.3f} "
-              f"{cells_mw[test] + sram_mw[test]:9.3f} {banks:9d} {tiles[test][2]:7d}")
+              f"{cells_mw[test] + sram_mw[test]:9.3f} {banks:9d} {measured[test]['unknown']:8d}")
     try:
         ratios, failed = evaluate(cells_mw, sram_mw, pending)
     except PowerError as error:
         print(f"power gates: {error}")
         return 1
-    clocks, requests, _ = tiles["quarter"]
-    banks, enable_failed = quarter_enables(enables["quarter"], clocks, requests, pending)
+    quarter = measured["quarter"]
+    _, enable_failed = quarter_enables(quarter["enables"], quarter["clocks"], quarter["requests"], pending)
     failed += enable_failed
 
     summary = {"ratios": ratios, "windows": windows, "cells_mw": cells_mw, "sram_mw": sram_mw,
-               "enables": enables, "tile_clock_toggles": {test: tiles[test][0] for test in TESTS},
-               "unknown_nets": {test: tiles[test][2] for test in TESTS},
-               "groups": {test: sessions[test][1] for test in TESTS},
-               "annotation": {test: sessions[test][2] for test in TESTS},
-               "simulation_seconds": {name: run["seconds"] for name, run in runs.items()},
+               "enables": {test: measured[test]["enables"] for test in TESTS},
+               "tile_clock_toggles": {test: measured[test]["clocks"] for test in TESTS},
+               "unknown_nets": {test: measured[test]["unknown"] for test in TESTS},
+               "groups": {test: measured[test]["groups"] for test in TESTS},
+               "annotation": {test: measured[test]["annotation"] for test in TESTS},
+               "simulation_seconds": {f"{test}_{edge}": run["seconds"] for (test, edge), run in runs.items()},
                "top_netlist": str(args.top_netlist), "top_spef": str(args.top_spef),
                "tile_netlist": str(args.tile_netlist), "tile_spef": str(args.tile_spef),
                "seconds": time.time() - started}

@@ -363,7 +363,28 @@ Power
 
 Every register bank with an enable is clock gated through ``syrk_clock_gate``, and at least 95% of the flops sit behind a clock gate. A pipeline data register is loaded only when a valid item enters its stage, and its stale value must not be read in other cycles. A register with a synchronous reset and an enable is gated, where it is gated at all, by an instantiated gate that the reset also opens. ``syrk_clkrst`` gates each tile clock while the tile has no job in the current sub-round and no drain busy, with a margin for the pipeline. With no panel every tile clock is stopped, and with TILE_EN set to two tiles only those two run. A bank chip enable is high only for a write, a BIST access or a read of a word that an active tile uses. SLVT cells are kept to 25% of cells or less.
 
-The targets are: standard-cell idle power at most 15% of full load, and quarter load (two tiles) at most 40% of full load. Both are measured from testbench activity (``+test=idle`` and ``+test=quarter``) on the routed netlist with extracted parasitics.
+Power targets
+-------------
+
+Full load is the sustained workload with all eight tiles computing. The idle target holds the standard cells alone: at idle they must draw at most 15% of their full-load power. The quarter-load target, with two tiles enabled (TILE_EN = 0x03), holds the whole power to at most 40% of full load. The whole power is the standard cells plus every SRAM, which counts 3.0 mW for an enabled 256 × 64, 2.0 mW for an enabled 1R1W and 0.2 mW when disabled, weighted by the share of the window's ``clk`` edges at which its chip enable is high. A 1R1W is enabled in a cycle in which either of its ports is. The standard-cell ratio of the quarter load is reported beside it but has no limit of its own.
+
+The SRAMs carry the quarter-load target. Counted at their Liberty power, which is the same in every window, they put the quarter ratio at 46%. The banks hold slices of every row group, so any tile can read any bank and none is reserved for a tile. In the quarter window no inactive tile may be clocked or raise a read request, so every bank enable serves a write, the transposer or an active tile.
+
+Measurement
+-----------
+
+The ratios are measured at the typical corner (TT, 0.7 V, 25 C), with the SRAMs' single typical view, on the routed netlists: the top's netlist with the tile's netlist in every copy, cell models written from the kit's Liberty, and the SRAM models of ``sim/macros``. The netlist's flops start from random values. Every net takes its activity from this simulation over the window that the testbench prints, and is timed with the extracted parasitics of the top and of each tile copy. The windows are:
+
+=========  ==================  ====================================================================
+Window     Run                 Span
+=========  ==================  ====================================================================
+full       ``+test=workload``  second panel, from 1,000 ns after its last operand beat to 1,000 ns
+                               before the end of its expected compute time
+quarter    ``+test=quarter``   its one panel, bounded in the same way
+idle       ``+test=idle``      2,000 ns from 500 ns after configuration, with no panel
+=========  ==================  ====================================================================
+
+The netlist run must pass the bench and print the same window as the RTL, or the measurement fails. ``make power-gates`` makes this measurement. ``make power-ratio`` gives a faster estimate from RTL activity set on the registers and clock gates, with the other pins propagated by the timer. Its figures count standard cells only and are estimates.
 
 The IR analysis takes its power from a window of the sustained workload in which every tile computes, with 3.0 mW for each enabled 256 × 64 macro, 2.0 mW for each 1R1W macro and 0.2 mW for each disabled macro.
 

@@ -323,3 +323,60 @@ bist-gates: eco-top
 xcheck-gates: eco-top
 	XCHECK_NETLIST=$(GATES_NETLIST) XCHECK_DIR=build/xcheck_gates bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; \
 	  $(PYTHON) scripts/check_xcheck.py build/xcheck_gates/xcheck.log --key xcheck_gates
+
+# Whole sign-off runs, each in its own folder. The stamp lets the hand-off
+# take a finished run whose inputs have not changed, whatever its verdict.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
+signoff_inputs = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds designs/$(1).json $(call design_files,$(1)) \
+                 signoff/$(1).toml signoff/$(1).limits.toml signoff/pending $(wildcard constraints/$(1).*.sdc) \
+                 $(sort $(wildcard tb/*.sv sim/macros/*.v tests/cases/*)) $(2)
+SIGNOFF_SETTINGS = --set 'jobs=$(SIGNOFF_JOBS)' --set 'args=$(SIGNOFF_ARGS)'
+
+define signoff_run
+.PHONY: signoff-run-$(2) do-signoff-run-$(2)
+signoff-run-$(2):
+	@$(STAMP) fresh build/signoff/$(1)/report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS) \
+	  || $(MAKE) --no-print-directory do-signoff-run-$(2)
+
+do-signoff-run-$(2):
+	@mkdir -p build/signoff
+	@echo "sign-off: $(1), log build/signoff/$(1).log"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	  status=$$$$?; tail -1 build/signoff/$(1).log; \
+	  if [ -f build/signoff/$(1)/report.json ]; then \
+	    $(STAMP) write build/signoff/$(1)/report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS); fi; \
+	  exit $$$$status
+endef
+
+$(eval $(call signoff_run,syrk_tile,tile,))
+$(eval $(call signoff_run,syrk_top,top,$(TILE_VIEWS) build/syrk_tile/abstract/syrk_tile_typical.lib build/syrk_tile/final.gds))
+
+# Release hand-off: the top GDS, both final netlists, the tile abstract,
+# SPEF and SDC of each level, and the power and IR reports, with a manifest.
+# HANDOFF_POWER_TARGET names the target that writes the routed-netlist power
+# by window into HANDOFF_POWER_DIR.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_POWER_TARGET ?=
+HANDOFF_POWER_DIR ?= build/power_gates
+IMAGE_TOOL ?= convert
+
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) --no-print-directory gds-top abstract-tile
+	$(MAKE) --no-print-directory signoff-run-tile || test -f build/signoff/syrk_tile/report.json.sha256
+	$(MAKE) --no-print-directory signoff-run-top || test -f build/signoff/syrk_top/report.json.sha256
+	$(if $(HANDOFF_POWER_TARGET),$(MAKE) --no-print-directory $(HANDOFF_POWER_TARGET))
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@mkdir -p $(HANDOFF_WORK)/reports
+	$(PYTHON) scripts/handoff.py sdc --tool '$(PNR_TOOL) -threads $(THREADS) -no_splash -exit' \
+	  --libs '$(SLOW_LIBS) $(MACRO_LIBS)' --out $(HANDOFF_WORK)/sdc
+	$(PYTHON) scripts/ir_total.py build/signoff/syrk_tile build/signoff/syrk_top --json $(HANDOFF_WORK)/reports/ir_total.json \
+	  > $(HANDOFF_WORK)/reports/ir_total.txt; status=$$?; cat $(HANDOFF_WORK)/reports/ir_total.txt; [ $$status -le 1 ]
+	$(PYTHON) scripts/handoff.py reports --ir-json $(HANDOFF_WORK)/reports/ir_total.json --annotate '$(IMAGE_TOOL)' \
+	  --out $(HANDOFF_WORK)/reports
+	$(PYTHON) scripts/handoff.py collect --work $(HANDOFF_WORK) --out $(HANDOFF_DIR) \
+	  --power-dir '$(if $(HANDOFF_POWER_TARGET),$(HANDOFF_POWER_DIR))'

@@ -380,3 +380,14 @@ handoff-views:
 	  --out $(HANDOFF_WORK)/reports
 	$(PYTHON) scripts/handoff.py collect --work $(HANDOFF_WORK) --out $(HANDOFF_DIR) \
 	  --power-dir '$(if $(HANDOFF_POWER_TARGET),$(HANDOFF_POWER_DIR))'
+
+# Release sign-off: both levels from RTL to GDS, the whole sign-off run of
+# the tile and then the top, and the project's own checks on the final
+# netlists. SIGNOFF_STUB names steps to leave out in a dry run, which never
+# passes. POWER_RATIO_TARGET names the target of the power ratios.
+SIGNOFF_STUB ?=
+POWER_RATIO_TARGET ?= power-ratio
+
+.PHONY: signoff
+signoff:
+	$(PYTHON) scripts/signoff_all.py --stub '$(SIGNOFF_STUB)' --power-target $(POWER_RATIO_TARGET)

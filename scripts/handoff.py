@@ -340,16 +340,18 @@ def collect(args):
         rows.append((place, sums[source], target.stat().st_size, stage))
         print(f"collect: {place}", flush=True)
 
-    # Check that each sign-off run read the layout handed off
+    # Check that each sign-off run read the build handed off
     state = []
     for level in LEVELS:
         report = json.loads(need(pathlib.Path(f"build/signoff/{level}/report.json")).read_text())
         inputs = report.get("inputs", {})
-        for source in (f"build/{level}/final.gds", f"build/{level}/final.def"):
-            if inputs.get(source) is None:
+        if not any(source.startswith("build/") for source in inputs):
+            raise HandoffError(f"build/signoff/{level}/report.json names no build file among its inputs")
+        for source, checksum in sorted(inputs.items()):
+            if not source.startswith("build/"):
                 continue
-            now = sums.get(source) or digest(source)
-            if inputs[source] != now:
+            now = sums.get(source) or (digest(source) if pathlib.Path(source).is_file() else "missing")
+            if checksum != now:
                 raise HandoffError(f"the sign-off run of {level} read another {source} than the one handed off: "
                                    f"run it again")
         state.append(f"sign-off {level}: {report.get('verdict')}, run folder build/signoff/{level}")

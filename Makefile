@@ -355,11 +355,13 @@ $(eval $(call signoff_run,syrk_top,top,$(TILE_VIEWS) build/syrk_tile/abstract/sy
 # Release hand-off: the top GDS, both final netlists, the tile abstract,
 # SPEF and SDC of each level, and the power and IR reports, with a manifest.
 # HANDOFF_POWER_TARGET names the target that writes the routed-netlist power
-# by window into HANDOFF_POWER_DIR.
+# by window into HANDOFF_POWER_DIR, whose files that match HANDOFF_POWER_FILES
+# join the hand-off.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_POWER_TARGET ?=
 HANDOFF_POWER_DIR ?= build/power_gates
+HANDOFF_POWER_FILES ?= *.rpt *.txt *.json *.csv *.tsv *.png
 IMAGE_TOOL ?= convert
 
 .PHONY: handoff handoff-views
@@ -379,7 +381,8 @@ handoff-views:
 	$(PYTHON) scripts/handoff.py reports --ir-json $(HANDOFF_WORK)/reports/ir_total.json --annotate '$(IMAGE_TOOL)' \
 	  --out $(HANDOFF_WORK)/reports
 	$(PYTHON) scripts/handoff.py collect --work $(HANDOFF_WORK) --out $(HANDOFF_DIR) \
-	  --power-dir '$(if $(HANDOFF_POWER_TARGET),$(HANDOFF_POWER_DIR))'
+	  --power-dir '$(if $(HANDOFF_POWER_TARGET),$(HANDOFF_POWER_DIR))' --power-files '$(HANDOFF_POWER_FILES)' \
+	  --power-stage 'power by window on the routed netlists (make $(HANDOFF_POWER_TARGET))'
 
 # Release sign-off: both levels from RTL to GDS, the whole sign-off run of
 # the tile and then the top, and the project's own checks on the final

@@ -264,7 +264,7 @@ def write_reports(args):
 
 # Copy the views and write the manifest
 
-def views(work, power_dir):
+def views(work, power_dir, power_files, power_stage):
     """Each hand-off file: its place in the hand-off, its source and the stage that made it."""
     items = [
         ("gds/syrk_top.gds", "build/syrk_top/final.gds", "GDS merge of the top, tile layout included (make gds-top)"),
@@ -293,12 +293,14 @@ def views(work, power_dir):
         items.append((f"reports/syrk_top_{net}_drop.png", f"{work}/reports/syrk_top_{net}_drop.png",
                        "scripts/handoff.py reports, from the top's sign-off run"))
     if power_dir:
+        # Take the reports alone, because the folder may also hold simulation builds
         folder = pathlib.Path(power_dir)
-        found = sorted(path for path in folder.rglob("*") if path.is_file()) if folder.is_dir() else []
+        found = sorted({path for pattern in power_files.split() for path in folder.glob(pattern) if path.is_file()}) \
+            if folder.is_dir() else []
         if not found:
-            raise HandoffError(f"the routed-netlist power folder {power_dir} is missing or empty")
+            raise HandoffError(f"the routed-netlist power folder {power_dir} is missing or holds no {power_files}")
         for path in found:
-            items.append((f"power/{path.relative_to(folder)}", str(path), "routed-netlist power"))
+            items.append((f"power/{path.relative_to(folder)}", str(path), power_stage))
     return items
 
 
@@ -322,7 +324,7 @@ def commit_state():
 
 def collect(args):
     out = pathlib.Path(args.out)
-    items = views(args.work, args.power_dir)
+    items = views(args.work, args.power_dir, args.power_files, args.power_stage)
     missing = [source for _, source, _ in items if not pathlib.Path(source).is_file()]
     if missing:
         raise HandoffError("missing: " + ", ".join(missing))
@@ -403,6 +405,10 @@ def main():
     manifest.add_argument("--out", default="build/handoff")
     manifest.add_argument("--work", default="build/handoff_work", help="folder of the SDC and reports")
     manifest.add_argument("--power-dir", default="", help="folder of the routed-netlist power reports")
+    manifest.add_argument("--power-files", default="*.rpt *.txt *.json *.csv *.tsv *.png",
+                          help="patterns of the files taken from that folder")
+    manifest.add_argument("--power-stage", default="power by window on the routed netlists",
+                          help="the stage that wrote that folder, for the manifest")
 
     args = parser.parse_args()
     try:

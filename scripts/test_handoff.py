@@ -93,16 +93,18 @@ def test_empty_power_folder_fails(tmp_path):
     (tmp_path / "build" / "power_gates").mkdir()
     result = collect(tmp_path, "--power-dir", "build/power_gates")
     assert result.returncode == 1
-    assert "power folder build/power_gates is missing or empty" in result.stdout
+    assert "power folder build/power_gates is missing or holds no" in result.stdout
 
 
 def test_power_files_join_the_manifest(tmp_path):
     make_tree(tmp_path)
     write(tmp_path / "build" / "power_gates" / "windows.rpt", "idle 3%\n")
+    write(tmp_path / "build" / "power_gates" / "obj" / "model.o", "object\n")
     result = collect(tmp_path, "--power-dir", "build/power_gates")
     assert result.returncode == 0, result.stdout
     manifest = (tmp_path / "build" / "handoff" / "MANIFEST").read_text()
     assert "power/windows.rpt\t" in manifest
+    assert "model.o" not in manifest
     assert "not part of this hand-off" not in manifest
 
 

@@ -50,6 +50,7 @@ def write_sdc(args):
         for mode, files in modes_of(level):
             target = out / f"{level}.{mode}.sdc"
             log = out / f"{level}.{mode}.log"
+            target.unlink(missing_ok=True)
             environment = dict(os.environ, HANDOFF_LEVEL=level, HANDOFF_OUT=str(target),
                                HANDOFF_LIBS=" ".join(libraries), HANDOFF_SDC=" ".join(files),
                                HANDOFF_NETLIST=f"build/{level}/final.v")
@@ -63,7 +64,7 @@ def write_sdc(args):
     return 1 if failures else 0
 
 
-# Power by group and unit
+# Power by group and kind
 
 def kind_of(instance, cell):
     if cell.startswith(("fakeram", "fakeregfile")):
@@ -92,7 +93,7 @@ def power_report(level, run, ir_level):
         raise HandoffError(f"{run}/report.json has no {', '.join(missing)}")
 
     # Sum the instance table by kind
-    units = {}
+    kinds = {}
     with open(need(run / "power" / "instances.tsv"), newline="") as handle:
         rows = csv.reader(handle, delimiter="\t")
         header = next(rows, None)
@@ -103,9 +104,9 @@ def power_report(level, run, ir_level):
                 watts = float(row[-1])
             except (ValueError, IndexError):
                 raise HandoffError(f"{run}/power/instances.tsv:{number}: unreadable row") from None
-            unit = units.setdefault(kind_of(row[0], row[1]), [0, 0.0])
-            unit[0] += 1
-            unit[1] += watts
+            kind = kinds.setdefault(kind_of(row[0], row[1]), [0, 0.0])
+            kind[0] += 1
+            kind[1] += watts
 
     # Add what the IR analysis counted beyond Liberty
     counted = {}
@@ -125,9 +126,9 @@ def power_report(level, run, ir_level):
         lines.append(f"  {label:<16} {figures[key]:10.3f}")
     lines += ["", "By kind of instance (mW): Liberty power, and the power that the IR analysis counted",
               f"  {'kind':<28} {'instances':>9} {'Liberty':>10} {'counted':>10}"]
-    for unit, (count, watts) in sorted(units.items(), key=lambda item: -item[1][1] - counted.get(item[0], 0.0)):
-        total = watts + counted.get(unit, 0.0)
-        lines.append(f"  {unit:<28} {count:9d} {1e3 * watts:10.3f} {1e3 * total:10.3f}")
+    for kind, (count, watts) in sorted(kinds.items(), key=lambda item: -item[1][1] - counted.get(item[0], 0.0)):
+        total = watts + counted.get(kind, 0.0)
+        lines.append(f"  {kind:<28} {count:9d} {1e3 * watts:10.3f} {1e3 * total:10.3f}")
     return "\n".join(lines) + "\n"
 
 

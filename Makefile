@@ -324,8 +324,10 @@ xcheck-gates: eco-top
 	XCHECK_NETLIST=$(GATES_NETLIST) XCHECK_DIR=build/xcheck_gates bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; \
 	  $(PYTHON) scripts/check_xcheck.py build/xcheck_gates/xcheck.log --key xcheck_gates
 
-# Whole sign-off runs, each in its own folder. The stamp lets the hand-off
-# take a finished run whose inputs have not changed, whatever its verdict.
+# Whole sign-off runs, each in its own folder. A copy of each finished run's
+# report is stamped beside the folder, which sign-off refuses to run into
+# while it holds files of others, so that the hand-off can take a finished
+# run of the same inputs, whatever its verdict.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_ARGS ?=
 signoff_inputs = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds designs/$(1).json $(call design_files,$(1)) \
@@ -336,16 +338,20 @@ SIGNOFF_SETTINGS = --set 'jobs=$(SIGNOFF_JOBS)' --set 'args=$(SIGNOFF_ARGS)'
 define signoff_run
 .PHONY: signoff-run-$(2) do-signoff-run-$(2)
 signoff-run-$(2):
-	@$(STAMP) fresh build/signoff/$(1)/report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS) \
+	@$(STAMP) fresh build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS) \
+	  && cmp -s build/signoff/$(1).report.json build/signoff/$(1)/report.json \
 	  || $(MAKE) --no-print-directory do-signoff-run-$(2)
 
 do-signoff-run-$(2):
 	@mkdir -p build/signoff
+	@rm -f build/signoff/$(1).report.json build/signoff/$(1).report.json.sha256
 	@echo "sign-off: $(1), log build/signoff/$(1).log"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	@touch build/signoff/$(1).start; \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 	  status=$$$$?; tail -1 build/signoff/$(1).log; \
-	  if [ -f build/signoff/$(1)/report.json ]; then \
-	    $(STAMP) write build/signoff/$(1)/report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS); fi; \
+	  if [ $$$$status -le 1 ] && [ build/signoff/$(1)/report.json -nt build/signoff/$(1).start ]; then \
+	    cp build/signoff/$(1)/report.json build/signoff/$(1).report.json; \
+	    $(STAMP) write build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS); fi; \
 	  exit $$$$status
 endef
 
@@ -367,8 +373,8 @@ IMAGE_TOOL ?= convert
 .PHONY: handoff handoff-views
 handoff:
 	$(MAKE) --no-print-directory gds-top abstract-tile
-	$(MAKE) --no-print-directory signoff-run-tile || test -f build/signoff/syrk_tile/report.json.sha256
-	$(MAKE) --no-print-directory signoff-run-top || test -f build/signoff/syrk_top/report.json.sha256
+	$(MAKE) --no-print-directory signoff-run-tile || test -f build/signoff/syrk_tile.report.json.sha256
+	$(MAKE) --no-print-directory signoff-run-top || test -f build/signoff/syrk_top.report.json.sha256
 	$(if $(HANDOFF_POWER_TARGET),$(MAKE) --no-print-directory $(HANDOFF_POWER_TARGET))
 	$(MAKE) --no-print-directory handoff-views
 

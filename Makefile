@@ -380,3 +380,80 @@ bist-faults:
 bist-faults-gates:
 	BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
 	  --netlist $(GATES_NETLIST) --work build/bist_faults/gates $(BIST_FAULT_ARGS)
+
+# Whole sign-off runs, each in its own folder. A copy of each finished run's
+# report is stamped beside the folder, which sign-off refuses to run into
+# while it holds files of others, so that the hand-off can take a finished
+# run of the same inputs, whatever its verdict.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_ARGS ?=
+signoff_inputs = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds designs/$(1).json $(call design_files,$(1)) \
+                 signoff/$(1).toml signoff/$(1).limits.toml signoff/pending $(wildcard constraints/$(1).*.sdc) \
+                 $(sort $(wildcard tb/*.sv sim/macros/*.v tests/cases/*)) $(2)
+SIGNOFF_SETTINGS = --set 'jobs=$(SIGNOFF_JOBS)' --set 'args=$(SIGNOFF_ARGS)'
+
+define signoff_run
+.PHONY: signoff-run-$(2) do-signoff-run-$(2)
+signoff-run-$(2):
+	@$(STAMP) fresh build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS) \
+	  && cmp -s build/signoff/$(1).report.json build/signoff/$(1)/report.json \
+	  || $(MAKE) --no-print-directory do-signoff-run-$(2)
+
+do-signoff-run-$(2):
+	@mkdir -p build/signoff
+	@rm -f build/signoff/$(1).report.json build/signoff/$(1).report.json.sha256
+	@echo "sign-off: $(1), log build/signoff/$(1).log"
+	@touch build/signoff/$(1).start; \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	  status=$$$$?; tail -1 build/signoff/$(1).log; \
+	  if [ $$$$status -le 1 ] && [ build/signoff/$(1)/report.json -nt build/signoff/$(1).start ]; then \
+	    cp build/signoff/$(1)/report.json build/signoff/$(1).report.json; \
+	    $(STAMP) write build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS); fi; \
+	  exit $$$$status
+endef
+
+$(eval $(call signoff_run,syrk_tile,tile,))
+$(eval $(call signoff_run,syrk_top,top,$(TILE_VIEWS) build/syrk_tile/abstract/syrk_tile_typical.lib build/syrk_tile/final.gds))
+
+# Release hand-off: the top GDS, both final netlists, the tile abstract,
+# SPEF and SDC of each level, and the power and IR reports, with a manifest.
+# HANDOFF_POWER_TARGET names the target that writes the routed-netlist power
+# by window into HANDOFF_POWER_DIR, whose files that match HANDOFF_POWER_FILES
+# join the hand-off.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_POWER_TARGET ?=
+HANDOFF_POWER_DIR ?= build/power_gates
+HANDOFF_POWER_FILES ?= *.rpt *.txt *.json *.csv *.tsv *.png
+IMAGE_TOOL ?= convert
+
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) --no-print-directory gds-top abstract-tile
+	$(MAKE) --no-print-directory signoff-run-tile || test -f build/signoff/syrk_tile.report.json.sha256
+	$(MAKE) --no-print-directory signoff-run-top || test -f build/signoff/syrk_top.report.json.sha256
+	$(if $(HANDOFF_POWER_TARGET),$(MAKE) --no-print-directory $(HANDOFF_POWER_TARGET))
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@mkdir -p $(HANDOFF_WORK)/reports
+	$(PYTHON) scripts/handoff.py sdc --tool '$(PNR_TOOL) -threads $(THREADS) -no_splash -exit' \
+	  --libs '$(SLOW_LIBS) $(MACRO_LIBS)' --out $(HANDOFF_WORK)/sdc
+	$(PYTHON) scripts/ir_total.py build/signoff/syrk_tile build/signoff/syrk_top --json $(HANDOFF_WORK)/reports/ir_total.json \
+	  > $(HANDOFF_WORK)/reports/ir_total.txt; status=$$?; cat $(HANDOFF_WORK)/reports/ir_total.txt; [ $$status -le 1 ]
+	$(PYTHON) scripts/handoff.py reports --ir-json $(HANDOFF_WORK)/reports/ir_total.json --annotate '$(IMAGE_TOOL)' \
+	  --out $(HANDOFF_WORK)/reports
+	$(PYTHON) scripts/handoff.py collect --work $(HANDOFF_WORK) --out $(HANDOFF_DIR) \
+	  --power-dir '$(if $(HANDOFF_POWER_TARGET),$(HANDOFF_POWER_DIR))' --power-files '$(HANDOFF_POWER_FILES)' \
+	  --power-stage 'power by window on the routed netlists (make $(HANDOFF_POWER_TARGET))'
+
+# Release sign-off: both levels from RTL to GDS, the whole sign-off run of
+# the tile and then the top, and the project's own checks on the final
+# netlists. SIGNOFF_STUB names steps to leave out in a dry run, which never
+# passes. POWER_RATIO_TARGET names the target of the power ratios.
+SIGNOFF_STUB ?=
+POWER_RATIO_TARGET ?= power-ratio
+
+.PHONY: signoff
+signoff:
+	$(PYTHON) scripts/signoff_all.py --stub '$(SIGNOFF_STUB)' --power-target $(POWER_RATIO_TARGET)

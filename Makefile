@@ -289,6 +289,21 @@ flat-timing: $(FLAT_SESSIONS)
 	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --modes '$(FLAT_MODES)' --corners '$(FLAT_CORNERS)' \
 	  --label '$(FLAT_LABEL)' --record $(FLAT_RECORD)
 
+# Clock arrivals at the port registers of the routed top, one session for
+# each corner. PORT_BUILD names another build folder to read.
+PORT_BUILD ?= build
+PORT_DIR ?= build/port_clocks
+.PHONY: port-clocks
+port-clocks:
+	@mkdir -p $(PORT_DIR)
+	@for corner in slow typical fast; do \
+	  echo "port clocks: $$corner"; \
+	  PORT_CORNER=$$corner PORT_BUILD=$(PORT_BUILD) PORT_REPORT=$(PORT_DIR)/$$corner.rpt \
+	    $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/port_clocks.tcl > $(PORT_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(PORT_DIR)/$$corner.log; exit 1; }; \
+	done
+	@cat $(PORT_DIR)/slow.rpt $(PORT_DIR)/typical.rpt $(PORT_DIR)/fast.rpt
+
 # Netlist and estimated SPEF of an unrouted top stage, for flat timing and
 # power before the top is routed
 ESTIMATE_STAGE ?= grt

@@ -290,15 +290,17 @@ flat-timing: $(FLAT_SESSIONS)
 	  --label '$(FLAT_LABEL)' --record $(FLAT_RECORD)
 
 # Clock arrivals at the port registers of the routed top, one session for
-# each corner. PORT_BUILD names another build folder to read.
+# each corner. PORT_BUILD names another build folder to read, and PORT_SPEF
+# another extraction of its top.
 PORT_BUILD ?= build
+PORT_SPEF ?=
 PORT_DIR ?= build/port_clocks
 .PHONY: port-clocks
 port-clocks:
 	@mkdir -p $(PORT_DIR)
 	@for corner in slow typical fast; do \
 	  echo "port clocks: $$corner"; \
-	  PORT_CORNER=$$corner PORT_BUILD=$(PORT_BUILD) PORT_REPORT=$(PORT_DIR)/$$corner.rpt \
+	  PORT_CORNER=$$corner PORT_BUILD=$(PORT_BUILD) $(if $(PORT_SPEF),PORT_SPEF=$(PORT_SPEF)) PORT_REPORT=$(PORT_DIR)/$$corner.rpt \
 	    $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/port_clocks.tcl > $(PORT_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(PORT_DIR)/$$corner.log; exit 1; }; \
 	done

@@ -12,7 +12,7 @@ proc fail {message} {
 
 # Check every input before the session spends time on any of them
 set netlist $build/syrk_top/final.v
-set spef $build/syrk_top/final.spef
+set spef [expr {[info exists ::env(PORT_SPEF)] ? $::env(PORT_SPEF) : "$build/syrk_top/final.spef"}]
 set tile_view $build/syrk_tile/abstract/syrk_tile_$corner.lib
 set tile_lef $build/syrk_tile/abstract/syrk_tile.lef
 set sdc constraints/syrk_top.$mode.sdc
@@ -118,7 +118,7 @@ proc worst_slack {ports direction delay} {
 }
 
 set report [open $report_file w]
-puts $report "corner $corner mode $mode netlist $netlist"
+puts $report "corner $corner mode $mode netlist $netlist spef $spef"
 
 # Write the mean arrival over the registers of each clock and the register
 # nearest it, whose arrival the port budgets count from

@@ -147,14 +147,12 @@ foreach {name clock edge direction patterns} $interfaces {
   set ports [get_ports $patterns]
   set pins [port_registers $ports $direction]
   set times {}
-  set latest ""
+  set named {}
   foreach pin $pins {
     set time [clock_arrival $pin $clock $edge]
     if {$time ne ""} {
-      if {![llength $times] || $time > [tcl::mathfunc::max {*}$times]} {
-        set latest [get_full_name $pin]
-      }
       lappend times $time
+      lappend named [list $time [get_full_name $pin]]
     }
   }
   if {![llength $times]} {
@@ -167,7 +165,8 @@ foreach {name clock edge direction patterns} $interfaces {
   puts $report [format "interface %s clock %s%s ports %d registers %d arrival %.1f %.1f %.1f offset %.1f %.1f setup %s hold %s" \
     $name $clock $edge [llength $ports] [llength $times] $low $average $high [expr {$low - $mean}] [expr {$high - $mean}] \
     [worst_slack $ports $direction max] [worst_slack $ports $direction min]]
-  puts $report "latest $name $latest"
+  set named [lsort -real -index 0 $named]
+  puts $report "registers $name [lindex $named 0 1] [lindex $named end 1]"
   puts "port clocks: $name done"
 }
 

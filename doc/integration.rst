@@ -1,0 +1,244 @@
+===============================
+Surcova-SYRK Integration Guide
+===============================
+
+Each Surcova-SYRK engine is one hard block, ``syrk_top``, and your chip places 64 of them. A copy is a die of 384.264 × 384.480 µm in ASAP7 that contains the eight tiles, the 29 SRAMs and all shared logic. It has its own core, fabric and test clocks, its own three resets, an AHB-Lite slave, a TAP and 140 scan chains, and it takes its supply only from the bumps that land on its top metal. The operand stream enters on the west edge, the results leave on the east edge, and every other signal is on the south edge.
+
+What the engine computes and how it is built is given in the Surcova-SYRK Specification, and its ports and registers in the Surcova-SYRK Interface. This guide adds what you need to place, connect, clock, power and test the copies.
+
+Measured figures come from the build of commit e3f100e (``make gds-top THREADS=8``), which has the near-square floorplan, at its final stage (after the ECO stage and the GDS merge). Timing figures use the parasitics of that build's sign-off extraction. The run that gave each table is named with it, and the figures will change with the release build.
+
+Outline and placement
+=====================
+
+=========================  ==========================================================
+Item                       Value
+=========================  ==========================================================
+Die                        384.264 × 384.480 µm, origin at the south-west corner
+Core                       1.080 µm inside the die on every side
+Signal routing             M1 to M7 over the whole die, tiles included
+Power routing              M7 straps, M8 straps and M9 bump plates over the whole die
+Free layers                none below the Pad layer
+Supply pins                M9, under the bumps (see `Supply and bumps`_)
+=========================  ==========================================================
+
+Your routing cannot cross an engine, because every metal layer from M1 to M9 is used over the whole die. Route around the copies in the channels between them.
+
+Place the copies at a step of 400 µm in both directions, so that the bumps of all copies form one 50 µm grid. The outer bump columns stand 17.132 µm inside the east and west edges and the outer rows 17.240 µm inside the north and south edges, so a step of 400 µm leaves 15.736 µm between copies in x and 15.520 µm in y and keeps the pitch across the gap. A copy that abuts its neighbour puts two bumps 34.3 µm apart.
+
+Use orientation R0 or R180. Both keep the alternation of VDD and VSS bumps in step with the neighbouring copies. MX and MY swap VDD and VSS within the 50 µm grid, so a mirrored copy needs the grid shifted by one bump pitch at its position. Note that R180 moves the control and scan pins to the north edge and swaps the operand and result edges.
+
+Pins
+====
+
+Every signal pin is a stub at the die edge, 0.192 µm deep. The table gives the positions as the floorplan places them (``flow/syrk_top/floorplan.tcl``), read from the final DEF of the build.
+
+======  ====================================================  =====  ======  ==================  ========
+Edge    Ports                                                 Count  Layer   Span (µm)           Pitch
+======  ====================================================  =====  ======  ==================  ========
+West    ``op_valid``, ``op_ready``, ``op_last``, ``op_data``    259  M4      y 117.516–266.940   0.576 µm
+East    ``res_valid``, ``res_ready``, ``res_last``,             259  M4      y 117.516–266.940   0.576 µm
+        ``res_data``
+South   clocks, resets, AHB, TAP, ``test_mode``, ``scan_en``     94  M5, M3  x 175.308–186.957   0.126 µm
+South   ``scan_in``, ``scan_out``                               280  M5, M3  four groups, below   varies
+======  ====================================================  =====  ======  ==================  ========
+
+The stream pins run in the order valid, ready, last and then the data bits from bit 0 upwards, south to north, so ``op_data[i]`` faces ``res_data[i]`` across the die. The 94 control pins sit in the middle channel between the south tiles and alternate between M5 and M3, starting with ``clk`` on M5 at x = 175.308 µm, followed by ``rst_n``, ``hclk``, ``hresetn``, ``tck`` and ``trst_n``. Every ``scan_in`` pin is on M5 and every ``scan_out`` pin on M3.
+
+==================  ====================================  ===========================================
+Span (µm)           Position                              Scan bits
+==================  ====================================  ===========================================
+x 1.164–18.801      below the west end                    44 to 67 (tiles 0 and 1)
+x 91.836–103.401    channel between tiles 4 and 5         92 to 115 (tiles 4 and 5)
+x 258.780–270.477   channel between tiles 6 and 7         0 to 43 (the top's own), 68 and 69 (tile 2)
+x 343.452–383.049   below the east end                    70 to 91 (tiles 2 and 3), 116 to 139 (tiles 6 and 7)
+==================  ====================================  ===========================================
+
+Clocks
+======
+
+=========  =====  ============  ==========  =================================================
+Clock      Port   func, bist    shift       Relation
+=========  =====  ============  ==========  =================================================
+Core       clk    714 ps        10 ns       asynchronous to hclk and tck in func and bist
+Fabric     hclk   1,428 ps      10 ns       asynchronous to clk and tck in func and bist
+Test       tck    20 ns         10 ns       asynchronous to clk and hclk in func and bist
+=========  =====  ============  ==========  =================================================
+
+Every clock is constrained with 21 ps of setup and 8 ps of hold uncertainty, and the engine was timed with 5% on-chip derates on cells and nets (10% on the SRAMs). The crossings between the three clocks are synchronized inside, so you can drive ``hclk`` and ``tck`` from any source within their periods. In shift mode the constraints give the three clocks one 10 ns waveform, so drive them from one tester clock, in phase.
+
+Each clock enters at its south pin and reaches its registers through a tree inside the engine. ``make port-clocks`` (``scripts/port_clocks.tcl``, one session for each corner, func mode) gives the arrivals below in ps, each taken midway between the early and late arrival of the rising edge at the clock pin, with the build's sign-off extraction (``PORT_SPEF``).
+
+=====================================  ===============  ===============  ===============
+Clock pins                             SS               TT               FF
+=====================================  ===============  ===============  ===============
+``clk``, mean of the registers         395.3            305.0            256.1
+``clk``, 26,073 registers              379.1–488.9      290.0–367.7      241.1–301.5
+``clk``, 8 tile clock pins             237.9–251.2      183.0–195.2      152.1–164.4
+``clk``, 34 SRAM clock pins            279.6–501.3      216.4–379.6      182.9–312.9
+``hclk``, mean of the registers        144.6            112.2            94.6
+``hclk``, 106 registers                142.4–145.6      109.5–113.5      91.5–96.1
+``tck``, mean of the registers         159.6            123.4            104.1
+``tck``, 54 registers                  153.0–161.1      118.4–124.1      100.0–105.0
+=====================================  ===============  ===============  ===============
+
+The tile clock pins are reached earlier than the top's registers, because each tile adds a tree of its own behind its pin. The SRAM clock pins hang on register leaves at the end of the tree, which gives them the widest spread. The flow's own extraction of the same build (``final.spef``) gives means 2 to 8 ps earlier, 387.8 ps for ``clk`` at SS.
+
+Port timing
+===========
+
+Every port budget counts from the mean clock arrival at the engine's registers, not from the clock pin. The constraints name as reference the register whose arrival is nearest the mean at every corner (``at_mean_arrival`` in ``constraints/syrk_top.ports.sdc``). An operand input, for example, must be valid at its pin no later than 464.1 ps after the ``clk`` edge reaches that register, which is 395.3 ps after the edge reaches the ``clk`` pin at SS. In your clock tree, treat each engine's ``clk``, ``hclk`` and ``tck`` pin as a sink whose own insertion delay is the mean in the table above, so that the registers on both sides of a port see the same edge.
+
+=========  ==================================================  =====  ========================  ===================
+Interface  Ports                                               Clock  Outside the engine        Delay at the port
+=========  ==================================================  =====  ========================  ===================
+Operand    ``op_valid``, ``op_last``, ``op_data`` in           clk    65% of 714 ps             464.1 ps
+Operand    ``op_ready`` out                                    clk    65% of 714 ps             464.1 ps
+Result     ``res_ready`` in                                    clk    45% of 714 ps             321.3 ps
+Result     ``res_valid``, ``res_last``, ``res_data`` out       clk    45% of 714 ps             321.3 ps
+AHB        ``ahb_*`` in and out, ``irq`` out                   hclk   40% of 1,428 ps           571.2 ps
+TAP        ``tms``, ``tdi`` in                                 tck    50% of 20 ns              10 ns
+TAP        ``tdo`` out, launched on the falling edge           tck    25% of 20 ns              5 ns
+Scan       ``test_mode``, ``scan_en``, ``scan_in`` in,         clk    50% of 714 ps, held       357 ps
+           ``scan_out`` out, in func and bist
+Shift      every port in shift mode                            each   50% of 10 ns              5 ns
+=========  ==================================================  =====  ========================  ===================
+
+The delay at the port is the maximum input or output delay. The minimum is 0 for every port, so an input must not change before the reference arrival, and a register outside that takes an output can need no hold time beyond that arrival. In shift mode ``tdo`` is strobed on the falling edge of ``tck``, a full period after its launch. Inputs were timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs into 4 fF. Place a buffer next to each pin, because the budget holds only for a load that small.
+
+The registers behind each interface do not all see the mean. ``make port-clocks`` on the same build gives their arrivals in ps and the worst slack of the interface's paths (setup at SS, hold at FF):
+
+=============  ==========  =============  =============  =============  ======  =======
+Interface      Registers   SS             TT             FF             Setup   Hold
+=============  ==========  =============  =============  =============  ======  =======
+Operand in     258         382.0–435.5    297.6–333.7    250.7–278.2    2.4     5.7
+``op_ready``   2           388.2–440.1    302.8–337.6    256.8–283.3    57.0    32.9
+``res_ready``  4           387.3–396.9    298.6–305.9    250.7–256.8    25.9    31.5
+Result out     258         383.6–396.0    296.5–306.4    248.8–259.1    117.2   26.6
+AHB in         36          142.4–145.5    109.5–113.5    91.5–96.1      166.7   90.8
+AHB out        86          142.4–145.6    109.5–113.4    91.5–96.1      163.0   43.9
+TAP in         8           159.1–160.0    123.1–123.5    103.8–104.3    9067.6  152.6
+``tdo``        1           163.9          126.0          105.0          4434.9  10218.5
+=============  ==========  =============  =============  =============  ======  =======
+
+Two registers stand far from the mean. ``u_slicer.valid_q``, which takes ``op_valid``, is clocked 40 ps after the mean at SS, and the sign-off run's worst hold at FF (5.9 ps) is on that path. The latest register behind ``op_ready`` is the last stage of the core reset synchronizer, which forces ``op_ready`` low through its clear and is kept out of the setup check. ``op_ready`` itself comes from ``u_slicer.ready_q``, clocked at 388.2 ps at SS. The ``tdo`` arrival is that of the falling edge, less half a period. ``ahb_htrans[0]`` and ``ahb_hwdata[31:11]`` reach no register, because no field reads them.
+
+Resets
+======
+
+Each reset is asserted asynchronously into two-flop synchronizers in all three domains and released on the clock of each domain, so you can release it at any time. All three clocks must keep running while any reset is low, because the flops behind it clear synchronously. Inside the engine the reset ports are bounded at 1,428 ps to their synchronizers. The minimum lengths below are derived in the Surcova-SYRK Specification, section Minimum reset length.
+
+=========  =======  ====================================  ===============  ===================
+Reset      Domain   Longest requirement                   Minimum (func)   Minimum (shift)
+=========  =======  ====================================  ===============  ===================
+``rst_n``  clk      4 tck + 5 clk                         84 ns            9 shift clocks
+hresetn    hclk     4 clk + 5 hclk                        10 ns            9 shift clocks
+trst_n     tck      4 tck                                 80 ns            4 shift clocks
+=========  =======  ====================================  ===============  ===================
+
+Copies that share a reset can leave it one cycle apart, because each copy synchronizes the release on its own. After ``rst_n`` or ``hresetn``, ``op_ready`` stays low until the configuration has reached the core (STATUS.CFG_PENDING = 0). What software must do after each reset is given in the Surcova-SYRK Interface, section Resets during a transfer. In ``test_mode`` the synchronizers are bypassed and each reset pin drives its domain directly.
+
+Supply and bumps
+================
+
+Each copy has 64 bumps on a 50 µm grid of eight columns and eight rows, VDD and VSS alternating along both. The bump in column c and row r (from 0 at the south-west) is at x = 17.132 + 50c µm and y = 17.240 + 50r µm, and it is VDD where c + r is even. It lands on a plate of its own net, 46.6 × 48 µm, of seventeen M9 fingers 1.8 µm wide at a 2.8 µm pitch. The five fingers within 6 µm of the bump centre are the copy's supply pins, each 12 µm long and centred on the bump. Put your bump openings on those fingers.
+
+============================  ===============  ============================================
+Figure                        Value            Source
+============================  ===============  ============================================
+Supply                        0.7 V            the kit's nominal supply
+Bumps                         32 VDD, 32 VSS   the power grid stage
+Power at the workload's peak  431.2 mW         whole sign-off run of the build of 2ecb9da
+Current per VDD bump at peak  19 mA            431.2 mW at 0.7 V over 32 bumps
+Static drop in the top        at most 2.0%     the specification's limit
+Static drop in a tile         at most 0.4%     the specification's limit
+============================  ===============  ============================================
+
+The drop limits add up to 2.4% at peak, which is 3% at 1.25 times peak power. The engine's analysis takes every bump as an ideal source, so the whole 3% is spent inside the engine and any drop in your bumps, package and board comes on top. The peak power counts 3.0 mW for each 256 × 64 SRAM and 2.0 mW for each register file on top of their own Liberty power (Surcova-SYRK Specification, section IR drop). For 64 copies at peak this is 27.6 W.
+
+The static drop of the near-square build is measured by its sign-off run (``signoff run --only slack,clocks,electrical,ir``), which had not finished when this guide was written. The build of 2ecb9da, whose grid had the same straps and plates on the earlier 342 × 395 µm die, gave 1.77% on VDD and 1.55% on VSS.
+
+Test
+====
+
+Modes
+-----
+
+=======  ====================================  =====================================================
+Mode     Clocks                                Held at the pins
+=======  ====================================  =====================================================
+func     clk 714 ps, hclk 1,428 ps, tck 20 ns  ``test_mode`` 0, ``scan_en`` 0
+shift    every clock 10 ns, in phase           ``test_mode`` 1, ``scan_en`` 1, all resets released
+bist     as func                               ``test_mode`` 0, ``scan_en`` 0
+=======  ====================================  =====================================================
+
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens every clock gate and selects the scan input of every scan flop. No capture mode is constrained. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is timed neither at shift speed nor at speed.
+
+Scan chains
+-----------
+
+Scan bits 0 to 43 are the top's own chains and bit 44 + 12T + c is chain c of tile T. The figures are those that the stitch step of each level printed in the build.
+
+=================  ======  ===========  =====================================================
+Chains             Count   Flops        Clock domains
+=================  ======  ===========  =====================================================
+Top, bits 0–43     44      595 to 596   26,069 on clk, 102 on hclk, 49 on tck rising,
+                                        1 on tck falling (``tdo``), 4 lockup latches
+Tile, bits 44–139  96      448          the tile's gated clk
+=================  ======  ===========  =====================================================
+
+Each copy holds 69,229 scan flops. Every scan flop (SDFH) has only an inverting output, so the data inverts at each flop along a chain, and your test tool must trace the chains from the netlist. Chain 21 passes from ``clk`` to ``hclk`` and back, and chain 24 from ``clk`` to ``tck`` and back, each through a lockup latch at every change. ``make scan-check-top`` traces every chain and shifts data through it on the routed netlist, but it was not run on the near-square build for this guide. No test patterns exist yet, and the fault coverage of the chains is unknown.
+
+Memory BIST
+-----------
+
+The BIST runs March C− on all 29 SRAMs at once at core speed, about 1.8 µs after the engine is idle. You start it through the TAP and read the result through the TAP or the AHB slave.
+
+==========================  ===================================================================
+Step                        Access
+==========================  ===================================================================
+Start                       TAP instruction BIST_START (1000), Update-DR with 1
+Wait                        STATUS.BIST_RUNNING (bit 10) or BIST_STATUS bit 30
+Done                        STATUS.BIST_DONE (bit 8), IRQ_STATUS bit 3, or BIST_STATUS bit 29
+Failing macros              BIST_RESULT (0x1C) or BIST_STATUS bits 28 to 0, one bit for each SRAM
+==========================  ===================================================================
+
+The bit order of the SRAMs and the rules for a start during a panel or a reset are in the Surcova-SYRK Interface, sections Registers and TAP. Every copy answers IDCODE with 0x1059_A001, so copies on one scan path are told apart only by their position on it. The supply current of 64 copies running the BIST together has not been analysed.
+
+Hand-off views
+==============
+
+``make handoff`` builds the views below in ``build/handoff`` and lists each file with its SHA-256 and the stage that made it in ``build/handoff/MANIFEST``.
+
+========================  ==========================================  ==============================================
+View                      Files                                       Use
+========================  ==========================================  ==============================================
+Layout                    ``gds/syrk_top.gds``                        the merged layout, with the tile's
+Netlists                  ``netlist/syrk_top.v``, ``syrk_tile.v``     final netlists after the ECO stage
+Tile abstract             ``abstract/syrk_tile.lef``,                 the tile as a macro of the top's netlist
+                          ``syrk_tile_{slow,typical,fast}.lib``
+Parasitics                ``spef/LEVEL_{SS,TT,FF}.spef``              the sign-off extraction of each level
+Constraints               ``sdc/LEVEL.MODE.sdc``                      each mode as one file (func, shift, bist)
+Power and drop            ``reports/*_power.rpt``, ``*_ir.rpt``,      the sign-off workload's power and static drop
+                          ``ir_total.txt``, drop maps
+========================  ==========================================  ==============================================
+
+You can time an engine from these views as the sign-off timed it: the top's netlist with each tile as a cell of its Liberty view at the same corner, the SRAMs as cells of their Liberty, the top's SPEF and the mode's SDC, with clocks propagated.
+
+These limits apply:
+
+* No LEF view and no timing model of ``syrk_top`` itself are handed off. You must write them from the final layout before you place a copy as a macro. Such views have not been built or checked here.
+* The SRAMs are the kit's placeholder macros. The GDS holds no layout for them, and their Liberty has one typical view, which every corner uses with a 10% derate.
+* ASAP7 has one set of extraction rules, so the SS, TT and FF SPEF of a level are one extraction. The files of the near-square build's sign-off run are identical byte for byte.
+* The hand-off SDC is written without parasitics and before the clock tree is declared built, so its port delays name the clock alone and count from the edge at the clock pin. On this build it gives ``set_input_delay 571.2 -clock hclk`` for ``ahb_haddr[0]`` with no reference register. Add the mean arrival of `Clocks`_ to every port delay, or read the project's constraints after the SPEF with ``clock_tree_built`` set, as ``scripts/port_clocks.tcl`` does. Timed with propagated clocks as written, every input looks about one clock insertion looser in setup and fails hold.
+* A tile timed through its Liberty view hides the paths within it. On the build of 6efe893 the top read 4.7 ps less setup slack at SS through the view than flat (run record flat_timing).
+* The DRC deck is the flow's own for ASAP7. The kit has no antenna rules, and metal fill was not added.
+
+Open items
+==========
+
+* The near-square build has not passed sign-off. Its run of the slack, clocks, electrical and IR checks was in progress when this guide was written, and the whole run has not been made.
+* Three misses of the build of 2ecb9da stand in ``signoff/pending``: hold at FF from ``op_data`` into the slicer (−0.52 ps), the clock slew of one leaf that took two bank clock pins (111.7 ps against 60 ps), and the ``scan_en`` slew at two pins (0.327 ns against 0.32 ns).
+* In func mode each ``scan_out`` is the last flop of its chain, a data register without reset, and stays unknown until data reaches it (``signoff/pending``). Do not read the scan outputs outside shift.
+* No capture mode is constrained, and no test patterns or fault coverage exist.
+* The LEF and timing views of the engine, the SRAM layouts, metal fill and the BIST supply current are not part of this delivery.

@@ -4,9 +4,9 @@ Surcova-SYRK Integration Guide
 
 Each Surcova-SYRK engine is one hard block, ``syrk_top``, and your chip places 64 of them. A copy is a die of 384.264 × 384.480 µm in ASAP7 that contains the eight tiles, the 29 SRAMs and all shared logic. It has its own core, fabric and test clocks, its own three resets, an AHB-Lite slave, a TAP and 140 scan chains, and it takes its supply only from the bumps that land on its top metal. The operand stream enters on the west edge, the results leave on the east edge, and every other signal is on the south edge.
 
-What the engine computes and how it is built is given in the Surcova-SYRK Specification, and its ports and registers in the Surcova-SYRK Interface. This guide adds what you need to place, connect, clock, power and test the copies.
+What the engine computes and how it is built is given in the Surcova-SYRK Specification, and its ports and registers in the Surcova-SYRK Interface.
 
-Measured figures come from the build of commit e3f100e (``make gds-top THREADS=8``), which has the near-square floorplan, at its final stage (after the ECO stage and the GDS merge). Timing figures use the parasitics of that build's sign-off extraction. The run that gave each table is named with it, and the figures will change with the release build.
+Measured figures come from the build of commit e3f100e (``make gds-top THREADS=8``), which has the near-square floorplan, at its final stage (after the ECO stage and the GDS merge). Timing figures use the parasitics of that build's sign-off extraction. The run that gave each table is named with it. The figures will be measured again on the release build.
 
 Outline and placement
 =====================
@@ -65,7 +65,7 @@ Fabric     hclk   1,428 ps      10 ns       asynchronous to clk and tck in func 
 Test       tck    20 ns         10 ns       asynchronous to clk and hclk in func and bist
 =========  =====  ============  ==========  =================================================
 
-Every clock is constrained with 21 ps of setup and 8 ps of hold uncertainty, and the engine was timed with 5% on-chip derates on cells and nets (10% on the SRAMs). The crossings between the three clocks are synchronized inside, so you can drive ``hclk`` and ``tck`` from any source within their periods. In shift mode the constraints give the three clocks one 10 ns waveform, so drive them from one tester clock, in phase.
+Every clock is constrained with 21 ps of setup and 8 ps of hold uncertainty, and the engine was timed with 5% on-chip derates on cells and nets (10% on the SRAMs). The crossings between the three clocks are synchronized inside, so you can drive ``hclk`` and ``tck`` from sources of their own. In shift mode the constraints give the three clocks one 10 ns waveform, so drive them from one tester clock, in phase.
 
 Each clock enters at its south pin and reaches its registers through a tree inside the engine. ``make port-clocks`` (``scripts/port_clocks.tcl``, one session for each corner, func mode) gives the arrivals below in ps, each taken midway between the early and late arrival of the rising edge at the clock pin, with the build's sign-off extraction (``PORT_SPEF``).
 
@@ -104,7 +104,7 @@ Scan       ``test_mode``, ``scan_en``, ``scan_in`` in,         clk    50% of 714
 Shift      every port in shift mode                            each   50% of 10 ns              5 ns
 =========  ==================================================  =====  ========================  ===================
 
-The delay at the port is the maximum input or output delay. The minimum is 0 for every port, so an input must not change before the reference arrival, and a register outside that takes an output can need no hold time beyond that arrival. In shift mode ``tdo`` is strobed on the falling edge of ``tck``, a full period after its launch. Inputs were timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs into 4 fF. Place a buffer next to each pin, because the budget holds only for a load that small.
+The delay at the port is the maximum input or output delay. The minimum is 0 for every port, so an input must not change before the reference arrival. An output does not change before that arrival either, and any hold time of the register that takes it must come from the path outside. In shift mode ``tdo`` is strobed on the falling edge of ``tck``, a full period after its launch. Inputs were timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs into 4 fF. Place a buffer next to each pin, because the budget holds only for a load that small.
 
 The registers behind each interface do not all see the mean. ``make port-clocks`` on the same build gives their arrivals in ps and the worst slack of the interface's paths (setup at SS, hold at FF):
 
@@ -128,13 +128,13 @@ Resets
 
 Each reset is asserted asynchronously into two-flop synchronizers in all three domains and released on the clock of each domain, so you can release it at any time. All three clocks must keep running while any reset is low, because the flops behind it clear synchronously. Inside the engine the reset ports are bounded at 1,428 ps to their synchronizers. The minimum lengths below are derived in the Surcova-SYRK Specification, section Minimum reset length.
 
-=========  =======  ====================================  ===============  ===================
-Reset      Domain   Longest requirement                   Minimum (func)   Minimum (shift)
-=========  =======  ====================================  ===============  ===================
-``rst_n``  clk      4 tck + 5 clk                         84 ns            9 shift clocks
-hresetn    hclk     4 clk + 5 hclk                        10 ns            9 shift clocks
-trst_n     tck      4 tck                                 80 ns            4 shift clocks
-=========  =======  ====================================  ===============  ===================
+===========  =======  ==================================  ===============  ===================
+Reset        Domain   Longest requirement                 Minimum (func)   Minimum (shift)
+===========  =======  ==================================  ===============  ===================
+``rst_n``    clk      4 tck + 5 clk                       84 ns            9 shift clocks
+``hresetn``  hclk     4 clk + 5 hclk                      10 ns            9 shift clocks
+``trst_n``   tck      4 tck                               80 ns            4 shift clocks
+===========  =======  ==================================  ===============  ===================
 
 Copies that share a reset can leave it one cycle apart, because each copy synchronizes the release on its own. After ``rst_n`` or ``hresetn``, ``op_ready`` stays low until the configuration has reached the core (STATUS.CFG_PENDING = 0). What software must do after each reset is given in the Surcova-SYRK Interface, section Resets during a transfer. In ``test_mode`` the synchronizers are bypassed and each reset pin drives its domain directly.
 
@@ -148,15 +148,15 @@ Figure                        Value            Source
 ============================  ===============  ============================================
 Supply                        0.7 V            the kit's nominal supply
 Bumps                         32 VDD, 32 VSS   the power grid stage
-Power at the workload's peak  431.2 mW         whole sign-off run of the build of 2ecb9da
-Current per VDD bump at peak  19 mA            431.2 mW at 0.7 V over 32 bumps
+Power in the IR window        431.2 mW         whole sign-off run of the build of 2ecb9da
+Current per VDD bump          19 mA            431.2 mW at 0.7 V over 32 bumps
 Static drop in the top        at most 2.0%     the specification's limit
 Static drop in a tile         at most 0.4%     the specification's limit
 ============================  ===============  ============================================
 
-The drop limits add up to 2.4% at peak, which is 3% at 1.25 times peak power. The engine's analysis takes every bump as an ideal source, so the whole 3% is spent inside the engine and any drop in your bumps, package and board comes on top. The peak power counts 3.0 mW for each 256 × 64 SRAM and 2.0 mW for each register file on top of their own Liberty power (Surcova-SYRK Specification, section IR drop). For 64 copies at peak this is 27.6 W.
+The IR window is the part of the sustained workload in which every tile computes, and its power counts as the peak. The drop limits add up to 2.4% at peak, which is 3% at 1.25 times peak power. The engine's analysis takes every bump as an ideal source, so the whole 3% is spent inside the engine and any drop in your bumps, package and board comes on top. The peak power counts 3.0 mW for each 256 × 64 SRAM and 2.0 mW for each register file on top of their own Liberty power (Surcova-SYRK Specification, section IR drop). For 64 copies at peak this is 27.6 W.
 
-The static drop of the near-square build is measured by its sign-off run (``signoff run --only slack,clocks,electrical,ir``), which had not finished when this guide was written. The build of 2ecb9da, whose grid had the same straps and plates on the earlier 342 × 395 µm die, gave 1.77% on VDD and 1.55% on VSS.
+The static drop of the near-square build is measured by its sign-off run (``signoff run --only slack,clocks,electrical,ir``), which had not finished when this guide was written. The build of 2ecb9da, whose grid had the same straps and plates but a bump grid not yet centred, on the earlier 342.36 × 394.74 µm die, gave 1.77% on VDD and 1.55% on VSS.
 
 Test
 ====
@@ -213,7 +213,7 @@ Hand-off views
 ========================  ==========================================  ==============================================
 View                      Files                                       Use
 ========================  ==========================================  ==============================================
-Layout                    ``gds/syrk_top.gds``                        the merged layout, with the tile's
+Layout                    ``gds/syrk_top.gds``                        the merged layout, tiles included
 Netlists                  ``netlist/syrk_top.v``, ``syrk_tile.v``     final netlists after the ECO stage
 Tile abstract             ``abstract/syrk_tile.lef``,                 the tile as a macro of the top's netlist
                           ``syrk_tile_{slow,typical,fast}.lib``
@@ -230,7 +230,7 @@ These limits apply:
 * No LEF view and no timing model of ``syrk_top`` itself are handed off. You must write them from the final layout before you place a copy as a macro. Such views have not been built or checked here.
 * The SRAMs are the kit's placeholder macros. The GDS holds no layout for them, and their Liberty has one typical view, which every corner uses with a 10% derate.
 * ASAP7 has one set of extraction rules, so the SS, TT and FF SPEF of a level are one extraction. The files of the near-square build's sign-off run are identical byte for byte.
-* The hand-off SDC is written without parasitics and before the clock tree is declared built, so its port delays name the clock alone and count from the edge at the clock pin. On this build it gives ``set_input_delay 571.2 -clock hclk`` for ``ahb_haddr[0]`` with no reference register. Add the mean arrival of `Clocks`_ to every port delay, or read the project's constraints after the SPEF with ``clock_tree_built`` set, as ``scripts/port_clocks.tcl`` does. Timed with propagated clocks as written, every input looks about one clock insertion looser in setup and fails hold.
+* The hand-off SDC is written without parasitics and before the clock tree is declared built, so its port delays name the clock alone and count from the edge at the clock pin. On this build it gives ``set_input_delay 571.2 -clock hclk`` for ``ahb_haddr[0]`` with no reference register. With propagated clocks every port then gains about one clock insertion in setup and loses as much in hold. Timed so at FF on this build, the operand inputs missed hold by 234.5 ps, where the project's constraints give 5.7 ps of slack. Add the mean arrival of `Clocks`_ to every port delay, or read the project's constraints after the SPEF with ``clock_tree_built`` set, as ``scripts/port_clocks.tcl`` does.
 * A tile timed through its Liberty view hides the paths within it. On the build of 6efe893 the top read 4.7 ps less setup slack at SS through the view than flat (run record flat_timing).
 * The DRC deck is the flow's own for ASAP7. The kit has no antenna rules, and metal fill was not added.
 

@@ -2,7 +2,7 @@
 Surcova-SYRK Integration Guide
 ===============================
 
-Each Surcova-SYRK engine is one hard block, ``syrk_top``, and your chip places 64 of them. A copy is a die of 384.264 × 384.480 µm in ASAP7 that contains the eight tiles, the 29 SRAMs and all shared logic. It has its own core, fabric and test clocks, its own three resets, an AHB-Lite slave, a TAP and 140 scan chains, and it takes its supply only from the bumps that land on its top metal. The operand stream enters on the west edge, the results leave on the east edge, and every other signal is on the south edge.
+Each Surcova-SYRK engine is one hard block, ``syrk_top``, and your chip places 64 of them. A copy is a die of 384.264 × 384.480 µm in ASAP7 that contains the eight tiles, the 29 SRAMs and all shared logic. It has separate core, fabric and test clocks, three resets, an AHB-Lite slave, a TAP and 140 scan chains, and it takes its supply only from the bumps that land on its top metal. The operand stream enters on the west edge, the results leave on the east edge, and every other signal is on the south edge.
 
 What the engine computes and how it is built is given in the Surcova-SYRK Specification, and its ports and registers in the Surcova-SYRK Interface.
 
@@ -15,14 +15,14 @@ Outline and placement
 Item                       Value
 =========================  ==========================================================
 Die                        384.264 × 384.480 µm, origin at the south-west corner
-Core                       1.080 µm inside the die on every side
+Core                       1.080 µm inside the die on all four sides
 Signal routing             M1 to M7 over the whole die, tiles included
 Power routing              M7 straps, M8 straps and M9 bump plates over the whole die
 Free layers                none below the Pad layer
 Supply pins                M9, under the bumps (see `Supply and bumps`_)
 =========================  ==========================================================
 
-Your routing cannot cross an engine, because every metal layer from M1 to M9 is used over the whole die. Route around the copies in the channels between them.
+Your routing cannot cross an engine, because all metal layers from M1 to M9 are used over the whole die. Route around the copies in the channels between them.
 
 Place the copies at a step of 400 µm in both directions, so that the bumps of all copies form one 50 µm grid. The outer bump columns stand 17.132 µm inside the east and west edges and the outer rows 17.240 µm inside the north and south edges, so a step of 400 µm leaves 15.736 µm between copies in x and 15.520 µm in y and keeps the pitch across the gap. A copy that abuts its neighbour puts two bumps 34.3 µm apart.
 
@@ -31,7 +31,7 @@ Use orientation R0 or R180. Both keep the alternation of VDD and VSS bumps in st
 Pins
 ====
 
-Every signal pin is a stub at the die edge, 0.192 µm deep. The table gives the positions as the floorplan places them (``flow/syrk_top/floorplan.tcl``), read from the final DEF of the build.
+Each signal pin is a stub at the die edge, 0.192 µm deep. The table gives the positions as the floorplan places them (``flow/syrk_top/floorplan.tcl``), read from the final DEF of the build.
 
 ======  ====================================================  =====  ======  ==================  ========
 Edge    Ports                                                 Count  Layer   Span (µm)           Pitch
@@ -65,7 +65,7 @@ Fabric     hclk   1,428 ps      10 ns       asynchronous to clk and tck in func 
 Test       tck    20 ns         10 ns       asynchronous to clk and hclk in func and bist
 =========  =====  ============  ==========  =================================================
 
-Every clock is constrained with 21 ps of setup and 8 ps of hold uncertainty, and the engine was timed with 5% on-chip derates on cells and nets (10% on the SRAMs). The crossings between the three clocks are synchronized inside, so you can drive ``hclk`` and ``tck`` from sources of their own. In shift mode the constraints give the three clocks one 10 ns waveform, so drive them from one tester clock, in phase.
+All three clocks are constrained with 21 ps of setup and 8 ps of hold uncertainty, and the engine was timed with 5% on-chip derates on cells and nets (10% on the SRAMs). The crossings between the three clocks are synchronized inside, so you can drive ``hclk`` and ``tck`` from separate sources. In shift mode the constraints give the three clocks one 10 ns waveform, so drive them from one tester clock, in phase.
 
 Each clock enters at its south pin and reaches its registers through a tree inside the engine. ``make port-clocks`` (``scripts/port_clocks.tcl``, one session for each corner, func mode) gives the arrivals below in ps, each taken midway between the early and late arrival of the rising edge at the clock pin, with the build's sign-off extraction (``PORT_SPEF``).
 
@@ -82,12 +82,12 @@ Clock pins                             SS               TT               FF
 ``tck``, 54 registers                  153.0–161.1      118.4–124.1      100.0–105.0
 =====================================  ===============  ===============  ===============
 
-The tile clock pins are reached earlier than the top's registers, because each tile adds a tree of its own behind its pin. The SRAM clock pins hang on register leaves at the end of the tree, which gives them the widest spread. The flow's own extraction of the same build (``final.spef``) gives means 2 to 8 ps earlier, 387.8 ps for ``clk`` at SS.
+The tile clock pins are reached earlier than the top's registers, because each tile adds a further tree behind its pin. The SRAM clock pins are hung on register leaves after the tree is built, which gives them the widest spread. The flow's own extraction of the same build (``final.spef``) gives means 2 to 8 ps earlier, 387.8 ps for ``clk`` at SS.
 
 Port timing
 ===========
 
-Every port budget counts from the mean clock arrival at the engine's registers, not from the clock pin. The constraints name as reference the register whose arrival is nearest the mean at every corner (``at_mean_arrival`` in ``constraints/syrk_top.ports.sdc``). An operand input, for example, must be valid at its pin no later than 464.1 ps after the ``clk`` edge reaches that register, which is 395.3 ps after the edge reaches the ``clk`` pin at SS. In your clock tree, treat each engine's ``clk``, ``hclk`` and ``tck`` pin as a sink whose own insertion delay is the mean in the table above, so that the registers on both sides of a port see the same edge.
+The port budgets count from the mean clock arrival at the engine's registers, not from the clock pin. The constraints name as reference the register whose arrival is nearest the mean at each corner (``at_mean_arrival`` in ``constraints/syrk_top.ports.sdc``). An operand input, for example, must be valid at its pin no later than 464.1 ps after the ``clk`` edge reaches that register, which is 395.3 ps after the edge reaches the ``clk`` pin at SS. In your clock tree, treat each engine's ``clk``, ``hclk`` and ``tck`` pin as a sink whose own insertion delay is the mean in the table above, so that the registers on both sides of a port see the same edge.
 
 =========  ==================================================  =====  ========================  ===================
 Interface  Ports                                               Clock  Outside the engine        Delay at the port
@@ -104,7 +104,7 @@ Scan       ``test_mode``, ``scan_en``, ``scan_in`` in,         clk    50% of 714
 Shift      every port in shift mode                            each   50% of 10 ns              5 ns
 =========  ==================================================  =====  ========================  ===================
 
-The delay at the port is the maximum input or output delay. The minimum is 0 for every port, so an input must not change before the reference arrival. An output does not change before that arrival either, and any hold time of the register that takes it must come from the path outside. In shift mode ``tdo`` is strobed on the falling edge of ``tck``, a full period after its launch. Inputs were timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs into 4 fF. Place a buffer next to each pin, because the budget holds only for a load that small.
+The delay at the port is the maximum input or output delay. The minimum is 0 for all ports, so an input must not change before the reference arrival. An output does not change before that arrival either, and any hold time of the register that takes it must come from the path outside. In shift mode ``tdo`` is strobed on the falling edge of ``tck``, a full period after its launch. Inputs were timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs into 4 fF. Place a buffer next to each pin, because the budget holds only for a load that small.
 
 The registers behind each interface do not all see the mean. ``make port-clocks`` on the same build gives their arrivals in ps and the worst slack of the interface's paths (setup at SS, hold at FF):
 
@@ -136,12 +136,12 @@ Reset        Domain   Longest requirement                 Minimum (func)   Minim
 ``trst_n``   tck      4 tck                               80 ns            4 shift clocks
 ===========  =======  ==================================  ===============  ===================
 
-Copies that share a reset can leave it one cycle apart, because each copy synchronizes the release on its own. After ``rst_n`` or ``hresetn``, ``op_ready`` stays low until the configuration has reached the core (STATUS.CFG_PENDING = 0). What software must do after each reset is given in the Surcova-SYRK Interface, section Resets during a transfer. In ``test_mode`` the synchronizers are bypassed and each reset pin drives its domain directly.
+Copies that share a reset can leave it one cycle apart, because each copy synchronizes the release separately. After ``rst_n`` or ``hresetn``, ``op_ready`` stays low until the configuration has reached the core (STATUS.CFG_PENDING = 0). What software must do after each reset is given in the Surcova-SYRK Interface, section Resets during a transfer. In ``test_mode`` the synchronizers are bypassed and each reset pin drives its domain directly.
 
 Supply and bumps
 ================
 
-Each copy has 64 bumps on a 50 µm grid of eight columns and eight rows, VDD and VSS alternating along both. The bump in column c and row r (from 0 at the south-west) is at x = 17.132 + 50c µm and y = 17.240 + 50r µm, and it is VDD where c + r is even. It lands on a plate of its own net, 46.6 × 48 µm, of seventeen M9 fingers 1.8 µm wide at a 2.8 µm pitch. The five fingers within 6 µm of the bump centre are the copy's supply pins, each 12 µm long and centred on the bump. Put your bump openings on those fingers.
+Each copy has 64 bumps on a 50 µm grid of eight columns and eight rows, VDD and VSS alternating along both. The bump in column c and row r (from 0 at the south-west) is at x = 17.132 + 50c µm and y = 17.240 + 50r µm, and it is VDD where c + r is even. It lands on a plate of its net, 46.6 × 48 µm, of seventeen M9 fingers 1.8 µm wide at a 2.8 µm pitch. The five fingers within 6 µm of the bump centre are the copy's supply pins, each 12 µm long and centred on the bump. Put your bump openings on those fingers.
 
 ============================  ===============  ============================================
 Figure                        Value            Source
@@ -172,7 +172,7 @@ shift    every clock 10 ns, in phase           ``test_mode`` 1, ``scan_en`` 1, a
 bist     as func                               ``test_mode`` 0, ``scan_en`` 0
 =======  ====================================  =====================================================
 
-``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens every clock gate and selects the scan input of every scan flop. No capture mode is constrained. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is timed neither at shift speed nor at speed.
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens the clock gates and selects the scan input of the scan flops. No capture mode is constrained. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is timed neither at shift speed nor at speed.
 
 Scan chains
 -----------
@@ -187,7 +187,7 @@ Top, bits 0–43     44      595 to 596   26,069 on clk, 102 on hclk, 49 on tck 
 Tile, bits 44–139  96      448          the tile's gated clk
 =================  ======  ===========  =====================================================
 
-Each copy holds 69,229 scan flops. Every scan flop (SDFH) has only an inverting output, so the data inverts at each flop along a chain, and your test tool must trace the chains from the netlist. Chain 21 passes from ``clk`` to ``hclk`` and back, and chain 24 from ``clk`` to ``tck`` and back, each through a lockup latch at every change. ``make scan-check-top`` traces every chain and shifts data through it on the routed netlist, but it was not run on the near-square build for this guide. No test patterns exist yet, and the fault coverage of the chains is unknown.
+Each copy holds 69,229 scan flops. The scan flops (SDFH) have only an inverting output, so the data inverts at each flop along a chain, and your test tool must trace the chains from the netlist. Chain 21 passes from ``clk`` to ``hclk`` and back, and chain 24 from ``clk`` to ``tck`` and back, each through a lockup latch at every change. ``make scan-check-top`` traces every chain and shifts data through it on the routed netlist, but it was not run on the near-square build for this guide. No test patterns exist yet, and the fault coverage of the chains is unknown.
 
 Memory BIST
 -----------
@@ -203,7 +203,7 @@ Done                        STATUS.BIST_DONE (bit 8), IRQ_STATUS bit 3, or BIST_
 Failing macros              BIST_RESULT (0x1C) or BIST_STATUS bits 28 to 0, one bit for each SRAM
 ==========================  ===================================================================
 
-The bit order of the SRAMs and the rules for a start during a panel or a reset are in the Surcova-SYRK Interface, sections Registers and TAP. Every copy answers IDCODE with 0x1059_A001, so copies on one scan path are told apart only by their position on it. The supply current of 64 copies running the BIST together has not been analysed.
+The bit order of the SRAMs and the rules for a start during a panel or a reset are in the Surcova-SYRK Interface, sections Registers and TAP. All copies answer IDCODE with 0x1059_A001, so copies on one scan path are told apart only by their position on it. The supply current of 64 copies running the BIST together has not been analysed.
 
 Hand-off views
 ==============
@@ -228,11 +228,11 @@ You can time an engine from these views as the sign-off timed it: the top's netl
 These limits apply:
 
 * No LEF view and no timing model of ``syrk_top`` itself are handed off. You must write them from the final layout before you place a copy as a macro. Such views have not been built or checked here.
-* The SRAMs are the kit's placeholder macros. The GDS holds no layout for them, and their Liberty has one typical view, which every corner uses with a 10% derate.
+* The SRAMs are the kit's placeholder macros. The GDS holds no layout for them, and their Liberty has one typical view, which all corners use with a 10% derate.
 * ASAP7 has one set of extraction rules, so the SS, TT and FF SPEF of a level are one extraction. The files of the near-square build's sign-off run are identical byte for byte.
 * The hand-off SDC is written without parasitics and before the clock tree is declared built, so its port delays name the clock alone and count from the edge at the clock pin. On this build it gives ``set_input_delay 571.2 -clock hclk`` for ``ahb_haddr[0]`` with no reference register. With propagated clocks every port then gains about one clock insertion in setup and loses as much in hold. Timed so at FF on this build, the operand inputs missed hold by 234.5 ps, where the project's constraints give 5.7 ps of slack. Add the mean arrival of `Clocks`_ to every port delay, or read the project's constraints after the SPEF with ``clock_tree_built`` set, as ``scripts/port_clocks.tcl`` does.
 * A tile timed through its Liberty view hides the paths within it. On the build of 6efe893 the top read 4.7 ps less setup slack at SS through the view than flat (run record flat_timing).
-* The DRC deck is the flow's own for ASAP7. The kit has no antenna rules, and metal fill was not added.
+* The DRC deck is the one that the flow has for ASAP7. The kit has no antenna rules, and metal fill was not added.
 
 Open items
 ==========

@@ -29,8 +29,7 @@ foreach path [concat $lefs $libraries [list $netlist $spef $sdc]] {
 }
 puts "port clocks: $corner corner, $mode mode, $netlist"
 
-# Read one corner, with the tiles by their abstract. The LEFs mark the
-# SRAMs and tiles as macros, which the mean arrival leaves out.
+# Read one corner, with the tiles by their abstract
 foreach lef $lefs {
   read_lef $lef
 }
@@ -77,8 +76,8 @@ proc clock_arrival {pin clock {edge ^}} {
 
 # Map each edge-triggered register to its clock pin. Latches, clock gates
 # and macros are left out, as the mean arrival leaves them out. The SRAMs
-# are matched by name, because a netlist linked from Liberty does not mark
-# them as macros.
+# are matched by name, because the router marks no SRAM as a macro even
+# with the LEFs read.
 set register_clock {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]

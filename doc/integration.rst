@@ -121,7 +121,7 @@ TAP in         8           159.1–160.0    123.1–123.5    103.8–104.3    90
 ``tdo``        1           163.9          126.0          105.0          4434.9  10218.5
 =============  ==========  =============  =============  =============  ======  =======
 
-Two registers stand far from the mean. ``u_slicer.valid_q``, which takes ``op_valid``, is clocked 40 ps after the mean at SS, and the sign-off run's worst hold at FF (5.9 ps) is on that path. The latest register behind ``op_ready`` is the last stage of the core reset synchronizer, which forces ``op_ready`` low through its clear and is kept out of the setup check. ``op_ready`` itself comes from ``u_slicer.ready_q``, clocked at 388.2 ps at SS. The ``tdo`` arrival is that of the falling edge, less half a period. ``ahb_htrans[0]`` and ``ahb_hwdata[31:11]`` reach no register, because no field reads them.
+Two registers stand far from the mean. ``u_slicer.valid_q``, which takes ``op_valid``, is clocked 40 ps after the mean at SS. The worst hold at FF in func mode is on that path, 5.9 ps in the FF session of the build's sign-off run. The latest register behind ``op_ready`` is the last stage of the core reset synchronizer, which forces ``op_ready`` low through its clear and is kept out of the setup check. ``op_ready`` itself comes from ``u_slicer.ready_q``, clocked at 388.2 ps at SS. The ``tdo`` arrival is that of the falling edge, less half a period. ``ahb_htrans[0]`` and ``ahb_hwdata[31:11]`` reach no register, because no field reads them.
 
 Resets
 ======
@@ -156,7 +156,7 @@ Static drop in a tile         at most 0.4%     the specification's limit
 
 The IR window is the part of the sustained workload in which every tile computes, and its power counts as the peak. The drop limits add up to 2.4% at peak, which is 3% at 1.25 times peak power. The engine's analysis takes every bump as an ideal source, so the whole 3% is spent inside the engine and any drop in your bumps, package and board comes on top. The peak power counts 3.0 mW for each 256 × 64 SRAM and 2.0 mW for each register file on top of their own Liberty power (Surcova-SYRK Specification, section IR drop). For 64 copies at peak this is 27.6 W.
 
-The static drop of the near-square build is measured by its sign-off run (``signoff run --only slack,clocks,electrical,ir``), which had not finished when this guide was written. The build of 2ecb9da, whose grid had the same straps and plates but a bump grid not yet centred, on the earlier 342.36 × 394.74 µm die, gave 1.77% on VDD and 1.55% on VSS.
+The static drop of the near-square build has not been measured. Its sign-off run (``signoff run --only slack,clocks,electrical,ir``) lost both drop analyses, which were killed (exit −9) before they reported, so the IR check ended as an error. The build of 2ecb9da, whose grid had the same straps and plates but a bump grid not yet centred, on the earlier 342.36 × 394.74 µm die, gave 1.77% on VDD and 1.55% on VSS.
 
 Test
 ====
@@ -237,7 +237,7 @@ These limits apply:
 Open items
 ==========
 
-* The near-square build has not passed sign-off. Its run of the slack, clocks, electrical and IR checks was in progress when this guide was written, and the whole run has not been made.
+* The near-square build has not passed sign-off. Its run of the slack, clocks, electrical and IR checks ended with the timing session of func mode at SS and both drop analyses killed (exit −9), so none of the four checks was decided. The timing sessions at TT and FF wrote their reports. The whole run has not been made.
 * Three misses of the build of 2ecb9da stand in ``signoff/pending``: hold at FF from ``op_data`` into the slicer (−0.52 ps), the clock slew of one leaf that took two bank clock pins (111.7 ps against 60 ps), and the ``scan_en`` slew at two pins (0.327 ns against 0.32 ns).
 * In func mode each ``scan_out`` is the last flop of its chain, a data register without reset, and stays unknown until data reaches it (``signoff/pending``). Do not read the scan outputs outside shift.
 * No capture mode is constrained, and no test patterns or fault coverage exist.

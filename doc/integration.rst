@@ -237,7 +237,7 @@ These limits apply:
 Open items
 ==========
 
-* The near-square build has not passed sign-off. Its run of the slack, clocks, electrical and IR checks ended with the timing session of func mode at SS and both drop analyses killed (exit −9), so none of the four checks was decided. The timing sessions at TT and FF wrote their reports. The whole run has not been made.
+* The near-square build has not passed sign-off. Its run of the slack, clocks, electrical and IR checks ended with the timing session of func mode at SS and both drop analyses killed (exit −9), so none of the four checks was decided. The other eight timing sessions (every mode and corner but func at SS) wrote their reports. The whole run has not been made.
 * Three misses of the build of 2ecb9da stand in ``signoff/pending``: hold at FF from ``op_data`` into the slicer (−0.52 ps), the clock slew of one leaf that took two bank clock pins (111.7 ps against 60 ps), and the ``scan_en`` slew at two pins (0.327 ns against 0.32 ns).
 * In func mode each ``scan_out`` is the last flop of its chain, a data register without reset, and stays unknown until data reaches it (``signoff/pending``). Do not read the scan outputs outside shift.
 * No capture mode is constrained, and no test patterns or fault coverage exist.

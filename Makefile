@@ -311,6 +311,23 @@ ports-top:
 	$(PYTHON) scripts/port_table.py --signoff-slow $(PORT_SIGNOFF)/timing/func/SS/sta.tsv \
 	  --signoff-fast $(PORT_SIGNOFF)/timing/func/FF/sta.tsv --view flow $(PORT_DIR)/flow/ports.txt $(PORT_LIST)
 
+# Clock arrivals at the port registers of the routed top, one session for
+# each corner. PORT_BUILD names another build folder to read, and PORT_SPEF
+# another extraction of its top.
+PORT_BUILD ?= build
+PORT_SPEF ?=
+PORT_CLOCK_DIR ?= build/port_clocks
+.PHONY: port-clocks
+port-clocks:
+	@mkdir -p $(PORT_CLOCK_DIR)
+	@for corner in slow typical fast; do \
+	  echo "port clocks: $$corner"; \
+	  PORT_CORNER=$$corner PORT_BUILD=$(PORT_BUILD) $(if $(PORT_SPEF),PORT_SPEF=$(PORT_SPEF)) PORT_REPORT=$(PORT_CLOCK_DIR)/$$corner.rpt \
+	    $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/port_clocks.tcl > $(PORT_CLOCK_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(PORT_CLOCK_DIR)/$$corner.log; exit 1; }; \
+	done
+	@cat $(PORT_CLOCK_DIR)/slow.rpt $(PORT_CLOCK_DIR)/typical.rpt $(PORT_CLOCK_DIR)/fast.rpt
+
 # Netlist and estimated SPEF of an unrouted top stage, for flat timing and
 # power before the top is routed
 ESTIMATE_STAGE ?= grt

@@ -109,7 +109,7 @@ The last column says whether the covering test or run exists and what it gave in
    * - F3
      - Operand input budget. 0.35 · 714 ps − 21 ps leaves 229 ps inside, but flop setup and any lead of the west-end register clock over the mean clock arrival, which the port budgets count from, also come out of it. ``op_ready`` needs the opposite skew. No minimum input delay is stated, so hold at FF cannot be checked from the section.
      - serious
-     - The clock plan gives the operand input registers and the ``op_ready`` register a stated latency window around the mean arrival (see the clock tree section), and the minimum input delay is the one in the top's port constraints.
+     - The clock plan gives the operand input registers and the ``op_ready`` register a stated latency window around the mean arrival (see the specification's Clock tree section), and the minimum input delay is the one in the top's port constraints.
      - Sign-off slack and clocks checks of the top (port paths in func, shift and bist at SS and FF)
      - Measured in the top's sign-off run (README).
    * - F4

@@ -72,3 +72,6 @@ top_route_4b,2026-12-23,4e99b3e,syrk_top,final,172243,99042.3,74.21,0.0,0.0,8.8,
 top_route_4c_grt,2026-12-23,2ecb9da,syrk_top,grt,172119,98798.4,74.03,-64.1,-3435.6,0.8,11,,AHB reset hold by address-phase history; 5.6% of the die above 100% at global route
 top_route_4c,2026-12-23,2ecb9da,syrk_top,final,176448,99133.4,74.28,0.0,0.0,5.5,,0,after the ECO stage; the build of the whole sign-off run
 netlist_sim_3,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,-1.8,,0,scan outputs gated by test_mode (96 in the RTL and 44 at the stitch); setup and hold missed at u_slicer.beat_q from op_data; every output known in the four-state check
+top_floorplan_fp1_grt,2026-12-23,271cccd,syrk_top,grt,179046,99622.1,68.24,0.0,0.0,-2.2,5,,near-square 384.26 x 384.48 um with 66 um strip; 3.9% of the die above 100% at global route
+top_floorplan_fp1,2026-12-23,271cccd,syrk_top,final,184716,100054.4,68.54,0.0,0.0,7.8,,0,after the ECO stage
+top_floorplan_fp2,2026-12-23,e3f100e,syrk_top,final,184719,100054.5,68.54,0.0,0.0,7.9,,0,bump grid centred; partial sign-off ended by out-of-memory kills

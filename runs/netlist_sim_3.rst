@@ -3,12 +3,12 @@ Netlist simulation 3
 
 The four-state reset check of the routed top now keeps every output that it
 watches known at every edge, the scan outputs among them. The run used
-``build/syrk_top/final.v`` of commit 2d8ec1f, built with
+``build/syrk_top/final.v`` of commit c79ac7a, built with
 ``make gds-top THREADS=4`` in a build folder seeded with the tile and top of
 commit 2ecb9da, and checked with ``make xcheck-gates THREADS=4``, set up as
 in netlist simulation 2. The tile's placement ran again, because the stitch
-script is one of its inputs, and wrote the same ``place.odb`` byte for byte,
-so the rest of the tile was reused.
+and placement scripts are among its inputs, and wrote the same
+``place.odb`` byte for byte, so the rest of the tile was reused.
 
 Cause and fix
 -------------
@@ -41,6 +41,24 @@ another signal, one held closed and a tile chain behind a gate. The three
 that expect a pass failed on the check of commit 3f8df6d, with ``broken
 after u_flop_5`` and ``reaches no port``.
 
+Port buffers
+------------
+
+The first layout with the gates (commit 2d8ec1f) left every scan output on
+its gate with no buffer. Sign-off's electrical check failed on it:
+
+.. code-block:: text
+
+   fail port_buffers: 140 ports meet logic with no buffer or pad between:
+        scan_out[0], scan_out[100], scan_out[101], scan_out[102], scan_out[103] and 135 more
+
+Port buffering runs while the functional constraints hold ``test_mode`` at
+0, so the gated outputs are constant and it passes over them, and timing
+repair drops buffers on constant nets. Placement now puts a ``BUFx2`` on
+every scan output that has none (``scan_out_N_buffer``) and keeps it from
+repair. In the build of commit c79ac7a every one of the 140 ports is driven
+by such a buffer behind its gate.
+
 Results
 -------
 
@@ -49,7 +67,7 @@ The log's counts before and after:
 .. code-block:: text
 
    XCHECK output scan_out unknown_edges 5020 first_ns 84.722    (build of 2ecb9da)
-   XCHECK output scan_out unknown_edges 0 first_ns 0.000        (this run)
+   XCHECK output scan_out unknown_edges 0 first_ns 0.000        (build of c79ac7a)
 
 ==================  ==============  =================  ==============
 Output              Netlist sim 2   This run           State
@@ -65,46 +83,67 @@ Output              Netlist sim 2   This run           State
 Panels              3 of 3          3 of 3 complete    met
 ==================  ==============  =================  ==============
 
-The first judgement of this log failed, as it must, on the stale pending
-row (``FAIL  scan_out unknown at 0 edges is met but xcheck_gates_scan_out is
-still pending: remove the row``). The row was removed and the whole check
-run again, with 0 failures.
+The first judgement of the log on the layout of 2d8ec1f failed, as it must,
+on the stale pending row (``FAIL  scan_out unknown at 0 edges is met but
+xcheck_gates_scan_out is still pending: remove the row``). The row was
+removed, and the check has passed with 0 failures on both layouts since.
 
-These checks were also run on the new RTL and this build:
+The other checks that the change could touch, on each layout:
 
-==============================  ======================================================
-Check                           Result
-==============================  ======================================================
-``make xcheck`` (RTL)           every output known, 0 failures
-Unit benches and top smoke      6 of 6 and the smoke bench pass
-``make scan-check-top``         all 140 chains pass, 44 of 595 to 596 flops and 96
-                                through the tiles, ``test_mode`` and ``scan_en`` at 1
-``make equiv-top``              equivalent in 55 s
-Sign-off lock, design, bench    PASS, 16 of 16 bench items, slice products 90.68%
-Sign-off rtl, structure,        PASS, ``scan_out`` compared at neither side
+==============================  ===============================  ===============================
+Check                           Layout of 2d8ec1f                Layout of c79ac7a
+==============================  ===============================  ===============================
+Flow timing after the ECO       setup -0.5 ps, hold -1.8 ps      setup 0.0 ps, hold +10.2 ps
+Cells after the ECO             176,719                          177,016
+``make scan-check-top``         all 140 chains pass              all 140 chains pass
+``make equiv-top``              equivalent in 55 s               equivalent in 31 s
+Reset paths, floorplan          pass                             pass
+Flop shares                     SLVT 10.0%, 96.4% gated          SLVT 13.3%, 96.4% gated
+BIST on the netlist             pass                             pass
+Sign-off structure, rtl,        PASS                             not run
 crossings
-Reset paths, floorplan, flop    pass, SLVT 10.0%, 96.4% of flops behind a clock gate
-shares, BIST on the netlist
-Flow timing after the ECO       FAIL, setup -0.5 ps, hold -1.8 ps
-==============================  ======================================================
+Sign-off electrical             OPEN, port buffers fail          no verdict, see below
+Sign-off slack                  OPEN, hold -4.97 ps at FF        no verdict, see below
+==============================  ===============================  ===============================
+
+The scan shift check ran with ``test_mode`` and ``scan_en`` at 1 through
+all 44 chains of the top (595 to 596 flops) and the 96 tile chains. On the
+RTL of commit c978c2b, which both layouts share, ``make xcheck`` found every
+output known, the six unit benches and the top smoke bench passed, and
+``signoff run --only lock,design,bench`` passed (16 of 16 bench items, slice
+products 90.68%). Synthesis of this RTL gives 90,765 cells against 90,838
+before, so the whole layout moved with it.
 
 Open items
 ----------
 
-The flow's own timing after the ECO stage misses, where the build of
-2ecb9da met it:
+On the layout of 2d8ec1f, ``signoff run --only slack,electrical,clocks``
+failed hold at FF by 4.97 ps from ``op_data[3]`` to
+``u_slicer.beat_q[3]`` in every mode (3 endpoints), the window that
+``signoff/pending`` lists for sign-off, and failed the port buffers as
+above. Its clocks check failed clock slew at TT (102.65 ps against 60 ps at
+``u_mirror.fill_write_enable``, 17 pins), the clock slew item that
+``signoff/pending`` lists.
 
-=========  =====================  ============================
-Figure     Build of 2ecb9da       This build
-=========  =====================  ============================
-Cells      176,448                176,719
-Setup      0.0 ps                 -0.5 ps at u_slicer.beat_q[217]
-Hold       +5.5 ps                -1.8 ps at u_slicer.beat_q[12]
-=========  =====================  ============================
+On the layout of c79ac7a, ``signoff run --only slack,electrical`` gave no
+verdict. Its three func sessions were ended by the kernel's out-of-memory
+killer (``openroad exited with -9``) while other sign-off runs shared the
+machine, so both checks count as failed here, and the run was not repeated
+in the time left. The shift and bist sessions finished, and their timing
+tables (``sta.tsv``) read as follows, without sign-off's judgement:
 
-No scan gate is on these paths. They run from ``op_data`` into the slicer's
-input registers, the narrow window between setup at SS and hold at FF that
-``signoff/pending`` already lists for sign-off. The RTL change moved
-synthesis (90,765 cells against 90,838), and with it the whole layout.
-The shift mode's timing of the gated outputs was left to sign-off's slack
-check, and the whole sign-off was not run on this build.
+=====  ======  ==================  ==================  ==========================
+Mode   Corner  Worst setup (ns)    Worst hold (ns)     ``scan_out`` setup, hold
+=====  ======  ==================  ==================  ==========================
+shift  SS      3.894               0.0216              4.099, 0.126 ns
+shift  TT      4.255               0.0150              4.386, 0.082 ns
+shift  FF      4.450               0.0097              4.548, 0.058 ns
+bist   SS      0.0073              0.0216              no path (constant)
+bist   TT      0.0748              0.0150              no path (constant)
+bist   FF      0.1054              0.0097              no path (constant)
+=====  ======  ==================  ==================  ==========================
+
+The shift mode thus times every gated output with room to spare, and in
+bist, where ``test_mode`` is 0, the outputs are constant. The func mode, the
+port buffer check and the rest of the electrical check remain unchecked on
+this layout, and the whole sign-off was not run on either layout.

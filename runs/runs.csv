@@ -71,4 +71,5 @@ top_route_4b_grt,2026-12-23,4e99b3e,syrk_top,grt,167989,98701.6,73.95,-59.8,-802
 top_route_4b,2026-12-23,4e99b3e,syrk_top,final,172243,99042.3,74.21,0.0,0.0,8.8,,0,after the ECO stage; its sign-off run was stopped for the build of 2ecb9da
 top_route_4c_grt,2026-12-23,2ecb9da,syrk_top,grt,172119,98798.4,74.03,-64.1,-3435.6,0.8,11,,AHB reset hold by address-phase history; 5.6% of the die above 100% at global route
 top_route_4c,2026-12-23,2ecb9da,syrk_top,final,176448,99133.4,74.28,0.0,0.0,5.5,,0,after the ECO stage; the build of the whole sign-off run
-netlist_sim_3,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,-1.8,,0,scan outputs gated by test_mode (96 in the RTL and 44 at the stitch); setup and hold missed at u_slicer.beat_q from op_data; every output known in the four-state check
+netlist_sim_3a,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,-1.8,,0,scan outputs gated by test_mode (96 in the RTL and 44 at the stitch) but left unbuffered; setup and hold missed at u_slicer.beat_q from op_data
+netlist_sim_3,2026-12-23,c79ac7a,syrk_top,final,177016,99730.3,74.72,0.0,0.0,10.2,,0,as netlist_sim_3a with a kept buffer on every scan output; every output known in the four-state check

@@ -373,7 +373,7 @@ Test plan
 Scan
 ----
 
-Both levels have full scan with chains of at most 600 flops. The tile has 12 chains and the top 44 of its own (about 23,100 flops at C = 6, so 526 a chain), and every tile chain has its own top-level ``scan_in`` and ``scan_out`` bit. Lockup latches join the clock domains, clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed in ``test_mode``. The last flop of a chain has no reset, so every top ``scan_out`` bit is gated by ``test_mode`` and reads 0 outside shift. The gates of the tile chains are in the top's RTL. The top's own chains are tied low in the RTL, and the stitch inserts an AND2 between each chain's last flop and its port. The tile's outputs are not gated, because they reach only the top. A scan shift simulation through every chain and a short four-state simulation, in which no control output is unknown after reset, are run on the netlists.
+Both levels have full scan with chains of at most 600 flops. The tile has 12 chains and the top 44 of its own (about 23,100 flops at C = 6, so 526 a chain), and every tile chain has its own top-level ``scan_in`` and ``scan_out`` bit. Lockup latches join the clock domains, clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed in ``test_mode``. The last flop of a chain has no reset, so every top ``scan_out`` bit is gated by ``test_mode`` and reads 0 outside shift. The gates of the tile chains are in the top's RTL. The top's own chains are tied low in the RTL, and the stitch inserts an AND2 between each chain's last flop and its port. Placement puts a kept buffer between every gate and its port, because port buffering passes over outputs that the functional constraints hold constant. The tile's outputs are not gated, because they reach only the top. A scan shift simulation through every chain and a short four-state simulation, in which no control output is unknown after reset, are run on the netlists.
 
 Simulation
 ----------

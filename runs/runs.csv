@@ -75,3 +75,5 @@ netlist_sim_3,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,-
 top_floorplan_fp1_grt,2026-12-23,271cccd,syrk_top,grt,179046,99622.1,68.24,0.0,0.0,-2.2,5,,near-square 384.26 x 384.48 um with 66 um strip; 3.9% of the die above 100% at global route
 top_floorplan_fp1,2026-12-23,271cccd,syrk_top,final,184716,100054.4,68.54,0.0,0.0,7.8,,0,after the ECO stage
 top_floorplan_fp2,2026-12-23,e3f100e,syrk_top,final,184719,100054.5,68.54,0.0,0.0,7.9,,0,bump grid centred; partial sign-off ended by out-of-memory kills
+netlist_sim_3a,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,-1.8,,0,scan outputs gated by test_mode (96 in the RTL and 44 at the stitch) but left unbuffered; setup and hold missed at u_slicer.beat_q from op_data
+netlist_sim_3,2026-12-23,c79ac7a,syrk_top,final,177016,99730.3,74.72,0.0,0.0,10.2,,0,as netlist_sim_3a with a kept buffer on every scan output; every output known in the four-state check

@@ -144,9 +144,16 @@ above: the new view picked ``u_slicer.g_slot[1].slot_q[212]`` at SS (mean
 at FF ``g_slot[10].slot_q[95]`` where sign-off picked ``row_pick[19]``.
 
 The output paths do not agree, before or after. The ECO stage reads them 11
-to 43 ps worse than sign-off, in setup and in hold, and the cause was not
-found in this run. The error is on the safe side for repair, but it is not
-explained and must not be read as sign-off's slack.
+to 43 ps worse than sign-off, in setup and in hold. For ``op_ready`` at SS the
+cause was found in a one-corner OpenROAD session on sign-off's parasitics,
+which gave sign-off's 85.43 ps exactly. OpenSTA captures an output against
+the reference register's late arrival (499.8 ps) with no reconvergence
+credit, while the router's timer captures it against the early arrival
+(441.2 ps for ``slot_q[212]``) and adds 34.3 ps of reconvergence credit
+shared with the launching register, 24.4 ps less in all. The credit depends
+on each launching path, so no fixed shift of the output delay can follow it.
+The error is on the safe side for repair, and the output figures of the ECO
+stage must not be read as sign-off's slack.
 
 The ECO stage rerun
 -------------------
@@ -173,6 +180,26 @@ hold repair at +1.5 ps, under the 8 ps margin (RSZ-0062, RSZ-0064). The
 result is a layout that misses setup at SS by about 7 ps where 2ecb9da
 missed hold at FF by 0.5 ps. The window itself must come from the floorplan
 and the clock tree.
+
+Sign-off's slack check (``signoff run signoff/syrk_top.toml --only slack
+-j 2``, in its own folder) was run on the new layout. At func SS it reads
+the same misses as the ECO stage's final report, within 0.35 ps. Sign-off
+picked ``u_banks.g_t[2].input_word[21]`` as the reference at SS.
+
+======================  =========  ========  =====
+Endpoint (setup, SS)    ECO stage  Sign-off  Error
+======================  =========  ========  =====
+``beat_q[27]``          -7.18      -7.53     +0.35
+``beat_q[16]``          -6.28      -6.61     +0.33
+``beat_q[77]``          -4.54      -4.86     +0.32
+``beat_q[201]``         -3.64      -4.01     +0.37
+``beat_q[222]``         -3.19      -3.53     +0.34
+``beat_q[5]``           -2.30      -2.64     +0.34
+======================  =========  ========  =====
+
+Hold at SS passed at sign-off by 27.25 ps. The func FF session of that check
+was ended when the machine ran out of memory, so hold at FF on the new
+layout was not compared.
 
 What the input registers need
 -----------------------------
@@ -208,10 +235,14 @@ What the input registers need
 What failed or went unchecked
 -----------------------------
 
-- Sign-off's slack check on the new ECO result was started
-  (``signoff run --only slack``) and its result is listed below if it
-  finished.
-- The output port paths disagree with sign-off by 11 to 43 ps, cause unknown.
+- Sign-off's hold at FF on the new ECO result is missing, because its
+  session was ended when the machine ran out of memory. Setup at SS was
+  compared and agrees within 0.37 ps.
+- ``scripts/port_table.py`` was seen to fail (exit 1, "13 cells without a
+  figure") on a view that lacked the slow corner.
+- The output port paths disagree with sign-off by 11 to 43 ps, because the
+  two timers treat an output's reference register differently. This was
+  traced for ``op_ready`` setup at SS only.
 - The tile's ECO stage was not rerun. Its command sequence is unchanged,
   but ``flow/lib/eco.tcl`` changed, so its stamp is stale and the next build
   reruns it.

@@ -289,10 +289,12 @@ PORT_DIR ?= build/ports
 PORT_LIST ?= op_data[222] op_data[20] op_data[0] op_data[137] op_data[150] op_valid op_last res_ready \
              op_ready res_valid res_data[0] ahb_hrdata[9]
 PORT_SIGNOFF ?= build/signoff/syrk_top
+PORT_DB ?= build/syrk_top/final.odb
+PORT_HOOKS ?= 1
 .PHONY: ports-top
 ports-top:
 	@mkdir -p $(PORT_DIR)
-	$(call layout,flow/lib/port_timing.tcl,$(PORT_DIR)/flow.log,LEVEL=syrk_top PORT_VIEW=flow PORT_HOOKS=1 PORT_DB=build/syrk_top/final.odb PORT_REPORT_DIR=$(PORT_DIR)/flow PORT_LIST='$(PORT_LIST)')
+	$(call layout,flow/lib/port_timing.tcl,$(PORT_DIR)/flow.log,LEVEL=syrk_top PORT_VIEW=flow PORT_HOOKS=$(PORT_HOOKS) PORT_DB=$(PORT_DB) PORT_REPORT_DIR=$(PORT_DIR)/flow PORT_LIST='$(PORT_LIST)')
 	$(PYTHON) scripts/port_table.py --signoff-slow $(PORT_SIGNOFF)/timing/func/SS/sta.tsv \
 	  --signoff-fast $(PORT_SIGNOFF)/timing/func/FF/sta.tsv --view flow $(PORT_DIR)/flow/ports.txt $(PORT_LIST)
 

@@ -104,11 +104,11 @@ The table compares the worst slack of each port path (ps). Sign-off's figures
 come from the whole sign-off run on the build of 2ecb9da (``sta.tsv`` of
 func at SS and FF). "Before" is the ECO stage's view as at 2ecb9da (the
 router's extraction, one reference for both corners), "after" the new view,
-both on the 2ecb9da ``final.odb``. The flow's columns were made by ``make
-ports-top THREADS=2`` with ``PORT_DB`` set to that database and
-``PORT_SIGNOFF`` to that sign-off run, with ``PORT_HOOKS=0`` for the old view.
-The target runs ``flow/lib/port_timing.tcl`` and ``scripts/port_table.py``,
-and a second run of it gave the same figures.
+both on the 2ecb9da ``final.odb``. The flow's columns were made by
+``flow/lib/port_timing.tcl`` (``PORT_HOOKS=0`` for the old view, 1 for the
+new) and ``scripts/port_table.py``. A later run of ``make ports-top
+THREADS=2``, with ``PORT_DB`` set to that database and ``PORT_SIGNOFF`` to
+that sign-off run, gave the "after" column again to the hundredth.
 
 =============  ========  ========  ======  ======  ======  =====
 Port           Check     Sign-off  Before  After   Before  After

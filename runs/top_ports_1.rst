@@ -201,8 +201,20 @@ Endpoint (setup, SS)    ECO stage  Sign-off  Error
 ======================  =========  ========  =====
 
 Hold at SS passed at sign-off by 27.25 ps. The func FF session of that check
-was ended when the machine ran out of memory, so hold at FF on the new
-layout was not compared.
+was ended when the machine ran out of memory. The bist mode reads the same
+clock and port constraints and differs only in case analysis, and its FF
+session finished. There the worst hold is 1.73 ps, on the same registers as
+the ECO stage's func hold figures.
+
+======================  =========  ===============  =====
+Endpoint (hold, FF)     ECO stage  Sign-off (bist)  Error
+======================  =========  ===============  =====
+``beat_q[4]``           1.50       1.73             -0.23
+``beat_q[1]``           1.71       1.93             -0.22
+``beat_q[45]``          2.43       2.68             -0.25
+``beat_q[66]``          2.47       2.71             -0.24
+``beat_q[13]``          2.57       2.80             -0.23
+======================  =========  ===============  =====
 
 What the input registers need
 -----------------------------
@@ -238,9 +250,9 @@ What the input registers need
 What failed or went unchecked
 -----------------------------
 
-- Sign-off's hold at FF on the new ECO result is missing, because its
-  session was ended when the machine ran out of memory. Setup at SS was
-  compared and agrees within 0.37 ps.
+- Sign-off's func hold at FF on the new ECO result is missing, because its
+  session was ended when the machine ran out of memory, so the slack check
+  ended open. The bist mode's FF session stands in for it above.
 - ``scripts/port_table.py`` was seen to fail (exit 1, "13 cells without a
   figure") on a view that lacked the slow corner.
 - The output port paths disagree with sign-off by 11 to 43 ps, because the

@@ -71,3 +71,5 @@ top_route_4b_grt,2026-12-23,4e99b3e,syrk_top,grt,167989,98701.6,73.95,-59.8,-802
 top_route_4b,2026-12-23,4e99b3e,syrk_top,final,172243,99042.3,74.21,0.0,0.0,8.8,,0,after the ECO stage; its sign-off run was stopped for the build of 2ecb9da
 top_route_4c_grt,2026-12-23,2ecb9da,syrk_top,grt,172119,98798.4,74.03,-64.1,-3435.6,0.8,11,,AHB reset hold by address-phase history; 5.6% of the die above 100% at global route
 top_route_4c,2026-12-23,2ecb9da,syrk_top,final,176448,99133.4,74.28,0.0,0.0,5.5,,0,after the ECO stage; the build of the whole sign-off run
+top_clock_1_grt,2026-12-23,a1fa7bf,syrk_top,grt,173508,99595.3,74.62,-20.1,-2104.0,-6.6,42,,SRAM clock pins left on the tree; leaves at 50 ps and 70 um between tree cells; scan_en built after the tree; 6.1% of the die above 100% at global route
+top_clock_1,2026-12-23,a1fa7bf,syrk_top,final,179869,100097.3,75.00,-2.7,-16.0,5.6,,0,after the ECO stage; sign-off of clocks electrical and slack: setup at SS -4.6 ps on op_data to u_slicer.beat_q and hold at FF +4.9 ps

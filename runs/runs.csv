@@ -71,9 +71,10 @@ top_route_4b_grt,2026-12-23,4e99b3e,syrk_top,grt,167989,98701.6,73.95,-59.8,-802
 top_route_4b,2026-12-23,4e99b3e,syrk_top,final,172243,99042.3,74.21,0.0,0.0,8.8,,0,after the ECO stage; its sign-off run was stopped for the build of 2ecb9da
 top_route_4c_grt,2026-12-23,2ecb9da,syrk_top,grt,172119,98798.4,74.03,-64.1,-3435.6,0.8,11,,AHB reset hold by address-phase history; 5.6% of the die above 100% at global route
 top_route_4c,2026-12-23,2ecb9da,syrk_top,final,176448,99133.4,74.28,0.0,0.0,5.5,,0,after the ECO stage; the build of the whole sign-off run
-netlist_sim_3,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,-1.8,,0,scan outputs gated by test_mode (96 in the RTL and 44 at the stitch); setup and hold missed at u_slicer.beat_q from op_data; every output known in the four-state check
 top_floorplan_fp1_grt,2026-12-23,271cccd,syrk_top,grt,179046,99622.1,68.24,0.0,0.0,-2.2,5,,near-square 384.26 x 384.48 um with 66 um strip; 3.9% of the die above 100% at global route
 top_floorplan_fp1,2026-12-23,271cccd,syrk_top,final,184716,100054.4,68.54,0.0,0.0,7.8,,0,after the ECO stage
 top_floorplan_fp2,2026-12-23,e3f100e,syrk_top,final,184719,100054.5,68.54,0.0,0.0,7.9,,0,bump grid centred; partial sign-off ended by out-of-memory kills
 netlist_sim_3a,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,-1.8,,0,scan outputs gated by test_mode (96 in the RTL and 44 at the stitch) but left unbuffered; setup and hold missed at u_slicer.beat_q from op_data
 netlist_sim_3,2026-12-23,c79ac7a,syrk_top,final,177016,99730.3,74.72,0.0,0.0,10.2,,0,as netlist_sim_3a with a kept buffer on every scan output; every output known in the four-state check
+top_clock_1_grt,2026-12-23,a1fa7bf,syrk_top,grt,173508,99595.3,74.62,-20.1,-2104.0,-6.6,42,,SRAM clock pins left on the tree; leaves at 50 ps and 70 um between tree cells; scan_en built after the tree; 6.1% of the die above 100% at global route
+top_clock_1,2026-12-23,a1fa7bf,syrk_top,final,179869,100097.3,75.00,-2.7,-16.0,5.6,,0,after the ECO stage; sign-off of clocks electrical and slack: setup at SS -4.6 ps on op_data to u_slicer.beat_q and hold at FF +4.9 ps

@@ -112,13 +112,32 @@ def simulate(args, files, log, saif=None, from_ps=None, plusargs=(), random_star
     return process.returncode, time.time() - start, output
 
 
-def stop_running():
-    """End the simulations still running after another one failed, with the groups they started."""
-    for process in list(RUNNING):
+def descendants(root):
+    """Every process below root, found by parent id, since a simulator can start its own process group."""
+    children = {}
+    for stat in pathlib.Path("/proc").glob("[0-9]*/stat"):
         try:
-            os.killpg(process.pid, signal.SIGTERM)
-        except ProcessLookupError:
-            pass
+            fields = stat.read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        children.setdefault(int(fields[1]), []).append(int(stat.parent.name))
+    found = []
+    todo = [root]
+    while todo:
+        for child in children.get(todo.pop(), []):
+            found.append(child)
+            todo.append(child)
+    return found
+
+
+def stop_running():
+    """End the simulations still running after another one failed, with every process they started."""
+    for process in list(RUNNING):
+        for pid in descendants(process.pid) + [process.pid]:
+            try:
+                os.kill(pid, signal.SIGTERM)
+            except ProcessLookupError:
+                pass
 
 
 def bench_result(log, status):
@@ -180,14 +199,18 @@ def gate_run(args, gates, out, test, edge, window):
     log = out / f"{test}_{edge}.log"
     saif = out / f"{test}_{edge}.saif"
     plusargs = [f"+test={test}", "+period_ns=0.714", f"+enable_start_ns={start}", f"+enable_end_ns={end}"]
-    say(f"{test}: netlist run dumping from the window {edge} ({at_ns:.1f} ns)")
-    status, seconds, _ = simulate(args, gates, log, saif, round(at_ns * 1000), plusargs, args.random_start)
+    if args.reuse and log.exists() and saif.exists():
+        say(f"{test}: taking the netlist run from the window {edge} that {log} holds")
+        status, seconds = 0, None
+    else:
+        say(f"{test}: netlist run dumping from the window {edge} ({at_ns:.1f} ns)")
+        status, seconds, _ = simulate(args, gates, log, saif, round(at_ns * 1000), plusargs, args.random_start)
     printed, enables = bench_result(log, status)
     if printed != window:
         raise PowerError(f"{test}: the netlist printed the window {printed}, the RTL {window}")
     if not saif.exists():
         raise PowerError(f"{test}: no activity dump {saif}")
-    say(f"{test}: netlist run from the window {edge} passed in {seconds:.0f} s")
+    say(f"{test}: netlist run from the window {edge} passed" + (f" in {seconds:.0f} s" if seconds else ""))
     return {"saif": saif, "enables": enables, "seconds": seconds}
 
 
@@ -385,6 +408,8 @@ def main():
     parser.add_argument("--max-unannotated", type=int, default=0, help="pins left without activity from the dump")
     parser.add_argument("--random-start", action="store_true",
                         help="start the netlist's flops from seeded random values instead of unknown")
+    parser.add_argument("--reuse", action="store_true",
+                        help="take a netlist run whose log and dump are in the output folder instead of running it")
     parser.add_argument("--keep-dumps", action="store_true", help="keep the dumps of the two runs of each test")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()

@@ -368,7 +368,7 @@ Power targets
 
 Full load is the sustained workload with all eight tiles computing. The idle target holds the standard cells alone: at idle they must draw at most 15% of their full-load power. The quarter-load target, with two tiles enabled (TILE_EN = 0x03), holds the whole power to at most 40% of full load. The whole power is the standard cells plus every SRAM, which counts 3.0 mW for an enabled 256 × 64, 2.0 mW for an enabled 1R1W and 0.2 mW when disabled, weighted by the share of the window's ``clk`` edges at which its chip enable is high. A 1R1W is enabled in a cycle in which either of its ports is. The standard-cell ratio of the quarter load is reported beside it but has no limit of its own.
 
-The SRAMs carry the quarter-load target. Counted at their Liberty power, which is the same in every window, they put the quarter ratio at 46%. The banks hold slices of every row group, so any tile can read any bank and none is reserved for a tile. In the quarter window no inactive tile may be clocked or raise a read request, so every bank enable serves a write, the transposer or an active tile.
+The SRAMs carry the quarter-load target. Their Liberty power hardly changes between windows, and counted at it they would put the quarter ratio at 57% (run record power ratio 2). The banks hold slices of every row group, so any tile can read any bank and none is reserved for a tile. In the quarter window no inactive tile may be clocked or raise a read request, so every bank enable serves a write, the transposer or an active tile.
 
 Measurement
 -----------

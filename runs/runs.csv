@@ -71,3 +71,4 @@ top_route_4b_grt,2026-12-23,4e99b3e,syrk_top,grt,167989,98701.6,73.95,-59.8,-802
 top_route_4b,2026-12-23,4e99b3e,syrk_top,final,172243,99042.3,74.21,0.0,0.0,8.8,,0,after the ECO stage; its sign-off run was stopped for the build of 2ecb9da
 top_route_4c_grt,2026-12-23,2ecb9da,syrk_top,grt,172119,98798.4,74.03,-64.1,-3435.6,0.8,11,,AHB reset hold by address-phase history; 5.6% of the die above 100% at global route
 top_route_4c,2026-12-23,2ecb9da,syrk_top,final,176448,99133.4,74.28,0.0,0.0,5.5,,0,after the ECO stage; the build of the whole sign-off run
+power_ratio_2,2026-12-23,2ecb9da,syrk_top,final,,,,,,,,,netlist simulation at TT with both SPEFs; cells full 219.260 mW quarter 68.244 mW idle 11.968 mW; SRAMs by chip enable 28.401 / 13.878 / 5.800 mW; idle 5.5% of cells; quarter 33.2% whole (31.1% cells)

@@ -78,3 +78,4 @@ netlist_sim_3a,2026-12-23,2d8ec1f,syrk_top,final,176719,99401.0,74.48,-0.5,-0.6,
 netlist_sim_3,2026-12-23,c79ac7a,syrk_top,final,177016,99730.3,74.72,0.0,0.0,10.2,,0,as netlist_sim_3a with a kept buffer on every scan output; every output known in the four-state check
 top_clock_1_grt,2026-12-23,a1fa7bf,syrk_top,grt,173508,99595.3,74.62,-20.1,-2104.0,-6.6,42,,SRAM clock pins left on the tree; leaves at 50 ps and 70 um between tree cells; scan_en built after the tree; 6.1% of the die above 100% at global route
 top_clock_1,2026-12-23,a1fa7bf,syrk_top,final,179869,100097.3,75.00,-2.7,-16.0,5.6,,0,after the ECO stage; sign-off of clocks electrical and slack: setup at SS -4.6 ps on op_data to u_slicer.beat_q and hold at FF +4.9 ps
+power_ratio_2,2026-12-23,2ecb9da,syrk_top,final,,,,,,,,,netlist simulation at TT with both SPEFs; cells full 219.260 mW quarter 68.244 mW idle 11.968 mW; SRAMs by chip enable 28.401 / 13.878 / 5.800 mW; idle 5.5% of cells; quarter 33.2% whole (31.1% cells)

@@ -441,7 +441,7 @@ $(eval $(call signoff_run,syrk_top,top,$(TILE_VIEWS) build/syrk_tile/abstract/sy
 # join the hand-off.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
-HANDOFF_POWER_TARGET ?=
+HANDOFF_POWER_TARGET ?= power-gates
 HANDOFF_POWER_DIR ?= build/power_gates
 HANDOFF_POWER_FILES ?= *.rpt *.txt *.json *.csv *.tsv *.png
 IMAGE_TOOL ?= convert
@@ -471,7 +471,7 @@ handoff-views:
 # netlists. SIGNOFF_STUB names steps to leave out in a dry run, which never
 # passes. POWER_RATIO_TARGET names the target of the power ratios.
 SIGNOFF_STUB ?=
-POWER_RATIO_TARGET ?= power-ratio
+POWER_RATIO_TARGET ?= power-gates
 
 .PHONY: signoff
 signoff:

@@ -60,8 +60,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # the tiles. Hold stays checked from scan_in, because shift runs on the same
 # clock trees. The paths into SI pins stay timed, and the input false path
 # ends at clk, so that the lockup latches and the chain that starts on tdo's
-# flop stay within the crossings' bounds. The scan outputs are constant
-# here, because test_mode holds their output gates closed, so only the shift
-# mode times them.
+# flop stay within the crossings' bounds. The scan outputs need no
+# exception, because test_mode holds their output gates closed here and only
+# the shift mode times them.
 set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
-set_false_path -setup -to [get_ports scan_out*]

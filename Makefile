@@ -394,10 +394,10 @@ BIST_FAULT_JOBS ?= 4
 BIST_FAULT_ARGS ?=
 .PHONY: bist-faults bist-faults-gates
 bist-faults:
-	BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
+	FLOW_HOME=$(FLOW_HOME) BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
 	  --work build/bist_faults/rtl $(BIST_FAULT_ARGS)
 bist-faults-gates:
-	BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
+	FLOW_HOME=$(FLOW_HOME) BIST_FAULT_JOBS=$(BIST_FAULT_JOBS) $(PYTHON) scripts/bist_faults.py --simulator '$(BIST_FAULT_SIMULATOR)' \
 	  --netlist $(GATES_NETLIST) --work build/bist_faults/gates $(BIST_FAULT_ARGS)
 
 # Whole sign-off runs, each in its own folder. A copy of each finished run's

@@ -79,3 +79,7 @@ netlist_sim_3,2026-12-23,c79ac7a,syrk_top,final,177016,99730.3,74.72,0.0,0.0,10.
 top_clock_1_grt,2026-12-23,a1fa7bf,syrk_top,grt,173508,99595.3,74.62,-20.1,-2104.0,-6.6,42,,SRAM clock pins left on the tree; leaves at 50 ps and 70 um between tree cells; scan_en built after the tree; 6.1% of the die above 100% at global route
 top_clock_1,2026-12-23,a1fa7bf,syrk_top,final,179869,100097.3,75.00,-2.7,-16.0,5.6,,0,after the ECO stage; sign-off of clocks electrical and slack: setup at SS -4.6 ps on op_data to u_slicer.beat_q and hold at FF +4.9 ps
 power_ratio_2,2026-12-23,2ecb9da,syrk_top,final,,,,,,,,,netlist simulation at TT with both SPEFs; cells full 219.260 mW quarter 68.244 mW idle 11.968 mW; SRAMs by chip enable 28.401 / 13.878 / 5.800 mW; idle 5.5% of cells; quarter 33.2% whole (31.1% cells)
+top_candidate_1_grt,2026-12-23,869c174,syrk_top,grt,168108,98724.2,67.63,-25.9,-169.2,0.8,,,near-square floorplan with SRAMs on the tree, scan_en after it, gated scan outputs and sign-off port timing in the ECO stage; 4.0% of the die above 100%
+top_candidate_1,2026-12-23,869c174,syrk_top,final,173863,99179.5,67.94,0.0,0.0,6.1,,0,first candidate; its sign-off read setup -1.5 ps at SS and failed the early exceptions check on a false path that matches no path
+top_release_1_grt,2026-12-23,073c7b6,syrk_top,grt,166532,98549.8,67.51,-24.2,-1437.4,0.8,,,the same flow without the scan output false path
+top_release_1,2026-12-23,073c7b6,syrk_top,final,172533,99022.5,67.83,-18.7,-352.2,4.1,,0,scan output false path dropped; synthesis changed and the slicer's input window fell to -18.7 ps; the build of the whole sign-off runs

@@ -28,7 +28,7 @@ every view.
 
 .. begin: written by scripts/flat_timing.py
 
-Figures from ``make flat-timing`` at commit b9f152a, on the routed top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
+Figures from ``make flat-timing`` at commit fa26241 with uncommitted edits, on the routed top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
 
 Worst slack
 -----------
@@ -36,15 +36,15 @@ Worst slack
 =====  =======  ==========  ==============  ==========  =========  =============  =========
 Mode   Corner   Setup flat  Setup abstract  Setup tile  Hold flat  Hold abstract  Hold tile
 =====  =======  ==========  ==============  ==========  =========  =============  =========
-func   slow     -7.7        0.6             17.5        21.5       21.5           25.9
-func   typical  63.4        66.7            59.5        13.9       13.9           15.0
-func   fast     100.4       103.2           81.2        6.9        7.0            8.9
-shift  slow     3837.2      3846.2          4724.4      21.5       21.5           25.9
-shift  typical  4216.0      4220.0          4792.1      13.9       13.9           15.0
-shift  fast     4423.2      4426.7          4826.3      6.9        7.0            8.9
-bist   slow     -7.7        0.6             17.5        21.5       21.5           25.9
-bist   typical  63.4        66.7            59.5        13.9       13.9           15.0
-bist   fast     100.4       103.2           81.2        6.9        7.0            8.9
+func   slow     -22.1       -18.9           17.5        25.9       27.2           25.9
+func   typical  64.7        65.9            59.5        15.0       17.5           15.0
+func   fast     107.3       107.7           81.2        4.4        4.4            8.9
+shift  slow     3690.1      3693.9          4724.4      25.9       27.2           25.9
+shift  typical  4122.0      4123.9          4792.1      15.0       17.5           15.0
+shift  fast     4358.8      4360.0          4826.3      4.4        4.4            8.9
+bist   slow     -22.1       -18.9           17.5        25.9       27.2           25.9
+bist   typical  64.7        65.9            59.5        15.0       17.5           15.0
+bist   fast     107.3       107.7           81.2        4.4        4.4            8.9
 =====  =======  ==========  ==============  ==========  =========  =============  =========
 
 Boundary setup
@@ -53,15 +53,15 @@ Boundary setup
 =====  =======  =========  =============  =========  ========  ============  ========
 Mode   Corner   Into flat  Into abstract  Into tile  Out flat  Out abstract  Out tile
 =====  =======  =========  =============  =========  ========  ============  ========
-func   slow     102.1      102.8          17.9       81.2      80.1          18.1
-func   typical  253.9      254.6          71.2       245.3     244.1         59.5
-func   fast     334.6      335.4          97.9       333.3     332.3         81.2
-shift  slow     3837.2     3846.2         4724.4     4252.2    4253.4        4799.2
-shift  typical  4216.0     4220.0         4792.1     4481.2    4477.1        4858.9
-shift  fast     4423.2     4426.7         4826.3     4606.3    4600.1        4893.1
-bist   slow     102.1      102.8          17.9       81.2      80.1          18.1
-bist   typical  253.9      254.6          71.2       245.3     244.1         59.5
-bist   fast     334.6      335.4          97.9       333.3     332.3         81.2
+func   slow     74.9       75.5           17.9       68.4      67.5          18.1
+func   typical  245.8      246.5          71.2       232.4     231.2         59.5
+func   fast     337.4      338.1          97.9       319.1     317.9         81.2
+shift  slow     3690.1     3693.9         4724.4     4176.3    4178.6        4799.2
+shift  typical  4122.0     4123.9         4792.1     4428.8    4429.2        4858.9
+shift  fast     4358.8     4360.0         4826.3     4571.4    4572.9        4893.1
+bist   slow     74.9       75.5           17.9       68.4      67.5          18.1
+bist   typical  245.8      246.5          71.2       232.4     231.2         59.5
+bist   fast     337.4      338.1          97.9       319.1     317.9         81.2
 =====  =======  =========  =============  =========  ========  ============  ========
 
 Boundary hold
@@ -70,15 +70,15 @@ Boundary hold
 =====  =======  =========  =============  =========  ========  ============  ========
 Mode   Corner   Into flat  Into abstract  Into tile  Out flat  Out abstract  Out tile
 =====  =======  =========  =============  =========  ========  ============  ========
-func   slow     90.6       89.9           26.8       118.9     119.6         52.7
-func   typical  60.8       60.0           15.7       77.3      78.0          36.4
-func   fast     40.1       39.3           9.6        52.7      53.5          26.7
-shift  slow     154.2      89.9           26.8       182.0     163.8         52.7
-shift  typical  102.8      60.0           15.7       111.7     106.9         36.4
-shift  fast     67.0       39.3           9.6        69.5      78.1          26.7
-bist   slow     90.6       89.9           26.8       118.9     119.6         52.7
-bist   typical  60.8       60.0           15.7       77.3      78.0          36.4
-bist   fast     40.1       39.3           9.6        52.7      53.5          26.7
+func   slow     113.7      112.9          26.8       81.0      81.6          52.7
+func   typical  71.6       70.8           15.7       52.0      52.7          36.4
+func   fast     44.3       43.5           9.6        34.6      35.3          26.7
+shift  slow     158.1      112.9          26.8       159.0     159.4         52.7
+shift  typical  102.7      70.8           15.7       98.4      97.9          36.4
+shift  fast     67.3       43.5           9.6        65.6      64.8          26.7
+bist   slow     113.7      112.9          26.8       81.0      81.6          52.7
+bist   typical  71.6       70.8           15.7       52.0      52.7          36.4
+bist   fast     44.3       43.5           9.6        34.6      35.3          26.7
 =====  =======  =========  =============  =========  ========  ============  ========
 
 Within the tiles
@@ -105,24 +105,24 @@ Worst paths of the flat view
 
 ::
 
-   func  slow    setup     -7.7  op_data[56] -> u_slicer.beat_q[56]$_DFF_P_/D
-   func  slow    hold      21.5  u_banks.transpose_base_pipe[15]$_DFFE_PP_/QN -> u_banks.transpose_qmod_pipe[14]$_DFFE_PP_/SI
-   func  typical setup     63.4  op_data[56] -> u_slicer.beat_q[56]$_DFF_P_/D
-   func  typical hold      13.9  u_banks.transpose_base_pipe[15]$_DFFE_PP_/QN -> u_banks.transpose_qmod_pipe[14]$_DFFE_PP_/SI
-   func  fast    setup    100.4  op_data[110] -> u_slicer.beat_q[110]$_DFF_P_/D
-   func  fast    hold       6.9  op_data[211] -> u_slicer.beat_q[211]$_DFF_P_/D
-   shift slow    setup   3837.2  scan_in[57] -> u_tile1/g_lane[4].u_buffer.word_0[55]$_DFF_P_/SI
-   shift slow    hold      21.5  u_banks.transpose_base_pipe[15]$_DFFE_PP_/QN -> u_banks.transpose_qmod_pipe[14]$_DFFE_PP_/SI
-   shift typical setup   4216.0  scan_in[57] -> u_tile1/g_lane[4].u_buffer.word_0[55]$_DFF_P_/SI
-   shift typical hold      13.9  u_banks.transpose_base_pipe[15]$_DFFE_PP_/QN -> u_banks.transpose_qmod_pipe[14]$_DFFE_PP_/SI
-   shift fast    setup   4423.2  scan_in[57] -> u_tile1/g_lane[4].u_buffer.word_0[55]$_DFF_P_/SI
-   shift fast    hold       6.9  op_data[211] -> u_slicer.beat_q[211]$_DFF_P_/D
-   bist  slow    setup     -7.7  op_data[56] -> u_slicer.beat_q[56]$_DFF_P_/D
-   bist  slow    hold      21.5  u_banks.transpose_base_pipe[15]$_DFFE_PP_/QN -> u_banks.transpose_qmod_pipe[14]$_DFFE_PP_/SI
-   bist  typical setup     63.4  op_data[56] -> u_slicer.beat_q[56]$_DFF_P_/D
-   bist  typical hold      13.9  u_banks.transpose_base_pipe[15]$_DFFE_PP_/QN -> u_banks.transpose_qmod_pipe[14]$_DFFE_PP_/SI
-   bist  fast    setup    100.4  op_data[110] -> u_slicer.beat_q[110]$_DFF_P_/D
-   bist  fast    hold       6.9  op_data[211] -> u_slicer.beat_q[211]$_DFF_P_/D
+   func  slow    setup    -22.1  op_data[88] -> u_slicer.beat_q[88]$_DFF_P_/D
+   func  slow    hold      25.9  u_tile7/g_row[0].g_column[4].u_mac.first_product$_DFF_P_/QN -> u_tile7/g_row[0].g_column[4].u_mac.sum_q[12]$_DFF_P_/SI
+   func  typical setup     64.7  op_data[53] -> u_slicer.beat_q[53]$_DFF_P_/D
+   func  typical hold      15.0  u_tile7/g_row[3].g_column[3].u_mac.first_product$_DFF_P_/QN -> u_tile7/g_row[3].g_column[3].u_mac.shift_product$_DFF_P_/SI
+   func  fast    setup    107.3  op_data[88] -> u_slicer.beat_q[88]$_DFF_P_/D
+   func  fast    hold       4.4  op_data[225] -> u_slicer.beat_q[225]$_DFF_P_/D
+   shift slow    setup   3690.1  scan_in[59] -> u_tile1/g_lane[4].u_buffer.word_0[28]$_DFF_P_/SI
+   shift slow    hold      25.9  u_tile7/g_row[0].g_column[4].u_mac.first_product$_DFF_P_/QN -> u_tile7/g_row[0].g_column[4].u_mac.sum_q[12]$_DFF_P_/SI
+   shift typical setup   4122.0  scan_in[59] -> u_tile1/g_lane[4].u_buffer.word_0[28]$_DFF_P_/SI
+   shift typical hold      15.0  u_tile7/g_row[3].g_column[3].u_mac.first_product$_DFF_P_/QN -> u_tile7/g_row[3].g_column[3].u_mac.shift_product$_DFF_P_/SI
+   shift fast    setup   4358.8  scan_in[59] -> u_tile1/g_lane[4].u_buffer.word_0[28]$_DFF_P_/SI
+   shift fast    hold       4.4  op_data[225] -> u_slicer.beat_q[225]$_DFF_P_/D
+   bist  slow    setup    -22.1  op_data[88] -> u_slicer.beat_q[88]$_DFF_P_/D
+   bist  slow    hold      25.9  u_tile7/g_row[0].g_column[4].u_mac.first_product$_DFF_P_/QN -> u_tile7/g_row[0].g_column[4].u_mac.sum_q[12]$_DFF_P_/SI
+   bist  typical setup     64.7  op_data[53] -> u_slicer.beat_q[53]$_DFF_P_/D
+   bist  typical hold      15.0  u_tile7/g_row[3].g_column[3].u_mac.first_product$_DFF_P_/QN -> u_tile7/g_row[3].g_column[3].u_mac.shift_product$_DFF_P_/SI
+   bist  fast    setup    107.3  op_data[88] -> u_slicer.beat_q[88]$_DFF_P_/D
+   bist  fast    hold       4.4  op_data[225] -> u_slicer.beat_q[225]$_DFF_P_/D
 
 Worst boundary paths
 --------------------
@@ -133,46 +133,46 @@ func, slow:
 
 ::
 
-   setup     81.2  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> clockgate$_461/ENA
-   setup     86.8  u_tile4/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_clkrst.g_tile[4].u_gate.u_icg/ENA
-   setup     87.2  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_clkrst.g_tile[0].u_gate.u_icg/ENA
-   hold      90.6  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[10]$_SDFF_PP0_/D
-   hold      91.2  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[3]$_SDFF_PP0_/D
-   setup     91.3  u_tile0/u_drain.g_chain[2].value[0][25]$_DFF_P_/QN -> u_fpacc.stage_value[89]$_DFFE_PP_/D
-   setup     91.6  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_fpacc.drn_ready[6]$_DFF_P_/D
-   setup     92.4  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_fpacc.drn_ready[7]$_DFF_P_/D
-   setup     92.4  u_tile0/u_drain.g_chain[0].value[0][2]$_DFF_P_/QN -> u_fpacc.stage_value[2]$_DFFE_PP_/D
-   setup     92.4  u_tile0/u_drain.g_chain[2].value[0][13]$_DFF_P_/QN -> u_fpacc.stage_value[77]$_DFFE_PP_/D
+   setup     68.4  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_fpacc.drn_ready[7]$_DFF_P_/D
+   setup     70.1  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_fpacc.drn_ready[3]$_DFF_P_/D
+   setup     71.1  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_fpacc.drn_ready[6]$_DFF_P_/D
+   setup     74.9  u_clkrst.u_core_reset.stage[1]$_DFF_PN0_/QN -> u_tile4/lane_write[6]$_SDFF_PP0_/D
+   setup     75.6  u_clkrst.u_core_reset.stage[1]$_DFF_PN0_/QN -> u_tile4/lane_write[2]$_SDFF_PP0_/D
+   setup     75.8  u_clkrst.u_core_reset.stage[1]$_DFF_PN0_/QN -> u_tile4/clockgate$_1/ENA
+   setup     76.4  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_fpacc.drn_ready[0]$_DFF_P_/D
+   setup     77.5  u_tile0/u_drain.drn_valid$_SDFFE_PP0P_/QN -> u_fpacc.drn_ready[2]$_DFF_P_/D
+   setup     77.6  u_clkrst.u_core_reset.stage[1]$_DFF_PN0_/QN -> u_tile4/u_drain.beat[1]$_SDFFE_PP0P_/D
+   setup     78.6  u_clkrst.u_core_reset.stage[1]$_DFF_PN0_/QN -> u_tile4/lane_write[10]$_SDFF_PP0_/D
 
 func, typical:
 
 ::
 
-   hold      60.8  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[10]$_SDFF_PP0_/D
-   hold      62.3  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[3]$_SDFF_PP0_/D
-   hold      63.5  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[7]$_SDFF_PP0_/D
-   hold      63.7  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[6]$_SDFF_PP0_/D
-   hold      63.9  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[11]$_SDFF_PP0_/D
-   hold      63.9  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[2]$_SDFF_PP0_/D
-   hold      65.3  u_xbar.tile_col_half[7]$_DFFE_PP_/QN -> u_tile7/lane_write[8]$_SDFF_PP0_/D
-   hold      65.4  u_xbar.tile_col_half[7]$_DFFE_PP_/QN -> u_tile7/lane_write[4]$_SDFF_PP0_/D
-   hold      65.5  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[4]$_SDFF_PP0_/D
-   hold      68.4  u_xbar.tile_col_half[4]$_DFFE_PP_/QN -> u_tile4/lane_write[8]$_SDFF_PP0_/D
+   hold      52.0  u_tile6/u_drain.g_chain[2].value[0][15]$_DFF_P_/QN -> u_fpacc.stage_value[79]$_DFFE_PP_/D
+   hold      52.9  u_tile6/u_drain.g_chain[2].value[0][20]$_DFF_P_/QN -> u_fpacc.stage_value[84]$_DFFE_PP_/D
+   hold      53.5  u_tile6/u_drain.g_chain[2].value[0][14]$_DFF_P_/QN -> u_fpacc.stage_value[78]$_DFFE_PP_/D
+   hold      54.9  u_tile6/u_drain.g_chain[2].value[0][22]$_DFF_P_/QN -> u_fpacc.stage_value[86]$_DFFE_PP_/D
+   hold      55.5  u_tile6/u_drain.g_chain[2].value[0][18]$_DFF_P_/QN -> u_fpacc.stage_value[82]$_DFFE_PP_/D
+   hold      55.7  u_tile6/u_drain.g_chain[2].value[0][19]$_DFF_P_/QN -> u_fpacc.stage_value[83]$_DFFE_PP_/D
+   hold      55.8  u_tile6/u_drain.g_chain[2].value[0][9]$_DFF_P_/QN -> u_fpacc.stage_value[73]$_DFFE_PP_/D
+   hold      56.6  u_tile6/u_drain.g_chain[2].value[0][23]$_DFF_P_/QN -> u_fpacc.stage_value[87]$_DFFE_PP_/D
+   hold      56.9  u_tile6/u_drain.g_chain[2].value[0][17]$_DFF_P_/QN -> u_fpacc.stage_value[81]$_DFFE_PP_/D
+   hold      57.5  u_tile6/u_drain.g_chain[2].value[0][24]$_DFF_P_/QN -> u_fpacc.stage_value[88]$_DFFE_PP_/D
 
 func, fast:
 
 ::
 
-   hold      40.1  u_xbar.tile_col_half[7]$_DFFE_PP_/QN -> u_tile7/lane_write[8]$_SDFF_PP0_/D
-   hold      40.4  u_xbar.tile_col_half[7]$_DFFE_PP_/QN -> u_tile7/lane_write[4]$_SDFF_PP0_/D
-   hold      42.8  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[10]$_SDFF_PP0_/D
-   hold      43.4  u_xbar.tile_col_half[7]$_DFFE_PP_/QN -> u_tile7/lane_write[0]$_SDFF_PP0_/D
-   hold      44.1  u_xbar.tile_col_half[7]$_DFFE_PP_/QN -> u_tile7/lane_write[1]$_SDFF_PP0_/D
-   hold      44.4  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[3]$_SDFF_PP0_/D
-   hold      44.5  u_xbar.tile_col_half[7]$_DFFE_PP_/QN -> u_tile7/lane_write[10]$_SDFF_PP0_/D
-   hold      44.7  u_xbar.g_tile[7].row_word[23]$_DFF_P_/QN -> u_tile7/row_operand[2][7]$_DFF_P_/D
-   hold      44.9  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[7]$_SDFF_PP0_/D
-   hold      45.1  u_xbar.tile_col_lane[12]$_DFFE_PP_/QN -> u_tile4/lane_write[6]$_SDFF_PP0_/D
+   hold      34.6  u_tile6/u_drain.g_chain[2].value[0][15]$_DFF_P_/QN -> u_fpacc.stage_value[79]$_DFFE_PP_/D
+   hold      35.2  u_tile6/u_drain.g_chain[2].value[0][20]$_DFF_P_/QN -> u_fpacc.stage_value[84]$_DFFE_PP_/D
+   hold      35.9  u_tile6/u_drain.g_chain[2].value[0][14]$_DFF_P_/QN -> u_fpacc.stage_value[78]$_DFFE_PP_/D
+   hold      37.0  u_tile6/u_drain.g_chain[2].value[0][22]$_DFF_P_/QN -> u_fpacc.stage_value[86]$_DFFE_PP_/D
+   hold      37.2  u_tile6/u_drain.g_chain[2].value[0][18]$_DFF_P_/QN -> u_fpacc.stage_value[82]$_DFFE_PP_/D
+   hold      37.2  u_tile6/u_drain.g_chain[2].value[0][19]$_DFF_P_/QN -> u_fpacc.stage_value[83]$_DFFE_PP_/D
+   hold      37.9  u_tile6/u_drain.g_chain[2].value[0][23]$_DFF_P_/QN -> u_fpacc.stage_value[87]$_DFFE_PP_/D
+   hold      37.9  u_tile6/u_drain.g_chain[2].value[0][24]$_DFF_P_/QN -> u_fpacc.stage_value[88]$_DFFE_PP_/D
+   hold      37.9  u_tile6/u_drain.g_chain[2].value[0][9]$_DFF_P_/QN -> u_fpacc.stage_value[73]$_DFFE_PP_/D
+   hold      38.0  u_tile6/u_drain.g_chain[2].value[0][28]$_DFF_P_/QN -> u_fpacc.stage_value[92]$_DFFE_PP_/D
 
 .. end: written by scripts/flat_timing.py
 

@@ -56,4 +56,23 @@ is a window of a few ps, and its place depends on the local tree of each
 layout. The fix is a shallower tree to the west end, or input registers that
 share the tree's last levels with the reference register. Neither was tried.
 
-@SIGNOFF@
+Sign-off of the release build
+-----------------------------
+
+The whole run (``runs/top_signoff.txt``) read setup at SS within 0.7 ps of
+the ECO stage on the slicer inputs::
+
+    OPEN  slack        58 of 60 items passed, 6711 s
+            fail setup/func/SS: -0.017966 ns (at least 0), op_data[88] to u_slicer.beat_q[88]$_DFF_P_/D; 66 of 56973 endpoints miss, by 0.2944 ns in all
+    FAIL  electrical   16 of 19 items passed, 6697 s
+            fail slew/func/SS: 13 pins over; worst scan_out_9_buffer48917/Y 0.503 ns (at most 0.32), scan_out_10_buffer48789/Y 0.4761 ns (at most 0.32)
+    FAIL  ir           1 of 2 items passed, 6996 s
+            fail drop/VDD: 2.0463 % (at most 2), 14.3 mV at u_fpacc.g_lane[1].u_partial.u_macro (371.404, 227.184)
+
+The slew miss lies on the kept buffers that placement puts on the gated scan
+outputs: each drives the wire to its south-edge pin alone, and repair leaves
+kept cells alone. The drop on VDD lies at the stacked register files of the
+east end, which the analysis counts at about 9.7 mW each. Both are new with
+this floorplan and have had no attempt yet. Hold at FF was met by 4.4 ps,
+DRC and LVS passed, and the tile's whole run on the same build gave SIGNOFF
+PASS.

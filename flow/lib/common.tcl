@@ -94,6 +94,23 @@ proc hold_synchronizers {hold} {
   }
 }
 
+# Repair hold to a margin. A level that names hold_buffer_vt gets its hold
+# buffers of that threshold alone: every other buffer and delay cell is
+# barred while hold is repaired and freed again after it.
+proc repair_hold {margin} {
+  if {![info exists ::hold_buffer_vt]} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set barred [concat [get_lib_cells -quiet */BUF*] [get_lib_cells -quiet */HB*]]
+  set barred [lsearch -all -inline -not -glob [lmap cell $barred {get_name $cell}] *_$::hold_buffer_vt]
+  set_dont_use $barred
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $barred
+  set_dont_use $::env(LAYOUT_DONT_USE)
+  puts "hold: buffers of $::hold_buffer_vt alone, [llength [lsort -unique $barred]] other buffers barred"
+}
+
 # Save a stage and print its figures
 proc save_stage {stage} {
   global build_dir

@@ -38,7 +38,7 @@ report_clock_skew > $build_dir/cts_skew.txt
 hold_synchronizers 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 hold_synchronizers 0
 detailed_placement
 check_placement

@@ -30,7 +30,7 @@ remove_fillers
 global_route -start_incremental
 hold_synchronizers 1
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 hold_synchronizers 0
 detailed_placement
 check_placement
@@ -41,6 +41,11 @@ detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Let the level change its power grid on the routed layout
+if {[info procs after_eco_route] ne ""} {
+  after_eco_route
+}
 
 # Count the router's violations on the filled layout
 drt::check_drc -output_file $build_dir/final_drc.rpt

@@ -22,7 +22,7 @@ report_slack routed
 global_route -start_incremental
 hold_synchronizers 1
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 hold_synchronizers 0
 detailed_placement
 check_placement

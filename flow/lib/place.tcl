@@ -7,6 +7,20 @@ open_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(LAYOUT_DONT_USE)
 
+# Put a cell at the nearest place inside the core to a port, for detailed
+# placement to legalize
+proc place_at_port {inst port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Spread the cells with timing in view
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
@@ -76,7 +90,10 @@ foreach port [[ord::get_db_block] getBTerms] {
 
 # Buffer the scan outputs that port buffering passed over. The functional
 # constraints hold test_mode at 0, which closes the gates before them, and
-# timing repair drops buffers on such constant nets.
+# timing repair drops buffers on such constant nets. Each buffer stands at
+# its pin, because one placed by its driver drove the wire to a south-edge
+# pin alone, with 0.50 ns of slew at SS, and repair leaves kept cells alone.
+set scan_out_buffers 0
 foreach port [[ord::get_db_block] getBTerms] {
   set name [$port getName]
   if {![regexp {^scan_out\[(\d+)\]$} $name -> bit]} {
@@ -91,9 +108,43 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
   if {!$buffered} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name scan_out_${bit}_buffer -net_name scan_out_${bit}_buffer
-    set_dont_touch [get_cells scan_out_${bit}_buffer*]
+    set buffer [[ord::get_db_block] findInst [get_full_name [lindex [get_cells scan_out_${bit}_buffer*] 0]]]
+    place_at_port $buffer $port
+    set_dont_touch [get_cells [$buffer getName]]
+    incr scan_out_buffers
     puts "place: $name buffered at its port"
   }
+}
+
+# Repair the wires from the chains' tails to the buffers with test_mode
+# free, and keep the buffers that this adds, as the test_mode tree above
+if {$scan_out_buffers} {
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  set kept 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {![regexp {^scan_out\[\d+\]$} [$port getName]]} {
+      continue
+    }
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set_dont_touch [get_cells [$driver getName]]
+      incr kept
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "place: $scan_out_buffers scan outputs buffered at their pins, $kept buffers kept"
 }
 
 # Repair setup with ideal clocks

@@ -193,3 +193,43 @@ namespace eval port_budgets {
     }
   }
 }
+
+# Lay the power grid again on the routed layout with M8 pairs at
+# eco_m8_strap_pitch. Where a plate of one net lies at the die's east edge,
+# the other net reaches it only along M8 from the plate to the west and
+# along M7 from the plates north and south, and the stacked register files
+# draw most there: with M8 pairs at 6.25 um, VDD dropped 14.3 mV (2.05%)
+# under the VSS plate at 367, 217 um, and at 5.6 um 12.5 mV (1.79%) on the
+# same routed top. 5.6 um is the least pitch at which the 1.8 um straps
+# keep the 1.0 um that the deck asks between straps that wide; at 5.0 um
+# the router's check found 152 spacing faults on M8. M8 carries no signals
+# and its new vias land on the M7 and M9 straps alone, so the routed wires
+# stay as they are. Laid at the grid stage instead, the change moved
+# placement and the clock tree, whose latency grew by about 130 ps at SS.
+set eco_m8_strap_pitch 5.6
+proc after_eco_route {} {
+  global eco_m8_strap_pitch m8_strap_pitch level
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+  set m8_strap_pitch $eco_m8_strap_pitch
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  uplevel #0 {source flow/$level/pdn.tcl}
+  pdngen
+  after_power_grid
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  puts "power grid: laid again with M8 pairs at $m8_strap_pitch um"
+}

@@ -56,6 +56,13 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 # Clock tree and hold
 set hold_margin 5
 
+# Hold buffers of SLVT alone. The operand inputs into the slicer keep a
+# window of a few ps between setup at SS and hold at FF, and each ps of hold
+# delay at FF costs the setup budget at SS what the buffer's SS late to FF
+# early ratio gives: about 2.1 for BUFx2 in RVT, 1.9 in LVT and 1.8 in SLVT
+# at a light load, with the 5% derates (Liberty tables at 10 ps and 2.9 fF).
+set hold_buffer_vt SL
+
 # ECO on the routed layout, with room for the flat timing of the top, where
 # hold inside a block reads 4 to 6 ps worse than alone
 set eco_setup_margin 5

@@ -83,3 +83,9 @@ top_candidate_1_grt,2026-12-23,869c174,syrk_top,grt,168108,98724.2,67.63,-25.9,-
 top_candidate_1,2026-12-23,869c174,syrk_top,final,173863,99179.5,67.94,0.0,0.0,6.1,,0,first candidate; its sign-off read setup -1.5 ps at SS and failed the early exceptions check on a false path that matches no path
 top_release_1_grt,2026-12-23,073c7b6,syrk_top,grt,166532,98549.8,67.51,-24.2,-1437.4,0.8,,,the same flow without the scan output false path
 top_release_1,2026-12-23,073c7b6,syrk_top,final,172533,99022.5,67.83,-18.7,-352.2,4.1,,0,scan output false path dropped; synthesis changed and the slicer's input window fell to -18.7 ps; the build of the whole sign-off runs
+top_closure_base,2026-12-24,58b3efb,syrk_top,final,172533,99022.5,67.83,-18.7,-352.2,4.1,,0,main's flow rebuilt from a clean folder; repeats the release build; sign-off --only ir read VDD 2.046% as before
+top_closure_c1,2026-12-24,58b3efb+wt,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,every top hold buffer SLVT and scan-output buffers at their pins; setup +4.9 ps on u_slicer.beat_q; SLVT 22.3%; sign-off func SS setup +5.19 ps and slew 0.204 ns worst
+top_closure_c2,2026-12-24,58b3efb+wt,syrk_top,final,172957,99194.9,67.95,-7.9,-33.8,5.2,,0,c1 with M7 straps over the register files; SLVT 24.8%; the IR trial of those straps read 2.59%
+top_closure_c4,2026-12-24,58b3efb+wt,syrk_top,final,,,,-6.7,-38.3,2.2,,152,port hold step of SLVT buffers with main's hold repair and M8 pairs at 5.0 um in the grid stage; clock tree 130 ps deeper; 152 M8 spacing faults
+top_closure_c5,2026-12-24,58b3efb+wt,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.5,,152,c1 with the grid laid again after routing at M8 pairs of 5.0 um; 152 M8 spacing faults
+top_closure_c6,2026-12-24,a40eb1f,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,c1 with the grid laid again after routing at M8 pairs of 5.6 um; setup +4.6 ps on u_slicer.beat_q; the build of the whole sign-off run

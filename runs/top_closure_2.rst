@@ -150,4 +150,6 @@ Check                          Result
 ``make flat-timing``           setup flat +2.0 ps at slow, hold flat
                                +8.7 ps at fast, every mode
 ``cell_shares.py`` top         SLVT 22.3%, gated 96.4%
+``make bist-faults-gates``     12 of 12 fault cases found
+``make power-gates``           idle 5.8%, quarter 33.2% (``power_ratio_3``)
 =============================  ==========================================

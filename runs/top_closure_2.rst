@@ -153,3 +153,21 @@ Check                          Result
 ``make bist-faults-gates``     12 of 12 fault cases found
 ``make power-gates``           idle 5.8%, quarter 33.2% (``power_ratio_3``)
 =============================  ==========================================
+
+The whole sign-off runs
+-----------------------
+
+The tile's whole run on build c6 gave SIGNOFF PASS with 28 checks
+(``runs/tile_signoff.txt``). The top's whole run (``-j 6``, 10,257 s) passed
+29 checks and failed ``record`` alone, because ``runs/signoff.csv`` holds the
+top's figures of the 342.36 × 394.74 µm die (``runs/top_signoff.txt``).
+Setup at SS was +7.6 ps and hold at FF +8.1 ps; IR drop 1.79% on VDD and
+1.52% on VSS, as the trial t5 foretold; DRC, LVS, clocks, constraints,
+exceptions and routing passed. ``scripts/ir_total.py`` on both runs gives
+VDD 1.25 × (1.253 + 12.561) mV = 2.467% and VSS 2.113%, against 3%.
+
+``make handoff-views`` on these runs wrote ``build/handoff`` with 32 files and
+its manifest. ``doc/images/syrk_top_vdd_drop.png`` is its map of the top's
+VDD drop (``reports/syrk_top_VDD_drop.png``, reduced): the worst point stays
+at the register file ``u_fpacc.g_lane[1].u_partial.u_macro`` under the
+east-edge VSS plate, at 12.6 mV.

@@ -131,7 +131,7 @@ faults).
 Checks of c6
 ------------
 
-Build c6 is the closure worktree's ``make gds-top THREADS=8`` at commit
+Build c6 is ``make gds-top THREADS=8`` in the closure build folder at commit
 c6c80b2 (flow of a40eb1f). Its tile's ``synth.v``, ``final.def``,
 ``final.v`` and ``final.gds`` have the SHA-256 of the release build's. On
 it, with the default thread count:

@@ -148,15 +148,17 @@ Figure                        Value            Source
 ============================  ===============  ============================================
 Supply                        0.7 V            the kit's nominal supply
 Bumps                         32 VDD, 32 VSS   the power grid stage
-Power in the IR window        431.2 mW         whole sign-off run of the build of 2ecb9da
-Current per VDD bump          19 mA            431.2 mW at 0.7 V over 32 bumps
+Power in the IR window        428.8 mW         whole sign-off run of build c6
+Current per VDD bump          19 mA            428.8 mW at 0.7 V over 32 bumps
 Static drop in the top        at most 2.0%     the specification's limit
 Static drop in a tile         at most 0.4%     the specification's limit
+Static drop, VDD / VSS        1.79% / 1.52%    whole sign-off run of build c6, top
+Sum at 1.25 times peak        2.47% / 2.11%    scripts/ir_total.py on both runs of c6
 ============================  ===============  ============================================
 
-The IR window is the part of the sustained workload in which every tile computes, and its power counts as the peak. The drop limits add up to 2.4% at peak, which is 3% at 1.25 times peak power. The engine's analysis takes every bump as an ideal source, so the whole 3% is spent inside the engine and any drop in your bumps, package and board comes on top. The peak power counts 3.0 mW for each 256 × 64 SRAM and 2.0 mW for each register file on top of their own Liberty power (Surcova-SYRK Specification, section IR drop). For 64 copies at peak this is 27.6 W.
+The IR window is the part of the sustained workload in which every tile computes, and its power counts as the peak. The drop limits add up to 2.4% at peak, which is 3% at 1.25 times peak power. The engine's analysis takes every bump as an ideal source, so the whole 3% is spent inside the engine and any drop in your bumps, package and board comes on top. The peak power counts 3.0 mW for each 256 × 64 SRAM and 2.0 mW for each register file on top of their own Liberty power (Surcova-SYRK Specification, section IR drop). For 64 copies at peak this is 27.4 W.
 
-The static drop of the near-square build has not been measured. Its sign-off run (``signoff run --only slack,clocks,electrical,ir``) lost both drop analyses, which were killed (exit −9) before they reported, so the IR check ended as an error. The build of 2ecb9da, whose grid had the same straps and plates but a bump grid not yet centred, on the earlier 342.36 × 394.74 µm die, gave 1.77% on VDD and 1.55% on VSS.
+The drop figures come from build c6 (``runs/top_closure_2.rst``), whose ECO stage lays M8 at 5.6 µm pairs. The worst point is the register file ``u_fpacc.g_lane[1].u_partial.u_macro`` at the east edge, under a VSS plate, 12.6 mV down on VDD. A copy placed with a VDD bump of your grid beyond its east edge would not change this figure, because the analysis takes only the copy's own bumps.
 
 Test
 ====

@@ -468,8 +468,10 @@ handoff-views:
 
 # Release sign-off: both levels from RTL to GDS, the whole sign-off run of
 # the tile and then the top, and the project's own checks on the final
-# netlists. SIGNOFF_STUB names steps to leave out in a dry run, which never
-# passes. POWER_RATIO_TARGET names the target of the power ratios.
+# netlists. The own checks run beside the two sign-off runs, once both levels
+# are built (scripts/signoff_all.py --list shows the lanes; --serial runs one
+# step at a time). SIGNOFF_STUB names steps to leave out in a dry run, which
+# never passes. POWER_RATIO_TARGET names the target of the power ratios.
 SIGNOFF_STUB ?=
 POWER_RATIO_TARGET ?= power-gates
 

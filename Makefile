@@ -409,12 +409,16 @@ SIGNOFF_ARGS ?=
 signoff_inputs = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds designs/$(1).json $(call design_files,$(1)) \
                  signoff/$(1).toml signoff/$(1).limits.toml signoff/pending $(wildcard constraints/$(1).*.sdc) \
                  $(sort $(wildcard tb/*.sv sim/macros/*.v tests/cases/*)) $(2)
+# SIGNOFF_ARGS_tile and SIGNOFF_ARGS_top add arguments for one level only,
+# such as --record where only one level's figures have moved
+SIGNOFF_ARGS_tile ?=
+SIGNOFF_ARGS_top ?=
 SIGNOFF_SETTINGS = --set 'jobs=$(SIGNOFF_JOBS)' --set 'args=$(SIGNOFF_ARGS)'
 
 define signoff_run
 .PHONY: signoff-run-$(2) do-signoff-run-$(2)
 signoff-run-$(2):
-	@$(STAMP) fresh build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS) \
+	@$(STAMP) fresh build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS) --set 'level_args=$$(SIGNOFF_ARGS_$(2))' \
 	  && cmp -s build/signoff/$(1).report.json build/signoff/$(1)/report.json \
 	  || $(MAKE) --no-print-directory do-signoff-run-$(2)
 
@@ -423,11 +427,11 @@ do-signoff-run-$(2):
 	@rm -f build/signoff/$(1).report.json build/signoff/$(1).report.json.sha256
 	@echo "sign-off: $(1), log build/signoff/$(1).log"
 	@touch build/signoff/$(1).start; \
-	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_$(2)) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 	  status=$$$$?; tail -1 build/signoff/$(1).log; \
 	  if [ $$$$status -le 1 ] && [ build/signoff/$(1)/report.json -nt build/signoff/$(1).start ]; then \
 	    cp build/signoff/$(1)/report.json build/signoff/$(1).report.json; \
-	    $(STAMP) write build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS); fi; \
+	    $(STAMP) write build/signoff/$(1).report.json $$(call signoff_inputs,$(1),$(3)) $$(SIGNOFF_SETTINGS) --set 'level_args=$$(SIGNOFF_ARGS_$(2))'; fi; \
 	  exit $$$$status
 endef
 

@@ -10,6 +10,7 @@ import threading
 import time
 
 MAKE = "make --no-print-directory"
+CHECKS_OOM_SCORE = 500
 
 
 def steps(power_target):
@@ -76,7 +77,7 @@ class Runner:
             self.results[name] = (verdict, seconds)
             self.ended.notify_all()
 
-    def run_step(self, name, command, needs):
+    def run_step(self, name, command, lane, needs):
         # A step after a failed one still runs, since each check judges what is there
         failed = self.wait_for(needs)
         stamp = time.strftime('%H:%M:%S')
@@ -89,7 +90,10 @@ class Runner:
         log = self.logs / f"{name}.log"
         start = time.time()
         with open(log, "w") as handle:
-            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
+            # The own checks give way to the sign-off runs if memory runs out: the kernel then ends
+            # a check's process first, and that step fails
+            shell = f"echo {CHECKS_OOM_SCORE} > /proc/self/oom_score_adj; {command}" if lane == "checks" else command
+            result = subprocess.run(shell, shell=True, stdout=handle, stderr=subprocess.STDOUT)
         seconds = time.time() - start
         text = log.read_text(errors="replace")
         verdict = judge(result.returncode, text)
@@ -105,9 +109,9 @@ class Runner:
         self.say([head] + [f"    | {line}" for line in shown])
         self.end(name, verdict, seconds)
 
-    def run_lane(self, steps):
+    def run_lane(self, lane, steps):
         for name, command, needs in steps:
-            self.run_step(name, command, needs)
+            self.run_step(name, command, lane, needs)
 
     def run(self):
         lanes = {}
@@ -115,7 +119,7 @@ class Runner:
         for name, command, lane, needs in self.table:
             lane = "serial" if self.serial else lane
             lanes.setdefault(lane, []).append((name, command, [n for n in needs if n in chosen]))
-        threads = [threading.Thread(target=self.run_lane, args=(steps,)) for steps in lanes.values()]
+        threads = [threading.Thread(target=self.run_lane, args=item) for item in lanes.items()]
         for thread in threads:
             thread.start()
         for thread in threads:

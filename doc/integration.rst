@@ -6,7 +6,7 @@ Each Surcova-SYRK engine is one hard block, ``syrk_top``, and your chip places 6
 
 What the engine computes and how it is built is given in the Surcova-SYRK Specification, and its ports and registers in the Surcova-SYRK Interface.
 
-Measured figures come from the build of commit e3f100e (``make gds-top THREADS=8``), which has the near-square floorplan, at its final stage (after the ECO stage and the GDS merge). Timing figures use the parasitics of that build's sign-off extraction. The run that gave each table is named with it. The figures will be measured again on the release build.
+Measured figures come from the release build of commit 3a8d28c, made by ``make signoff`` from a clean checkout with an empty build folder, at its final stage (after the ECO stage and the GDS merge), and from the whole sign-off runs of that build. Timing figures use the parasitics of the top's sign-off extraction. The run that gave each table is named with it.
 
 Outline and placement
 =====================
@@ -67,27 +67,27 @@ Test       tck    20 ns         10 ns       asynchronous to clk and hclk in func
 
 All three clocks are constrained with 21 ps of setup and 8 ps of hold uncertainty, and the engine was timed with 5% on-chip derates on cells and nets (10% on the SRAMs). The crossings between the three clocks are synchronized inside, so you can drive ``hclk`` and ``tck`` from separate sources. In shift mode the constraints give the three clocks one 10 ns waveform, so drive them from one tester clock, in phase.
 
-Each clock enters at its south pin and reaches its registers through a tree inside the engine. ``make port-clocks`` (``scripts/port_clocks.tcl``, one session for each corner, func mode) gives the arrivals below in ps, each taken midway between the early and late arrival of the rising edge at the clock pin, with the build's sign-off extraction (``PORT_SPEF``).
+Each clock enters at its south pin and reaches its registers through a tree inside the engine. ``make port-clocks`` (``scripts/port_clocks.tcl``, one session for each corner, func mode) gives the arrivals below in ps, each taken midway between the early and late arrival of the rising edge at the clock pin, with the top's sign-off extraction (``PORT_SPEF``). The arrivals come from the release build, read with the extraction of the top's whole sign-off run in the release run.
 
 =====================================  ===============  ===============  ===============
 Clock pins                             SS               TT               FF
 =====================================  ===============  ===============  ===============
-``clk``, mean of the registers         395.3            305.0            256.1
-``clk``, 26,073 registers              379.1–488.9      290.0–367.7      241.1–301.5
-``clk``, 8 tile clock pins             237.9–251.2      183.0–195.2      152.1–164.4
-``clk``, 34 SRAM clock pins            279.6–501.3      216.4–379.6      182.9–312.9
-``hclk``, mean of the registers        144.6            112.2            94.6
-``hclk``, 106 registers                142.4–145.6      109.5–113.5      91.5–96.1
-``tck``, mean of the registers         159.6            123.4            104.1
-``tck``, 54 registers                  153.0–161.1      118.4–124.1      100.0–105.0
+``clk``, mean of the registers         412.9            317.7            266.3
+``clk``, 26,073 registers              398.9–438.6      303.1–336.6      251.6–283.6
+``clk``, 8 tile clock pins             263.5–272.3      200.0–208.7      165.8–175.4
+``clk``, 34 SRAM clock pins            412.6–432.5      315.5–335.9      262.1–283.7
+``hclk``, mean of the registers        86.6             65.8             54.5
+``hclk``, 106 registers                85.8–88.1        64.6–67.8        53.2–56.7
+``tck``, mean of the registers         183.9            139.7            116.0
+``tck``, 54 registers                  172.2–184.7      131.5–140.2      109.6–116.8
 =====================================  ===============  ===============  ===============
 
-The tile clock pins are reached earlier than the top's registers, because each tile adds a further tree behind its pin. The SRAM clock pins are hung on register leaves after the tree is built, which gives them the widest spread. The flow's own extraction of the same build (``final.spef``) gives means 2 to 8 ps earlier, 387.8 ps for ``clk`` at SS.
+The tile clock pins are reached about 145 ps earlier than the top's registers at SS, because each tile adds a further tree behind its pin, and its registers are then clocked near the top's mean. Every SRAM clock pin is a sink of the top's tree, clocked within 20 ps after the mean at SS (the clock plan is in the Surcova-SYRK Specification, section Clock tree).
 
 Port timing
 ===========
 
-The port budgets count from the mean clock arrival at the engine's registers, not from the clock pin. The constraints name as reference the register whose arrival is nearest the mean at each corner (``at_mean_arrival`` in ``constraints/syrk_top.ports.sdc``). An operand input, for example, must be valid at its pin no later than 464.1 ps after the ``clk`` edge reaches that register, which is 395.3 ps after the edge reaches the ``clk`` pin at SS. In your clock tree, treat each engine's ``clk``, ``hclk`` and ``tck`` pin as a sink whose own insertion delay is the mean in the table above, so that the registers on both sides of a port see the same edge.
+The port budgets count from the mean clock arrival at the engine's registers, not from the clock pin. The constraints name as reference the register whose arrival is nearest the mean at each corner (``at_mean_arrival`` in ``constraints/syrk_top.ports.sdc``). An operand input, for example, must be valid at its pin no later than 464.1 ps after the ``clk`` edge reaches that register, which is 412.9 ps after the edge reaches the ``clk`` pin at SS. In your clock tree, treat each engine's ``clk``, ``hclk`` and ``tck`` pin as a sink whose own insertion delay is the mean in the table above, so that the registers on both sides of a port see the same edge.
 
 =========  ==================================================  =====  ========================  ===================
 Interface  Ports                                               Clock  Outside the engine        Delay at the port
@@ -111,17 +111,17 @@ The registers behind each interface do not all see the mean. ``make port-clocks`
 =============  ==========  =============  =============  =============  ======  =======
 Interface      Registers   SS             TT             FF             Setup   Hold
 =============  ==========  =============  =============  =============  ======  =======
-Operand in     258         382.0–435.5    297.6–333.7    250.7–278.2    2.4     5.7
-``op_ready``   2           388.2–440.1    302.8–337.6    256.8–283.3    57.0    32.9
-``res_ready``  4           387.3–396.9    298.6–305.9    250.7–256.8    25.9    31.5
-Result out     258         383.6–396.0    296.5–306.4    248.8–259.1    117.2   26.6
-AHB in         36          142.4–145.5    109.5–113.5    91.5–96.1      166.7   90.8
-AHB out        86          142.4–145.6    109.5–113.4    91.5–96.1      163.0   43.9
-TAP in         8           159.1–160.0    123.1–123.5    103.8–104.3    9067.6  152.6
-``tdo``        1           163.9          126.0          105.0          4434.9  10218.5
+Operand in     258         407.3–414.9    316.8–321.4    267.4–271.7    4.7     9.0
+``op_ready``   2           413.1–414.9    315.9–321.4    263.6–271.4    56.0    35.2
+``res_ready``  4           410.8–420.2    313.2–322.1    260.7–269.5    23.2    39.0
+Result out     258         402.0–420.1    310.7–322.0    261.6–269.4    104.8   23.6
+AHB in         36          85.8–86.9      64.6–65.9      53.2–54.6      392.7   14.7
+AHB out        86          85.8–87.9      64.6–67.5      53.3–56.3      350.9   52.4
+TAP in         8           183.5–184.6    139.5–139.9    115.7–116.1    9323.8  96.6
+``tdo``        1           187.1          138.6          112.7          4536.0  10163.9
 =============  ==========  =============  =============  =============  ======  =======
 
-Two registers stand far from the mean. ``u_slicer.valid_q``, which takes ``op_valid``, is clocked 40 ps after the mean at SS. The worst hold at FF in func mode is on that path, 5.9 ps in the FF session of the build's sign-off run. The latest register behind ``op_ready`` is the last stage of the core reset synchronizer, which forces ``op_ready`` low through its clear and is kept out of the setup check. ``op_ready`` itself comes from ``u_slicer.ready_q``, clocked at 388.2 ps at SS. The ``tdo`` arrival is that of the falling edge, less half a period. ``ahb_htrans[0]`` and ``ahb_hwdata[31:11]`` reach no register, because no field reads them.
+The operand registers stand at the west pins, with a clock arrival 5.6 ps before to 2.0 ps after the mean at SS. Their paths have the least setup slack of the interfaces, 4.7 ps at SS, and hold slack of 9.0 ps at FF. The registers behind ``op_ready`` are ``u_slicer.ready_q`` and the last stage of the core reset synchronizer, which forces ``op_ready`` low through its clear and is kept out of the setup check. The ``tdo`` arrival is that of the falling edge, less half a period. ``ahb_htrans[0]`` and ``ahb_hwdata[31:11]`` reach no register, because no field reads them.
 
 Resets
 ======
@@ -148,17 +148,17 @@ Figure                        Value            Source
 ============================  ===============  ============================================
 Supply                        0.7 V            the kit's nominal supply
 Bumps                         32 VDD, 32 VSS   the power grid stage
-Power in the IR window        428.8 mW         whole sign-off run of build c6
+Power in the IR window        428.8 mW         whole sign-off run of the release build
 Current per VDD bump          19 mA            428.8 mW at 0.7 V over 32 bumps
 Static drop in the top        at most 2.0%     the specification's limit
 Static drop in a tile         at most 0.4%     the specification's limit
-Static drop, VDD / VSS        1.79% / 1.52%    whole sign-off run of build c6, top
-Sum at 1.25 times peak        2.47% / 2.11%    scripts/ir_total.py on both runs of c6
+Static drop, VDD / VSS        1.79% / 1.52%    whole sign-off run of the release build, top
+Sum at 1.25 times peak        2.47% / 2.11%    scripts/ir_total.py on both runs of the release
 ============================  ===============  ============================================
 
 The IR window is the part of the sustained workload in which every tile computes, and its power counts as the peak. The drop limits add up to 2.4% at peak, which is 3% at 1.25 times peak power. The engine's analysis takes every bump as an ideal source, so the whole 3% is spent inside the engine and any drop in your bumps, package and board comes on top. The peak power counts 3.0 mW for each 256 × 64 SRAM and 2.0 mW for each register file on top of their own Liberty power (Surcova-SYRK Specification, section IR drop). For 64 copies at peak this is 27.4 W.
 
-The drop figures come from build c6 (``runs/top_closure_2.rst``), whose ECO stage lays M8 at 5.6 µm pairs. The worst point is the register file ``u_fpacc.g_lane[1].u_partial.u_macro`` at the east edge, under a VSS plate, 12.6 mV down on VDD. A copy placed with a VDD bump of your grid beyond its east edge would not change this figure, because the analysis takes only the copy's own bumps.
+The drop figures come from the release build, whose ECO stage lays M8 at 5.6 µm pairs (``runs/top_closure_2.rst``, build c6, of the same layout). The worst point is the register file ``u_fpacc.g_lane[1].u_partial.u_macro`` at the east edge, under a VSS plate, 12.6 mV down on VDD. A copy placed with a VDD bump of your grid beyond its east edge would not change this figure, because the analysis takes only the copy's own bumps.
 
 Test
 ====
@@ -189,7 +189,7 @@ Top, bits 0–43     44      595 to 596   26,069 on clk, 102 on hclk, 49 on tck 
 Tile, bits 44–139  96      448          the tile's gated clk
 =================  ======  ===========  =====================================================
 
-Each copy holds 69,229 scan flops. The scan flops (SDFH) have only an inverting output, so the data inverts at each flop along a chain, and your test tool must trace the chains from the netlist. Chain 21 passes from ``clk`` to ``hclk`` and back, and chain 24 from ``clk`` to ``tck`` and back, each through a lockup latch at every change. ``make scan-check-top`` traces every chain and shifts data through it on the routed netlist, but it was not run on the near-square build for this guide. No test patterns exist yet, and the fault coverage of the chains is unknown.
+Each copy holds 69,229 scan flops. The scan flops (SDFH) have only an inverting output, so the data inverts at each flop along a chain, and your test tool must trace the chains from the netlist. Chain 17 passes from ``clk`` to ``hclk`` and back, and chain 21 from ``clk`` to ``tck`` and back, each through a lockup latch at every change. ``make scan-check-top`` traces every chain and shifts data through it on the routed netlist. No test patterns exist yet, and the fault coverage of the chains is unknown.
 
 Memory BIST
 -----------
@@ -231,16 +231,15 @@ These limits apply:
 
 * No LEF view and no timing model of ``syrk_top`` itself are handed off. You must write them from the final layout before you place a copy as a macro. Such views have not been built or checked here.
 * The SRAMs are the kit's placeholder macros. The GDS holds no layout for them, and their Liberty has one typical view, which all corners use with a 10% derate.
-* ASAP7 has one set of extraction rules, so the SS, TT and FF SPEF of a level are one extraction. The files of the near-square build's sign-off run are identical byte for byte.
-* The hand-off SDC is written without parasitics and before the clock tree is declared built, so its port delays name the clock alone and count from the edge at the clock pin. On this build it gives ``set_input_delay 571.2 -clock hclk`` for ``ahb_haddr[0]`` with no reference register. With propagated clocks every port then gains about one clock insertion in setup and loses as much in hold. Timed so at FF on this build, the operand inputs missed hold by 234.5 ps, where the project's constraints give 5.7 ps of slack. Add the mean arrival of `Clocks`_ to every port delay, or read the project's constraints after the SPEF with ``clock_tree_built`` set, as ``scripts/port_clocks.tcl`` does.
-* A tile timed through its Liberty view hides the paths within it. On the build of 6efe893 the top read 4.7 ps less setup slack at SS through the view than flat (run record flat_timing).
+* ASAP7 has one set of extraction rules, so the SS, TT and FF SPEF of a level are one extraction. The three files of the top's whole sign-off run in the release run are identical byte for byte.
+* The hand-off SDC is written without parasitics and before the clock tree is declared built, so its port delays name the clock alone and count from the edge at the clock pin. It gives ``set_input_delay 571.2 -clock hclk`` for ``ahb_haddr[0]`` with no reference register. With propagated clocks every port then gains about one clock insertion in setup and loses as much in hold. Timed so at FF on the build of e3f100e, the operand inputs missed hold by 234.5 ps, where the project's constraints gave 5.7 ps of slack; this was not repeated on the release build. Add the mean arrival of `Clocks`_ to every port delay, or read the project's constraints after the SPEF with ``clock_tree_built`` set, as ``scripts/port_clocks.tcl`` does.
+* A tile timed through its Liberty view hides the paths within it. In the release run's flat timing (run record flat_timing), the top read 2.7 ps less setup slack at SS flat (+2.0 ps) than through the view (+4.7 ps), and the same hold slack at FF (+8.7 ps).
 * The DRC deck is the one that the flow has for ASAP7. The kit has no antenna rules, and metal fill was not added.
 
 Open items
 ==========
 
-* The near-square build has not passed sign-off. Its run of the slack, clocks, electrical and IR checks ended with the timing session of func mode at SS and both drop analyses killed (exit −9), so none of the four checks was decided. The other eight timing sessions (every mode and corner but func at SS) wrote their reports. The whole run has not been made.
-* Three misses of the build of 2ecb9da stand in ``signoff/pending``: hold at FF from ``op_data`` into the slicer (−0.52 ps), the clock slew of one leaf that took two bank clock pins (111.7 ps against 60 ps), and the ``scan_en`` slew at two pins (0.327 ns against 0.32 ns).
-* In func mode each ``scan_out`` is the last flop of its chain, a data register without reset, and stays unknown until data reaches it (``signoff/pending``). Do not read the scan outputs outside shift.
+* The top's release run (``signoff run --release``), which compares every figure with the record that the release run wrote, has not been made. The top's whole run of the release passed with ``--record``, which wrote its figures instead of comparing them.
 * No capture mode is constrained, and no test patterns or fault coverage exist.
+* Six mutants survive the top testbench (run record release_1), among them the BIST compare enable of a mirror buffer wrapper and tile 5's clock enable held at 1. The BIST fault runs and the power runs were not checked against them.
 * The LEF and timing views of the engine, the SRAM layouts, metal fill and the BIST supply current are not part of this delivery.

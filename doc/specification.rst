@@ -380,20 +380,20 @@ Skew target
 
 The tree builder is given a skew limit of 20 ps and holds back about 50 ps for legalizing and routing. The end points of ``clk`` must therefore lie within 70 ps of each other at SS, tile registers included by their views. The clock slew must stay under 50 ps at TT at every sink, which leaves 10 ps to the limit of 60 ps, and under 60 ps at SS. The leaves aim at 50 ps at SS, and wires between tree cells are kept under 70 µm.
 
-The routed top (run record top_clock_1, flow extraction, one corner a session) meets this plan:
+The routed top of the release build (``make clock-report-top`` on the build of ``make signoff`` at commit 3a8d28c, flow extraction, one corner a session) meets this plan:
 
 =================  =================  =================  ============
 Group              Latency at SS      Latency at FF      Slew at TT
 =================  =================  =================  ============
-registers          483 to 507 ps      306 to 325 ps      31 ps
-gated registers    475 to 535 ps      298 to 345 ps      42 ps
-SRAM clock pins    483 to 517 ps      314 to 333 ps      26 ps
-tile ports         325 to 340 ps      205 to 218 ps      30 ps
-tile registers     470 to 503 ps      300 to 326 ps
-clock gates        279 to 484 ps      181 to 315 ps      49 ps
+registers          426 to 451 ps      271 to 296 ps      32 ps
+gated registers    426 to 465 ps      267 to 301 ps      38 ps
+SRAM clock pins    439 to 460 ps      279 to 302 ps      26 ps
+tile ports         279 to 289 ps      176 to 186 ps      30 ps
+tile registers     424 to 452 ps      271 to 294 ps
+clock gates        241 to 428 ps      155 to 276 ps      50 ps
 =================  =================  =================  ============
 
-The tile registers' row adds the views' insertion delay to the port latency. The end points span 65 ps at SS and 47 ps at FF. An earlier tree, with the SRAM clock pins hung on register leaves after it was built, spanned 247 to 436 ps in the tree builder's report (run record top_route_3). That range counted the clock gates and tile ports, which are early on purpose. On the build of 2ecb9da, whose tree was built the same way, the end points spanned 115 ps at SS (459 to 574 ps).
+The tile registers' row adds the views' insertion delay to the port latency. The end points span 41 ps at SS and 35 ps at FF. The sign-off extraction of the same build gives about 28 ps less latency at SS (mean 412.9 ps for the registers of ``clk``, ``make port-clocks``); the sign-off run's clocks check reads 41 ps of skew. The tree of run record top_clock_1 spanned 65 ps at SS and 47 ps at FF. An earlier tree, with the SRAM clock pins hung on register leaves after it was built, spanned 247 to 436 ps in the tree builder's report (run record top_route_3). That range counted the clock gates and tile ports, which are early on purpose. On the build of 2ecb9da, whose tree was built the same way, the end points spanned 115 ps at SS (459 to 574 ps).
 
 Scan enable
 -----------

@@ -3,7 +3,7 @@ Flat timing
 
 .. begin: written by scripts/flat_timing.py
 
-Figures from ``make flat-timing`` at commit c6c80b2, on the routed top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
+Figures from ``make flat-timing`` at commit 3a8d28c, on the routed top. Slack is in ps. The flat view times the top with the tile's routed netlist and SPEF in every copy, the abstract view times it with the tile's Liberty view of the same corner, and the tile view times the tile alone with its own constraints (its func mode stands in for bist).
 
 Worst slack
 -----------

@@ -239,7 +239,6 @@ These limits apply:
 Open items
 ==========
 
-* The top's release run (``signoff run --release``), which compares every figure with the record that the release run wrote, has not been made. The top's whole run of the release passed with ``--record``, which wrote its figures instead of comparing them.
 * No capture mode is constrained, and no test patterns or fault coverage exist.
 * Six mutants survive the top testbench (run record release_1), among them the BIST compare enable of a mirror buffer wrapper and tile 5's clock enable held at 1. The BIST fault runs and the power runs were not checked against them.
 * The LEF and timing views of the engine, the SRAM layouts, metal fill and the BIST supply current are not part of this delivery.

@@ -46,9 +46,26 @@ Runs on the same build
 * ``make port-clocks`` with the top run's SS extraction, and ``make clock-report-top``: the tables of the integration guide and of the specification's clock tree section.
 * ``make handoff SIGNOFF_ARGS_top=--record POWER_GATES_ARGS=--reuse POWER_GATES_JOBS=2`` at def77c7, the commit that adds this run's record: it reused both sign-off runs and the netlist runs of the power step, and wrote 32 files and the manifest in 13 minutes.
 
+Release bars
+------------
+
+A release run compares its figures with ``runs/signoff.csv`` and refuses ``--record``, so the top's needs the record that the run above wrote, committed in def77c7. The clean clone was moved to 8738fe1, whose commits after 3a8d28c change only records and documents, and ``make gds-top abstract-tile THREADS=8`` found every stage up to date. Both release runs then read the release build::
+
+    signoff run signoff/syrk_top.toml --release -j 8 --out build/signoff/syrk_top_release
+    signoff run signoff/syrk_tile.toml --release -j 4 --out build/signoff/syrk_tile_release2
+
+=========  ============  ========  ===============================================================
+Level      Verdict       Time      Result
+=========  ============  ========  ===============================================================
+syrk_top   SIGNOFF PASS  10,012 s  30 checks, ``record`` 19 of 19 figures equal to the record
+syrk_tile  SIGNOFF PASS  about     28 checks, ``record`` 18 of 18, setup +16.7 ps, hold +8.5 ps
+                         17 min
+=========  ============  ========  ===============================================================
+
+The top's run gave the figures of the whole run above: setup +7.6 ps at SS, hold +8.1 ps at FF, 428.81 mW, wire length 1.6581e6 µm. Its excerpt is ``runs/top_release.txt`` and the tile's ``runs/tile_release.txt``. The same six mutants survive, with the same numbers.
+
 Not run or not finished
 -----------------------
 
-* ``signoff run --release`` of the top. A release run compares its figures with ``runs/signoff.csv`` and refuses ``--record``, so it needs the record that this run wrote, committed after 3a8d28c. It was not made in this session, because the top's whole run takes about three hours.
 * A first attempt to renew the record without the whole run (``--only placement,routing,exceptions --record`` on a separate clean build of 93e7d7d) was stopped after 1 h 45 min, before it wrote anything: the ``exceptions`` check runs one audit session of about 20 minutes for each mode after the nine timing sessions, one at a time.
 * Six mutants survive the top testbench (listed in ``runs/top_signoff.txt``). The mutant check passes its bars, and no test was added for them.

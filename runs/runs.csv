@@ -90,3 +90,4 @@ top_closure_c4,2026-12-24,58b3efb+wt,syrk_top,final,,,,-6.7,-38.3,2.2,,152,port 
 top_closure_c5,2026-12-24,58b3efb+wt,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.5,,152,c1 with the grid laid again after routing at M8 pairs of 5.0 um; 152 M8 spacing faults
 top_closure_c6,2026-12-24,a40eb1f,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,c1 with the grid laid again after routing at M8 pairs of 5.6 um; setup +4.6 ps on u_slicer.beat_q; the build of the whole sign-off run
 release_1,2026-12-24,3a8d28c,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,make signoff from a clean checkout: tile and top SIGNOFF PASS (top with --record; setup +7.6 ps SS, hold +8.1 ps FF); 17 of 17 steps passed; tile --release PASS
+release_1_bars,2026-12-24,8738fe1,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,signoff run --release on the release build of 3a8d28c: top SIGNOFF PASS (30 checks; record 19 of 19 equal; 10,012 s); tile --release PASS again

@@ -98,7 +98,7 @@
       "+test=resets",
       "+test=ahb",
       "+test=bist",
-      "+test=bist_fault +sram_fault=u_mirror.g_buffer[1].u_buffer.u_macro +sram_fault_kind=stuck +sram_fault_word=63 +sram_fault_bit=63 +sram_fault_value=0 +bist_expect=10000000"
+      "+test=bist_fault +sram_fault=g_buffer[1].u_buffer.u_macro +sram_fault_kind=stuck +sram_fault_word=63 +sram_fault_bit=63 +sram_fault_value=0 +bist_expect=10000000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -499,6 +499,8 @@ Run                 Purpose
 +test=ahb           register access, error responses, W1C and interrupt
 +test=bist          March C− on all macros through the TAP and the AHB status
 +test=backtoback    four panels of different sizes and row exponents
++test=bist_fault    March C− with bit 63 of word 63 stuck at 0 in the second mirror buffer,
+                    which must report fail bit 28 alone (the plusargs are below)
 ==================  ==================================================================
 
 Unit benches check the tile and the crossbar latency and the accumulate assertions.

@@ -729,6 +729,7 @@ module syrk_tb;
     logic [31:0] read_data;
     logic error;
     logic [7:0] unmapped [0:5];
+    int irq_waited;
 
     // reset values
     phase = "register reset values";
@@ -904,6 +905,35 @@ module syrk_tb;
     reg_expect(REG_STATUS, 32'h1 << FRAME_ERR, 32'h1 << FRAME_ERR, "FRAME_ERR after a missing op_last");
     reg_write(REG_STATUS, 32'h1 << FRAME_ERR);
     reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // a panel interrupt cleared at its first irq edge stays clear
+    phase = "panel interrupt cleared at once";
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_PANEL);
+    queue_panel(0, -1);
+    irq_waited = 0;
+    while (irq !== 1'b1 && irq_waited < 40000) begin
+      @(posedge hclk);
+      irq_waited++;
+    end
+    if (irq !== 1'b1) begin
+      fail("irq never rose for the panel");
+    end
+
+    // Drive the clear's address phase just after the edge that showed irq,
+    // one cycle sooner than reg_write, so that it lands within a few cycles
+    // of the event's arrival.
+    #0.1;
+    u_ahb.transfer(1'b0, 1'b1, HTRANS_NONSEQ, 1'b1, REG_IRQ_STATUS, HSIZE_WORD, 32'h1 << IRQ_PANEL, read_data, error);
+    if (error) begin
+      fail("W1C of the panel interrupt got ERROR");
+    end
+    wait_results(40000);
+    expect_panels(5);
+    reg_expect(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after a W1C at the panel's irq edge");
+    if (irq !== 1'b0) begin
+      fail("irq high again after the panel interrupt was cleared at its edge");
+    end
+
     reg_write(REG_IRQ_ENABLE, 32'h0);
     expect_clean_status("STATUS at the end");
   endtask

@@ -240,5 +240,5 @@ Open items
 ==========
 
 * No capture mode is constrained, and no test patterns or fault coverage exist.
-* Six mutants survived the top testbench of the release (run record release_1). A bench run added after the release catches the BIST compare enable of a mirror buffer wrapper. Five survive, among them tile 5's clock enable held at 1 and one bank's BIST chip enable held at 1, which change power alone (run record mutants_2). The power runs were not checked against them.
+* Six mutants survived the top testbench of the release (run record release_1). Two bench checks added after the release catch the BIST compare enable of a mirror buffer wrapper and the status-arrival compare of the register block. Four survive, among them tile 5's clock enable held at 1 and one bank's BIST chip enable held at 1, which change power alone (run record mutants_2). The power runs were not checked against them.
 * The LEF and timing views of the engine, the SRAM layouts, metal fill and the BIST supply current are not part of this delivery.

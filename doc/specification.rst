@@ -496,7 +496,8 @@ Run                 Purpose
 +test=special       NaN, infinity, zero and −0 rows, largest and smallest exponents
 +test=resets        each reset alone and together, at the minimum length, in mid-traffic,
                     in every cycle of a crossing, and an access right after each reset
-+test=ahb           register access, error responses, W1C and interrupt
++test=ahb           register access, error responses, W1C and interrupt; ends with a panel
+                    interrupt cleared at its first ``irq`` edge, which must stay clear
 +test=bist          March C− on all macros through the TAP and the AHB status
 +test=backtoback    four panels of different sizes and row exponents
 +test=bist_fault    March C− with bit 63 of word 63 stuck at 0 in the second mirror buffer,

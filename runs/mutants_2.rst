@@ -36,28 +36,67 @@ Commit d6e067d names the instance by ``g_buffer[1].u_buffer.u_macro``, which end
 
 The mutant check of CI on ad6548b (``signoff run signoff/syrk_top.toml --only mutants -j 6``, whose RTL runs armed the fault under either name) then reads:
 
-=============================  ==========================  ==========================
-Draw                           Release run (8738fe1)       CI of ad6548b
-=============================  ==========================  ==========================
-All modules (26 of 30 needed)  27 caught, 3 survive        28 caught, 2 survive
-Control logic (14 of 20)       17 caught, 3 survive        17 caught, 3 survive
-=============================  ==========================  ==========================
+=============================  =====================  =====================  =====================
+Draw                           Release run (8738fe1)  CI of ad6548b          78a92b2
+=============================  =====================  =====================  =====================
+All modules (26 of 30 needed)  27 caught, 3 survive   28 caught, 2 survive   28 caught, 2 survive
+Control logic (14 of 20)       17 caught, 3 survive   17 caught, 3 survive   18 caught, 2 survive
+=============================  =====================  =====================  =====================
+
+The column of 78a92b2 is the same in CI's mutant check of that commit and in the partial sign-off run below.
 
 Survivor 2 is caught by the new run. No caught mutant was lost.
+
+The AHB run's added check
+-------------------------
+
+Commit 78a92b2 ends the bench's ``ahb`` run with one more case. It enables the panel interrupt, queues one panel, waits for the edge of ``hclk`` at which ``irq`` rises, and drives the write-one-to-clear of the panel bit in IRQ_STATUS 0.1 ns after that edge, one cycle sooner than the bench's usual register write. After the panel's results it expects IRQ_STATUS to read 0 and ``irq`` to be low: one finished panel is one event.
+
+Survivor 107 inverts the status handshake's arrival compare in the register block. ``status_fresh`` is then high in every cycle but the one in which a new snapshot arrives, and each of those cycles sets IRQ_STATUS again from the event bits that the last snapshot holds. An event cleared before the next snapshot replaces them is set again. On the mutated bench of CI's mutant check of 78a92b2 (``build/signoff/ci-top-mutants/mutants/bench0``)::
+
+    obj/bench +verilator+seed+1 +test=ahb +period_ns=0.714 [+signoff_mutant=107]
+
+passes without a mutant and, with survivor 107, ends::
+
+    ERROR 14111.171 ns: IRQ_STATUS after a W1C at the panel's irq edge: register 0x14 reads 0x00000001, expected 0x00000000 (mask 0x0000000f)
+    ERROR 14111.171 ns: irq high again after the panel interrupt was cleared at its edge
+    BENCH FAIL
+
+The four survivors below pass it. The clear lands about two ``hclk`` cycles after the event's arrival. A clear that landed after the next snapshot, whose event bits are zero, would not show the mutant, so the case rests on the bench's timing of the write, which the README lists as a weakness.
 
 Survivors that stay
 -------------------
 
-The five below were traced in the RTL. None of them was proved equivalent, and sign-off's own proofs did not finish on them, so each stays a survivor.
+The four below were traced in the RTL. None of them was proved equivalent, and sign-off's own proofs did not finish on them, so each stays a survivor.
 
 * 12, a reset value of the crossbar's product pipe (``u_xbar.product_pipe``, bit 4). After a core reset the pipe carries one product for tile 4 with ``ctl_first`` low. It reaches the tile before any panel starts, and the first product of every segment has ``ctl_first`` set, which makes the multiply-accumulate add to zero instead of to its accumulator. No result can show the stray product.
 * 30, tile 5's clock enable held at 1. Tile 5 is then clocked while it has no work. Its inputs carry no valid product, so it computes nothing, and the mutant changes power alone. The bench sees no clock inside the design.
 * 92, the BIST chip-enable copy of A bank 6 held at 1. The BIST holds the chip enable high in every March cycle, so the mutant only adds reads during the clear step, where the write enable is low. The data that these reads leave at the macro output is never taken, because the bank's output register loads only on the cycle after a functional read.
-* 98, bit 0 of the mirror's last-value constant (``7 * C + c``). At C = 6 the last job of every job table has either 2 or 6 valid lanes, so the stream's last value is 43 or 47, and the mutant moves the flag to 42 or 46. These are the last two values of the tile's final drain, and in every run of the bench ``res_last`` stays on the same result beat with the mutant. A job table that ended with 4 valid lanes would show it, but none does for N = 8 to 64 (``model/gen_jobs.py``). A small panel of 48 rows was added to a scratch copy of the small case to check this and did not catch the mutant either.
-* 107, the status handshake's arrival compare inverted. The register block then copies the status bus from the core in every cycle except the one in which a new value arrives. The bus is held between changes, so a read returns the new value sooner than the handshake would give it, and never a wrong one. The specification gives no least delay for a status change at the AHB side, so no test can require one.
+* 98, bit 0 of lane 5's last-value constant in the mirror (``7 * C + c`` at c = 5, 47 made 46). The mirror takes the constant of the highest valid lane of a tile's job, and marks a row value as the stream's last only when no valid lane of that job lies outside the row group. In the job tables at C = 6 (``model/gen_jobs.py``), the last job has lanes 0 and 1 valid for N = 8 to 32, so the flag is lane 1's value 43, and six valid lanes for N = 40 to 64, all six outside the row group, so the row stream marks no last value and the column stream carries the flag. Lane 5's constant is therefore never compared for any N the design takes.
+
+Partial sign-off run of 78a92b2
+-------------------------------
+
+The release build was made again from a clean clone, moved to 78a92b2, with an empty build folder (``make gds-top abstract-tile THREADS=8``, 10 minutes). Its routed top's DEF has the SHA-256 a00cd28a…d828696 of the release build. The checks that read the bench then ran on it::
+
+    signoff run signoff/syrk_top.toml --only design,bench,gatesim,coverage,mutants -j 6 --out build/signoff/syrk_top_function3
+
+=========  ======  ===========================================================================
+Check      Result  Figures
+=========  ======  ===========================================================================
+design     PASS    14 of 14 items, 73 s
+bench      PASS    17 of 17 items, 123 s; slice products 90.68% of the workload window
+coverage   PASS    3 of 3 items, 132 s
+gatesim    PASS    24 of 24 items, 937 s: all twelve runs on the synthesized and on the final
+                   netlist, each from three random starts and from all ones
+mutants    PASS    2 of 2 items, 1,333 s: 28 of 30 caught (all), 18 of 20 caught (control);
+                   survivors 12, 30, 92 and 98
+=========  ======  ===========================================================================
+
+The run ends ``SIGNOFF PARTIAL syrk_top (not signed off): 5 passed``; its other 29 checks were not run. CI of 78a92b2 (``.ci/run`` on a clean clone with an empty HOME) passed 30 of 30 steps in 27.6 minutes.
 
 What was not done
 -----------------
 
-* No whole sign-off run was made with the twelve bench runs, so the release's sign-off verdicts stand for the bench of 8738fe1. CI ran the bench and mutant checks of the top on ad6548b.
-* The reasons above for survivors 12, 30, 92, 98 and 107 come from reading the RTL and were not proved.
+* No whole sign-off run was made with the bench of 78a92b2, so the release's sign-off verdicts stand for the bench of 8738fe1. The checks that read the bench passed in the partial run above; the checks that read only the layout, the netlists and the constraints were not run again, since none of their inputs changed (the routed DEF is the release build's).
+* The reasons above for survivors 12, 30, 92 and 98 come from reading the RTL and the job tables, and were not proved.

@@ -93,10 +93,12 @@ mutants    PASS    2 of 2 items, 1,333 s: 28 of 30 caught (all), 18 of 20 caught
                    survivors 12, 30, 92 and 98
 =========  ======  ===========================================================================
 
-The run ends ``SIGNOFF PARTIAL syrk_top (not signed off): 5 passed``; its other 29 checks were not run. CI of 78a92b2 (``.ci/run`` on a clean clone with an empty HOME) passed 30 of 30 steps in 27.6 minutes.
+The run ends ``SIGNOFF PARTIAL syrk_top (not signed off): 5 passed``; its other 29 checks were not run. CI of 78a92b2 (``.ci/run`` on a clean clone with an empty HOME) passed 30 of 30 steps in 27.6 minutes, and CI of f2a68ec in 26.5 minutes.
+
+After this partial run, ``signoff run --release`` of both levels passed on the same build with the bench of 78a92b2, read at f2a68ec (``runs/release_1.rst``, section Release bars on the bench of 78a92b2; ``runs/top_release2.txt``), with the same mutant figures and survivors.
 
 What was not done
 -----------------
 
-* No whole sign-off run was made with the bench of 78a92b2, so the release's sign-off verdicts stand for the bench of 8738fe1. The checks that read the bench passed in the partial run above; the checks that read only the layout, the netlists and the constraints were not run again, since none of their inputs changed (the routed DEF is the release build's).
+* The project's own checks of ``make signoff`` (BIST and power on the netlists among them) were not run on the rebuilt build; CI of 78a92b2 and of f2a68ec ran them on builds of their own.
 * The reasons above for survivors 12, 30, 92 and 98 come from reading the RTL and the job tables, and were not proved.

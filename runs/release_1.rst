@@ -64,8 +64,28 @@ syrk_tile  SIGNOFF PASS  about     28 checks, ``record`` 18 of 18, setup +16.7 p
 
 The top's run gave the figures of the whole run above: setup +7.6 ps at SS, hold +8.1 ps at FF, 428.81 mW, wire length 1.6581e6 µm. Its excerpt is ``runs/top_release.txt`` and the tile's ``runs/tile_release.txt``. The same six mutants survive, with the same numbers.
 
+Release bars on the bench of 78a92b2
+------------------------------------
+
+Commits ad6548b, d6e067d and 78a92b2 add two checks to the top testbench (``runs/mutants_2.rst``), which the bench, netlist-simulation, coverage and mutant checks of both levels read; the tile's bench runs inside the top's. The release build was made again from a clean clone at 78a92b2 with an empty build folder (``make gds-top abstract-tile THREADS=8``, 10 minutes); its routed top's DEF has the SHA-256 a00cd28a…d828696 of the release build, and its ECO stages end at the same figures. The clone was moved to f2a68ec, which changes only records and documents, and both release runs were made again::
+
+    signoff run signoff/syrk_top.toml --release -j 8 --out build/signoff/syrk_top_release2
+    signoff run signoff/syrk_tile.toml --release -j 4 --out build/signoff/syrk_tile_release3
+
+=========  ============  ========  ===============================================================
+Level      Verdict       Time      Result
+=========  ============  ========  ===============================================================
+syrk_top   SIGNOFF PASS  11,539 s  30 checks, ``record`` 19 of 19 figures equal to the record;
+                                   bench 17 of 17, gatesim 24 of 24 (twelve runs on both netlists),
+                                   mutants 28 of 30 (all) and 18 of 20 (control) caught
+syrk_tile  SIGNOFF PASS  about     28 checks, ``record`` 18 of 18, setup +16.7 ps, hold +8.5 ps
+                         17 min
+=========  ============  ========  ===============================================================
+
+The top's figures are those of the whole run: setup +7.6 ps at SS, hold +8.1 ps at FF, 428.81 mW, wire length 1.6581e6 µm. Four mutants survive the top bench (12, 30, 92 and 98). The excerpts are ``runs/top_release2.txt`` and ``runs/tile_release3.txt``. The own checks of ``make signoff`` were not run again on this build; CI of 78a92b2 and of f2a68ec ran them on builds of their own.
+
 Not run or not finished
 -----------------------
 
 * A first attempt to renew the record without the whole run (``--only placement,routing,exceptions --record`` on a separate clean build of 93e7d7d) was stopped after 1 h 45 min, before it wrote anything: the ``exceptions`` check runs one audit session of about 20 minutes for each mode after the nine timing sessions, one at a time.
-* Six mutants survive the top testbench (listed in ``runs/top_signoff.txt``). The mutant check passes its bars, and no test was added for them.
+* Six mutants survive the top testbench of the release run (listed in ``runs/top_signoff.txt``). The mutant check passes its bars. Two bench checks added after the release catch two of them (``runs/mutants_2.rst``); four survive.

@@ -64,6 +64,43 @@ def write_sdc(args):
     return 1 if failures else 0
 
 
+# Parasitics of the engine abstract
+
+def choose_parasitics(args):
+    """Take the sign-off extraction where its run read the routed top of the build, else the flow's own."""
+    level = args.level
+    run = pathlib.Path(args.run)
+    layout = f"build/{level}/final.def"
+    reason = None
+    if not (run / "report.json").is_file():
+        reason = f"{run} holds no finished sign-off run"
+    else:
+        inputs = json.loads((run / "report.json").read_text()).get("inputs", {})
+        if layout not in inputs:
+            reason = f"{run}/report.json names no {layout}"
+        elif inputs[layout] != digest(need(pathlib.Path(layout))):
+            reason = f"the sign-off run in {run} read another {layout}"
+        elif not all((run / "parasitics" / f"{corner}.spef").is_file() for corner in CORNERS):
+            reason = f"{run}/parasitics lacks a corner's SPEF"
+    lines = []
+    for key, corner in CORNERS.items():
+        if reason is None:
+            lines.append((corner, f"{run}/parasitics/{key}.spef", f"sign-off extraction of {level} at {key}"))
+        else:
+            spef = f"build/{level}/final.spef"
+            if not pathlib.Path(spef).is_file():
+                raise HandoffError(f"{reason}, and {spef} is missing")
+            lines.append((corner, spef, f"extraction of the ECO stage of {level}, one for every corner"))
+    out = pathlib.Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("".join("\t".join(line) + "\n" for line in lines))
+    if reason:
+        print(f"parasitics: {reason}, so the abstract takes build/{level}/final.spef")
+    for corner, spef, source in lines:
+        print(f"parasitics: {corner} {spef} ({source})")
+    return 0
+
+
 # Power by group and kind
 
 def kind_of(instance, cell):
@@ -265,6 +302,22 @@ def write_reports(args):
 
 # Copy the views and write the manifest
 
+def engine_parasitics(path="build/syrk_top/abstract/parasitics.txt"):
+    """The parasitics that the engine abstract read at each corner, as make abstract-top chose them."""
+    if not pathlib.Path(path).is_file():
+        raise HandoffError(f"missing: {path}")
+    sources = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 3:
+            raise HandoffError(f"{path}: unreadable line {line!r}")
+        sources[fields[0]] = f"parasitics: {fields[2]} ({fields[1]})"
+    missing = [corner for corner in CORNERS.values() if corner not in sources]
+    if missing:
+        raise HandoffError(f"{path} names no parasitics at {', '.join(missing)}")
+    return sources
+
+
 def views(work, power_dir, power_files, power_stage):
     """Each hand-off file: its place in the hand-off, its source and the stage that made it."""
     items = [
@@ -276,6 +329,14 @@ def views(work, power_dir, power_files, power_stage):
     for corner in CORNERS.values():
         items.append((f"abstract/syrk_tile_{corner}.lib", f"build/syrk_tile/abstract/syrk_tile_{corner}.lib",
                       "tile abstract (make abstract-tile)"))
+    items.append(("abstract/syrk_top.lef", "build/syrk_top/abstract/syrk_top.lef", "engine abstract (make abstract-top)"))
+    sources = engine_parasitics()
+    for corner in CORNERS.values():
+        items.append((f"abstract/syrk_top_{corner}.lib", f"build/syrk_top/abstract/syrk_top_{corner}.lib",
+                      f"engine abstract (make abstract-top), functional mode, {sources[corner]}"))
+    items.append(("reports/syrk_top_abstract_check.txt", "build/abstract_check/report.txt",
+                  "scripts/check_abstract.py, the engine abstract against the top's layout and sign-off timing "
+                  "(make check-abstract-top)"))
     for level in LEVELS:
         for corner in CORNERS:
             items.append((f"spef/{level}_{corner}.spef", f"build/signoff/{level}/parasitics/{corner}.spef",
@@ -361,6 +422,8 @@ def collect(args):
         if len({sums[f"build/signoff/{level}/parasitics/{corner}.spef"] for corner in CORNERS}) == 1:
             state.append(f"the SPEF of {level} is the same at every corner, because sign-off extracts "
                          f"with one set of RC rules")
+    for corner, source in engine_parasitics().items():
+        state.append(f"engine abstract at the {corner} corner: {source}")
     totals = json.loads(need(pathlib.Path(args.work) / "reports" / "ir_total.json").read_text())
     for net in NETS:
         item = totals["totals"][net]
@@ -411,9 +474,15 @@ def main():
     manifest.add_argument("--power-stage", default="power by window on the routed netlists",
                           help="the stage that wrote that folder, for the manifest")
 
+    parasitics = actions.add_parser("parasitics", help="choose the SPEF of each corner for the engine abstract")
+    parasitics.add_argument("--level", default="syrk_top")
+    parasitics.add_argument("--run", default="build/signoff/syrk_top", help="folder of the level's sign-off run")
+    parasitics.add_argument("--out", default="build/syrk_top/abstract/parasitics.txt")
+
     args = parser.parse_args()
     try:
-        return {"sdc": write_sdc, "reports": write_reports, "collect": collect}[args.action](args)
+        return {"sdc": write_sdc, "reports": write_reports, "collect": collect,
+                "parasitics": choose_parasitics}[args.action](args)
     except (HandoffError, ReportError, OSError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"handoff: FAILED: {error}")
         return 1

@@ -34,6 +34,13 @@ def make_tree(root):
     write(root / "build" / "syrk_tile" / "abstract" / "syrk_tile.lef", "MACRO syrk_tile\n")
     for corner in ("slow", "typical", "fast"):
         write(root / "build" / "syrk_tile" / "abstract" / f"syrk_tile_{corner}.lib", f"library ({corner}) {{}}\n")
+    write(root / "build" / "syrk_top" / "abstract" / "syrk_top.lef", "MACRO syrk_top\n")
+    for corner, key in (("slow", "SS"), ("typical", "TT"), ("fast", "FF")):
+        write(root / "build" / "syrk_top" / "abstract" / f"syrk_top_{corner}.lib", f"library ({corner}) {{}}\n")
+    write(root / "build" / "syrk_top" / "abstract" / "parasitics.txt",
+          "".join(f"{corner}\tbuild/signoff/syrk_top/parasitics/{key}.spef\tsign-off extraction of syrk_top at {key}\n"
+                  for corner, key in (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))))
+    write(root / "build" / "abstract_check" / "report.txt", "check abstract: passed\n")
     work = root / "build" / "handoff_work"
     for name in ("syrk_tile.func", "syrk_top.func", "syrk_top.bist"):
         write(work / "sdc" / f"{name}.sdc", "create_clock -period 714 clk\n")
@@ -65,10 +72,77 @@ def test_manifest_lists_every_file_with_its_checksum(tmp_path):
     for place, checksum, size, _ in rows:
         data = (tmp_path / "build" / "handoff" / place).read_bytes()
         assert checksum == hashlib.sha256(data).hexdigest() and int(size) == len(data)
-    assert len(rows) == 1 + 2 + 4 + 6 + 3 + 7
+    assert len(rows) == 1 + 2 + 4 + 4 + 6 + 3 + 8
     assert any(line.startswith("# commit ") and "uncommitted" not in line for line in manifest)
     assert "# IR drop VSS at 1.25 times: 3.200% against 3.0%, missed" in manifest
     assert any("not part of this hand-off" in line for line in manifest)
+
+
+def test_engine_views_name_their_parasitics(tmp_path):
+    make_tree(tmp_path)
+    result = collect(tmp_path)
+    assert result.returncode == 0, result.stdout
+    manifest = (tmp_path / "build" / "handoff" / "MANIFEST").read_text().splitlines()
+    rows = {line.split("\t")[0]: line.split("\t")[3] for line in manifest if not line.startswith("#")}
+    assert "abstract/syrk_top.lef" in rows
+    assert "sign-off extraction of syrk_top at FF" in rows["abstract/syrk_top_fast.lib"]
+    assert "# engine abstract at the slow corner: parasitics: sign-off extraction of syrk_top at SS " \
+           "(build/signoff/syrk_top/parasitics/SS.spef)" in manifest
+
+
+def test_missing_engine_view_fails(tmp_path):
+    make_tree(tmp_path)
+    (tmp_path / "build" / "syrk_top" / "abstract" / "syrk_top_typical.lib").unlink()
+    result = collect(tmp_path)
+    assert result.returncode == 1
+    assert "missing: build/syrk_top/abstract/syrk_top_typical.lib" in result.stdout
+
+
+def test_engine_parasitics_without_a_corner_fail(tmp_path):
+    make_tree(tmp_path)
+    choice = tmp_path / "build" / "syrk_top" / "abstract" / "parasitics.txt"
+    choice.write_text("".join(line + "\n" for line in choice.read_text().splitlines()[:2]))
+    result = collect(tmp_path)
+    assert result.returncode == 1
+    assert "names no parasitics at fast" in result.stdout
+
+
+def choose(root):
+    return subprocess.run([sys.executable, str(SCRIPTS / "handoff.py"), "parasitics"], cwd=root,
+                          capture_output=True, text=True)
+
+
+def test_abstract_takes_the_signoff_extraction_of_this_layout(tmp_path):
+    make_tree(tmp_path)
+    layout = write(tmp_path / "build" / "syrk_top" / "final.def", "DESIGN syrk_top ;\n")
+    report = {"name": "syrk_top", "verdict": "PASS", "inputs": {"build/syrk_top/final.def": layout}}
+    write(tmp_path / "build" / "signoff" / "syrk_top" / "report.json", json.dumps(report))
+    result = choose(tmp_path)
+    assert result.returncode == 0, result.stdout
+    lines = (tmp_path / "build" / "syrk_top" / "abstract" / "parasitics.txt").read_text().splitlines()
+    assert lines[0] == "slow\tbuild/signoff/syrk_top/parasitics/SS.spef\tsign-off extraction of syrk_top at SS"
+    assert lines[2].startswith("fast\tbuild/signoff/syrk_top/parasitics/FF.spef\t")
+
+
+def test_abstract_takes_the_flow_extraction_after_another_layout(tmp_path):
+    make_tree(tmp_path)
+    write(tmp_path / "build" / "syrk_top" / "final.def", "DESIGN syrk_top ;\n")
+    write(tmp_path / "build" / "syrk_top" / "final.spef", "*SPEF\n")
+    report = {"name": "syrk_top", "verdict": "PASS", "inputs": {"build/syrk_top/final.def": "0" * 64}}
+    write(tmp_path / "build" / "signoff" / "syrk_top" / "report.json", json.dumps(report))
+    result = choose(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "read another build/syrk_top/final.def" in result.stdout
+    lines = (tmp_path / "build" / "syrk_top" / "abstract" / "parasitics.txt").read_text().splitlines()
+    assert [line.split("\t")[1] for line in lines] == ["build/syrk_top/final.spef"] * 3
+
+
+def test_abstract_without_any_extraction_fails(tmp_path):
+    make_tree(tmp_path)
+    (tmp_path / "build" / "signoff" / "syrk_top" / "report.json").unlink()
+    result = choose(tmp_path)
+    assert result.returncode == 1
+    assert "holds no finished sign-off run, and build/syrk_top/final.spef is missing" in result.stdout
 
 
 def test_missing_view_fails(tmp_path):

@@ -167,6 +167,43 @@ do-abstract-tile:
 	$(call layout,flow/lib/abstract.tcl,build/syrk_tile/abstract/abstract_fast.log,CORNER=fast)
 	@$(STAMP) write build/syrk_tile/abstract/syrk_tile.lef $(TILE_ABSTRACT_INPUTS) $(CORNER_SETTINGS)
 
+# Engine abstract for the chip, from the routed top with the tile views of
+# each corner. The parasitics are the sign-off extraction where the top's
+# sign-off run read this layout, and the ECO stage's extraction otherwise.
+TOP_ABSTRACT_DIR := build/syrk_top/abstract
+TOP_ABSTRACT_INPUTS := build/syrk_top/final.odb flow/lib/abstract_top.tcl $(syrk_top_SDC) $(TILE_VIEWS) \
+                       build/syrk_tile/abstract/syrk_tile_typical.lib $(TOP_ABSTRACT_DIR)/parasitics.txt
+
+.PHONY: abstract-top do-abstract-top
+abstract-top: eco-top
+	@mkdir -p $(TOP_ABSTRACT_DIR)
+	@$(PYTHON) scripts/handoff.py parasitics --out $(TOP_ABSTRACT_DIR)/parasitics.txt
+	@$(STAMP) fresh $(TOP_ABSTRACT_DIR)/syrk_top.lef $(TOP_ABSTRACT_INPUTS) $$(cut -f2 $(TOP_ABSTRACT_DIR)/parasitics.txt) \
+	  $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-abstract-top
+
+do-abstract-top: export LEVEL = syrk_top
+do-abstract-top:
+	@echo "abstract: syrk_top"
+	$(call layout,flow/lib/abstract_top.tcl,$(TOP_ABSTRACT_DIR)/abstract_slow.log,CORNER=slow)
+	$(call layout,flow/lib/abstract_top.tcl,$(TOP_ABSTRACT_DIR)/abstract_typical.log,CORNER=typical)
+	$(call layout,flow/lib/abstract_top.tcl,$(TOP_ABSTRACT_DIR)/abstract_fast.log,CORNER=fast)
+	@$(STAMP) write $(TOP_ABSTRACT_DIR)/syrk_top.lef $(TOP_ABSTRACT_INPUTS) $$(cut -f2 $(TOP_ABSTRACT_DIR)/parasitics.txt) \
+	  $(CORNER_SETTINGS)
+
+# The engine abstract read back against the routed top's DEF, and a wrapper
+# with one engine timed through the view at SS and FF against the port
+# slacks of the top's sign-off run
+ABSTRACT_CHECK_PORTS ?= op_data[222] op_data[164] op_data[0] op_valid op_last res_ready ahb_hwdata[9] \
+                        op_ready res_valid res_data[0] res_data[255] ahb_hrdata[9] ahb_hreadyout irq
+ABSTRACT_CHECK_DIR ?= build/abstract_check
+ABSTRACT_CHECK_SIGNOFF ?= build/signoff/syrk_top
+ABSTRACT_CHECK_VIEWS ?= build/syrk_top/abstract
+.PHONY: check-abstract-top
+check-abstract-top:
+	$(PYTHON) scripts/check_abstract.py --tool '$(PNR_TOOL) -threads $(THREADS) -no_splash -exit' \
+	  --ports '$(ABSTRACT_CHECK_PORTS)' --signoff $(ABSTRACT_CHECK_SIGNOFF) --views $(ABSTRACT_CHECK_VIEWS) --out $(ABSTRACT_CHECK_DIR) \
+	  --driver-libs 'slow:$(filter %INVBUF_RVT_SS_nldm_220122.lib.gz,$(SLOW_LIBS)) fast:$(filter %INVBUF_RVT_FF_nldm_220122.lib.gz,$(FAST_LIBS))'
+
 # Clock latency and slew of the top by sink group, one corner a session
 .PHONY: clock-report-top
 CLOCK_STAGE ?= final
@@ -438,8 +475,10 @@ endef
 $(eval $(call signoff_run,syrk_tile,tile,))
 $(eval $(call signoff_run,syrk_top,top,$(TILE_VIEWS) build/syrk_tile/abstract/syrk_tile_typical.lib build/syrk_tile/final.gds))
 
-# Release hand-off: the top GDS, both final netlists, the tile abstract,
-# SPEF and SDC of each level, and the power and IR reports, with a manifest.
+# Release hand-off: the top GDS, both final netlists, the tile and engine
+# abstracts, SPEF and SDC of each level, and the power and IR reports, with
+# a manifest. The engine abstract is made after the top's sign-off run, so
+# that it takes the sign-off extraction.
 # HANDOFF_POWER_TARGET names the target that writes the routed-netlist power
 # by window into HANDOFF_POWER_DIR, whose files that match HANDOFF_POWER_FILES
 # join the hand-off.
@@ -455,6 +494,8 @@ handoff:
 	$(MAKE) --no-print-directory gds-top abstract-tile
 	$(MAKE) --no-print-directory signoff-run-tile || test -f build/signoff/syrk_tile.report.json.sha256
 	$(MAKE) --no-print-directory signoff-run-top || test -f build/signoff/syrk_top.report.json.sha256
+	$(MAKE) --no-print-directory abstract-top
+	$(MAKE) --no-print-directory check-abstract-top
 	$(if $(HANDOFF_POWER_TARGET),$(MAKE) --no-print-directory $(HANDOFF_POWER_TARGET))
 	$(MAKE) --no-print-directory handoff-views
 

@@ -217,28 +217,72 @@ View                      Files                                       Use
 ========================  ==========================================  ==============================================
 Layout                    ``gds/syrk_top.gds``                        the merged layout, tiles included
 Netlists                  ``netlist/syrk_top.v``, ``syrk_tile.v``     final netlists after the ECO stage
+Engine abstract           ``abstract/syrk_top.lef``,                  the engine as a macro of your chip's netlist
+                          ``syrk_top_{slow,typical,fast}.lib``
 Tile abstract             ``abstract/syrk_tile.lef``,                 the tile as a macro of the top's netlist
                           ``syrk_tile_{slow,typical,fast}.lib``
 Parasitics                ``spef/LEVEL_{SS,TT,FF}.spef``              the sign-off extraction of each level
 Constraints               ``sdc/LEVEL.MODE.sdc``                      each mode as one file (func, shift, bist)
 Power and drop            ``reports/*_power.rpt``, ``*_ir.rpt``,      the sign-off workload's power and static drop
                           ``ir_total.txt``, drop maps
+Abstract check            ``reports/syrk_top_abstract_check.txt``     the engine abstract against the layout and
+                                                                      sign-off timing (`Engine abstract`_)
 ========================  ==========================================  ==============================================
 
 You can time an engine from these views as the sign-off timed it: the top's netlist with each tile as a cell of its Liberty view at the same corner, the SRAMs as cells of their Liberty, the top's SPEF and the mode's SDC, with clocks propagated.
 
 These limits apply:
 
-* No LEF view and no timing model of ``syrk_top`` itself are handed off. You must write them from the final layout before you place a copy as a macro. Such views have not been built or checked here.
 * The SRAMs are the kit's placeholder macros. The GDS holds no layout for them, and their Liberty has one typical view, which all corners use with a 10% derate.
 * ASAP7 has one set of extraction rules, so the SS, TT and FF SPEF of a level are one extraction. The three files of the top's whole sign-off run in the release run are identical byte for byte.
 * The hand-off SDC is written without parasitics and before the clock tree is declared built, so its port delays name the clock alone and count from the edge at the clock pin. It gives ``set_input_delay 571.2 -clock hclk`` for ``ahb_haddr[0]`` with no reference register. With propagated clocks every port then gains about one clock insertion in setup and loses as much in hold. Timed so at FF on the build of e3f100e, the operand inputs missed hold by 234.5 ps, where the project's constraints gave 5.7 ps of slack; this was not repeated on the release build. Add the mean arrival of `Clocks`_ to every port delay, or read the project's constraints after the SPEF with ``clock_tree_built`` set, as ``scripts/port_clocks.tcl`` does.
 * A tile timed through its Liberty view hides the paths within it. In the release run's flat timing (run record flat_timing), the top read 2.7 ps less setup slack at SS flat (+2.0 ps) than through the view (+4.7 ps), and the same hold slack at FF (+8.7 ps).
 * The DRC deck is the one that the flow has for ASAP7. The kit has no antenna rules, and metal fill was not added.
 
+Engine abstract
+---------------
+
+``make abstract-top`` writes the engine's LEF and one Liberty view for each corner from the routed top (``flow/lib/abstract_top.tcl``), each corner in a router session of its own, because a session with several corners gives the fast view the slow delays. Each session reads the tiles' Liberty views of its corner, so the paths through the tiles are timed into the engine's view. It reads the top's sign-off extraction when the top's sign-off run read the same routed DEF, and the ECO stage's extraction otherwise. The first line of each Liberty file and the manifest name the SPEF that was read. ``make handoff`` makes the views after the top's sign-off run, and then runs ``make check-abstract-top``.
+
+The LEF gives the engine as a block of 384.264 × 384.480 µm:
+
+================  ================================================================================
+Item              Content
+================  ================================================================================
+Signal pins       892, on the layers and at the positions of `Pins`_ (M3, M4 and M5)
+Supply pins       ``VDD`` (USE POWER) and ``VSS`` (USE GROUND), each the 160 M9 bump fingers of its
+                  32 bumps, five for each bump (see `Supply and bumps`_)
+Obstructions      the whole die on M1 to M8 and on the implant layers, and M9 everywhere but the
+                  bump fingers (337 rectangles)
+================  ================================================================================
+
+Put your bump openings on the supply pins. The rest of M9 is covered by the engine's plates, and M8 holds its power straps, so both are obstructions and not pins. Your routing must stay outside the die on every layer.
+
+The Liberty view is one cell, ``syrk_top``, in the libraries ``syrk_top_slow``, ``syrk_top_typical`` and ``syrk_top_fast``. It models the functional mode alone, with ``test_mode`` and ``scan_en`` at 0. It holds a setup and a hold check from each timed input to its clock, an arc from the clock to each output, the clock pins ``clk``, ``hclk`` and ``tck`` with their minimum period and the engine's clock insertion, and the input capacitance of every pin. The paths between the engine's own registers are hidden, and only the minimum period of ``clk`` stands for them (706.5 ps at SS, the period less sign-off's setup slack of +7.6 ps). Use the views as follows:
+
+* Time the engine with propagated clocks. The view adds the engine's clock insertion to its checks and arcs only on a propagated clock. With an ideal clock the operand inputs read about 390 ps less setup slack at SS than they have.
+* Take the port budgets from `Port timing`_ or the hand-off SDC. A Liberty view holds no budget. The budgets count from the mean clock arrival at the engine's registers, which the header of each view gives (table below). Add that arrival to every input delay and subtract it from every output delay of the engine's ports.
+* Do not derate the engine's cell. Its arcs carry the engine's own 5% derates as sign-off timed them, with early and late times.
+* The views were written without a driver at the engine's inputs, so that your driver and wire are timed once, against the view's pin capacitance (``clk`` 8.7 fF at SS). The mean arrivals of the header are therefore 10 to 25 ps lower than those of `Clocks`_, which include the sign-off driver.
+* Treat ``rst_n``, ``hresetn`` and ``trst_n`` as asynchronous. The view gives them setup checks against the three clocks (``rst_n`` to ``clk`` 667 ps at SS), because a Liberty view cannot carry the engine's bound of two core periods with the clock latency ignored. It also holds the arc from ``rst_n`` to ``op_ready`` (712 ps at SS), by which the reset forces ``op_ready`` low.
+* Declare ``clk``, ``hclk`` and ``tck`` asynchronous in your constraints, as the engine's are. The view has no crossing of its own, because every crossing is synchronized inside.
+
+===================  ========  ========  ========
+Mean clock arrival   SS (ps)   TT (ps)   FF (ps)
+===================  ========  ========  ========
+``clk``              388.1     303.1     256.5
+``hclk``             77.1      59.7      50.4
+``tck``              159.7     125.4     106.3
+===================  ========  ========  ========
+
+The view does not model the shift and BIST modes, the scan paths (``scan_in`` has a hold check alone, as sign-off has in functional mode, and ``scan_out`` no arc), the supply and its drop, or crosstalk.
+
+``make check-abstract-top`` (``scripts/check_abstract.py``) reads the LEF back into a router session and holds it to the final DEF: the same 892 signal pins with the same layers and directions, both supply pins with 160 shapes each, M1 to M8 obstructed over the whole die, and no M9 obstruction over a supply pin. It then times a wrapper with one engine, whose ports are its own, through the slow and fast views, with the sign-off port driver and load and with the budgets counted from the arrival at the reference register that sign-off's constraints chose, and compares the slack of 15 ports with the top's sign-off run. The check fails when a slack differs by more than 30 ps. On the release build (run record engine_abstract_1) the outputs on ``clk`` agreed within 2.4 ps, and the view read more slack than sign-off on the operand and ``res_ready`` inputs (up to 28.3 ps of setup at SS and 17.6 ps of hold at FF) and on the AHB outputs (up to 17.2 ps of setup at SS). Most of the input difference comes from the reference, because sign-off counts the input budgets from the late arrival at the reference register (439.7 ps at SS for ``op_data``) and the wrapper from its mean (413.0 ps). Keep these margins in mind when you close the operand stream at the chip.
+
 Open items
 ==========
 
 * No capture mode is constrained, and no test patterns or fault coverage exist.
 * Six mutants survived the top testbench of the release (run record release_1). Two bench checks added after the release catch the BIST compare enable of a mirror buffer wrapper and the status-arrival compare of the register block. Four survive, among them tile 5's clock enable held at 1 and one bank's BIST chip enable held at 1, which change power alone (run record mutants_2). The power runs were not checked against them.
-* The LEF and timing views of the engine, the SRAM layouts, metal fill and the BIST supply current are not part of this delivery.
+* The SRAM layouts, metal fill and the BIST supply current are not part of this delivery.
+* The engine's Liberty view models the functional mode alone, and its typical view was not compared with any timing run.

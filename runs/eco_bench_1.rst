@@ -3,7 +3,7 @@ ECO 1 bench 1
 
 The RTL patch of ECO 1 (panel interrupt coalescing, version 0x02) was run
 against release 1.0's top bench before the bench patch exists. The sources
-were ``build/eco/src`` from ``make eco-src`` at commit 259f204, with no
+were ``build/eco/src`` from ``make eco-src`` at commit 27198ed, with no
 ``eco/panel_irq/tb.patch``, and the runs were the twelve that
 ``designs/syrk_top_eco.json`` lists, built and run with
 ``BENCH_JOBS=2 make eco-bench`` (``scripts/run_bench.sh``).

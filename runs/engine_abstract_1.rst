@@ -5,7 +5,7 @@ The engine had no LEF or timing view of its own, so a chip could not place it
 as a macro from the hand-off. This run adds ``make abstract-top``, which
 writes both from the routed top, and ``make check-abstract-top``, which holds
 them to the routed top's DEF and to the port timing of the top's sign-off run.
-Both ran at commit 671f020 on a copy of the release build of 3a8d28c (routed
+Both ran at commit 3bdb8e9 on a copy of the release build of 3a8d28c (routed
 DEF SHA-256 a00cd28a…), with the sign-off SPEF of the top's release run
 top_release2, whose report names the same DEF.
 

@@ -25,7 +25,9 @@ if [ ! -f "$CELLS" ]; then
 fi
 RTL_FILES="$RTL_FILES $CELLS"
 
-BENCH_FILES="tb/syrk_tb_ahb.sv tb/syrk_tb_tap.sv tb/syrk_tb_source.sv tb/syrk_tb_sink.sv tb/syrk_tb.sv"
+# The tile clock and bank enable checks bind into the design, which the
+# sign-off bench must not do, so they run with these runs alone
+BENCH_FILES="tb/syrk_tb_ahb.sv tb/syrk_tb_tap.sv tb/syrk_tb_source.sv tb/syrk_tb_sink.sv tb/syrk_tb.sv tb/syrk_tb_gating.sv"
 
 echo "building the bench in $OBJ"
 start=$(date +%s)

@@ -34,6 +34,7 @@ STEPS = [
     Step("unit-benches", "bash scripts/run_unit_benches.sh", cores=4, seconds=95,
          writes=("build/unit", "build/periph")),
     Step("coverage", "python3 scripts/coverage.py", cores=3, seconds=369, writes=("build/coverage",)),
+    Step("top-bench", "bash scripts/run_bench.sh", cores=3, memory_gb=2, seconds=300, writes=("build/bench",)),
     Step("xcheck", "make --no-print-directory xcheck", seconds=1, writes=("build/xcheck",)),
     Step("bist-faults", "make --no-print-directory bist-faults", seconds=2, writes=("build/bist_faults/rtl",)),
     Step("lint", "make --no-print-directory lint", seconds=1),

@@ -68,6 +68,11 @@ RTL_FILES="$RTL_FILES $CELLS"
 
 BENCH_FILES=${BENCH_FILES:-tb/syrk_tb_ahb.sv tb/syrk_tb_tap.sv tb/syrk_tb_source.sv tb/syrk_tb_sink.sv tb/syrk_tb.sv}
 
+# The tile clock and bank enable checks bind into the design, which the
+# sign-off bench must not do, so they run with these runs alone
+BENCH_DIR_SOURCES=$(dirname "$(echo $BENCH_FILES | tr ' ' '\n' | grep 'syrk_tb\.sv$')")
+BENCH_FILES="$BENCH_FILES $BENCH_DIR_SOURCES/syrk_tb_gating.sv"
+
 echo "building the bench in $OBJ"
 start=$(date +%s)
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \

@@ -463,7 +463,7 @@ These are not tested either:
 Power
 =====
 
-Every register bank with an enable is clock gated through ``syrk_clock_gate``, and at least 95% of the flops sit behind a clock gate. A pipeline data register is loaded only when a valid item enters its stage, and its stale value must not be read in other cycles. A register with a synchronous reset and an enable is gated, where it is gated at all, by an instantiated gate that the reset also opens. ``syrk_clkrst`` gates each tile clock while the tile has no job in the current sub-round and no drain busy, with a margin for the pipeline. With no panel every tile clock is stopped, and with TILE_EN set to two tiles only those two run. A bank chip enable is high only for a write, a BIST access or a read of a word that an active tile uses. SLVT cells are kept to 25% of cells or less.
+Every register bank with an enable is clock gated through ``syrk_clock_gate``, and at least 95% of the flops sit behind a clock gate. A pipeline data register is loaded only when a valid item enters its stage, and its stale value must not be read in other cycles. A register with a synchronous reset and an enable is gated, where it is gated at all, by an instantiated gate that the reset also opens. ``syrk_clkrst`` gates each tile clock while the tile has no job in the current sub-round and no drain busy, with a margin for the pipeline. With no panel every tile clock is stopped, and with TILE_EN set to two tiles only those two run. A bank chip enable is high only for a write, a BIST access or a read of a word that an active tile uses. A BIST access is one of the 2,560 March C− operations on a 256-word bank, taken in their order, and in the cycle that clears the fail flags every chip enable is low. During a core reset and for up to 24 ``clk`` cycles after it, the tile clocks may run, so that the tile registers take their synchronous reset. SLVT cells are kept to 25% of cells or less.
 
 Power targets
 -------------

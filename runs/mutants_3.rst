@@ -75,10 +75,25 @@ Mutant 30 fails every run before its first panel. To see the TILE_EN side of the
 
     [214000] %Error: syrk_tb_gating.sv:247: Assertion failed in syrk_tb.dut.u_clkrst.g_tile[5].u_gate.u_icg.u_clock_rule: clock gate of tile 5 open with a panel whose TILE_EN leaves it out (tiles allowed 0x03)
 
+The checks as a sign-off bench of their own
+-------------------------------------------
+
+Sign-off's design check refuses a bench that reaches inside the design, so the checks cannot join the bench of ``designs/syrk_top.json``. Sign-off's ``[[extra_bench]]`` takes another bench of the same top, which counts for the coverage and mutant checks but not at a release. ``signoff/syrk_top.toml`` now lists the same bench with ``tb/syrk_tb_gating.sv`` added, in two runs: ``quarter`` (TILE_EN 0x03, so six tiles must stay stopped through a panel) and ``bist`` (March C− with its clear step). The mutant check on the RTL of 78a92b2 with this bench::
+
+    signoff run signoff/syrk_top.toml --only mutants -j 5 --out build/signoff/xb-mut     (810 s)
+
+=============================  =====================  ===================================
+Draw                           Design bench alone     With the extra bench
+=============================  =====================  ===================================
+All modules (26 of 30 needed)  28 caught, 2 survive   29 caught, survivor 12
+Control logic (14 of 20)       18 caught, 2 survive   19 caught, survivor 98
+=============================  =====================  ===================================
+
+Mutants 30 and 92 are both caught by the extra bench's ``bist`` run. The check notes that a release counts the design's bench alone (93.3% and 90.0%), so at a release 30 and 92 still count as survivors. The design and bench checks with the extra bench listed passed (14 of 14 and 17 of 17, ``build/signoff/xb-bench``); the bench check runs the design's bench alone.
+
 What was not done
 -----------------
 
-* Sign-off's mutant check was not run. Its bench and the RTL are those of 78a92b2, whose check read 28 of 30 (all) and 18 of 20 (control) caught with survivors 12, 30, 92 and 98 (``runs/mutants_2.rst``). Mutants 30 and 92 are caught by the project's bench runs alone and stay survivors of sign-off's check.
 * No script runs the checks on a netlist. By hand, the flat final netlist of the release run's netlist simulation (``build/signoff/syrk_top_release2/gatesim/final/flat.sv``, tiles as RTL) was built with sign-off's command and ``tb/syrk_tb_gating.sv`` in place of sign-off's probe, and nine runs passed: ``idle`` from seed 1 and from all ones, ``bist_fault`` and ``quarter`` from seed 1, ``bist`` from seed 2, ``small`` from all ones, ``resets`` from seed 1 and from all ones, ``ahb`` from seed 3. Each found the eight tiles at their instances (``tile clock gates 0x00``, because the netlist's gate cells are sized and inlined) and the 24 banks. The synthesized netlist was not tried.
 * The checks do not cover the 1R1W register files, nor the scan shift mode, which no bench run enters.
 * Survivors 12 and 98 are not treated here.

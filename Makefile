@@ -393,11 +393,18 @@ POWER_TILE_NETLIST ?= build/syrk_tile/final.v
 POWER_TILE_SPEF ?= build/syrk_tile/final.spef
 # A netlist run takes about one core and up to 5 GB, and the sessions one more core
 POWER_GATES_JOBS ?= 3
+# A seed here starts every flop, latch, clock gate and SRAM of the netlist
+# runs from a value drawn from it, and fails the check when more netlist
+# nets than POWER_GATES_MAX_UNKNOWN stay unknown. Empty, the flops start
+# unknown, as in the release figures.
+POWER_GATES_START ?=
+POWER_GATES_MAX_UNKNOWN ?= 0
 .PHONY: power-gates
 power-gates:
 	$(PYTHON) scripts/power_gates.py --simulator '$(GATE_SIMULATOR)' --tool '$(PNR_TOOL) -threads 1 -no_splash -exit' \
 	  --libs '$(TYPICAL_LIBS)' --top-netlist $(POWER_TOP_NETLIST) --top-spef $(POWER_TOP_SPEF) \
 	  --tile-netlist $(POWER_TILE_NETLIST) --tile-spef $(POWER_TILE_SPEF) \
+	  $(if $(POWER_GATES_START),--known-start $(POWER_GATES_START) --max-unknown $(POWER_GATES_MAX_UNKNOWN)) \
 	  --out $(POWER_GATES_DIR) --jobs $(POWER_GATES_JOBS) $(POWER_GATES_ARGS)
 
 # Four-state check of the top's control outputs after each reset

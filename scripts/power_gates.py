@@ -28,12 +28,16 @@ SRAM_OFF_MW = 0.2
 SRAM_COUNT = {"fakeram_256x64": 24, "fakeregfile_128x64": 3, "fakeregfile_64x64": 2}
 SCOPE = "syrk_tb/dut"
 RANDOM_START = "syrk_top syrk_tile"
+KNOWN_START = "sim/power/known_start.sv"
 BENCH = ["tb/syrk_tb_ahb.sv", "tb/syrk_tb_tap.sv", "tb/syrk_tb_source.sv", "tb/syrk_tb_sink.sv", "tb/syrk_tb.sv",
          "tb/syrk_tb_enables.sv"]
 PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$")
 ENABLE = re.compile(r"^ENABLE (\w+) syrk_tb\.dut\.(\S+)\.u_enable_count high (\d+) unknown (\d+) cycles (\d+)$")
 FIGURE = re.compile(r"^FIGURE (window_start_ns|window_end_ns) (\S+)$")
 REQUEST = re.compile(r"^u_sched\.(lane_read|row_read)\[(\d)\]\$\w+$")
+DEPOSITS = re.compile(r"^KNOWN START seed (\d+) flops (\d+) latches (\d+) clock_gates (\d+) memories (\d+)$")
+SEQUENTIAL_MODELS = {"scan_model_flop": "flops", "scan_model_reset_flop": "flops", "scan_model_latch": "latches",
+                     "scan_model_clock_gate": "clock_gates"}
 
 
 RUNNING = set()
@@ -78,10 +82,15 @@ def prepare(args, out):
     except scan_shift.CheckError as error:
         raise PowerError(f"cell models: {error}")
     say(f"wrote {len(used)} cell models to {cells}")
+    deposits = state_elements(top, tile, cells)
+    if args.known_start is not None:
+        say("state elements of the flat design: " + ", ".join(f"{count} {kind}" for kind, count in deposits.items()))
 
     macros = sorted(str(path) for path in pathlib.Path("sim/macros").glob("*.v"))
     gates = out / "gates.f"
-    gates.write_text("\n".join([str(top), str(tile)] + macros + ["sim/scan/scan_cells.v", str(cells)] + BENCH) + "\n")
+    start = [KNOWN_START] if args.known_start is not None else []
+    gates.write_text("\n".join([str(top), str(tile)] + macros + ["sim/scan/scan_cells.v", str(cells)] + start + BENCH)
+                     + "\n")
 
     packages = sorted(str(path) for path in pathlib.Path("rtl").glob("*_pkg.sv"))
     sources = sorted(str(path) for path in pathlib.Path("rtl").glob("*.sv") if not path.name.endswith("_pkg.sv"))
@@ -90,7 +99,49 @@ def prepare(args, out):
         raise PowerError(f"kit cell models not found at {kit}")
     rtl = out / "rtl.f"
     rtl.write_text("\n".join(packages + sources + macros + [str(kit)] + BENCH) + "\n")
-    return rtl, gates
+    return rtl, gates, deposits
+
+
+def state_elements(top, tile, cells):
+    """Flops, latches, clock gates and SRAMs of the flat design, which the known start must each set."""
+    kinds = {}
+    for module, body in re.findall(r"^module (\w+) (.*?)^endmodule", cells.read_text(), re.M | re.S):
+        for model, kind in SEQUENTIAL_MODELS.items():
+            if re.search(rf"^\s*{model}\b", body, re.M):
+                kinds[module] = kind
+    counts = {"flops": 0, "latches": 0, "clock_gates": 0, "memories": 0}
+    top_text = top.read_text()
+    copies = len(re.findall(r"^\s*syrk_tile\s", top_text, re.M))
+    if copies != TILES:
+        raise PowerError(f"{top} holds {copies} tile copies, not {TILES}")
+    for text, weight in ((top_text, 1), (tile.read_text(), copies)):
+        for cell in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, re.M):
+            if cell in kinds:
+                counts[kinds[cell]] += weight
+    counts["memories"] = sum(len(re.findall(rf"^\s*{kind}\s", top_text, re.M)) for kind in SRAM_COUNT)
+    if counts["memories"] != sum(SRAM_COUNT.values()):
+        raise PowerError(f"{top} holds {counts['memories']} SRAMs, not {sum(SRAM_COUNT.values())}")
+    return counts
+
+
+def check_deposits(log, seed, expected):
+    """Hold a netlist run to the start it was asked for: no deposit report without a seed, and with one a
+    report of that seed that set every state element of the design."""
+    reports = [DEPOSITS.match(line) for line in log.read_text(errors="replace").splitlines()]
+    reports = [report for report in reports if report]
+    if seed is None:
+        if reports:
+            raise PowerError(f"{log} reports a known start, but none was asked for")
+        return
+    if len(reports) != 1:
+        raise PowerError(f"{log} has {len(reports)} known start reports, not one")
+    report = reports[0]
+    found = {"flops": int(report[2]), "latches": int(report[3]), "clock_gates": int(report[4]),
+             "memories": int(report[5])}
+    if int(report[1]) != seed:
+        raise PowerError(f"{log} started from seed {report[1]}, not {seed}")
+    if found != expected:
+        raise PowerError(f"{log} set {found} at time 0, the design has {expected}")
 
 
 # Simulation
@@ -192,13 +243,15 @@ def rtl_windows(args, rtl, out):
     return run_all([(test, job(test)) for test in TESTS], args.jobs)
 
 
-def gate_run(args, gates, out, test, edge, window):
+def gate_run(args, gates, deposits, out, test, edge, window):
     """One netlist run that dumps from the window start or end to the end of the bench."""
     start, end = window
     at_ns = start if edge == "start" else end
     log = out / f"{test}_{edge}.log"
     saif = out / f"{test}_{edge}.saif"
     plusargs = [f"+test={test}", "+period_ns=0.714", f"+enable_start_ns={start}", f"+enable_end_ns={end}"]
+    if args.known_start is not None:
+        plusargs.append(f"+known_start_seed={args.known_start}")
     if args.reuse and log.exists() and saif.exists():
         say(f"{test}: taking the netlist run from the window {edge} that {log} holds")
         status, seconds = 0, None
@@ -206,6 +259,7 @@ def gate_run(args, gates, out, test, edge, window):
         say(f"{test}: netlist run dumping from the window {edge} ({at_ns:.1f} ns)")
         status, seconds, _ = simulate(args, gates, log, saif, round(at_ns * 1000), plusargs, args.random_start)
     printed, enables = bench_result(log, status)
+    check_deposits(log, args.known_start, deposits)
     if printed != window:
         raise PowerError(f"{test}: the netlist printed the window {printed}, the RTL {window}")
     if not saif.exists():
@@ -222,7 +276,11 @@ def window_power(args, test, window, early, late):
     stats = saif_window.subtract(early["saif"], late["saif"], dump, (end - start) * 1000.0)
     say(f"{test}: window dump {dump}, {stats['nets']} nets, {stats['toggles']} toggles")
     _, nets = saif_window.read_saif(dump)
-    unknown = sum(1 for fields in nets.values() if fields.get("TX", 0))
+    unknown = unknown_summary(nets, macro_ports())
+    largest = sorted(unknown["blocks"].items(), key=lambda item: -item[1])[:6]
+    say(f"{test}: {unknown['nets']} nets unknown in some part of the window, {unknown['netlist_nets']} outside the "
+        f"SRAM models' variables, {unknown['states']} flop and latch states; most in " +
+        ", ".join(f"{name} {count}" for name, count in largest))
     clocks, requests = tile_activity(nets, test)
     del nets
     if not args.keep_dumps:
@@ -233,15 +291,15 @@ def window_power(args, test, window, early, late):
             "watts": watts, "groups": groups, "annotation": counts}
 
 
-def measure(args, gates, windows):
+def measure(args, gates, deposits, windows):
     """Run the six netlist simulations, longest first, and each window's power as soon as its pair is done."""
     order = [(test, edge) for test in ("quarter", "workload", "idle") for edge in ("start", "end")]
     runs = {}
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as simulations, \
             concurrent.futures.ThreadPoolExecutor(max_workers=1) as sessions:
-        futures = {simulations.submit(gate_run, args, gates, args.out, test, edge, windows[test]): (test, edge)
-                   for test, edge in order}
+        futures = {simulations.submit(gate_run, args, gates, deposits, args.out, test, edge, windows[test]):
+                   (test, edge) for test, edge in order}
         try:
             waiting = set(futures)
             while waiting:
@@ -313,6 +371,47 @@ def tile_activity(nets, test):
     if set(requests) != expected:
         raise PowerError(f"{test}: found {len(requests)} of the scheduler's {len(expected)} read request flops")
     return clocks, requests
+
+
+def macro_ports():
+    ports = set()
+    for path in pathlib.Path("sim/macros").glob("*.v"):
+        text = path.read_text()
+        ports.update(re.findall(r"^\s*(?:input|output)\s+(?:wire|reg)?\s*(?:\[[^]]*\])?\s*(\w+)", text, re.M))
+    if not ports:
+        raise PowerError("no ports found in the SRAM models of sim/macros")
+    return ports
+
+
+def unknown_summary(nets, ports):
+    """Count the nets unknown in some part of the window: all of them, those outside the SRAM models' own
+    variables (which have no pin in the netlist), the flop and latch states, and each tile copy's and top
+    unit's share."""
+    summary = {"nets": 0, "netlist_nets": 0, "states": 0, "blocks": {}}
+    for (scope, name), fields in nets.items():
+        if not fields.get("TX", 0):
+            continue
+        summary["nets"] += 1
+        parts = scope.split("/")
+        if parts[-1].endswith("u_macro") and name.split("[")[0] not in ports:
+            continue
+        summary["netlist_nets"] += 1
+        if parts[-1] == "model" and name == "state":
+            summary["states"] += 1
+        block = (parts[2] if len(parts) > 2 else name).split(".")[0]
+        if not block.startswith("u_"):
+            block = "top, no unit"
+        summary["blocks"][block] = summary["blocks"].get(block, 0) + 1
+    return summary
+
+
+def unknown_limit(unknown, limit):
+    """Hold every window's count of unknown netlist nets to the given limit."""
+    worst = max(unknown, key=unknown.get)
+    ok = unknown[worst] <= limit
+    print(f"{'pass' if ok else 'fail'}  unknown netlist nets: at most {unknown[worst]} in a window ({worst}) "
+          f"against at most {limit}")
+    return 0 if ok else 1
 
 
 def quarter_enables(enables, clocks, requests, pending):
@@ -408,11 +507,18 @@ def main():
     parser.add_argument("--max-unannotated", type=int, default=0, help="pins left without activity from the dump")
     parser.add_argument("--random-start", action="store_true",
                         help="start the netlist's flops from seeded random values instead of unknown")
+    parser.add_argument("--known-start", type=int, metavar="SEED",
+                        help="deposit a value drawn from SEED in every flop, latch, clock gate and SRAM model at "
+                             "time 0, in a four-state run")
+    parser.add_argument("--max-unknown", type=int, metavar="NETS",
+                        help="fail when more netlist nets than this are unknown in some part of a window")
     parser.add_argument("--reuse", action="store_true",
                         help="take a netlist run whose log and dump are in the output folder instead of running it")
     parser.add_argument("--keep-dumps", action="store_true", help="keep the dumps of the two runs of each test")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    if args.known_start is not None and args.random_start:
+        parser.error("--known-start and --random-start exclude each other")
 
     started = time.time()
     for path in (args.top_netlist, args.top_spef, args.tile_netlist, args.tile_spef):
@@ -422,10 +528,12 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     pending = read_pending(args.pending)
 
+    if args.known_start is not None:
+        say(f"netlist state at time 0 drawn from seed {args.known_start} ({KNOWN_START})")
     try:
-        rtl, gates = prepare(args, args.out)
+        rtl, gates, deposits = prepare(args, args.out)
         windows = rtl_windows(args, rtl, args.out)
-        measured, runs = measure(args, gates, windows)
+        measured, runs = measure(args, gates, deposits, windows)
     except (PowerError, saif_window.SaifError, OSError) as error:
         print(f"power gates: {error}")
         return 1
@@ -439,7 +547,7 @@ def main():
         enables = measured[test]["enables"]
         banks = sum(1 for row in enables.values() if row["kind"] == "fakeram_256x64" and row["high"])
         print(f"{test:9} {start:10.1f} to {end:8.1f} {cells_mw[test]:10.3f} {sram_mw[test]:9.3f} "
-              f"{cells_mw[test] + sram_mw[test]:9.3f} {banks:9d} {measured[test]['unknown']:8d}")
+              f"{cells_mw[test] + sram_mw[test]:9.3f} {banks:9d} {measured[test]['unknown']['nets']:8d}")
     try:
         ratios, failed = evaluate(cells_mw, sram_mw, pending)
     except PowerError as error:
@@ -448,11 +556,19 @@ def main():
     quarter = measured["quarter"]
     _, enable_failed = quarter_enables(quarter["enables"], quarter["clocks"], quarter["requests"], pending)
     failed += enable_failed
+    checks = 3
+    if args.max_unknown is not None:
+        netlist_nets = {test: measured[test]["unknown"]["netlist_nets"] for test in TESTS}
+        failed += unknown_limit(netlist_nets, args.max_unknown)
+        checks += 1
 
     summary = {"ratios": ratios, "windows": windows, "cells_mw": cells_mw, "sram_mw": sram_mw,
                "enables": {test: measured[test]["enables"] for test in TESTS},
                "tile_clock_toggles": {test: measured[test]["clocks"] for test in TESTS},
-               "unknown_nets": {test: measured[test]["unknown"] for test in TESTS},
+               "unknown_nets": {test: measured[test]["unknown"]["nets"] for test in TESTS},
+               "unknown": {test: measured[test]["unknown"] for test in TESTS},
+               "start": (f"known, seed {args.known_start}" if args.known_start is not None
+                         else "random two-state" if args.random_start else "unknown"),
                "groups": {test: measured[test]["groups"] for test in TESTS},
                "annotation": {test: measured[test]["annotation"] for test in TESTS},
                "simulation_seconds": {f"{test}_{edge}": run["seconds"] for (test, edge), run in runs.items()},
@@ -460,7 +576,7 @@ def main():
                "tile_netlist": str(args.tile_netlist), "tile_spef": str(args.tile_spef),
                "seconds": time.time() - started}
     (args.out / "power_gates.json").write_text(json.dumps(summary, indent=2) + "\n")
-    print(f"power gates: {3 - failed} passed, {failed} failed in {time.time() - started:.0f} s")
+    print(f"power gates: {checks - failed} passed, {failed} failed in {time.time() - started:.0f} s")
     return 1 if failed else 0
 
 

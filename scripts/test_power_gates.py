@@ -269,3 +269,91 @@ def test_physical_cells_are_dropped_from_the_netlist_copy(tmp_path):
                    " TAPCELL_ASAP7_75t_R PHY_1 ();\n BUFx2_ASAP7_75t_R b (.A(a), .Y(y));\nendmodule\n")
     assert power_gates.strip_physical(source, tmp_path / "out.v") == 2
     assert (tmp_path / "out.v").read_text() == "module m;\n BUFx2_ASAP7_75t_R b (.A(a), .Y(y));\nendmodule\n"
+
+
+# Known start
+
+CELLS = """module DFFHQNx1_ASAP7_75t_R (CLK, D, QN);
+  scan_model_flop #(0) model (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_R (CLK, D, RESETN, SETN, QN);
+  scan_model_reset_flop model (.CLK(CLK), .D(D), .RESETN(RESETN), .SETN(SETN), .QN(QN));
+endmodule
+
+module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
+  scan_model_clock_gate model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module BUFx2_ASAP7_75t_R (A, Y);
+  assign Y = A;
+endmodule
+"""
+
+
+def small_design(tmp_path, tiles=8):
+    top = [" DFFASRHQNx1_ASAP7_75t_R r (.CLK(c), .D(d), .RESETN(n), .SETN(s), .QN(q));",
+           " BUFx2_ASAP7_75t_R b (.A(a), .Y(y));"]
+    top += [f" syrk_tile u_tile{tile} (.clk(c));" for tile in range(tiles)]
+    for kind, count in power_gates.SRAM_COUNT.items():
+        top += [f" {kind} m_{kind}_{index} (.clk(c));" for index in range(count)]
+    tile = [" DFFHQNx1_ASAP7_75t_R f0 (.CLK(c), .D(d), .QN(q));", " DFFHQNx1_ASAP7_75t_R f1 (.CLK(c), .D(d), .QN(q));",
+            " ICGx1_ASAP7_75t_R g (.CLK(c), .ENA(e), .SE(s), .GCLK(k));"]
+    return (write(tmp_path, "top.v", "module syrk_top;\n" + "\n".join(top) + "\nendmodule\n"),
+            write(tmp_path, "tile.v", "module syrk_tile;\n" + "\n".join(tile) + "\nendmodule\n"),
+            write(tmp_path, "cells.v", CELLS))
+
+
+def test_state_elements_count_every_tile_copy(tmp_path):
+    counts = power_gates.state_elements(*small_design(tmp_path))
+    assert counts == {"flops": 17, "latches": 0, "clock_gates": 8, "memories": 29}
+
+
+def test_state_elements_need_eight_tile_copies(tmp_path):
+    with pytest.raises(power_gates.PowerError, match="7 tile copies"):
+        power_gates.state_elements(*small_design(tmp_path, tiles=7))
+
+
+DEPOSITED = {"flops": 17, "latches": 0, "clock_gates": 8, "memories": 29}
+
+
+def test_known_start_report_that_set_everything_passes(tmp_path):
+    log = write(tmp_path, "run.log", LOG + "KNOWN START seed 7 flops 17 latches 0 clock_gates 8 memories 29\n")
+    power_gates.check_deposits(log, 7, DEPOSITED)
+
+
+@pytest.mark.parametrize("report, seed, message", [
+    ("", 7, "0 known start reports"),
+    ("KNOWN START seed 8 flops 17 latches 0 clock_gates 8 memories 29\n", 7, "seed 8, not 7"),
+    ("KNOWN START seed 7 flops 16 latches 0 clock_gates 8 memories 29\n", 7, "the design has"),
+    ("KNOWN START seed 7 flops 17 latches 0 clock_gates 8 memories 29\n", None, "none was asked for"),
+])
+def test_known_start_report_that_does_not_match_is_an_error(tmp_path, report, seed, message):
+    log = write(tmp_path, "run.log", LOG + report)
+    with pytest.raises(power_gates.PowerError, match=message):
+        power_gates.check_deposits(log, seed, DEPOSITED)
+
+
+def test_unknown_nets_leave_out_the_sram_model_variables():
+    unknown = {"T0": 0, "T1": 0, "TX": 100, "TC": 0}
+    known = {"T0": 100, "T1": 0, "TX": 0, "TC": 0}
+    nets = {
+        ("syrk_tb/dut/u_banks.g_a[0].u_ram.u_macro", "sensed[3]"): unknown,
+        ("syrk_tb/dut/u_banks.g_a[0].u_ram.u_macro", "rd_out[3]"): unknown,
+        ("syrk_tb/dut/u_tile4/u_array.acc[3]$_DFF_P_/model", "state"): unknown,
+        ("syrk_tb/dut/u_tile4/u_array.acc[3]$_DFF_P_", "QN"): unknown,
+        ("syrk_tb/dut/_012345_", "Y"): unknown,
+        ("syrk_tb/dut", "u_xbar.col_word[3]"): unknown,
+        ("syrk_tb/dut", "u_xbar.col_word[4]"): known,
+    }
+    summary = power_gates.unknown_summary(nets, {"rd_out", "clk"})
+    assert summary == {"nets": 6, "netlist_nets": 5, "states": 1,
+                       "blocks": {"u_banks": 1, "u_tile4": 2, "top, no unit": 1, "u_xbar": 1}}
+
+
+def test_unknown_nets_above_the_limit_fail(capsys):
+    assert power_gates.unknown_limit({"workload": 0, "quarter": 12, "idle": 3}, 12) == 0
+    assert power_gates.unknown_limit({"workload": 0, "quarter": 13, "idle": 3}, 12) == 1
+    out = capsys.readouterr().out
+    assert "pass  unknown netlist nets: at most 12 in a window (quarter) against at most 12" in out
+    assert "fail  unknown netlist nets: at most 13 in a window (quarter) against at most 12" in out

@@ -96,4 +96,4 @@ release_1_bars2,2026-12-24,f2a68ec,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7
 engine_abstract_1,2026-12-25,3bdb8e9,syrk_top,abstract,175465,99100.5,67.89,,,,,,engine LEF and Liberty views (SS TT FF) from the release build with the sign-off SPEF of top_release2; check-abstract-top passed: LEF pins and layers equal to the DEF; wrapper slack against sign-off within 2.4 ps on clk outputs and +28.3 ps setup (SS) and +17.6 ps hold (FF) on clk inputs
 eco_bench_1_synth,2026-12-25,27198ed,syrk_top,synth,91260,70975.0,,-549.4,-765528.5,,,,synthesis of the ECO 1 patched RTL by hand (tools/synth.tcl; release tile slow view; THREADS=2); ideal clocks and fan-out wires; worst path in clk at an unbuffered slicer fan-out net left to layout (release synthesis -462.0 in the scheduler); hclk count path +252.8 ps; 26280 registers
 mutants_3,2026-12-25,3a01ece,syrk_top,rtl,,,,,,,,,scripts/run_bench.sh with the tile clock and bank enable checks: 11 of 11 pass; on the release run's mutated top 12 of 12 runs pass without a mutant and fail mutant 30 (12 runs) and mutant 92 (bist and bist_fault); signoff --only design bench: 2 PASS with the sign-off bench unchanged
-power_ratio_4,2026-12-25,2a69ff0,syrk_top,final,,,,,,,,,netlist simulation at TT on the release build; unknown start cells full 215.772 quarter 67.113 idle 12.592 mW (idle 5.8% quarter 33.2%); known start seed 1 215.867 / 67.976 / 12.758 (5.9% / 33.5%); seed 2 215.855 / 68.003 / 12.758 (5.9% / 33.5%); unknown netlist nets 0 with a known start
+power_ratio_4,2026-12-25,a40a919,syrk_top,final,,,,,,,,,netlist simulation at TT on the release build; unknown start cells full 215.772 quarter 67.113 idle 12.592 mW (idle 5.8% quarter 33.2%); known start seed 1 215.867 / 67.976 / 12.758 (5.9% / 33.5%); seed 2 215.855 / 68.003 / 12.758 (5.9% / 33.5%); unknown netlist nets 0 with a known start

@@ -368,6 +368,14 @@ power-gates:
 xcheck:
 	bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; $(PYTHON) scripts/check_xcheck.py
 
+# Equivalence of the top's surviving mutants with the RTL at their cuts,
+# with a changed mutant for each cut that must show a difference.
+# MUTANT_PROOF_ARGS passes more options, such as --only.
+MUTANT_PROOF_ARGS ?=
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py --out build/mutant_proofs $(MUTANT_PROOF_ARGS)
+
 # Equivalence of the last netlist of each level with its RTL
 EQUIV_NETLIST_TILE ?= build/syrk_tile/final.v
 EQUIV_NETLIST_TOP ?= build/syrk_top/final.v

@@ -93,3 +93,4 @@ release_1,2026-12-24,3a8d28c,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,
 release_1_bars,2026-12-24,8738fe1,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,signoff run --release on the release build of 3a8d28c: top SIGNOFF PASS (30 checks; record 19 of 19 equal; 10,012 s); tile --release PASS again
 mutants_2_function3,2026-12-24,78a92b2,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,release build made again from a clean clone (routed DEF equal); signoff --only design bench gatesim coverage mutants: 5 PASS (gatesim 24 of 24; mutants 28 of 30 all and 18 of 20 control caught); SIGNOFF PARTIAL
 release_1_bars2,2026-12-24,f2a68ec,syrk_top,final,175465,99100.5,67.89,0.0,0.0,7.9,,0,signoff run --release on the release build made again at 78a92b2 (routed DEF equal) with the bench of 78a92b2: top SIGNOFF PASS (30 checks; record 19 of 19 equal; gatesim 24 of 24; mutants 28/30 and 18/20; 11,539 s); tile --release PASS (28 checks)
+mutants_proof_1,2026-12-25,e8a8581,syrk_top,rtl,,,,,,,,,make mutant-proofs items: 98 proved at the mirror (14.7 s) and the FP64 descriptor path; scheduler guarantee undecided (1200 s); 12 counterexample at its cut in scan mode and undecided in func mode (1200 s); three bad-input checks give counterexamples; neither mutant proved

@@ -79,6 +79,7 @@
       "build/eco/src/tb/syrk_tb_sink.sv",
       "build/eco/src/tb/syrk_tb_ahb.sv",
       "build/eco/src/tb/syrk_tb_tap.sv",
+      "build/eco/src/tb/syrk_tb_panel_irq.sv",
       "build/eco/src/tb/syrk_tb.sv"
     ],
     "inc": [],
@@ -96,7 +97,7 @@
       "+test=special",
       "+test=backtoback",
       "+test=resets",
-      "+test=ahb",
+      "+test=ahb +panel_irq",
       "+test=bist",
       "+test=bist_fault +sram_fault=g_buffer[1].u_buffer.u_macro +sram_fault_kind=stuck +sram_fault_word=63 +sram_fault_bit=63 +sram_fault_value=0 +bist_expect=10000000"
     ]

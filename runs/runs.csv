@@ -98,3 +98,4 @@ eco_bench_1_synth,2026-12-25,27198ed,syrk_top,synth,91260,70975.0,,-549.4,-76552
 mutants_3,2026-12-25,3a01ece,syrk_top,rtl,,,,,,,,,scripts/run_bench.sh with the tile clock and bank enable checks: 11 of 11 pass; on the release run's mutated top 12 of 12 runs pass without a mutant and fail mutant 30 (12 runs) and mutant 92 (bist and bist_fault); signoff --only design bench: 2 PASS with the sign-off bench unchanged
 power_ratio_4,2026-12-25,a40a919,syrk_top,final,,,,,,,,,netlist simulation at TT on the release build; unknown start cells full 215.772 quarter 67.113 idle 12.592 mW (idle 5.8% quarter 33.2%); known start seed 1 215.867 / 67.976 / 12.758 (5.9% / 33.5%); seed 2 215.855 / 68.003 / 12.758 (5.9% / 33.5%); unknown netlist nets 0 with a known start
 mutants_proof_1,2026-12-25,e8a8581,syrk_top,rtl,,,,,,,,,make mutant-proofs items: 98 proved at the mirror (14.7 s) and the FP64 descriptor path; scheduler guarantee undecided (1200 s); 12 counterexample at its cut in scan mode and undecided in func mode (1200 s); three bad-input checks give counterexamples; neither mutant proved
+eco_bench_2,2026-12-25,d89e491,syrk_top,rtl,,,,,,,,,ECO 1 bench patch on the patched RTL: 12 of 12 runs of designs/syrk_top_eco.json pass with the coalescing checks in the AHB run (53 us simulated); on release 1.0 RTL every run fails at the ID; two faults planted in the count caught by the meeting trials; +test=panel_ends fails (closest res_last pair 34 clk cycles apart)

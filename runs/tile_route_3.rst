@@ -69,7 +69,7 @@ The limits are 35.7 ps (5% of the period) from the mean and 60 ps of slew.
 Abstract views
 --------------
 
-Each Liberty view is written in a laypnr session of its own, from the SDC
+Each Liberty view is written in a router session of its own, from the SDC
 without ``set_driving_cell``. The fast view carries the fast clock-to-output:
 
 ==========  ========================  ==============================

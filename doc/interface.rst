@@ -4,6 +4,8 @@ Surcova-SYRK Interface
 
 This document gives what you see at the ports and registers of ``syrk_top`` and ``syrk_tile``, in enough detail to verify the engine from outside. The design itself is described in the Surcova-SYRK Specification. C is the lanes parameter of both levels (3, 4 or 6, planned 6).
 
+Two engine versions exist. Release 1.0 is version 0x01. ECO 1, panel interrupt coalescing, makes version 0x02, which adds the PANEL_IRQ register and changes when IRQ_STATUS bit 0 is set. Everything else, ports included, is the same in both versions. ID[15:8] tells you which version you have.
+
 Top-level ports
 ===============
 
@@ -170,12 +172,12 @@ Beat  Elements 0 to 3
 Registers
 =========
 
-The AHB-Lite slave takes 32-bit word accesses only. A transfer of another size, an address that is not word aligned or an address above 0x1C gets a two-cycle ERROR response. While the core is in reset, every access except one to ID gets ERROR. A write to a read-only register is ignored with an OKAY response.
+The AHB-Lite slave takes 32-bit word accesses only. A transfer of another size, an address that is not word aligned or an address above the last register (0x1C in version 0x01, 0x20 in version 0x02) gets a two-cycle ERROR response. While the core is in reset, every access except one to ID gets ERROR. A write to a read-only register is ignored with an OKAY response.
 
 ======  ===========  =======  ===========  ==============================================================
 Offset  Name         Access   Reset        Fields
 ======  ===========  =======  ===========  ==============================================================
-0x00    ID           RO       0x5359_01xx  [31:16] 0x5359, [15:8] version 0x01, [7:0] C
+0x00    ID           RO       0x5359_0Vxx  [31:16] 0x5359, [15:8] version V (0x01 or 0x02), [7:0] C
 0x04    SIZE         RW       0x0000_0507  [2:0] NG = N/8 − 1, [10:8] KG = K/8 − 1
 0x08    TILE_EN      RW       0x0000_00FF  [7:0] one bit for each tile
 0x0C    STATUS       RO, W1C  0x0000_0000  see below
@@ -183,9 +185,10 @@ Offset  Name         Access   Reset        Fields
 0x14    IRQ_STATUS   W1C      0x0000_0000  same bits as IRQ_ENABLE
 0x18    PANELS       RO       0x0000_0000  [15:0] panels whose ``res_last`` has been sent, wraps
 0x1C    BIST_RESULT  RO       0x0000_0000  [28:0] fail bit for each macro of the last BIST run
+0x20    PANEL_IRQ    RW       0x0000_0001  [15:0] panels for each panel-done event, version 0x02 only
 ======  ===========  =======  ===========  ==============================================================
 
-A write to SIZE with KG above 5, or to TILE_EN with 0, is ignored and sets STATUS.CFG_ERR. A write to SIZE or TILE_EN while an earlier configuration transfer is still pending holds ``ahb_hreadyout`` low until that transfer is done.
+A write to SIZE with KG above 5, to TILE_EN with 0, or in version 0x02 to PANEL_IRQ with 0 in bits 15 to 0, is ignored and sets STATUS.CFG_ERR. A write to SIZE or TILE_EN while an earlier configuration transfer is still pending holds ``ahb_hreadyout`` low until that transfer is done.
 
 =====  ============  ======  ==================================================================
 Bit    Name          Access  Meaning
@@ -193,18 +196,41 @@ Bit    Name          Access  Meaning
 0      BUSY          RO      a panel is between its first accepted beat and its ``res_last``
 1      NAN_SEEN      W1C     a panel had a row with a NaN or an infinity
 2      FRAME_ERR     W1C     ``op_last`` did not match the beat count
-3      CFG_ERR       W1C     a write to SIZE or TILE_EN was ignored
+3      CFG_ERR       W1C     a write to SIZE, TILE_EN or PANEL_IRQ was ignored
 4      CFG_PENDING   RO      the configuration has not yet reached the core
 8      BIST_DONE     RO      the last BIST run has finished
 9      BIST_FAIL     RO      BIST_DONE and at least one fail bit set
 10     BIST_RUNNING  RO      a BIST run waits for idle or runs
 =====  ============  ======  ==================================================================
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, from a flop. The IRQ_STATUS error bit is set by FRAME_ERR and by CFG_ERR events.
+``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, from a flop. The IRQ_STATUS error bit is set by FRAME_ERR and by CFG_ERR events. In version 0x01, IRQ_STATUS bit 0 is set by every status transfer that brings at least one panel end. In version 0x02 it is set as the next section describes.
 
 BIST_RESULT bit 0 to 11 are the A-copy banks, 12 to 23 the T-copy banks, 24 to 26 the partial memories of lanes 0 to 2, and 27 and 28 the mirror buffers. They are cleared when a run starts and are valid while BIST_DONE is 1.
 
 A macro that fails any compare of the run sets its own bit, and the bits of the other macros stay 0. The bits name the macro, not the failing address or data bit. BIST_STATUS on the TAP gives the same bits. The faults that March C− finds, and those it cannot, are listed in the Surcova-SYRK Specification, section Faults the BIST finds.
+
+Panel interrupt coalescing (version 0x02)
+-----------------------------------------
+
+In version 0x02, IRQ_STATUS bit 0 is set once for every PANEL_IRQ panels, so that a batch of small panels raises one interrupt instead of one each. The engine counts panel ends on the ``hclk`` side. A panel ends when its ``res_last`` beat is transferred, and PANELS counts the same ends. The count starts at 0 and grows by the panel ends that each status transfer from the core brings, which is the amount by which that transfer raises PANELS. When the count reaches PANEL_IRQ, bit 0 is set and the count restarts at 0.
+
+With PANEL_IRQ = 1 (its reset value) every panel sets bit 0, as in version 0x01. With PANEL_IRQ = 0xFFFF, the 65,535th panel end after the last restart sets it. PANELS wraps from 0xFFFF to 0 on its own, and its wrap does not disturb the count. The count is kept whether or not IRQ_ENABLE bit 0 is set and whether or not IRQ_STATUS bit 0 is already 1. It cannot be read.
+
+Bit 0 is set on the ``hclk`` edge that ends the cycle in which the counting transfer arrives, and ``irq`` follows one ``hclk`` cycle later. A write meets a transfer when its data phase ends on that same edge, and the outcome of each meeting is given in `Where requests meet`_. PANELS already includes the panel end when bit 0 reads 1. Bit 0 is set at most 13 ``hclk`` plus 7 ``clk`` cycles (23.6 ns) after the rising ``clk`` edge that transfers the ``res_last`` beat of the panel that completes the count.
+
+The count restarts at 0 in three cases:
+
+* when it reaches PANEL_IRQ and sets bit 0,
+* when PANEL_IRQ is written with a value other than 0, even the value it already holds,
+* when ``hresetn`` is asserted.
+
+A write during a count therefore discards the panels counted so far, and the new value applies from the next panel end on. A write with 0 in bits 15 to 0 is ignored and does not restart the count. It sets STATUS.CFG_ERR and IRQ_STATUS bit 2, as a write of 0 to TILE_EN does. Bits 31 to 16 of a write are ignored and read 0. A write to PANEL_IRQ never waits, because it is not sent to the core.
+
+A status transfer can bring more than one panel end when two ``res_last`` beats are less than 18 ``clk`` cycles apart, which is possible only when the later panel has N = 8 (16 result beats). All of them are counted. If they take the count to PANEL_IRQ or past it, bit 0 is set once and the count restarts at 0, so the panel ends past PANEL_IRQ in that transfer are not carried into the new count.
+
+``rst_n`` alone leaves PANEL_IRQ and the count as they are, and the panels that end after the core reset are added to the count. The panel in progress is lost and never counted. A panel whose ``res_last`` beat was transferred 23.6 ns or more before ``rst_n`` falls is counted. One transferred later may or may not be counted.
+
+``hresetn`` sets PANEL_IRQ to 1 and the count to 0. A panel whose ``res_last`` beat is transferred before ``hresetn`` rises is not counted. One whose ``res_last`` beat is transferred on the eighth rising edge of ``clk`` after ``hresetn`` rises, or later, is counted. Between the two the outcome is free.
 
 TAP
 ===
@@ -237,6 +263,14 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Cannot happen. The bank maps and the job table rule it out, the model checks it for every N, K and C, and ``syrk_banks`` asserts it.
    * - STATUS or IRQ_STATUS W1C write in the cycle a new event arrives
      - The event wins and the bit stays 1.
+   * - Version 0x02: W1C write of IRQ_STATUS bit 0 in the cycle that a status transfer brings panel ends
+     - If the panel ends take the count to PANEL_IRQ, the event wins: bit 0 stays 1 and the count restarts at 0. Otherwise bit 0 is cleared and the panel ends are added to the count.
+   * - Version 0x02: write of PANEL_IRQ with a value V other than 0 in the cycle that a status transfer brings D panel ends
+     - PANEL_IRQ takes V and the count restarts with the D panel ends in it. If D is V or more, bit 0 is set and the count restarts at 0 again. With one panel end (D = 1), bit 0 is set if and only if V = 1.
+   * - Version 0x02: write of 0 to PANEL_IRQ in the cycle that a status transfer brings panel ends
+     - The write is ignored and sets STATUS.CFG_ERR and IRQ_STATUS bit 2. The panel ends are counted against the PANEL_IRQ value and count held before.
+   * - Version 0x02: a PANEL_IRQ write, an IRQ_STATUS write and a panel end in one cycle
+     - Cannot happen. The slave ends at most one transfer in a cycle, so at most one of the two writes meets the panel end and the row above for that write applies. Two writes in consecutive data phases act in their order.
    * - Read of STATUS, PANELS or BIST_RESULT while the core updates it
      - The order is free. The read returns the value before or after the update, never a mix within one status transfer.
    * - SIZE or TILE_EN written during a panel
@@ -268,13 +302,13 @@ Each reset is described alone. All three clocks must keep running during any res
      - Seen at the other side
      - What software must do
    * - rst_n
-     - The panel in progress and its results not yet sent, a running BIST and its result, BUSY, PANELS and the BIST state.
+     - The panel in progress and its results not yet sent, a running BIST and its result, BUSY, PANELS and the BIST state. The panel count of version 0x02 and PANEL_IRQ are kept.
      - ``op_ready`` falls at once and ``res_valid`` at the next ``clk`` edge, so a result panel can end without ``res_last``. AHB accesses except ID get ERROR. A BIST start is dropped.
      - Wait until accesses to STATUS no longer get ERROR and CFG_PENDING is 0. Send the interrupted panel again from its first beat and drop its partial results. Start the BIST again if it was running.
    * - hresetn
-     - All AHB registers, the sticky bits, IRQ_STATUS and the events raised during the reset.
+     - All AHB registers, the sticky bits, IRQ_STATUS and the events raised during the reset. In version 0x02 also PANEL_IRQ and the panel count.
      - The core keeps computing and sending the panel in progress. ``op_ready`` stays low for a new panel until the reset values have reached the core.
-     - Write SIZE, TILE_EN and IRQ_ENABLE again. Expect ``op_ready`` only after the core has the configuration (CFG_PENDING = 0).
+     - Write SIZE, TILE_EN and IRQ_ENABLE again, and PANEL_IRQ in version 0x02. Expect ``op_ready`` only after the core has the configuration (CFG_PENDING = 0).
    * - trst_n
      - The TAP state and instruction.
      - Nothing. A running BIST continues and a start already sent goes ahead.

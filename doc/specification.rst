@@ -277,7 +277,7 @@ The transposed columns pass through the two ``fakeregfile_64x64`` buffers, used 
 Registers
 =========
 
-The AHB-Lite slave on ``hclk`` holds eight 32-bit registers. The full map is in the Surcova-SYRK Interface, section Registers.
+The AHB-Lite slave on ``hclk`` holds eight 32-bit registers in release 1.0 (engine version 0x01) and nine in version 0x02, which ECO 1 (panel interrupt coalescing) makes. The full map is in the Surcova-SYRK Interface, section Registers.
 
 ======  ===========  ======================================================
 Offset  Name         Use
@@ -290,7 +290,26 @@ Offset  Name         Use
 0x14    IRQ_STATUS   interrupt causes, write 1 to clear
 0x18    PANELS       count of panels whose ``res_last`` has been sent
 0x1C    BIST_RESULT  fail bit for each macro
+0x20    PANEL_IRQ    panels for each panel-done interrupt, version 0x02 only
 ======  ===========  ======================================================
+
+Panel count of version 0x02
+---------------------------
+
+Version 0x02 sets IRQ_STATUS bit 0 once for every PANEL_IRQ panels. The rules that you see at the registers are in the Surcova-SYRK Interface, section Panel interrupt coalescing. Release 1.0's RTL and scripts stay as they are. ``make eco-src`` copies ``rtl/``, ``tb/`` and ``sim/`` to ``build/eco/src`` and applies ``eco/panel_irq/rtl.patch`` and then the bench patch ``eco/panel_irq/tb.patch``, and ``designs/syrk_top_eco.json`` names those copies.
+
+The count is kept in the AHB slave on ``hclk``, beside IRQ_STATUS and PANEL_IRQ. A panel end, a PANEL_IRQ write and an IRQ_STATUS write are then ordered by one clock, and each meeting of them has one outcome. The core domain keeps counting panels in PANELS as in release 1.0, and no new signal crosses between the clocks.
+
+Each status transfer carries the core's PANELS value. The slave keeps the value of the last transfer that it counted as a reference, and adds PANELS minus the reference (modulo 2¹⁶) to the count in the cycle after a transfer arrives. It does not use the panel event bit of the transfer for this, for two reasons. A transfer can carry several panel ends, and the event bit can arrive one transfer before the PANELS value that includes the same panel, because the snapshot takes the event of its own cycle but the count of the cycle before. The event bit has no reader in version 0x02, so the patch takes it out of the status bundle.
+
+The reference follows the resets of both domains:
+
+* While the slave sees the core in reset (the core reset synchronized into ``hclk``), the reference is 0, because the core clears PANELS. The count and PANEL_IRQ are kept.
+* A fabric reset alone leaves PANELS counting in the core at a value that the slave no longer holds. The reference is marked unknown, and the first status transfer after the reset only sets it and counts nothing. The panels that end before that transfer's snapshot is taken, a few ``clk`` cycles after ``hresetn`` rises, are therefore left out of the new count.
+
+The count path runs between ``hclk`` flops in one 1,428 ps cycle: a 16-bit subtraction (PANELS minus the reference), a 17-bit addition to the count, or to 0 when PANEL_IRQ is written in the same cycle, and a 17-bit compare against PANEL_IRQ or against the write data. Bit 0 of IRQ_STATUS is therefore set on the same edge as the other status events of that transfer.
+
+The patch adds 50 flops on ``hclk``: PANEL_IRQ (16), the count (16), the reference (16), its known flag and a fourth bit of the data-phase register index. It removes the three flops of the panel event bit (held events and snapshot on ``clk``, status copy on ``hclk``). Every new flop is reset by the fabric reset, and the reference and its flag also by the core reset seen on ``hclk``.
 
 Clocks, resets and modes
 ========================
@@ -334,9 +353,9 @@ The nominal minimum uses the periods of the func mode, and the shift mode minimu
 What each reset does alone
 --------------------------
 
-``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. The TAP keeps its state but clears its BIST start request, and the BIST engine absorbs a rising request during the core reset, so a BIST start during the core reset is dropped.
+``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. In version 0x02 it also keeps PANEL_IRQ and the panel count, and the panels that end after the core reset are added to that count. The TAP keeps its state but clears its BIST start request, and the BIST engine absorbs a rising request during the core reset, so a BIST start during the core reset is dropped.
 
-``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS and ``irq``. The status values read 0 until the first status transfer after the reset, a few ``hclk`` cycles after it ends, and then show the core values again (PANELS keeps counting in the core). The core drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost.
+``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS and ``irq``. The status values read 0 until the first status transfer after the reset, a few ``hclk`` cycles after it ends, and then show the core values again (PANELS keeps counting in the core). The core drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost. In version 0x02 PANEL_IRQ returns to 1 and the panel count to 0, and panels that end during the reset or in its first few ``clk`` cycles after it are not counted (the Surcova-SYRK Interface, section Panel interrupt coalescing, gives the bound).
 
 ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. The BIST start request is held, so the reset cannot start a BIST, and a start that has already been sent goes ahead. A running BIST continues to its end and its result remains readable through STATUS, BIST_RESULT and BIST_STATUS.
 

@@ -482,3 +482,32 @@ POWER_RATIO_TARGET ?= power-gates
 .PHONY: signoff
 signoff:
 	$(PYTHON) scripts/signoff_all.py --stub '$(SIGNOFF_STUB)' --power-target $(POWER_RATIO_TARGET)
+
+# ECO 1, panel interrupt coalescing: copies of rtl/, tb/ and sim/ in
+# build/eco/src with the ECO's RTL patch and then its bench patch applied.
+# The bench patch may be missing or empty, and the copies then keep the
+# release bench.
+ECO_PATCH_DIR := eco/panel_irq
+ECO_SRC := build/eco/src
+ECO_SRC_INPUTS = $(shell find rtl tb sim -type f | sort) $(wildcard $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/tb.patch)
+
+.PHONY: eco-src do-eco-src eco-bench
+eco-src:
+	@$(STAMP) fresh $(ECO_SRC)/patches.txt $(ECO_SRC_INPUTS) || $(MAKE) --no-print-directory do-eco-src
+
+do-eco-src:
+	@echo "eco sources: $(ECO_SRC)"
+	@test -s $(ECO_PATCH_DIR)/rtl.patch || { echo "$(ECO_PATCH_DIR)/rtl.patch is missing or empty"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl tb sim $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --forward --no-backup-if-mismatch -r - < $(ECO_PATCH_DIR)/rtl.patch
+	@if [ -s $(ECO_PATCH_DIR)/tb.patch ]; then \
+	  patch -p1 -d $(ECO_SRC) --forward --no-backup-if-mismatch -r - < $(ECO_PATCH_DIR)/tb.patch || exit 1; \
+	else echo "eco sources: no bench patch, the release bench is kept"; fi
+	@sha256sum $(wildcard $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/tb.patch) > $(ECO_SRC)/patches.txt
+	@$(STAMP) write $(ECO_SRC)/patches.txt $(ECO_SRC_INPUTS)
+
+# Every run of the top bench on the patched sources, as designs/syrk_top_eco.json lists them
+eco-bench: eco-src
+	DESIGN=designs/syrk_top_eco.json bash scripts/run_bench.sh

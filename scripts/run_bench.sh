@@ -4,12 +4,53 @@
 set -u
 cd "$(dirname "$0")/.."
 
-TESTS=(workload quarter idle backpressure stalls small special backtoback resets ahb bist)
-if [ $# -gt 0 ]; then
-  TESTS=("$@")
+# DESIGN names a design file, such as designs/syrk_top_eco.json, whose
+# sources, bench files and runs are taken instead of those of rtl/ and tb/
+DESIGN=${DESIGN:-}
+RUNS=()
+if [ -n "$DESIGN" ]; then
+  if [ ! -f "$DESIGN" ]; then
+    echo "design file $DESIGN not found"
+    exit 1
+  fi
+  design_list() {
+    python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(eval(sys.argv[2])))' "$DESIGN" "$1"
+  }
+  RTL_FILES="$(design_list 'design["files"]' | tr '\n' ' ') $(design_list '[name for name in design["bench"]["files"] if name.endswith(".v")]' | tr '\n' ' ')"
+  BENCH_FILES="$(design_list '[name for name in design["bench"]["files"] if not name.endswith(".v")]' | tr '\n' ' ')"
+  mapfile -t RUNS < <(design_list 'design["bench"]["plusargs"]')
+  BUILD=${BENCH_DIR:-build/bench_$(basename "$DESIGN" .json)}
+else
+  for test in workload quarter idle backpressure stalls small special backtoback resets ahb bist; do
+    RUNS+=("+test=$test")
+  done
+  BUILD=${BENCH_DIR:-build/bench}
 fi
 
-BUILD=build/bench
+# Keep the runs named on the command line
+if [ $# -gt 0 ]; then
+  chosen=()
+  for name in "$@"; do
+    found=""
+    for run in "${RUNS[@]}"; do
+      if [ "${run%% *}" = "+test=$name" ]; then
+        chosen+=("$run")
+        found=1
+      fi
+    done
+    # Without a design file any run name goes, as the bench knows more than the list
+    if [ -z "$found" ] && [ -z "$DESIGN" ]; then
+      chosen+=("+test=$name")
+      found=1
+    fi
+    if [ -z "$found" ]; then
+      echo "no run $name in $DESIGN"
+      exit 1
+    fi
+  done
+  RUNS=("${chosen[@]}")
+fi
+
 OBJ=$BUILD/obj
 mkdir -p "$BUILD"
 
@@ -25,11 +66,11 @@ if [ ! -f "$CELLS" ]; then
 fi
 RTL_FILES="$RTL_FILES $CELLS"
 
-BENCH_FILES="tb/syrk_tb_ahb.sv tb/syrk_tb_tap.sv tb/syrk_tb_source.sv tb/syrk_tb_sink.sv tb/syrk_tb.sv"
+BENCH_FILES=${BENCH_FILES:-tb/syrk_tb_ahb.sv tb/syrk_tb_tap.sv tb/syrk_tb_source.sv tb/syrk_tb_sink.sv tb/syrk_tb.sv}
 
 echo "building the bench in $OBJ"
 start=$(date +%s)
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module syrk_tb -Mdir "$OBJ" $RTL_FILES $BENCH_FILES >"$BUILD/build.log" 2>&1; then
   tail -40 "$BUILD/build.log"
   echo "build failed, see $BUILD/build.log"
@@ -40,11 +81,13 @@ echo "built in $(( $(date +%s) - start )) s"
 failed=0
 total_start=$(date +%s.%N)
 printf '%-14s %-6s %8s  %s\n' run result seconds "first error"
-for test in "${TESTS[@]}"; do
+for run in "${RUNS[@]}"; do
+  test=${run%% *}
+  test=${test#+test=}
   log=$BUILD/$test.log
   run_start=$(date +%s.%N)
   # BENCH_ARGS adds plusargs such as +seed=N to every run
-  timeout 600 "$OBJ/Vsyrk_tb" "+test=$test" ${BENCH_ARGS:-} +period_ns=0.714 >"$log" 2>&1
+  timeout 600 "$OBJ/Vsyrk_tb" $run ${BENCH_ARGS:-} +period_ns=0.714 >"$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
 

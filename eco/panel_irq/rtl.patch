@@ -61,7 +61,7 @@
  
    logic        nan_seen;
    logic        frame_error;
-@@ -83,11 +87,22 @@
+@@ -83,11 +87,20 @@
    logic        event_bist;
    logic        event_config_error;
  
@@ -70,8 +70,6 @@
 +  logic [15:0] panel_reference;
 +  logic        reference_valid;
 +  logic [15:0] panels_new;
-+  logic [15:0] count_base;
-+  logic [15:0] count_limit;
 +  logic [16:0] count_sum;
 +  logic        count_reached;
 +
@@ -86,7 +84,7 @@
                          || (ahb_haddr[1:0] != 2'b00)
                          || (ahb_hsize != 3'b010)
                          || (core_in_reset && (address_index != INDEX_ID));
-@@ -100,6 +115,11 @@
+@@ -100,6 +113,11 @@
    assign status_clear     = write_now && (data_index == INDEX_STATUS);
    assign irq_clear        = write_now && (data_index == INDEX_IRQ_STATUS);
  
@@ -98,7 +96,7 @@
    // Step the response state
    always_ff @(posedge hclk) begin
      if (!fabric_rst_n) begin
-@@ -123,7 +143,7 @@
+@@ -123,7 +141,7 @@
        end else if (hold_history == 2'b00) begin
          response   <= RESPONSE_OKAY;
          data_write <= 1'b0;
@@ -107,7 +105,7 @@
          data_error <= 1'b0;
        end
      end else begin
-@@ -182,6 +202,7 @@
+@@ -182,6 +200,7 @@
        size_kg     <= 3'd5;
        tile_enable <= 8'hFF;
        irq_enable  <= 4'h0;
@@ -115,7 +113,7 @@
      end else if (write_now) begin
        if ((data_index == INDEX_SIZE) && !size_write_bad) begin
          size_ng <= ahb_hwdata[2:0];
-@@ -193,6 +214,9 @@
+@@ -193,6 +212,9 @@
        if (data_index == INDEX_IRQ_ENABLE) begin
          irq_enable <= ahb_hwdata[3:0];
        end
@@ -125,7 +123,7 @@
      end
    end
  
-@@ -200,12 +224,43 @@
+@@ -200,12 +222,42 @@
                          && !((data_index == INDEX_SIZE) && size_write_bad)
                          && !((data_index == INDEX_TILE_EN) && tile_write_bad);
  
@@ -142,21 +140,20 @@
 +    end
 +  end
 +
-+  // Count the panels that each status transfer brings. An accepted write of
-+  // PANEL_IRQ restarts the count with the panels of the same cycle in it.
++  // Count the panels that each status transfer brings
 +  assign panels_new    = (status_fresh && reference_valid) ? panel_count - panel_reference : 16'h0;
-+  assign count_base    = panel_irq_written ? 16'h0 : panel_irq_count;
-+  assign count_limit   = panel_irq_written ? ahb_hwdata[15:0] : panel_irq;
-+  assign count_sum     = {1'b0, count_base} + {1'b0, panels_new};
-+  assign count_reached = status_fresh && (count_sum >= {1'b0, count_limit});
++  assign count_sum     = {1'b0, panel_irq_count} + {1'b0, panels_new};
++  assign count_reached = status_fresh && (count_sum >= {1'b0, panel_irq});
 +
-+  // Restart the count once it reaches PANEL_IRQ. Panels past it in the same
-+  // transfer are dropped.
++  // Restart the count once it reaches PANEL_IRQ, dropping the panels past it
++  // in the same transfer. A write of PANEL_IRQ also restarts it, after the
++  // panels of its own cycle have been counted against the old value, so that
++  // the write data stays out of the compare.
 +  always_ff @(posedge hclk) begin
-+    if (!fabric_rst_n) begin
++    if (!fabric_rst_n || panel_irq_written || count_reached) begin
 +      panel_irq_count <= 16'h0;
-+    end else if (status_fresh || panel_irq_written) begin
-+      panel_irq_count <= count_reached ? 16'h0 : count_sum[15:0];
++    end else if (status_fresh) begin
++      panel_irq_count <= count_sum[15:0];
 +    end
 +  end
 +
@@ -171,7 +168,7 @@
  
    // Keep the sticky status bits. An event in the same cycle as a
    // write-one-to-clear wins, so that no event is lost.
-@@ -247,6 +302,7 @@
+@@ -247,6 +299,7 @@
          INDEX_IRQ_STATUS:  ahb_hrdata = {28'h0, irq_status};
          INDEX_PANELS:      ahb_hrdata = {16'h0, panel_count};
          INDEX_BIST_RESULT: ahb_hrdata = {3'h0, bist_result};

@@ -224,7 +224,7 @@ The count restarts at 0 in three cases:
 * when PANEL_IRQ is written with a value other than 0, even the value it already holds,
 * when ``hresetn`` is asserted.
 
-A write during a count therefore discards the panels counted so far, and the new value applies from the next panel end on. A write with 0 in bits 15 to 0 is ignored and does not restart the count. It sets STATUS.CFG_ERR and IRQ_STATUS bit 2, as a write of 0 to TILE_EN does. Bits 31 to 16 of a write are ignored and read 0. A write to PANEL_IRQ never waits, because it is not sent to the core.
+A write during a count therefore discards the panels counted so far, and the new value applies to the panel ends of the transfers that arrive after the write's cycle. A write with 0 in bits 15 to 0 is ignored and does not restart the count. It sets STATUS.CFG_ERR and IRQ_STATUS bit 2, as a write of 0 to TILE_EN does. Bits 31 to 16 of a write are ignored and read 0. A write to PANEL_IRQ never waits, because it is not sent to the core.
 
 A status transfer can bring more than one panel end when two ``res_last`` beats are less than 18 ``clk`` cycles apart, which is possible only when the later panel has N = 8 (16 result beats). All of them are counted. If they take the count to PANEL_IRQ or past it, bit 0 is set once and the count restarts at 0, so the panel ends past PANEL_IRQ in that transfer are not carried into the new count.
 
@@ -265,8 +265,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The event wins and the bit stays 1.
    * - Version 0x02: W1C write of IRQ_STATUS bit 0 in the cycle that a status transfer brings panel ends
      - If the panel ends take the count to PANEL_IRQ, the event wins: bit 0 stays 1 and the count restarts at 0. Otherwise bit 0 is cleared and the panel ends are added to the count.
-   * - Version 0x02: write of PANEL_IRQ with a value V other than 0 in the cycle that a status transfer brings D panel ends
-     - PANEL_IRQ takes V and the count restarts with the D panel ends in it. If D is V or more, bit 0 is set and the count restarts at 0 again. With one panel end (D = 1), bit 0 is set if and only if V = 1.
+   * - Version 0x02: write of PANEL_IRQ with a value other than 0 in the cycle that a status transfer brings panel ends
+     - The panel ends are counted first, against the PANEL_IRQ value and count held before, and set bit 0 if they reach it. The write then takes effect: PANEL_IRQ takes the new value and the count restarts at 0, so these panel ends are not in the new count.
    * - Version 0x02: write of 0 to PANEL_IRQ in the cycle that a status transfer brings panel ends
      - The write is ignored and sets STATUS.CFG_ERR and IRQ_STATUS bit 2. The panel ends are counted against the PANEL_IRQ value and count held before.
    * - Version 0x02: a PANEL_IRQ write, an IRQ_STATUS write and a panel end in one cycle

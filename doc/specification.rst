@@ -307,7 +307,7 @@ The reference follows the resets of both domains:
 * While the slave sees the core in reset (the core reset synchronized into ``hclk``), the reference is 0, because the core clears PANELS. The count and PANEL_IRQ are kept.
 * A fabric reset alone leaves PANELS counting in the core at a value that the slave no longer holds. The reference is marked unknown, and the first status transfer after the reset only sets it and counts nothing. The panels that end before that transfer's snapshot is taken, a few ``clk`` cycles after ``hresetn`` rises, are therefore left out of the new count.
 
-The count path runs between ``hclk`` flops in one 1,428 ps cycle: a 16-bit subtraction (PANELS minus the reference), a 17-bit addition to the count, or to 0 when PANEL_IRQ is written in the same cycle, and a 17-bit compare against PANEL_IRQ or against the write data. Bit 0 of IRQ_STATUS is therefore set on the same edge as the other status events of that transfer.
+The count path runs between ``hclk`` flops in one 1,428 ps cycle: a 16-bit subtraction (PANELS minus the reference), a 17-bit addition to the count and a 17-bit compare against PANEL_IRQ. Bit 0 of IRQ_STATUS is therefore set on the same edge as the other status events of that transfer. A PANEL_IRQ write takes effect after the panel ends of its own cycle have been counted against the old value. The write data is kept out of the compare, because the AHB inputs arrive 40% into the cycle, and reaches the count only through its restart.
 
 The patch adds 50 flops on ``hclk``: PANEL_IRQ (16), the count (16), the reference (16), its known flag and a fourth bit of the data-phase register index. It removes the three flops of the panel event bit (held events and snapshot on ``clk``, status copy on ``hclk``). Every new flop is reset by the fabric reset, and the reference and its flag also by the core reset seen on ``hclk``.
 

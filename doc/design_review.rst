@@ -2,9 +2,9 @@
 Surcova-SYRK Design Review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it. Findings R1 to R10 come from the first review and S1 to S3 from a second review of the clocking and configuration rules. F1 to F9 come from a review of the near-square floorplan before its first layout, worked from the requirements and the specification's floorplan, sizes and power grid sections alone. Every fix is part of the Surcova-SYRK Specification.
+The plan was reviewed before design work by working concrete cases through it. Findings R1 to R10 come from the first review and S1 to S3 from a second review of the clocking and configuration rules. F1 to F9 come from a review of the near-square floorplan before its first layout, worked from the requirements and the specification's floorplan, sizes and power grid sections alone. E1 to E7 come from a review of ECO 1 (panel interrupt coalescing, version 0x02), worked through release 1.0's status crossing and AHB slave at the count's limits, with PANEL_IRQ written during a count, with each reset in mid-count and at the new address decode. Every fix is part of the Surcova-SYRK Specification or, for E1 to E7, of its Interface, section Panel interrupt coalescing.
 
-The last column gives what the covering test or run showed for release 1.0 (``runs/release_1.rst``): ``make signoff`` of 3a8d28c, and the release-bar runs of the same build made again, with the bench of 78a92b2 (``runs/top_release2.txt``). The model tests and the unit benches are not part of sign-off, so their column gives CI of 6b9b7af.
+The last column gives what the covering test or run showed for release 1.0 (``runs/release_1.rst``): ``make signoff`` of 3a8d28c, and the release-bar runs of the same build made again, with the bench of 78a92b2 (``runs/top_release2.txt``). The model tests and the unit benches are not part of sign-off, so their column gives CI of 6b9b7af. For E1 to E7 it gives the runs of the patched RTL made so far.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +148,45 @@ The last column gives what the covering test or run showed for release 1.0 (``ru
      - The crossbar has two register stages between the bank output register and the tile (see R4), and the second sits in the strip beside each tile.
      - Sign-off setup at SS, crossbar and tile latency assertions
      - Passes: the release-bar run reads setup +7.6 ps at SS, and the crossbar and tile latency assertions pass in every bench run on the RTL.
+   * - E1
+     - PANEL_IRQ = 1, the reset value. Release 1.0 sets bit 0 from the panel event bit of a status transfer. The snapshot takes the event of its own ``clk`` cycle but PANELS of the cycle before, so a panel end on the snapshot edge reaches IRQ_STATUS one transfer before PANELS counts it. A count taken from PANELS sets bit 0 up to one transfer (12.9 ns) later than release 1.0 did.
+     - minor
+     - Kept. Bit 0 is now set in the transfer that makes PANELS include the panel, so software that reads PANELS on the interrupt always finds it counted. The event bit has no reader and leaves the status bundle.
+     - The release bench's panel interrupt cases in ``+test=ahb``, and to be covered by the ECO bench patch
+     - The twelve release bench runs passed on the patched RTL with only their ID and 0x20 expectations changed. The ECO bench patch is not yet there.
+   * - E2
+     - Two panels back to back, the second with N = 8. A status round trip takes up to 18 ``clk`` cycles and the second panel has only 16 result beats, so the plan does not rule out one transfer carrying both ends under one event bit. Counting event bits would then count one panel, and a batch of such panels would raise its interrupt late. The release bench's closest panel ends are 365 ``clk`` cycles apart (``+test=backtoback``), so no run has shown two ends in one transfer.
+     - serious
+     - The count adds PANELS minus the PANELS of the last counted transfer. Panel ends past PANEL_IRQ in the same transfer are dropped when the count restarts, as the Interface states.
+     - To be covered by the ECO bench patch
+     - Not yet run in the top bench.
+   * - E3
+     - PANEL_IRQ = 0xFFFF with the count at 0xFFFE and a transfer that brings two panel ends. A 16-bit sum wraps to 0 and the 65,535th panel sets no bit.
+     - serious
+     - The sum and the compare are 17 bits wide, and the compare is "reached or passed".
+     - To be covered by the ECO bench patch (a count of 0xFFFF, or the largest that a run can reach)
+     - Not yet run in the top bench.
+   * - E4
+     - Write of 0 to PANEL_IRQ. Taken as a limit, 0 is reached by every status transfer, one about every 12 ns, so ``irq`` would be raised without a panel.
+     - serious
+     - The write is ignored, does not restart the count, and sets STATUS.CFG_ERR and IRQ_STATUS bit 2, as a write of 0 to TILE_EN does.
+     - To be covered by the ECO bench patch
+     - Not yet run in the top bench.
+   * - E5
+     - PANEL_IRQ lowered from 10 to 2 after 5 panels. With an equality compare and no restart the count passes 2 and sets no bit until it wraps after 65,536 panels. A panel end in the same cycle as the write could also be lost or counted twice.
+     - serious
+     - An accepted write restarts the count at 0, and the compare is "reached or passed". Panel ends that arrive in the cycle of the write are counted first, against the old value, and so are counted once. The outcome of each meeting is listed in the Interface, section Where requests meet.
+     - To be covered by the ECO bench patch
+     - Not yet run in the top bench.
+   * - E6
+     - ``hresetn`` alone in mid-count, with PANELS at 40 in the core. The status copy on ``hclk`` resets to 0, and the first transfer after the reset shows PANELS = 40, so a count taken from the copy would add 40 panels at once and raise a false interrupt. ``rst_n`` alone is the mirror case: the core clears PANELS while the copy holds 40, and the difference wraps to 65,496.
+     - serious
+     - The slave keeps its own reference of PANELS. It is 0 while it sees the core in reset, and after a fabric reset it is unknown until the first transfer, which only sets it. ``rst_n`` alone keeps the count and PANEL_IRQ, and ``hresetn`` sets them to 0 and 1.
+     - To be covered by the ECO bench patch (each reset alone in mid-count)
+     - Not yet run in the top bench.
+   * - E7
+     - Address decode. Release 1.0 takes ERROR for any of address bits 7 to 5 and indexes with bits 4 to 2. Widening the index to bits 5 to 2 and checking only bits 7 and 6 would let 0x24 to 0x3C read 0 with OKAY.
+     - minor
+     - ERROR is given for bit 7 or 6, or for bit 5 with any of bits 4 to 2, so 0x20 is the only new address.
+     - Release bench's unmapped-address case in ``+test=ahb`` (0x20, 0x24, 0x80, 0xFC), and to be covered by the ECO bench patch
+     - In the release bench run on the patched RTL, 0x24, 0x80 and 0xFC got ERROR and 0x20 got OKAY, as version 0x02 requires. The release run fails there on its 0x20 expectation.

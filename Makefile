@@ -143,6 +143,76 @@ $(eval $(call level_rules,syrk_tile,tile,,,,))
 $(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS),syrk_tile,build/syrk_tile/final.gds))
 gds-top: gds-tile
 
+# ECO 1 on the routed top: synthesis of the patched RTL with the top's
+# script and settings, and the ECO stage on the routed 1.0 database
+ECO_DIR := build/syrk_top_eco
+ECO_SYNTH_INPUTS = $(call design_files,syrk_top_eco) designs/syrk_top_eco.json $(syrk_top_SDC) tools/synth.tcl \
+                   tools/tools.mk flow/platform.mk $(TILE_VIEWS)
+
+.PHONY: synth-eco do-synth-eco
+synth-eco: eco-src abstract-tile
+	@mkdir -p $(ECO_DIR)
+	@$(STAMP) fresh $(ECO_DIR)/synth.v $(ECO_SYNTH_INPUTS) $(syrk_top_SYNTH_SETTINGS) || $(MAKE) --no-print-directory do-synth-eco
+
+do-synth-eco:
+	@echo "synthesis: syrk_top ECO 1 C=$(C)"
+	@mkdir -p $(ECO_DIR)
+	$(call synthesize,syrk_top,$(ECO_DIR),$(call design_files,syrk_top_eco),C=$(C),constraints/syrk_top.func.sdc,syrk_tile,$(filter %_slow.lib,$(TILE_VIEWS)))
+	@$(STAMP) write $(ECO_DIR)/synth.v $(ECO_SYNTH_INPUTS) $(syrk_top_SYNTH_SETTINGS)
+
+# The ECO stage copies the changed register cones of the new netlist into
+# the routed 1.0 top, which stays as make gds-top builds it
+ECO_START := build/syrk_top
+ECO_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_SS_,$(lib)),$(lib)))
+ECO_LAYOUT_INPUTS = $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/final.v $(ECO_START)/synth.v $(ECO_DIR)/synth.v \
+                    scripts/eco_cones.py flow/lib/eco_function.tcl flow/lib/extract.tcl flow/syrk_top/eco.tcl \
+                    flow/syrk_top/eco_1.tcl $(syrk_top_SDC) $(syrk_top_SETUP)
+
+.PHONY: eco-layout do-eco-layout gds-eco do-gds-eco
+eco-layout: synth-eco eco-top
+	@$(STAMP) fresh $(ECO_DIR)/final.odb $(ECO_LAYOUT_INPUTS) $(CORNER_SETTINGS) || $(MAKE) --no-print-directory do-eco-layout
+
+do-eco-layout: export LEVEL = syrk_top
+do-eco-layout:
+	@echo "eco 1: syrk_top"
+	$(PYTHON) scripts/eco_cones.py --old $(ECO_START)/synth.v --new $(ECO_DIR)/synth.v --layout $(ECO_START)/final.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(TILE_VIEWS)) --lib $(ECO_LIBS) \
+	  --tcl $(ECO_DIR)/eco_cones.tcl --report $(ECO_DIR)/eco_cones.txt
+	$(call layout,flow/lib/eco_function.tcl,$(ECO_DIR)/eco.log,ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_START))
+	@$(STAMP) write $(ECO_DIR)/final.odb $(ECO_LAYOUT_INPUTS) $(CORNER_SETTINGS)
+	@grep -E '^(eco: figures|eco: clock|stage|timing|drc)' $(ECO_DIR)/eco.log || true
+
+# Exceptions of the ECO's frozen check, as the last ECO stage wrote them
+.PHONY: eco-except
+eco-except: eco-layout
+	cp $(ECO_DIR)/frozen_except.toml signoff/syrk_top_eco.except.toml
+
+# Scan shift and equivalence of the ECO's netlist, against the patched RTL
+.PHONY: scan-check-eco equiv-eco
+scan-check-eco:
+	$(PYTHON) scripts/scan_shift.py syrk_top --netlist $(ECO_DIR)/final.v --design designs/syrk_top_eco.json \
+	  --block syrk_tile=build/syrk_tile/final.v --work build/scan/syrk_top_eco --simulator '$(SCAN_SIMULATOR)'
+equiv-eco: eco-layout
+	EQUIV_DESIGN=designs/syrk_top_eco.json EQUIV_HINTS=$(ECO_DIR)/hints EQUIV_NAME=syrk_top_eco \
+	  bash tools/equiv.sh syrk_top $(ECO_DIR)/final.v
+
+# The GDS merge of the top, on the ECO's DEF
+ECO_GDS_INPUTS = $(ECO_DIR)/final.def $(CELL_GDS) build/syrk_tile/final.gds $(FLOW_HOME)/util/def2stream.py $(KLAYOUT_TECH)
+
+gds-eco: eco-layout gds-tile
+	@$(STAMP) fresh $(ECO_DIR)/final.gds $(ECO_GDS_INPUTS) || $(MAKE) --no-print-directory do-gds-eco
+
+do-gds-eco:
+	@echo "gds merge: syrk_top ECO 1"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(ECO_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(filter %.lef,$(TILE_VIEWS)) --reference-dir $(ECO_DIR) > $(ECO_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=syrk_top -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files='$(CELL_GDS) build/syrk_tile/final.gds' -rd seal_file= -rd out_file=$(ECO_DIR)/final.gds \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(ECO_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(ECO_DIR)/gds.log || true
+	@$(STAMP) write $(ECO_DIR)/final.gds $(ECO_GDS_INPUTS)
+
 export LEVEL_DIR_syrk_tile = build/syrk_tile
 export THREADS TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR DONT_USE LAYOUT_DONT_USE FILL_CELLS
 

@@ -10,6 +10,8 @@ if [ $# -lt 2 ]; then
 fi
 level=$1
 netlist=$2
+design=${EQUIV_DESIGN:-designs/$level.json}
+hints_dir=${EQUIV_HINTS:-build/$level/hints}
 threads=${THREADS:-4}
 wall=${EQUIV_WALL_S:-1800}
 root=$PWD
@@ -25,7 +27,7 @@ fi
 
 # Work in the real folder with the inputs one folder below, because the
 # checker refuses paths through a symbolic link and inputs beside its job.
-work=$(readlink -f build)/equiv/$level
+work=$(readlink -f build)/equiv/${EQUIV_NAME:-$level}
 rm -rf "$work"
 mkdir -p "$work/in"
 netlist=$(readlink -f "$netlist")
@@ -35,7 +37,7 @@ echo "equiv: $level, netlist $netlist, work folder $work"
 # abstract's slow view, like the SRAMs, so that the hints of synthesis,
 # which name it, read it too.
 libs="$SLOW_LIBS $MACRO_LIBS"
-files=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('designs/$level.json'))['files']))")
+files=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$design'))['files']))")
 if [ "$level" = syrk_top ]; then
   tile_view=$root/build/syrk_tile/abstract/syrk_tile_slow.lib
   if [ ! -f "$tile_view" ]; then
@@ -45,8 +47,8 @@ if [ "$level" = syrk_top ]; then
   libs="$libs $(readlink -f "$tile_view")"
   files=$(python3 -c "
 import json
-tile = set(json.load(open('designs/syrk_tile.json'))['files']) - {'rtl/syrk_clock_gate.sv'}
-print(' '.join('$root/' + f for f in json.load(open('designs/syrk_top.json'))['files'] if f not in tile))")
+tile = {f.split('/')[-1] for f in json.load(open('designs/syrk_tile.json'))['files']} - {'syrk_clock_gate.sv'}
+print(' '.join('$root/' + f for f in json.load(open('$design'))['files'] if f.split('/')[-1] not in tile))")
 fi
 lib_args=""
 for lib in $libs; do
@@ -75,12 +77,12 @@ python3 "$root/tools/equiv_netlist.py" "$netlist" in/net.v --top "$level" --drop
 # Take the hints of the synthesis run that the netlist comes from, with the
 # job keys that they ask for
 hints=""
-if [ -d "$root/build/$level/hints" ]; then
-  cp -r "$root/build/$level/hints" in/hints
+if [ -d "$root/$hints_dir" ]; then
+  cp -r "$root/$hints_dir" in/hints
   hints="hints: ['in/hints']"
   needs=$(sed -n 's/^# the job needs \(.*\)$/\1/p' in/hints/hints.lec)
   hints=$(printf '%s\n%s' "$hints" "$needs")
-  echo "equiv: with the hints of build/$level/hints${needs:+, and $needs}"
+  echo "equiv: with the hints of $hints_dir${needs:+, and $needs}"
 fi
 
 # List the clocks and resets of the level

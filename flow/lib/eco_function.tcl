@@ -157,12 +157,37 @@ foreach cell $eco_cells {
   }
 }
 
+# Find the input of the buffers in front of an output port, so that the
+# port keeps its buffer, or the port itself where logic drives it
+proc port_input {port} {
+  set pin $port
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 1} {
+      break
+    }
+    set pin [[$driver getInst] findITerm A]
+    set net [$pin getNet]
+  }
+  return $pin
+}
+
 # Move the changed endpoints onto the new logic
 foreach endpoint $eco_endpoints {
   lassign $endpoint target token
   set net [token_net $token]
   if {[lindex $target 0] eq "port"} {
-    move_pin [$block findBTerm [lindex $target 1]] $net
+    move_pin [port_input [$block findBTerm [lindex $target 1]]] $net
   } else {
     move_pin [[find_inst [lindex $target 1]] findITerm [lindex $target 2]] $net
   }
@@ -715,6 +740,27 @@ lock_start 1
 detailed_placement
 check_placement
 lock_start 0
+
+# Give the cells and nets of the repair the ECO's prefix too
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] || [lsearch -exact $new_cells $inst] >= 0
+      || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  $inst rename "$eco_prefix$name"
+  lappend new_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![string match "$eco_prefix*" [$net getName]]
+        && [$iterm isOutputSignal] && [llength [$net getBTerms]] == 0} {
+      $net rename "$eco_prefix[$net getName]"
+    }
+  }
+  incr renamed
+}
+puts "eco: $renamed repair cells named with $eco_prefix"
 set touched {}
 route_touched
 
@@ -741,18 +787,20 @@ if {$moved} {
   error "eco: $moved start cells moved"
 }
 
-# Count the figures of the change
+# Count the figures of the change, and list the added cells
 set added 0
-set resized 0
+set listing [open $eco_dir/eco_added.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   if {![dict exists $start_places $name]} {
+    puts $listing "$name [[$inst getMaster] getName]"
     incr added
   }
 }
+close $listing
 puts "eco: figures cells_added $added cells_removed [llength $removed] cells_moved $moved nets_rerouted $rerouted lockups $lockups"
 
 # Write the start cells that the ECO removed and the clock sinks that it

@@ -196,6 +196,16 @@ equiv-eco: eco-layout
 	EQUIV_DESIGN=designs/syrk_top_eco.json EQUIV_HINTS=$(ECO_DIR)/hints EQUIV_NAME=syrk_top_eco \
 	  bash tools/equiv.sh syrk_top $(ECO_DIR)/final.v
 
+# Picture of the ECO's cells on the routed top
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p build/pictures
+	LEVEL=syrk_top PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_CELLS=$(ECO_DIR)/eco_added.txt \
+	  PICTURE_PNG=build/pictures/syrk_top_eco.png PICTURE_MARKS=build/pictures/syrk_top_eco.mvg QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -exit flow/lib/eco_picture.tcl > build/pictures/syrk_top_eco.log 2>&1
+	$(IMAGE_TOOL) build/pictures/syrk_top_eco.png -draw "$$(cat build/pictures/syrk_top_eco.mvg)" -resize 480x480 -colors 64 \
+	  PNG8:doc/images/syrk_top_eco.png
+
 # The GDS merge of the top, on the ECO's DEF
 ECO_GDS_INPUTS = $(ECO_DIR)/final.def $(CELL_GDS) build/syrk_tile/final.gds $(FLOW_HOME)/util/def2stream.py $(KLAYOUT_TECH)
 

@@ -296,7 +296,7 @@ count-tile:
 lint:
 	$(PYTHON) -m py_compile scripts/*.py
 	$(PYTHON) -c 'import json, glob; [json.load(open(name)) for name in glob.glob("designs/*.json")]'
-	for config in signoff/syrk_tile.toml signoff/syrk_top.toml; do signoff validate $$config || exit 1; done
+	for config in signoff/syrk_tile.toml signoff/syrk_top.toml signoff/syrk_top_eco.toml; do signoff validate $$config || exit 1; done
 
 # Some sign-off checks while working, each level in its own folder
 ONLY ?= timing

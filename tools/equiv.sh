@@ -55,7 +55,14 @@ for lib in $libs; do
   lib_args="$lib_args --lib $lib"
 done
 cd "$work" || exit 1
-if ! gatesyn ref --top "$level" $lib_args --remove-port scan_out \
+# A netlist can stand as the reference instead, such as the synthesis that
+# an ECO's netlist must equal
+if [ -n "${EQUIV_REFERENCE:-}" ]; then
+  echo "equiv: reference netlist $EQUIV_REFERENCE"
+  python3 "$root/tools/equiv_netlist.py" "$root/$EQUIV_REFERENCE" in/ref.v --top "$level" --drop scan_out || exit 1
+  : > in/findings.txt
+  hints="clock_gates: as_enables"
+elif ! gatesyn ref --top "$level" $lib_args --remove-port scan_out \
     -o in/ref.v --findings in/findings.txt $files > ref.log 2>&1; then
   tail -20 ref.log
   echo "equiv: reference not written"
@@ -76,7 +83,7 @@ python3 "$root/tools/equiv_netlist.py" "$netlist" in/net.v --top "$level" --drop
 
 # Take the hints of the synthesis run that the netlist comes from, with the
 # job keys that they ask for
-hints=""
+hints=${hints:-}
 if [ -d "$root/$hints_dir" ]; then
   cp -r "$root/$hints_dir" in/hints
   hints="hints: ['in/hints']"
@@ -130,6 +137,8 @@ echo "equiv: ${verdict:-no verdict line}" | cut -c1-400
 # Only fill, tap and decap cells may be left out of the netlist
 physical=$(grep -cE '^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9_]* ' in/net.v)
 dropped=$(echo "$verdict" | sed -n 's/.*instances dropped: [0-9]* in the golden, \([0-9]*\) in the candidate.*/\1/p')
+# A verdict that names no dropped instance dropped none
+dropped=${dropped:-0}
 if [ $status -eq 0 ]; then
   if [ "$dropped" != "$physical" ]; then
     echo "equiv: FAIL, $dropped netlist instances dropped against $physical fill, tap and decap cells"

@@ -192,9 +192,14 @@ eco-except: eco-layout
 scan-check-eco:
 	$(PYTHON) scripts/scan_shift.py syrk_top --netlist $(ECO_DIR)/final.v --design designs/syrk_top_eco.json \
 	  --block syrk_tile=build/syrk_tile/final.v --work build/scan/syrk_top_eco --simulator '$(SCAN_SIMULATOR)'
+# The ECO's netlist is proved against the patched RTL's synthesis, and that
+# synthesis against the patched RTL, because the hints of synthesis name
+# clock gates that the ECO's netlist keeps from 1.0 with other registers
 equiv-eco: eco-layout
-	EQUIV_DESIGN=designs/syrk_top_eco.json EQUIV_HINTS=$(ECO_DIR)/hints EQUIV_NAME=syrk_top_eco \
-	  bash tools/equiv.sh syrk_top $(ECO_DIR)/final.v
+	EQUIV_DESIGN=designs/syrk_top_eco.json EQUIV_HINTS=$(ECO_DIR)/hints EQUIV_NAME=syrk_top_eco_synth \
+	  bash tools/equiv.sh syrk_top $(ECO_DIR)/synth.v
+	EQUIV_DESIGN=designs/syrk_top_eco.json EQUIV_REFERENCE=$(ECO_DIR)/synth.v EQUIV_HINTS=$(ECO_DIR)/no_hints \
+	  EQUIV_NAME=syrk_top_eco bash tools/equiv.sh syrk_top $(ECO_DIR)/final.v
 
 # Picture of the ECO's cells on the routed top
 .PHONY: eco-picture

@@ -700,8 +700,11 @@ read_parasitics $eco_dir/patch
 report_slack patch
 
 # Repair timing and electrical misses of the new logic alone. Every start
-# cell and every net that the patch did not make is kept from repair, and
-# the start cells are locked while the new ones are legalized.
+# cell is kept from repair, and so is every start net that the patch did
+# not connect, and the start cells are locked while the new ones are
+# legalized. A start net that drives a new cell can take buffers, because
+# a 1.0 flop in the slicer drove a new gate of the AHB slave 393 ps slow
+# at SS, over the 320 ps limit.
 global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[dict exists $start_places [$inst getName]]} {
@@ -709,14 +712,23 @@ foreach inst [$block getInsts] {
   }
 }
 set kept_nets {}
+set free_nets [dict create]
+foreach net $touched {
+  if {![catch {$net getSigType} type] && $type ne "CLOCK"} {
+    dict set free_nets $net 1
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [string match "$eco_prefix*" [$net getName]]} {
     continue
   }
   if {[$net isDoNotTouch]} {
     lappend kept_nets $net
+    continue
   }
-  $net setDoNotTouch 1
+  if {![dict exists $free_nets $net]} {
+    $net setDoNotTouch 1
+  }
 }
 hold_synchronizers 1
 repair_design
@@ -852,3 +864,7 @@ report_checks -path_delay max -group_path_count 10 -format end > $eco_dir/final_
 report_checks -path_delay min -group_path_count 10 -format end >> $eco_dir/final_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $eco_dir/final_paths.txt
 report_clock_latency > $eco_dir/final_clock.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/final_electrical.txt
+set report [open $eco_dir/final_electrical.txt]
+puts "electrical final: [regexp -all -line {VIOLATED} [read $report]] slew, capacitance and fanout violations"
+close $report

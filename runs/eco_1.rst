@@ -1,0 +1,179 @@
+ECO 1 layout
+============
+
+ECO 1 (panel interrupt coalescing, engine version 0x02) was laid into the
+routed 1.0 top by ``make gds-eco THREADS=8``, with the RTL patch
+``eco/panel_irq/rtl.patch`` of 0739b66 and no bench patch. Run 1a is the
+stage of dadc3c8, which sign-off judged in part. Run 1b is the stage of
+07b46dc, which mends the one miss that sign-off found in 1a. The start
+was ``build/syrk_top/final.odb`` of the release build, whose stages were all
+up to date (its DEF is byte for byte release 1.0's). The tile was not
+rebuilt or touched.
+
+How the stage works
+-------------------
+
+Synthesis of the patched RTL (``make synth-eco``) uses the top's script and
+settings. It maps much of the unchanged logic anew, so the two synthesized
+netlists cannot be compared gate by gate. ``scripts/eco_cones.py`` therefore
+simulates both from the same random values at ports and register outputs
+(12,288 patterns, a third of them biased towards 0 or 1) and compares every
+register input, macro input and output port. Clock pins are compared by
+their clock port and the enable values of the clock gates on the way,
+because synthesis groups the status snapshot's registers under its gates in
+another way once one bit is gone. An input whose values differ has changed.
+
+The stage copies the new netlist's cone of each changed input into the
+database, with ``eco1_`` names. The copy stops at any 1.0 net that computes
+the same values and whose driver the routed netlist still has with the same
+function. The gates and buffers that then drive nothing are swept, new flops
+become scan flops, and each is clocked from the nearest ``hclk`` leaf of the
+existing tree that has room. The new cells are legalized with every 1.0 cell
+locked, and only the nets of the new cells can be repaired. Only the nets
+whose pins changed are routed again.
+
+====================================  =====
+Figure                                Value
+====================================  =====
+Endpoints compared                    56,809
+Endpoints changed                     161
+Registers added                       50
+Registers removed                     3
+Cells copied from the new netlist     462
+1.0 nets read by the copy             76
+Cells added (1a, repair and lockups)  606
+Cells added (1b)                      661
+Cells removed                         163
+Cells moved                           0
+Nets routed again (1a, stage count)   788
+====================================  =====
+
+The three registers removed are ``u_regs.events_held[0]``,
+``u_regs.status_copy[52]`` and ``u_regs.status_snapshot[52]``, the panel
+event's bit of the status bundle. Their scan chains were closed over them
+before they were removed.
+
+Clock and scan
+--------------
+
+The 50 new flops take the ``hclk`` leaves ``clknet_leaf_0_hclk``, ``_2``,
+``_3``, ``_4``, ``_5``, ``_6``, ``_8`` and ``_9`` (six each) and
+``clknet_leaf_1_hclk`` (two). Each of these leaves drove about eleven
+registers before.
+
+Every top chain held 595 or 596 flops, and the limit is 600. Five new flops
+join the ``hclk`` group of chain 17 behind ``u_regs.status_copy[5]``, with
+no lockup latch. The other 45 go in groups of three to five into chains 13
+to 16 and 18 to 24, each behind a core-clock flop, with a lockup latch
+(``eco1_lockup_0`` to ``_21``) on each side of the group. Runs 1a and 1b
+chose the same leaves and splices. ``make scan-check-eco`` shifted through
+all 140 chains of the netlist of 1a and passed (44 top chains of 595 to 600
+flops).
+
+.. image:: ../doc/images/syrk_top_eco.png
+
+The picture (``make eco-picture``, run 1a) marks the 606 added cells in red.
+Most lie around the AHB slave near the south edge, and the lockup latches
+and some buffers lie with the core-clock chains in the channel west of
+``u_tile6``.
+
+Timing and routing
+------------------
+
+The stage's own timing, on its extraction of the patched layout, read
+-165.0 ps of setup before repair (long new wires into the AHB read path)
+and met setup and hold after it:
+
+==========================  =========  ========  =========  ==========
+Point (flow's extraction)   WNS (ps)   TNS (ps)  Hold (ps)  Router DRC
+==========================  =========  ========  =========  ==========
+Start (release 1.0)         0.0        0.0       +8.3       0
+Patched, before repair      -165.0     -2574.1   -5.4
+Final, run 1a               0.0        0.0       +8.2       0
+Final, run 1b               0.0        0.0       +8.2       0
+==========================  =========  ========  =========  ==========
+
+In 1a the repair inserted 69 buffers on 57 new nets, resized 43 new cells
+and added 53 hold buffers. Two runs of the stage of a1a1fd4 gave the same
+DEF and netlist at THREADS=8.The stage of 1b was run once.
+
+Slew at a 1.0 net
+-----------------
+
+Sign-off's timing of 1a found one electrical miss, at SS in every mode::
+
+  Pin                                        Limit        Slew       Slack
+  eco1_cell_118/B                         0.320000    0.393443   -0.073443 (VIOLATED)
+
+The new gate reads ``u_slicer.nan_seen``, whose flop lies in the slicer,
+far from the AHB slave. The stage had kept every 1.0 net from repair, so no
+buffer could be put on that long new branch. In 1b the 1.0 nets that the
+patch connects can take buffers (1.0 cells still cannot be sized or
+removed), and the stage now reports slew, capacitance and fanout on its
+final extraction. That report shows the miss on 1a (393 ps at
+``eco1_cell_118/B``, 386 ps at the 1.0 pins ``rebuffer4356/A`` and
+``u_slicer.nan_seen/QN``) and no violation on 1b, whose repair inserted 131
+buffers on 115 nets and 46 hold buffers.
+
+Sign-off, run 1a
+----------------
+
+``signoff run signoff/syrk_top_eco.toml --only frozen,slack,electrical,routing
+-j 8`` judged run 1a. ``frozen`` passed all seven items, with 163 removed
+cells and 75 clock-tree changes (50 new flops, 22 lockup latches and the
+three removed flops' leaves) allowed by ``signoff/syrk_top_eco.except.toml``.
+The run had not ended when this record was written: eight of the nine
+timing sessions had finished, and ``func`` at FF and the ``routing`` check
+were still running, so the run's verdicts on ``slack``, ``electrical`` and
+``routing`` are not in. The worst slacks below are the ``worst`` lines of
+each finished session's ``sta.tsv``:
+
+=======  ======  ==========  =========
+Mode     Corner  Setup (ps)  Hold (ps)
+=======  ======  ==========  =========
+func     SS      +4.5        +23.7
+func     TT      +69.0       +15.4
+func     FF      not in      not in
+shift    SS      +3680.0     +23.7
+shift    TT      +4116.2     +15.4
+shift    FF      +4352.6     +7.4
+bist     SS      +4.5        +23.7
+bist     TT      +69.0       +15.4
+bist     FF      +102.1      +8.6
+=======  ======  ==========  =========
+
+Release 1.0's sign-off read +7.6 ps of setup at SS. The worst SS path of 1a
+ends at ``u_slicer.beat_q[164]`` in the slicer, near the 1.0 flop whose QN
+net carried the slow new branch below, and its 3.1 ps loss has not been
+traced further. The SS sessions each list four slew violations, all on
+that net (next section).
+
+Equivalence
+-----------
+
+``make equiv-eco`` proves the ECO's netlist in two steps. The patched RTL's
+synthesis proves equal to the patched RTL (EQUIVALENT in 74 s). The ECO's
+netlist of 1a against that synthesis did not prove: 2 points differ, the
+clocks of ``u_regs.status_snapshot[32]`` and ``[42]``. Synthesis of the
+patched RTL puts these two registers under the next clock gate of the status
+snapshot, while the ECO keeps them on their 1.0 gates. All five gates have
+the same enable, and the stage's simulation of both netlists (12,288
+patterns, ``scan_en`` and ``test_mode`` at 0) found every one of the 56,809
+register inputs, macro inputs and outputs equal. The checker still pairs the
+gates by name, so the proof stays open. Moving the two clock pins to the
+gates of the same name would match the reference, and is not done yet. The
+ECO's netlist against the patched RTL directly, with the hints of either
+synthesis or with none, failed with 1,431 registers unpaired, because the
+hints name clock gates that the ECO's netlist keeps from 1.0 with other
+registers.
+
+Not yet run
+-----------
+
+The whole sign-off run of ``signoff/syrk_top_eco.toml`` has not been made,
+and sign-off has not judged run 1b at all. IR drop, power, DRC, LVS,
+crossings, the netlist simulations and the other checks of the ECO's
+netlist (four-state, flat timing, reset paths, BIST with its fault cases,
+power ratios) were not run, so the IR drop before and after is not known.
+The ECO has no rows in ``runs/signoff.csv`` yet, so its ``record`` check
+cannot pass until a whole run is made with ``--record``.

@@ -95,7 +95,64 @@ Final, run 1b               0.0        0.0       +8.2       0
 
 In 1a the repair inserted 69 buffers on 57 new nets, resized 43 new cells
 and added 53 hold buffers. Two runs of the stage of a1a1fd4 gave the same
-DEF and netlist at THREADS=8.The stage of 1b was run once.
+DEF and netlist at THREADS=8.Two runs of the stage of 1b
+gave the same DEF and netlist too.
+
+Slew at a 1.0 net
+-----------------
+
+Sign-off's timing of 1a found one electrical miss, at SS in every mode::
+
+  Pin                                        Limit        Slew       Slack
+  eco1_cell_118/B                         0.320000    0.393443   -0.073443 (VIOLATED)
+
+The new gate reads ``u_slicer.nan_seen``, whose flop lies in the slicer,
+far from the AHB slave. The stage had kept every 1.0 net from repair, so no
+buffer could be put on that long new branch. In 1b the 1.0 nets that the
+patch connects can take buffers (1.0 cells still cannot be sized or
+removed), and the stage now reports slew, capacitance and fanout on its
+final extraction. That report shows the miss on 1a (393 ps at
+``eco1_cell_118/B``, 386 ps at the 1.0 pins ``rebuffer4356/A`` and
+``u_slicer.nan_seen/QN``) and no violation on 1b, whose repair inserted 131
+buffers on 115 nets and 46 hold buffers.
+
+Sign-off, run 1a
+----------------
+
+``signoff run signoff/syrk_top_eco.toml --only frozen,slack,electrical,routing
+-j 8`` judged run 1a. ``frozen`` passed all seven items, with 163 removed
+cells and 75 clock-tree changes (50 new flops, 22 lockup latches and the
+three removed flops' leaves) allowed by ``signoff/syrk_top_eco.except.toml``.
+The run took 4,931 s. ``slack`` passed all 60 items, and ``electrical``
+failed 4 of its 19 items. ``routing`` had not finished when this record was
+written. The worst slacks are the ``worst`` lines of each session's
+``sta.tsv``:
+
+=======  ======  ==========  =========
+Mode     Corner  Setup (ps)  Hold (ps)
+=======  ======  ==========  =========
+func     SS      +4.5        +23.7
+func     TT      +69.0       +15.4
+func     FF      +102.1      +8.6
+shift    SS      +3680.0     +23.7
+shift    TT      +4116.2     +15.4
+shift    FF      +4352.6     +7.4
+bist     SS      +4.5        +23.7
+bist     TT      +69.0       +15.4
+bist     FF      +102.1      +8.6
+=======  ======  ==========  =========
+
+Release 1.0's sign-off read +7.6 ps of setup at SS.
+The worst SS path of 1a ends at ``u_slicer.beat_q[164]`` in the slicer,
+near the 1.0 flop whose QN net carried the slow new branch below, and its
+3.1 ps loss has not been traced further. ``electrical`` failed on that
+branch's slew at SS in all three modes, and on the port buffers::
+
+  fail port_buffers: 27 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[1], ahb_haddr[2], ahb_haddr[3], ahb_haddr[4] and 22 more
+
+The copied cones read the AHB inputs from the port nets, ahead of the
+ports' input buffers. Reading them behind the buffers is the fix, and is
+not yet judged.
 
 Slew at a 1.0 net
 -----------------

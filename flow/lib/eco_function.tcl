@@ -58,6 +58,11 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# Order pins by cell name
+proc compare_pins {first second} {
+  return [string compare [[$first getInst] getName] [[$second getInst] getName]]
+}
+
 # Turn a token of the patch into a net of the layout
 proc token_net {token} {
   lassign $token kind name pin
@@ -72,6 +77,13 @@ proc token_net {token} {
       set net [[$::block findBTerm $name] getNet]
       if {$net eq "NULL"} {
         error "eco: port $name has no net"
+      }
+
+      # Read an input behind its port buffer, which every port must keep
+      foreach iterm [lsort -command compare_pins [$net getITerms]] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          return [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
       return $net
     }

@@ -151,8 +151,12 @@ branch's slew at SS in all three modes, and on the port buffers::
   fail port_buffers: 27 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[1], ahb_haddr[2], ahb_haddr[3], ahb_haddr[4] and 22 more
 
 The copied cones read the AHB inputs from the port nets, ahead of the
-ports' input buffers. Reading them behind the buffers is the fix, and is
-not yet judged.
+ports' input buffers. Run 1c (the stage of the commit after 392951f)
+reads them behind the buffers. It adds 645 cells and removes 162, meets
+setup and hold (+8.2 ps) with no slew, capacitance or fanout violation and
+no router violation at the flow's extraction, and every AHB input net again
+reaches only its port buffer. Sign-off has not judged 1c, and the build
+folder still holds 1a.
 
 Slew at a 1.0 net
 -----------------

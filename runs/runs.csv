@@ -99,3 +99,6 @@ mutants_3,2026-12-25,3a01ece,syrk_top,rtl,,,,,,,,,scripts/run_bench.sh with the 
 power_ratio_4,2026-12-25,a40a919,syrk_top,final,,,,,,,,,netlist simulation at TT on the release build; unknown start cells full 215.772 quarter 67.113 idle 12.592 mW (idle 5.8% quarter 33.2%); known start seed 1 215.867 / 67.976 / 12.758 (5.9% / 33.5%); seed 2 215.855 / 68.003 / 12.758 (5.9% / 33.5%); unknown netlist nets 0 with a known start
 mutants_proof_1,2026-12-25,e8a8581,syrk_top,rtl,,,,,,,,,make mutant-proofs items: 98 proved at the mirror (14.7 s) and the FP64 descriptor path; scheduler guarantee undecided (1200 s); 12 counterexample at its cut in scan mode and undecided in func mode (1200 s); three bad-input checks give counterexamples; neither mutant proved
 eco_bench_2,2026-12-25,d89e491,syrk_top,rtl,,,,,,,,,ECO 1 bench patch on the patched RTL: 12 of 12 runs of designs/syrk_top_eco.json pass with the coalescing checks in the AHB run (53 us simulated); on release 1.0 RTL every run fails at the ID; two faults planted in the count caught by the meeting trials; +test=panel_ends fails (closest res_last pair 34 clk cycles apart)
+eco_1a,2026-12-25,dadc3c8,syrk_top,eco,175908,99157.6,67.92,0.0,0.0,8.2,,0,ECO 1 on the routed 1.0 top (rtl.patch of 0739b66); flow's extraction; 606 cells added; 163 removed; none moved; signoff --only frozen slack electrical routing: frozen PASS; slack PASS (setup +4.5 ps at SS; hold +7.4 ps at FF); electrical FAIL (slew 393 ps at eco1_cell_118/B at SS; 27 AHB inputs read ahead of their port buffers); routing not finished (runs/eco_1.rst)
+eco_1b,2026-12-25,07b46dc,syrk_top,eco,175963,99161.6,67.93,0.0,0.0,8.2,,0,ECO 1 with the patch's 1.0 nets free for buffers; flow's extraction; 661 cells added; 163 removed; none moved; flow's slew; capacitance and fanout report: 0 violations; same DEF twice at THREADS=8; AHB inputs still read ahead of their port buffers; not judged by sign-off
+eco_1c,2026-12-25,b719f97,syrk_top,eco,175948,99160.5,67.93,0.0,0.0,8.2,,0,ECO 1 with the AHB inputs read behind their port buffers; flow's extraction; 645 cells added; 162 removed; none moved; 0 slew; capacitance and fanout violations; not judged by sign-off

@@ -10,6 +10,8 @@ if [ $# -lt 2 ]; then
 fi
 level=$1
 netlist=$2
+design=${EQUIV_DESIGN:-designs/$level.json}
+hints_dir=${EQUIV_HINTS:-build/$level/hints}
 threads=${THREADS:-4}
 wall=${EQUIV_WALL_S:-1800}
 root=$PWD
@@ -25,7 +27,7 @@ fi
 
 # Work in the real folder with the inputs one folder below, because the
 # checker refuses paths through a symbolic link and inputs beside its job.
-work=$(readlink -f build)/equiv/$level
+work=$(readlink -f build)/equiv/${EQUIV_NAME:-$level}
 rm -rf "$work"
 mkdir -p "$work/in"
 netlist=$(readlink -f "$netlist")
@@ -35,7 +37,7 @@ echo "equiv: $level, netlist $netlist, work folder $work"
 # abstract's slow view, like the SRAMs, so that the hints of synthesis,
 # which name it, read it too.
 libs="$SLOW_LIBS $MACRO_LIBS"
-files=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('designs/$level.json'))['files']))")
+files=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$design'))['files']))")
 if [ "$level" = syrk_top ]; then
   tile_view=$root/build/syrk_tile/abstract/syrk_tile_slow.lib
   if [ ! -f "$tile_view" ]; then
@@ -45,15 +47,22 @@ if [ "$level" = syrk_top ]; then
   libs="$libs $(readlink -f "$tile_view")"
   files=$(python3 -c "
 import json
-tile = set(json.load(open('designs/syrk_tile.json'))['files']) - {'rtl/syrk_clock_gate.sv'}
-print(' '.join('$root/' + f for f in json.load(open('designs/syrk_top.json'))['files'] if f not in tile))")
+tile = {f.split('/')[-1] for f in json.load(open('designs/syrk_tile.json'))['files']} - {'syrk_clock_gate.sv'}
+print(' '.join('$root/' + f for f in json.load(open('$design'))['files'] if f.split('/')[-1] not in tile))")
 fi
 lib_args=""
 for lib in $libs; do
   lib_args="$lib_args --lib $lib"
 done
 cd "$work" || exit 1
-if ! gatesyn ref --top "$level" $lib_args --remove-port scan_out \
+# A netlist can stand as the reference instead, such as the synthesis that
+# an ECO's netlist must equal
+if [ -n "${EQUIV_REFERENCE:-}" ]; then
+  echo "equiv: reference netlist $EQUIV_REFERENCE"
+  python3 "$root/tools/equiv_netlist.py" "$root/$EQUIV_REFERENCE" in/ref.v --top "$level" --drop scan_out || exit 1
+  : > in/findings.txt
+  hints="clock_gates: as_enables"
+elif ! gatesyn ref --top "$level" $lib_args --remove-port scan_out \
     -o in/ref.v --findings in/findings.txt $files > ref.log 2>&1; then
   tail -20 ref.log
   echo "equiv: reference not written"
@@ -74,13 +83,13 @@ python3 "$root/tools/equiv_netlist.py" "$netlist" in/net.v --top "$level" --drop
 
 # Take the hints of the synthesis run that the netlist comes from, with the
 # job keys that they ask for
-hints=""
-if [ -d "$root/build/$level/hints" ]; then
-  cp -r "$root/build/$level/hints" in/hints
+hints=${hints:-}
+if [ -d "$root/$hints_dir" ]; then
+  cp -r "$root/$hints_dir" in/hints
   hints="hints: ['in/hints']"
   needs=$(sed -n 's/^# the job needs \(.*\)$/\1/p' in/hints/hints.lec)
   hints=$(printf '%s\n%s' "$hints" "$needs")
-  echo "equiv: with the hints of build/$level/hints${needs:+, and $needs}"
+  echo "equiv: with the hints of $hints_dir${needs:+, and $needs}"
 fi
 
 # List the clocks and resets of the level
@@ -128,6 +137,8 @@ echo "equiv: ${verdict:-no verdict line}" | cut -c1-400
 # Only fill, tap and decap cells may be left out of the netlist
 physical=$(grep -cE '^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9_]* ' in/net.v)
 dropped=$(echo "$verdict" | sed -n 's/.*instances dropped: [0-9]* in the golden, \([0-9]*\) in the candidate.*/\1/p')
+# A verdict that names no dropped instance dropped none
+dropped=${dropped:-0}
 if [ $status -eq 0 ]; then
   if [ "$dropped" != "$physical" ]; then
     echo "equiv: FAIL, $dropped netlist instances dropped against $physical fill, tap and decap cells"

@@ -158,57 +158,6 @@ no router violation at the flow's extraction, and every AHB input net again
 reaches only its port buffer. Sign-off has not judged 1c, and the build
 folder still holds 1a.
 
-Slew at a 1.0 net
------------------
-
-Sign-off's timing of 1a found one electrical miss, at SS in every mode::
-
-  Pin                                        Limit        Slew       Slack
-  eco1_cell_118/B                         0.320000    0.393443   -0.073443 (VIOLATED)
-
-The new gate reads ``u_slicer.nan_seen``, whose flop lies in the slicer,
-far from the AHB slave. The stage had kept every 1.0 net from repair, so no
-buffer could be put on that long new branch. In 1b the 1.0 nets that the
-patch connects can take buffers (1.0 cells still cannot be sized or
-removed), and the stage now reports slew, capacitance and fanout on its
-final extraction. That report shows the miss on 1a (393 ps at
-``eco1_cell_118/B``, 386 ps at the 1.0 pins ``rebuffer4356/A`` and
-``u_slicer.nan_seen/QN``) and no violation on 1b, whose repair inserted 131
-buffers on 115 nets and 46 hold buffers.
-
-Sign-off, run 1a
-----------------
-
-``signoff run signoff/syrk_top_eco.toml --only frozen,slack,electrical,routing
--j 8`` judged run 1a. ``frozen`` passed all seven items, with 163 removed
-cells and 75 clock-tree changes (50 new flops, 22 lockup latches and the
-three removed flops' leaves) allowed by ``signoff/syrk_top_eco.except.toml``.
-The run had not ended when this record was written: eight of the nine
-timing sessions had finished, and ``func`` at FF and the ``routing`` check
-were still running, so the run's verdicts on ``slack``, ``electrical`` and
-``routing`` are not in. The worst slacks below are the ``worst`` lines of
-each finished session's ``sta.tsv``:
-
-=======  ======  ==========  =========
-Mode     Corner  Setup (ps)  Hold (ps)
-=======  ======  ==========  =========
-func     SS      +4.5        +23.7
-func     TT      +69.0       +15.4
-func     FF      not in      not in
-shift    SS      +3680.0     +23.7
-shift    TT      +4116.2     +15.4
-shift    FF      +4352.6     +7.4
-bist     SS      +4.5        +23.7
-bist     TT      +69.0       +15.4
-bist     FF      +102.1      +8.6
-=======  ======  ==========  =========
-
-Release 1.0's sign-off read +7.6 ps of setup at SS. The worst SS path of 1a
-ends at ``u_slicer.beat_q[164]`` in the slicer, near the 1.0 flop whose QN
-net carried the slow new branch below, and its 3.1 ps loss has not been
-traced further. The SS sessions each list four slew violations, all on
-that net (next section).
-
 Equivalence
 -----------
 

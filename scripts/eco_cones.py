@@ -183,6 +183,15 @@ class Netlist:
     def gate(self, master):
         return master.startswith("ICG")
 
+    def clock_gate(self, net):
+        """The clock gate that drives a clock pin through buffers, if any."""
+        driver = self.driver.get(net)
+        while driver and driver[0] != "port" and BUFFER.match(self.instances[driver[0]][0]):
+            driver = self.driver.get(self.instances[driver[0]][1]["A"])
+        if driver and driver[0] != "port" and self.gate(self.instances[driver[0]][0]):
+            return driver[0]
+        return None
+
     def clock_signature(self, net, functions, leaf_value):
         """The clock behind a clock pin: its port or register through
         buffers and inverters, and for each clock gate on the way the
@@ -322,6 +331,7 @@ def main():
     new_sequential = {name for name, (master, _) in new.instances.items() if new.sequential(master) and not new.gate(master)}
     added = sorted(new_sequential - old_sequential)
     removed = sorted(old_sequential - new_sequential)
+
     print(f"eco cones: {len(new_ends)} endpoints, {len(changed)} changed, "
           f"{len(added)} sequential cells added, {len(removed)} removed", flush=True)
 
@@ -367,6 +377,44 @@ def main():
     for instance, (master, pins) in old.instances.items():
         if "CLK" in pins and not old.gate(master) and not old.masters[master]["block"] and instance not in removed:
             clock_groups.setdefault(old.clock_signature(pins["CLK"], functions, leaf_value), []).append(instance)
+
+    # Name the gate of every start register. A clock pin of the new
+    # netlist whose gate has a name of the start takes a leaf of that gate,
+    # because the equivalence checker pairs clock gates by name, and
+    # synthesis can move a register to another gate of the same enable.
+    old_gates = {}
+    for instance, (master, pins) in old.instances.items():
+        if "CLK" in pins and not old.gate(master) and not old.masters[master]["block"]:
+            old_gates[instance] = old.clock_gate(pins["CLK"])
+    gate_names = {old.key(name) for name, (master, _) in old.instances.items() if old.gate(master)}
+
+    def same_gate(signature, net):
+        gate = new.clock_gate(net)
+        if gate is None or new.key(gate) not in gate_names:
+            return signature, clock_groups[signature]
+        members = [name for name in clock_groups[signature] if old_gates.get(name) == old_names[new.key(gate)]]
+        if not members:
+            return signature, clock_groups[signature]
+        return f"{signature}|{gate}", members
+
+    # List the kept registers whose gate in the new netlist is another gate
+    # of the start with the same enable
+    regated = []
+    for key in sorted(set(old_names) & set(new_names)):
+        name = new_names[key]
+        master, pins = new.instances[name]
+        if "CLK" not in pins or new.gate(master) or new.masters[master]["block"] or not new.sequential(master):
+            continue
+        gate = new.clock_gate(pins["CLK"])
+        if gate is None or new.key(gate) not in gate_names:
+            continue
+        start_gate = old_gates.get(old_names[key])
+        if start_gate == old_names[new.key(gate)]:
+            continue
+        if (key, "CLK") in changed:
+            raise ValueError(f"the clock of {name} changed and its gate moved from {start_gate} to {gate}")
+        regated.append((old_names[key], old_names[new.key(gate)], start_gate))
+    print(f"eco cones: {len(regated)} kept registers move to another gate of the same enable", flush=True)
 
     # Collect the new logic behind the changed endpoints, with a copy of
     # each clock gate whose enable no gate of the start computes
@@ -451,7 +499,8 @@ def main():
     def clock_token(net):
         signature = new.clock_signature(net, functions, leaf_value)
         if signature in clock_groups:
-            return ["clock", signature, sorted(clock_groups[signature])]
+            group, members = same_gate(signature, net)
+            return ["clock", group, sorted(members)]
         driver = new.driver.get(net)
         while driver and driver[0] != "port" and BUFFER.match(new.instances[driver[0]][0]):
             net = new.instances[driver[0]][1]["A"]
@@ -498,6 +547,9 @@ def main():
     lines.append("set eco_endpoints {")
     lines += end_lines
     lines.append("}")
+    lines.append("set eco_regated {")
+    lines += [f"  {{{{{register}}} {{{gate}}}}}" for register, gate, _ in regated]
+    lines.append("}")
     lines.append("set eco_removed {")
     lines += [f"  {{{old_names[key]}}}" for key in removed]
     lines.append("}")
@@ -509,13 +561,15 @@ def main():
         handle.write(f"endpoints {len(new_ends)}\nchanged {len(changed)}\n")
         handle.write(f"sequential_added {len(added)}\nsequential_removed {len(removed)}\n")
         handle.write(f"cells {len(cells)}\nnets {len(net_names)}\nreconnected {len(end_lines)}\n")
-        handle.write(f"reused {len(reused)}\n")
+        handle.write(f"reused {len(reused)}\nregated {len(regated)}\n")
         for instance_key, pin in changed:
             handle.write(f"changed {instance_key or 'port'} {pin}\n")
         for key in added:
             handle.write(f"added {new_names[key]}\n")
         for key in removed:
             handle.write(f"removed {old_names[key]}\n")
+        for register, gate, start_gate in regated:
+            handle.write(f"regated {register} {start_gate} {gate}\n")
     print(f"eco cones: {len(cells)} cells to copy, {len(net_names)} nets, {len(reused)} start nets read, "
           f"{len(end_lines)} pins to reconnect", flush=True)
     return 0

@@ -441,6 +441,50 @@ foreach pending $pending_clocks {
   puts "eco: clock [$inst getName] from [$net getName] (leaf $driver_name)"
 }
 
+# Move the kept registers that synthesis of the new RTL put under another
+# gate of the same enable onto a leaf of that gate. The equivalence checker
+# pairs clock gates by name, so each register must sit under the gate of
+# the name that the new netlist gives it.
+set regated {}
+foreach item $eco_regated {
+  lassign $item name gate_name
+  set inst [find_inst $name]
+  set gate [find_inst $gate_name]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "eco: $gate_name is no clock gate"
+  }
+
+  # Collect the registers on the leaves of the gate
+  set leaf_registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [lsort -command compare_pins [$net getITerms]] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF|ASYNC)} $master] && [[$iterm getMTerm] getName] eq "CLK" && $load ne $inst} {
+        lappend leaf_registers [$load getName]
+      }
+    }
+  }
+  if {[llength $leaf_registers] == 0} {
+    error "eco: $gate_name drives no register"
+  }
+
+  set net [nearest_leaf $leaf_registers CLK [inst_point $inst] $clock_used $eco_clock_loads]
+  dict incr clock_used $net
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  move_pin $clock_pin $net
+  lappend regated [$inst getName]
+  puts "eco: clock [$inst getName] moved from [$old_net getName] to [$net getName] (gate $gate_name)"
+}
+
 # Tell the clock port behind a clock pin, through buffers, inverters and
 # clock gates
 proc clock_source {iterm} {
@@ -825,7 +869,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $listing
-puts "eco: figures cells_added $added cells_removed [llength $removed] cells_moved $moved nets_rerouted $rerouted lockups $lockups"
+puts "eco: figures cells_added $added cells_removed [llength $removed] cells_moved $moved nets_rerouted $rerouted lockups $lockups clocks_moved [llength $regated]"
 
 # Write the start cells that the ECO removed and the clock sinks that it
 # added, as the exceptions of the sign-off's frozen check
@@ -852,8 +896,12 @@ puts $except "  # Registers of the patched RTL, new sinks of existing hclk leave
 puts $except [toml_names $sinks]
 puts $except "  # Lockup latches around the new flops in the scan chains, new sinks of existing leaves"
 puts $except [toml_names $lockup_names]
+if {[llength $regated] > 0} {
+  puts $except "  # Kept registers moved to a leaf of the gate of the same enable that synthesis of the patched RTL gives them"
+  puts $except [toml_names $regated]
+}
 puts $except "\]"
-puts $except "reason = \"ECO 1 removes the 1.0 gates and hold buffers that only its changed registers read, and adds its registers and their lockup latches to existing clock leaves; no other start cell may move, go or join the clock tree\""
+puts $except "reason = \"ECO 1 removes the 1.0 gates and hold buffers that only its changed registers read, adds its registers and their lockup latches to existing clock leaves, and moves kept registers to the gate that synthesis of the patched RTL gives them; no other start cell may move, go or join the clock tree\""
 close $except
 
 # Count the router's violations on the filled layout

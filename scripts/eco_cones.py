@@ -332,6 +332,46 @@ def main():
     added = sorted(new_sequential - old_sequential)
     removed = sorted(old_sequential - new_sequential)
 
+    # Count an input as changed where its new cone reads an added register
+    # too. The old cone cannot read that register, and the random patterns
+    # can miss a difference that needs a rare state of it, as they missed
+    # one of u_regs.u_ahb.size_ng[2] behind the new data_index[3].
+    added_names = set(added)
+    reads_added = {}
+
+    def reads_new_register(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in reads_added:
+                stack.pop()
+                continue
+            driver = new.driver.get(current)
+            if driver is None or driver[0] == "port":
+                reads_added[current] = False
+                stack.pop()
+                continue
+            master, pins = new.instances[driver[0]]
+            if new.sequential(master):
+                reads_added[current] = driver[0] in added_names
+                stack.pop()
+                continue
+            inputs = [other for pin, other in pins.items() if new.direction(master, pin) != "OUTPUT"]
+            waiting = [other for other in inputs if other not in reads_added]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            reads_added[current] = any(reads_added[other] for other in inputs)
+        return reads_added[net]
+
+    widened = 0
+    for end, net in sorted(new_ends.items()):
+        if end in old_ends and end not in changed and end[1] not in CLOCK_PINS and reads_new_register(net):
+            changed.append(end)
+            widened += 1
+    changed.sort()
+    print(f"eco cones: {widened} unchanged inputs read an added register and are copied too", flush=True)
     print(f"eco cones: {len(new_ends)} endpoints, {len(changed)} changed, "
           f"{len(added)} sequential cells added, {len(removed)} removed", flush=True)
 
@@ -363,7 +403,7 @@ def main():
         if driver is None or driver[0] == "port":
             return False
         master = new.instances[driver[0]][0]
-        if new.sequential(master) or TIE.match(master):
+        if new.sequential(master) or TIE.match(master) or reads_new_register(net):
             return False
         value = new.values(net, functions, leaf_value)
         if value in old_by_value:

@@ -5,7 +5,8 @@ ECO 1 (panel interrupt coalescing, engine version 0x02) was laid into the
 routed 1.0 top by ``make gds-eco THREADS=8``, with the RTL patch
 ``eco/panel_irq/rtl.patch`` of 0739b66 and no bench patch. Run 1a is the
 stage of dadc3c8, which sign-off judged in part. Run 1b is the stage of
-07b46dc, which mends the one miss that sign-off found in 1a. The start
+07b46dc, which mends the one miss that sign-off found in 1a. Run 1d is the
+stage of 6358146, which is described under Equivalence. The start
 was ``build/syrk_top/final.odb`` of the release build, whose stages were all
 up to date (its DEF is byte for byte release 1.0's). The tile was not
 rebuilt or touched.
@@ -162,26 +163,81 @@ Equivalence
 -----------
 
 ``make equiv-eco`` proves the ECO's netlist in two steps. The patched RTL's
-synthesis proves equal to the patched RTL (EQUIVALENT in 74 s). The ECO's
-netlist of 1a against that synthesis did not prove: 2 points differ, the
-clocks of ``u_regs.status_snapshot[32]`` and ``[42]``. Synthesis of the
-patched RTL puts these two registers under the next clock gate of the status
-snapshot, while the ECO keeps them on their 1.0 gates. All five gates have
-the same enable, and the stage's simulation of both netlists (12,288
-patterns, ``scan_en`` and ``test_mode`` at 0) found every one of the 56,809
-register inputs, macro inputs and outputs equal. The checker still pairs the
-gates by name, so the proof stays open. Moving the two clock pins to the
-gates of the same name would match the reference, and is not done yet. The
-ECO's netlist against the patched RTL directly, with the hints of either
-synthesis or with none, failed with 1,431 registers unpaired, because the
-hints name clock gates that the ECO's netlist keeps from 1.0 with other
-registers.
+synthesis is proved equal to the patched RTL, and the ECO's netlist is then
+proved equal to that synthesis. The ECO's netlist of 1a did not prove: 2
+points differ, the clocks of ``u_regs.status_snapshot[32]`` and ``[42]``.
+Synthesis of the patched RTL puts these two registers under the next clock
+gate of the status snapshot (``clockgate$_4`` and ``clockgate$_5`` in place
+of ``clockgate$_3`` and ``clockgate$_4``), while the ECO kept them on their
+1.0 gates. All five gates have the same enable, but the checker pairs the
+gates by name, and the job already takes library clock gates as enables.
+
+From 1331ae6 on, ``scripts/eco_cones.py`` names the gate that drives each
+register's clock pin through buffers in both synthesized netlists. It lists
+every kept register whose gate in the new netlist is another 1.0 gate, and
+the stage moves its clock pin to the nearest leaf of the gate of that name.
+A new register whose gate has a 1.0 name takes a leaf of that gate alone.
+The two status snapshot registers are the only ones listed, and their moved
+pins are written into the frozen exceptions.
+
+The stage of 1331ae6 then failed the proof on one other point::
+
+  diagnosis: points that differ, with registers paired by name or behaviour (1): u_regs.u_ahb.size_ng[2]$_DFFE_PP_:data
+  diagnosis: suspect: _101125_ (AND3x1_ASAP7_75t_R) net _038247_, should be the complement of the golden's _034339_; a change here can mend all
+
+The new cone of that input reads the added register
+``u_regs.u_ahb.data_index[3]``, but the 12,288 patterns gave it the values
+of the old cone, so the stage had kept the 1.0 cone and read its net. The
+cone has 16 leaves, and the difference sets 14 of them. From 6358146 on, an
+input whose new cone reads an added register counts as changed, and no
+start net is read for a net that does. That adds this one input and one
+copied cell.
+
+Run 1d is the stage of 6358146, made by ``make gds-eco THREADS=8``:
+
+=================================  ========  ========
+Figure                             Run 1c    Run 1d
+=================================  ========  ========
+Endpoints changed                  161       162
+Cells copied from the new netlist  462       463
+Cells added                        645       631
+Cells removed                      162       169
+Clock pins moved to a named gate   0         2
+Setup WNS, final (ps)              0.0       0.0
+Hold, final (ps)                   +8.2      +8.2
+Router violations                  0         0
+Slew, capacitance, fanout misses   0         0
+=================================  ========  ========
+
+In run 1d the first step proved again (EQUIVALENT in 25 s), and the second
+step still failed, after 573 s, on two other points::
+
+  diagnosis: points that differ, with registers paired by name or behaviour (2): u_regs.u_ahb.data_valid$_DFFE_PP_:data, u_regs.u_ahb.data_error$_DFFE_PP_:data
+  diagnosis: suspect: _099782_ (OR4x1_ASAP7_75t_R) net _036923_, should be the complement of the golden's _089699_; a change here can mend all
+
+The difference shows at ``ahb_hrdata[0]`` in frame 32, with ``ahb_haddr``
+at 0x20, ``ahb_hsize`` at 2 and a selected transfer. Both inputs were among
+the changed ones, and ``_099782_`` and ``_099783_`` are 1.0 cells. Their
+cones read 1.0 nets that the 12,288 patterns judged equal to nets of the new
+decode, which is the same kind of miss as that of ``size_ng[2]``. This has
+not been traced further or mended, so the ECO's netlist is not proved equal
+to the patched RTL. The clock points of 1a are gone from the diagnosis.
+
+``make scan-check-eco`` shifted through all 140 chains of the netlist of 1d
+and passed. The ECO's netlist against the patched RTL directly, with the
+hints of either synthesis or with none, failed on 1a with 1,431 registers
+unpaired, because the hints name clock gates that the ECO's netlist keeps
+from 1.0 with other registers. That proof was not run again on 1d.
+
+The comparison of cones by random patterns can still miss a rare change in
+a cone that reads no added register. The stage would then keep a 1.0 cone,
+and only the proof of the second step would find it.
 
 Not yet run
 -----------
 
 The whole sign-off run of ``signoff/syrk_top_eco.toml`` has not been made,
-and sign-off has not judged run 1b at all. IR drop, power, DRC, LVS,
+and sign-off has not judged runs 1b, 1c and 1d at all. IR drop, power, DRC, LVS,
 crossings, the netlist simulations and the other checks of the ECO's
 netlist (four-state, flat timing, reset paths, BIST with its fault cases,
 power ratios) were not run, so the IR drop before and after is not known.

@@ -102,3 +102,4 @@ eco_bench_2,2026-12-25,d89e491,syrk_top,rtl,,,,,,,,,ECO 1 bench patch on the pat
 eco_1a,2026-12-25,dadc3c8,syrk_top,eco,175908,99157.6,67.92,0.0,0.0,8.2,,0,ECO 1 on the routed 1.0 top (rtl.patch of 0739b66); flow's extraction; 606 cells added; 163 removed; none moved; signoff --only frozen slack electrical routing: frozen PASS; slack PASS (setup +4.5 ps at SS; hold +7.4 ps at FF); electrical FAIL (slew 393 ps at eco1_cell_118/B at SS; 27 AHB inputs read ahead of their port buffers); routing not finished (runs/eco_1.rst)
 eco_1b,2026-12-25,07b46dc,syrk_top,eco,175963,99161.6,67.93,0.0,0.0,8.2,,0,ECO 1 with the patch's 1.0 nets free for buffers; flow's extraction; 661 cells added; 163 removed; none moved; flow's slew; capacitance and fanout report: 0 violations; same DEF twice at THREADS=8; AHB inputs still read ahead of their port buffers; not judged by sign-off
 eco_1c,2026-12-25,b719f97,syrk_top,eco,175948,99160.5,67.93,0.0,0.0,8.2,,0,ECO 1 with the AHB inputs read behind their port buffers; flow's extraction; 645 cells added; 162 removed; none moved; 0 slew; capacitance and fanout violations; not judged by sign-off
+eco_1d,2026-12-25,6358146,syrk_top,eco,175927,99158.8,67.92,0.0,0.0,8.2,,0,ECO 1 with kept registers moved to the clock gates of their names in the patched synthesis and cones that read an added register copied; flow's extraction; 631 cells added; 169 removed; none moved; 2 clock pins moved; 0 slew; capacitance and fanout violations; scan-check-eco PASS; equiv-eco FAIL (synthesis step EQUIVALENT; netlist step 2 points: data of u_regs.u_ahb.data_valid and data_error); not judged by sign-off

@@ -104,3 +104,4 @@ eco_1b,2026-12-25,07b46dc,syrk_top,eco,175963,99161.6,67.93,0.0,0.0,8.2,,0,ECO 1
 eco_1c,2026-12-25,b719f97,syrk_top,eco,175948,99160.5,67.93,0.0,0.0,8.2,,0,ECO 1 with the AHB inputs read behind their port buffers; flow's extraction; 645 cells added; 162 removed; none moved; 0 slew; capacitance and fanout violations; not judged by sign-off
 ci_da4621f,2026-12-25,da4621f,syrk_top_eco,final,175948,99160.5,67.93,0.0,0.0,8.2,,0,.ci/run on a clean clone: 37 of 37 steps passed in 35.5 min; routed top DEF a00cd28a (release 1.0); ECO DEF 454d370e (run 1c)
 eco_1d,2026-12-25,6358146,syrk_top,eco,175927,99158.8,67.92,0.0,0.0,8.2,,0,ECO 1 with kept registers moved to the clock gates of their names in the patched synthesis and cones that read an added register copied; flow's extraction; 631 cells added; 169 removed; none moved; 2 clock pins moved; 0 slew; capacitance and fanout violations; scan-check-eco PASS; equiv-eco FAIL (synthesis step EQUIVALENT; netlist step 2 points: data of u_regs.u_ahb.data_valid and data_error); not judged by sign-off
+ci_6e8749c,2026-12-25,6e8749c,syrk_top_eco,final,175927,99158.8,67.92,0.0,0.0,8.2,,0,.ci/run on a clean clone: 37 of 37 steps passed in 37.2 min; routed top DEF a00cd28a (release 1.0); ECO DEF 504bc404 (run 1d)

@@ -233,6 +233,24 @@ The comparison of cones by random patterns can still miss a rare change in
 a cone that reads no added register. The stage would then keep a 1.0 cone,
 and only the proof of the second step would find it.
 
+Sign-off, run 1c (partial)
+--------------------------
+
+Run 1c was rebuilt in the release build's folder from 2fd0303's scripts (``make gds-eco THREADS=8``), and its DEF had the SHA-256 454d370e… of the first 1c build, as CI's build of da4621f did. ``signoff run signoff/syrk_top_eco.toml --only frozen,slack,electrical -j 6`` then judged it. ``frozen`` passed all seven items (162 placement and 75 clock-tree changes allowed by the exception list of 1c). The run was stopped after 54 minutes, with six of the nine timing sessions finished and no verdict on ``slack`` or ``electrical``. The ``worst`` lines of the finished sessions read:
+
+=======  ======  ==========  =========
+Mode     Corner  Setup (ps)  Hold (ps)
+=======  ======  ==========  =========
+func     SS      0.0         +23.7
+func     TT      +60.7       +15.4
+func     FF      +100.0      +7.1
+shift    SS      +3682.5     +23.7
+shift    TT      +4116.7     +15.4
+bist     TT      +60.7       +15.4
+=======  ======  ==========  =========
+
+The 0.0 ps at SS is the setup of the lockup latch ``eco1_lockup_8``, whose D comes from ``u_regs.status_snapshot[3]`` and which borrows time. The worst flop endpoint at SS is ``u_regs.u_ahb.panel_irq_count[13]``, +5.1 ps from ``panel_reference[0]``. Run 1d, at the head, was not judged.
+
 Not yet run
 -----------
 

@@ -10,7 +10,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Bound the BIST start toggle and the done, running and fail bits between
-# the TAP and the core. The fail bits are stable while done is set.
+# the TAP and the core. The TAP copies the fail bits once done is seen and
+# reports them only after done is seen again, so the copy never takes them
+# while they change.
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $core_period
 # Drop hold between the test and core clocks, which are asynchronous

@@ -5,6 +5,7 @@ module syrk_ahb #(
 ) (
   input  logic        hclk,
   input  logic        fabric_rst_n,
+  input  logic        fabric_rst_early_n,
   input  logic        core_in_reset,
 
   input  logic        ahb_hsel,
@@ -172,8 +173,12 @@ module syrk_ahb #(
     end
   end
 
-  assign ahb_hreadyout = (response == RESPONSE_OKAY) || (response == RESPONSE_ERROR_LAST);
-  assign ahb_hresp     = (response == RESPONSE_ERROR_FIRST) || (response == RESPONSE_ERROR_LAST);
+  // Answer OKAY from the assertion of hresetn on. The response register
+  // clears only on an edge, and the synchronized reset releases on the
+  // second, which is too late for an access held on the first.
+  assign ahb_hreadyout = !fabric_rst_early_n || (response == RESPONSE_OKAY) || (response == RESPONSE_ERROR_LAST);
+  assign ahb_hresp     = fabric_rst_early_n
+                      && ((response == RESPONSE_ERROR_FIRST) || (response == RESPONSE_ERROR_LAST));
 
   // Write the configuration registers
   always_ff @(posedge hclk) begin

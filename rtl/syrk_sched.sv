@@ -9,6 +9,7 @@ module syrk_sched
   input  logic            clk,
   input  logic            rst_n,
 
+  input  logic            panel_begin,
   input  logic            panel_start,
   input  logic [2:0]      panel_ng,
   input  logic [2:0]      panel_kg,
@@ -613,12 +614,14 @@ module syrk_sched
 
   assign seg_push = copy_pipe[COPY_DELAY-1];
 
-  // Count panels from the first beat to the last result
+  // Count panels from the first beat to the last result. Both ends count
+  // one edge after their beat, so that a panel whose first beat meets the
+  // last result of the one before keeps the count above 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       panels_open <= 2'd0;
     end else begin
-      panels_open <= panels_open + {1'b0, panel_start} - {1'b0, panel_done};
+      panels_open <= panels_open + {1'b0, panel_begin} - {1'b0, panel_done};
     end
   end
 

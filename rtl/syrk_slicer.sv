@@ -12,6 +12,7 @@ module syrk_slicer (
   input  logic [2:0]           cfg_kg,
   input  logic [7:0]           cfg_tile_en,
   input  logic                 load_allow,
+  output logic                 panel_begin,
   output logic                 panel_start,
   output logic [2:0]           panel_ng,
   output logic [2:0]           panel_kg,
@@ -143,6 +144,7 @@ module syrk_slicer (
   assign panel_beats = {panel_groups, 4'b0000};
   assign loading = beats_left != 10'd0;
   assign starting = arrived && !loading;
+  assign panel_begin = starting;
   assign final_beat = arrived && (beats_left == 10'd1);
 
   // Decide ready one cycle ahead

@@ -49,6 +49,11 @@ module syrk_tap (
   logic        select_long;
   logic        bist_done_sync;
   logic        bist_running_sync;
+  logic [1:0]  bist_pair_q;
+  logic [1:0]  done_age;
+  logic [28:0] fail_copy;
+  logic        report_running;
+  logic        report_done;
 
   // Follow the TAP state diagram
   always_comb begin
@@ -110,8 +115,49 @@ module syrk_tap (
     .data_out ({bist_running_sync, bist_done_sync})
   );
 
-  // Capture and shift the data registers. The fail bits are read only while
-  // done is seen, because they are stable from before done rises.
+  // Copy the fail bits on the first edge that sees done, and report done
+  // only once done is seen again from a sample taken after the copy. A core
+  // reset clears done and the fail bits on one clk edge, so the copy keeps
+  // the run's bits until done is reported low.
+  always_ff @(posedge tck) begin
+    if (!test_rst_n) begin
+      done_age  <= 2'd0;
+      fail_copy <= 29'h0;
+    end else if (!bist_done_sync) begin
+      done_age <= 2'd0;
+    end else begin
+      if (done_age == 2'd0) begin
+        fail_copy <= bist_result;
+      end
+      if (done_age != 2'd3) begin
+        done_age <= done_age + 2'd1;
+      end
+    end
+  end
+
+  // Report one state of the controller. Running and done change on one clk
+  // edge, so a pair that differs from the one before may mix two states
+  // and is held back for an edge.
+  always_ff @(posedge tck) begin
+    if (!test_rst_n) begin
+      bist_pair_q    <= 2'b00;
+      report_running <= 1'b0;
+      report_done    <= 1'b0;
+    end else begin
+      bist_pair_q <= {bist_running_sync, bist_done_sync};
+      if ({bist_running_sync, bist_done_sync} == bist_pair_q) begin
+        if (!bist_done_sync) begin
+          report_running <= bist_running_sync;
+          report_done    <= 1'b0;
+        end else if (done_age == 2'd3) begin
+          report_running <= 1'b0;
+          report_done    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Capture and shift the data registers
   always_ff @(posedge tck) begin
     if (!test_rst_n) begin
       data_shift <= 32'h0;
@@ -119,7 +165,7 @@ module syrk_tap (
       if (select_idcode) begin
         data_shift <= IDCODE_VALUE;
       end else if (select_status) begin
-        data_shift <= {1'b0, bist_running_sync, bist_done_sync, bist_done_sync ? bist_result : 29'h0};
+        data_shift <= {1'b0, report_running, report_done, report_done ? fail_copy : 29'h0};
       end else begin
         data_shift[0] <= 1'b0;
       end

@@ -50,6 +50,7 @@ module syrk_top
   logic       core_from_fabric_rst_n;
   logic       core_from_test_rst_n;
   logic       fabric_rst_n;
+  logic       fabric_rst_early_n;
   logic       fabric_from_core_rst_n;
   logic       fabric_from_test_rst_n;
   logic       test_rst_n;
@@ -88,6 +89,7 @@ module syrk_top
 
   // Slicer to banks, scheduler and FP64 unit
   logic            load_allow;
+  logic            panel_begin;
   logic            panel_start;
   logic [2:0]      panel_ng;
   logic [2:0]      panel_kg;
@@ -179,6 +181,7 @@ module syrk_top
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .core_from_test_rst_n   (core_from_test_rst_n),
     .fabric_rst_n           (fabric_rst_n),
+    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .fabric_from_test_rst_n (fabric_from_test_rst_n),
     .test_rst_n             (test_rst_n),
@@ -193,6 +196,7 @@ module syrk_top
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .hclk                   (hclk),
     .fabric_rst_n           (fabric_rst_n),
+    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .cfg_valid              (cfg_valid),
     .cfg_ng                 (cfg_ng),
@@ -264,6 +268,7 @@ module syrk_top
     .cfg_kg        (cfg_kg),
     .cfg_tile_en   (cfg_tile_en),
     .load_allow    (load_allow),
+    .panel_begin   (panel_begin),
     .panel_start   (panel_start),
     .panel_ng      (panel_ng),
     .panel_kg      (panel_kg),
@@ -287,6 +292,7 @@ module syrk_top
   syrk_sched #(.C(C)) u_sched (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .panel_begin   (panel_begin),
     .panel_start   (panel_start),
     .panel_ng      (panel_ng),
     .panel_kg      (panel_kg),

@@ -163,14 +163,16 @@ from = ["*bist_running", "*bist_done"]
 stages = 2
 reason = "levels from the BIST controller into the TAP clock"
 
-# The TAP reads the fail bits only while its synchronized copy of bist_done
-# is 1. The controller writes them on the edge that raises done, and clears
-# them only with done, at a new start or a core reset.
+# The TAP copies the fail bits on its first edge that sees done through
+# u_tap.u_bist_sync, and reports done only once done is seen again from a
+# sample taken after the copy. The controller writes the fail bits on the
+# edge that raises done and clears them only with done, at a new start or a
+# core reset, so the copy never takes a changing value for a reported done.
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.bist_result"]
-to = ["u_tap.data_shift"]
-reason = "fail bits are stable while bist_done is 1; Capture-DR of BIST_STATUS selects them only while bist_done_sync (u_tap.u_bist_sync) is 1, and 0 otherwise"
+to = ["u_tap.fail_copy"]
+reason = "fail bits are stable from the edge that raises bist_done until the edge that clears it; u_tap.fail_copy loads them on the first tck edge at which bist_done_sync (u_tap.u_bist_sync) is 1, and BIST_STATUS shows them only once bist_done_sync has stayed 1 for three more edges, the last of which carries a sample taken after the load"
 
 # Power over the workload's window in which every tile computes, fed where
 # the bumps land on the M9 fingers of their plates

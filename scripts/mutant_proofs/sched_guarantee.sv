@@ -5,6 +5,7 @@ module sched_guarantee
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       panel_begin,
   input  logic       panel_start,
   input  logic [2:0] panel_ng,
   input  logic [2:0] panel_kg,
@@ -27,6 +28,7 @@ module sched_guarantee
   syrk_sched #(.C(C)) u_sched (
     .clk           (clk),
     .rst_n         (rst_n),
+    .panel_begin   (panel_begin),
     .panel_start   (panel_start),
     .panel_ng      (panel_ng),
     .panel_kg      (panel_kg),

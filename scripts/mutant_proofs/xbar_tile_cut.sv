@@ -9,6 +9,7 @@ module xbar_tile_cut
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   test_mode,
+  input  logic                   panel_begin,
   input  logic                   panel_start,
   input  logic [2:0]             panel_ng,
   input  logic [2:0]             panel_kg,
@@ -77,6 +78,7 @@ module xbar_tile_cut
   syrk_sched #(.C(6)) u_sched (
     .clk           (clk),
     .rst_n         (rst_n),
+    .panel_begin   (panel_begin),
     .panel_start   (panel_start),
     .panel_ng      (panel_ng),
     .panel_kg      (panel_kg),

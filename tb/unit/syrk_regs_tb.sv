@@ -41,6 +41,7 @@ module syrk_regs_tb;
   logic        core_from_fabric_rst_n;
   logic        core_from_test_rst_n;
   logic        fabric_rst_n;
+  logic        fabric_rst_early_n;
   logic        fabric_from_core_rst_n;
   logic        fabric_from_test_rst_n;
   logic        test_rst_n;
@@ -86,6 +87,7 @@ module syrk_regs_tb;
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .core_from_test_rst_n   (core_from_test_rst_n),
     .fabric_rst_n           (fabric_rst_n),
+    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .fabric_from_test_rst_n (fabric_from_test_rst_n),
     .test_rst_n             (test_rst_n),
@@ -100,6 +102,7 @@ module syrk_regs_tb;
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .hclk                   (hclk),
     .fabric_rst_n           (fabric_rst_n),
+    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .cfg_valid              (cfg_valid),
     .cfg_ng                 (cfg_ng),

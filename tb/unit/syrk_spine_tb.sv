@@ -47,6 +47,7 @@ module syrk_spine_tb
   always #HALF_PERIOD clk = !clk;
 
   // Slicer side
+  logic            panel_begin = 1'b0;
   logic            panel_start = 1'b0;
   logic [2:0]      panel_ng = 3'd0;
   logic [2:0]      panel_kg = 3'd0;
@@ -121,6 +122,7 @@ module syrk_spine_tb
   syrk_sched #(.C(C)) u_sched (
     .clk           (clk),
     .rst_n         (rst_n),
+    .panel_begin   (panel_begin),
     .panel_start   (panel_start),
     .panel_ng      (panel_ng),
     .panel_kg      (panel_kg),
@@ -329,6 +331,9 @@ module syrk_spine_tb
     end
     panel_of_id[id] = panel;
     plan_subrounds(panel);
+    panel_begin <= 1'b1;
+    @(negedge clk);
+    panel_begin <= 1'b0;
     panel_start <= 1'b1;
     panel_ng <= panel.ng;
     panel_kg <= panel.kg;

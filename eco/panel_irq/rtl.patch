@@ -1,6 +1,6 @@
 --- a/rtl/syrk_ahb.sv
 +++ b/rtl/syrk_ahb.sv
-@@ -26,7 +26,7 @@
+@@ -27,7 +27,7 @@
    input  logic        config_busy,
  
    input  logic        status_fresh,
@@ -9,7 +9,7 @@
    input  logic        core_busy,
    input  logic        bist_done,
    input  logic        bist_fail,
-@@ -35,16 +35,17 @@
+@@ -36,16 +36,17 @@
    input  logic [15:0] panel_count
  );
  
@@ -36,7 +36,7 @@
  
    typedef enum logic [2:0] {
      RESPONSE_OKAY,
-@@ -57,12 +58,12 @@
+@@ -58,12 +59,12 @@
    response_t   response;
    logic        data_valid;
    logic        data_write;
@@ -51,7 +51,7 @@
    logic        address_error;
    logic        address_config;
    logic        write_now;
-@@ -71,6 +72,9 @@
+@@ -72,6 +73,9 @@
    logic        tile_write_bad;
    logic        status_clear;
    logic        irq_clear;
@@ -61,7 +61,7 @@
  
    logic        nan_seen;
    logic        frame_error;
-@@ -83,11 +87,20 @@
+@@ -84,11 +88,20 @@
    logic        event_bist;
    logic        event_config_error;
  
@@ -84,7 +84,7 @@
                          || (ahb_haddr[1:0] != 2'b00)
                          || (ahb_hsize != 3'b010)
                          || (core_in_reset && (address_index != INDEX_ID));
-@@ -100,6 +113,11 @@
+@@ -101,6 +114,11 @@
    assign status_clear     = write_now && (data_index == INDEX_STATUS);
    assign irq_clear        = write_now && (data_index == INDEX_IRQ_STATUS);
  
@@ -96,7 +96,7 @@
    // Step the response state
    always_ff @(posedge hclk) begin
      if (!fabric_rst_n) begin
-@@ -123,7 +141,7 @@
+@@ -124,7 +142,7 @@
        end else if (hold_history == 2'b00) begin
          response   <= RESPONSE_OKAY;
          data_write <= 1'b0;
@@ -105,7 +105,7 @@
          data_error <= 1'b0;
        end
      end else begin
-@@ -182,6 +200,7 @@
+@@ -187,6 +205,7 @@
        size_kg     <= 3'd5;
        tile_enable <= 8'hFF;
        irq_enable  <= 4'h0;
@@ -113,7 +113,7 @@
      end else if (write_now) begin
        if ((data_index == INDEX_SIZE) && !size_write_bad) begin
          size_ng <= ahb_hwdata[2:0];
-@@ -193,6 +212,9 @@
+@@ -198,6 +217,9 @@
        if (data_index == INDEX_IRQ_ENABLE) begin
          irq_enable <= ahb_hwdata[3:0];
        end
@@ -123,7 +123,7 @@
      end
    end
  
-@@ -200,12 +222,42 @@
+@@ -205,12 +227,42 @@
                          && !((data_index == INDEX_SIZE) && size_write_bad)
                          && !((data_index == INDEX_TILE_EN) && tile_write_bad);
  
@@ -168,7 +168,7 @@
  
    // Keep the sticky status bits. An event in the same cycle as a
    // write-one-to-clear wins, so that no event is lost.
-@@ -247,6 +299,7 @@
+@@ -252,6 +304,7 @@
          INDEX_IRQ_STATUS:  ahb_hrdata = {28'h0, irq_status};
          INDEX_PANELS:      ahb_hrdata = {16'h0, panel_count};
          INDEX_BIST_RESULT: ahb_hrdata = {3'h0, bist_result};
@@ -178,7 +178,7 @@
      end
 --- a/rtl/syrk_regs.sv
 +++ b/rtl/syrk_regs.sv
-@@ -36,7 +36,7 @@
+@@ -37,7 +37,7 @@
    output logic        irq
  );
  
@@ -187,7 +187,7 @@
  
    logic [2:0]              size_ng;
    logic [2:0]              size_kg;
-@@ -54,8 +54,8 @@
+@@ -55,8 +55,8 @@
  
    logic [15:0]             panel_count;
    logic                    bist_done_q;
@@ -198,7 +198,7 @@
    logic                    status_request;
    logic                    status_request_sync;
    logic                    status_acknowledge;
-@@ -155,13 +155,14 @@
+@@ -156,13 +156,14 @@
      end
    end
  
@@ -215,7 +215,7 @@
      end else begin
        events_held <= events_held | events_now;
      end
-@@ -242,7 +243,7 @@
+@@ -244,7 +245,7 @@
      .config_written (config_written),
      .config_busy    (config_busy),
      .status_fresh   (status_fresh),

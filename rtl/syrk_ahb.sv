@@ -115,13 +115,16 @@ module syrk_ahb #(
       // by a history of the last two address phases, not by a count, so
       // that the reset sets the register from any start value, unknown
       // included, within three edges.
+      // While the first synchronizer stage is low, HREADYOUT is forced high
+      // and the master sees the held transfer end on this edge, so drop it
+      // here too. This covers a first stage that sees the release late.
       hold_history <= {hold_history[0], address_phase};
       if (address_phase) begin
         response   <= RESPONSE_HOLD;
         data_write <= ahb_hwrite;
         data_index <= address_index;
         data_error <= address_error;
-      end else if (hold_history == 2'b00) begin
+      end else if (!fabric_rst_early_n || hold_history == 2'b00) begin
         response   <= RESPONSE_OKAY;
         data_write <= 1'b0;
         data_index <= 3'd0;

@@ -6,7 +6,7 @@ Surcova-SYRK computes the symmetric rank-k update C = A·Aᵀ in IEEE binary64 f
 
 Every element is cut into seven signed 8-bit slices under the exponent of its row. Eight tiles of 8 × C int8 multiply-accumulate units form the slice products, and an FP64 unit weights and adds the integer partial sums in a fixed order, so every result is reproducible bit for bit. Each block of C above the diagonal is computed once and sent twice, the second time transposed.
 
-The design has two levels. The tile ``syrk_tile`` is hardened once and placed eight times (``u_tile0`` to ``u_tile7``). The top ``syrk_top`` holds the 29 SRAM macros and all shared logic. C, the number of lanes (columns) in a tile, is a parameter of both levels with the values 3, 4 and 6.
+The design has two levels. The tile ``syrk_tile`` is hardened once and placed eight times (``u_tile0`` to ``u_tile7``). The top ``syrk_top`` holds the 29 SRAM macros and all shared logic. C, the number of lanes (columns) in a tile, is a parameter of both levels with the values 3, 4 and 6. Both levels must be built with the same C, because the top places its tiles without a parameter override.
 
 .. note::
 
@@ -300,7 +300,7 @@ Version 0x02 sets IRQ_STATUS bit 0 once for every PANEL_IRQ panels. The rules th
 
 The count is kept in the AHB slave on ``hclk``, beside IRQ_STATUS and PANEL_IRQ. A panel end, a PANEL_IRQ write and an IRQ_STATUS write are then ordered by one clock, and each meeting of them has one outcome. The core domain keeps counting panels in PANELS as in release 1.0, and no new signal crosses between the clocks.
 
-Each status transfer carries the core's PANELS value. The slave keeps the value of the last transfer that it counted as a reference, and adds PANELS minus the reference (modulo 2¹⁶) to the count in the cycle after a transfer arrives. It does not use the panel event bit of the transfer for this, for two reasons. A transfer can carry several panel ends, and the event bit can arrive one transfer before the PANELS value that includes the same panel, because the snapshot takes the event of its own cycle but the count of the cycle before. The event bit has no reader in version 0x02, so the patch takes it out of the status bundle.
+Each status transfer carries the core's PANELS value. The slave keeps the value of the last transfer that it counted as a reference, and adds PANELS minus the reference (modulo 2¹⁶) to the count in the cycle after a transfer arrives. It does not use the panel event bit of the transfer for this, because that bit can arrive one transfer before the PANELS value that includes the same panel. The snapshot takes the event of its own cycle but the count of the cycle before. The event bit has no reader in version 0x02, so the patch takes it out of the status bundle.
 
 The reference follows the resets of both domains:
 
@@ -326,7 +326,7 @@ Crossings
 
 Configuration crosses from ``hclk`` to ``clk`` as one bundle {NG, KG, TILE_EN} with a toggle handshake, so the core takes either all old or all new values. Status crosses from ``clk`` to ``hclk`` the same way, as events and values. A TAP request to start the BIST crosses from ``tck`` to ``clk`` as a request level that rises on the ``tck`` edge entering Update-DR and is synchronized into ``clk``, where the BIST engine starts on its rising edge. BIST done and fail cross back (done synchronized, the fail bits stable while done is set). A core-in-reset flag is synchronized into ``hclk``, and while it is set every AHB access except one to ID is answered with an ERROR response.
 
-A reset of one domain must not clear the live handshake flops of another domain asynchronously, because that could invent or repeat a request. Each domain therefore receives the resets of the other domains through its own ``syrk_reset_sync`` (two stages, assertion and release both synchronized) and handles its own end of every handshake synchronously, by two rules:
+A reset of one domain must not clear the live handshake flops of another domain asynchronously, because that could invent or repeat a request. Each domain therefore receives the resets of the other domains through its own ``syrk_reset_sync`` (two stages, asserted at once and released on the second edge of the receiving clock) and handles its own end of every handshake synchronously, by two rules:
 
 * The sending end clears its toggle when it sees the receiving domain in reset, and holds the toggle through its own reset.
 * The receiving end follows the synchronized toggle in every cycle, and acts on a change only while neither domain is in reset. A change seen during a reset is absorbed. The BIST start is the one exception: it is a request level, not a toggle, and a rising request seen during ``trst_n`` still starts the run, because it was sent before the test reset.
@@ -353,7 +353,7 @@ The nominal minimum uses the periods of the func mode, and the shift mode minimu
 What each reset does alone
 --------------------------
 
-``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. In version 0x02 it also keeps PANEL_IRQ and the panel count, and the panels that end after the core reset are added to that count. The TAP keeps its state but clears its BIST start request, and the BIST engine absorbs a rising request during the core reset, so a BIST start during the core reset is dropped.
+``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side shows their values from before the reset until the first status transfer after it, a few ``hclk`` cycles after the ERROR responses end. It keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. In version 0x02 it also keeps PANEL_IRQ and the panel count, and the panels that end after the core reset are added to that count. The TAP keeps its state but clears its BIST start request, and the BIST engine absorbs a rising request during the core reset, so a BIST start during the core reset is dropped.
 
 ``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS and ``irq``. The status values read 0 until the first status transfer after the reset, a few ``hclk`` cycles after it ends, and then show the core values again (PANELS keeps counting in the core). The core drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost. In version 0x02 PANEL_IRQ returns to 1 and the panel count to 0, and panels that end during the reset or in its first few ``clk`` cycles after it are not counted (the Surcova-SYRK Interface, section Panel interrupt coalescing, gives the bound).
 

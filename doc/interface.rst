@@ -103,15 +103,16 @@ Beat b of a panel carries A[i][4q' … 4q' + 3] with i = b div (K/4) and q' = b 
 
 * while the core is in reset (forced low asynchronously),
 * after either reset until the core has received the configuration (STATUS.CFG_PENDING = 0),
-* while the BIST waits or runs,
-* while the previous panel still computes, until its last issued cycle has left the banks.
+* for a new panel while the BIST waits or runs,
+* while the previous panel still computes, until its last issued cycle has left the banks,
+* on every second cycle while a panel waits for its last beat.
 
 The next panel can load while the previous one is still draining and sending results.
 
 Result stream
 =============
 
-A beat is transferred on a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_data`` and ``res_last`` hold. You can hold ``res_ready`` low for any time, and the engine stops without losing results. A panel has N²/4 result beats, and ``res_last`` is 1 on its last beat.
+A beat is transferred on a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both 1. While ``res_valid`` is 1 and ``res_ready`` is 0, ``res_valid``, ``res_data`` and ``res_last`` hold. You can hold ``res_ready`` low for any time, and the engine stops without losing results. A panel has N²/4 result beats, and ``res_last`` is 1 on its last beat.
 
 Result stream order
 -------------------
@@ -172,7 +173,7 @@ Beat  Elements 0 to 3
 Registers
 =========
 
-The AHB-Lite slave takes 32-bit word accesses only. A transfer of another size, an address that is not word aligned or an address above the last register (0x1C in version 0x01, 0x20 in version 0x02) gets a two-cycle ERROR response. While the core is in reset, every access except one to ID gets ERROR. A write to a read-only register is ignored with an OKAY response.
+The AHB-Lite slave takes 32-bit word accesses only. A transfer of another size, an address that is not word aligned or an address above the last register (0x1C in version 0x01, 0x20 in version 0x02) gets a two-cycle ERROR response. While the core is in reset, every access except one to ID gets ERROR. This holds for an access whose address phase is sampled from the first rising edge of ``hclk`` after ``rst_n`` falls to the second edge after it rises. One sampled on the third edge after the release may get ERROR, and later ones are answered normally. An access answered with ERROR has no effect. Every other access completes with no wait state, except a SIZE or TILE_EN write behind a pending configuration transfer and an access whose address phase is sampled on the first or second rising edge of ``hclk`` after ``hresetn`` rises (see `Resets during a transfer`_). A write to a read-only register is ignored with an OKAY response. Bits that the tables do not list read 0, and writes to them are ignored.
 
 ======  ===========  =======  ===========  ==============================================================
 Offset  Name         Access   Reset        Fields
@@ -203,7 +204,9 @@ Bit    Name          Access  Meaning
 10     BIST_RUNNING  RO      a BIST run waits for idle or runs
 =====  ============  ======  ==================================================================
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, from a flop. The IRQ_STATUS error bit is set by FRAME_ERR and by CFG_ERR events. In version 0x01, IRQ_STATUS bit 0 is set by every status transfer that brings at least one panel end. In version 0x02 it is set as the next section describes.
+Each status value reaches the registers at most 13 ``hclk`` plus 7 ``clk`` cycles (23.6 ns) after the ``clk`` edge of its event. The event is the first accepted beat or the ``res_last`` beat for BUSY, PANELS and IRQ_STATUS bit 0, the last operand beat of a row with a NaN or an infinity for NAN_SEEN and IRQ_STATUS bit 1, a beat whose ``op_last`` does not match the beat count for FRAME_ERR and IRQ_STATUS bit 2, and the start or end of a BIST run for the BIST bits and BIST_RESULT.
+
+``irq`` is the OR of the bits of IRQ_STATUS AND IRQ_ENABLE, from a flop. The IRQ_STATUS error bit is set by FRAME_ERR and by CFG_ERR events. In version 0x01, IRQ_STATUS bit 0 is set by every status transfer that brings at least one panel end. In version 0x02 it is set as the next section describes.
 
 BIST_RESULT bit 0 to 11 are the A-copy banks, 12 to 23 the T-copy banks, 24 to 26 the partial memories of lanes 0 to 2, and 27 and 28 the mirror buffers. They are cleared when a run starts and are valid while BIST_DONE is 1.
 
@@ -216,7 +219,7 @@ In version 0x02, IRQ_STATUS bit 0 is set once for every PANEL_IRQ panels, so tha
 
 With PANEL_IRQ = 1 (its reset value) every panel sets bit 0, as in version 0x01. With PANEL_IRQ = 0xFFFF, the 65,535th panel end after the last restart sets it. PANELS wraps from 0xFFFF to 0 on its own, and its wrap does not disturb the count. The count is kept whether or not IRQ_ENABLE bit 0 is set and whether or not IRQ_STATUS bit 0 is already 1. It cannot be read.
 
-Bit 0 is set on the ``hclk`` edge that ends the cycle in which the counting transfer arrives, and ``irq`` follows one ``hclk`` cycle later. A write meets a transfer when its data phase ends on that same edge, and the outcome of each meeting is given in `Where requests meet`_. PANELS already includes the panel end when bit 0 reads 1. Bit 0 is set at most 13 ``hclk`` plus 7 ``clk`` cycles (23.6 ns) after the rising ``clk`` edge that transfers the ``res_last`` beat of the panel that completes the count.
+Bit 0 is set on the ``hclk`` edge that ends the cycle in which the counting transfer arrives, and ``irq`` follows one ``hclk`` cycle later. A write meets a transfer when its data phase ends on that same edge, and the outcome of each meeting is given in `Where requests meet`_. PANELS already includes the panel end when bit 0 reads 1. The latency of bit 0 given in `Registers`_ counts from the ``res_last`` beat of the panel that completes the count.
 
 The count restarts at 0 in three cases:
 
@@ -226,7 +229,7 @@ The count restarts at 0 in three cases:
 
 A write during a count therefore discards the panels counted so far, and the new value applies to the panel ends of the transfers that arrive after the write's cycle. A write with 0 in bits 15 to 0 is ignored and does not restart the count. It sets STATUS.CFG_ERR and IRQ_STATUS bit 2, as a write of 0 to TILE_EN does. Bits 31 to 16 of a write are ignored and read 0. A write to PANEL_IRQ never waits, because it is not sent to the core.
 
-A status transfer can bring more than one panel end when two ``res_last`` beats are less than 18 ``clk`` cycles apart, which is possible only when the later panel has N = 8 (16 result beats). All of them are counted. If they take the count to PANEL_IRQ or past it, bit 0 is set once and the count restarts at 0, so the panel ends past PANEL_IRQ in that transfer are not carried into the new count.
+A status transfer could bring more than one panel end only if two ``res_last`` beats were less than 18 ``clk`` cycles apart, which cannot happen, because at most five result beats wait ahead of the port and the engine reads the others at no more than three values a cycle, so even an N = 8 panel ends at least 20 ``clk`` cycles after the one before it.
 
 ``rst_n`` alone leaves PANEL_IRQ and the count as they are, and the panels that end after the core reset are added to the count. The panel in progress is lost and never counted. A panel whose ``res_last`` beat was transferred 23.6 ns or more before ``rst_n`` falls is counted. One transferred later may or may not be counted.
 
@@ -246,7 +249,7 @@ IR    Name         Data register
 1111  BYPASS       1 bit
 ====  ===========  ===================================================================
 
-A BIST start is sent on the rising edge of ``tck`` that enters Update-DR. From that edge on, ``trst_n`` cannot stop it. A start sent while the core is in reset, or in the first two ``tck`` cycles after ``rst_n`` ends, is dropped.
+A BIST start is sent on the rising edge of ``tck`` that enters Update-DR. From that edge on, ``trst_n`` cannot stop it. A start sent while the core is in reset, or on the first two rising edges of ``tck`` after ``rst_n`` ends, is dropped, and one on the third edge may be dropped.
 
 Where requests meet
 ===================
@@ -280,7 +283,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Second write to SIZE or TILE_EN before the first has reached the core
      - The write waits with ``ahb_hreadyout`` low until the first has reached the core.
    * - BIST start while a panel is in progress
-     - The start waits until the engine is idle (no panel between its first beat and its ``res_last``). ``op_ready`` is low from the start on.
+     - The start waits until the engine is idle (no panel between its first beat and its ``res_last``). ``op_ready`` is low for a new panel from the start on. A panel that has begun loading takes its remaining beats.
    * - BIST start and a first operand beat in the same cycle
      - The beat wins if ``op_ready`` was still 1. The BIST then runs after that panel's ``res_last``.
    * - BIST start while a BIST waits or runs

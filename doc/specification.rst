@@ -324,7 +324,7 @@ The clock gates of the tiles and register banks are enabled while the core reset
 Crossings
 ---------
 
-Configuration crosses from ``hclk`` to ``clk`` as one bundle {NG, KG, TILE_EN} with a toggle handshake, so the core takes either all old or all new values. Status crosses from ``clk`` to ``hclk`` the same way, as events and values. A TAP request to start the BIST crosses from ``tck`` to ``clk`` as a request level that rises on the ``tck`` edge entering Update-DR and is synchronized into ``clk``, where the BIST engine starts on its rising edge. BIST done and fail cross back (done synchronized, the fail bits stable while done is set). A core-in-reset flag is synchronized into ``hclk``, and while it is set every AHB access except one to ID is answered with an ERROR response.
+Configuration crosses from ``hclk`` to ``clk`` as one bundle {NG, KG, TILE_EN} with a toggle handshake, so the core takes either all old or all new values. Status crosses from ``clk`` to ``hclk`` the same way, as events and values. A TAP request to start the BIST crosses from ``tck`` to ``clk`` as a request level that rises on the ``tck`` edge entering Update-DR and is synchronized into ``clk``, where the BIST engine starts on its rising edge. BIST running and done cross back into ``tck`` through a two-stage synchronizer, and the TAP reports them as one state. A synchronized pair that differs from the pair of the edge before is held back for an edge, because the two change on one ``clk`` edge. The TAP copies the 29 fail bits on the first ``tck`` edge at which it sees done, and it reports done, with the copy, only once done has been seen again in a sample taken after the copy. A core reset clears done and the fail bits on one ``clk`` edge, so BIST_STATUS then shows either the run before the reset or idle, never done without that run's fail bits. A core-in-reset flag is synchronized into ``hclk``, and while it is set every AHB access except one to ID is answered with an ERROR response.
 
 A reset of one domain must not clear the live handshake flops of another domain asynchronously, because that could invent or repeat a request. Each domain therefore receives the resets of the other domains through its own ``syrk_reset_sync`` (two stages, asserted at once and released on the second edge of the receiving clock) and handles its own end of every handshake synchronously, by two rules:
 

@@ -319,6 +319,6 @@ Each reset is described alone. All three clocks must keep running during any res
      - Nothing. A running BIST continues and a start already sent goes ahead.
      - Select BIST_STATUS again to read the result.
 
-From the assertion of ``hresetn`` until the first rising edge of ``hclk`` after it rises, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. An AHB access whose address phase is sampled on that first edge is held while the slave leaves its reset and then answered normally, with two wait states. One sampled on the second edge, with none on the first, gets one wait state, or two if the first synchronizer stage resolves the release late. In that late case an access sampled on the first edge is not held. It ends on the next edge with OKAY and no effect, and a write can then be carried out a few edges later with whatever data is on ``ahb_hwdata`` at that time. Start no access on the first edge unless ``hresetn`` rises at least a setup time before it. A read of SIZE returns its reset value, and a write to SIZE or TILE_EN waits longer, until the resent configuration has reached the core. An operand beat offered in the first ``clk`` cycle after ``rst_n`` ends is not taken, because ``op_ready`` stays low until the configuration arrives.
+From the assertion of ``hresetn`` until the first rising edge of ``hclk`` after it rises, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. An AHB access whose address phase is sampled on that first edge is held while the slave leaves its reset and then answered normally, with two wait states. One sampled on the second edge, with none on the first, gets one wait state, or two if the first synchronizer stage resolves the release late. In that late case an access sampled on the first edge is not held. It ends on the next edge with OKAY and has no effect, and a read returns 0. To be sure of the held answer, start no access on the first edge unless ``hresetn`` rises at least a setup time before it. A read of SIZE returns its reset value, and a write to SIZE or TILE_EN waits longer, until the resent configuration has reached the core. An operand beat offered in the first ``clk`` cycle after ``rst_n`` ends is not taken, because ``op_ready`` stays low until the configuration arrives.
 
 The TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` ends, whatever ``tms`` is, because its reset is released through the synchronizer. Hold ``tms`` at 1 for those edges, or begin a scan from the third edge.

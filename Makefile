@@ -144,7 +144,11 @@ $(eval $(call level_rules,syrk_top,top,abstract-tile,$(TILE_VIEWS),syrk_tile,bui
 gds-top: gds-tile
 
 # ECO 1 on the routed top: synthesis of the patched RTL with the top's
-# script and settings, and the ECO stage on the routed 1.0 database
+# script and settings, and the ECO stage on the routed top database. The
+# stage was made for the routed top of release 1.0, which make gds-top built
+# up to commit cb62874. The mended top's layout has replaced it, so these
+# targets are not part of the build, CI or make signoff, and their recorded
+# runs are those of cb62874.
 ECO_DIR := build/syrk_top_eco
 ECO_SYNTH_INPUTS = $(call design_files,syrk_top_eco) designs/syrk_top_eco.json $(syrk_top_SDC) tools/synth.tcl \
                    tools/tools.mk flow/platform.mk $(TILE_VIEWS)
@@ -161,7 +165,7 @@ do-synth-eco:
 	@$(STAMP) write $(ECO_DIR)/synth.v $(ECO_SYNTH_INPUTS) $(syrk_top_SYNTH_SETTINGS)
 
 # The ECO stage copies the changed register cones of the new netlist into
-# the routed 1.0 top, which stays as make gds-top builds it
+# the routed top that make gds-top builds
 ECO_START := build/syrk_top
 ECO_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _RVT_SS_,$(lib)),$(lib)))
 ECO_LAYOUT_INPUTS = $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_START)/final.v $(ECO_START)/synth.v $(ECO_DIR)/synth.v \

@@ -91,21 +91,6 @@ STEPS = [
          after=("route-top",), cores=2, memory_gb=4, seconds=230, writes=("build/power",)),
     Step("flat-timing", "make --no-print-directory flat-timing FLAT_RECORD=build/flat_timing/record.rst",
          after=("route-top",), cores=5, memory_gb=4, seconds=101, writes=("build/flat_timing",)),
-
-    # ECO 1 on the routed top: the patched sources, their sign-off design and
-    # bench checks, synthesis, the ECO stage and its checks
-    Step("eco-src", "make --no-print-directory eco-src", seconds=2, writes=("build/eco",)),
-    Step("signoff-eco-function",
-         "signoff run signoff/syrk_top_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function",
-         after=("eco-src",), cores=3, memory_gb=3, seconds=420, writes=("build/signoff/ci-eco-function",)),
-    Step("synth-eco", "make --no-print-directory synth-eco",
-         after=("eco-src", "route-tile"), cores=3, memory_gb=4, seconds=240, writes=("build/syrk_top_eco",)),
-    Step("route-eco", "make --no-print-directory gds-eco",
-         after=("synth-eco", "route-top"), cores=4, memory_gb=6, seconds=300, writes=("build/syrk_top_eco",)),
-    Step("timing-eco", "python3 scripts/check_timing.py syrk_top --stage final --log build/syrk_top_eco/eco.log",
-         after=("route-eco",), seconds=1),
-    Step("scan-eco", "make --no-print-directory scan-check-eco",
-         after=("route-eco",), cores=2, seconds=24, writes=("build/scan/syrk_top_eco",)),
 ]
 
 LOGS = pathlib.Path("build/regress")

@@ -32,6 +32,11 @@ hold_synchronizers 1
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 hold_synchronizers 0
+
+# Let the level trade threshold voltages on the repaired layout
+if {[info procs after_eco_repair] ne ""} {
+  after_eco_repair
+}
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -233,3 +233,71 @@ proc after_eco_route {} {
   check_power_grid -net VSS
   puts "power grid: laid again with M8 pairs at $m8_strap_pitch um"
 }
+
+# Turn SLVT hold buffers with setup to spare into their RVT twins, those
+# with the most slack first, until the SLVT share is at the limit given. A
+# swap slows the path at both corners, so hold only gains. A swap that
+# leaves less than the floor of setup slack at its output is taken back.
+proc recover_slvt {share_limit setup_floor} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set standard 0
+  set slvt 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    incr standard
+    if {[string match *_SL $master]} {
+      incr slvt
+      if {[string match hold* [$inst getName]] && [string match BUF* $master]} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set excess [expr {$slvt - int(floor($share_limit * $standard))}]
+  puts [format "slvt: %d of %d cells, %.1f%%, %d over %.1f%%" $slvt $standard \
+    [expr {100.0 * $slvt / $standard}] [expr {max(0, $excess)}] [expr {100.0 * $share_limit}]]
+
+  # Rank the hold buffers by the setup slack at their outputs
+  set ranked {}
+  foreach inst $candidates {
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$slack >= 2 * $setup_floor} {
+      lappend ranked [list $slack $inst]
+    }
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+
+  # Swap one at a time, so that each reads the slack after the swaps before it
+  set swapped 0
+  set kept 0
+  foreach item $ranked {
+    if {$excess <= 0} {
+      break
+    }
+    set inst [lindex $item 1]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set twin [regsub {_SL$} $master _R]
+    replace_cell $name $twin
+    if {[get_property [get_pins $name/Y] slack_max] < $setup_floor} {
+      replace_cell $name $master
+      incr kept
+      continue
+    }
+    incr swapped
+    incr excess -1
+  }
+  puts [format "slvt: %d hold buffers to RVT, %d kept SLVT for setup, %d candidates, now %.1f%%" \
+    $swapped $kept [llength $ranked] [expr {100.0 * ($slvt - $swapped) / $standard}]]
+}
+
+# Keep the SLVT share below the specification's 25% after the ECO's hold
+# repair, which buffers in SLVT alone. Hold buffers whose outputs keep 20 ps
+# of setup at SS turn RVT.
+proc after_eco_repair {} {
+  recover_slvt 0.235 20
+}

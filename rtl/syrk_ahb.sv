@@ -5,7 +5,7 @@ module syrk_ahb #(
 ) (
   input  logic        hclk,
   input  logic        fabric_rst_n,
-  input  logic        fabric_rst_early_n,
+  input  logic        hresetn,
   input  logic        core_in_reset,
 
   input  logic        ahb_hsel,
@@ -115,16 +115,13 @@ module syrk_ahb #(
       // by a history of the last two address phases, not by a count, so
       // that the reset sets the register from any start value, unknown
       // included, within three edges.
-      // While the first synchronizer stage is low, HREADYOUT is forced high
-      // and the master sees the held transfer end on this edge, so drop it
-      // here too. This covers a first stage that sees the release late.
       hold_history <= {hold_history[0], address_phase};
       if (address_phase) begin
         response   <= RESPONSE_HOLD;
         data_write <= ahb_hwrite;
         data_index <= address_index;
         data_error <= address_error;
-      end else if (!fabric_rst_early_n || hold_history == 2'b00) begin
+      end else if (hold_history == 2'b00) begin
         response   <= RESPONSE_OKAY;
         data_write <= 1'b0;
         data_index <= 3'd0;
@@ -176,12 +173,13 @@ module syrk_ahb #(
     end
   end
 
-  // Answer OKAY from the assertion of hresetn on. The response register
-  // clears only on an edge, and the synchronized reset releases on the
-  // second, which is too late for an access held on the first.
-  assign ahb_hreadyout = !fabric_rst_early_n || (response == RESPONSE_OKAY) || (response == RESPONSE_ERROR_LAST);
-  assign ahb_hresp     = fabric_rst_early_n
-                      && ((response == RESPONSE_ERROR_FIRST) || (response == RESPONSE_ERROR_LAST));
+  // Answer OKAY while hresetn is low, from its assertion on, because the
+  // response register clears only on an edge. The register is OKAY within
+  // three edges of the reset, inside the shortest hresetn, so the release
+  // changes neither output, and a transfer held on the first edge after it
+  // still waits.
+  assign ahb_hreadyout = !hresetn || (response == RESPONSE_OKAY) || (response == RESPONSE_ERROR_LAST);
+  assign ahb_hresp     = hresetn && ((response == RESPONSE_ERROR_FIRST) || (response == RESPONSE_ERROR_LAST));
 
   // Write the configuration registers
   always_ff @(posedge hclk) begin

@@ -15,7 +15,6 @@ module syrk_clkrst (
   output logic       core_from_fabric_rst_n,
   output logic       core_from_test_rst_n,
   output logic       fabric_rst_n,
-  output logic       fabric_rst_early_n,
   output logic       fabric_from_core_rst_n,
   output logic       fabric_from_test_rst_n,
   output logic       test_rst_n,
@@ -34,10 +33,9 @@ module syrk_clkrst (
 
   syrk_reset_sync u_fabric_reset (
     .clk         (hclk),
-    .reset_in_n    (hresetn),
-    .test_mode     (test_mode),
-    .reset_early_n (fabric_rst_early_n),
-    .reset_out_n   (fabric_rst_n)
+    .reset_in_n  (hresetn),
+    .test_mode   (test_mode),
+    .reset_out_n (fabric_rst_n)
   );
 
   syrk_reset_sync u_test_reset (

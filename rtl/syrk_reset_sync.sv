@@ -4,7 +4,6 @@ module syrk_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_early_n,
   output logic reset_out_n
 );
 
@@ -21,9 +20,5 @@ module syrk_reset_sync (
 
   // Let the reset pin through in test mode so that scan controls it
   assign reset_out_n = test_mode ? reset_in_n : stage[1];
-
-  // Give the first stage, released on the first edge, to outputs that
-  // must hold their reset value from the assertion on
-  assign reset_early_n = test_mode ? reset_in_n : stage[0];
 
 endmodule

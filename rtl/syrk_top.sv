@@ -50,7 +50,6 @@ module syrk_top
   logic       core_from_fabric_rst_n;
   logic       core_from_test_rst_n;
   logic       fabric_rst_n;
-  logic       fabric_rst_early_n;
   logic       fabric_from_core_rst_n;
   logic       fabric_from_test_rst_n;
   logic       test_rst_n;
@@ -181,7 +180,6 @@ module syrk_top
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .core_from_test_rst_n   (core_from_test_rst_n),
     .fabric_rst_n           (fabric_rst_n),
-    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .fabric_from_test_rst_n (fabric_from_test_rst_n),
     .test_rst_n             (test_rst_n),
@@ -196,7 +194,7 @@ module syrk_top
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .hclk                   (hclk),
     .fabric_rst_n           (fabric_rst_n),
-    .fabric_rst_early_n     (fabric_rst_early_n),
+    .hresetn                (hresetn),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .cfg_valid              (cfg_valid),
     .cfg_ng                 (cfg_ng),

@@ -41,7 +41,6 @@ module syrk_regs_tb;
   logic        core_from_fabric_rst_n;
   logic        core_from_test_rst_n;
   logic        fabric_rst_n;
-  logic        fabric_rst_early_n;
   logic        fabric_from_core_rst_n;
   logic        fabric_from_test_rst_n;
   logic        test_rst_n;
@@ -87,7 +86,6 @@ module syrk_regs_tb;
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .core_from_test_rst_n   (core_from_test_rst_n),
     .fabric_rst_n           (fabric_rst_n),
-    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .fabric_from_test_rst_n (fabric_from_test_rst_n),
     .test_rst_n             (test_rst_n),
@@ -102,7 +100,7 @@ module syrk_regs_tb;
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .hclk                   (hclk),
     .fabric_rst_n           (fabric_rst_n),
-    .fabric_rst_early_n     (fabric_rst_early_n),
+    .hresetn                (hresetn),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .cfg_valid              (cfg_valid),
     .cfg_ng                 (cfg_ng),

@@ -20,7 +20,6 @@ module syrk_regs_wait_tb;
   logic        core_from_fabric_rst_n;
   logic        core_from_test_rst_n;
   logic        fabric_rst_n;
-  logic        fabric_rst_early_n;
   logic        fabric_from_core_rst_n;
   logic        fabric_from_test_rst_n;
   logic        test_rst_n;
@@ -55,7 +54,6 @@ module syrk_regs_wait_tb;
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .core_from_test_rst_n   (core_from_test_rst_n),
     .fabric_rst_n           (fabric_rst_n),
-    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .fabric_from_test_rst_n (fabric_from_test_rst_n),
     .test_rst_n             (test_rst_n),
@@ -70,7 +68,7 @@ module syrk_regs_wait_tb;
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .hclk                   (hclk),
     .fabric_rst_n           (fabric_rst_n),
-    .fabric_rst_early_n     (fabric_rst_early_n),
+    .hresetn                (hresetn),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .cfg_valid              (cfg_valid),
     .cfg_ng                 (cfg_ng),

@@ -33,7 +33,6 @@ module syrk_tap_tb;
   logic        core_from_fabric_rst_n;
   logic        core_from_test_rst_n;
   logic        fabric_rst_n;
-  logic        fabric_rst_early_n;
   logic        fabric_from_core_rst_n;
   logic        fabric_from_test_rst_n;
   logic        test_rst_n;
@@ -80,7 +79,6 @@ module syrk_tap_tb;
     .core_from_fabric_rst_n (core_from_fabric_rst_n),
     .core_from_test_rst_n   (core_from_test_rst_n),
     .fabric_rst_n           (fabric_rst_n),
-    .fabric_rst_early_n     (fabric_rst_early_n),
     .fabric_from_core_rst_n (fabric_from_core_rst_n),
     .fabric_from_test_rst_n (fabric_from_test_rst_n),
     .test_rst_n             (test_rst_n),

@@ -87,6 +87,56 @@ module syrk_tb_ahb (
     end
   endtask
 
+  // Two writes in consecutive address phases. The second address phase is
+  // driven while the first transfer's data phase runs.
+  task automatic write_pair(input logic [7:0] first_address, input logic [31:0] first_data,
+                            input logic [7:0] second_address, input logic [31:0] second_data,
+                            output logic first_error, output logic second_error, output int second_waits);
+    int waits;
+
+    // first address phase
+    @(posedge hclk);
+    hsel <= #SKEW 1'b1;
+    haddr <= #SKEW first_address;
+    htrans <= #SKEW NONSEQ;
+    hwrite <= #SKEW 1'b1;
+    hsize <= #SKEW 3'd2;
+    waits = 0;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin
+      waits++;
+      @(posedge hclk);
+    end
+
+    // second address phase over the first data phase
+    haddr <= #SKEW second_address;
+    hwdata <= #SKEW first_data;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin
+      waits++;
+      @(posedge hclk);
+    end
+    first_error = hresp;
+    hsel <= #SKEW 1'b0;
+    htrans <= #SKEW IDLE;
+    hwdata <= #SKEW second_data;
+
+    // second data phase
+    second_waits = 0;
+    @(posedge hclk);
+    while (hreadyout !== 1'b1 && second_waits < WAIT_LIMIT) begin
+      second_waits++;
+      @(posedge hclk);
+    end
+    second_error = hresp;
+    wait_states += waits + second_waits;
+    if (waits >= WAIT_LIMIT || second_waits >= WAIT_LIMIT) begin
+      $display("ERROR %0.3f ns: AHB write pair to 0x%02h and 0x%02h stuck with hreadyout low", $realtime,
+               first_address, second_address);
+      errors++;
+    end
+  endtask
+
   task automatic read(input logic [7:0] address, output logic [31:0] data, output logic error);
     transfer(1'b1, 1'b1, NONSEQ, 1'b0, address, 3'd2, 32'h0, data, error);
   endtask

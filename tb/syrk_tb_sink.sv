@@ -40,14 +40,21 @@ module syrk_tb_sink (
   logic ignore = 1'b1;
   logic [31:0] random_state = 32'h8765_4321;
 
+  // With hold_last set, res_ready falls as soon as a last beat is on the
+  // port, before the edge that would take it, and rises when it is cleared
+  logic hold_last = 1'b0;
+  logic ready_chosen;
+
   // previous cycle, for the hold rule
   logic stalled = 1'b0;
   logic [255:0] stalled_data;
   logic stalled_last;
 
   initial begin
-    res_ready = 1'b0;
+    ready_chosen = 1'b0;
   end
+
+  assign res_ready = ready_chosen && !(hold_last && res_valid === 1'b1 && res_last === 1'b1);
 
   function automatic logic [31:0] next_random();
     random_state ^= random_state << 13;
@@ -152,9 +159,9 @@ module syrk_tb_sink (
     end
     if (hold_left > 0) begin
       hold_left--;
-      res_ready <= #SKEW 1'b0;
+      ready_chosen <= #SKEW 1'b0;
     end else begin
-      res_ready <= #SKEW (next_random() % 100) < ready_percent;
+      ready_chosen <= #SKEW (next_random() % 100) < ready_percent;
     end
   end
 

@@ -24,6 +24,8 @@ else
   for test in workload quarter idle backpressure stalls small special backtoback resets ahb bist; do
     RUNS+=("+test=$test")
   done
+  # Meetings at the ports, which the sign-off bench does not run
+  RUNS+=("+test=busy_handover")
   BUILD=${BENCH_DIR:-build/bench}
 fi
 

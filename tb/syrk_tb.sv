@@ -1475,6 +1475,103 @@ module syrk_tb;
     end
   endtask
 
+  // Meetings at the ports
+
+  // STATUS.BUSY while a panel's res_last beat and the next panel's first
+  // beat are transferred on one edge. A wrong BUSY may last a single core
+  // cycle, which only the status snapshot of that cycle shows. The snapshot
+  // repeats every 14 core cycles, so the meeting edge is moved over 36
+  // residues of the cycle count, which puts the snapshot on each of the 14
+  // cycles after the meeting at least twice.
+  localparam int HANDOVER_OFFSETS = 36;
+  localparam real HANDOVER_READ_NS = 60.0;
+
+  task automatic test_busy_handover();
+    logic [31:0] status;
+    longint meet_cycle;
+    realtime meet_time;
+    int next_in;
+    int held_out;
+    int reads;
+    int busy_low;
+    int waited;
+
+    phase = "BUSY across a panel handover";
+    configure(8, 8, 8'hFF);
+    reg_expect(REG_STATUS, 32'h1 << CFG_PENDING, 32'h0, "CFG_PENDING before the handovers");
+    load_case("small");
+    if (panel_rows[0] != 8 || panel_depth[0] != 8) begin
+      fail($sformatf("small case panel 0 is %0d x %0d, not 8 x 8", panel_rows[0], panel_depth[0]));
+      return;
+    end
+    sent_panels = 0;
+    u_sink.hold_last = 1'b1;
+    queue_panel(0, -1);
+    busy_low = 0;
+
+    for (int offset = 0; offset < HANDOVER_OFFSETS; offset++) begin
+      phase = $sformatf("BUSY across a panel handover, meeting edge %0d of %0d", offset, HANDOVER_OFFSETS);
+      next_in = u_source.queued;
+      held_out = u_sink.expected - 1;
+
+      // wait for the held res_last beat and for op_ready
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #0.1;
+        waited++;
+      end while (!(res_valid === 1'b1 && res_last === 1'b1 && op_ready === 1'b1 && u_sink.current == held_out)
+                 && waited < 20000);
+      if (waited >= 20000) begin
+        fail("res_last beat not held with op_ready high after 20000 cycles");
+        return;
+      end
+
+      // choose the meeting edge by its residue and offer both beats one cycle ahead
+      meet_cycle = cycle + 3;
+      while (meet_cycle % HANDOVER_OFFSETS != offset) begin
+        meet_cycle++;
+      end
+      while (cycle < meet_cycle - 2) begin
+        @(posedge clk);
+        #0.1;
+      end
+      queue_panel(0, -1);
+      @(posedge clk);
+      #0.1;
+      u_sink.hold_last = 1'b0;
+      @(posedge clk);
+      meet_time = $realtime;
+      #0.1;
+      u_sink.hold_last = 1'b1;
+
+      // read STATUS back to back from the meeting edge
+      reads = 0;
+      while ($realtime < meet_time + HANDOVER_READ_NS) begin
+        reg_read(REG_STATUS, status);
+        reads++;
+        if (status[BUSY] !== 1'b1) begin
+          busy_low++;
+          fail($sformatf("STATUS reads 0x%08h with BUSY low %0.1f ns after a handover at cycle %0d (residue %0d)",
+                         status, $realtime - meet_time, meet_cycle, offset));
+        end
+      end
+
+      // both beats must have been transferred on the meeting edge
+      if (u_source.current <= next_in || u_source.first_time[next_in] != meet_time) begin
+        fail($sformatf("first beat of panel %0d not taken on the meeting edge at %0.3f ns", next_in, meet_time));
+      end
+      if (u_sink.current <= held_out || u_sink.last_time[held_out] != meet_time) begin
+        fail($sformatf("res_last beat of panel %0d not taken on the meeting edge at %0.3f ns", held_out, meet_time));
+      end
+    end
+
+    u_sink.hold_last = 1'b0;
+    wait_results(20000);
+    note($sformatf("%0d handovers, %0d STATUS reads with BUSY low", HANDOVER_OFFSETS, busy_low));
+    expect_panels(HANDOVER_OFFSETS + 1);
+  endtask
+
   // Run
 
   task automatic finish();
@@ -1505,6 +1602,7 @@ module syrk_tb;
     u_sink.random_state = 32'h8765_4321 ^ (seed * 7919);
 
     case (test_name)
+      "busy_handover": watchdog_cycles = 60000;
       "workload": watchdog_cycles = 150000;
       "quarter": watchdog_cycles = 250000;
       "idle": watchdog_cycles = 20000;
@@ -1523,6 +1621,7 @@ module syrk_tb;
 
     power_up();
     case (test_name)
+      "busy_handover": test_busy_handover();
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();

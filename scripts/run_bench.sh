@@ -26,6 +26,7 @@ else
   done
   # Meetings at the ports, which the sign-off bench does not run
   RUNS+=("+test=busy_handover")
+  RUNS+=("+test=bist_capture_reset +sram_fault=u_fpacc.g_lane[2].u_partial.u_macro +sram_fault_kind=stuck +sram_fault_word=89 +sram_fault_bit=39 +sram_fault_value=0 +bist_expect=04000000")
   BUILD=${BENCH_DIR:-build/bench}
 fi
 
@@ -87,7 +88,7 @@ echo "built in $(( $(date +%s) - start )) s"
 
 failed=0
 total_start=$(date +%s.%N)
-printf '%-14s %-6s %8s  %s\n' run result seconds "first error"
+printf '%-20s %-6s %8s  %s\n' run result seconds "first error"
 for run in "${RUNS[@]}"; do
   test=${run%% *}
   test=${test#+test=}
@@ -107,8 +108,8 @@ for run in "${RUNS[@]}"; do
     failed=$((failed + 1))
   fi
   first=$(grep -m1 -E '^ERROR|%Error|Assertion' "$log" | cut -c1-110)
-  printf '%-14s %-6s %8.1f  %s\n' "$test" "$result" "$seconds" "$first"
-  grep '^FIGURE' "$log" | sed 's/^/               /'
+  printf '%-20s %-6s %8.1f  %s\n' "$test" "$result" "$seconds" "$first"
+  grep '^FIGURE' "$log" | sed 's/^/                     /'
 done
 echo "all runs took $(echo "$(date +%s.%N) - $total_start" | bc | xargs printf '%.1f') s, $failed failed"
 [ $failed -eq 0 ]

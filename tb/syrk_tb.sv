@@ -1572,6 +1572,103 @@ module syrk_tb;
     expect_panels(HANDOVER_OFFSETS + 1);
   endtask
 
+  // BIST_STATUS captured while rst_n falls, after a run that found a fault.
+  // The fall points step 1.88 ns from 2.01 ns before the Capture-DR edge,
+  // which keeps each of them at least 10 ps off every clk and hclk edge.
+  localparam real TCK_NS = 20.0;
+  localparam int CAPTURE_POINTS = 20;
+  localparam real CAPTURE_FIRST_NS = 2.01;
+  localparam real CAPTURE_STEP_NS = 1.88;
+
+  // A capture shows idle, running, or done with the run's fail bits
+  function automatic logic bist_status_state(input logic [31:0] value, input logic [28:0] fails);
+    return value == 32'h0 || value == 32'h4000_0000 || value == {3'b001, fails};
+  endfunction
+
+  task automatic test_bist_capture_reset();
+    logic [28:0] expected;
+    logic [31:0] status;
+    logic [31:0] captured;
+    logic [3:0] ir_captured;
+    real lead;
+    realtime fall_time;
+    realtime capture_time;
+    int polls;
+
+    if (!$value$plusargs("bist_expect=%h", expected) || expected == '0) begin
+      fail("this test needs an SRAM model fault and its fail bits in +bist_expect");
+      return;
+    end
+    note($sformatf("expecting fail bits 0x%08h", {3'b0, expected}));
+
+    for (int point = 0; point < CAPTURE_POINTS; point++) begin
+      lead = CAPTURE_FIRST_NS + real'(point) * CAPTURE_STEP_NS;
+
+      // run March C- to its end
+      phase = $sformatf("BIST run before a capture %0.2f ns after rst_n", lead);
+      u_tap.reset_state();
+      u_tap.scan_ir(IR_BIST_START, ir_captured);
+      u_tap.scan_dr(1, 32'h1, captured);
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (!status[BIST_DONE] && polls < 3000);
+      if (status[10:8] !== 3'b011) begin
+        fail($sformatf("STATUS 0x%08h after the run: expected BIST done with a fail", status));
+      end
+      reg_expect(REG_BIST_RESULT, 32'hFFFF_FFFF, {3'b0, expected}, "BIST_RESULT after the run");
+
+      // BIST_STATUS follows STATUS by some tck cycles
+      u_tap.scan_ir(IR_BIST_STATUS, ir_captured);
+      polls = 0;
+      do begin
+        u_tap.scan_dr(32, 32'h0, captured);
+        polls++;
+        if (!bist_status_state(captured, expected)) begin
+          fail($sformatf("BIST_STATUS reads 0x%08h after the run", captured));
+        end
+      end while (captured[29] !== 1'b1 && polls < 10);
+      if (captured !== {3'b001, expected}) begin
+        fail($sformatf("BIST_STATUS reads 0x%08h after the run, expected 0x%08h", captured, {3'b001, expected}));
+      end
+
+      // scan again with rst_n falling lead ns before the edge that leaves Capture-DR
+      phase = $sformatf("BIST_STATUS capture %0.2f ns after rst_n falls", lead);
+      @(posedge tck);
+      fork
+        u_tap.scan_dr(32, 32'h0, captured);
+        begin
+          #(3.0 * TCK_NS - lead);
+          fall_time = $realtime;
+          pulse_resets(1, RST_MIN_NS, 0.0, 0.0);
+        end
+        begin
+          repeat (3) @(posedge tck);
+          capture_time = $realtime;
+        end
+      join
+      if (capture_time - fall_time < lead - 0.001 || capture_time - fall_time > lead + 0.001) begin
+        fail($sformatf("rst_n fell %0.3f ns before the capture edge, not %0.3f ns", capture_time - fall_time, lead));
+      end
+      if (!bist_status_state(captured, expected)) begin
+        fail($sformatf("BIST_STATUS captured %0.2f ns after rst_n fell reads 0x%08h: expected 0x%08h or 0x00000000",
+                       lead, captured, {3'b001, expected}));
+      end
+
+      // the reset loses the result
+      wait_config();
+      wait_op_ready(2000);
+      u_tap.scan_dr(32, 32'h0, captured);
+      if (captured !== 32'h0) begin
+        fail($sformatf("BIST_STATUS reads 0x%08h after rst_n", captured));
+      end
+      reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "STATUS BIST bits after rst_n");
+    end
+    note($sformatf("BIST_STATUS captures after rst_n: %0d points from %0.2f to %0.2f ns", CAPTURE_POINTS,
+                   CAPTURE_FIRST_NS, CAPTURE_FIRST_NS + real'(CAPTURE_POINTS - 1) * CAPTURE_STEP_NS));
+  endtask
+
   // Run
 
   task automatic finish();
@@ -1603,6 +1700,7 @@ module syrk_tb;
 
     case (test_name)
       "busy_handover": watchdog_cycles = 60000;
+      "bist_capture_reset": watchdog_cycles = 400000;
       "workload": watchdog_cycles = 150000;
       "quarter": watchdog_cycles = 250000;
       "idle": watchdog_cycles = 20000;
@@ -1622,6 +1720,7 @@ module syrk_tb;
     power_up();
     case (test_name)
       "busy_handover": test_busy_handover();
+      "bist_capture_reset": test_bist_capture_reset();
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();

@@ -27,6 +27,7 @@ else
   # Meetings at the ports, which the sign-off bench does not run
   RUNS+=("+test=busy_handover")
   RUNS+=("+test=bist_capture_reset +sram_fault=u_fpacc.g_lane[2].u_partial.u_macro +sram_fault_kind=stuck +sram_fault_word=89 +sram_fault_bit=39 +sram_fault_value=0 +bist_expect=04000000")
+  RUNS+=("+test=hresetn_wait")
   BUILD=${BENCH_DIR:-build/bench}
 fi
 

@@ -1669,6 +1669,92 @@ module syrk_tb;
                    CAPTURE_FIRST_NS, CAPTURE_FIRST_NS + real'(CAPTURE_POINTS - 1) * CAPTURE_STEP_NS));
   endtask
 
+  // hresetn while a configuration write waits, at points across the hclk period
+  localparam real HCLK_NS = 1.428;
+  localparam int FABRIC_RESET_POINTS = 14;
+
+  logic fabric_reset_watch = 1'b0;
+  int fabric_reset_edges = 0;
+
+  // AMBA 3 AHB-Lite asks for HREADYOUT high during reset
+  always @(posedge hclk) begin
+    if (fabric_reset_watch && hresetn === 1'b0) begin
+      fabric_reset_edges++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("hreadyout %b and hresp %b at an hclk edge while hresetn is low (%s)", ahb_hreadyout,
+                       ahb_hresp, phase));
+      end
+    end
+  end
+
+  task automatic test_hresetn_wait();
+    logic first_error;
+    logic second_error;
+    logic pair_done;
+    logic [31:0] data;
+    logic error;
+    int second_waits;
+    int waits_seen;
+    int waits_before;
+    real offset;
+
+    for (int point = 0; point < FABRIC_RESET_POINTS; point++) begin
+      offset = (real'(point) + 0.5) * HCLK_NS / real'(FABRIC_RESET_POINTS);
+      phase = $sformatf("hresetn %0.3f ns after an hclk edge in a TILE_EN wait", offset);
+      wait_config();
+      fabric_reset_edges = 0;
+      fabric_reset_watch = 1'b1;
+      pair_done = 1'b0;
+      fork
+        begin
+          u_ahb.write_pair(REG_SIZE, 32'h0000_0107, REG_TILE_EN, 32'h0000_0055, first_error, second_error,
+                           second_waits);
+          pair_done = 1'b1;
+        end
+        begin
+          // two wait states into the TILE_EN data phase
+          waits_seen = 0;
+          for (int edges = 0; edges < 20 && waits_seen < 2; edges++) begin
+            @(posedge hclk);
+            if (ahb_htrans == HTRANS_IDLE && ahb_hreadyout === 1'b0) begin
+              waits_seen++;
+            end
+          end
+          if (waits_seen < 2) begin
+            fail("the TILE_EN write did not wait behind the SIZE write");
+          end
+          #(offset);
+          hresetn = 1'b0;
+          #(HRESET_MIN_NS);
+          hresetn = 1'b1;
+
+          // an access in the first hclk cycle after hresetn
+          if (!pair_done) begin
+            fail("the TILE_EN write had not ended when hresetn rose");
+          end else begin
+            waits_before = u_ahb.wait_states;
+            u_ahb.transfer(1'b0, 1'b1, HTRANS_NONSEQ, 1'b0, REG_SIZE, HSIZE_WORD, 32'h0, data, error);
+            if (error || data !== 32'h0000_0507 || u_ahb.wait_states - waits_before != 2) begin
+              fail($sformatf("SIZE read in the first cycle after hresetn: error %b, data 0x%08h, %0d wait states",
+                             error, data, u_ahb.wait_states - waits_before));
+            end
+          end
+        end
+      join
+      fabric_reset_watch = 1'b0;
+      if (fabric_reset_edges < 6) begin
+        fail($sformatf("only %0d hclk edges seen during hresetn", fabric_reset_edges));
+      end
+      if (first_error) begin
+        fail("SIZE write before hresetn got ERROR");
+      end
+      wait_config();
+      reg_expect(REG_SIZE, 32'hFFFF_FFFF, 32'h0000_0507, "SIZE after hresetn in a TILE_EN wait");
+      reg_expect(REG_TILE_EN, 32'hFFFF_FFFF, 32'h0000_00FF, "TILE_EN after hresetn in its own wait");
+    end
+    note($sformatf("hresetn in a TILE_EN wait: %0d points across the hclk period", FABRIC_RESET_POINTS));
+  endtask
+
   // Run
 
   task automatic finish();
@@ -1701,6 +1787,7 @@ module syrk_tb;
     case (test_name)
       "busy_handover": watchdog_cycles = 60000;
       "bist_capture_reset": watchdog_cycles = 400000;
+      "hresetn_wait": watchdog_cycles = 20000;
       "workload": watchdog_cycles = 150000;
       "quarter": watchdog_cycles = 250000;
       "idle": watchdog_cycles = 20000;
@@ -1721,6 +1808,7 @@ module syrk_tb;
     case (test_name)
       "busy_handover": test_busy_handover();
       "bist_capture_reset": test_bist_capture_reset();
+      "hresetn_wait": test_hresetn_wait();
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();

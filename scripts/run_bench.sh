@@ -31,6 +31,13 @@ else
   BUILD=${BENCH_DIR:-build/bench}
 fi
 
+# With --plusargs, print the named runs' plusargs and build nothing
+print_only=""
+if [ "${1:-}" = "--plusargs" ]; then
+  print_only=1
+  shift
+fi
+
 # Keep the runs named on the command line
 if [ $# -gt 0 ]; then
   chosen=()
@@ -53,6 +60,10 @@ if [ $# -gt 0 ]; then
     fi
   done
   RUNS=("${chosen[@]}")
+fi
+if [ -n "$print_only" ]; then
+  printf '%s\n' "${RUNS[@]}"
+  exit 0
 fi
 
 OBJ=$BUILD/obj

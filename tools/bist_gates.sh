@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 
 netlist=${1:-build/syrk_top/place.v}
 test=${2:-bist}
+# Further arguments are plusargs of the run, such as an SRAM model fault
+shift $(( $# < 2 ? $# : 2 ))
 start_state=${GATES_START:-random:1}
 macros=${MACRO_DIR:-sim/macros}
 work=build/bist_gates
@@ -39,10 +41,10 @@ if [ "$start_state" = x ]; then
   start_args=""
 fi
 
-echo "bist_gates: +test=$test on $netlist, start ${start_state}, log $log"
+echo "bist_gates: +test=$test${*:+ $*} on $netlist, start ${start_state}, log $log"
 start=$(date +%s)
 timeout 3600 poppy sim --top syrk_tb --threads 4 -nospecify $start_args "$netlist" $tile $macros/*.v \
-  sim/scan/scan_cells.v "$cells" $bench "+test=$test" +period_ns=0.714 > "$log" 2>&1
+  sim/scan/scan_cells.v "$cells" $bench "+test=$test" "$@" +period_ns=0.714 > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 

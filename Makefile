@@ -524,6 +524,23 @@ xcheck-gates: eco-top
 	XCHECK_NETLIST=$(GATES_NETLIST) XCHECK_DIR=build/xcheck_gates bash tools/xcheck.sh; status=$$?; [ $$status -le 1 ] || exit 1; \
 	  $(PYTHON) scripts/check_xcheck.py build/xcheck_gates/xcheck.log --key xcheck_gates
 
+# The top bench's runs of requests meeting at the ports, on the top's
+# netlist with the plusargs that scripts/run_bench.sh gives them. Only the
+# default netlist is built first, so that another one (such as
+# GATES_NETLIST=build/syrk_top/synth.v) can be run without the layout.
+GATES_CASES ?= busy_handover bist_capture_reset hresetn_wait
+.PHONY: cases-gates
+cases-gates: $(if $(filter build/syrk_top/final.v,$(GATES_NETLIST)),eco-top)
+	@set -f; failed=""; \
+	for name in $(GATES_CASES); do \
+	  set -- $$(bash scripts/run_bench.sh --plusargs $$name); \
+	  if [ "$$1" != "+test=$$name" ]; then echo "cases-gates: no bench run $$name"; failed="$$failed $$name"; continue; fi; \
+	  shift; \
+	  bash tools/bist_gates.sh $(GATES_NETLIST) $$name "$$@" || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "cases-gates: failed:$$failed"; exit 1; fi; \
+	echo "cases-gates: $(words $(GATES_CASES)) of $(words $(GATES_CASES)) runs passed on $(GATES_NETLIST)"
+
 # March C- with one SRAM model fault a run, on the RTL and on the top's
 # netlist. The netlist target judges the netlist as it is and builds nothing.
 # BIST_FAULT_ARGS passes more options, such as --only or --wrong.

@@ -1594,12 +1594,16 @@ module syrk_tb;
     realtime fall_time;
     realtime capture_time;
     int polls;
+    int done_seen;
+    int idle_seen;
 
     if (!$value$plusargs("bist_expect=%h", expected) || expected == '0) begin
       fail("this test needs an SRAM model fault and its fail bits in +bist_expect");
       return;
     end
     note($sformatf("expecting fail bits 0x%08h", {3'b0, expected}));
+    done_seen = 0;
+    idle_seen = 0;
 
     for (int point = 0; point < CAPTURE_POINTS; point++) begin
       lead = CAPTURE_FIRST_NS + real'(point) * CAPTURE_STEP_NS;
@@ -1651,6 +1655,8 @@ module syrk_tb;
       if (capture_time - fall_time < lead - 0.001 || capture_time - fall_time > lead + 0.001) begin
         fail($sformatf("rst_n fell %0.3f ns before the capture edge, not %0.3f ns", capture_time - fall_time, lead));
       end
+      done_seen += captured[29] ? 1 : 0;
+      idle_seen += captured == 32'h0 ? 1 : 0;
       if (!bist_status_state(captured, expected)) begin
         fail($sformatf("BIST_STATUS captured %0.2f ns after rst_n fell reads 0x%08h: expected 0x%08h or 0x00000000",
                        lead, captured, {3'b001, expected}));
@@ -1665,8 +1671,9 @@ module syrk_tb;
       end
       reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "STATUS BIST bits after rst_n");
     end
-    note($sformatf("BIST_STATUS captures after rst_n: %0d points from %0.2f to %0.2f ns", CAPTURE_POINTS,
-                   CAPTURE_FIRST_NS, CAPTURE_FIRST_NS + real'(CAPTURE_POINTS - 1) * CAPTURE_STEP_NS));
+    note($sformatf("BIST_STATUS captures after rst_n at %0d points from %0.2f to %0.2f ns: %0d done, %0d idle",
+                   CAPTURE_POINTS, CAPTURE_FIRST_NS, CAPTURE_FIRST_NS + real'(CAPTURE_POINTS - 1) * CAPTURE_STEP_NS,
+                   done_seen, idle_seen));
   endtask
 
   // hresetn while a configuration write waits, at points across the hclk period

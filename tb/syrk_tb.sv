@@ -1507,6 +1507,7 @@ module syrk_tb;
     sent_panels = 0;
     u_sink.hold_last = 1'b1;
     queue_panel(0, -1);
+    reads = 0;
     busy_low = 0;
 
     for (int offset = 0; offset < HANDOVER_OFFSETS; offset++) begin
@@ -1546,7 +1547,6 @@ module syrk_tb;
       u_sink.hold_last = 1'b1;
 
       // read STATUS back to back from the meeting edge
-      reads = 0;
       while ($realtime < meet_time + HANDOVER_READ_NS) begin
         reg_read(REG_STATUS, status);
         reads++;
@@ -1568,7 +1568,7 @@ module syrk_tb;
 
     u_sink.hold_last = 1'b0;
     wait_results(20000);
-    note($sformatf("%0d handovers, %0d STATUS reads with BUSY low", HANDOVER_OFFSETS, busy_low));
+    note($sformatf("%0d handovers, %0d STATUS reads, %0d with BUSY low", HANDOVER_OFFSETS, reads, busy_low));
     expect_panels(HANDOVER_OFFSETS + 1);
   endtask
 

@@ -1475,6 +1475,293 @@ module syrk_tb;
     end
   endtask
 
+  // Meetings at the ports
+
+  // STATUS.BUSY while a panel's res_last beat and the next panel's first
+  // beat are transferred on one edge. A wrong BUSY may last a single core
+  // cycle, which only the status snapshot of that cycle shows. The snapshot
+  // repeats every 14 core cycles, so the meeting edge is moved over 36
+  // residues of the cycle count, which puts the snapshot on each of the 14
+  // cycles after the meeting at least twice.
+  localparam int HANDOVER_OFFSETS = 36;
+  localparam real HANDOVER_READ_NS = 60.0;
+
+  task automatic test_busy_handover();
+    logic [31:0] status;
+    longint meet_cycle;
+    realtime meet_time;
+    int next_in;
+    int held_out;
+    int reads;
+    int busy_low;
+    int waited;
+
+    phase = "BUSY across a panel handover";
+    configure(8, 8, 8'hFF);
+    reg_expect(REG_STATUS, 32'h1 << CFG_PENDING, 32'h0, "CFG_PENDING before the handovers");
+    load_case("small");
+    if (panel_rows[0] != 8 || panel_depth[0] != 8) begin
+      fail($sformatf("small case panel 0 is %0d x %0d, not 8 x 8", panel_rows[0], panel_depth[0]));
+      return;
+    end
+    sent_panels = 0;
+    u_sink.hold_last = 1'b1;
+    queue_panel(0, -1);
+    reads = 0;
+    busy_low = 0;
+
+    for (int offset = 0; offset < HANDOVER_OFFSETS; offset++) begin
+      phase = $sformatf("BUSY across a panel handover, meeting edge %0d of %0d", offset, HANDOVER_OFFSETS);
+      next_in = u_source.queued;
+      held_out = u_sink.expected - 1;
+
+      // wait for the held res_last beat and for op_ready
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #0.1;
+        waited++;
+      end while (!(res_valid === 1'b1 && res_last === 1'b1 && op_ready === 1'b1 && u_sink.current == held_out)
+                 && waited < 20000);
+      if (waited >= 20000) begin
+        fail("res_last beat not held with op_ready high after 20000 cycles");
+        return;
+      end
+
+      // choose the meeting edge by its residue and offer both beats one cycle ahead
+      meet_cycle = cycle + 3;
+      while (meet_cycle % HANDOVER_OFFSETS != offset) begin
+        meet_cycle++;
+      end
+      while (cycle < meet_cycle - 2) begin
+        @(posedge clk);
+        #0.1;
+      end
+      queue_panel(0, -1);
+      @(posedge clk);
+      #0.1;
+      u_sink.hold_last = 1'b0;
+      @(posedge clk);
+      meet_time = $realtime;
+      #0.1;
+      u_sink.hold_last = 1'b1;
+
+      // read STATUS back to back from the meeting edge
+      while ($realtime < meet_time + HANDOVER_READ_NS) begin
+        reg_read(REG_STATUS, status);
+        reads++;
+        if (status[BUSY] !== 1'b1) begin
+          busy_low++;
+          fail($sformatf("STATUS reads 0x%08h with BUSY low %0.1f ns after a handover at cycle %0d (residue %0d)",
+                         status, $realtime - meet_time, meet_cycle, offset));
+        end
+      end
+
+      // both beats must have been transferred on the meeting edge
+      if (u_source.current <= next_in || u_source.first_time[next_in] != meet_time) begin
+        fail($sformatf("first beat of panel %0d not taken on the meeting edge at %0.3f ns", next_in, meet_time));
+      end
+      if (u_sink.current <= held_out || u_sink.last_time[held_out] != meet_time) begin
+        fail($sformatf("res_last beat of panel %0d not taken on the meeting edge at %0.3f ns", held_out, meet_time));
+      end
+    end
+
+    u_sink.hold_last = 1'b0;
+    wait_results(20000);
+    note($sformatf("%0d handovers, %0d STATUS reads, %0d with BUSY low", HANDOVER_OFFSETS, reads, busy_low));
+    expect_panels(HANDOVER_OFFSETS + 1);
+  endtask
+
+  // BIST_STATUS captured while rst_n falls, after a run that found a fault.
+  // The fall points step 1.88 ns from 2.01 ns before the Capture-DR edge,
+  // which keeps each of them at least 10 ps off every clk and hclk edge.
+  localparam real TCK_NS = 20.0;
+  localparam int CAPTURE_POINTS = 20;
+  localparam real CAPTURE_FIRST_NS = 2.01;
+  localparam real CAPTURE_STEP_NS = 1.88;
+
+  // A capture shows idle, running, or done with the run's fail bits
+  function automatic logic bist_status_state(input logic [31:0] value, input logic [28:0] fails);
+    return value == 32'h0 || value == 32'h4000_0000 || value == {3'b001, fails};
+  endfunction
+
+  task automatic test_bist_capture_reset();
+    logic [28:0] expected;
+    logic [31:0] status;
+    logic [31:0] captured;
+    logic [3:0] ir_captured;
+    real lead;
+    realtime fall_time;
+    realtime capture_time;
+    int polls;
+    int done_seen;
+    int idle_seen;
+
+    if (!$value$plusargs("bist_expect=%h", expected) || expected == '0) begin
+      fail("this test needs an SRAM model fault and its fail bits in +bist_expect");
+      return;
+    end
+    note($sformatf("expecting fail bits 0x%08h", {3'b0, expected}));
+    done_seen = 0;
+    idle_seen = 0;
+
+    for (int point = 0; point < CAPTURE_POINTS; point++) begin
+      lead = CAPTURE_FIRST_NS + real'(point) * CAPTURE_STEP_NS;
+
+      // run March C- to its end
+      phase = $sformatf("BIST run before a capture %0.2f ns after rst_n", lead);
+      u_tap.reset_state();
+      u_tap.scan_ir(IR_BIST_START, ir_captured);
+      u_tap.scan_dr(1, 32'h1, captured);
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (!status[BIST_DONE] && polls < 3000);
+      if (status[10:8] !== 3'b011) begin
+        fail($sformatf("STATUS 0x%08h after the run: expected BIST done with a fail", status));
+      end
+      reg_expect(REG_BIST_RESULT, 32'hFFFF_FFFF, {3'b0, expected}, "BIST_RESULT after the run");
+
+      // BIST_STATUS follows STATUS by some tck cycles
+      u_tap.scan_ir(IR_BIST_STATUS, ir_captured);
+      polls = 0;
+      do begin
+        u_tap.scan_dr(32, 32'h0, captured);
+        polls++;
+        if (!bist_status_state(captured, expected)) begin
+          fail($sformatf("BIST_STATUS reads 0x%08h after the run", captured));
+        end
+      end while (captured[29] !== 1'b1 && polls < 10);
+      if (captured !== {3'b001, expected}) begin
+        fail($sformatf("BIST_STATUS reads 0x%08h after the run, expected 0x%08h", captured, {3'b001, expected}));
+      end
+
+      // scan again with rst_n falling lead ns before the edge that leaves Capture-DR
+      phase = $sformatf("BIST_STATUS capture %0.2f ns after rst_n falls", lead);
+      @(posedge tck);
+      fork
+        u_tap.scan_dr(32, 32'h0, captured);
+        begin
+          #(3.0 * TCK_NS - lead);
+          fall_time = $realtime;
+          pulse_resets(1, RST_MIN_NS, 0.0, 0.0);
+        end
+        begin
+          repeat (3) @(posedge tck);
+          capture_time = $realtime;
+        end
+      join
+      if (capture_time - fall_time < lead - 0.001 || capture_time - fall_time > lead + 0.001) begin
+        fail($sformatf("rst_n fell %0.3f ns before the capture edge, not %0.3f ns", capture_time - fall_time, lead));
+      end
+      done_seen += captured[29] ? 1 : 0;
+      idle_seen += captured == 32'h0 ? 1 : 0;
+      if (!bist_status_state(captured, expected)) begin
+        fail($sformatf("BIST_STATUS captured %0.2f ns after rst_n fell reads 0x%08h: expected 0x%08h or 0x00000000",
+                       lead, captured, {3'b001, expected}));
+      end
+
+      // the reset loses the result
+      wait_config();
+      wait_op_ready(2000);
+      u_tap.scan_dr(32, 32'h0, captured);
+      if (captured !== 32'h0) begin
+        fail($sformatf("BIST_STATUS reads 0x%08h after rst_n", captured));
+      end
+      reg_expect(REG_STATUS, 32'h0000_0700, 32'h0, "STATUS BIST bits after rst_n");
+    end
+    note($sformatf("BIST_STATUS captures after rst_n at %0d points from %0.2f to %0.2f ns: %0d done, %0d idle",
+                   CAPTURE_POINTS, CAPTURE_FIRST_NS, CAPTURE_FIRST_NS + real'(CAPTURE_POINTS - 1) * CAPTURE_STEP_NS,
+                   done_seen, idle_seen));
+  endtask
+
+  // hresetn while a configuration write waits, at points across the hclk period
+  localparam real HCLK_NS = 1.428;
+  localparam int FABRIC_RESET_POINTS = 14;
+
+  logic fabric_reset_watch = 1'b0;
+  int fabric_reset_edges = 0;
+
+  // AMBA 3 AHB-Lite asks for HREADYOUT high during reset
+  always @(posedge hclk) begin
+    if (fabric_reset_watch && hresetn === 1'b0) begin
+      fabric_reset_edges++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("hreadyout %b and hresp %b at an hclk edge while hresetn is low (%s)", ahb_hreadyout,
+                       ahb_hresp, phase));
+      end
+    end
+  end
+
+  task automatic test_hresetn_wait();
+    logic first_error;
+    logic second_error;
+    logic pair_done;
+    logic [31:0] data;
+    logic error;
+    int second_waits;
+    int waits_seen;
+    int waits_before;
+    real offset;
+
+    for (int point = 0; point < FABRIC_RESET_POINTS; point++) begin
+      offset = (real'(point) + 0.5) * HCLK_NS / real'(FABRIC_RESET_POINTS);
+      phase = $sformatf("hresetn %0.3f ns after an hclk edge in a TILE_EN wait", offset);
+      wait_config();
+      fabric_reset_edges = 0;
+      fabric_reset_watch = 1'b1;
+      pair_done = 1'b0;
+      fork
+        begin
+          u_ahb.write_pair(REG_SIZE, 32'h0000_0107, REG_TILE_EN, 32'h0000_0055, first_error, second_error,
+                           second_waits);
+          pair_done = 1'b1;
+        end
+        begin
+          // two wait states into the TILE_EN data phase
+          waits_seen = 0;
+          for (int edges = 0; edges < 20 && waits_seen < 2; edges++) begin
+            @(posedge hclk);
+            if (ahb_htrans == HTRANS_IDLE && ahb_hreadyout === 1'b0) begin
+              waits_seen++;
+            end
+          end
+          if (waits_seen < 2) begin
+            fail("the TILE_EN write did not wait behind the SIZE write");
+          end
+          #(offset);
+          hresetn = 1'b0;
+          #(HRESET_MIN_NS);
+          hresetn = 1'b1;
+
+          // an access in the first hclk cycle after hresetn
+          if (!pair_done) begin
+            fail("the TILE_EN write had not ended when hresetn rose");
+          end else begin
+            waits_before = u_ahb.wait_states;
+            u_ahb.transfer(1'b0, 1'b1, HTRANS_NONSEQ, 1'b0, REG_SIZE, HSIZE_WORD, 32'h0, data, error);
+            if (error || data !== 32'h0000_0507 || u_ahb.wait_states - waits_before != 2) begin
+              fail($sformatf("SIZE read in the first cycle after hresetn: error %b, data 0x%08h, %0d wait states",
+                             error, data, u_ahb.wait_states - waits_before));
+            end
+          end
+        end
+      join
+      fabric_reset_watch = 1'b0;
+      if (fabric_reset_edges < 6) begin
+        fail($sformatf("only %0d hclk edges seen during hresetn", fabric_reset_edges));
+      end
+      if (first_error) begin
+        fail("SIZE write before hresetn got ERROR");
+      end
+      wait_config();
+      reg_expect(REG_SIZE, 32'hFFFF_FFFF, 32'h0000_0507, "SIZE after hresetn in a TILE_EN wait");
+      reg_expect(REG_TILE_EN, 32'hFFFF_FFFF, 32'h0000_00FF, "TILE_EN after hresetn in its own wait");
+    end
+    note($sformatf("hresetn in a TILE_EN wait: %0d points across the hclk period", FABRIC_RESET_POINTS));
+  endtask
+
   // Run
 
   task automatic finish();
@@ -1505,6 +1792,9 @@ module syrk_tb;
     u_sink.random_state = 32'h8765_4321 ^ (seed * 7919);
 
     case (test_name)
+      "busy_handover": watchdog_cycles = 60000;
+      "bist_capture_reset": watchdog_cycles = 400000;
+      "hresetn_wait": watchdog_cycles = 20000;
       "workload": watchdog_cycles = 150000;
       "quarter": watchdog_cycles = 250000;
       "idle": watchdog_cycles = 20000;
@@ -1523,6 +1813,9 @@ module syrk_tb;
 
     power_up();
     case (test_name)
+      "busy_handover": test_busy_handover();
+      "bist_capture_reset": test_bist_capture_reset();
+      "hresetn_wait": test_hresetn_wait();
       "workload": test_workload();
       "quarter": test_quarter();
       "idle": test_idle();

@@ -96,8 +96,8 @@
    // Step the response state
    always_ff @(posedge hclk) begin
      if (!fabric_rst_n) begin
-@@ -127,7 +145,7 @@
-       end else if (!fabric_rst_early_n || hold_history == 2'b00) begin
+@@ -124,7 +142,7 @@
+       end else if (hold_history == 2'b00) begin
          response   <= RESPONSE_OKAY;
          data_write <= 1'b0;
 -        data_index <= 3'd0;
@@ -105,7 +105,7 @@
          data_error <= 1'b0;
        end
      end else begin
-@@ -190,6 +208,7 @@
+@@ -188,6 +206,7 @@
        size_kg     <= 3'd5;
        tile_enable <= 8'hFF;
        irq_enable  <= 4'h0;
@@ -113,7 +113,7 @@
      end else if (write_now) begin
        if ((data_index == INDEX_SIZE) && !size_write_bad) begin
          size_ng <= ahb_hwdata[2:0];
-@@ -201,6 +220,9 @@
+@@ -199,6 +218,9 @@
        if (data_index == INDEX_IRQ_ENABLE) begin
          irq_enable <= ahb_hwdata[3:0];
        end
@@ -123,7 +123,7 @@
      end
    end
  
-@@ -208,12 +230,42 @@
+@@ -206,12 +228,42 @@
                          && !((data_index == INDEX_SIZE) && size_write_bad)
                          && !((data_index == INDEX_TILE_EN) && tile_write_bad);
  
@@ -168,7 +168,7 @@
  
    // Keep the sticky status bits. An event in the same cycle as a
    // write-one-to-clear wins, so that no event is lost.
-@@ -255,6 +307,7 @@
+@@ -253,6 +305,7 @@
          INDEX_IRQ_STATUS:  ahb_hrdata = {28'h0, irq_status};
          INDEX_PANELS:      ahb_hrdata = {16'h0, panel_count};
          INDEX_BIST_RESULT: ahb_hrdata = {3'h0, bist_result};

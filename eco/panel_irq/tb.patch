@@ -88,7 +88,7 @@
            fail($sformatf("ID read in the first cycle after hresetn, inside rst_n: error %b data 0x%08h", error,
                           data));
          end
-@@ -1515,10 +1526,16 @@
+@@ -1805,10 +1816,16 @@
        "backtoback": watchdog_cycles = 150000;
        "resets": watchdog_cycles = 600000;
        "ahb": watchdog_cycles = 100000;
@@ -105,7 +105,7 @@
      $display("test %s, clk period %0.3f ns, seed %0d, cases from %s", test_name, clk_period, seed, cases_dir);
  
      power_up();
-@@ -1532,7 +1549,14 @@
+@@ -1825,7 +1842,14 @@
        "special": test_special();
        "backtoback": test_backtoback();
        "resets": test_resets();
@@ -1008,7 +1008,7 @@
    localparam logic [13:0] DEFAULT_CONFIG = {3'd7, 3'd5, 8'hFF};
  
    localparam int WAIT_LIMIT    = 200;
-@@ -396,7 +396,7 @@
+@@ -397,7 +397,7 @@
      $display("access errors");
      expect_error(1'b0, ADDRESS_SIZE, 3'b000, "byte read");
      expect_error(1'b1, ADDRESS_SIZE, 3'b001, "halfword write");

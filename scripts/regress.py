@@ -87,6 +87,8 @@ STEPS = [
          after=("route-top",), cores=4, memory_gb=3, seconds=13, writes=("build/xcheck_gates",)),
     Step("bist-gates", "make --no-print-directory bist-gates",
          after=("route-top",), cores=3, memory_gb=5, seconds=42, writes=("build/bist_gates",)),
+    Step("cases-gates", "make --no-print-directory cases-gates",
+         after=("route-top",), cores=3, memory_gb=5, seconds=60, writes=("build/bist_gates",)),
     Step("power-ratio", "make --no-print-directory power-ratio",
          after=("route-top",), cores=2, memory_gb=4, seconds=230, writes=("build/power",)),
     Step("flat-timing", "make --no-print-directory flat-timing FLAT_RECORD=build/flat_timing/record.rst",

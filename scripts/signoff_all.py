@@ -34,6 +34,7 @@ def steps(power_target):
         ("shares-top", "python3 scripts/cell_shares.py build/syrk_top/final.v --key top", "checks", build),
         ("power-ratio", f"{MAKE} {power_target}", "checks", build),
         ("bist-gates", f"{MAKE} bist-gates", "checks", build),
+        ("cases-gates", f"{MAKE} cases-gates", "checks", build),
         ("bist-faults-gates", f"{MAKE} bist-faults-gates", "checks", build),
     ]
 

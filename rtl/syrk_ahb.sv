@@ -5,7 +5,6 @@ module syrk_ahb #(
 ) (
   input  logic        hclk,
   input  logic        fabric_rst_n,
-  input  logic        hresetn,
   input  logic        core_in_reset,
 
   input  logic        ahb_hsel,
@@ -61,6 +60,7 @@ module syrk_ahb #(
   logic [2:0]  data_index;
   logic        data_error;
   logic [1:0]  hold_history;
+  logic        reset_ready;
 
   logic        address_phase;
   logic [2:0]  address_index;
@@ -173,13 +173,13 @@ module syrk_ahb #(
     end
   end
 
-  // Answer OKAY while hresetn is low, from its assertion on, because the
-  // response register clears only on an edge. The register is OKAY within
-  // three edges of the reset, inside the shortest hresetn, so the release
-  // changes neither output, and a transfer held on the first edge after it
-  // still waits.
-  assign ahb_hreadyout = !hresetn || (response == RESPONSE_OKAY) || (response == RESPONSE_ERROR_LAST);
-  assign ahb_hresp     = hresetn && ((response == RESPONSE_ERROR_FIRST) || (response == RESPONSE_ERROR_LAST));
+  // Answer OKAY in a fabric reset from its assertion on, because the
+  // response register clears only on an edge. The synchronized reset
+  // clears at once and releases on the second edge, so a transfer held on
+  // the first edge after the release keeps HREADYOUT low.
+  assign reset_ready   = !fabric_rst_n && (response != RESPONSE_HOLD);
+  assign ahb_hreadyout = reset_ready || (response == RESPONSE_OKAY) || (response == RESPONSE_ERROR_LAST);
+  assign ahb_hresp     = !reset_ready && ((response == RESPONSE_ERROR_FIRST) || (response == RESPONSE_ERROR_LAST));
 
   // Write the configuration registers
   always_ff @(posedge hclk) begin

@@ -8,7 +8,6 @@ module syrk_regs #(
   input  logic        core_from_fabric_rst_n,
   input  logic        hclk,
   input  logic        fabric_rst_n,
-  input  logic        hresetn,
   input  logic        fabric_from_core_rst_n,
 
   output logic        cfg_valid,
@@ -225,7 +224,6 @@ module syrk_regs #(
   syrk_ahb #(.C(C)) u_ahb (
     .hclk           (hclk),
     .fabric_rst_n   (fabric_rst_n),
-    .hresetn        (hresetn),
     .core_in_reset  (!fabric_from_core_rst_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),

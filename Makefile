@@ -325,8 +325,7 @@ RESET_NETLIST ?= build/syrk_top/final.v
 .PHONY: check-reset-paths
 check-reset-paths:
 	$(PYTHON) scripts/reset_paths.py $(RESET_NETLIST) --libs '$(SLOW_LIBS)' \
-	  --reset rst_n --reset hresetn --reset trst_n --hold test_mode=0 --hold scan_en=0 \
-	  --output hresetn=ahb_hreadyout --output hresetn=ahb_hresp
+	  --reset rst_n --reset hresetn --reset trst_n --hold test_mode=0 --hold scan_en=0
 
 # Cell counts of the first tile synthesis for each lane count
 cells-tile:

@@ -437,8 +437,6 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="input held by case analysis, NAME=0 or NAME=1")
     parser.add_argument("--stage", default="u_clkrst.*.stage*", help="instance names of synchronizer stages")
     parser.add_argument("--clear-pins", default="RESETN SETN", help="asynchronous clear and set pins")
-    parser.add_argument("--output", action="append", default=[],
-                        help="output that a reset may reach through logic alone, RESET=PORT")
     args = parser.parse_args()
 
     print(f"reset paths: reading {args.netlist}")
@@ -455,19 +453,11 @@ def main():
         print(f"reset paths: {len(instances)} instances, holding {' '.join(args.hold) or 'nothing'}")
         constants = design.propagate_constants(held)
         clear_pins = set(args.clear_pins.split())
-        allowed = {}
-        for item in args.output:
-            name, _, port = item.partition("=")
-            if name not in args.reset or port not in outputs:
-                raise NetlistError(f"cannot allow {item}")
-            allowed.setdefault(name, set()).add(port)
         failures = 0
         for reset in args.reset:
             reached, ports, stopped = design.trace(reset, constants)
             stages = [item for item in reached if fnmatch.fnmatchcase(item[0], args.stage) and item[2] in clear_pins]
             others = [item for item in reached if item not in stages]
-            listed = sorted(port for port in ports if port in allowed.get(reset, set()))
-            ports = [port for port in ports if port not in listed]
             for name, master in stopped:
                 print(f"note  {reset} stops at {name} ({master}), whose output does not follow it with the held inputs")
             if not stages:
@@ -478,8 +468,7 @@ def main():
                 print(f"FAIL  {reset} reaches {len(others)} other register or macro pins and {len(ports)} outputs: {', '.join(shown)}")
                 failures += 1
             if stages and not others and not ports:
-                extra = f" and the outputs {', '.join(listed)}" if listed else ""
-                print(f"pass  {reset} reaches only the clears of {len(stages)} synchronizer stages{extra}")
+                print(f"pass  {reset} reaches only the clears of {len(stages)} synchronizer stages")
     except (NetlistError, OSError, KeyError, IndexError) as error:
         print(f"FAIL  reset paths: {error}")
         return 1

@@ -88,35 +88,3 @@ def test_missing_reset_fails(tmp_path):
     result = run_check(tmp_path, netlist, "--hold", "test_mode=0")
     assert result.returncode == 1
     assert "rst_n is no input" in result.stdout
-
-
-# The raw reset also drives an output through a gate, as the AHB slave's
-# HREADYOUT follows hresetn
-OUTPUT_NETLIST = NETLIST.replace("output q;", "output q;\n output ready;").replace(
-    " DFFHQNx1_ASAP7_75t_R u_flop", " OR2x2_ASAP7_75t_R u_ready (.A(reset_raw), .B(q), .Y(ready));\n DFFHQNx1_ASAP7_75t_R u_flop").replace(
-    "(clk, rst_n, test_mode, d, q)", "(clk, rst_n, test_mode, d, q, ready)")
-
-
-def test_listed_output_passes(tmp_path):
-    result = run_check(tmp_path, OUTPUT_NETLIST, "--hold", "test_mode=0", "--output", "rst_n=ready")
-    assert result.returncode == 0
-    assert "pass  rst_n reaches only the clears of 2 synchronizer stages and the outputs ready" in result.stdout
-
-
-def test_unlisted_output_fails(tmp_path):
-    result = run_check(tmp_path, OUTPUT_NETLIST, "--hold", "test_mode=0")
-    assert result.returncode == 1
-    assert "and 1 outputs: ready" in result.stdout
-
-
-def test_listed_output_does_not_cover_a_flop(tmp_path):
-    netlist = OUTPUT_NETLIST.replace(".A(core_run), .B(d)", ".A(reset_raw), .B(d)")
-    result = run_check(tmp_path, netlist, "--hold", "test_mode=0", "--output", "rst_n=ready")
-    assert result.returncode == 1
-    assert "u_flop/D" in result.stdout
-
-
-def test_unknown_output_fails(tmp_path):
-    result = run_check(tmp_path, OUTPUT_NETLIST, "--hold", "test_mode=0", "--output", "rst_n=nothing")
-    assert result.returncode == 1
-    assert "cannot allow rst_n=nothing" in result.stdout

@@ -1,6 +1,6 @@
 --- a/rtl/syrk_ahb.sv
 +++ b/rtl/syrk_ahb.sv
-@@ -27,7 +27,7 @@
+@@ -26,7 +26,7 @@
    input  logic        config_busy,
  
    input  logic        status_fresh,
@@ -9,7 +9,7 @@
    input  logic        core_busy,
    input  logic        bist_done,
    input  logic        bist_fail,
-@@ -36,16 +36,17 @@
+@@ -35,16 +35,17 @@
    input  logic [15:0] panel_count
  );
  
@@ -36,21 +36,6 @@
  
    typedef enum logic [2:0] {
      RESPONSE_OKAY,
-@@ -58,12 +59,12 @@
-   response_t   response;
-   logic        data_valid;
-   logic        data_write;
--  logic [2:0]  data_index;
-+  logic [3:0]  data_index;
-   logic        data_error;
-   logic [1:0]  hold_history;
- 
-   logic        address_phase;
--  logic [2:0]  address_index;
-+  logic [3:0]  address_index;
-   logic        address_error;
-   logic        address_config;
-   logic        write_now;
 @@ -72,6 +73,9 @@
    logic        tile_write_bad;
    logic        status_clear;
@@ -178,7 +163,7 @@
      end
 --- a/rtl/syrk_regs.sv
 +++ b/rtl/syrk_regs.sv
-@@ -37,7 +37,7 @@
+@@ -36,7 +36,7 @@
    output logic        irq
  );
  
@@ -187,7 +172,7 @@
  
    logic [2:0]              size_ng;
    logic [2:0]              size_kg;
-@@ -55,8 +55,8 @@
+@@ -54,8 +54,8 @@
  
    logic [15:0]             panel_count;
    logic                    bist_done_q;
@@ -198,7 +183,7 @@
    logic                    status_request;
    logic                    status_request_sync;
    logic                    status_acknowledge;
-@@ -156,13 +156,14 @@
+@@ -155,13 +155,14 @@
      end
    end
  
@@ -215,7 +200,7 @@
      end else begin
        events_held <= events_held | events_now;
      end
-@@ -244,7 +245,7 @@
+@@ -242,7 +243,7 @@
      .config_written (config_written),
      .config_busy    (config_busy),
      .status_fresh   (status_fresh),

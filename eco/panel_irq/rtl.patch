@@ -36,6 +36,22 @@
  
    typedef enum logic [2:0] {
      RESPONSE_OKAY,
+@@ -57,13 +58,13 @@
+   response_t   response;
+   logic        data_valid;
+   logic        data_write;
+-  logic [2:0]  data_index;
++  logic [3:0]  data_index;
+   logic        data_error;
+   logic [1:0]  hold_history;
+   logic        reset_ready;
+ 
+   logic        address_phase;
+-  logic [2:0]  address_index;
++  logic [3:0]  address_index;
+   logic        address_error;
+   logic        address_config;
+   logic        write_now;
 @@ -72,6 +73,9 @@
    logic        tile_write_bad;
    logic        status_clear;

@@ -1008,7 +1008,7 @@
    localparam logic [13:0] DEFAULT_CONFIG = {3'd7, 3'd5, 8'hFF};
  
    localparam int WAIT_LIMIT    = 200;
-@@ -397,7 +397,7 @@
+@@ -396,7 +396,7 @@
      $display("access errors");
      expect_error(1'b0, ADDRESS_SIZE, 3'b000, "byte read");
      expect_error(1'b1, ADDRESS_SIZE, 3'b001, "halfword write");

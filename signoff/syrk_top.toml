@@ -113,6 +113,14 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the OA222 of the core reset's test-mode mux computes (!tm | !rst_n)(tm | s1)(!rst_n | s1); the third term is the consensus of the first two, so with test_mode held at 0 the output is stage[1] alone and rst_n reaches the core flops only through the synchronizer (make check-reset-paths)"
 
+# Synthesis builds the fabric reset's test-mode bypass the same way, since
+# the AHB slave's ready force reads the synchronized fabric reset
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func", "bist"]
+reason = "the OA222 of the fabric reset's test-mode mux computes (!tm | !hresetn)(tm | s1)(!hresetn | s1); the third term is the consensus of the first two, so with test_mode held at 0 the output is stage[1] alone and hresetn reaches the AHB flops only through the synchronizer (make check-reset-paths)"
+
 # Scan data in the functional and BIST modes. scan_en is held at 0, so every
 # scan flop in the tiles loads D and no chain input is captured. Every chain
 # ends on a core flop, so no scan_out leaves another domain.

@@ -105,3 +105,7 @@ eco_1c,2026-12-25,b719f97,syrk_top,eco,175948,99160.5,67.93,0.0,0.0,8.2,,0,ECO 1
 ci_da4621f,2026-12-25,da4621f,syrk_top_eco,final,175948,99160.5,67.93,0.0,0.0,8.2,,0,.ci/run on a clean clone: 37 of 37 steps passed in 35.5 min; routed top DEF a00cd28a (release 1.0); ECO DEF 454d370e (run 1c)
 eco_1d,2026-12-25,6358146,syrk_top,eco,175927,99158.8,67.92,0.0,0.0,8.2,,0,ECO 1 with kept registers moved to the clock gates of their names in the patched synthesis and cones that read an added register copied; flow's extraction; 631 cells added; 169 removed; none moved; 2 clock pins moved; 0 slew; capacitance and fanout violations; scan-check-eco PASS; equiv-eco FAIL (synthesis step EQUIVALENT; netlist step 2 points: data of u_regs.u_ahb.data_valid and data_error); not judged by sign-off
 ci_6e8749c,2026-12-25,6e8749c,syrk_top_eco,final,175927,99158.8,67.92,0.0,0.0,8.2,,0,.ci/run on a clean clone: 37 of 37 steps passed in 37.2 min; routed top DEF a00cd28a (release 1.0); ECO DEF 504bc404 (run 1d)
+mend_m1,2026-12-25,110ca67,syrk_top,eco,177466,99672.3,68.28,0.0,0.0,8.1,,0,port mends with HREADYOUT from the fabric synchronizer's first stage; release flow; SLVT 26.6% over the 25% limit (7357 SLVT hold buffers in the ECO stage)
+mend_m2,2026-12-25,ca43312,syrk_top,eco,177466,99672.3,68.28,0.0,0.0,8.1,,0,m1 with SLVT hold buffers of 40 ps or more setup slack swapped to RVT (4877) down to 23.5%; DEF 10adb73a; sign-off crossings failed on the first stage feeding the AHB outputs and the response register
+mend_m3,2026-12-25,52d2e94,syrk_top,eco,178823,99846.3,68.40,-29.0,-784.7,10.4,,0,HREADYOUT from hresetn's gates (RTL 60fe1d8); op_ready -29.0 ps and operand inputs -12.0 ps; signoff --only crossings on its synthesis failed on hresetn's gates
+mend_m4,2026-12-25,242f261,syrk_top,eco,178365,99638.3,68.25,0.0,0.0,6.1,,0,HREADYOUT from the synchronized fabric reset outside a held transfer (RTL 8ae065e); 7844 hold buffers to RVT; SLVT 23.5%; setup +0.3 ps at u_slicer.beat_q[203]; DEF 71bd32c1; same DEF in CI of 752c627

@@ -1,0 +1,204 @@
+Port mends 1
+============
+
+Three faults at the top's ports were seen on the RTL of release 1.0 and on
+it with ECO 1's patch. Each is mended in the top's own logic, and the tile
+is untouched. The mends change the top's RTL, so the
+top was laid out again from synthesis with the flow of release 1.0 and one
+new ECO step, and signed off again.
+
+Faults and mends
+----------------
+
+BUSY at a panel change (commit 5084ad1)
+    STATUS.BUSY read 0 in one status snapshot when a panel's first beat was
+    taken on the same ``clk`` edge as the previous panel's ``res_last``. The
+    scheduler's open-panel count rose on ``panel_start``, two edges after the
+    first beat, and fell on ``panel_done``, one edge after ``res_last``, so
+    it was 0 for one cycle while the scheduler was still idle. The count now
+    rises on the slicer's ``panel_begin``, one edge after the first beat. The
+    count's other user, the engine-idle flag that the BIST waits for, gets the
+    same earlier rise.
+
+BIST_STATUS at a core reset (commit 5084ad1)
+    A BIST_STATUS capture read 0x2000_0000 (done, no failing macro) after a
+    run with a failing macro when ``rst_n`` fell 2 to 38 ns before Capture-DR.
+    The core reset clears ``bist_done`` and ``bist_result`` on one ``clk``
+    edge, and the TAP read the fail bits directly, qualified by its two-stage
+    copy of done, which stayed 1 for two more ``tck`` edges. The TAP now
+    copies the fail bits on its first edge that sees done and reports done
+    only once done is seen again from a sample taken after the copy. Running
+    and done are reported from a synchronized pair that matched the pair of
+    the edge before, so that one capture never shows two states of the
+    controller at once. A capture shows done from the seventh ``tck`` edge
+    after the ``clk`` edge that raised it, four edges later than before.
+
+HREADYOUT at a fabric reset (commits 5084ad1, 110ca67, 60fe1d8, 8ae065e)
+    ``ahb_hreadyout`` stayed 0 from the fall of ``hresetn`` to the next
+    ``hclk`` edge when the reset met a waiting write, because it was decoded
+    from the response register, which clears only on an edge. The slave now
+    forces HREADYOUT high and HRESP low while the synchronized fabric reset
+    is low and the response register holds no transfer. That reset clears
+    at the assertion of ``hresetn`` and releases on the second edge, so a
+    transfer held on the first edge after the release still gets its wait
+    states, as in release 1.0. The mend took four commits:
+
+    * 5084ad1 forced the outputs from the synchronizer's first stage. A
+      review of it against the Interface found that a first stage that sees
+      the release one edge late left HREADYOUT forced in the cycle after a
+      transfer that the slave had just held, so the master saw that transfer
+      end with OKAY while the slave carried out the write later, with the bus
+      data of that time.
+    * 110ca67 dropped a held transfer on every edge after a forced cycle.
+      Sign-off's crossing check of layout m2 then failed the fabric
+      synchronizer: its first stage must feed the second stage and nothing
+      else, and it fed both outputs and the response register.
+    * 60fe1d8 forced the outputs from ``hresetn`` itself through gates. The
+      crossing check (``--only crossings`` on the synthesis of layout m3)
+      read those gates as loads of the first stage too, with the same
+      message.
+    * 8ae065e forces them from the synchronized reset, outside a held
+      transfer, and takes the other two forms out. ``hresetn`` again reaches
+      only the clears of its synchronizer stages.
+
+    One case stays open by design: if ``hresetn`` falls again while a
+    transfer from the first edge after a release is held, HREADYOUT stays 0
+    until the reset drops the hold, at most two ``hclk`` edges into the new
+    reset. Only ``hresetn`` or the first stage can tell that case apart
+    from a release, and neither may reach the slave.
+
+The crossing check's message, on m2 and on m3::
+
+    fail reset/rst_n: hresetn to u_clkrst.u_fabric_reset.stage[0]: stage 1 of 2
+    (u_clkrst.u_fabric_reset.stage[0]) must feed one flip-flop of its own clock and
+    nothing else, and feeds ahb_hreadyout, ahb_hresp, u_clkrst.u_fabric_reset.stage[1]
+    and 8 more
+
+ECO 1's patches were regenerated on the mended RTL and bench (29e0f8c,
+242f261) with the same changes, and ``make eco-src`` applies them without
+offsets. The mends lie outside the lines that the RTL patch changes, so
+they hold in the patched sources.
+
+Bench cases
+-----------
+
+Each fault has a case in the top testbench, run as an extra run of
+``scripts/run_bench.sh`` (CI step ``top-bench``). The sign-off design bench
+stays at its twelve runs, the most that sign-off takes, so it does not run
+them. ``make cases-gates`` runs the same three on a netlist (the routed top
+by default) through the netlist simulation of the BIST run.
+
+=========================  ==============================================  =======================================
+Run                        What it sweeps and checks                       Commit cb62874 (before the mends)
+=========================  ==============================================  =======================================
+``+test=busy_handover``    36 meetings of two 8 × 8 panels at 36           FAIL, 3 of 36 meetings, 6 reads with
+                           residues of the cycle count; STATUS read back   BUSY low
+                           to back for 60 ns from each (540 reads), BUSY
+                           must be 1 in every read
+``+test=bist_capture_      March C− with a stuck bit in lane 2's partial   FAIL at all 20 points, 0x2000_0000
+reset`` (with the fault    sum memory, then ``rst_n`` falling 2.01 to
+plusargs of the run)       37.73 ns before Capture-DR of BIST_STATUS at
+                           20 points; every capture must be 0x2400_0000
+                           or 0
+``+test=hresetn_wait``     ``hresetn`` at 14 points of the ``hclk``        FAIL at all 14 points
+                           period, two wait states into a TILE_EN write
+                           behind a SIZE write; HREADYOUT 1 and HRESP 0
+                           at every edge of the reset, and the SIZE read
+                           of the first cycle after it held with two wait
+                           states and 0x0000_0507
+=========================  ==============================================  =======================================
+
+On the mended RTL of 8ae065e all 14 runs of ``scripts/run_bench.sh`` pass,
+and so do the twelve of the sign-off design bench. The twelve runs of ECO
+1's patched sources pass too (``make eco-bench`` at 242f261). On the
+synthesized netlist of 110ca67 the three runs of ``make cases-gates
+GATES_NETLIST=build/syrk_top/synth.v`` passed, and on one synthesized from
+cb62874 with the new bench they failed as on the RTL. The bench cannot build the top at C = 3, because the bench
+module has no lane parameter and the expected results are made for C = 6,
+so the cases ran at C = 6 alone. The late-synchronizer outcomes (three wait
+states, the eighth ``tck`` edge) cannot occur in a simulation without
+delays and are not checked, and neither is the ``tck`` edge at which each
+BIST_STATUS change shows.
+
+Layout
+------
+
+Each build is ``make gds-top THREADS=8``, which took 9.6 minutes from an
+empty build folder. The tile was built first and came out byte for byte as
+before (DEF SHA-256 9f9df710…), also after the ECO stage's new hook, so
+its sign-off run stands for it.
+
+=====  ========  ================================  =======  =========  ========  ======  ========
+Build  RTL       Change                            Cells    Setup ps   Hold ps   SLVT    Router
+=====  ========  ================================  =======  =========  ========  ======  ========
+m1     110ca67   the mended RTL, release flow      177,466  met        +8.1      26.6%   0
+m2     110ca67   m1 and SLVT recovery after the    177,466  met        +8.1      23.5%   0
+                 ECO stage's hold repair (ca43312)
+m3     60fe1d8   HREADYOUT from hresetn's gates    178,823  -29.0      +10.4     (not    0
+                                                                                 counted)
+m4     8ae065e   HREADYOUT from the synchronized   178,365  met        +6.1      23.5%   0
+                 reset (build of 242f261)
+=====  ========  ================================  =======  =========  ========  ======  ========
+
+Setup and hold are the ECO stage's ``timing final`` lines, cells are its
+``stage final`` line, SLVT is ``scripts/cell_shares.py`` on each final
+netlist, and "Router" is the router's violation count on the filled layout.
+
+The first build missed the specification's SLVT share (at most 25%). Its
+ECO stage read hold at FF at +1.4 ps on the routed wires, and its hold
+repair at the 8 ps margin inserted 7,357 buffers and resized 1,849 cells.
+The top's hold buffers are SLVT alone, because the slicer's operand window
+pays least setup for a ps of hold in SLVT, so the share came to 26.6%,
+against 22.3% in release 1.0. The final netlist held 27,517 SLVT hold
+buffers in all. The ECO stage now has a hook
+after its repairs. The top's use of it turns hold buffers into their RVT
+twins, those with the most setup slack at SS first, until the share is
+23.5%, and takes back a swap that leaves less than 20 ps of setup at the
+buffer's output. In m2 it swapped 4,877 of the 26,126 hold buffers that
+had at least 40 ps and took none back::
+
+    slvt: 42340 of 159421 cells, 26.6%, 4877 over 23.5%
+    slvt: 4877 hold buffers to RVT, 0 kept SLVT for setup, 26126 candidates, now 23.5%
+
+A swap changes no footprint, so the placement, routing and flow timing of
+m2 equal m1's. m3 missed setup on ``op_ready`` (-29.0 ps: ``ready_q``
+clocked 60 ps after the budgets' reference register and six buffers from
+the pin) and on the slicer's operand inputs (-12.0 ps), and was not judged
+further. m4 met setup with +0.3 ps left on ``u_slicer.beat_q[203]`` and hold
+at +6.1 ps on ``u_slicer.beat_q[14]``; its hold repair inserted 7,471
+buffers, and the recovery swapped 7,844 of 26,055 candidates and took none
+back. The routed top's DEF of m4 has the SHA-256 71bd32c1…b837d.
+
+Own checks on the netlist of m4
+-------------------------------
+
+Each was run once on the build of 242f261, one after another, while the
+whole sign-off run of the top went on beside them.
+
+=========================  ======  ============================================================
+Check                      Time    Result
+=========================  ======  ============================================================
+scan-check-top             38 s    all 140 chains shift through; 44 top chains of 596 to 597
+                                   flops, 26,256 scan flops
+check-reset-paths          31 s    rst_n, hresetn and trst_n reach only the clears of 6, 4 and 2
+                                   synchronizer stages
+check-floorplan            5 s     passed, 0 failures
+cell_shares.py, top        8 s     SLVT 37,675 of 160,320 cells (23.5%); 25,293 of 26,272 flops
+                                   behind a clock gate (96.3%)
+cell_shares.py, tile       1 s     SLVT 5.7%, flops behind a clock gate 99.5% (the tile of
+                                   release 1.0)
+equiv-top                  44 s    EQUIVALENT, routed top against the RTL
+xcheck-gates               29 s    four-state check: 0 failures, ``tdo`` unknown at 0 edges
+bist-gates                 43 s    March C− on the routed top passes
+bist-faults-gates          46 s    12 passed, 0 failed
+cases-gates                181 s   3 of 3 runs passed on the routed top
+flat-timing                201 s   setup at SS -3.1 ps flat and +1.6 ps through the tile's
+                                   view, both on ``op_data[203]`` into ``u_slicer.beat_q[203]``;
+                                   hold at FF +7.3 ps flat
+=========================  ======  ============================================================
+
+Flat timing misses setup by 3.1 ps on the operand window, where the ECO
+stage read +0.3 ps. The flat view reads that window 4.7 ps worse than the
+tile's view, as release 1.0's flat timing read its worst setup 2.7 ps worse
+(+2.0 against +4.7 ps). Sign-off reads the tile through its view, as the
+ECO stage does. No attempt to mend the window was made on this layout.

@@ -523,6 +523,21 @@ Run                 Purpose
                     which must report fail bit 28 alone (the plusargs are below)
 ==================  ==================================================================
 
+Three more runs, which ``scripts/run_bench.sh`` runs after these, check requests that meet at the ports. The sign-off design bench takes at most twelve runs, so it does not run them.
+
+========================  ============================================================
+Run                       Purpose
+========================  ============================================================
++test=busy_handover       a panel's ``res_last`` and the next panel's first beat on one
+                          edge, at 36 phases of the status snapshot; BUSY must read 1
++test=bist_capture_reset  ``rst_n`` falling 2 to 38 ns before Capture-DR of
+                          BIST_STATUS after a run with a fault; each capture must be
+                          the state before or after the reset
++test=hresetn_wait        ``hresetn`` during a write that waits behind a configuration
+                          transfer, at 14 phases of ``hclk``; HREADYOUT must be 1 at
+                          every edge of the reset
+========================  ============================================================
+
 Unit benches check the tile and the crossbar latency and the accumulate assertions.
 
 Memory faults

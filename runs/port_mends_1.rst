@@ -88,25 +88,29 @@ stays at its twelve runs, the most that sign-off takes, so it does not run
 them. ``make cases-gates`` runs the same three on a netlist (the routed top
 by default) through the netlist simulation of the BIST run.
 
-=========================  ==============================================  =======================================
-Run                        What it sweeps and checks                       Commit cb62874 (before the mends)
-=========================  ==============================================  =======================================
-``+test=busy_handover``    36 meetings of two 8 × 8 panels at 36           FAIL, 3 of 36 meetings, 6 reads with
-                           residues of the cycle count; STATUS read back   BUSY low
-                           to back for 60 ns from each (540 reads), BUSY
-                           must be 1 in every read
-``+test=bist_capture_      March C− with a stuck bit in lane 2's partial   FAIL at all 20 points, 0x2000_0000
-reset`` (with the fault    sum memory, then ``rst_n`` falling 2.01 to
-plusargs of the run)       37.73 ns before Capture-DR of BIST_STATUS at
-                           20 points; every capture must be 0x2400_0000
-                           or 0
-``+test=hresetn_wait``     ``hresetn`` at 14 points of the ``hclk``        FAIL at all 14 points
-                           period, two wait states into a TILE_EN write
-                           behind a SIZE write; HREADYOUT 1 and HRESP 0
-                           at every edge of the reset, and the SIZE read
-                           of the first cycle after it held with two wait
-                           states and 0x0000_0507
-=========================  ==============================================  =======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - What it sweeps and checks
+     - Commit cb62874 (before the mends)
+   * - ``+test=busy_handover``
+     - 36 meetings of two 8 × 8 panels at 36 residues of the cycle count;
+       STATUS read back to back for 60 ns from each (540 reads), BUSY must
+       be 1 in every read
+     - FAIL, 3 of 36 meetings, 6 reads with BUSY low
+   * - ``+test=bist_capture_reset`` (with the fault plusargs of the run)
+     - March C− with a stuck bit in lane 2's partial sum memory, then
+       ``rst_n`` falling 2.01 to 37.73 ns before Capture-DR of BIST_STATUS
+       at 20 points; every capture must be 0x2400_0000 or 0
+     - FAIL at all 20 points, 0x2000_0000
+   * - ``+test=hresetn_wait``
+     - ``hresetn`` at 14 points of the ``hclk`` period, two wait states
+       into a TILE_EN write behind a SIZE write; HREADYOUT 1 and HRESP 0 at
+       every edge of the reset, and the SIZE read of the first cycle after
+       it held with two wait states and 0x0000_0507
+     - FAIL at all 14 points
 
 On the mended RTL of 8ae065e all 14 runs of ``scripts/run_bench.sh`` pass,
 and so do the twelve of the sign-off design bench. The twelve runs of ECO
@@ -133,16 +137,16 @@ Build  RTL       Change                            Cells    Setup ps   Hold ps  
 =====  ========  ================================  =======  =========  ========  ======  ========
 m1     110ca67   the mended RTL, release flow      177,466  met        +8.1      26.6%   0
 m2     110ca67   m1 and SLVT recovery after the    177,466  met        +8.1      23.5%   0
-                 ECO stage's hold repair (ca43312)
-m3     60fe1d8   HREADYOUT from hresetn's gates    178,823  -29.0      +10.4     (not    0
-                                                                                 counted)
+                 hold repair (build of ca43312)
+m3     60fe1d8   HREADYOUT from hresetn's gates    178,823  -29.0      +10.4     --      0
 m4     8ae065e   HREADYOUT from the synchronized   178,365  met        +6.1      23.5%   0
                  reset (build of 242f261)
 =====  ========  ================================  =======  =========  ========  ======  ========
 
 Setup and hold are the ECO stage's ``timing final`` lines, cells are its
 ``stage final`` line, SLVT is ``scripts/cell_shares.py`` on each final
-netlist, and "Router" is the router's violation count on the filled layout.
+netlist (not counted for m3), and "Router" is the router's violation count
+on the filled layout.
 
 The first build missed the specification's SLVT share (at most 25%). Its
 ECO stage read hold at FF at +1.4 ps on the routed wires, and its hold

@@ -201,6 +201,22 @@ flat-timing                201 s   setup at SS -3.1 ps flat and +1.6 ps through 
                                    hold at FF +7.3 ps flat
 =========================  ======  ============================================================
 
+The power ratios come from ``make power-gates`` on the routed netlists of m4
+and the tile, after the other checks, once from an unknown start (the
+release method, 1,631 s) and once with every flop, latch, clock gate and
+SRAM model started from seed 1 (``POWER_GATES_START=1``, 2,038 s), in which
+no netlist net stayed unknown in the workload window:
+
+==========  ==============  ==============
+Start       Idle / full     Quarter / full
+==========  ==============  ==============
+unknown     6.6%            33.8%
+seed 1      6.7%            34.2%
+==========  ==============  ==============
+
+Release 1.0 read 5.8% and 33.2% from an unknown start and 5.9% and 33.5%
+with seeds 1 and 2. The limits are 15% and 40%.
+
 Flat timing misses setup by 3.1 ps on the operand window, where the ECO
 stage read +0.3 ps. The flat view reads that window 4.7 ps worse than the
 tile's view, as release 1.0's flat timing read its worst setup 2.7 ps worse

@@ -222,3 +222,73 @@ stage read +0.3 ps. The flat view reads that window 4.7 ps worse than the
 tile's view, as release 1.0's flat timing read its worst setup 2.7 ps worse
 (+2.0 against +4.7 ps). Sign-off reads the tile through its view, as the
 ECO stage does. No attempt to mend the window was made on this layout.
+
+Sign-off of m4
+--------------
+
+``make do-signoff-run-top SIGNOFF_JOBS=10 SIGNOFF_ARGS_top=--record``
+judged m4 in the build of 242f261 from the configuration of cda055b, the
+first with the entry for ``hresetn``'s path through the fabric reset's
+test-mode mux (see below). A first whole run of m4 from the configuration
+of 752c627 was stopped after its crossing check had failed on 93 unlisted
+crossings from ``hresetn`` to the AHB slave's flops: with the slave's ready
+force reading the synchronized fabric reset, synthesis built that
+reset's test-mode mux as an OA222 with the consensus term, as it builds
+the core reset's, and the entry mirrors the one for ``rst_n``. The reset
+path check of the routed netlist shows ``hresetn`` stopping at that gate
+with ``test_mode`` held at 0.
+
+The run was stopped at landing, 2 h 50 min in, with 21 checks judged:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, placement, coverage, equiv, rtl,
+         gatesim, mutants, crossings (15 of 15), grid, drc, lvs, parasitics,
+         slack (60 of 60), corners, power, macros
+   FAIL  electrical   10 of 19 items passed, 6150 s
+         fail slew/func/SS: 7 pins over; worst _143189_/A1 0.6379 ns (at most 0.32),
+              _134332_/A2 0.6135 ns (at most 0.32)
+   not ended: ir, exceptions, constrained, clocks, sdc, routing; levels, goals
+   and record come after them
+
+The worst setup and hold of the timing sessions (``timing/*/setup.rpt``,
+``hold.rpt`` of the run):
+
+=====  =======  ========  ========
+Mode   Corner   Setup ps  Hold ps
+=====  =======  ========  ========
+func   SS       +0.4      +24.1
+func   TT       +66.4     +16.4
+func   FF       +97.2     +6.7
+=====  =======  ========  ========
+
+Setup at SS is ``op_data[203]`` into ``u_slicer.beat_q[203]`` and hold at FF
+``op_data[14]`` into ``u_slicer.beat_q[14]``, the slicer's operand window
+again. The bist mode reads the same, and shift has nanoseconds of setup.
+
+The seven pins over the slew limit lie on one net: the output of the
+inverter of ``test_mode`` that feeds the test-mode muxes of the reset
+synchronizers (``_107549_/Y``, the same 0.61 ns at its own pin). Placement
+repairs the ``test_mode`` tree with ``test_mode`` free on estimated wires
+and then keeps it, because timing repair would drop buffers on nets that
+case analysis holds constant, so no later repair reaches it. In release 1.0
+the same net met the limit. Two repairs of the tree on the routed wires
+were tried in the ECO stage of a copy of the build (not in the flow):
+``repair_design`` with ``test_mode`` free after the timing repair buffered
+156 long wires elsewhere and left setup at -106.2 ps
+(``u_xbar.g_tile[7].row_pick[24]``), while the same with every other net and
+cell kept inserted 20 buffers in 11 nets, resized 11 cells and left the
+flow's timing as in m4 (setup met, hold +6.1 ps).
+``signoff run --only electrical -j 6`` on that copy read no pin over the
+slew limit in the func sessions at SS, TT and FF (worst 0.214 ns at SS, on
+a scan-output buffer) and setup +0.9 ps at SS on the same operand path; its
+shift and bist sessions had not ended at landing. The second repair is the
+next change to the flow. It is not committed, because its layout has had
+no whole sign-off run and no CI run.
+
+``runs/signoff.csv`` was not renewed, because the run was made with
+``--record`` and ended before writing its figures. IR at 1.25 times
+(``scripts/ir_total.py``) needs the run's IR analysis and was not measured
+on m4. The tile's release-bar run on the same tile (``signoff run
+signoff/syrk_tile.toml --release -j 4`` in this build) passed with the
+figures of release 1.0 (setup +16.7 ps, hold +8.5 ps).

@@ -286,6 +286,9 @@ shift and bist sessions had not ended at landing. The second repair is the
 next change to the flow. It is not committed, because its layout has had
 no whole sign-off run and no CI run.
 
+The run's IR analysis of VDD had ended (``ir/VDD.log``: worst drop
+12.6 mV, 1.80%, against 1.79% in release 1.0); that of VSS had not.
+
 ``runs/signoff.csv`` was not renewed, because the run was made with
 ``--record`` and ended before writing its figures. IR at 1.25 times
 (``scripts/ir_total.py``) needs the run's IR analysis and was not measured

@@ -238,18 +238,23 @@ the core reset's, and the entry mirrors the one for ``rst_n``. The reset
 path check of the routed netlist shows ``hresetn`` stopping at that gate
 with ``test_mode`` held at 0.
 
-The run was stopped at landing, 2 h 50 min in, with 21 checks judged:
+The run ended after 11,413 s::
 
-.. code-block:: text
-
-   PASS  lock, size, design, structure, bench, placement, coverage, equiv, rtl,
-         gatesim, mutants, crossings (15 of 15), grid, drc, lvs, parasitics,
-         slack (60 of 60), corners, power, macros
+   SIGNOFF FAIL syrk_top (not signed off): 27 passed; failed: electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
    FAIL  electrical   10 of 19 items passed, 6150 s
          fail slew/func/SS: 7 pins over; worst _143189_/A1 0.6379 ns (at most 0.32),
               _134332_/A2 0.6135 ns (at most 0.32)
-   not ended: ir, exceptions, constrained, clocks, sdc, routing; levels, goals
-   and record come after them
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail syrk_tile: build/signoff/syrk_tile/report.json says PASS, but changed
+              since: rtl/syrk_reset_sync.sv, rtl/syrk_clkrst.sv, rtl/syrk_regs.sv,
+              rtl/syrk_ahb.sv, rtl/syrk_top.sv
+   PASS  crossings 15 of 15, slack 60 of 60, ir 2 of 2, routing 6 of 6, drc, lvs,
+         equiv, rtl, mutants, gatesim, coverage, bench and the rest
+
+``levels`` failed because the tile's release-bar run in this build folder
+was made before the last changes to the top's RTL, which the tile's bench
+reads, although the tile's own files and layout are unchanged.
 
 The worst setup and hold of the timing sessions (``timing/*/setup.rpt``,
 ``hold.rpt`` of the run):
@@ -286,12 +291,10 @@ shift and bist sessions had not ended at landing. The second repair is the
 next change to the flow. It is not committed, because its layout has had
 no whole sign-off run and no CI run.
 
-The run's IR analysis of VDD had ended (``ir/VDD.log``: worst drop
-12.6 mV, 1.80%, against 1.79% in release 1.0); that of VSS had not.
-
-``runs/signoff.csv`` was not renewed, because the run was made with
-``--record`` and ended before writing its figures. IR at 1.25 times
-(``scripts/ir_total.py``) needs the run's IR analysis and was not measured
-on m4. The tile's release-bar run on the same tile (``signoff run
+The IR check passed with VDD 1.80% and VSS 1.53% (12.6 and 10.7 mV; 1.79%
+and 1.52% in release 1.0). ``scripts/ir_total.py`` on the tile's and this
+run's folders gives 2.476% on VDD and 2.122% on VSS at 1.25 times, against
+3%. The run was made with ``--record`` and wrote its 17 figures to
+``runs/signoff.csv``. The tile's release-bar run on the same tile (``signoff run
 signoff/syrk_tile.toml --release -j 4`` in this build) passed with the
 figures of release 1.0 (setup +16.7 ps, hold +8.5 ps).

@@ -109,5 +109,5 @@ mend_m1,2026-12-25,110ca67,syrk_top,eco,177466,99672.3,68.28,0.0,0.0,8.1,,0,port
 mend_m2,2026-12-25,ca43312,syrk_top,eco,177466,99672.3,68.28,0.0,0.0,8.1,,0,m1 with SLVT hold buffers of 40 ps or more setup slack swapped to RVT (4877) down to 23.5%; DEF 10adb73a; sign-off crossings failed on the first stage feeding the AHB outputs and the response register
 mend_m3,2026-12-25,52d2e94,syrk_top,eco,178823,99846.3,68.40,-29.0,-784.7,10.4,,0,HREADYOUT from hresetn's gates (RTL 60fe1d8); op_ready -29.0 ps and operand inputs -12.0 ps; signoff --only crossings on its synthesis failed on hresetn's gates
 mend_m4,2026-12-25,242f261,syrk_top,eco,178365,99638.3,68.25,0.0,0.0,6.1,,0,HREADYOUT from the synchronized fabric reset outside a held transfer (RTL 8ae065e); 7844 hold buffers to RVT; SLVT 23.5%; setup +0.3 ps at u_slicer.beat_q[203]; DEF 71bd32c1; same DEF in CI of 752c627
-signoff_m4,2026-12-25,cda055b,syrk_top,signoff,178365,99638.3,68.25,0.4,,6.7,,,whole sign-off run of m4 with --record at -j 10; stopped at landing after 2 h 50 min with 21 checks judged: 20 passed; electrical failed (7 pins of the inverted test_mode net up to 0.638 ns slew at SS against 0.32); ir; exceptions; constrained; clocks; sdc; routing not ended; no verdict; setup +0.4 ps at SS and hold +6.7 ps at FF on the operand inputs
+signoff_m4,2026-12-25,cda055b,syrk_top,signoff,178365,99638.3,68.25,0.4,,6.7,,,whole sign-off run of m4 with --record at -j 10 in 11413 s: SIGNOFF FAIL; 27 passed; electrical failed (7 pins of the inverted test_mode net up to 0.638 ns slew at SS against 0.32); levels failed (tile run older than the top RTL changes); setup +0.4 ps at SS and hold +6.7 ps at FF on the operand inputs; IR VDD 1.80% VSS 1.53%; 1.25 times 2.476% and 2.122%
 m5_trial,2026-12-25,cda055b+wt,syrk_top,eco,178385,99639.7,68.25,0.0,0.0,6.1,,0,m4 with the test_mode tree repaired on the routed wires in the ECO stage with every other net and cell kept (20 buffers in 11 nets; 11 resized); not committed; signoff --only electrical: func sessions no slew violation (0.214 ns worst at SS); setup +0.9 ps at SS; shift and bist sessions not ended

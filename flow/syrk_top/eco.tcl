@@ -295,9 +295,66 @@ proc recover_slvt {share_limit setup_floor} {
     $swapped $kept [llength $ranked] [expr {100.0 * ($slvt - $swapped) / $standard}]]
 }
 
-# Keep the SLVT share below the specification's 25% after the ECO's hold
-# repair, which buffers in SLVT alone. Hold buffers whose outputs keep 20 ps
-# of setup at SS turn RVT.
+# Nets and cells of the test_mode tree: the port's net and every buffer
+# and inverter behind it, with their output nets
+proc test_mode_tree {} {
+  set nets {}
+  set cells {}
+  set queue [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend cells $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $nets $cells]
+}
+
+# Repair slew and load on the test_mode tree alone. Placement keeps the
+# tree from timing repair, which would drop its buffers on a net that the
+# functional constraints hold constant, so the routed wires of its inverted
+# branch to the reset synchronizers' test-mode muxes were never repaired
+# (0.64 ns of slew at SS). Every other net and cell is held for the repair
+# and let go after it; the tree, with its new buffers, stays kept.
+proc repair_test_mode_tree {} {
+  set block [ord::get_db_block]
+  lassign [test_mode_tree] nets cells
+  foreach object [concat $nets $cells] {
+    set tree($object) 1
+  }
+  set held {}
+  foreach object [concat [$block getNets] [$block getInsts]] {
+    if {![info exists tree($object)] && ![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  foreach object [concat $nets $cells] {
+    $object setDoNotTouch 0
+  }
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  lassign [test_mode_tree] after_nets after_cells
+  foreach object [concat $after_nets $after_cells] {
+    $object setDoNotTouch 1
+  }
+  puts "eco: test_mode tree repaired, [llength $cells] to [llength $after_cells] cells on [llength $after_nets] nets, [llength $held] other objects held and let go"
+}
+
+# Repair the test_mode tree, then keep the SLVT share below the
+# specification's 25% after the ECO's hold repair, which buffers in SLVT
+# alone. Hold buffers whose outputs keep 20 ps of setup at SS turn RVT.
 proc after_eco_repair {} {
+  repair_test_mode_tree
   recover_slvt 0.235 20
 }

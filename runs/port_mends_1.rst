@@ -4,8 +4,8 @@ Port mends 1
 Three faults at the top's ports were seen on the RTL of release 1.0 and on
 it with ECO 1's patch. Each is mended in the top's own logic, and the tile
 is untouched. The mends change the top's RTL, so the
-top was laid out again from synthesis with the flow of release 1.0 and one
-new ECO step, and signed off again.
+top was laid out again from synthesis with the flow of release 1.0 and two
+new ECO steps, and signed off again.
 
 Faults and mends
 ----------------
@@ -141,6 +141,9 @@ m2     110ca67   m1 and SLVT recovery after the    177,466  met        +8.1     
 m3     60fe1d8   HREADYOUT from hresetn's gates    178,823  -29.0      +10.4     --      0
 m4     8ae065e   HREADYOUT from the synchronized   178,365  met        +6.1      23.5%   0
                  reset (build of 242f261)
+m5     8ae065e   m4 and the test_mode tree's       178,385  met        +6.1      23.5%   0
+                 repair on the routed wires
+                 (build of ec8a178)
 =====  ========  ================================  =======  =========  ========  ======  ========
 
 Setup and hold are the ECO stage's ``timing final`` lines, cells are its
@@ -287,9 +290,8 @@ flow's timing as in m4 (setup met, hold +6.1 ps).
 ``signoff run --only electrical -j 6`` on that copy read no pin over the
 slew limit in the func sessions at SS, TT and FF (worst 0.214 ns at SS, on
 a scan-output buffer) and setup +0.9 ps at SS on the same operand path; its
-shift and bist sessions had not ended at landing. The second repair is the
-next change to the flow. It is not committed, because its layout has had
-no whole sign-off run and no CI run.
+shift and bist sessions had not ended at landing. The second repair is in
+the ECO stage from ec8a178 on (build m5 below).
 
 The IR check passed with VDD 1.80% and VSS 1.53% (12.6 and 10.7 mV; 1.79%
 and 1.52% in release 1.0). ``scripts/ir_total.py`` on the tile's and this
@@ -298,3 +300,113 @@ run's folders gives 2.476% on VDD and 2.122% on VSS at 1.25 times, against
 ``runs/signoff.csv``. The tile's release-bar run on the same tile (``signoff run
 signoff/syrk_tile.toml --release -j 4`` in this build) passed with the
 figures of release 1.0 (setup +16.7 ps, hold +8.5 ps).
+
+Build m5
+--------
+
+From ec8a178 the top's ECO stage repairs the ``test_mode`` tree after the
+hold repair and before the SLVT recovery: it walks the tree from the port
+through its buffers and inverters, holds every other net and cell, repairs
+slew and load with ``test_mode`` free, lets the held objects go and keeps
+the tree with its new buffers. ``make gds-top THREADS=8`` reran the ECO
+stage alone on the routed database of m4 (every earlier stage's stamp
+matched). The tree's repair found 5 slew violations and 6 long wires,
+resized 11 cells and inserted 20 buffers in 11 nets. The stage's own
+lines::
+
+    eco: test_mode tree repaired, 65 to 85 cells on 86 nets, 335682 other objects held and let go
+    slvt: 45527 of 160340 cells, 28.4%, 7848 over 23.5%
+    slvt: 7848 hold buffers to RVT, 0 kept SLVT for setup, 26055 candidates, now 23.5%
+    drc final: 0 router violations
+    timing final: wns_ps 0.0 tns_ps 0.0 hold_ps 6.1
+
+The worst setup is +0.25 ps on ``u_slicer.beat_q[203]`` and the worst hold
++6.1 ps on ``u_slicer.beat_q[14]``, as in m4. The routed DEF has the
+SHA-256 a401f040…ead3eacd.
+
+Own checks on the netlist of m5
+-------------------------------
+
+Each was run once on the build of ec8a178, one after another, beside the
+whole sign-off run of the top.
+
+=========================  ======  ============================================================
+Check                      Time    Result
+=========================  ======  ============================================================
+cell_shares.py, top        5 s     SLVT 37,679 of 160,340 cells (23.5%); 25,293 of 26,272 flops
+                                   behind a clock gate (96.3%)
+cell_shares.py, tile       1 s     SLVT 5.7%, flops behind a clock gate 99.5%
+check-floorplan            3 s     passed, 0 failures; 26,256 scan flops in 44 top chains of at
+                                   most 597
+check-reset-paths          18 s    rst_n, hresetn and trst_n reach only the clears of 6, 4 and 2
+                                   synchronizer stages
+scan-check-top             32 s    all 140 chains shift through; top chains of 596 and 597 flops
+xcheck-gates               17 s    four-state check: 0 failures, ``tdo`` unknown at 0 edges
+cases-gates                88 s    3 of 3 runs passed on the routed top
+bist-gates                 35 s    March C− on the routed top passes
+bist-faults-gates          38 s    12 passed, 0 failed
+equiv-top                  37 s    EQUIVALENT, routed top against the RTL
+flat-timing                191 s   setup at SS -2.1 ps flat and +0.7 ps through the tile's
+                                   view, both on ``op_data[203]`` into ``u_slicer.beat_q[203]``;
+                                   hold at FF +6.3 ps flat and +7.0 ps through the view, on
+                                   ``op_data[14]``
+power-gates                2048 s  unknown start: idle 6.6%, quarter 33.8%
+power-gates, seed 1        1624 s  known start from seed 1: idle 6.7%, quarter 34.2%; no netlist
+                                   net unknown in the workload window
+=========================  ======  ============================================================
+
+The flat timing's record was written by ``scripts/flat_timing.py`` to the
+run's own copy and not committed; ``runs/flat_timing.rst`` keeps release
+1.0's figures. As on m4, the flat view misses setup on the operand window
+by a few ps where the ECO stage and sign-off, which read the tile through
+its view, meet it.
+
+Sign-off of m5
+--------------
+
+The tile's release-bar run was made again first, on the tile of this build
+and after the top's last RTL change (``make do-signoff-run-tile
+SIGNOFF_JOBS=4 SIGNOFF_ARGS=--release``, 16 minutes)::
+
+   SIGNOFF PASS syrk_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with setup +16.7 ps and hold +8.5 ps, as in release 1.0. Then
+``make do-signoff-run-top SIGNOFF_JOBS=10 SIGNOFF_ARGS_top=--record``
+judged m5 in the build of ec8a178 from the configuration of cda055b, in
+13,280 s::
+
+   SIGNOFF PASS syrk_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  electrical   19 of 19 items passed, 7367 s
+   PASS  slack        60 of 60 items passed, 7383 s
+   PASS  ir           2 of 2 items passed, 7642 s
+   PASS  crossings    15 of 15 items passed, 3761 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 13242 s
+   figures: ... setup_slack_ns=0.00093 hold_slack_ns=0.006216 timed_endpoints=1.7222e+05 ...
+
+The worst setup and hold of the timing sessions (``timing/*/setup.rpt``,
+``hold.rpt`` of the run):
+
+=====  =======  ========  ========
+Mode   Corner   Setup ps  Hold ps
+=====  =======  ========  ========
+func   SS       +0.9      +24.1
+func   TT       +64.2     +16.4
+func   FF       +96.7     +6.2
+=====  =======  ========  ========
+
+Setup at SS is ``op_data[203]`` into ``u_slicer.beat_q[203]`` and hold at
+FF ``op_data[14]`` into ``u_slicer.beat_q[14]``. The bist mode reads the
+same, and shift has 3.65 ns of setup at SS. The worst slew of the func and
+shift sessions at SS is 0.214 ns, at a scan-output buffer, against 0.32 ns;
+the inverted ``test_mode`` net is no longer among the worst. The IR check
+read VDD 12.61 mV (1.80%) and VSS 10.70 mV (1.53%), and
+``scripts/ir_total.py`` on the tile's and this run's folders gives 2.476% on
+VDD and 2.122% on VSS at 1.25 times, against 3%. The run wrote its 17
+figures to ``runs/signoff.csv`` (``--record``); against m4 the setup and hold
+slack, the cell area, the power and the wire length moved.
+
+CI (``.ci/run`` on a clean checkout of ec8a178 with an empty HOME, on five
+cores beside the sign-off run) passed 32 of 32 steps in 52.9 minutes and
+built the same routed top DEF (a401f040…ead3eacd).
+

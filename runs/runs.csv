@@ -111,3 +111,5 @@ mend_m3,2026-12-25,52d2e94,syrk_top,eco,178823,99846.3,68.40,-29.0,-784.7,10.4,,
 mend_m4,2026-12-25,242f261,syrk_top,eco,178365,99638.3,68.25,0.0,0.0,6.1,,0,HREADYOUT from the synchronized fabric reset outside a held transfer (RTL 8ae065e); 7844 hold buffers to RVT; SLVT 23.5%; setup +0.3 ps at u_slicer.beat_q[203]; DEF 71bd32c1; same DEF in CI of 752c627
 signoff_m4,2026-12-25,cda055b,syrk_top,signoff,178365,99638.3,68.25,0.4,,6.7,,,whole sign-off run of m4 with --record at -j 10 in 11413 s: SIGNOFF FAIL; 27 passed; electrical failed (7 pins of the inverted test_mode net up to 0.638 ns slew at SS against 0.32); levels failed (tile run older than the top RTL changes); setup +0.4 ps at SS and hold +6.7 ps at FF on the operand inputs; IR VDD 1.80% VSS 1.53%; 1.25 times 2.476% and 2.122%
 m5_trial,2026-12-25,cda055b+wt,syrk_top,eco,178385,99639.7,68.25,0.0,0.0,6.1,,0,m4 with the test_mode tree repaired on the routed wires in the ECO stage with every other net and cell kept (20 buffers in 11 nets; 11 resized); not committed; signoff --only electrical: func sessions no slew violation (0.214 ns worst at SS); setup +0.9 ps at SS; shift and bist sessions not ended
+mend_m5,2026-12-26,ec8a178,syrk_top,eco,178385,99639.7,68.25,0.0,0.0,6.1,,0,m4 with the test_mode tree repaired on the routed wires in the ECO stage with every other net and cell held (20 buffers in 11 nets; 11 resized); 7848 hold buffers to RVT; SLVT 23.5%; setup +0.25 ps at u_slicer.beat_q[203]; DEF a401f040
+signoff_m5,2026-12-26,ec8a178,syrk_top,signoff,178385,99639.7,68.25,0.9,,6.2,,,whole sign-off run of m5 (configuration cda055b) with --record at -j 10 in 13280 s after the tile release-bar run again: SIGNOFF PASS; 29 passed; setup +0.9 ps at SS and hold +6.2 ps at FF on the operand inputs; worst slew 0.214 ns at SS; IR VDD 1.80% VSS 1.53%; 1.25 times 2.476% and 2.122%; CI of ec8a178 32/32 in 52.9 min with the same DEF

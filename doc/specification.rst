@@ -496,7 +496,7 @@ Test plan
 Scan
 ----
 
-Both levels have full scan with chains of at most 600 flops. The tile has 12 chains and the top 44 of its own (about 23,100 flops at C = 6, so 526 a chain), and every tile chain has its own top-level ``scan_in`` and ``scan_out`` bit. Lockup latches join the clock domains, clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed in ``test_mode``. The last flop of a chain has no reset, so every top ``scan_out`` bit is gated by ``test_mode`` and reads 0 outside shift. The gates of the tile chains are in the top's RTL. The top's own chains are tied low in the RTL, and the stitch inserts an AND2 between each chain's last flop and its port. Placement puts a kept buffer at the pin of every gated output, because port buffering passes over outputs that the functional constraints hold constant, and repairs the wire from the gate to it with ``test_mode`` free, keeping the buffers that this adds. A buffer left by its gate drove the wire to a south-edge pin alone, with 0.50 ns of slew at SS. The tile's outputs are not gated, because they reach only the top. A scan shift simulation through every chain and a short four-state simulation, in which no control output is unknown after reset, are run on the netlists.
+Both levels have full scan with chains of at most 600 flops. The tile has 12 chains and the top 44 of its own (about 23,100 flops at C = 6, so 526 a chain), and every tile chain has its own top-level ``scan_in`` and ``scan_out`` bit. Lockup latches join the clock domains, clock gates take ``scan_en`` on their test enable, and the reset synchronizers are bypassed in ``test_mode``. The last flop of a chain has no reset, so every top ``scan_out`` bit is gated by ``test_mode`` and reads 0 outside shift. The gates of the tile chains are in the top's RTL. The top's own chains are tied low in the RTL, and the stitch inserts an AND2 between each chain's last flop and its port. Placement puts a kept buffer at the pin of every gated output, because port buffering passes over outputs that the functional constraints hold constant, and repairs the wire from the gate to it with ``test_mode`` free, keeping the buffers that this adds. A buffer left by its gate drove the wire to a south-edge pin alone, with 0.50 ns of slew at SS. The ``test_mode`` tree is buffered in placement with ``test_mode`` free and kept from timing repair, which drops buffers on nets that the functional constraints hold constant, and the top's ECO stage repairs it again on the routed wires with every other net and cell held. Repaired on estimated wires alone, its inverted branch to the reset synchronizers' test-mode muxes had 0.64 ns of slew at SS. The tile's outputs are not gated, because they reach only the top. A scan shift simulation through every chain and a short four-state simulation, in which no control output is unknown after reset, are run on the netlists.
 
 Simulation
 ----------
@@ -614,7 +614,7 @@ Timing budgets
 
 The operand stream takes 65% of the 714 ps period outside the block. Inside there are 35% · 714 = 250 ps less 21 ps of uncertainty, about 230 ps from the pin to the first flop. So the inputs are registered at the west edge and ``op_ready`` comes straight from a flop. The result stream has 55% inside (372 ps after uncertainty), the AHB 60% of 1,428 ps and the TAP inputs 50% of 20 ns. ``tdo`` is launched on the falling edge and has 25% of the period outside, which leaves a quarter period inside.
 
-The operand inputs' window between setup at SS and hold at FF is a few ps wide. The port delays count from a reference register near the tree's mean arrival, whose clock path shares nothing with the input register's, so the 5% derates act on about 440 ps of latency on both sides: some 45 ps at SS and 30 ps at FF. The input delay of 0 at FF then needs hold delay on the path, and each ps of it costs the setup budget at SS the ratio of its delay there to its delay at FF. That ratio, with the derates, is about 2.1 for a ``BUFx2`` in RVT and 1.8 in SLVT, so the top's hold buffers are SLVT (``hold_buffer_vt`` in the top's layout settings). This takes the top's SLVT share from about 10% to 22% of cells, within the limit of 25%.
+The operand inputs' window between setup at SS and hold at FF is a few ps wide. The port delays count from a reference register near the tree's mean arrival, whose clock path shares nothing with the input register's, so the 5% derates act on about 440 ps of latency on both sides: some 45 ps at SS and 30 ps at FF. The input delay of 0 at FF then needs hold delay on the path, and each ps of it costs the setup budget at SS the ratio of its delay there to its delay at FF. That ratio, with the derates, is about 2.1 for a ``BUFx2`` in RVT and 1.8 in SLVT, so the top's hold buffers are SLVT (``hold_buffer_vt`` in the top's layout settings). This takes the top's SLVT share from about 10% to between 22% and 29% of cells, so the top's ECO stage then turns SLVT hold buffers with at least 20 ps of setup to spare at SS into their RVT twins, the most slack first, until the share is 23.5%, within the limit of 25%.
 
 The SRAM model gives 218 ps from the clock to read data and 50 ps of setup at the typical corner only. With a 10% derate these are 240 ps and 55 ps. The bank output register sits in the pin channel, so the read path has 714 − 21 − 240 = 453 ps for the wire and the flop setup. These figures rest on a typical-only SRAM model and are estimates.
 

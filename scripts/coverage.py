@@ -28,11 +28,13 @@ SHORT_FILES = {
             "rtl/syrk_rf_64.sv", "sim/macros/fakeregfile_128x64.v"],
     "regs_wait": ["rtl/syrk_sync.sv", "rtl/syrk_reset_sync.sv", "rtl/syrk_clock_gate.sv", "rtl/syrk_clkrst.sv",
                   "rtl/syrk_ahb.sv", "rtl/syrk_regs.sv"],
+    "rereset": ["rtl/syrk_sync.sv", "rtl/syrk_reset_sync.sv", "rtl/syrk_clock_gate.sv", "rtl/syrk_clkrst.sv",
+                "rtl/syrk_ahb.sv", "rtl/syrk_regs.sv"],
     "tap_pause": ["rtl/syrk_sync.sv", "rtl/syrk_tap.sv"],
     "reset_sync": ["rtl/syrk_reset_sync.sv"],
 }
 UNIT_EXTRA = {"spine": ["tb/unit/syrk_tile_model.sv"]}
-UNIT_BENCHES = ["tile", "slicer", "fpacc", "spine", "regs", "regs_wait", "tap", "tap_pause", "reset_sync", "top_smoke"]
+UNIT_BENCHES = ["tile", "slicer", "fpacc", "spine", "regs", "regs_wait", "rereset", "tap", "tap_pause", "reset_sync", "top_smoke"]
 
 
 def log(message):

@@ -2,7 +2,7 @@
 # Build and run the periphery unit testbenches in Verilator
 #
 # Usage: scripts/run_periph_benches.sh [BENCH ...] [-- PLUSARGS]
-# BENCH is regs or tap. RTL_DIR may point at another copy of the RTL.
+# BENCH is regs, rereset or tap. RTL_DIR may point at another copy of the RTL.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -19,7 +19,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 if [ ${#BENCHES[@]} -eq 0 ]; then
-  BENCHES=(regs tap)
+  BENCHES=(regs rereset tap)
 fi
 
 RTL=${RTL_DIR:-rtl}
@@ -38,6 +38,10 @@ for bench in "${BENCHES[@]}"; do
     regs)
       files="$RTL/syrk_sync.sv $RTL/syrk_reset_sync.sv $RTL/syrk_clock_gate.sv $RTL/syrk_clkrst.sv
              $RTL/syrk_ahb.sv $RTL/syrk_regs.sv tb/unit/syrk_regs_tb.sv"
+      ;;
+    rereset)
+      files="$RTL/syrk_sync.sv $RTL/syrk_reset_sync.sv $RTL/syrk_clock_gate.sv $RTL/syrk_clkrst.sv
+             $RTL/syrk_ahb.sv $RTL/syrk_regs.sv tb/unit/syrk_rereset_tb.sv"
       ;;
     tap)
       files="$RTL/syrk_sync.sv $RTL/syrk_reset_sync.sv $RTL/syrk_clock_gate.sv $RTL/syrk_clkrst.sv

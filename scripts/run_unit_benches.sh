@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # Build and run the unit testbenches in Verilator
 #
-# Usage: scripts/run_unit_benches.sh [BENCH ...]   (tile slicer fpacc spine regs tap)
+# Usage: scripts/run_unit_benches.sh [BENCH ...]   (tile slicer fpacc spine regs rereset tap)
 
 set -u
 cd "$(dirname "$0")/.."
 
 BENCHES=("$@")
 if [ ${#BENCHES[@]} -eq 0 ]; then
-  BENCHES=(tile slicer fpacc spine regs tap)
+  BENCHES=(tile slicer fpacc spine regs rereset tap)
 fi
 
 BUILD=${BUILD_DIR:-build/unit}
@@ -25,7 +25,7 @@ passed=0
 failed=0
 for bench in "${BENCHES[@]}"; do
   case $bench in
-    regs|tap)
+    regs|rereset|tap)
       if FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} bash scripts/run_periph_benches.sh "$bench"; then
         passed=$((passed + 1))
       else

@@ -319,6 +319,6 @@ Each reset is described alone. All three clocks must keep running during any res
      - Nothing. A running BIST continues and a start already sent goes ahead.
      - Select BIST_STATUS again to read the result.
 
-While ``hresetn`` is low, from its assertion on, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. They stay so at the release, because the slave has reached OKAY on the edges of the reset. If ``hresetn`` falls again while an access from the first edge after a release is held, ``ahb_hreadyout`` stays 0 for up to two rising edges of ``hclk`` of the new reset, until the slave drops the access. An AHB access whose address phase is sampled on the first rising edge of ``hclk`` after ``hresetn`` rises is held while the slave leaves its reset and then answered normally, with two wait states, or three if the first synchronizer stage resolves the release late. One sampled on the second edge, with none on the first, gets one wait state, or two in the late case. A read of SIZE returns its reset value, and a write to SIZE or TILE_EN waits longer, until the resent configuration has reached the core. An operand beat offered in the first ``clk`` cycle after ``rst_n`` ends is not taken, because ``op_ready`` stays low until the configuration arrives.
+While ``hresetn`` is low, from its assertion on, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. They stay so at the release, because the slave has reached OKAY on the edges of the reset. If ``hresetn`` falls again while the slave holds an access taken on the first or second rising edge of ``hclk`` after a release (or the third, if the first synchronizer stage resolves the release late), ``ahb_hreadyout`` stays 0 for up to three rising edges of ``hclk`` of the new reset, until the slave drops the access. An AHB access whose address phase is sampled on the first rising edge of ``hclk`` after ``hresetn`` rises is held while the slave leaves its reset and then answered normally, with two wait states, or three if the first synchronizer stage resolves the release late. One sampled on the second edge, with none on the first, gets one wait state, or two in the late case. A read of SIZE returns its reset value, and a write to SIZE or TILE_EN waits longer, until the resent configuration has reached the core. An operand beat offered in the first ``clk`` cycle after ``rst_n`` ends is not taken, because ``op_ready`` stays low until the configuration arrives.
 
 The TAP stays in Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n`` ends, whatever ``tms`` is, because its reset is released through the synchronizer. Hold ``tms`` at 1 for those edges, or begin a scan from the third edge.

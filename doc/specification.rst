@@ -355,7 +355,7 @@ What each reset does alone
 
 ``rst_n`` clears the slicer, banks, scheduler, tiles, FP unit, mirror, BIST engine and the core copy of the configuration. A panel in progress and its results are lost, and so is a BIST run with its result. ``op_ready`` is forced low asynchronously with the synchronized reset and ``res_valid`` falls at the next ``clk`` edge. The status values that the core keeps (BUSY, PANELS and the BIST state) are cleared. The AHB side shows their values from before the reset until the first status transfer after it, a few ``hclk`` cycles after the ERROR responses end. It keeps its registers, the sticky status bits and IRQ_STATUS, and answers ERROR on every register except ID until the core is out of reset. In version 0x02 it also keeps PANEL_IRQ and the panel count, and the panels that end after the core reset are added to that count. The TAP keeps its state but clears its BIST start request, and the BIST engine absorbs a rising request during the core reset, so a BIST start during the core reset is dropped.
 
-``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS and ``irq``. The synchronized fabric reset, which clears at the assertion, holds ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at OKAY while it is low, as AHB-Lite asks of a slave in reset, because the slave's response register clears only on an ``hclk`` edge. It leaves them to the register while the register holds an access taken on the first edge after a release, which therefore still waits. The status values read 0 until the first status transfer after the reset, a few ``hclk`` cycles after it ends, and then show the core values again (PANELS keeps counting in the core). The core drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost. In version 0x02 PANEL_IRQ returns to 1 and the panel count to 0, and panels that end during the reset or in its first few ``clk`` cycles after it are not counted (the Surcova-SYRK Interface, section Panel interrupt coalescing, gives the bound).
+``hresetn`` clears the AHB slave, the registers on ``hclk`` (to their reset values), the sticky status bits, IRQ_STATUS and ``irq``. The synchronized fabric reset, which clears at the assertion, holds ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at OKAY while it is low, as AHB-Lite asks of a slave in reset, because the slave's response register clears only on an ``hclk`` edge. It leaves them to the register while the register holds an access taken on the first or second edge after a release, which therefore still waits. The status values read 0 until the first status transfer after the reset, a few ``hclk`` cycles after it ends, and then show the core values again (PANELS keeps counting in the core). The core drops its received configuration, so ``op_ready`` stays low for a new panel until the AHB side has sent the reset values again. A panel in progress finishes with its captured N, K and TILE_EN and its results are sent. Status events raised during the reset are lost. In version 0x02 PANEL_IRQ returns to 1 and the panel count to 0, and panels that end during the reset or in its first few ``clk`` cycles after it are not counted (the Surcova-SYRK Interface, section Panel interrupt coalescing, gives the bound).
 
 ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE selected. The BIST start request is held, so the reset cannot start a BIST, and a start that has already been sent goes ahead. A running BIST continues to its end and its result remains readable through STATUS, BIST_RESULT and BIST_STATUS.
 

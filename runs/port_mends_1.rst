@@ -65,7 +65,9 @@ HREADYOUT at a fabric reset (commits 5084ad1, 110ca67, 60fe1d8, 8ae065e)
     transfer from the first edge after a release is held, HREADYOUT stays 0
     until the reset drops the hold, at most two ``hclk`` edges into the new
     reset. Only ``hresetn`` or the first stage can tell that case apart
-    from a release, and neither may reach the slave.
+    from a release, and neither may reach the slave. The limit given here
+    was wrong; section The limit of a new reset during a held access gives
+    it.
 
 The crossing check's message, on m2 and on m3::
 
@@ -409,4 +411,34 @@ slack, the cell area, the power and the wire length moved.
 CI (``.ci/run`` on a clean checkout of ec8a178 with an empty HOME, on five
 cores beside the sign-off run) passed 32 of 32 steps in 52.9 minutes and
 built the same routed top DEF (a401f040…ead3eacd).
+
+The limit of a new reset during a held access
+=============================================
+
+The record above, the Interface, the Specification and the README gave the
+limit as at most two ``hclk`` edges of the new reset, for an access from the
+first edge after a release. Both parts were wrong. The slave's response
+register holds an access (RESPONSE_HOLD) for any address phase it takes while
+the synchronized fabric reset is low, which is the first and the second edge
+after a release (the third too if the first synchronizer stage resolves the
+release late). In reset it leaves the hold only on an edge at which its
+history of the last two address phases is empty, so the hold ends on the
+third edge after the last held address phase. With the address phase on
+edge 1 and ``hresetn`` falling again before edge 2, the new reset's edges 1
+and 2 still see the history and edge 3 ends the hold: ``ahb_hreadyout`` is 0
+on three edges. With ``hresetn`` falling between edges 2 and 3, one history
+edge has passed already and it is 0 on two. With the address phase on edge 2
+alone and ``hresetn`` falling before edge 3, it is 0 on three.
+
+The unit bench ``tb/unit/syrk_rereset_tb.sv`` (commit 659b557) checks these
+counts. Each of the three cases runs at 5 release points by 5 re-assertion
+points across the ``hclk`` period; its synchronizers resolve without
+metastability, so the late case is not run. On the RTL of build m5
+(``scripts/run_unit_benches.sh rereset``) all 75 trials passed: 3, 2 and 3
+low edges, ``ahb_hresp`` OKAY on every edge of the new reset, and ID,
+IRQ_ENABLE and SIZE at their reset values afterwards. On a copy of the RTL
+whose hold ends when the last address phase alone was idle, all 75 failed,
+with 2, 1 and 2 low edges. The documents now give the limit as up to three
+edges for an access from the first or second edge after a release. No RTL,
+constraint or layout changed, so build m5 and its sign-off runs stand.
 

@@ -442,3 +442,8 @@ with 2, 1 and 2 low edges. The documents now give the limit as up to three
 edges for an access from the first or second edge after a release. No RTL,
 constraint or layout changed, so build m5 and its sign-off runs stand.
 
+CI (``.ci/run`` on a clean checkout of ecd044e with an empty HOME, 8 cores)
+passed 32 of 32 steps in 38.1 minutes, ran the new bench among the unit
+benches (75 trials, pass) and in ``make coverage``, and built the same
+routed top DEF (a401f040…ead3eacd).
+
